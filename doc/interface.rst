@@ -1,0 +1,466 @@
+Pontedera-RQA interface
+=======================
+
+This note gives everything that can be seen at the ports and registers of
+``rqa_top`` and of the hardened slice ``rqa_slice``. The testbench and the
+reference model are written from it, so every rule that decides an observable
+value is stated here once.
+
+Conventions
+-----------
+
+* All main-domain ports are sampled and driven on the rising edge of ``clk``.
+  APB ports use the rising edge of ``pclk``.
+* A valid/ready transfer happens in a cycle where both are high. A sender
+  holds its data stable while valid is high and ready is low.
+* Byte counts are unsigned 22-bit values (0 to 4,194,303).
+* Flow numbers are 12 bits. Slice ``s = flow[11:9]`` owns the flow, and the
+  slice sees only the local flow ``flow[8:0]``.
+* Priority is a 4-bit value, and a larger value is served first.
+
+Top-level ports
+---------------
+
+Clocks, resets and test
+~~~~~~~~~~~~~~~~~~~~~~~
+
+=================  =====  =====  ==========================================
+port               dir    width  description
+=================  =====  =====  ==========================================
+``clk``            in     1      main clock, 850 MHz (100 MHz in shift)
+``rst_n``          in     1      main reset, active low, asynchronous assert
+``pclk``           in     1      APB clock, 100 MHz, asynchronous to ``clk``
+``presetn``        in     1      APB reset, active low, ``pclk`` domain only
+``scan_en``        in     1      scan shift enable
+``test_mode``      in     1      test mode, forces clock gates open
+``scan_in``        in     9      scan inputs, chains 0 to 7 on ``clk``,
+                                 chain 8 on ``pclk``
+``scan_out``       out    9      scan outputs
+=================  =====  =====  ==========================================
+
+Burst receiver
+~~~~~~~~~~~~~~
+
+=================  =====  =====  ==========================================
+port               dir    width  description
+=================  =====  =====  ==========================================
+``burst_valid``    in     1      beat valid
+``burst_ready``    out    1      beat accepted when high
+``burst_data``     in     128    beat, byte 0 in bits 127:120
+``burst_flow``     in     12     service flow of the burst, read on the
+                                 first beat
+``burst_sop``      in     1      first beat of a burst
+``burst_eop``      in     1      last beat of a burst
+``burst_empty``    in     4      unused bytes at the end of the last beat
+=================  =====  =====  ==========================================
+
+On a beat with ``burst_eop`` high, bytes 0 to ``15 - burst_empty`` are valid.
+On other beats all 16 bytes are valid and ``burst_empty`` is ignored. A beat
+with ``burst_sop`` high starts a new burst. A beat received outside a burst
+(after an end of burst and without ``burst_sop``) is accepted and discarded.
+
+Scheduler grants
+~~~~~~~~~~~~~~~~
+
+=================  =====  =====  ==========================================
+port               dir    width  description
+=================  =====  =====  ==========================================
+``grant_valid``    in     1      one grant in this cycle
+``grant_flow``     in     12     flow granted
+``grant_bytes``    in     22     bytes granted
+``grant_ready``    out    1      level, high once initialization is done
+=================  =====  =====  ==========================================
+
+``grant_ready`` is a level and not a handshake. While it is high every cycle
+with ``grant_valid`` high delivers one grant. While it is low grants are
+ignored.
+
+Scheduler requests
+~~~~~~~~~~~~~~~~~~
+
+=================  =====  =====  ==========================================
+port               dir    width  description
+=================  =====  =====  ==========================================
+``req_valid``      out    1      request valid
+``req_ready``      in     1      scheduler takes the request
+``req_data``       out    48     request, fields below
+=================  =====  =====  ==========================================
+
+=========  ======================================================
+bits       field
+=========  ======================================================
+47:36      flow
+35:14      bytes, the flow's outstanding bytes clipped to its burst limit
+13:10      priority of the flow
+9          request type of the last request record (0 piggyback,
+           1 queue depth)
+8          clipped, high when the outstanding bytes exceed ``bytes``
+7:0        applied-grant count of the flow, modulo 256
+=========  ======================================================
+
+APB
+~~~
+
+APB3 slave on ``pclk``, 16-bit byte address, 32-bit data.
+
+=================  =====  =====  ==========================================
+port               dir    width  description
+=================  =====  =====  ==========================================
+``apb_psel``       in     1      select
+``apb_penable``    in     1      access phase
+``apb_pwrite``     in     1      write when high
+``apb_paddr``      in     16     byte address, bits 1:0 ignored
+``apb_pwdata``     in     32     write data
+``apb_prdata``     out    32     read data, valid with ``apb_pready``
+``apb_pready``     out    1      access completes
+``apb_pslverr``    out    1      error response, valid with ``apb_pready``
+=================  =====  =====  ==========================================
+
+Burst format
+------------
+
+Every header is protected by a header check sequence (HCS): CRC-16 with
+polynomial 0x1021, initial value 0xFFFF, no reflection and no final inversion,
+computed over the header bytes that precede it in byte order, and stored with
+its most significant byte first. The check value of the ASCII string
+``123456789`` is 0x29B1.
+
+Segment header
+~~~~~~~~~~~~~~
+
+Every burst opens with an 8-byte segment header.
+
+=====  ======  =========================================================
+byte   bits    field
+=====  ======  =========================================================
+0      7       PFV, high when a MAC header starts in this burst
+0-1    14:0    pointer: offset of the first MAC header from byte 8
+2      7:6     reserved
+2-4    21:0    piggyback request, bytes
+5      7:0     sequence number, not used by the block
+6-7    15:0    HCS over bytes 0 to 5
+=====  ======  =========================================================
+
+A piggyback request of zero yields no record. With PFV low no MAC header is
+parsed.
+
+MAC headers
+~~~~~~~~~~~
+
+A MAC header starts with its frame control byte FC.
+
+* FC equal to 0xC4 marks a queue-depth request frame of 8 bytes:
+
+  =====  ======  ======================================================
+  byte   bits    field
+  =====  ======  ======================================================
+  0      7:0     FC = 0xC4
+  1      7:6     reserved
+  1-3    21:0    queue depth, bytes
+  4      7:4     reserved
+  4-5    11:0    flow
+  6-7    15:0    HCS over bytes 0 to 5
+  =====  ======  ======================================================
+
+  The next header follows at byte 8 of the frame.
+
+* Any other FC marks a 6-byte generic MAC header:
+
+  =====  ======  ======================================================
+  byte   bits    field
+  =====  ======  ======================================================
+  0      7:0     FC
+  1      7:0     MAC_PARM, not used by the block
+  2-3    15:0    LEN, bytes of the frame after the header
+  4-5    15:0    HCS over bytes 0 to 3
+  =====  ======  ======================================================
+
+  The next header follows at byte ``6 + LEN`` of the frame.
+
+Parsing rules
+~~~~~~~~~~~~~
+
+The extractor follows the header chain from the pointer to the end of the
+burst. For one burst:
+
+#. A segment header that fails its HCS ends parsing of the burst and counts
+   one HCS error. No record is made from the burst.
+#. A header whose bytes run past the last valid byte of the burst ends
+   parsing and counts one truncated header. This includes a burst shorter
+   than 8 bytes.
+#. A MAC header that fails its HCS ends parsing of the burst and counts one
+   HCS error. Records made earlier in the burst stand.
+#. A frame whose payload, or a pointer that, runs past the end of the burst
+   ends parsing with no error, because the frame continues in a later
+   segment of the flow.
+#. Records leave in the byte order of their headers. The piggyback record
+   of a burst comes before its queue-depth records.
+
+The piggyback record carries ``burst_flow``. A queue-depth record carries the
+flow from its frame, which may belong to any slice.
+
+Demand arithmetic
+-----------------
+
+Each flow keeps a signed net demand ``D``, 23 bits, from -4,194,303 to
+4,194,303. The outstanding bytes are ``max(D, 0)`` and the unused credit
+is ``max(-D, 0)``, so a flow never holds both. Each flow also keeps its last
+request type and an 8-bit applied-grant count ``N``. All are zero after
+initialization.
+
+=========================  ==================================================
+event                      update
+=========================  ==================================================
+piggyback record, ``B``    ``D = clamp(D + B)``, type = 0
+queue-depth record, ``Q``  ``D = Q``, type = 1
+grant, ``G``               ``D = clamp(D - G)``, ``N = N + 1 (mod 256)``
+=========================  ==================================================
+
+``clamp`` limits to the range of ``D``. A piggyback request adds new bytes, so
+unused credit is taken first. A queue depth is the modem's whole queue, so it
+replaces the outstanding bytes and drops unused credit. A grant larger than
+the outstanding bytes leaves the rest as credit, and a grant for a flow with
+no demand adds to the credit.
+
+Events of one flow that meet in the slice are combined as follows, and the
+result is the same as applying them one after the other except where an
+intermediate value would have been clamped.
+
+* Two records of one cycle: two piggybacks give one piggyback of
+  ``min(B0 + B1, 4,194,303)``. A piggyback then a queue depth gives the queue
+  depth. A queue depth then a piggyback gives a queue depth of
+  ``min(Q + B, 4,194,303)``. Two queue depths give the second. Lane 0 comes
+  first.
+* A request and a grant in one operation: the request applies first and the
+  grant second, computed in full width and clamped once, so
+  ``D = clamp(D + B - G)`` or ``D = clamp(Q - G)``.
+
+Events of one flow are applied in port order within each port: records in
+burst order, grants in grant order. The order between a record and a grant
+that reach the block within 24 cycles of each other is free. The scheduler
+uses the applied-grant count to discount grants that a request has not seen,
+and must keep fewer than 256 grants of one flow unacknowledged, counting a
+grant as acknowledged once a request with a count that includes it has been
+received.
+
+Requests to the scheduler
+-------------------------
+
+Demand is reported as an absolute figure. A request for flow F carries
+``bytes = min(max(D, 0), L)`` with ``L`` the flow's burst limit (a limit of 0
+means no limit), ``clipped = max(D, 0) > bytes``, the flow's priority, its
+last request type and its count ``N``, all read when the request leaves its
+slice's candidate list. A new request for F supersedes every earlier one.
+
+When a request is made
+~~~~~~~~~~~~~~~~~~~~~~
+
+* Every request record makes a request for its flow, also when the result is
+  zero bytes (a queue depth of zero, or credit that absorbed a piggyback).
+* A grant makes no request, except the re-insert below. A grant that leaves a
+  flow with no outstanding bytes removes the flow's waiting request, if any.
+* A clipped request covers its flow until the next grant for the flow is
+  applied. That grant makes a new request if outstanding bytes remain. No
+  other event repeats a request whose figure the scheduler already has.
+* A request that could not be kept (its list was full, or its insert lost
+  its slot) is made later by the sweep, within the bound below.
+
+Each request record therefore yields at least one request, and requests for
+one flow that wait in a list at the same time merge into one. Once the block
+is idle, the last request of every flow with outstanding bytes carries its
+current bytes and count, or is a clipped request waiting for its grant.
+
+Ordering
+~~~~~~~~
+
+Requests leave in order of priority and then of age, where the age of a
+request is the time its flow entered its slice's list. Exceptions:
+
+* Age is kept as a 10-bit stamp that advances every 16 cycles. Between
+  requests inserted more than 8,192 cycles apart the age order is free.
+* A request waiting behind a worse one in a chain link raises the worse one
+  to its own priority (see the chain rules in the specification), so a worse
+  request may leave first. A request of the highest waiting priority leaves
+  within 16 cycles once the output is free, whatever the other traffic.
+* Between equal priority and stamp the order is free.
+
+Initialization and reset
+------------------------
+
+After a main reset each slice writes zero to all demand words (128 cycles)
+and zero to every configuration word (256 cycles), so every flow starts with
+no demand, no burst limit and priority 0. A main reset also restores these
+defaults over any value written by APB. The slices then report init done.
+From the rising edge of ``rst_n`` until all eight slices are done, the top
+holds ``burst_ready``, ``req_valid`` and ``grant_ready`` low and ignores
+``grant_valid``. Initialization takes at most 300 cycles from the rising edge
+of ``rst_n``. A main reset discards all demand and requests in flight, and
+the scheduler must be reset with the block. Status counters clear.
+
+An APB reset alone returns the APB slave to idle and does not change the
+main domain. An access that was waiting is abandoned: if its main-domain part
+had started it completes there, and its response is dropped.
+
+An APB access completes only when the main domain is out of reset and
+initialized. An access made during a main reset or initialization waits with
+``apb_pready`` low and completes after the initialization. If a main reset
+arrives while an access is in progress, the access completes after the
+initialization that follows, and a write made before the reset is made again
+after it.
+
+Hazards and their outcomes
+--------------------------
+
+=========================================  =================================
+case                                       outcome
+=========================================  =================================
+Same flow in both record lanes             combined into one operation
+                                           (rules above)
+Request record and grant for one flow in   one operation, request first
+one slice cycle
+Back-to-back operations on one flow        the second sees the first's
+                                           result (forwarded)
+Request record and grant for different     the grant takes the bank, the
+flows of one bank in one cycle             request waits in its slice's
+                                           input buffer
+Run of grants to one bank                  every grant applied in the cycle
+                                           it reaches its slice; requests to
+                                           that bank wait, and
+                                           ``burst_ready`` recovers within
+                                           40 cycles of the run's end
+A flow's request leaves its list in the    the update makes a new request
+cycle a record for the flow updates it
+A flow's request leaves its list in the    the grant re-inserts the flow if
+cycle a grant for the flow is applied      the leaving request was clipped
+                                           and bytes remain
+Full list receives a better request        the worst waiting request is
+                                           dropped and made again by the
+                                           sweep
+APB access to a configuration word while   served within two slice cycles;
+operations read it                         an operation in the same cycle
+                                           reads the old word
+Saturation                                 ``D`` clamps at its range
+Grant for a flow with no demand            becomes credit
+Header past the end of the burst, failing  see the parsing rules
+HCS
+=========================================  =================================
+
+Sweep bound
+~~~~~~~~~~~
+
+The sweep visits every flow of a slice within 2,048 cycles plus four cycles
+for each grant that takes the bank it needs in one of its reserved cycles.
+A request it finds leaves its list at its priority as above. A grant that
+re-inserts a flow does so within 24 cycles under any traffic, or leaves it
+to the sweep when four re-inserts are already waiting.
+
+APB registers
+-------------
+
+Accesses to an address not listed end with ``apb_pslverr`` high, read zero
+and write nothing. A write to a read-only register also ends with
+``apb_pslverr`` high and changes nothing. Counters are 32 bits, wrap, and
+count in the main domain.
+
+===========  ====================  ======  ===================================
+address      name                  access  description
+===========  ====================  ======  ===================================
+0x0000       ``ID``                RO      0x5251_4101
+0x0004       ``STATUS``            RO      bit 0: all slices initialized
+0x0010       ``BURST_COUNT``       RO      bursts started (beats with
+                                           ``burst_sop`` accepted)
+0x0014       ``PB_COUNT``          RO      piggyback records made
+0x0018       ``QD_COUNT``          RO      queue-depth records made
+0x001C       ``HCS_ERR_COUNT``     RO      headers failing their HCS
+0x0020       ``TRUNC_COUNT``       RO      truncated headers
+0x0024       ``GRANT_COUNT``       RO      grants taken
+0x0028       ``REQ_COUNT``         RO      requests sent (``req_valid`` and
+                                           ``req_ready``)
+0x4000 +     ``CFG[flow]``         RW      bits 21:0 burst limit (0: none),
+4 x flow                                   bits 27:24 priority, other bits
+                                           read zero
+===========  ====================  ======  ===================================
+
+A configuration write takes effect for requests inserted after it. A request
+already waiting keeps the priority it was inserted with and takes the new
+burst limit at its next update.
+
+Slice ports
+-----------
+
+The slice has one clock, one synchronous reset and no crossing. Every input
+is registered inside the slice or, for ``cand_in_*``, ends on a register after
+the chain stage's compare. Every output leaves a register.
+
+=========================  =====  =====  ====================================
+port                       dir    width  description
+=========================  =====  =====  ====================================
+``clk``                    in     1      main clock
+``rst_n``                  in     1      synchronous reset, active low
+``scan_en``                in     1      scan shift enable
+``test_mode``              in     1      test mode
+``scan_in``                in     4      scan chain inputs
+``scan_out``               out    4      scan chain outputs
+``slice_id``               in     3      slice number, tied at the top
+``upd_req0_valid``         in     1      record lane 0
+``upd_req0_flow``          in     9      local flow
+``upd_req0_bytes``         in     22     bytes
+``upd_req0_type``          in     1      0 piggyback, 1 queue depth
+``upd_req1_*``             in            record lane 1, as lane 0
+``upd_grant_valid``        in     1      grant
+``upd_grant_flow``         in     9      local flow
+``upd_grant_bytes``        in     22     bytes
+``upd_credit``             out    2      record credits returned this cycle
+``cfg_req_valid``          in     1      configuration access, one cycle
+``cfg_req_write``          in     1      write when high
+``cfg_req_flow``           in     9      local flow
+``cfg_req_wdata``          in     26     priority 25:22, burst limit 21:0
+``cfg_rsp_valid``          out    1      access done, one cycle
+``cfg_rsp_rdata``          out    26     read data, as ``cfg_req_wdata``
+``init_done``              out    1      initialization finished
+``cand_in_valid``          in     1      candidate from the slice to the
+                                         south
+``cand_in_data``           in     58     candidate
+``cand_in_ready``          out    1      registered, see the chain rules
+``cand_in_hint_valid``     in     1      a candidate waits to the south
+``cand_in_hint_prio``      in     4      best priority waiting to the south
+``cand_out_valid``         out    1      candidate to the north
+``cand_out_data``          out    58     candidate
+``cand_out_ready``         in     1      north side takes the candidate
+``cand_out_hint_valid``    out    1      a candidate waits in or behind this
+                                         slice
+``cand_out_hint_prio``     out    4      best priority waiting in or behind
+                                         this slice
+=========================  =====  =====  ====================================
+
+A candidate is packed as the request word with its age stamp below it:
+
+=========  =====================================
+bits       field
+=========  =====================================
+57:10      request word, as ``req_data``
+9:0        age stamp
+=========  =====================================
+
+The top ties ``cand_in_valid`` and ``cand_in_hint_valid`` low at slices 3
+and 7, and connects ``cand_out_*`` of slices 0 and 4 to the column merge.
+
+Record credits
+~~~~~~~~~~~~~~
+
+Each slice has an input buffer of 8 records, and the hub starts with 8 credits
+for each slice after a main reset. A record sent to a slice costs one credit.
+``upd_credit`` returns the number of buffer places freed in a cycle: one for
+each record the slice takes from its buffer, and one more when it combines
+two records of one cycle into one entry. The hub never sends a record to a
+slice that has no credit for it. A slice must accept ``upd_req*`` records and
+``upd_grant`` in every cycle.
+
+Configuration bus
+~~~~~~~~~~~~~~~~~
+
+At most one access is in flight at a time. The slice answers each
+``cfg_req_valid`` with exactly one ``cfg_rsp_valid`` within four cycles;
+for a read, ``cfg_rsp_rdata`` holds the word, and for a write it holds the
+word written. The slice does not answer during its initialization and holds
+the request until it is done.

@@ -1,0 +1,342 @@
+Pontedera-RQA specification
+===========================
+
+Pontedera-RQA takes reassembled upstream bursts of one port group, pulls the
+bandwidth requests out of their segment and MAC headers, keeps the demand of
+4,096 service flows, applies the scheduler's grants to it and hands the
+scheduler one ordered request per cycle. It is one top level, ``rqa_top``,
+around eight copies of the hardened slice ``rqa_slice``, built in ASAP7 at
+850 MHz. The ports, registers, formats and arithmetic are in the interface
+note; this document is the plan behind them.
+
+Levels, clocks and modes
+------------------------
+
+=================  =========================================================
+item               value
+=================  =========================================================
+top level          ``rqa_top``: extractor, hub, spine, merge, APB bridge,
+                   H-tree
+partition          ``rqa_slice``, instances ``u_slice_0`` to ``u_slice_7``
+main clock         ``clk``, 1.1765 ns in ``func``, 10 ns in ``shift``
+APB clock          ``pclk``, 10 ns, asynchronous to ``clk``
+main reset         ``rst_n``, synchronized in the top, then through the same
+                   number of spine registers to every slice
+APB reset          ``presetn``, synchronized to ``pclk``
+modes              ``func``; ``shift`` holds ``scan_en`` and ``test_mode``
+                   at 1
+=================  =========================================================
+
+Every crossing between ``clk`` and ``pclk`` is in the APB bridge. The main
+domain uses synchronous resets, because ASAP7's scan flops have none.
+
+Data path
+---------
+
+Slices 0 to 3 form the west column and slices 4 to 7 the east column, each
+numbered from north to south. The data path is:
+
+#. The extractor registers each accepted beat, keeps a window of two beats
+   and follows the header chain, making at most two records a cycle.
+#. The hub steers each record and each grant to its slice over the update
+   bus of its column, and keeps a credit count for every slice.
+#. The spine carries each column's update and configuration buses south
+   through one register bank for each pair of rows, and credits,
+   configuration responses and init status north the same way.
+#. In the slice, the update unit combines, buffers and issues operations to
+   four demand banks, each a one-cycle read-modify-write loop.
+#. The results go to the candidate list, whose head competes in the
+   column's compare-and-select chain.
+#. The column merge takes the better column head into the output register.
+
+Extractor
+~~~~~~~~~
+
+Beats enter an input register. The window holds the current beat and the
+next one, so a header that starts in the current beat is whole in the
+window. The current beat is parsed once the next beat is in, or at once when
+it ends the burst. A parse position runs through the burst: it starts at
+byte 0 for the segment header, then moves to the pointer and along the chain
+(8 bytes for a queue-depth frame, ``6 + LEN`` for a generic header). The
+position may jump past several beats, which are then only counted down.
+
+Each cycle the extractor takes up to two headers that start in the current
+beat. A 6-byte header chain can start three headers in one beat. Then the
+beat takes a second cycle, and ``burst_ready`` is low for that cycle. HCS is
+computed for both header slots in parallel, over the header bytes as selected
+from the window. Records leave on lanes 0 and 1 in byte order, lane 0 first.
+
+Hub and credits
+~~~~~~~~~~~~~~~
+
+The hub holds the two record lanes in an output register and sends each
+record when its slice has a credit. A record whose slice has none waits,
+and the record behind it waits too, so records leave in order. When both
+records of a cycle cannot go, the extractor stalls and ``burst_ready`` falls.
+Grants pass the hub in one cycle with no flow control.
+
+Each column's update bus has two record lanes and one grant lane, each with
+a 2-bit row number. The spine stage of a row pair decodes the row number into
+the valid inputs of its two slices. Credits are counted per slice. The
+credit loop from hub to slice and back is at most seven cycles, so eight
+credits keep a slice busy every cycle.
+
+Slice update unit
+~~~~~~~~~~~~~~~~~
+
+The slice registers its ports in an input stage. Two records of one cycle
+for the same flow are combined there into one entry (interface note), and
+records enter an 8-entry input buffer in lane order.
+
+The bank of a local flow is ``flow[1:0]`` and its word address
+``flow[8:2]``, so consecutive flows fall in different banks. Each cycle the
+issue stage starts at most one grant operation and one other operation,
+which is either the request at the head of the input buffer or a sweep read:
+
+* A grant always issues in the cycle after it reaches the slice. When the
+  head request names the same flow, both issue as one operation.
+* The head request issues when its bank is free of the grant and its
+  configuration macro is not taken by APB (see below).
+* In one cycle of every four, the reserved cycle, a waiting sweep read goes
+  ahead of the request. In other cycles a sweep read issues only when no
+  request does. A sweep read never takes the grant's bank.
+
+Requests and sweep reads therefore never reach the list in one cycle, and
+the insert port serves one of them a cycle. Grants never wait, so the slice
+needs no grant queue, and a run of grants to one bank only delays the
+requests behind it, which the credits hold back.
+
+Demand banks
+~~~~~~~~~~~~
+
+Each bank is one ``fakeregfile_128x64`` behind ``rqa_bank_ram``: 128 words,
+one read and one write port on the same clock. An operation issued in cycle
+``t`` presents its read address in ``t``. In ``t + 1`` the read word, or the
+forwarded result of the operation issued in ``t - 1`` on the same word, goes
+through the update adder, and the new word is written at the end of
+``t + 1``. That loop is one cycle. A read of the word being written returns
+the old word, which forwarding replaces. A sweep read passes through the
+same stage and writes nothing.
+
+The word holds ``D`` in bits 22:0 (two's complement), the type in bit 23 and
+the count ``N`` in bits 31:24; bits 63:32 are written as zero. The adder
+computes ``D + B - G`` (or ``Q - G``) in 25 bits and clamps once.
+
+Configuration macros
+~~~~~~~~~~~~~~~~~~~~
+
+Two ``fakeram7_256x32`` macros behind ``rqa_cfg_ram`` hold one word per
+flow: macro ``flow[8]``, address ``flow[7:0]``, priority in bits 25:22 and
+burst limit in bits 21:0. A request operation and a sweep read read their
+flow's word in the issue cycle, in parallel with the bank read, so the word
+reaches the list with the new demand. Each macro serves one access a cycle,
+in this order: an APB access that has already waited one cycle, a request
+operation, a new APB access, a sweep read. An APB access therefore waits at
+most one cycle and finishes within four.
+
+Flow flags
+~~~~~~~~~~
+
+Each slice keeps two flags per flow in flip-flops, in groups of 32 flows
+behind clock gates:
+
+* ``reported``: the scheduler holds a request with the flow's current
+  demand, apart from grants it made itself.
+* ``clipped``: that request was clipped.
+
+A request result clears ``reported``. A request leaving the list sets
+``reported`` and writes ``clipped``. A grant applied to a flow that is not
+in the list, with ``reported`` and ``clipped`` set and outstanding bytes
+left, clears ``reported`` and queues the flow for a re-insert. A grant that
+meets the flow's request leaving the list in the same cycle uses the leaving
+request's ``clipped``.
+
+Candidate list
+~~~~~~~~~~~~~~
+
+The list holds ``CAND_DEPTH`` entries (16 planned, 8 to 24 allowed) in
+order of priority and then of insert time, with the head first. An entry
+holds the local flow, outstanding bytes, burst limit, priority, type, count
+and stamp. Each cycle, at the list stage two cycles after issue, it takes:
+
+* one insert or update, from a request operation or a sweep read. A flow in
+  the list is updated in place (bytes, type, count, burst limit), keeping its
+  place, priority and stamp. A new flow is inserted behind every entry of
+  equal or higher priority with the current stamp. A sweep result inserts
+  only a flow with outstanding bytes and ``reported`` clear.
+* one update or delete from a grant operation. A grant to a listed flow
+  updates its bytes and count, or deletes it when no bytes are left.
+* one pop of the head into the chain stage.
+
+A full list that receives a new flow of higher priority than its last entry
+drops the last entry; otherwise the new flow is dropped. A dropped flow keeps
+``reported`` clear, so the sweep finds it. An update for the flow being
+popped in the same cycle becomes a new insert.
+
+Sweep
+~~~~~
+
+The sweep reads flows through the banks and offers those with outstanding
+bytes and ``reported`` clear to the list. Flows queued for re-insert by a
+grant (a 4-entry queue) go first. A pointer runs through the 512 local flows
+in order otherwise, and moves on once the read of its flow has issued. In
+one cycle of every four the sweep goes ahead of requests, so under full load
+it visits every flow within 2,048 cycles, unless grants keep taking the bank
+it needs.
+
+Compare-and-select chain
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each slice's chain stage has a two-entry buffer on ``cand_in`` and the
+``cand_out`` register. Each cycle in which ``cand_out`` is empty or is taken,
+the stage loads the best of its own list head, the buffered candidates and
+the candidate arriving on ``cand_in``, which bypasses the empty buffer, so a
+hop takes one cycle. Candidates that arrive and do not win enter the buffer.
+
+Best means higher priority, then older stamp (a stamp ``a`` is older than
+``b`` when ``(b - a) mod 1024`` lies from 1 to 511). Equal keys go to the
+older buffered candidate, then the newer one, then the arriving candidate,
+then the list head.
+
+When the buffer is full, both buffered candidates compete with priority
+``max(own priority, cand_in_hint_prio)``, so a candidate of high priority
+behind the link is not held back by the local head. ``cand_out_hint_*`` is
+registered and gives the best priority of the list head, the buffer and
+``cand_in_hint``.
+
+``cand_in_ready`` leaves a register and is high when the buffer will have a
+free entry in the next cycle whatever happens in it, so the sender loads its
+``cand_out`` on ``cand_out_valid and cand_out_ready`` without a second
+register, and a link carries one candidate a cycle. The south-most slice's
+``cand_in`` is tied invalid.
+
+Column merge and output
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The merge takes ``cand_out`` of slices 0 and 4 and loads the better into the
+48-bit output register, with a one-entry skid buffer behind ``req_ready``.
+Each column candidate competes with priority
+``max(own priority, column hint)``, as in the chain. Its ready signals leave
+registers, as in the chain.
+
+APB bridge
+~~~~~~~~~~
+
+The ``pclk`` side captures an access and raises a request level. Two
+``rqa_sync`` stages carry it into ``clk``, where the access is decoded,
+performed and answered with an acknowledge level that two stages carry back.
+The ``pclk`` side completes the access and drops the request, and the
+``clk`` side drops the acknowledge. The address, data and response are held
+stable while their level is raised. The ``clk`` side starts an access only
+when the main domain is initialized. A main reset clears the ``clk`` side,
+which then sees the request still raised and performs it again after
+initialization. An APB reset clears the ``pclk`` side, which starts no new
+access until the acknowledge of the old one has fallen.
+
+Latency budget
+~~~~~~~~~~~~~~
+
+Cycles from a beat accepted at ``burst_*`` to its request in ``req_data``,
+for the south-most slice with no contention:
+
+=====================================  ======
+stage                                  cycles
+=====================================  ======
+input register and extractor           4
+hub                                    1
+spine, two row pairs                   2
+slice input register and issue         2
+bank read, modify and write            2
+list insert                            1
+head into the slice's own ``cand_out`` 1
+chain hops through three slices        3
+column merge and output register       1
+total (limit 20)                       17
+=====================================  ======
+
+Slices 0 and 1 pass one spine register and no or fewer chain hops, so they
+are faster. The testbench measures the figure on every slice.
+
+Sizes
+-----
+
+============================  ============  ==================================
+item                          size          reason
+============================  ============  ==================================
+slice input buffer            8 records     credit loop of 7 cycles
+record credits per slice      8             equal to the buffer
+re-insert queue               4 flows       overflow falls back to the sweep
+chain buffer                  2             arriving and stalled candidate
+age stamp                     10 bits / 16  orders 8,192 cycles
+grant count                   8 bits        fewer than 256 unacknowledged
+candidate list                16 entries    set from the cell count (8 to 24)
+============================  ============  ==================================
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+The spine edge is the east edge of an unflipped slice. The four banks stand
+in one column on the west edge, flipped so their pins face east. The two
+configuration macros stand in a second column at about 40% of the width,
+pins east, centred vertically, so bank results reach the list through the
+gaps above and below them. The list, the chain stage and the spine
+interface fill the strip along the spine edge. Pins run along the spine edge
+from south to north as ``cand_in_*``, ``cfg_*``, ``upd_*``, ``clk`` at
+mid-height, then ``cand_out_*``. The first outline is about 68 um by 140 um,
+sized for 54% utilization with scan flops and taps in. Pins are on M4, the
+slice routes on M1 to M5, and its supply pins are M5 straps.
+
+Top
+~~~
+
+Two columns of four slices, the west column in R0 and the east column in MY,
+with 6 um channels between rows and a spine of about 30 um. A band of about
+25 um along the north edge holds the extractor, hub, merge and APB bridge.
+The north edge carries, from west to east, the test ports, the burst
+receiver's ports, ``clk`` at the spine centre, the grant and request ports
+and APB, each bus in ascending bit order. The first die is about 175 um by
+610 um, and the top routes signals on M1 to M7.
+
+Clocking
+--------
+
+A scripted H-tree runs from ``clk`` at the north edge down the spine on M7 to
+the middle of the columns, splits to the row pairs and then to each row, and
+ends at a tap buffer in the spine beside each slice's ``clk`` pin, with M6
+stubs. The eight tap arrivals lie within 20 ps. Insertion from ``clk`` to any
+flop is at most 595 ps, split as about 300 ps to the taps and at most 250 ps
+inside a slice. Each row-pair branch drives a local tree for its spine
+registers, and a branch from the root drives the north band. The merge and
+the flops on the ``cand_out`` links of slices 0 and 4 hang on the row 0
+branch. Skew across both levels is at most 100 ps.
+
+The chain links are flop to flop between slices on different taps. The link
+between rows 1 and 2 shares about 170 ps of the 300 ps of tree, so OCV takes
+about 40 ps of its hold margin. Each slice takes a fixed hold budget on
+``cand_in_*``, ``cand_in_hint_*`` and ``cand_out_ready`` that covers the worst
+link at both corners, and fixes hold inside itself. Scan segments on
+different taps are joined through lockup latches.
+
+The macros need 50 ps of hold on every input. Their clock pins are taken from
+a point of the slice tree a little ahead of the register leaves, and delay
+cells cover the rest, so hold buffers stay under 10% of cell area.
+
+Scan
+----
+
+Flops are swapped to ``SDFHx1`` by an odb script and stitched by placement.
+Each slice has four chains. At the top, chain ``s`` (0 to 7) runs through
+slice ``s``'s four chains and a share of the top's own ``clk`` flops, and
+chain 8 holds the ``pclk`` flops. No chain ends on a synchronizer's first
+stage.
+
+Power
+-----
+
+The slice has M1 and M2 rails and straps up to M5. The top adds M6 and M7
+straps and an M8 and M9 mesh fed at bump positions, and joins the slices' M5
+straps from M6. The 3% static drop limit is shared as 1% in the slice and 2%
+in the top. Each bank counts 1.2 mW and each configuration macro 0.6 mW.
