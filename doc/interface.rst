@@ -230,14 +230,22 @@ intermediate value would have been clamped.
   ``min(B0 + B1, 4,194,303)``. A piggyback then a queue depth gives the queue
   depth. A queue depth then a piggyback gives a queue depth of
   ``min(Q + B, 4,194,303)``. Two queue depths give the second. Lane 0 comes
-  first.
-* A request and a grant in one operation: the request applies first and the
-  grant second, computed in full width and clamped once, so
-  ``D = clamp(D + B - G)`` or ``D = clamp(Q - G)``.
+  first, and the type kept is that of the later record.
+* A request and the grants of its flow that meet it in the slice: the
+  request applies first and the grants second, computed in full width and
+  clamped once, so ``D = clamp(D + B - G)`` or ``D = clamp(Q - G)`` with
+  ``G`` the sum of the grant bytes (at most 4,194,303) and ``N`` advanced by
+  the number of grants.
 
 Events of one flow are applied in port order within each port: records in
-burst order, grants in grant order. The order between a record and a grant
-that reach the block within 24 cycles of each other is free. The scheduler
+burst order, grants in grant order. Between a record and a grant of one flow
+the slice applies them in the order they reach it, and a grant that reaches
+the slice while a record of its flow waits there is applied after that
+record. A record takes longer to reach its slice than a grant, and waits in
+the hub while its slice has no credit. So a grant accepted at the port
+after a record's beat may be applied first when fewer than 24 cycles with
+``burst_ready`` high lie between the beat and the grant. Otherwise the
+record is applied first. The scheduler
 uses the applied-grant count to discount grants that a request has not seen,
 and must keep fewer than 256 grants of one flow unacknowledged, counting a
 grant as acknowledged once a request with a count that includes it has been
@@ -267,8 +275,10 @@ When a request is made
 
 Each request record therefore yields at least one request, and requests for
 one flow that wait in a list at the same time merge into one. Once the block
-is idle, the last request of every flow with outstanding bytes carries its
-current bytes and count, or is a clipped request waiting for its grant.
+is idle, take for every flow with outstanding bytes its last request and the
+grants applied after it (those beyond its count). Either the request is
+clipped and waits for its grant, or its bytes less those grants equal the
+flow's current outstanding bytes.
 
 Ordering
 ~~~~~~~~
@@ -278,10 +288,12 @@ request is the time its flow entered its slice's list. Exceptions:
 
 * Age is kept as a 10-bit stamp that advances every 16 cycles. Between
   requests inserted more than 8,192 cycles apart the age order is free.
-* A request waiting behind a worse one in a chain link raises the worse one
-  to its own priority (see the chain rules in the specification), so a worse
-  request may leave first. A request of the highest waiting priority leaves
-  within 16 cycles once the output is free, whatever the other traffic.
+* A request waiting behind worse ones in its column raises them to its own
+  priority (see the chain rules in the specification), so worse requests
+  may leave first. A request of the highest waiting priority leaves within
+  32 cycles once it is at the head of its slice's list and ``req_ready``
+  stays high, whatever the other traffic, because at most 26 candidates can
+  stand between a list head and the output and they drain at one a cycle.
 * Between equal priority and stamp the order is free.
 
 Initialization and reset
@@ -351,8 +363,9 @@ Sweep bound
 The sweep visits every flow of a slice within 2,048 cycles plus four cycles
 for each grant that takes the bank it needs in one of its reserved cycles.
 A request it finds leaves its list at its priority as above. A grant that
-re-inserts a flow does so within 24 cycles under any traffic, or leaves it
-to the sweep when four re-inserts are already waiting.
+re-inserts a flow does so within 24 cycles unless grants keep taking the
+flow's bank, or leaves it to the sweep when four re-inserts are already
+waiting.
 
 APB registers
 -------------

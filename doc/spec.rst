@@ -86,7 +86,12 @@ Slice update unit
 
 The slice registers its ports in an input stage. Two records of one cycle
 for the same flow are combined there into one entry (interface note), and
-records enter an 8-entry input buffer in lane order.
+records enter an 8-entry input buffer in lane order. A grant whose flow
+matches a record waiting in the buffer, or in the input stage, is folded
+into the youngest such record instead of issuing: the entry then carries
+the grant bytes and grant count it must apply after its own update, and
+issues as one combined operation. Grants therefore never overtake an
+earlier record of their flow inside the slice.
 
 The bank of a local flow is ``flow[1:0]`` and its word address
 ``flow[8:2]``, so consecutive flows fall in different banks. Each cycle the
@@ -198,7 +203,7 @@ Best means higher priority, then older stamp (a stamp ``a`` is older than
 older buffered candidate, then the newer one, then the arriving candidate,
 then the list head.
 
-When the buffer is full, both buffered candidates compete with priority
+Buffered and arriving candidates compete with priority
 ``max(own priority, cand_in_hint_prio)``, so a candidate of high priority
 behind the link is not held back by the local head. ``cand_out_hint_*`` is
 registered and gives the best priority of the list head, the buffer and

@@ -1,0 +1,54 @@
+# DESIGN
+set design rqa_slice
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set sdc_file constraints/rqa_slice.sdc
+set clock_period_ps 1176.5
+
+# LIBRARIES
+set cell_vts {RVT LVT SLVT}            ;# the first gives flops, ties and taps
+set primary_suffix [vt_suffix [lindex $cell_vts 0]]
+set macro_masters {fakeregfile_128x64 fakeram7_256x32}
+set timing_corners {ss SS ff FF}
+
+# DFFHQx4 has no scan twin, and no scan flop has an asynchronous reset.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*}
+
+# SYNTHESIS
+# Synthesis maps to RVT and LVT only. SLVT is left to timing repair, where a path needs it.
+set synth_vts {RVT LVT}
+set synth_dont_use [concat $dont_use_cells {SDF*}]
+set synth_corner SS
+set synth_flatten 1
+set synth_noabc 1
+set synth_abc_script $::env(FLOW_HOME)/scripts/abc_speed.script
+
+# FLOORPLAN
+set die_area {0 0 74.52 140.4}
+set core_area {0.81 0.81 73.71 139.59}
+set bank_master fakeregfile_128x64
+set config_master fakeram7_256x32
+set config_column_position 0.40        ;# macro centre, as a share of the core width
+set macro_halo {1.08 0.54}             ;# x and y keep-out around each macro
+set tap_distance 25
+
+# PINS
+set pin_layer M4
+set pin_pitch 0.288
+set pins_south_of_clock {cand_in_* {cfg_* init_done} {upd_* rst_n}}
+set pins_north_of_clock {cand_out_*}
+set pins_north_end {slice_id* test_mode scan_en scan_in* scan_out*}
+
+# POWER GRID
+set supply_top_layer M5
+
+# PLACEMENT
+set place_density 0.64
+set place_max_fanout 24
+set place_repair_timing 1
+set min_routing_layer M2
+set max_routing_layer M5
+
+# SCAN
+set scan_chains 4
+set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3}
+set scan_strip_height 8.1              ;# 30 rows

@@ -1,0 +1,77 @@
+# DESIGN
+set design_name rqa_top
+set slice_master rqa_slice
+set build_dir [expr {[info exists ::env(TOP_BUILD)] ? $::env(TOP_BUILD) : "build/rqa_top"}]
+set slice_views [expr {[info exists ::env(SLICE_VIEWS)] ? $::env(SLICE_VIEWS) : "$build_dir/slice"}]
+set thread_count [expr {[info exists ::env(NUM_CORES)] ? min($::env(NUM_CORES), 4) : 4}]
+
+# PLATFORM
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set vt_flavours {L R SL}
+set cell_lefs {}
+foreach vt $vt_flavours {
+    lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach corner {SS TT FF} {
+    set cell_libs($corner) {}
+    foreach vt $vt_flavours {
+        foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} {
+            lappend cell_libs($corner) $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_$release
+        }
+    }
+}
+set sram_libs [lmap name {fakeregfile_128x64 fakeram7_256x32} { string cat $platform_dir/lib/NLDM/$name.lib }]
+set rc_script $platform_dir/setRC.tcl
+set tracks_script $platform_dir/openRoad/make_tracks.tcl
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_R
+
+# SYNTHESIS
+# Flops, ties and buffers are LVT. abc takes RVT or SLVT cells where they are faster.
+set synth_flop_lib [lsearch -inline $cell_libs(SS) *SEQ_LVT_SS*]
+set synth_period_ps 1176
+# The x4 flops have no scan twin. The reset synchronizers keep DFFASRHQNx1, the design's only asynchronous reset.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*}
+set tie_high {TIEHIx1_ASAP7_75t_L H}
+set tie_low {TIELOx1_ASAP7_75t_L L}
+set buffer_cell {BUFx2_ASAP7_75t_L A Y}
+
+# FLOORPLAN
+set edge_margin 4.5
+set spine_width 30.0
+set row_channel 6.0
+set band_height 25.0
+set core_margin 1.08
+set slice_halo 1.08
+set tap_distance 25
+set pin_layer M5
+set pin_depth 0.5
+# North edge pins from west to east, each bus in ascending bit order. clk stands alone at the spine centre.
+set pins_west_of_clk {
+    scan_en test_mode scan_in scan_out
+    burst_valid burst_ready burst_data burst_flow burst_sop burst_eop burst_empty
+    rst_n
+}
+set pins_east_of_clk {
+    grant_valid grant_flow grant_bytes grant_ready
+    req_valid req_ready req_data
+    pclk presetn apb_psel apb_penable apb_pwrite apb_paddr apb_pwdata apb_prdata apb_pready apb_pslverr
+}
+# Spine register banks by column and row pair
+set spine_banks {
+    west 0 {g_spine\[0\].u_spine.pair0_*}
+    west 1 {g_spine\[0\].u_spine.pair1_*}
+    east 0 {g_spine\[1\].u_spine.pair0_*}
+    east 1 {g_spine\[1\].u_spine.pair1_*}
+}
+set spine_bank_height 20.0
+
+# PLACEMENT
+set place_density 0.55
+
+# CLOCK
+set htree_buffer BUFx16f_ASAP7_75t_L
+set tap_buffer BUFx12f_ASAP7_75t_L
+set merge_pattern u_merge.*
+set tap_spread_limit_ps 20.0

@@ -1,0 +1,182 @@
+// Issue stage that starts one grant operation and one request or sweep read a cycle.
+module rqa_slice_issue (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             init_done,
+
+  input  logic             head_valid,
+  input  logic [8:0]       head_flow,
+  input  logic [21:0]      head_bytes,
+  input  logic             head_type,
+  input  logic             match_valid,
+  input  logic [21:0]      match_bytes,
+  input  logic             match_type,
+  output logic             take,
+  output logic             take_match,
+
+  input  logic             grant_valid,
+  input  logic [8:0]       grant_flow,
+  input  logic [21:0]      grant_bytes,
+
+  input  logic             sweep_valid,
+  input  logic [8:0]       sweep_flow,
+  output logic             sweep_take,
+
+  input  logic             apb_waiting_valid,
+  input  logic             apb_waiting_macro,
+  input  logic             apb_new_valid,
+  input  logic             apb_new_macro,
+  output logic             cfg_read_valid,
+  output logic [8:0]       cfg_read_flow,
+
+  output logic [3:0]       bank_valid,
+  output logic [3:0]       bank_write,
+  output logic [3:0]       bank_grant,
+  output logic [3:0]       bank_request,
+  output logic [3:0]       bank_replace,
+  output logic [3:0]       bank_type,
+  output logic [3:0][6:0]  bank_address,
+  output logic [3:0][22:0] bank_operand,
+
+  output logic             modify_insert_valid,
+  output logic             modify_insert_request,
+  output logic [8:0]       modify_insert_flow,
+  output logic             modify_grant_valid,
+  output logic [8:0]       modify_grant_flow
+);
+
+  // RESERVED CYCLE
+  logic [1:0] phase_q;
+  logic       reserved;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      phase_q <= 2'd0;
+    end else if (init_done) begin
+      phase_q <= phase_q + 2'd1;
+    end
+  end
+
+  assign reserved = (phase_q == 2'd3);
+
+  // ARBITRATION
+  logic combined;
+  logic request_ready;
+  logic sweep_ready;
+  logic request_go;
+  logic sweep_go;
+
+  // A grant takes the oldest waiting record of its flow as one operation, request first, so
+  // that a record held up by a grant run is never overtaken by a later grant of its flow.
+  // It goes ahead of the sweep and yields only to an APB access that has waited.
+  assign combined = grant_valid
+                 && match_valid
+                 && !(apb_waiting_valid && (apb_waiting_macro == grant_flow[8]));
+
+  // The head request needs a bank free of the grant
+  assign request_ready = init_done
+                      && head_valid
+                      && (!grant_valid || (head_flow[1:0] != grant_flow[1:0]))
+                      && !(apb_waiting_valid && (apb_waiting_macro == head_flow[8]));
+
+  // A sweep read yields the configuration macro to any APB access
+  assign sweep_ready = init_done
+                    && sweep_valid
+                    && !(grant_valid && (sweep_flow[1:0] == grant_flow[1:0]))
+                    && !(apb_waiting_valid && (apb_waiting_macro == sweep_flow[8]))
+                    && !(apb_new_valid && (apb_new_macro == sweep_flow[8]));
+
+  assign sweep_go   = sweep_ready && !combined && (reserved || !request_ready);
+  assign request_go = request_ready && !combined && !sweep_go;
+  assign take       = combined || request_go;
+  assign take_match = combined;
+  assign sweep_take = sweep_go;
+
+  // OPERANDS
+  logic [22:0] head_operand;
+  logic [22:0] combined_operand;
+  logic [22:0] grant_operand;
+
+  // The grant is taken off before the bank cycle so that the bank adds once
+  assign head_operand     = {1'b0, head_bytes};
+  assign combined_operand = {1'b0, match_bytes} - {1'b0, grant_bytes};
+  assign grant_operand    = 23'd0 - {1'b0, grant_bytes};
+
+  // BANK OPERATIONS
+  logic       other_valid;
+  logic [8:0] other_flow;
+
+  assign other_valid = request_go || sweep_go;
+  assign other_flow  = sweep_go ? sweep_flow : head_flow;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      logic grant_here;
+      logic other_here;
+      grant_here    = grant_valid && (grant_flow[1:0] == 2'(b));
+      other_here    = other_valid && (other_flow[1:0] == 2'(b));
+      bank_valid[b] = grant_here || other_here;
+      bank_write[b] = grant_here || (other_here && request_go);
+      bank_grant[b] = grant_here;
+      if (grant_here) begin
+        bank_request[b] = combined;
+        bank_replace[b] = combined && match_type;
+        bank_type[b]    = match_type;
+        bank_address[b] = grant_flow[8:2];
+        bank_operand[b] = combined ? combined_operand : grant_operand;
+      end else begin
+        bank_request[b] = other_here && request_go;
+        bank_replace[b] = other_here && request_go && head_type;
+        bank_type[b]    = head_type;
+        bank_address[b] = other_flow[8:2];
+        bank_operand[b] = request_go ? head_operand : 23'd0;
+      end
+    end
+  end
+
+  // CONFIGURATION READ
+  assign cfg_read_valid = combined || request_go || sweep_go;
+
+  always_comb begin
+    if (combined) begin
+      cfg_read_flow = grant_flow;
+    end else if (request_go) begin
+      cfg_read_flow = head_flow;
+    end else begin
+      cfg_read_flow = sweep_flow;
+    end
+  end
+
+  // MODIFY STAGE
+  logic       modify_insert_valid_q;
+  logic       modify_insert_request_q;
+  logic [8:0] modify_insert_flow_q;
+  logic       modify_grant_valid_q;
+  logic [8:0] modify_grant_flow_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      modify_insert_valid_q <= 1'b0;
+      modify_grant_valid_q  <= 1'b0;
+    end else begin
+      modify_insert_valid_q <= cfg_read_valid;
+      modify_grant_valid_q  <= grant_valid && !combined;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    modify_insert_request_q <= combined || request_go;
+    modify_insert_flow_q    <= cfg_read_flow;
+    modify_grant_flow_q     <= grant_flow;
+  end
+
+  assign modify_insert_valid   = modify_insert_valid_q;
+  assign modify_insert_request = modify_insert_request_q;
+  assign modify_insert_flow    = modify_insert_flow_q;
+  assign modify_grant_valid    = modify_grant_valid_q;
+  assign modify_grant_flow     = modify_grant_flow_q;
+
+  // A sweep read never meets the grant in one bank
+  assert property (@(posedge clk) disable iff (!rst_n) !(sweep_go && grant_valid && (sweep_flow[1:0] == grant_flow[1:0])));
+
+endmodule

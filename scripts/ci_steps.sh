@@ -1,0 +1,41 @@
+#!/usr/bin/env bash
+set -u
+cd "$(dirname "$0")/.."
+
+jobs=4
+logs=build/ci
+mkdir -p "$logs"
+passed=0
+failed=0
+
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    if "$@" > "$logs/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS $name ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        echo "FAIL $name ($((SECONDS - start)) s), last lines of $logs/$name.log:"
+        tail -n 25 "$logs/$name.log" | sed 's/^/    /'
+    fi
+}
+
+# RTL AND BENCH
+step slice_design_bench signoff run signoff/rqa_slice.toml -j $jobs --only lock,design,bench --out build/signoff_ci_slice
+step top_design_bench signoff run signoff/rqa_top.toml -j $jobs --only lock,design,bench --out build/signoff_ci_top
+
+# SLICE THROUGH GLOBAL PLACEMENT
+step slice_place make slice-place NUM_CORES=$jobs
+step slice_early make slice-early
+step slice_floorplan_check make slice-check
+
+# TOP SYNTHESIS
+# The top's early run times the paths into the slices with views of the slice just placed.
+step top_abstract make top-abstract
+step top_synth make top-synth
+step top_early make top-early
+
+echo "$passed passed, $failed failed"
+test "$failed" -eq 0

@@ -1,0 +1,73 @@
+include = "signoff/rqa_top.limits.toml"
+design = "design.json"
+patience = 4
+
+[vars]
+slice_views = "build/rqa_top/slice"
+slice_gds = "build/rqa_slice/6_final.gds"
+
+[files]
+synth = "build/rqa_top/1_synth.v"
+odb = "build/rqa_top/6_final.odb"
+gds = "build/rqa_top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rqa_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rqa_top_shift.sdc"]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.588]
+output_ns = [0.0, 0.588]
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[macro]]
+name = "rqa_slice"
+lef = "$slice_views/rqa_slice.lef"
+gds = "$slice_gds"
+lib = { slow = "$slice_views/rqa_slice_SS.lib", typical = "$slice_views/rqa_slice_TT.lib", fast = "$slice_views/rqa_slice_FF.lib" }
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/models/fakeram7_256x32.v"]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "the main reset asserts asynchronously and is released through u_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+reason = "the APB reset asserts asynchronously and is released through u_apb_reset_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_slave.request_q", "u_apb_slave.write_q", "u_apb_slave.address_q", "u_apb_slave.wdata_q"]
+reason = "APB access into clk through the two-stage u_sync_access; the address and write data settle a full pclk cycle before the request level rises, and the access is decoded only after the synchronized request rises"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_target.acknowledge_q", "u_apb_target.busy_q", "u_apb_target.error_q", "u_apb_target.rdata_q"]
+reason = "APB response into pclk through the two-stage u_sync_response; the read data and error are loaded at least one clk cycle before the acknowledge level rises, and are taken only after the synchronized acknowledge rises"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops after synthesis, and the top's chains are stitched by placement through the slices' chains"

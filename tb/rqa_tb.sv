@@ -1,0 +1,1810 @@
+module rqa_tb;
+  import rqa_model_pkg::*;
+  import rqa_scheduler_pkg::*;
+
+  localparam int INIT_LIMIT = 300;
+  localparam int LATENCY_LIMIT = 20;
+  localparam int ORDER_BOUND = 16;
+  localparam int SWEEP_BOUND = 2048;
+  localparam int RECOVERY_BOUND = 40;
+  localparam int APB_TIMEOUT = 400;          // pclk cycles, covers a main reset and initialization
+  localparam int APB_BOUND = 9;              // pclk cycles of one access, setup phase included
+  localparam real WATCHDOG_NS = 60000.0;
+  localparam logic [31:0] ID_VALUE = 32'h5251_4101;
+
+  localparam logic [15:0] ADDRESS_ID = 16'h0000;
+  localparam logic [15:0] ADDRESS_STATUS = 16'h0004;
+  localparam logic [15:0] ADDRESS_BURSTS = 16'h0010;
+  localparam logic [15:0] ADDRESS_PIGGYBACKS = 16'h0014;
+  localparam logic [15:0] ADDRESS_DEPTHS = 16'h0018;
+  localparam logic [15:0] ADDRESS_HCS_ERRORS = 16'h001C;
+  localparam logic [15:0] ADDRESS_TRUNCATED = 16'h0020;
+  localparam logic [15:0] ADDRESS_GRANTS = 16'h0024;
+  localparam logic [15:0] ADDRESS_REQUESTS = 16'h0028;
+  localparam logic [15:0] ADDRESS_CONFIG = 16'h4000;
+
+  // CLOCKS
+  real period_ns;
+  logic clk;
+  logic pclk;
+  logic rst_n;
+  logic presetn;
+  int cycle;
+
+  initial begin
+    period_ns = 1.1765;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk = 1'b0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // pclk starts off the clk grid and its period is no multiple of clk, so the phase drifts.
+  initial begin
+    pclk = 1'b0;
+    #3.217;
+    forever #5.0 pclk = ~pclk;
+  end
+
+  initial cycle = 0;
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // DUT
+  logic scan_en;
+  logic test_mode;
+  logic [8:0] scan_in;
+  wire [8:0] scan_out;
+  logic burst_valid;
+  wire burst_ready;
+  logic [127:0] burst_data;
+  logic [11:0] burst_flow;
+  logic burst_sop;
+  logic burst_eop;
+  logic [3:0] burst_empty;
+  logic grant_valid;
+  logic [11:0] grant_flow;
+  logic [21:0] grant_bytes;
+  wire grant_ready;
+  wire req_valid;
+  logic req_ready;
+  wire [47:0] req_data;
+  logic apb_psel;
+  logic apb_penable;
+  logic apb_pwrite;
+  logic [15:0] apb_paddr;
+  logic [31:0] apb_pwdata;
+  wire [31:0] apb_prdata;
+  wire apb_pready;
+  wire apb_pslverr;
+
+  rqa_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .pclk(pclk),
+    .presetn(presetn),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .burst_valid(burst_valid),
+    .burst_ready(burst_ready),
+    .burst_data(burst_data),
+    .burst_flow(burst_flow),
+    .burst_sop(burst_sop),
+    .burst_eop(burst_eop),
+    .burst_empty(burst_empty),
+    .grant_valid(grant_valid),
+    .grant_flow(grant_flow),
+    .grant_bytes(grant_bytes),
+    .grant_ready(grant_ready),
+    .req_valid(req_valid),
+    .req_ready(req_ready),
+    .req_data(req_data),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr)
+  );
+
+  // BENCH STATE
+  typedef struct {
+    int flow;
+    int bytes;
+  } grant_t;
+
+  typedef struct {
+    int t;
+    logic [47:0] word;
+  } request_t;
+
+  string test_name;
+  demand_model model;
+  scheduler_model scheduler;
+  burst burst_queue[$];
+  grant_t grant_queue[$];
+  request_t request_log[$];
+  int last_request_at[int];
+  int errors;
+
+  bit port_hold;                             // main-domain drivers idle around a main reset
+  bit grant_hold;
+  bit judging;                               // outputs are checked once the first reset has acted
+  bit scheduler_on;
+  int ready_percent;
+  bit ready_low;
+  bit traffic_on;
+  int traffic_kind;
+  int flow_sequence;
+
+  int flood_flows[$];                        // grants offered during initialization go here when set
+  int beats_accepted;
+  int grants_taken;
+  int grants_ignored;
+  int requests_seen;
+  int last_activity;
+  bit window_on;
+  int window_beats;
+  int window_grants;
+  int window_requests;
+  int window_cycles;
+
+  initial begin
+    model = new();
+    scheduler = new();
+    errors = 0;
+    port_hold = 1'b1;
+    grant_hold = 1'b1;
+    judging = 1'b0;
+    scheduler_on = 1'b0;
+    ready_percent = 100;
+    ready_low = 1'b0;
+    traffic_on = 1'b0;
+    traffic_kind = 0;
+    flow_sequence = 0;
+    beats_accepted = 0;
+    grants_taken = 0;
+    grants_ignored = 0;
+    requests_seen = 0;
+    last_activity = 0;
+    window_on = 1'b0;
+    window_beats = 0;
+    window_grants = 0;
+    window_requests = 0;
+    window_cycles = 0;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    burst_valid = 1'b0;
+    burst_data = '0;
+    burst_flow = '0;
+    burst_sop = 1'b0;
+    burst_eop = 1'b0;
+    burst_empty = '0;
+    grant_valid = 1'b0;
+    grant_flow = '0;
+    grant_bytes = '0;
+    req_ready = 1'b0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = '0;
+    apb_pwdata = '0;
+  end
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 60)
+      $display("ERROR cycle %0d: %s", cycle, text);
+  endfunction
+
+  // BURST DRIVER
+  burst current;
+  int beat_index;
+  int gap_left;
+
+  function automatic void beat_accepted(burst item, int index, int t);
+    beats_accepted++;
+    last_activity = t;
+    if (window_on)
+      window_beats++;
+    if (index == item.beats() - 1)
+      item.last_cycle = t;
+    if (item.stray)
+      return;
+    if (index == 0) begin
+      model.bursts++;
+      item.accept_cycle = t;
+    end
+    foreach (item.records[r])
+      if (item.records[r].beat == index)
+        model.add_record(item.records[r].flow, item.records[r].depth, item.records[r].value, t);
+    if (index == item.beats() - 1)
+      model.add_counts(item);
+  endfunction
+
+  always @(posedge clk) begin
+    if (burst_valid && burst_ready && !port_hold) begin
+      beat_accepted(current, beat_index, cycle);
+      beat_index++;
+      if (beat_index == current.beats())
+        current = null;
+    end
+
+    if (port_hold) begin
+      burst_valid <= 1'b0;
+      current = null;
+    end else if (!burst_valid || burst_ready) begin
+      if (current == null && burst_queue.size() > 0) begin
+        current = burst_queue.pop_front();
+        beat_index = 0;
+        gap_left = current.gap;
+      end
+      if (current != null && gap_left > 0) begin
+        gap_left--;
+        burst_valid <= 1'b0;
+      end else if (current != null) begin
+        burst_valid <= 1'b1;
+        burst_data <= current.beat(beat_index);
+        burst_flow <= beat_index == 0 ? 12'(current.flow) : 12'($urandom_range(4095));
+        burst_sop <= beat_index == 0 && !current.stray;
+        burst_eop <= beat_index == current.beats() - 1;
+        burst_empty <= beat_index == current.beats() - 1 ? current.empty() : 4'($urandom_range(15));
+      end else begin
+        burst_valid <= 1'b0;
+      end
+    end
+  end
+
+  // GRANT DRIVER
+  always @(posedge clk) begin
+    if (grant_valid && !grant_hold) begin
+      if (grant_ready) begin
+        model.add_grant(grant_flow, grant_bytes, cycle);
+        grants_taken++;
+        last_activity = cycle;
+        if (window_on)
+          window_grants++;
+      end else begin
+        grants_ignored++;
+      end
+    end
+
+    scheduler.now = cycle;
+    if (grant_hold) begin
+      grant_valid <= 1'b0;
+    end else if (grant_queue.size() > 0) begin
+      grant_t item;
+      item = grant_queue.pop_front();
+      scheduler.note_grant(item.flow, item.bytes);
+      grant_valid <= 1'b1;
+      grant_flow <= 12'(item.flow);
+      grant_bytes <= 22'(item.bytes);
+    end else begin
+      int flow;
+      int bytes;
+      if (scheduler_on && scheduler.next_grant(flow, bytes)) begin
+        grant_valid <= 1'b1;
+        grant_flow <= 12'(flow);
+        grant_bytes <= 22'(bytes);
+      end else begin
+        grant_valid <= 1'b0;
+        grant_flow <= 12'($urandom_range(4095));
+        grant_bytes <= 22'($urandom_range(4194303));
+      end
+    end
+  end
+
+  // REQUEST PORT
+  bit request_waiting;
+  logic [47:0] request_held;
+
+  always @(posedge clk) begin
+    if (port_hold)
+      req_ready <= 1'b0;
+    else if (ready_low)
+      req_ready <= 1'b0;
+    else
+      req_ready <= $urandom_range(99) < ready_percent;
+  end
+
+  always @(posedge clk) begin
+    if (judging && !port_hold && request_waiting && !(req_valid && req_data == request_held))
+      fail($sformatf("req_data left or changed while req_ready was low: held %s, now valid=%0d %s",
+                     model.show_word(request_held), req_valid, model.show_word(req_data)));
+    request_waiting = req_valid && !req_ready && !port_hold;
+    request_held = req_data;
+
+    if (judging && !port_hold && req_valid && req_ready) begin
+      string reason;
+      request_t entry;
+      requests_seen++;
+      last_activity = cycle;
+      if (window_on)
+        window_requests++;
+      entry.t = cycle;
+      entry.word = req_data;
+      request_log.push_back(entry);
+      last_request_at[int'(req_data[47:36])] = cycle;
+      if (!model.check_request(req_data, cycle, reason))
+        fail(reason);
+      scheduler.on_request(req_data[47:36], req_data[35:14], req_data[7:0], cycle);
+    end
+
+    if (window_on)
+      window_cycles++;
+  end
+
+  // OUTPUT CHECKS
+  always @(posedge clk)
+    if (judging && rst_n && $isunknown({burst_ready, grant_ready, req_valid}))
+      fail("unknown value on burst_ready, grant_ready or req_valid");
+
+  always @(posedge pclk)
+    if (judging && presetn && rst_n && $isunknown({apb_pready, apb_pslverr}))
+      fail("unknown value on apb_pready or apb_pslverr");
+
+  always @(posedge pclk)
+    if (judging && !presetn && apb_pready)
+      fail("apb_pready high during the APB reset");
+
+  // APB MASTER
+  int apb_latency;
+  bit apb_aborted;
+  bit apb_busy;
+  realtime apb_done_time;
+
+  task automatic apb_access(input bit write, input logic [15:0] address, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit slverr);
+    apb_busy = 1'b1;
+    apb_aborted = 1'b0;
+    rdata = '0;
+    slverr = 1'b0;
+    @(posedge pclk);
+    apb_psel <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_pwrite <= write;
+    apb_paddr <= address;
+    apb_pwdata <= wdata;
+    @(posedge pclk);
+    apb_penable <= 1'b1;
+    apb_latency = 1;
+    forever begin
+      @(posedge pclk);
+      apb_latency++;
+      if (!presetn) begin
+        apb_aborted = 1'b1;
+        break;
+      end
+      if (apb_penable && apb_pready) begin
+        rdata = apb_prdata;
+        slverr = apb_pslverr;
+        break;
+      end
+      if (apb_latency > APB_TIMEOUT) begin
+        fail($sformatf("APB access to 0x%04h never completed", address));
+        break;
+      end
+    end
+    apb_psel <= 1'b0;
+    apb_penable <= 1'b0;
+    apb_done_time = $realtime;
+    apb_busy = 1'b0;
+  endtask
+
+  task automatic apb_write(input logic [15:0] address, input logic [31:0] wdata, output bit slverr);
+    logic [31:0] unused;
+    apb_access(1'b1, address, wdata, unused, slverr);
+  endtask
+
+  task automatic apb_read(input logic [15:0] address, output logic [31:0] rdata, output bit slverr);
+    apb_access(1'b0, address, 32'($urandom), rdata, slverr);
+  endtask
+
+  function automatic logic [15:0] config_address(int flow);
+    return 16'(ADDRESS_CONFIG + 4 * flow);
+  endfunction
+
+  // Bits outside the fields carry junk, because they must read back as zero.
+  function automatic logic [31:0] config_word(int priority_value, int limit);
+    logic [31:0] word;
+    word = 32'($urandom);
+    word[27:24] = 4'(priority_value);
+    word[21:0] = 22'(limit);
+    return word;
+  endfunction
+
+  task automatic config_write(int flow, int priority_value, int limit);
+    bit slverr;
+    apb_write(config_address(flow), config_word(priority_value, limit), slverr);
+    if (slverr || apb_aborted)
+      fail($sformatf("configuration write to flow %0d failed", flow));
+    model.set_config(flow, priority_value, limit);
+  endtask
+
+  task automatic config_check(int flow);
+    logic [31:0] value;
+    logic [31:0] expected;
+    bit slverr;
+    apb_read(config_address(flow), value, slverr);
+    expected = {4'h0, 4'(model.priority_of[flow]), 2'b00, 22'(model.limit_of[flow])};
+    if (slverr || value != expected)
+      fail($sformatf("CFG[%0d] read 0x%08h slverr %0d, expected 0x%08h", flow, value, slverr, expected));
+  endtask
+
+  task automatic register_check(logic [15:0] address, int expected, string name);
+    logic [31:0] value;
+    bit slverr;
+    apb_read(address, value, slverr);
+    if (slverr || value != 32'(expected))
+      fail($sformatf("%s read %0d slverr %0d, expected %0d", name, value, slverr, expected));
+  endtask
+
+  task automatic counters_check();
+    $display("counters: bursts %0d piggyback %0d depth %0d hcs %0d truncated %0d grants %0d requests %0d", model.bursts,
+             model.piggyback_records, model.depth_records, model.hcs_errors, model.truncated, model.grants, model.requests);
+    register_check(ADDRESS_BURSTS, model.bursts, "BURST_COUNT");
+    register_check(ADDRESS_PIGGYBACKS, model.piggyback_records, "PB_COUNT");
+    register_check(ADDRESS_DEPTHS, model.depth_records, "QD_COUNT");
+    register_check(ADDRESS_HCS_ERRORS, model.hcs_errors, "HCS_ERR_COUNT");
+    register_check(ADDRESS_TRUNCATED, model.truncated, "TRUNC_COUNT");
+    register_check(ADDRESS_GRANTS, model.grants, "GRANT_COUNT");
+    register_check(ADDRESS_REQUESTS, model.requests, "REQ_COUNT");
+  endtask
+
+  // BURST MAKERS
+  function automatic int local_flow(int slice, int index);
+    return slice * 512 + (index & 511);
+  endfunction
+
+  // Flows that a run checks by hand are kept out of the background traffic.
+  bit reserved[int];
+
+  function automatic int spread_flow();
+    int flow;
+    do begin
+      flow_sequence++;
+      flow = (flow_sequence * 1373) & 4095;
+    end while (reserved.exists(flow));
+    return flow;
+  endfunction
+
+  // A function call given as a constructor argument arrives as zero under Verilator, so the flow is set afterwards.
+  function automatic burst new_burst(int flow);
+    burst item;
+    item = new();
+    item.flow = flow;
+    return item;
+  endfunction
+
+  function automatic burst single_burst(int flow, int piggyback, int depth_flow = -1, int depth = 0, int gap = 0);
+    burst item;
+    item = new_burst(flow);
+    item.segment_header(depth_flow >= 0, 0, piggyback);
+    if (depth_flow >= 0)
+      item.depth_frame(depth_flow, depth);
+    item.gap = gap;
+    item.parse();
+    return item;
+  endfunction
+
+  function automatic burst workload_burst();
+    burst item;
+    int pick;
+    pick = $urandom_range(99);
+    item = new_burst(spread_flow());
+    if (pick < 30) begin
+      item.segment_header(1'b1, 0, $urandom_range(64, 16000));
+      item.depth_frame(spread_flow(), $urandom_range(1, 40000));
+    end else if (pick < 55) begin
+      item.segment_header(1'b1, 0, $urandom_range(64, 16000));
+      item.generic_header(2);
+      item.payload(2);
+    end else if (pick < 80) begin
+      item.segment_header(1'b0, 0, $urandom_range(64, 16000));
+      item.payload(8);
+    end else begin
+      item.segment_header(1'b1, 0, $urandom_range(64, 16000));
+      item.generic_header(10);
+      item.payload(10);
+      item.depth_frame(spread_flow(), $urandom_range(1, 40000));
+      item.generic_header(18);
+      item.payload(18);
+      item.depth_frame(spread_flow(), $urandom_range(1, 40000));
+    end
+    item.parse();
+    return item;
+  endfunction
+
+  // TRAFFIC GENERATOR
+  localparam int TRAFFIC_WORKLOAD = 0;
+  localparam int TRAFFIC_LIGHT = 1;
+
+  function automatic burst traffic_burst();
+    burst item;
+    case (traffic_kind)
+      TRAFFIC_LIGHT: begin
+        item = single_burst(spread_flow(), $urandom_range(64, 9000));
+        item.gap = $urandom_range(0, 3);
+      end
+      default: item = workload_burst();
+    endcase
+    return item;
+  endfunction
+
+  initial begin
+    forever begin
+      @(posedge clk);
+      if (traffic_on && burst_queue.size() < 4)
+        burst_queue.push_back(traffic_burst());
+    end
+  end
+
+  // WAITING
+  task automatic cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_accepted(burst item, int limit = 400);
+    int start;
+    start = cycle;
+    while (item.accept_cycle < 0 && cycle - start < limit)
+      @(posedge clk);
+    if (item.accept_cycle < 0)
+      fail($sformatf("burst for flow %0d not accepted within %0d cycles", item.flow, limit));
+  endtask
+
+  task automatic wait_sent(burst item, int limit = 400);
+    int start;
+    start = cycle;
+    while (item.last_cycle < 0 && cycle - start < limit)
+      @(posedge clk);
+    if (item.last_cycle < 0)
+      fail($sformatf("burst for flow %0d not sent within %0d cycles", item.flow, limit));
+  endtask
+
+  // first request since a cycle
+  task automatic wait_request(int flow, int since, int limit, output int seen);
+    int start;
+    start = cycle;
+    seen = -1;
+    while (cycle - start <= limit) begin
+      if (last_request_at.exists(flow) && last_request_at[flow] >= since) begin
+        seen = first_request(flow, since);
+        return;
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  function automatic int first_request(int flow, int since);
+    int found;
+    found = -1;
+    for (int i = request_log.size() - 1; i >= 0 && request_log[i].t >= since; i--)
+      if (request_log[i].word[47:36] == flow)
+        found = request_log[i].t;
+    return found;
+  endfunction
+
+  function automatic int requests_of(int flow, int since, ref request_t found[$]);
+    found.delete();
+    foreach (request_log[i])
+      if (request_log[i].t >= since && request_log[i].word[47:36] == flow)
+        found.push_back(request_log[i]);
+    return found.size();
+  endfunction
+
+  // quiet ports
+  task automatic settle(int quiet = 64, int limit = 4000);
+    int start;
+    traffic_on = 1'b0;
+    start = cycle;
+    while ((burst_queue.size() > 0 || current != null || grant_queue.size() > 0 || burst_valid || grant_valid ||
+            cycle - last_activity < quiet) && cycle - start < limit)
+      @(posedge clk);
+  endtask
+
+  // RESETS
+  int init_cycles;
+  realtime init_done_time;
+
+  // Grants of one byte to flows that carry traffic afterwards, so any that is applied shows in their counts.
+  function automatic grant_t flood_grant();
+    grant_t item;
+    item.flow = flood_flows.size() > 0 ? flood_flows[$urandom_range(flood_flows.size() - 1)] : spread_flow();
+    item.bytes = 1;
+    return item;
+  endfunction
+
+  // Ports are low from the second edge after rst_n falls, since the first edge applies the synchronous reset.
+  // The first burst is offered in the first cycle after the reset ends.
+  task automatic main_reset(int hold, bit flood_grants, burst first_burst = null);
+    @(negedge clk);
+    port_hold = 1'b1;
+    grant_hold = 1'b1;
+    traffic_on = 1'b0;
+    @(posedge clk);
+    #(period_ns / 4.0);
+    rst_n = 1'b0;
+    model.reset();
+    scheduler.reset();
+    burst_queue.delete();
+    grant_queue.delete();
+    request_log.delete();
+    last_request_at.delete();
+    @(posedge clk);
+    grant_hold = !flood_grants;
+    repeat (hold) begin
+      @(posedge clk);
+      if (grant_hold == 1'b0 && grant_queue.size() < 2)
+        grant_queue.push_back(flood_grant());
+      if (burst_ready || req_valid || grant_ready)
+        fail($sformatf("during main reset burst_ready=%0d req_valid=%0d grant_ready=%0d", burst_ready, req_valid, grant_ready));
+    end
+    @(negedge clk);
+    if (first_burst != null)
+      burst_queue.push_back(first_burst);
+    rst_n = 1'b1;
+    port_hold = 1'b0;
+    grant_hold = 1'b0;
+    initialization(flood_grants);
+  endtask
+
+  task automatic initialization(bit flood_grants);
+    init_cycles = 0;
+    forever begin
+      @(posedge clk);
+      init_cycles++;
+      if (grant_ready)
+        break;
+      if (flood_grants && grant_queue.size() < 2)
+        grant_queue.push_back(flood_grant());
+      if (burst_ready || req_valid)
+        fail($sformatf("during initialization burst_ready=%0d req_valid=%0d grant_ready=%0d", burst_ready, req_valid, grant_ready));
+      if (init_cycles > INIT_LIMIT + 20) begin
+        fail("initialization never finished");
+        break;
+      end
+    end
+    init_done_time = $realtime;
+    if (init_cycles > INIT_LIMIT)
+      fail($sformatf("initialization took %0d cycles, limit %0d", init_cycles, INIT_LIMIT));
+    $display("initialization %0d cycles", init_cycles);
+  endtask
+
+  task automatic first_reset();
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    repeat (10) @(posedge clk);
+    @(negedge pclk);
+    presetn = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
+    port_hold = 1'b0;
+    grant_hold = 1'b0;
+    judging = 1'b1;
+    initialization(1'b0);
+  endtask
+
+  // END OF RUN
+  task automatic finish_run(int drain_limit = SWEEP_BOUND + 1024);
+    string reasons[$];
+    int start;
+    int left;
+    settle(64, 4000);
+    ready_low = 1'b0;
+    ready_percent = 100;
+    start = cycle;
+    left = 1;
+    while (cycle - start < drain_limit) begin
+      cycles(64);
+      if (cycle - last_activity >= 64 && scheduler.waiting() == 0 || !scheduler_on && cycle - last_activity >= 64) begin
+        left = model.unsettled(1'b0, reasons);
+        if (left == 0)
+          break;
+      end
+    end
+    left = model.unsettled(1'b1, reasons);
+    foreach (reasons[i])
+      fail(reasons[i]);
+    if (left == 0)
+      $display("drained after %0d cycles, %0d flows settled", cycle - start, model.flows.size());
+    counters_check();
+  endtask
+
+  // RUNS
+  task automatic run_workload();
+    localparam int WARMUP = 300;
+    localparam int WINDOW = 6000;
+    logic [31:0] value;
+    bit slverr;
+    traffic_kind = TRAFFIC_WORKLOAD;
+    traffic_on = 1'b1;
+    ready_percent = 100;
+    cycles(WARMUP);
+    scheduler_on = 1'b1;
+    cycles(300);
+
+    window_on = 1'b1;
+    fork
+      cycles(WINDOW);
+      begin
+        for (int i = 0; i < 8; i++) begin
+          cycles(600);
+          apb_read(i[0] ? ADDRESS_REQUESTS : ADDRESS_BURSTS, value, slverr);
+        end
+      end
+    join
+    window_on = 1'b0;
+
+    $display("FIGURE burst_bits_per_cycle %0.3f", 128.0 * window_beats / window_cycles);
+    $display("FIGURE grants_per_cycle %0.3f", 1.0 * window_grants / window_cycles);
+    $display("FIGURE requests_per_cycle %0.3f", 1.0 * window_requests / window_cycles);
+    if (window_beats != window_cycles)
+      fail($sformatf("%0d beats in %0d cycles with a beat offered in every cycle", window_beats, window_cycles));
+    if (window_grants != window_cycles)
+      fail($sformatf("%0d grants in %0d cycles with a grant offered in every cycle", window_grants, window_cycles));
+    if (window_requests != window_cycles)
+      fail($sformatf("%0d requests in %0d cycles with req_ready high", window_requests, window_cycles));
+    finish_run();
+  endtask
+
+  task automatic run_latency();
+    int worst;
+    worst = 0;
+    for (int slice = 0; slice < 8; slice++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        burst item;
+        int flow;
+        int seen;
+        flow = local_flow(slice, 4 * (13 + 29 * bank) + bank);
+        if (bank == 3) begin
+          item = new_burst(local_flow((slice + 3) % 8, 400));
+          item.segment_header(1'b1, 0, 0);
+          item.depth_frame(flow, 2000 + slice);
+          item.parse();
+        end else begin
+          item = single_burst(flow, 1000 + 16 * slice + bank);
+        end
+        burst_queue.push_back(item);
+        wait_accepted(item);
+        wait_request(flow, item.accept_cycle, 100, seen);
+        if (seen < 0) begin
+          fail($sformatf("no request for flow %0d within 100 cycles", flow));
+        end else begin
+          $display("latency slice %0d bank %0d flow %0d: %0d cycles", slice, bank, flow, seen - item.accept_cycle);
+          if (seen - item.accept_cycle > worst)
+            worst = seen - item.accept_cycle;
+        end
+        cycles(24);
+      end
+    end
+    $display("FIGURE request_latency_cycles %0d", worst);
+    if (worst > LATENCY_LIMIT)
+      fail($sformatf("request latency %0d cycles, limit %0d", worst, LATENCY_LIMIT));
+    finish_run();
+  endtask
+
+  task automatic run_main_reset();
+    int flow_limited;
+    int flow_weighted;
+    int flow_pending;
+    int seen;
+    logic [31:0] value;
+    bit slverr;
+    bit write_done;
+    burst first_burst;
+    request_t found[$];
+    int configured[$];
+    int touched[$];
+    int ends[4];
+    flow_limited = local_flow(1, 40);
+    flow_weighted = local_flow(6, 77);
+    flow_pending = local_flow(3, 200);
+    reserved[flow_limited] = 1'b1;
+    reserved[flow_weighted] = 1'b1;
+    reserved[flow_pending] = 1'b1;
+    flood_flows = '{flow_limited, flow_weighted};
+
+    // traffic before the reset, and configuration at both ends of every macro
+    config_write(flow_limited, 9, 500);
+    config_write(flow_weighted, 3, 0);
+    ends = '{0, 255, 256, 511};
+    for (int slice = 0; slice < 8; slice++)
+      foreach (ends[i])
+        configured.push_back(local_flow(slice, ends[i]));
+    foreach (configured[i]) begin
+      reserved[configured[i]] = 1'b1;
+      config_write(configured[i], 1 + i % 15, 64 + i);
+      burst_queue.push_back(single_burst(configured[i], 3000 + i));
+    end
+    burst_queue.push_back(single_burst(flow_limited, 7000));
+    burst_queue.push_back(single_burst(flow_weighted, 9000));
+    traffic_kind = TRAFFIC_LIGHT;
+    traffic_on = 1'b1;
+    scheduler_on = 1'b1;
+    ready_percent = 70;
+    cycles(400);
+
+    // reset with a configuration write in flight
+    write_done = 1'b0;
+    fork
+      begin
+        apb_write(config_address(flow_pending), config_word(7, 1234), slverr);
+        write_done = 1'b1;
+      end
+    join_none
+    wait (apb_psel && apb_penable);
+    @(posedge clk);
+    if (write_done)
+      fail("configuration write finished before the reset, so the case was not made");
+    foreach (model.flows[flow])
+      if (model.flows[flow].records.size() > 0 && !reserved.exists(flow))
+        touched.push_back(flow);
+    first_burst = single_burst(flow_limited, 5000);
+    main_reset(20, 1'b1, first_burst);
+    while (!write_done)
+      @(posedge clk);
+    if (slverr || apb_aborted)
+      fail("configuration write across the main reset failed");
+    if (apb_done_time < init_done_time)
+      fail("configuration write finished before initialization");
+    model.set_config(flow_pending, 7, 1234);
+
+    // defaults and cleared counters
+    wait_request(flow_limited, 0, 200, seen);
+    if (seen < 0)
+      fail("no request after the reset for the burst offered in its first cycle");
+    else if (requests_of(flow_limited, 0, found) > 0 && (found[0].word[13:10] != 0 || found[0].word[8]))
+      fail($sformatf("first request after the reset not on the default configuration: %s", model.show_word(found[0].word)));
+    config_check(flow_limited);
+    config_check(flow_weighted);
+    config_check(flow_pending);
+    send(single_burst(flow_weighted, 2000));
+
+    // banks and configuration words were cleared, so old demand and settings never show
+    foreach (configured[i])
+      burst_queue.push_back(single_burst(configured[i], 100 + i));
+    foreach (touched[i])
+      if (i < 400)
+        burst_queue.push_back(single_burst(touched[i], 1 + i % 7));
+    settle();
+    counters_check();
+
+    // second reset, then an APB access in the first pclk cycle after it
+    traffic_on = 1'b1;
+    cycles(300);
+    fork
+      main_reset(12, 1'b1);
+      begin
+        wait (rst_n === 1'b0);
+        wait (rst_n === 1'b1);
+        apb_read(ADDRESS_STATUS, value, slverr);
+      end
+    join
+    while (apb_busy)
+      @(posedge clk);
+    if (slverr || value != 32'h1 || apb_done_time < init_done_time)
+      fail($sformatf("STATUS read across initialization returned 0x%08h slverr %0d", value, slverr));
+    config_check(flow_pending);
+    register_check(ADDRESS_ID, ID_VALUE, "ID");
+
+    traffic_on = 1'b1;
+    cycles(300);
+    finish_run();
+  endtask
+
+  task automatic run_apb_reset();
+    int flow_aborted;
+    int flow_after;
+    logic [31:0] value;
+    logic [31:0] word;
+    bit slverr;
+    flow_aborted = local_flow(2, 300);
+    flow_after = local_flow(5, 301);
+    reserved[flow_aborted] = 1'b1;
+    reserved[flow_after] = 1'b1;
+    traffic_kind = TRAFFIC_LIGHT;
+    traffic_on = 1'b1;
+    scheduler_on = 1'b1;
+    cycles(200);
+
+    // reset in the middle of a write
+    word = config_word(6, 4321);
+    fork
+      apb_write(config_address(flow_aborted), word, slverr);
+      begin
+        wait (apb_psel && apb_penable);
+        @(negedge pclk);
+        presetn = 1'b0;
+        repeat (4) @(negedge pclk);
+        presetn = 1'b1;
+      end
+    join
+    if (!apb_aborted)
+      fail("the write finished before the APB reset, so the case was not made");
+    config_write(flow_after, 11, 999);
+    config_check(flow_after);
+    apb_read(config_address(flow_aborted), value, slverr);
+    if (slverr || (value != 32'h0 && value != (word & 32'h0F3F_FFFF)))
+      fail($sformatf("CFG[%0d] after an abandoned write reads 0x%08h", flow_aborted, value));
+    model.set_config(flow_aborted, value[27:24], value[21:0]);
+
+    // reset in the middle of a read, traffic going on
+    cycles(100);
+    fork
+      apb_read(ADDRESS_BURSTS, value, slverr);
+      begin
+        wait (apb_psel && apb_penable);
+        @(negedge pclk);
+        @(negedge pclk);
+        presetn = 1'b0;
+        repeat (3) @(negedge pclk);
+        presetn = 1'b1;
+      end
+    join
+    register_check(ADDRESS_ID, ID_VALUE, "ID after the APB reset");
+    register_check(ADDRESS_STATUS, 1, "STATUS after the APB reset");
+    config_check(flow_after);
+    cycles(300);
+    finish_run();
+  endtask
+
+  task automatic run_headers();
+    burst item;
+    int flows[$];
+    logic [15:0] unmapped[$];
+    logic [31:0] value;
+    bit slverr;
+    for (int i = 0; i < 40; i++)
+      flows.push_back(local_flow(i % 8, 60 + 7 * i));
+
+    // good header, trailing bytes not parsed
+    item = new_burst(flows[0]);
+    item.segment_header(1'b0, 0, 1234);
+    item.depth_frame(flows[20], 777);
+    send(item);
+
+    // failing segment HCS
+    item = new_burst(flows[1]);
+    item.segment_header(1'b1, 0, 555, 1'b1);
+    item.depth_frame(flows[21], 888);
+    send(item);
+
+    // short bursts
+    item = new_burst(flows[2]);
+    item.payload(5);
+    send(item);
+    item = new_burst(flows[2]);
+    item.payload(1);
+    send(item);
+
+    // exactly one segment header
+    item = new_burst(flows[3]);
+    item.segment_header(1'b1, 0, 4321);
+    send(item);
+
+    // pointer past the end, and exactly at the end
+    item = new_burst(flows[4]);
+    item.segment_header(1'b1, 100, 99);
+    item.payload(8);
+    send(item);
+    item = new_burst(flows[5]);
+    item.segment_header(1'b1, 8, 98);
+    item.payload(8);
+    send(item);
+
+    // truncated queue-depth frame and generic header
+    item = new_burst(flows[6]);
+    item.segment_header(1'b1, 0, 321);
+    item.depth_frame(flows[22], 50);
+    repeat (3) void'(item.data.pop_back());
+    send(item);
+    item = new_burst(flows[7]);
+    item.segment_header(1'b1, 0, 322);
+    item.generic_header(0);
+    repeat (2) void'(item.data.pop_back());
+    send(item);
+
+    // LEN past the end, and a header ending on the last byte
+    item = new_burst(flows[8]);
+    item.segment_header(1'b1, 0, 323);
+    item.generic_header(100);
+    item.payload(10);
+    send(item);
+    item = new_burst(flows[9]);
+    item.segment_header(1'b1, 0, 324);
+    item.generic_header(2);
+    item.payload(2);
+    send(item);
+
+    // failing MAC HCS after a good frame
+    item = new_burst(flows[10]);
+    item.segment_header(1'b1, 0, 325);
+    item.depth_frame(flows[23], 1111);
+    item.depth_frame(flows[24], 2222, 1'b1);
+    item.depth_frame(flows[25], 3333);
+    send(item);
+    item = new_burst(flows[11]);
+    item.segment_header(1'b1, 0, 326);
+    item.generic_header(4, 1'b1);
+    item.payload(4);
+    send(item);
+
+    // zero piggyback, and a zero queue depth
+    item = new_burst(flows[12]);
+    item.segment_header(1'b1, 0, 0);
+    item.depth_frame(flows[26], 4444);
+    item.depth_frame(flows[27], 0);
+    send(item);
+
+    // frames straddling beats
+    item = new_burst(flows[13]);
+    item.segment_header(1'b1, 4, 327);
+    item.payload(4);
+    item.depth_frame(flows[28], 5555);
+    item.depth_frame(flows[29], 6666);
+    item.generic_header(0);
+    item.depth_frame(flows[30], 7777);
+    item.depth_frame(flows[31], 8888);
+    send(item);
+
+    // three headers starting in one beat
+    item = new_burst(flows[14]);
+    item.segment_header(1'b1, 8, 328);
+    item.payload(8);
+    item.generic_header(0);
+    item.depth_frame(flows[32], 1212);
+    item.generic_header(0);
+    item.depth_frame(flows[33], 1313);
+    item.generic_header(0);
+    item.generic_header(0);
+    item.generic_header(0);
+    item.depth_frame(flows[34], 1414);
+    send(item);
+    item = new_burst(flows[15]);
+    item.segment_header(1'b1, 0, 329);
+    repeat (10) item.generic_header(0);
+    item.depth_frame(flows[35], 1515);
+    send(item);
+
+    // a pointer over several beats
+    item = new_burst(flows[16]);
+    item.segment_header(1'b1, 56, 330);
+    item.payload(56);
+    item.depth_frame(flows[36], 1616);
+    item.payload(3);
+    send(item);
+
+    // beats outside a burst are discarded
+    item = new_burst(flows[17]);
+    item.segment_header(1'b1, 0, 331);
+    item.depth_frame(flows[37], 1717);
+    item.stray = 1'b1;
+    item.parse();
+    send(item);
+
+    // back-to-back bursts with no gap
+    for (int i = 0; i < 4; i++) begin
+      item = single_burst(flows[18], 100 + i, flows[38], 200 + i);
+      burst_queue.push_back(item);
+    end
+    cycles(60);
+
+    // saturation, credit and a grant for a flow with no demand
+    send(single_burst(flows[19], BYTES_MAX));
+    send(single_burst(flows[19], BYTES_MAX));
+    grant(flows[19], 100);
+    send(single_burst(flows[19], 50));
+    grant(flows[39], 5000);
+    send(single_burst(flows[39], 3000));
+    send(single_burst(flows[39], 4000));
+    grant(local_flow(7, 500), BYTES_MAX);
+    grant(local_flow(7, 500), BYTES_MAX);
+    send(single_burst(local_flow(7, 500), 10));
+    item = new_burst(flows[0]);
+    item.segment_header(1'b1, 0, 0);
+    item.depth_frame(local_flow(7, 500), 5);
+    send(item);
+
+    finish_run();
+
+    // registers
+    register_check(ADDRESS_ID, ID_VALUE, "ID");
+    register_check(16'h0003, ID_VALUE, "ID with address bits 1:0 set");
+    register_check(ADDRESS_STATUS, 1, "STATUS");
+    unmapped = '{16'h0008, 16'h000C, 16'h002C, 16'h3FFC, 16'h8000, 16'hFFFC};
+    foreach (unmapped[i]) begin
+      logic [15:0] address;
+      address = unmapped[i];
+      apb_read(address, value, slverr);
+      if (!slverr || value != 0)
+        fail($sformatf("read of unmapped 0x%04h: 0x%08h slverr %0d", address, value, slverr));
+      apb_write(address, 32'hFFFF_FFFF, slverr);
+      if (!slverr)
+        fail($sformatf("write to unmapped 0x%04h without slverr", address));
+    end
+    apb_write(ADDRESS_ID, 32'h0, slverr);
+    if (!slverr)
+      fail("write to ID without slverr");
+    apb_write(ADDRESS_BURSTS, 32'h0, slverr);
+    if (!slverr)
+      fail("write to BURST_COUNT without slverr");
+    register_check(ADDRESS_ID, ID_VALUE, "ID after a write");
+    config_write(0, 15, BYTES_MAX);
+    config_write(4095, 1, 1);
+    config_check(0);
+    config_check(4095);
+    config_check(2048);
+    counters_check();
+  endtask
+
+  task automatic send(burst item);
+    if (!item.stray)
+      item.parse();
+    item.gap = 0;
+    burst_queue.push_back(item);
+    wait_sent(item);
+    cycles(40);
+  endtask
+
+  task automatic grant(int flow, int bytes);
+    grant_queue.push_back('{flow, bytes});
+    cycles(40);
+  endtask
+
+  // West column only
+  task automatic run_west_column();
+    localparam int WINDOW = 600;
+    int index;
+    index = 0;
+    ready_percent = 100;
+    for (int i = 0; i < 200 + WINDOW + 100; i++) begin
+      int first;
+      int second;
+      first = local_flow(1 + index % 3, 5 * index);
+      second = local_flow(1 + (index + 1) % 3, 5 * index + 2);
+      index++;
+      while (burst_queue.size() > 2)
+        @(posedge clk);
+      burst_queue.push_back(single_burst(first, $urandom_range(64, 9000), i % 4 == 3 ? -1 : second, $urandom_range(1, 9000)));
+      if (i == 200)
+        window_on = 1'b1;
+      if (i == 200 + WINDOW)
+        window_on = 1'b0;
+    end
+    $display("FIGURE west_requests_per_cycle %0.3f", 1.0 * window_requests / window_cycles);
+    if (window_requests != window_cycles)
+      fail($sformatf("%0d requests in %0d cycles with demand in the west column only", window_requests, window_cycles));
+    finish_run();
+  endtask
+
+  // High priority behind low. The bound on the high request starts when it is at its list head, which the
+  // latency budget puts five cycles ahead of req_data for slice 3 (its own cand_out, three hops, the merge),
+  // so it is the isolated latency less five plus the 16-cycle ordering bound. The isolated burst carries the
+  // high request in the same lane as under traffic.
+  localparam int AFTER_LIST_SLICE_3 = 5;
+
+  task automatic run_priority();
+    int steady_flows[$];
+    int low[$];
+    int high;
+    int seen;
+    int isolated;
+    burst item;
+    burst high_item;
+    for (int i = 0; i < 8; i++) begin
+      steady_flows.push_back(local_flow(2, 16 + 9 * i));
+      steady_flows.push_back(local_flow(1, 32 + 9 * i));
+    end
+    foreach (steady_flows[i])
+      config_write(steady_flows[i], 8, 0);
+    for (int i = 0; i < 3; i++)
+      low.push_back(local_flow(3, 200 + 5 * i));
+    high = local_flow(3, 301);
+    config_write(high, 15, 0);
+
+    // no contention
+    item = single_burst(local_flow(5, 77), 50, high, 800);
+    burst_queue.push_back(item);
+    wait_accepted(item);
+    wait_request(high, item.accept_cycle, 100, seen);
+    isolated = seen < 0 ? LATENCY_LIMIT : seen - item.accept_cycle;
+    if (seen < 0)
+      fail("no request for the isolated high-priority burst");
+    $display("isolated latency from slice 3: %0d cycles", isolated);
+    cycles(30);
+
+    // medium traffic, then the low and high requests
+    for (int i = 0; i < 700; i++) begin
+      int depth_flow;
+      depth_flow = steady_flows[2 * (i % 8) + 1];
+      if (i >= 300 && i < 303)
+        depth_flow = low[i - 300];
+      if (i == 308)
+        depth_flow = high;
+      while (burst_queue.size() > 2)
+        @(posedge clk);
+      item = single_burst(steady_flows[2 * ((i + 3) % 8)], $urandom_range(64, 4000), depth_flow, $urandom_range(100, 20000));
+      burst_queue.push_back(item);
+      if (i == 308)
+        high_item = item;
+    end
+    finish_run();
+
+    seen = first_request(high, high_item.accept_cycle);
+    if (high_item.accept_cycle < 0 || seen < 0)
+      fail("high-priority request from slice 3 never left");
+    else begin
+      $display("high-priority request from slice 3 under traffic: beat at cycle %0d, req_data at %0d, %0d cycles",
+               high_item.accept_cycle, seen, seen - high_item.accept_cycle);
+      foreach (low[i])
+        $display("low-priority request %0d from slice 3 at cycle %0d", i, first_request(low[i], 0));
+      if (seen - high_item.accept_cycle > isolated - AFTER_LIST_SLICE_3 + ORDER_BOUND)
+        fail($sformatf("high-priority request from slice 3 reached req_data at cycle %0d, %0d cycles after its beat, bound %0d",
+                       seen, seen - high_item.accept_cycle, isolated - AFTER_LIST_SLICE_3 + ORDER_BOUND));
+    end
+  endtask
+
+  // 100 grants in a row to one bank of slice 5, requests to that bank waiting behind them. A queue depth
+  // for one granted flow enters the block just ahead of the run and waits behind the blocked head.
+  task automatic run_grant_run();
+    int granted[$];
+    int competing[$];
+    int late;
+    int run_end;
+    int recovered;
+    bit stalled;
+    int seen;
+    burst marker;
+    request_t found[$];
+    for (int i = 0; i < 4; i++)
+      granted.push_back(local_flow(5, 4 * (10 + i) + 2));
+    late = local_flow(5, 4 * 14 + 2);
+    for (int i = 0; i < 64; i++)
+      competing.push_back(local_flow(5, 4 * (50 + i) + 2));
+    foreach (granted[i])
+      send(single_burst(granted[i], 100000));
+    send(single_burst(late, 100000));
+
+    fork
+      begin
+        for (int i = 0; i < 300; i++) begin
+          burst item;
+          while (burst_queue.size() > 2)
+            @(posedge clk);
+          item = single_burst(competing[i % 64], $urandom_range(64, 3000), i == 60 ? late : local_flow(1, 3 * i + 1),
+                              i == 60 ? 50000 : $urandom_range(1, 3000));
+          if (i == 60)
+            marker = item;
+          burst_queue.push_back(item);
+        end
+      end
+      begin
+        while (marker == null || marker.accept_cycle < 0)
+          @(posedge clk);
+        stalled = 1'b0;
+        for (int i = 0; i < 100; i++)
+          grant_queue.push_back('{i % 5 == 4 ? late : granted[i % 5], 100});
+        while (grant_queue.size() > 0) begin
+          @(posedge clk);
+          if (!burst_ready)
+            stalled = 1'b1;
+        end
+        @(posedge clk);
+        run_end = cycle;
+        recovered = -1;
+        while (recovered < 0 && cycle - run_end < 200) begin
+          @(posedge clk);
+          if (burst_ready)
+            recovered = cycle - run_end;
+        end
+        $display("grant run from cycle %0d to %0d, queue depth for flow %0d accepted at cycle %0d", run_end - 100,
+                 run_end - 1, late, marker.accept_cycle);
+        if (stalled)
+          $display("burst_ready fell during the run, high again %0d cycles after it", recovered);
+        else
+          $display("burst_ready stayed high during the run");
+        if (recovered < 0 || recovered > RECOVERY_BOUND)
+          fail($sformatf("burst_ready recovered %0d cycles after the grant run, bound %0d", recovered, RECOVERY_BOUND));
+      end
+    join
+    settle();
+
+    // the counts prove every grant was applied
+    foreach (granted[i]) begin
+      int since;
+      since = cycle;
+      send(single_burst(granted[i], 1));
+      wait_request(granted[i], since, 100, seen);
+      if (requests_of(granted[i], since, found) == 0)
+        fail($sformatf("no request for flow %0d after the grant run", granted[i]));
+      else if (found[found.size() - 1].word[7:0] != 20 || found[found.size() - 1].word[35:14] != 100000 - 2000 + 1)
+        fail($sformatf("after 20 grants of 100: %s, expected bytes %0d count 20", model.show_word(found[found.size() - 1].word),
+                       100000 - 2000 + 1));
+    end
+    finish_run();
+  endtask
+
+  // Configuration access under load, in every slice and both macros
+  task automatic run_config_access();
+    int idle_worst;
+    int busy_worst;
+    bit busy;
+
+    // APB latency without traffic
+    idle_worst = 0;
+    for (int slice = 0; slice < 8; slice++) begin
+      config_write(local_flow(slice, 128 + 256 * (slice % 2)), slice, 100 * slice);
+      if (apb_latency > idle_worst)
+        idle_worst = apb_latency;
+      config_check(local_flow(slice, 128 + 256 * (slice % 2)));
+      if (apb_latency > idle_worst)
+        idle_worst = apb_latency;
+    end
+
+    // a request every cycle to flows of one macro while APB writes and reads other words of it
+    busy_worst = 0;
+    for (int slice = 0; slice < 8; slice++)
+      for (int macro = 0; macro < 2; macro++) begin
+        int streamed[4];
+        int others[2];
+        for (int i = 0; i < 4; i++)
+          streamed[i] = local_flow(slice, 256 * macro + 16 + 3 * i);
+        for (int i = 0; i < 2; i++)
+          others[i] = local_flow(slice, 256 * macro + 200 + 7 * i);
+        busy = 1'b1;
+        fork
+          begin
+            int i;
+            i = 0;
+            while (busy) begin
+              while (burst_queue.size() > 2)
+                @(posedge clk);
+              burst_queue.push_back(single_burst(streamed[i % 4], $urandom_range(64, 3000)));
+              i++;
+            end
+          end
+          begin
+            cycles(12);
+            foreach (others[i]) begin
+              config_write(others[i], $urandom_range(15), $urandom_range(0, 50000));
+              if (apb_latency > busy_worst)
+                busy_worst = apb_latency;
+              config_check(others[i]);
+              if (apb_latency > busy_worst)
+                busy_worst = apb_latency;
+            end
+            config_check(streamed[slice % 4]);
+            if (apb_latency > busy_worst)
+              busy_worst = apb_latency;
+            busy = 1'b0;
+          end
+        join
+      end
+
+    // The bound is five pclk cycles of handshake and synchronizer stages and at most 24 clk cycles in the main
+    // domain (synchronizer, decode, spine both ways, four in the slice with its two-cycle macro wait, response),
+    // rounded up. Traffic may add the macro wait only, which is shorter than one pclk cycle.
+    $display("APB access %0d pclk cycles without traffic, %0d under traffic", idle_worst, busy_worst);
+    if (busy_worst > idle_worst + 1 || busy_worst > APB_BOUND)
+      fail($sformatf("APB access took %0d pclk cycles under traffic, %0d without, bound %0d", busy_worst, idle_worst,
+                     APB_BOUND));
+    finish_run();
+  endtask
+
+  // Burst limits below demand. A re-insert is due within 24 cycles of its grant, and the list head then
+  // reaches req_data within the latency limit.
+  task automatic run_burst_limit();
+    int limited[$];
+    int limits[$];
+    int demands[$];
+    int start;
+    int worst;
+    request_t found[$];
+    // three flows a slice, in different flag groups, with whole and part chunks
+    for (int slice = 0; slice < 8; slice++)
+      for (int k = 0; k < 3; k++) begin
+        limited.push_back(local_flow(slice, 32 * ((3 * slice + 5 * k) % 16) + 4 * k + slice % 4));
+        limits.push_back(k == 0 ? 1 + slice : 500 + 250 * ((slice + k) % 6));
+        demands.push_back(k == 0 ? 3 * (1 + slice) - 1 : limits[limits.size() - 1] * (1 + (slice + 2 * k) % 4) + 17 * (k - 1));
+      end
+    foreach (limited[i])
+      config_write(limited[i], 2 + i % 13, limits[i]);
+    scheduler.delay = 6;
+    scheduler_on = 1'b1;
+    start = cycle;
+    foreach (limited[i])
+      burst_queue.push_back(single_burst(limited[i], demands[i], -1, 0, 3));
+    finish_run();
+
+    worst = 0;
+    foreach (limited[i]) begin
+      int remaining;
+      int expected;
+      remaining = demands[i];
+      expected = 0;
+      void'(requests_of(limited[i], start, found));
+      while (remaining > 0) begin
+        int bytes;
+        bytes = remaining > limits[i] ? limits[i] : remaining;
+        if (expected >= found.size()) begin
+          fail($sformatf("flow %0d: no request for the chunk of %0d bytes", limited[i], bytes));
+          break;
+        end
+        if (found[expected].word[35:14] != bytes || found[expected].word[8] != (remaining > bytes) ||
+            found[expected].word[7:0] != 8'(expected))
+          fail($sformatf("flow %0d chunk %0d: %s, expected bytes %0d count %0d", limited[i], expected,
+                         model.show_word(found[expected].word), bytes, expected));
+        if (expected > 0) begin
+          int delay;
+          delay = found[expected].t - model.flows[limited[i]].grants[expected - 1].t;
+          if (delay > worst)
+            worst = delay;
+          if (delay > 24 + LATENCY_LIMIT)
+            fail($sformatf("flow %0d chunk %0d requested %0d cycles after the grant", limited[i], expected, delay));
+        end
+        remaining -= bytes;
+        expected++;
+      end
+      if (found.size() != expected)
+        fail($sformatf("flow %0d: %0d requests for %0d chunks", limited[i], found.size(), expected));
+    end
+    $display("re-inserted chunks reached req_data at most %0d cycles after their grant", worst);
+  endtask
+
+  // Back-to-back records and grants of one flow, two records of one cycle, and a grant that empties a
+  // waiting request, in one bank of every slice
+  task automatic same_flow_operations(int bank);
+    int first[8];
+    int second[8];
+    int third[8];
+    int emptied[8];
+    for (int slice = 0; slice < 8; slice++) begin
+      first[slice] = local_flow(slice, 4 * slice + bank);
+      second[slice] = local_flow(slice, 4 * (8 + slice) + bank);
+      third[slice] = local_flow(slice, 4 * (16 + slice) + bank);
+      emptied[slice] = local_flow(slice, 4 * (24 + slice) + bank);
+    end
+
+    // records on consecutive cycles
+    for (int slice = 0; slice < 8; slice++) begin
+      for (int i = 0; i < 3; i++)
+        burst_queue.push_back(single_burst(first[slice], 100 + 10 * i + bank));
+      burst_queue.push_back(single_burst(first[slice], 50, first[slice], 5000 + bank));
+      burst_queue.push_back(single_burst(second[slice], 70, third[slice], 3000 + slice));
+      burst_queue.push_back(single_burst(third[slice], 40, second[slice], 2000 + slice));
+    end
+    settle(32);
+
+    // grants on consecutive cycles, and a grant meeting a record
+    for (int slice = 0; slice < 8; slice++)
+      for (int i = 0; i < 3; i++)
+        grant_queue.push_back('{first[slice], 300 + i});
+    for (int slice = 0; slice < 8; slice++) begin
+      burst_queue.push_back(single_burst(second[slice], 25));
+      grant_queue.push_back('{second[slice], 500});
+    end
+    settle(32);
+
+    // a grant that takes all bytes while the request waits, and one that takes part
+    ready_low = 1'b1;
+    for (int slice = 0; slice < 8; slice++)
+      for (int i = 0; i < 3; i++)
+        burst_queue.push_back(single_burst(local_flow(slice, 4 * (100 + 8 * i + slice) + bank), 10));
+    cycles(40);
+    for (int slice = 0; slice < 8; slice++)
+      burst_queue.push_back(single_burst(emptied[slice], 700, third[slice], 900));
+    cycles(60);
+    for (int slice = 0; slice < 8; slice++) begin
+      grant_queue.push_back('{emptied[slice], 700});
+      grant_queue.push_back('{third[slice], 400});
+    end
+    cycles(40);
+    ready_low = 1'b0;
+    settle(64);
+  endtask
+
+  // Applied-grant counts
+  task automatic run_grant_count();
+    int raced[$];
+    int waiting;
+    int wrapped;
+    int seen;
+    int since;
+    request_t found[$];
+
+    // grant and record of one flow at offsets from -12 to 12 cycles, a piggyback and then a queue depth,
+    // whose result depends on the order
+    for (int i = 0; i < 50; i++)
+      raced.push_back(local_flow(i % 8, 100 + 4 * i + i % 4));
+    foreach (raced[i])
+      burst_queue.push_back(single_burst(raced[i], 20000, -1, 0, 2));
+    settle();
+    foreach (raced[i]) begin
+      int offset;
+      offset = i % 25 - 12;
+      fork
+        begin
+          burst item;
+          cycles(offset < 0 ? 0 : offset);
+          if (i < 25) begin
+            item = single_burst(raced[i], 300);
+          end else begin
+            item = new_burst(local_flow(7 - i % 8, 480));
+            item.segment_header(1'b1, 0, 0);
+            item.depth_frame(raced[i], 15000 + i);
+            item.parse();
+          end
+          burst_queue.push_back(item);
+        end
+        begin
+          cycles(offset < 0 ? -offset : 0);
+          grant_queue.push_back('{raced[i], 1000});
+        end
+      join
+      cycles(40);
+    end
+    settle();
+
+    // same-flow operations in every bank of every slice
+    for (int bank = 0; bank < 4; bank++)
+      same_flow_operations(bank);
+
+    // eight grants while the request waits in its list
+    waiting = local_flow(0, 333);
+    ready_low = 1'b1;
+    for (int i = 0; i < 8; i++)
+      burst_queue.push_back(single_burst(local_flow(0, 340 + i), 100));
+    cycles(40);
+    burst_queue.push_back(single_burst(waiting, 50000));
+    cycles(60);
+    for (int i = 0; i < 8; i++)
+      grant_queue.push_back('{waiting, 1000});
+    since = cycle;
+    cycles(40);
+    ready_low = 1'b0;
+    wait_request(waiting, since, 200, seen);
+    if (requests_of(waiting, since, found) == 0)
+      fail("no request for the flow granted while it waited");
+    else if (found[0].word[7:0] != 8 || found[0].word[35:14] != 42000)
+      fail($sformatf("after eight grants while waiting: %s, expected bytes 42000 count 8", model.show_word(found[0].word)));
+    settle();
+
+    // 264 grants, each eight acknowledged by a request
+    wrapped = local_flow(4, 444);
+    send(single_burst(wrapped, 1000000));
+    for (int pass = 0; pass < 33; pass++) begin
+      for (int i = 0; i < 8; i++)
+        grant_queue.push_back('{wrapped, 100});
+      cycles(10);
+      since = cycle;
+      burst_queue.push_back(single_burst(wrapped, 1));
+      wait_request(wrapped, since, 200, seen);
+      cycles(4);
+    end
+    settle();
+    if (requests_of(wrapped, since, found) == 0)
+      fail("no request after 264 grants");
+    else if (found[found.size() - 1].word[7:0] != 8 || found[found.size() - 1].word[35:14] != 1000000 - 26400 + 33)
+      fail($sformatf("after 264 grants: %s, expected bytes %0d count 8", model.show_word(found[found.size() - 1].word),
+                     1000000 - 26400 + 33));
+    finish_run();
+
+    // the scheduler's own figure agrees with the block
+    foreach (raced[i])
+      if (!model.could_hold(raced[i], scheduler.outstanding[raced[i]]))
+        fail($sformatf("flow %0d: scheduler holds %0d bytes, the block %0d", raced[i], scheduler.outstanding[raced[i]],
+                       model.outstanding_of(raced[i])));
+  endtask
+
+  // Fillers take the places between each list and req_data first, and some stay in the list, so the ordered
+  // flows are inserted deep in a list that holds them and must leave it by priority and then by age. Rounds
+  // are 17 cycles apart to give every round its own age stamp. Fillers have priority 0 and the ordered flows
+  // more, so a full list drops a filler.
+  int ordered[8][$];
+  int rank[8][$];
+
+  task automatic list_order(bit reversed);
+    int fillers[$];
+    int released;
+    for (int slice = 0; slice < 8; slice++)
+      for (int j = 0; j < 9 + 3 * (slice % 4); j++)
+        fillers.push_back(local_flow(slice, 400 + 5 * j + (reversed ? 1 : 0)));
+
+    // fillers, then one round of ordered flows at a time
+    ready_low = 1'b1;
+    cycles(4);
+    foreach (fillers[j])
+      burst_queue.push_back(single_burst(fillers[j], 10 + j));
+    cycles(80);
+    for (int round = 0; round < 8; round++) begin
+      int i;
+      i = reversed ? 7 - round : round;
+      for (int slice = 0; slice < 4; slice++)
+        burst_queue.push_back(single_burst(ordered[slice][i], 1000 + i, ordered[slice + 4][i], 2000 + i));
+      cycles(17);
+    end
+    cycles(40);
+    released = cycle;
+    ready_low = 1'b0;
+    settle(64, 1000);
+
+    // each slice's own order
+    for (int slice = 0; slice < 8; slice++) begin
+      int skipped;
+      for (skipped = 0; skipped < 8; skipped++) begin
+        bit sorted;
+        sorted = 1'b1;
+        for (int a = skipped; a < 8; a++)
+          for (int b = skipped; b < 8; b++) begin
+            int first_in;
+            int second_in;
+            first_in = reversed ? 7 - a : a;
+            second_in = reversed ? 7 - b : b;
+            if (rank[slice][first_in] > rank[slice][second_in] &&
+                first_request(ordered[slice][first_in], released) > first_request(ordered[slice][second_in], released))
+              sorted = 1'b0;
+            if (a < b && rank[slice][first_in] == rank[slice][second_in] &&
+                first_request(ordered[slice][first_in], released) > first_request(ordered[slice][second_in], released))
+              sorted = 1'b0;
+          end
+        if (sorted)
+          break;
+      end
+      if (skipped > 1) begin
+        string order;
+        order = "";
+        for (int i = 0; i < 8; i++)
+          order = {order, $sformatf(" flow %0d priority %0d at %0d,", ordered[slice][i], rank[slice][i],
+                                    first_request(ordered[slice][i], released))};
+        fail($sformatf("slice %0d list order broken:%s", slice, order));
+      end
+    end
+
+    // the highest waiting priority leaves within 16 cycles
+    for (int t = released; t < cycle; t++) begin
+      int best;
+      bit served;
+      best = 0;
+      for (int slice = 0; slice < 8; slice++)
+        foreach (ordered[slice][i])
+          if (first_request(ordered[slice][i], released) > t && rank[slice][i] > best)
+            best = rank[slice][i];
+      if (best == 0)
+        break;
+      served = 1'b0;
+      for (int slice = 0; slice < 8; slice++)
+        foreach (ordered[slice][i])
+          if (rank[slice][i] == best && first_request(ordered[slice][i], released) > t &&
+              first_request(ordered[slice][i], released) <= t + ORDER_BOUND)
+            served = 1'b1;
+      if (!served) begin
+        fail($sformatf("no priority-%0d request left within %0d cycles of cycle %0d", best, ORDER_BOUND, t));
+        break;
+      end
+    end
+  endtask
+
+  // List overflow
+  task automatic run_list_overflow();
+    localparam int PER_SLICE = 28;
+    int high[$];
+    int released;
+    int seen;
+    int worst;
+    int pattern[8];
+
+    // list order, in two rounds of opposite insertion order
+    pattern = '{6, 2, 9, 2, 1, 9, 13, 6};
+    for (int slice = 0; slice < 8; slice++)
+      for (int i = 0; i < 8; i++) begin
+        ordered[slice].push_back(local_flow(slice, 300 + 9 * i));
+        rank[slice].push_back(pattern[(i + slice) % 8]);
+        config_write(ordered[slice][i], rank[slice][i], 0);
+      end
+    list_order(1'b0);
+    list_order(1'b1);
+
+    // overflow
+
+    for (int slice = 0; slice < 8; slice++) begin
+      high.push_back(local_flow(slice, 500));
+      config_write(high[slice], 15, 0);
+    end
+    ready_low = 1'b1;
+    cycles(4);
+    for (int i = 0; i < PER_SLICE - 1; i++)
+      for (int slice = 0; slice < 4; slice++)
+        burst_queue.push_back(single_burst(local_flow(slice, 8 * i + slice), 100 + i, local_flow(slice + 4, 8 * i + slice),
+                                           200 + i));
+    for (int slice = 0; slice < 4; slice++)
+      burst_queue.push_back(single_burst(high[slice], 5000, high[slice + 4], 6000));
+    while (burst_queue.size() > 0 || current != null)
+      @(posedge clk);
+    cycles(150);
+
+    released = cycle;
+    ready_low = 1'b0;
+    for (int k = 0; k < 8; k++) begin
+      int at;
+      at = -1;
+      while (cycle - released <= ORDER_BOUND * (k + 1) + 1) begin
+        int count;
+        count = 0;
+        foreach (high[s])
+          if (last_request_at.exists(high[s]) && last_request_at[high[s]] >= released)
+            count++;
+        if (count > k) begin
+          at = cycle - released;
+          break;
+        end
+        @(posedge clk);
+      end
+      if (at < 0)
+        fail($sformatf("priority-15 request %0d not out within %0d cycles of the output freeing", k + 1, ORDER_BOUND * (k + 1)));
+    end
+
+    // the sweep recovers every dropped flow
+    worst = 0;
+    for (int slice = 0; slice < 8; slice++)
+      for (int i = 0; i < PER_SLICE - 1; i++) begin
+        int flow;
+        flow = local_flow(slice, 8 * i + slice % 4);
+        wait_request(flow, 0, SWEEP_BOUND + 256 - (cycle - released), seen);
+        if (seen < 0)
+          fail($sformatf("flow %0d not requested within %0d cycles of the release", flow, SWEEP_BOUND + 256));
+        else if (first_request(flow, released) - released > worst)
+          worst = first_request(flow, released) - released;
+      end
+    $display("last dropped flow recovered %0d cycles after the output freed", worst);
+    finish_run();
+  endtask
+
+  // WATCHDOG
+  initial begin
+    #(WATCHDOG_NS);
+    $display("ERROR watchdog: run %s still going after %0.0f ns", test_name, WATCHDOG_NS);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // SEQUENCE
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    $display("run %s, clk period %0.4f ns", test_name, period_ns);
+    if (crc_of_string("123456789") != 16'h29B1)
+      fail("HCS of 123456789 is not 0x29B1");
+    first_reset();
+    case (test_name)
+      "workload": run_workload();
+      "latency": run_latency();
+      "main_reset": run_main_reset();
+      "apb_reset": run_apb_reset();
+      "headers": run_headers();
+      "west_column": run_west_column();
+      "priority": run_priority();
+      "grant_run": run_grant_run();
+      "config_access": run_config_access();
+      "burst_limit": run_burst_limit();
+      "grant_count": run_grant_count();
+      "list_overflow": run_list_overflow();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    $display("FIGURE cycles %0d", cycle);
+    $display("%0d requests, %0d grants taken and %0d ignored, %0d beats, %0d errors", requests_seen, grants_taken,
+             grants_ignored, beats_accepted, errors);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
