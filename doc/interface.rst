@@ -240,8 +240,9 @@ intermediate value would have been clamped.
 Events of one flow are applied in port order within each port: records in
 burst order, grants in grant order. Between a record and a grant of one flow
 the slice applies them in the order they reach it, and a grant that reaches
-the slice while a record of its flow waits there is applied after that
-record. A record takes longer to reach its slice than a grant, and waits in
+the slice while a record of its flow waits there is applied after the
+oldest such record (with the two exceptions that the specification gives
+under the slice update unit). A record takes longer to reach its slice than a grant, and waits in
 the hub while its slice has no credit. So a grant accepted at the port
 after a record's beat may be applied first when fewer than 24 cycles with
 ``burst_ready`` high lie between the beat and the grant. Otherwise the
@@ -270,10 +271,12 @@ When a request is made
 * A clipped request covers its flow until the next grant for the flow is
   applied. That grant makes a new request if outstanding bytes remain. No
   other event repeats a request whose figure the scheduler already has.
-* A request that could not be kept (its list was full, or its insert lost
-  its slot) is made later by the sweep, within the bound below.
+* A request that could not be kept (its list was full) is made later by the
+  sweep, within the bound below, if its flow still has outstanding bytes. A
+  dropped request of zero bytes is not made again.
 
-Each request record therefore yields at least one request, and requests for
+Each request record therefore yields at least one request (apart from a
+dropped request of zero bytes), and requests for
 one flow that wait in a list at the same time merge into one. Once the block
 is idle, take for every flow with outstanding bytes its last request and the
 grants applied after it (those beyond its count). Either the request is

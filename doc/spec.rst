@@ -87,11 +87,13 @@ Slice update unit
 The slice registers its ports in an input stage. Two records of one cycle
 for the same flow are combined there into one entry (interface note), and
 records enter an 8-entry input buffer in lane order. A grant whose flow
-matches a record waiting in the buffer, or in the input stage, is folded
-into the youngest such record instead of issuing: the entry then carries
-the grant bytes and grant count it must apply after its own update, and
-issues as one combined operation. Grants therefore never overtake an
-earlier record of their flow inside the slice.
+matches a record waiting in the buffer issues together with the oldest such
+record, which leaves the buffer out of turn, as one combined operation with
+the record first. Grants therefore do not overtake an earlier record of
+their flow inside the slice. Two exceptions remain: a second record of the
+flow that is still waiting is applied after the grant, and when an APB
+access that has already waited holds the record's configuration macro, the
+grant issues alone.
 
 The bank of a local flow is ``flow[1:0]`` and its word address
 ``flow[8:2]``, so consecutive flows fall in different banks. Each cycle the

@@ -106,7 +106,13 @@ module rqa_cand_list #(
   assign insert_word  = bank_result[list_insert_flow_q[1:0]];
   assign insert_bytes = insert_word[22] ? 22'd0 : insert_word[21:0];
   assign insert_empty = bank_empty[list_insert_flow_q[1:0]];
-  assign insert_entry = {list_insert_flow_q, insert_bytes, list_insert_limit_q, list_insert_priority_q, insert_word[23], insert_word[31:24], stamp};
+  assign insert_entry = {list_insert_flow_q,
+                         insert_bytes,
+                         list_insert_limit_q,
+                         list_insert_priority_q,
+                         insert_word[23],
+                         insert_word[31:24],
+                         stamp};
   assign grant_demand = bank_result[list_grant_flow_q[1:0]][22:0];
   assign grant_count  = bank_result[list_grant_flow_q[1:0]][31:24];
   assign grant_bytes  = grant_demand[22] ? 22'd0 : grant_demand[21:0];
@@ -120,8 +126,6 @@ module rqa_cand_list #(
   logic grant_listed;
   logic delete;
   logic delete_head;
-  logic new_flow_keep;
-  logic new_flow_pop;
   logic insert_keep;
   logic insert_pop;
 
@@ -133,15 +137,12 @@ module rqa_cand_list #(
   assign delete        = grant_op && grant_empty && grant_listed;
   assign delete_head   = delete && grant_hit_q[0];
 
-  // An update for the head that leaves in this cycle becomes a new insert
-  assign new_flow_keep = (request_op && !insert_listed)
+  // An update for the head that leaves in this cycle becomes a new insert. In a full list
+  // a new flow placed behind the last entry falls off the end, and so does a last entry
+  // pushed down by a better flow, so fullness needs no decision here.
+  assign insert_keep   = (request_op && !insert_listed)
                       || (sweep_op && !insert_listed && !insert_empty && !insert_reported);
-  assign new_flow_pop  = new_flow_keep || (request_op && insert_hit_q[0]);
-
-  // In a full list a new flow placed behind the last entry falls off the end, and so
-  // does a last entry pushed down by a better flow, so fullness needs no decision here
-  assign insert_keep   = new_flow_keep;
-  assign insert_pop    = new_flow_pop;
+  assign insert_pop    = insert_keep || (request_op && insert_hit_q[0]);
 
   // UPDATES IN PLACE
   // Index k of the padded vectors below stands for entry k - 1
@@ -172,7 +173,8 @@ module rqa_cand_list #(
     end
   end
 
-  // A grant deletes at most one entry, so entry j has a deletion ahead when entries 1 to j - 1 hold the grant's flow
+  // A grant deletes at most one entry, so entry j has a deletion ahead when one of
+  // entries 1 to j - 1 holds the grant's flow
   always_comb begin
     for (int k = 0; k < DEPTH + 3; k++) begin
       grant_ahead[k] = 1'b0;
@@ -232,8 +234,10 @@ module rqa_cand_list #(
     always_comb begin
       for (int i = 0; i < DEPTH; i++) begin
         from_previous_case[c][i]   = survive[i] && ahead_zero[i] && moves_down[i];
-        from_same_case[c][i]       = survive[i + 1] && ((ahead_zero[i + 1] && !moves_down[i + 1]) || (ahead_one[i + 1] && moves_down[i + 1]));
-        from_next_case[c][i]       = survive[i + 2] && ((ahead_one[i + 2] && !moves_down[i + 2]) || (ahead_two[i + 2] && moves_down[i + 2]));
+        from_same_case[c][i]       = survive[i + 1] && ((ahead_zero[i + 1] && !moves_down[i + 1])
+                                                     || (ahead_one[i + 1] && moves_down[i + 1]));
+        from_next_case[c][i]       = survive[i + 2] && ((ahead_one[i + 2] && !moves_down[i + 2])
+                                                     || (ahead_two[i + 2] && moves_down[i + 2]));
         from_after_next_case[c][i] = survive[i + 3] && ahead_two[i + 3] && !moves_down[i + 3];
         take_insert_case[c][i]     = insert_now && ((boundary[i + 1] && ahead_zero[i + 1])
                                                  || (boundary[i + 2] && ahead_one[i + 2])
@@ -360,7 +364,9 @@ module rqa_cand_list #(
 
   // A grant that meets its flow's request leaving the list judges by that request
   assign reinsert_keep = grant_op && !grant_empty && !grant_listed && grant_reported && grant_clipped;
-  assign reinsert_pop  = grant_op && !grant_empty && (grant_hit_q[0] ? head_clipped : (!grant_listed && grant_reported && grant_clipped));
+  assign reinsert_pop  = grant_op
+                      && !grant_empty
+                      && (grant_hit_q[0] ? head_clipped : (!grant_listed && grant_reported && grant_clipped));
 
   assign flag_set_valid           = pop;
   assign flag_set_flow            = entry_q[0][FLOW_LSB +: 9];
@@ -371,7 +377,8 @@ module rqa_cand_list #(
   assign reinsert_flow            = list_grant_flow_q;
 
   // A flow appears at most once in the list
-  assert property (@(posedge clk) disable iff (!rst_n) ((insert_hit_q & (insert_hit_q - 1'b1)) == '0) && ((grant_hit_q & (grant_hit_q - 1'b1)) == '0));
+  assert property (@(posedge clk) disable iff (!rst_n) (insert_hit_q & (insert_hit_q - 1'b1)) == '0);
+  assert property (@(posedge clk) disable iff (!rst_n) (grant_hit_q & (grant_hit_q - 1'b1)) == '0);
   assert property (@(posedge clk) disable iff (!rst_n) !pop || valid_q[0]);
 
 endmodule

@@ -97,7 +97,8 @@ module rqa_chain_stage (
   always_comb begin
     if (buffer_full) begin
       newer_beats_older = ((newer_priority > older_priority) && (newer_priority > hint_priority))
-                       || (((newer_priority == older_priority) || ((hint_priority >= newer_priority) && (hint_priority >= older_priority)))
+                       || (((newer_priority == older_priority)
+                            || ((hint_priority >= newer_priority) && (hint_priority >= older_priority)))
                            && older(newer_stamp, older_stamp));
       head_beats_older  = ((head_priority > older_priority) && (head_priority > hint_priority))
                        || (older_raised_equal && older(head_stamp, older_stamp));

@@ -811,7 +811,7 @@ module rqa_tb;
     reserved[flow_pending] = 1'b1;
     flood_flows = '{flow_limited, flow_weighted};
 
-    // traffic before the reset, and configuration at both ends of every macro
+    // traffic and configuration before reset
     config_write(flow_limited, 9, 500);
     config_write(flow_weighted, 3, 0);
     ends = '{0, 255, 256, 511};
@@ -831,7 +831,7 @@ module rqa_tb;
     ready_percent = 70;
     cycles(400);
 
-    // reset with a configuration write in flight
+    // reset during a write
     write_done = 1'b0;
     fork
       begin
@@ -867,7 +867,7 @@ module rqa_tb;
     config_check(flow_pending);
     send(single_burst(flow_weighted, 2000));
 
-    // banks and configuration words were cleared, so old demand and settings never show
+    // old demand and settings gone
     foreach (configured[i])
       burst_queue.push_back(single_burst(configured[i], 100 + i));
     foreach (touched[i])
@@ -876,7 +876,7 @@ module rqa_tb;
     settle();
     counters_check();
 
-    // second reset, then an APB access in the first pclk cycle after it
+    // second reset, first-cycle APB access
     traffic_on = 1'b1;
     cycles(300);
     fork
@@ -914,7 +914,7 @@ module rqa_tb;
     scheduler_on = 1'b1;
     cycles(200);
 
-    // reset in the middle of a write
+    // reset during a write
     word = config_word(6, 4321);
     fork
       apb_write(config_address(flow_aborted), word, slverr);
@@ -935,7 +935,7 @@ module rqa_tb;
       fail($sformatf("CFG[%0d] after an abandoned write reads 0x%08h", flow_aborted, value));
     model.set_config(flow_aborted, value[27:24], value[21:0]);
 
-    // reset in the middle of a read, traffic going on
+    // reset during a read
     cycles(100);
     fork
       apb_read(ADDRESS_BURSTS, value, slverr);
@@ -964,7 +964,7 @@ module rqa_tb;
     for (int i = 0; i < 40; i++)
       flows.push_back(local_flow(i % 8, 60 + 7 * i));
 
-    // good header, trailing bytes not parsed
+    // PFV low
     item = new_burst(flows[0]);
     item.segment_header(1'b0, 0, 1234);
     item.depth_frame(flows[20], 777);
@@ -984,12 +984,12 @@ module rqa_tb;
     item.payload(1);
     send(item);
 
-    // exactly one segment header
+    // segment header only
     item = new_burst(flows[3]);
     item.segment_header(1'b1, 0, 4321);
     send(item);
 
-    // pointer past the end, and exactly at the end
+    // pointer at and past the end
     item = new_burst(flows[4]);
     item.segment_header(1'b1, 100, 99);
     item.payload(8);
@@ -999,7 +999,7 @@ module rqa_tb;
     item.payload(8);
     send(item);
 
-    // truncated queue-depth frame and generic header
+    // truncated MAC headers
     item = new_burst(flows[6]);
     item.segment_header(1'b1, 0, 321);
     item.depth_frame(flows[22], 50);
@@ -1011,7 +1011,7 @@ module rqa_tb;
     repeat (2) void'(item.data.pop_back());
     send(item);
 
-    // LEN past the end, and a header ending on the last byte
+    // LEN past and at the end
     item = new_burst(flows[8]);
     item.segment_header(1'b1, 0, 323);
     item.generic_header(100);
@@ -1036,7 +1036,7 @@ module rqa_tb;
     item.payload(4);
     send(item);
 
-    // zero piggyback, and a zero queue depth
+    // zero piggyback and queue depth
     item = new_burst(flows[12]);
     item.segment_header(1'b1, 0, 0);
     item.depth_frame(flows[26], 4444);
@@ -1073,7 +1073,7 @@ module rqa_tb;
     item.depth_frame(flows[35], 1515);
     send(item);
 
-    // a pointer over several beats
+    // pointer over several beats
     item = new_burst(flows[16]);
     item.segment_header(1'b1, 56, 330);
     item.payload(56);
@@ -1081,7 +1081,7 @@ module rqa_tb;
     item.payload(3);
     send(item);
 
-    // beats outside a burst are discarded
+    // stray beats
     item = new_burst(flows[17]);
     item.segment_header(1'b1, 0, 331);
     item.depth_frame(flows[37], 1717);
@@ -1089,14 +1089,14 @@ module rqa_tb;
     item.parse();
     send(item);
 
-    // back-to-back bursts with no gap
+    // back-to-back bursts
     for (int i = 0; i < 4; i++) begin
       item = single_burst(flows[18], 100 + i, flows[38], 200 + i);
       burst_queue.push_back(item);
     end
     cycles(60);
 
-    // saturation, credit and a grant for a flow with no demand
+    // saturation and credit
     send(single_burst(flows[19], BYTES_MAX));
     send(single_burst(flows[19], BYTES_MAX));
     grant(flows[19], 100);
@@ -1184,71 +1184,82 @@ module rqa_tb;
     finish_run();
   endtask
 
-  // High priority behind low. The bound on the high request starts when it is at its list head, which the
-  // latency budget puts five cycles ahead of req_data for slice 3 (its own cand_out, three hops, the merge),
-  // so it is the isolated latency less five plus the 16-cycle ordering bound. The isolated burst carries the
-  // high request in the same lane as under traffic.
-  localparam int AFTER_LIST_SLICE_3 = 5;
-
+  // High priority behind low, on every chain link. The bound on the high request starts when it is at its list
+  // head, which the latency budget puts two cycles plus one per hop ahead of req_data (its own cand_out, the
+  // hops, the merge), so it is the isolated latency less those cycles plus the 16-cycle ordering bound. The
+  // isolated burst carries the high request in the same lane as under traffic.
   task automatic run_priority();
-    int steady_flows[$];
+    for (int column = 0; column < 2; column++)
+      for (int row = 1; row < 4; row++)
+        priority_link(4 * column + row, row);
+  endtask
+
+  task automatic priority_link(int source, int row);
+    int near[$];
+    int far[$];
     int low[$];
     int high;
+    int other;
     int seen;
     int isolated;
+    int bound;
     burst item;
     burst high_item;
-    for (int i = 0; i < 8; i++) begin
-      steady_flows.push_back(local_flow(2, 16 + 9 * i));
-      steady_flows.push_back(local_flow(1, 32 + 9 * i));
+
+    // medium traffic in the column
+    other = row == 1 ? source + 1 : source - 2;
+    for (int i = 0; i < 4; i++) begin
+      near.push_back(local_flow(source - 1, 16 + 9 * i));
+      far.push_back(local_flow(other, 64 + 9 * i));
+      config_write(near[i], 8, 0);
+      config_write(far[i], 8, 0);
     end
-    foreach (steady_flows[i])
-      config_write(steady_flows[i], 8, 0);
     for (int i = 0; i < 3; i++)
-      low.push_back(local_flow(3, 200 + 5 * i));
-    high = local_flow(3, 301);
+      low.push_back(local_flow(source, 200 + 5 * i));
+    high = local_flow(source, 301);
     config_write(high, 15, 0);
 
     // no contention
-    item = single_burst(local_flow(5, 77), 50, high, 800);
+    item = single_burst(local_flow((source + 4) % 8, 77), 50, high, 800);
     burst_queue.push_back(item);
     wait_accepted(item);
     wait_request(high, item.accept_cycle, 100, seen);
     isolated = seen < 0 ? LATENCY_LIMIT : seen - item.accept_cycle;
     if (seen < 0)
-      fail("no request for the isolated high-priority burst");
-    $display("isolated latency from slice 3: %0d cycles", isolated);
+      fail($sformatf("no request for the isolated high-priority burst from slice %0d", source));
     cycles(30);
 
-    // medium traffic, then the low and high requests
-    for (int i = 0; i < 700; i++) begin
+    // low and high under traffic
+    for (int i = 0; i < 400; i++) begin
       int depth_flow;
-      depth_flow = steady_flows[2 * (i % 8) + 1];
-      if (i >= 300 && i < 303)
-        depth_flow = low[i - 300];
-      if (i == 308)
+      depth_flow = far[i % 4];
+      if (i >= 250 && i < 253)
+        depth_flow = low[i - 250];
+      if (i == 258)
         depth_flow = high;
       while (burst_queue.size() > 2)
         @(posedge clk);
-      item = single_burst(steady_flows[2 * ((i + 3) % 8)], $urandom_range(64, 4000), depth_flow, $urandom_range(100, 20000));
+      item = single_burst(near[(i + 1) % 4], $urandom_range(64, 4000), depth_flow, $urandom_range(100, 20000));
       burst_queue.push_back(item);
-      if (i == 308)
+      if (i == 258)
         high_item = item;
     end
-    finish_run();
+    settle();
 
     seen = first_request(high, high_item.accept_cycle);
-    if (high_item.accept_cycle < 0 || seen < 0)
-      fail("high-priority request from slice 3 never left");
-    else begin
-      $display("high-priority request from slice 3 under traffic: beat at cycle %0d, req_data at %0d, %0d cycles",
-               high_item.accept_cycle, seen, seen - high_item.accept_cycle);
+    bound = isolated - (row + 2) + ORDER_BOUND;
+    if (high_item.accept_cycle < 0 || seen < 0) begin
+      fail($sformatf("high-priority request from slice %0d never left", source));
+    end else begin
+      $display("slice %0d: isolated latency %0d, under traffic beat at cycle %0d, req_data at %0d, %0d cycles, bound %0d",
+               source, isolated, high_item.accept_cycle, seen, seen - high_item.accept_cycle, bound);
       foreach (low[i])
-        $display("low-priority request %0d from slice 3 at cycle %0d", i, first_request(low[i], 0));
-      if (seen - high_item.accept_cycle > isolated - AFTER_LIST_SLICE_3 + ORDER_BOUND)
-        fail($sformatf("high-priority request from slice 3 reached req_data at cycle %0d, %0d cycles after its beat, bound %0d",
-                       seen, seen - high_item.accept_cycle, isolated - AFTER_LIST_SLICE_3 + ORDER_BOUND));
+        $display("slice %0d: low-priority request %0d at cycle %0d", source, i, first_request(low[i], 0));
+      if (seen - high_item.accept_cycle > bound)
+        fail($sformatf("high-priority request from slice %0d reached req_data at cycle %0d, %0d cycles after its beat, bound %0d",
+                       source, seen, seen - high_item.accept_cycle, bound));
     end
+    finish_run();
   endtask
 
   // 100 grants in a row to one bank of slice 5, requests to that bank waiting behind them. A queue depth
@@ -1316,7 +1327,20 @@ module rqa_tb;
     join
     settle();
 
-    // the counts prove every grant was applied
+    // input buffer backlog
+    for (int slice = 0; slice < 8; slice++) begin
+      for (int i = 0; i < 24; i++) begin
+        int first;
+        int second;
+        first = local_flow(slice, 300 + 2 * i);
+        second = i % 6 == 5 ? first : local_flow(slice, 301 + 2 * i);
+        burst_queue.push_back(single_burst(first, 100 + i, second, 400 + i));
+      end
+      cycles(8);
+    end
+    settle();
+
+    // no grant lost
     foreach (granted[i]) begin
       int since;
       since = cycle;
@@ -1348,7 +1372,7 @@ module rqa_tb;
         idle_worst = apb_latency;
     end
 
-    // a request every cycle to flows of one macro while APB writes and reads other words of it
+    // APB under a request stream
     busy_worst = 0;
     for (int slice = 0; slice < 8; slice++)
       for (int macro = 0; macro < 2; macro++) begin
@@ -1407,7 +1431,7 @@ module rqa_tb;
     int start;
     int worst;
     request_t found[$];
-    // three flows a slice, in different flag groups, with whole and part chunks
+    // clipped flows across flag groups
     for (int slice = 0; slice < 8; slice++)
       for (int k = 0; k < 3; k++) begin
         limited.push_back(local_flow(slice, 32 * ((3 * slice + 5 * k) % 16) + 4 * k + slice % 4));
@@ -1472,7 +1496,7 @@ module rqa_tb;
       emptied[slice] = local_flow(slice, 4 * (24 + slice) + bank);
     end
 
-    // records on consecutive cycles
+    // back-to-back records
     for (int slice = 0; slice < 8; slice++) begin
       for (int i = 0; i < 3; i++)
         burst_queue.push_back(single_burst(first[slice], 100 + 10 * i + bank));
@@ -1482,7 +1506,7 @@ module rqa_tb;
     end
     settle(32);
 
-    // grants on consecutive cycles, and a grant meeting a record
+    // back-to-back grants
     for (int slice = 0; slice < 8; slice++)
       for (int i = 0; i < 3; i++)
         grant_queue.push_back('{first[slice], 300 + i});
@@ -1492,7 +1516,7 @@ module rqa_tb;
     end
     settle(32);
 
-    // a grant that takes all bytes while the request waits, and one that takes part
+    // grants on waiting requests
     ready_low = 1'b1;
     for (int slice = 0; slice < 8; slice++)
       for (int i = 0; i < 3; i++)
@@ -1519,44 +1543,53 @@ module rqa_tb;
     int since;
     request_t found[$];
 
-    // grant and record of one flow at offsets from -12 to 12 cycles, a piggyback and then a queue depth,
-    // whose result depends on the order
-    for (int i = 0; i < 50; i++)
-      raced.push_back(local_flow(i % 8, 100 + 4 * i + i % 4));
+    // A grant and a record of one flow at offsets from -12 to 12 cycles, in every slice, first a piggyback
+    // and then a queue depth, whose result depends on the order. Events go out on an exact timeline.
+    for (int round = 0; round < 50; round++)
+      for (int slice = 0; slice < 8; slice++)
+        raced.push_back(local_flow(slice, 128 + 4 * round + (round + slice) % 4));
     foreach (raced[i])
-      burst_queue.push_back(single_burst(raced[i], 20000, -1, 0, 2));
+      burst_queue.push_back(single_burst(raced[i], 20000));
     settle();
-    foreach (raced[i]) begin
-      int offset;
-      offset = i % 25 - 12;
-      fork
-        begin
-          burst item;
-          cycles(offset < 0 ? 0 : offset);
-          if (i < 25) begin
-            item = single_burst(raced[i], 300);
-          end else begin
-            item = new_burst(local_flow(7 - i % 8, 480));
-            item.segment_header(1'b1, 0, 0);
-            item.depth_frame(raced[i], 15000 + i);
-            item.parse();
+    begin
+      int start;
+      start = cycle + 4;
+      while (cycle < start + 40 * 50 + 40) begin
+        int now;
+        now = cycle - start;
+        for (int round = 0; round < 50; round++)
+          for (int slice = 0; slice < 8; slice++) begin
+            int offset;
+            int flow;
+            int base;
+            offset = round % 25 - 12;
+            flow = raced[8 * round + slice];
+            base = 40 * round + 3 * slice;
+            if (now == base + (offset < 0 ? 0 : offset)) begin
+              burst item;
+              if (round < 25) begin
+                item = single_burst(flow, 300);
+              end else begin
+                item = new_burst(local_flow((slice + 4) % 8, 480 + slice));
+                item.segment_header(1'b1, 0, 0);
+                item.depth_frame(flow, 15000 + round);
+                item.parse();
+              end
+              burst_queue.push_back(item);
+            end
+            if (now == base + (offset < 0 ? -offset : 0))
+              grant_queue.push_back('{flow, 1000});
           end
-          burst_queue.push_back(item);
-        end
-        begin
-          cycles(offset < 0 ? -offset : 0);
-          grant_queue.push_back('{raced[i], 1000});
-        end
-      join
-      cycles(40);
+        @(posedge clk);
+      end
     end
     settle();
 
-    // same-flow operations in every bank of every slice
+    // same-flow operations
     for (int bank = 0; bank < 4; bank++)
       same_flow_operations(bank);
 
-    // eight grants while the request waits in its list
+    // grants while the request waits
     waiting = local_flow(0, 333);
     ready_low = 1'b1;
     for (int i = 0; i < 8; i++)
@@ -1576,7 +1609,7 @@ module rqa_tb;
       fail($sformatf("after eight grants while waiting: %s, expected bytes 42000 count 8", model.show_word(found[0].word)));
     settle();
 
-    // 264 grants, each eight acknowledged by a request
+    // count wrap
     wrapped = local_flow(4, 444);
     send(single_burst(wrapped, 1000000));
     for (int pass = 0; pass < 33; pass++) begin
@@ -1596,7 +1629,7 @@ module rqa_tb;
                      1000000 - 26400 + 33));
     finish_run();
 
-    // the scheduler's own figure agrees with the block
+    // scheduler figure
     foreach (raced[i])
       if (!model.could_hold(raced[i], scheduler.outstanding[raced[i]]))
         fail($sformatf("flow %0d: scheduler holds %0d bytes, the block %0d", raced[i], scheduler.outstanding[raced[i]],
@@ -1617,7 +1650,7 @@ module rqa_tb;
       for (int j = 0; j < 9 + 3 * (slice % 4); j++)
         fillers.push_back(local_flow(slice, 400 + 5 * j + (reversed ? 1 : 0)));
 
-    // fillers, then one round of ordered flows at a time
+    // fillers, then ordered rounds
     ready_low = 1'b1;
     cycles(4);
     foreach (fillers[j])
@@ -1635,7 +1668,7 @@ module rqa_tb;
     ready_low = 1'b0;
     settle(64, 1000);
 
-    // each slice's own order
+    // per-slice order
     for (int slice = 0; slice < 8; slice++) begin
       int skipped;
       for (skipped = 0; skipped < 8; skipped++) begin
@@ -1667,7 +1700,7 @@ module rqa_tb;
       end
     end
 
-    // the highest waiting priority leaves within 16 cycles
+    // ordering bound
     for (int t = released; t < cycle; t++) begin
       int best;
       bit served;
@@ -1700,7 +1733,7 @@ module rqa_tb;
     int worst;
     int pattern[8];
 
-    // list order, in two rounds of opposite insertion order
+    // list order, both directions
     pattern = '{6, 2, 9, 2, 1, 9, 13, 6};
     for (int slice = 0; slice < 8; slice++)
       for (int i = 0; i < 8; i++) begin
@@ -1750,7 +1783,7 @@ module rqa_tb;
         fail($sformatf("priority-15 request %0d not out within %0d cycles of the output freeing", k + 1, ORDER_BOUND * (k + 1)));
     end
 
-    // the sweep recovers every dropped flow
+    // sweep recovery
     worst = 0;
     for (int slice = 0; slice < 8; slice++)
       for (int i = 0; i < PER_SLICE - 1; i++) begin
