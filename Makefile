@@ -90,3 +90,8 @@ include flow/rqa_top/top.mk
 .PHONY: ci
 ci:
 	bash scripts/ci_steps.sh
+
+# OWN CHECKS
+.PHONY: count-cells
+count-cells: $(SLICE_BUILD)/3_place.odb
+	SLICE_ODB=$(SLICE_BUILD)/3_place.odb TOP_ODB=$(TOP_BUILD)/3_place.odb $(OPENROAD) -exit -no_init -no_splash scripts/check_cell_count.tcl

@@ -1,0 +1,40 @@
+Candidate-list depth from the placed cell count
+===============================================
+
+The plan sizes the whole design at about 206,000 cells as placed: eight
+slices and the top's own logic, scan flops in, taps, fill and macros out.
+The candidate list is the part of the slice that moves with its depth, so we
+set ``CAND_DEPTH`` from placed counts rather than from the trial estimate.
+
+The first placement at the planned depth of 16 (run ``slice_place_1``) gave
+26,172 cells a slice, and the top placed with 19,686 cells of its own, so the
+design came to 229,062 cells, 11.2% over. The top is about 5,700 cells above
+its trial estimate, mostly the extractor's window and chain logic and the
+spine banks.
+
+Each depth was synthesized and placed on its own build folder (``make
+slice-place SLICE_BUILD=build/sizing/depthN`` with ``CAND_DEPTH`` passed to
+synthesis) and counted with ``scripts/check_cell_count.tcl`` against the
+top's placed database of ``top_place_1``.
+
+=====  ==========  ============  ===========  ============  ======  ========
+depth  outline um  synth cells   placed       whole design  util %  WNS ps
+=====  ==========  ============  ===========  ============  ======  ========
+8      74.52       20,856        20,905       186,926       46      -1.5
+10     69.66       22,869        22,548       200,070       52      0.5
+11     69.66       23,800        23,326       206,294       54      -1.2
+12     69.66       23,758        23,796       210,054       54      -8.2
+16     74.52       26,144        26,172       229,062       54      -3.8
+24     74.52       30,692        31,178       269,110       61      -59.7
+=====  ==========  ============  ===========  ============  ======  ========
+
+Each entry of the list costs about 660 placed cells (depth 8 to 16). Depth 11
+comes nearest 206,000 (0.1% over), so the RTL default is 11. The outline
+narrows from 74.52 um to 69.66 um to keep 54% placed utilization, which also
+brings the slice back near the plan's 68 um and the top's die near 178 um.
+
+Synthesis counts move by a few hundred cells between neighbouring depths
+because ABC's mapping is not monotonic (depth 11 synthesized larger than
+depth 12); the placed counts are the ones we size on. The depth-11 figures
+were taken before the last slice RTL changes, so the count is measured again
+on the released netlist and tracked after the final route.

@@ -1,0 +1,8 @@
+run,commit,level,stage,cand_depth,outline_um,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,utilization_pct,note
+slice_place_1,b788ae5,rqa_slice,placed,16,74.52x140.40,-3.8,-14.4,,,,5459,26172,54.0,first placement of the full slice; worst paths from cand_in_data into the list pop
+top_place_1,b788ae5,rqa_top,placed,16,188.35x612.90,38.5,0,,,,,19686,,eight slice abstracts from slice_place_1; ideal clocks
+sizing_depth8,e733a3b,rqa_slice,placed,8,74.52x140.40,-1.5,-8.4,,,,4702,20905,46,cell-count sizing
+sizing_depth24,e733a3b,rqa_slice,placed,24,74.52x140.40,-59.7,-37601.4,,,,6212,31178,61,cell-count sizing
+sizing_depth12,e733a3b,rqa_slice,placed,12,69.66x140.40,-8.2,-73.4,,,,5094,23796,54,cell-count sizing
+sizing_depth10,e733a3b,rqa_slice,placed,10,69.66x140.40,0.5,0,,,,4952,22548,52,cell-count sizing
+sizing_depth11,e733a3b,rqa_slice,placed,11,69.66x140.40,-1.2,-1.9,,,,5065,23326,54,cell-count sizing; chosen depth
