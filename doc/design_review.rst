@@ -45,8 +45,8 @@ First review
        local head every cycle and blocked a better candidate behind it.
      - The stage compares both buffered candidates, the arriving one and its
        own head, and takes the best.
-     - ``chain_block``: low then high priority from slice 3 under steady
-       medium traffic in slice 2, the high one leaves within 16 cycles.
+     - ``priority``: low then high priority from slice 3 under steady
+       medium traffic in slice 2, the high one leaves within 32 cycles.
    * - DR-4
      - high
      - Banks hold unknown words after reset, so the sweep offered them as
@@ -55,7 +55,7 @@ First review
      - Each slice clears its banks after reset and reports ``init_done``.
        The top keeps its ports closed and ``grant_ready`` low until all
        eight report.
-     - ``reset_main`` and the four-state reset simulation.
+     - ``main_reset`` and the four-state reset simulation.
    * - DR-5
      - high
      - With grants always first, a run of grants to one bank blocked every
@@ -72,7 +72,7 @@ First review
        a sustained request stream held ``apb_pready`` low with no bound.
      - An APB access goes ahead of sweep reads always and ahead of a
        request once it has waited one cycle.
-     - ``apb_stream``: APB accesses during a request stream to the same
+     - ``config_access``: APB accesses during a request stream to the same
        macro, with an assertion on the completion time.
    * - DR-7
      - medium-high
@@ -80,14 +80,14 @@ First review
        grant, and after the grant the remainder waited for the sweep.
      - A clipped request covers its flow until its grant is applied, and
        that grant re-inserts the flow if bytes remain.
-     - ``clip``: burst limits below demand, each chunk requested once, the
+     - ``burst_limit``: burst limits below demand, each chunk requested once, the
        remainder after each grant.
    * - DR-8
      - medium
      - An absolute request read while a grant was in flight reported the
        bytes before the grant, so the scheduler granted them twice.
      - Each request carries the flow's applied-grant count.
-     - ``grant_race``: a request read inside the grant's flight window.
+     - ``grant_count``: a request read inside the grant's flight window.
    * - DR-9
      - medium
      - The link from slices 0 and 4 to the merge hung on the north band's
@@ -138,7 +138,7 @@ Second review
      - The count is 8 bits and takes the place of the age in the request
        word, the candidate carries it, and the scheduler keeps fewer than
        256 grants of a flow unacknowledged.
-     - ``grant_race``: eight grants to one waiting flow, count and bytes
+     - ``grant_count``: eight grants to one waiting flow, count and bytes
        checked.
    * - DR-13
      - high
@@ -149,7 +149,7 @@ Second review
        net demand, with credit taken first by a piggyback and dropped by a
        queue depth, and the combined result of each pair.
      - ``headers`` and ``workload`` with the scoreboard on every request;
-       the combine rules in ``grant_race``.
+       the combine rules in ``grant_count``.
    * - DR-14
      - high
      - A request every cycle took the list's only insert port, so a grant's
@@ -157,7 +157,7 @@ Second review
      - Grant re-inserts go through the sweep's queue, a request and a sweep
        read never reach the list in one cycle, and the sweep goes ahead of
        requests in one cycle of four.
-     - ``overflow``: more flows than the list holds under steady traffic,
+     - ``list_overflow``: more flows than the list holds under steady traffic,
        all recovered within the sweep bound.
    * - DR-15
      - high
@@ -166,7 +166,7 @@ Second review
        end.
      - Each link carries the best priority waiting behind it, and a full
        buffer competes at that priority.
-     - ``chain_block`` with three low-priority requests ahead of the high
+     - ``priority`` with three low-priority requests ahead of the high
        one.
    * - DR-16
      - medium-high
@@ -176,5 +176,5 @@ Second review
      - Initialization also writes every configuration word to its default
        (no limit, priority 0), a main reset restores the defaults, and a
        limit of zero means no limit.
-     - ``reset_main``: a burst for an unprogrammed flow right after
+     - ``main_reset``: a burst for an unprogrammed flow right after
        initialization.

@@ -343,8 +343,8 @@ Run of grants to one bank                  every grant applied in the cycle
                                            that bank wait, and
                                            ``burst_ready`` recovers within
                                            40 cycles of the run's end
-A flow's request leaves its list in the    the update makes a new request
-cycle a record for the flow updates it
+A flow's request leaves its list in the    the request leaves with the
+cycle a record for the flow updates it     record's update
 A flow's request leaves its list in the    the grant re-inserts the flow if
 cycle a grant for the flow is applied      the leaving request was clipped
                                            and bytes remain

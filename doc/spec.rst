@@ -161,7 +161,8 @@ request's ``clipped``.
 Candidate list
 ~~~~~~~~~~~~~~
 
-The list holds ``CAND_DEPTH`` entries (16 planned, 8 to 24 allowed) in
+The list holds ``CAND_DEPTH`` entries (12, set from the placed cell
+count within the 8 to 24 allowed) in
 order of priority and then of insert time, with the head first. An entry
 holds the local flow, outstanding bytes, burst limit, priority, type, count
 and stamp. Each cycle, at the list stage two cycles after issue, it takes:
@@ -177,8 +178,11 @@ and stamp. Each cycle, at the list stage two cycles after issue, it takes:
 
 A full list that receives a new flow of higher priority than its last entry
 drops the last entry; otherwise the new flow is dropped. A dropped flow keeps
-``reported`` clear, so the sweep finds it. An update for the flow being
-popped in the same cycle becomes a new insert.
+``reported`` clear, so the sweep finds it. A pop that the chain stage takes
+is applied by the list one cycle later, so the taken entry stays in its
+place for that cycle, marked as left, and the next entry serves as the head.
+An update for the flow in the cycle its request leaves goes out with it,
+and a pop and an insert into a full list in one cycle drop nothing.
 
 Sweep
 ~~~~~
@@ -205,9 +209,13 @@ Best means higher priority, then older stamp (a stamp ``a`` is older than
 older buffered candidate, then the newer one, then the arriving candidate,
 then the list head.
 
-Buffered and arriving candidates compete with priority
+When the buffer is full, both buffered candidates compete with priority
 ``max(own priority, cand_in_hint_prio)``, so a candidate of high priority
-behind the link is not held back by the local head. ``cand_out_hint_*`` is
+behind the link is not held back by the local head. A buffer that is not
+full is filled by the candidates behind it, so it cannot hold a better one
+back for long. The hint is registered, so raising every waiting candidate
+would also raise one for a cycle after the better candidate has already
+moved on. ``cand_out_hint_*`` is
 registered and gives the best priority of the list head, the buffer and
 ``cand_in_hint``.
 
@@ -246,20 +254,20 @@ Latency budget
 Cycles from a beat accepted at ``burst_*`` to its request in ``req_data``,
 for the south-most slice with no contention:
 
-=====================================  ======
-stage                                  cycles
-=====================================  ======
-input register and extractor           4
-hub                                    1
-spine, two row pairs                   2
-slice input register and issue         2
-bank read, modify and write            2
-list insert                            1
-head into the slice's own ``cand_out`` 1
-chain hops through three slices        3
-column merge and output register       1
-total (limit 20)                       17
-=====================================  ======
+========================================  ======
+stage                                     cycles
+========================================  ======
+input register and extractor              4
+hub                                       1
+spine, two row pairs                      2
+slice input register and issue            2
+bank read, modify and write               2
+list insert                               1
+head into the slice's own ``cand_out``    1
+chain hops through three slices           3
+column merge and output register          1
+total (limit 20)                          17
+========================================  ======
 
 Slices 0 and 1 pass one spine register and no or fewer chain hops, so they
 are faster. The testbench measures the figure on every slice.
@@ -276,7 +284,7 @@ re-insert queue               4 flows       overflow falls back to the sweep
 chain buffer                  2             arriving and stalled candidate
 age stamp                     10 bits / 16  orders 8,192 cycles
 grant count                   8 bits        fewer than 256 unacknowledged
-candidate list                16 entries    set from the cell count (8 to 24)
+candidate list                12 entries    set from the cell count (8 to 24)
 ============================  ============  ==================================
 
 Floorplan

@@ -43,6 +43,9 @@ module rqa_cand_list #(
   localparam int TYPE_BIT     = 18;
   localparam int COUNT_LSB    = 10;
 
+  // One slot more than the depth, because the entry that left in the last cycle still takes a slot
+  localparam int SLOTS = DEPTH + 1;
+
   // AGE STAMP
   logic [13:0] time_q;
   logic [9:0]  stamp;
@@ -85,11 +88,21 @@ module rqa_cand_list #(
   end
 
   // ENTRIES
-  logic [DEPTH-1:0] valid_q;
-  logic [WIDTH-1:0] entry_q [DEPTH];
-  logic [DEPTH-1:0] insert_hit_q;                 // entry holds the insert's flow
-  logic [DEPTH-1:0] grant_hit_q;                  // entry holds the grant's flow
-  logic [DEPTH-1:0] at_least_q;                   // entry priority not below the insert's
+  logic [SLOTS-1:0] valid_q;
+  logic [WIDTH-1:0] entry_q [SLOTS];
+  logic [SLOTS-1:0] insert_hit_q;                 // entry holds the insert's flow
+  logic [SLOTS-1:0] grant_hit_q;                  // entry holds the grant's flow
+  logic [SLOTS-1:0] at_least_q;                   // entry priority not below the insert's
+  logic [1:0]       popped_q;                     // entry 0 or 1 left through the chain in the last cycle
+  logic [SLOTS-1:0] live;
+
+  // A pop takes effect one cycle late. The entry that left stays in its slot for that cycle
+  // and counts as removed, so the chain compare never reaches the shift of the whole list.
+  always_comb begin
+    live    = valid_q;
+    live[0] = valid_q[0] && !popped_q[0];
+    live[1] = valid_q[1] && !popped_q[1];
+  end
 
   // OPERATION RESULTS
   logic [31:0]      insert_word;
@@ -118,6 +131,19 @@ module rqa_cand_list #(
   assign grant_bytes  = grant_demand[22] ? 22'd0 : grant_demand[21:0];
   assign grant_empty  = bank_empty[list_grant_flow_q[1:0]];
 
+  // HEAD SLOT
+  // The head is entry 1 while entry 0 is the one that left
+  logic [WIDTH-1:0] head_entry;
+  logic             head_insert_hit;
+  logic             head_grant_hit;
+  logic             head_at_least;
+
+  assign head_entry      = popped_q[0] ? entry_q[1] : entry_q[0];
+  assign head_valid      = popped_q[0] ? valid_q[1] : valid_q[0];
+  assign head_insert_hit = popped_q[0] ? insert_hit_q[1] : insert_hit_q[0];
+  assign head_grant_hit  = popped_q[0] ? grant_hit_q[1] : grant_hit_q[0];
+  assign head_at_least   = popped_q[0] ? at_least_q[1] : at_least_q[0];
+
   // DECISIONS
   logic request_op;
   logic sweep_op;
@@ -127,40 +153,40 @@ module rqa_cand_list #(
   logic delete;
   logic delete_head;
   logic insert_keep;
-  logic insert_pop;
+  logic insert_ahead;
+  logic head_update;
 
   assign request_op    = list_insert_valid_q && list_insert_request_q;
   assign sweep_op      = list_insert_valid_q && !list_insert_request_q;
   assign grant_op      = list_grant_valid_q;
-  assign insert_listed = |insert_hit_q;
-  assign grant_listed  = |grant_hit_q;
+  assign insert_listed = |(insert_hit_q & live);
+  assign grant_listed  = |(grant_hit_q & live);
   assign delete        = grant_op && grant_empty && grant_listed;
-  assign delete_head   = delete && grant_hit_q[0];
+  assign delete_head   = delete && head_grant_hit;
 
-  // An update for the head that leaves in this cycle becomes a new insert. In a full list
-  // a new flow placed behind the last entry falls off the end, and so does a last entry
-  // pushed down by a better flow, so fullness needs no decision here.
+  // In a full list a new flow placed behind the last entry falls off the end, and so does a
+  // last entry pushed down by a better flow, so fullness needs no decision here
   assign insert_keep   = (request_op && !insert_listed)
                       || (sweep_op && !insert_listed && !insert_empty && !insert_reported);
-  assign insert_pop    = insert_keep || (request_op && insert_hit_q[0]);
+  assign insert_ahead  = insert_keep && !head_at_least;
+  assign head_update   = request_op && head_insert_hit;
 
   // UPDATES IN PLACE
   // Index k of the padded vectors below stands for entry k - 1
-  logic [WIDTH-1:0] source [DEPTH + 3];
-  logic [DEPTH+2:0] source_valid;
-  logic [DEPTH+2:0] grant_ahead;
-  logic [DEPTH+2:0] at_least_padded;
+  logic [WIDTH-1:0] source [SLOTS + 3];
+  logic [SLOTS+2:0] source_valid;
+  logic [SLOTS+2:0] at_least_padded;
 
   always_comb begin
-    for (int k = 0; k < DEPTH + 3; k++) begin
+    for (int k = 0; k < SLOTS + 3; k++) begin
       source[k]          = '0;
       source_valid[k]    = 1'b0;
       at_least_padded[k] = (k == 0);
     end
-    for (int j = 0; j < DEPTH; j++) begin
+    for (int j = 0; j < SLOTS; j++) begin
       source[j + 1]          = entry_q[j];
       source_valid[j + 1]    = valid_q[j];
-      at_least_padded[j + 1] = at_least_q[j];
+      at_least_padded[j + 1] = at_least_q[j] && valid_q[j];
       if (request_op && insert_hit_q[j]) begin
         source[j + 1][BYTES_LSB +: 22]  = insert_bytes;
         source[j + 1][LIMIT_LSB +: 22]  = list_insert_limit_q;
@@ -173,108 +199,96 @@ module rqa_cand_list #(
     end
   end
 
-  // A grant deletes at most one entry, so entry j has a deletion ahead when one of
-  // entries 1 to j - 1 holds the grant's flow
+  // REMOVALS
+  // The entry popped in the last cycle and at most one grant deletion. A flow is never both
+  // popped and live, so a deletion always hits a live entry.
+  logic [SLOTS+2:0] removed;
+  logic [SLOTS+2:0] popped_ahead;
+  logic [SLOTS+2:0] delete_ahead;
+
   always_comb begin
-    for (int k = 0; k < DEPTH + 3; k++) begin
-      grant_ahead[k] = 1'b0;
-      for (int m = 1; m < DEPTH; m++) begin
+    for (int k = 0; k < SLOTS + 3; k++) begin
+      removed[k]      = 1'b0;
+      popped_ahead[k] = ((k >= 2) && popped_q[0]) || ((k >= 3) && popped_q[1]);
+      delete_ahead[k] = 1'b0;
+      for (int m = 0; m < SLOTS; m++) begin
         if (m <= k - 2) begin
-          grant_ahead[k] = grant_ahead[k] || grant_hit_q[m];
+          delete_ahead[k] = delete_ahead[k] || grant_hit_q[m];
         end
       end
     end
+    for (int j = 0; j < SLOTS; j++) begin
+      removed[j + 1] = delete && grant_hit_q[j];
+    end
+    removed[1] = removed[1] || popped_q[0];
+    removed[2] = removed[2] || popped_q[1];
   end
 
   // MOVES
-  // Each entry moves by the removals ahead of it and the insert ahead of it, computed
-  // once without and once with a pop, because the pop decision arrives late.
-  logic [1:0][DEPTH-1:0] take_insert_case;
-  logic [1:0][DEPTH-1:0] from_previous_case;
-  logic [1:0][DEPTH-1:0] from_same_case;
-  logic [1:0][DEPTH-1:0] from_next_case;
-  logic [1:0][DEPTH-1:0] from_after_next_case;
+  // Each entry moves up by the removals ahead of it and down by an insert ahead of it
+  logic [SLOTS+2:0] survive;
+  logic [SLOTS+2:0] ahead_zero;
+  logic [SLOTS+2:0] ahead_one;
+  logic [SLOTS+2:0] ahead_two;
+  logic [SLOTS+2:0] moves_down;
+  logic [SLOTS+2:0] boundary;
 
-  for (genvar c = 0; c < 2; c++) begin : g_case
-    logic             head_removed;
-    logic             insert_now;
-    logic [DEPTH+2:0] survive;
-    logic [DEPTH+2:0] ahead_zero;
-    logic [DEPTH+2:0] ahead_one;
-    logic [DEPTH+2:0] ahead_two;
-    logic [DEPTH+2:0] moves_down;
-    logic [DEPTH+2:0] boundary;
-
-    assign head_removed = (c == 1) ? 1'b1 : delete_head;
-    assign insert_now   = (c == 1) ? insert_pop : insert_keep;
-
-    always_comb begin
-      for (int k = 0; k < DEPTH + 3; k++) begin
-        logic first_removed;
-        logic later_removed;
-        first_removed = (k >= 2) && head_removed;
-        later_removed = delete && grant_ahead[k];
-        ahead_zero[k] = !first_removed && !later_removed;
-        ahead_one[k]  = first_removed ^ later_removed;
-        ahead_two[k]  = first_removed && later_removed;
-        moves_down[k] = insert_now && !at_least_padded[k];
-        survive[k]    = 1'b0;
-        boundary[k]   = 1'b0;
-      end
-      survive[1] = !head_removed;
-      for (int k = 2; k < DEPTH + 1; k++) begin
-        survive[k] = !(delete && grant_hit_q[k - 1]);
-      end
-      for (int k = 1; k < DEPTH + 2; k++) begin
-        boundary[k] = at_least_padded[k - 1] && !at_least_padded[k];
-      end
+  always_comb begin
+    for (int k = 0; k < SLOTS + 3; k++) begin
+      logic later_removed;
+      later_removed = delete && delete_ahead[k];
+      ahead_zero[k] = !popped_ahead[k] && !later_removed;
+      ahead_one[k]  = popped_ahead[k] ^ later_removed;
+      ahead_two[k]  = popped_ahead[k] && later_removed;
+      moves_down[k] = insert_keep && !at_least_padded[k];
+      survive[k]    = 1'b0;
+      boundary[k]   = 1'b0;
     end
-
-    // Entry i takes entry i - 1, i, i + 1, i + 2 or the insert
-    always_comb begin
-      for (int i = 0; i < DEPTH; i++) begin
-        from_previous_case[c][i]   = survive[i] && ahead_zero[i] && moves_down[i];
-        from_same_case[c][i]       = survive[i + 1] && ((ahead_zero[i + 1] && !moves_down[i + 1])
-                                                     || (ahead_one[i + 1] && moves_down[i + 1]));
-        from_next_case[c][i]       = survive[i + 2] && ((ahead_one[i + 2] && !moves_down[i + 2])
-                                                     || (ahead_two[i + 2] && moves_down[i + 2]));
-        from_after_next_case[c][i] = survive[i + 3] && ahead_two[i + 3] && !moves_down[i + 3];
-        take_insert_case[c][i]     = insert_now && ((boundary[i + 1] && ahead_zero[i + 1])
-                                                 || (boundary[i + 2] && ahead_one[i + 2])
-                                                 || (boundary[i + 3] && ahead_two[i + 3]));
-      end
+    for (int k = 1; k < SLOTS + 1; k++) begin
+      survive[k] = !removed[k];
+    end
+    for (int k = 1; k < SLOTS + 2; k++) begin
+      boundary[k] = at_least_padded[k - 1] && !at_least_padded[k];
     end
   end
 
-  // LATE POP SELECT
-  logic [DEPTH-1:0] take_insert;
-  logic [DEPTH-1:0] from_previous;
-  logic [DEPTH-1:0] from_same;
-  logic [DEPTH-1:0] from_next;
-  logic [DEPTH-1:0] from_after_next;
+  // Entry i takes entry i - 1, i, i + 1, i + 2 or the insert
+  logic [SLOTS-1:0] take_insert;
+  logic [SLOTS-1:0] from_previous;
+  logic [SLOTS-1:0] from_same;
+  logic [SLOTS-1:0] from_next;
+  logic [SLOTS-1:0] from_after_next;
 
-  assign take_insert     = pop ? take_insert_case[1] : take_insert_case[0];
-  assign from_previous   = pop ? from_previous_case[1] : from_previous_case[0];
-  assign from_same       = pop ? from_same_case[1] : from_same_case[0];
-  assign from_next       = pop ? from_next_case[1] : from_next_case[0];
-  assign from_after_next = pop ? from_after_next_case[1] : from_after_next_case[0];
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      from_previous[i]   = survive[i] && ahead_zero[i] && moves_down[i];
+      from_same[i]       = survive[i + 1] && ((ahead_zero[i + 1] && !moves_down[i + 1])
+                                           || (ahead_one[i + 1] && moves_down[i + 1]));
+      from_next[i]       = survive[i + 2] && ((ahead_one[i + 2] && !moves_down[i + 2])
+                                           || (ahead_two[i + 2] && moves_down[i + 2]));
+      from_after_next[i] = survive[i + 3] && ahead_two[i + 3] && !moves_down[i + 3];
+      take_insert[i]     = insert_keep && ((boundary[i + 1] && ahead_zero[i + 1])
+                                        || (boundary[i + 2] && ahead_one[i + 2])
+                                        || (boundary[i + 3] && ahead_two[i + 3]));
+    end
+  end
 
   // MATCHES FOR THE NEXT OPERATIONS
   // Flow and priority compares against the operations now in the modify stage move with their entries
-  logic [DEPTH+2:0] compare_insert;
-  logic [DEPTH+2:0] compare_grant;
-  logic [DEPTH+2:0] compare_at_least;
+  logic [SLOTS+2:0] compare_insert;
+  logic [SLOTS+2:0] compare_grant;
+  logic [SLOTS+2:0] compare_at_least;
   logic             new_insert_hit;
   logic             new_grant_hit;
   logic             new_at_least;
 
   always_comb begin
-    for (int k = 0; k < DEPTH + 3; k++) begin
+    for (int k = 0; k < SLOTS + 3; k++) begin
       compare_insert[k]   = 1'b0;
       compare_grant[k]    = 1'b0;
       compare_at_least[k] = 1'b0;
     end
-    for (int j = 0; j < DEPTH; j++) begin
+    for (int j = 0; j < SLOTS; j++) begin
       compare_insert[j + 1]   = valid_q[j] && (entry_q[j][FLOW_LSB +: 9] == modify_insert_flow);
       compare_grant[j + 1]    = valid_q[j] && (entry_q[j][FLOW_LSB +: 9] == modify_grant_flow);
       compare_at_least[j + 1] = valid_q[j] && (entry_q[j][PRIORITY_LSB +: 4] >= modify_insert_priority);
@@ -286,14 +300,16 @@ module rqa_cand_list #(
   assign new_at_least   = (list_insert_priority_q >= modify_insert_priority);
 
   // NEXT STATE
-  logic [DEPTH-1:0] valid_next;
-  logic [WIDTH-1:0] entry_next [DEPTH];
-  logic [DEPTH-1:0] insert_hit_next;
-  logic [DEPTH-1:0] grant_hit_next;
-  logic [DEPTH-1:0] at_least_next;
+  logic [SLOTS-1:0] valid_next;
+  logic [WIDTH-1:0] entry_next [SLOTS];
+  logic [SLOTS-1:0] insert_hit_next;
+  logic [SLOTS-1:0] grant_hit_next;
+  logic [SLOTS-1:0] at_least_next;
+  logic             keep_last;
+  logic [SLOTS-1:0] valid_kept;
 
   always_comb begin
-    for (int i = 0; i < DEPTH; i++) begin
+    for (int i = 0; i < SLOTS; i++) begin
       entry_next[i]      = ({WIDTH{take_insert[i]}} & insert_entry)
                          | ({WIDTH{from_previous[i]}} & source[i])
                          | ({WIDTH{from_same[i]}} & source[i + 1])
@@ -322,11 +338,18 @@ module rqa_cand_list #(
     end
   end
 
+  // The pop decision arrives late, so it reaches only the last slot's valid bit and the two
+  // popped flags. The last slot keeps its entry only beside an entry that has just left.
+  assign keep_last  = pop && !delete_head;
+  assign valid_kept = {valid_next[SLOTS-1] && keep_last, valid_next[SLOTS-2:0]};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      valid_q <= '0;
+      valid_q  <= '0;
+      popped_q <= 2'b00;
     end else begin
-      valid_q <= valid_next;
+      valid_q  <= valid_kept;
+      popped_q <= {keep_last && insert_ahead, keep_last && !insert_ahead};
     end
   end
 
@@ -338,25 +361,30 @@ module rqa_cand_list #(
   end
 
   // HEAD
+  // A record that updates the head in the cycle it leaves goes out with it
   logic [21:0] head_bytes;
   logic [21:0] head_limit;
+  logic        head_type;
+  logic [7:0]  head_count;
   logic        head_clipped;
   logic [21:0] head_request_bytes;
 
+  assign head_bytes         = head_update ? insert_bytes : head_entry[BYTES_LSB +: 22];
+  assign head_limit         = head_update ? list_insert_limit_q : head_entry[LIMIT_LSB +: 22];
+  assign head_type          = head_update ? insert_word[23] : head_entry[TYPE_BIT];
+  assign head_count         = head_update ? insert_word[31:24] : head_entry[COUNT_LSB +: 8];
+
   // A limit of zero means no limit
-  assign head_bytes         = entry_q[0][BYTES_LSB +: 22];
-  assign head_limit         = entry_q[0][LIMIT_LSB +: 22];
   assign head_clipped       = (head_limit != 22'd0) && (head_bytes > head_limit);
   assign head_request_bytes = head_clipped ? head_limit : head_bytes;
-  assign head_valid         = valid_q[0];
   assign head_candidate     = {slice_id,
-                               entry_q[0][FLOW_LSB +: 9],
+                               head_entry[FLOW_LSB +: 9],
                                head_request_bytes,
-                               entry_q[0][PRIORITY_LSB +: 4],
-                               entry_q[0][TYPE_BIT],
+                               head_entry[PRIORITY_LSB +: 4],
+                               head_type,
                                head_clipped,
-                               entry_q[0][COUNT_LSB +: 8],
-                               entry_q[0][9:0]};
+                               head_count,
+                               head_entry[9:0]};
 
   // FLAGS AND RE-INSERT
   logic reinsert_keep;
@@ -366,19 +394,37 @@ module rqa_cand_list #(
   assign reinsert_keep = grant_op && !grant_empty && !grant_listed && grant_reported && grant_clipped;
   assign reinsert_pop  = grant_op
                       && !grant_empty
-                      && (grant_hit_q[0] ? head_clipped : (!grant_listed && grant_reported && grant_clipped));
+                      && (head_grant_hit ? head_clipped : (!grant_listed && grant_reported && grant_clipped));
 
+  // A record that leaves with the head is already reported, so it does not clear the flag
   assign flag_set_valid           = pop;
-  assign flag_set_flow            = entry_q[0][FLOW_LSB +: 9];
+  assign flag_set_flow            = head_entry[FLOW_LSB +: 9];
   assign flag_set_clipped         = head_clipped;
-  assign flag_clear_request_valid = request_op;
+  assign flag_clear_request_valid = request_op && !(pop && head_update);
   assign flag_clear_request_flow  = list_insert_flow_q;
   assign reinsert_valid           = pop ? reinsert_pop : reinsert_keep;
   assign reinsert_flow            = list_grant_flow_q;
 
+  // ASSERTIONS
+  // The register starts at zero in simulation so that the checks wait for the first reset from
+  // any start state. It drives nothing else, and synthesis removes it.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen_q = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen_q <= 1'b1;
+    end
+  end
+
   // A flow appears at most once in the list
-  assert property (@(posedge clk) disable iff (!rst_n) (insert_hit_q & (insert_hit_q - 1'b1)) == '0);
-  assert property (@(posedge clk) disable iff (!rst_n) (grant_hit_q & (grant_hit_q - 1'b1)) == '0);
-  assert property (@(posedge clk) disable iff (!rst_n) !pop || valid_q[0]);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen_q) (insert_hit_q & (insert_hit_q - 1'b1)) == '0);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen_q) (grant_hit_q & (grant_hit_q - 1'b1)) == '0);
+
+  // Only the head leaves, and the last slot is used only beside a popped entry
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen_q) !pop || head_valid);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen_q) popped_q != 2'b11);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen_q) !valid_q[SLOTS-1] || (popped_q != 2'b00));
 
 endmodule

@@ -27,14 +27,29 @@ module rqa_cfg_port (
 );
 
   // REQUEST CAPTURE
+  // The capture registers load in every cycle with no access pending and hold from the
+  // request until it reaches its macro, so the gate enable comes from registers only
+  logic        request_valid_q;
+  logic        pending_q;
+  logic        pending;
   logic        request_clk;
   logic        write_q;
   logic [8:0]  flow_q;
   logic [25:0] wdata_q;
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_valid_q <= 1'b0;
+    end else begin
+      request_valid_q <= cfg_req_valid;
+    end
+  end
+
+  assign pending = request_valid_q || pending_q;
+
   rqa_clock_gate u_request_gate (
     .clk         (clk),
-    .enable      (cfg_req_valid),
+    .enable      (!pending),
     .test_enable (test_mode),
     .gated_clk   (request_clk)
   );
@@ -46,33 +61,27 @@ module rqa_cfg_port (
   end
 
   // MACRO SLOT
-  logic pending_q;
   logic waited_q;
   logic operation_here;
   logic access_go;
 
   // A new access yields to a request operation once, then goes ahead of it
   assign operation_here = read_valid && (read_flow[8] == flow_q[8]);
-  assign access_go      = pending_q && init_done && (waited_q || !operation_here);
+  assign access_go      = pending && init_done && (waited_q || !operation_here);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending_q <= 1'b0;
       waited_q  <= 1'b0;
-    end else if (cfg_req_valid) begin
-      pending_q <= 1'b1;
-      waited_q  <= 1'b0;
-    end else if (access_go) begin
-      pending_q <= 1'b0;
-      waited_q  <= 1'b0;
-    end else if (pending_q && init_done) begin
-      waited_q  <= 1'b1;
+    end else begin
+      pending_q <= pending && !access_go;
+      waited_q  <= pending && !access_go && init_done;
     end
   end
 
-  assign apb_waiting_valid = pending_q && init_done && waited_q;
+  assign apb_waiting_valid = pending && init_done && waited_q;
   assign apb_waiting_macro = flow_q[8];
-  assign apb_new_valid     = pending_q && init_done && !waited_q;
+  assign apb_new_valid     = pending && init_done && !waited_q;
   assign apb_new_macro     = flow_q[8];
 
   // MACROS
@@ -150,7 +159,23 @@ module rqa_cfg_port (
   assign cfg_rsp_valid = response_valid_q;
   assign cfg_rsp_rdata = response_data_q;
 
+  // ASSERTIONS
+  // The register starts at zero in simulation so that the checks wait for the first reset from
+  // any start state. It drives nothing else, and synthesis removes it.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen_q = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen_q <= 1'b1;
+    end
+  end
+
   // Operations and APB never meet in one macro
-  assert property (@(posedge clk) disable iff (!rst_n) !(access_go && operation_here));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen_q) !(access_go && operation_here));
+
+  // A new access arrives only after the last one has reached its macro
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen_q) !(cfg_req_valid && pending));
 
 endmodule

@@ -240,7 +240,20 @@ module rqa_chain_stage (
   assign cand_out_hint_valid = hint_valid_q;
   assign cand_out_hint_prio  = hint_priority_q;
 
+  // ASSERTIONS
+  // The register starts at zero in simulation so that the checks wait for the first reset from
+  // any start state. It drives nothing else, and synthesis removes it.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen_q = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen_q <= 1'b1;
+    end
+  end
+
   // The sender loads only when a slot is free
-  assert property (@(posedge clk) disable iff (!rst_n) !(arrive && buffer_full));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen_q) !(arrive && buffer_full));
 
 endmodule

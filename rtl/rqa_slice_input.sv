@@ -200,7 +200,20 @@ module rqa_slice_input (
 
   assign upd_credit = credit_q;
 
+  // ASSERTIONS
+  // The register starts at zero in simulation so that the checks wait for the first reset from
+  // any start state. It drives nothing else, and synthesis removes it.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen_q = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen_q <= 1'b1;
+    end
+  end
+
   // The hub sends a record only against a credit
-  assert property (@(posedge clk) disable iff (!rst_n) ({1'b0, fill_q} + {3'b0, write_count} <= 5'd8 + {4'b0, take}));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen_q) ({1'b0, fill_q} + {3'b0, write_count} <= 5'd8 + {4'b0, take}));
 
 endmodule

@@ -176,7 +176,20 @@ module rqa_slice_issue (
   assign modify_grant_valid    = modify_grant_valid_q;
   assign modify_grant_flow     = modify_grant_flow_q;
 
+  // ASSERTIONS
+  // The register starts at zero in simulation so that the checks wait for the first reset from
+  // any start state. It drives nothing else, and synthesis removes it.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen_q = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen_q <= 1'b1;
+    end
+  end
+
   // A sweep read never meets the grant in one bank
-  assert property (@(posedge clk) disable iff (!rst_n) !(sweep_go && grant_valid && (sweep_flow[1:0] == grant_flow[1:0])));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen_q) !(sweep_go && grant_valid && (sweep_flow[1:0] == grant_flow[1:0])));
 
 endmodule

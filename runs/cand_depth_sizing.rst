@@ -28,13 +28,26 @@ depth  outline um  synth cells   placed       whole design  util %  WNS ps
 24     74.52       30,692        31,178       269,110       61      -59.7
 =====  ==========  ============  ===========  ============  ======  ========
 
-Each entry of the list costs about 660 placed cells (depth 8 to 16). Depth 11
-comes nearest 206,000 (0.1% over), so the RTL default is 11. The outline
-narrows from 74.52 um to 69.66 um to keep 54% placed utilization, which also
-brings the slice back near the plan's 68 um and the top's die near 178 um.
+Each entry of the list costs about 660 placed cells (depth 8 to 16). On this
+first series depth 11 came nearest 206,000 (0.1% over), and the outline
+narrowed from 74.52 um to 69.66 um to keep 54% placed utilization.
 
-Synthesis counts move by a few hundred cells between neighbouring depths
-because ABC's mapping is not monotonic (depth 11 synthesized larger than
-depth 12); the placed counts are the ones we size on. The depth-11 figures
-were taken before the last slice RTL changes, so the count is measured again
-on the released netlist and tracked after the final route.
+The slice RTL then changed: the list applies a pop one cycle after the chain
+takes it, which removed the second copy of every entry's next-state logic,
+and the chain, configuration and reset-check changes came in. The slice
+shrank by about 900 cells, so the count was taken again on the new RTL with
+the outline of 69.66 um, against the top's placed database of the same
+commit.
+
+=====  ============  ===========  ============  ======  ========
+depth  synth cells   placed       whole design  util %  WNS ps
+=====  ============  ===========  ============  ======  ========
+11     23,059        22,412       198,969       52.9    1.8
+12     23,836        23,221       205,441       54      0.6
+13     24,489        23,843       210,417       55      -2.6
+=====  ============  ===========  ============  ======  ========
+
+Depth 12 comes nearest (0.3% under), so the RTL default is 12. Synthesis
+counts move by a few hundred cells between neighbouring depths because ABC's
+mapping is not monotonic; the placed counts are the ones we size on. The
+count is tracked again after the final route.

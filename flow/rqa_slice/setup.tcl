@@ -23,8 +23,8 @@ set synth_noabc 1
 set synth_abc_script $::env(FLOW_HOME)/scripts/abc_speed.script
 
 # FLOORPLAN
-set die_area {0 0 74.52 140.4}
-set core_area {0.81 0.81 73.71 139.59}
+set die_area {0 0 69.66 140.4}
+set core_area {0.81 0.81 68.85 139.59}
 set bank_master fakeregfile_128x64
 set config_master fakeram7_256x32
 set config_column_position 0.40        ;# macro centre, as a share of the core width

@@ -24,6 +24,10 @@ set slang_args [list -D SYNTHESIS --top $design --compat=vcs --ignore-assertions
 if {!$synth_flatten} {
   lappend slang_args --keep-hierarchy
 }
+# Candidate-list depth for the sizing runs; the released netlist uses the RTL's default
+if {[info exists ::env(CAND_DEPTH)]} {
+  lappend slang_args -G CAND_DEPTH=$::env(CAND_DEPTH)
+}
 read_slang {*}$slang_args {*}[design_files $::env(DESIGN_JSON)]
 setattr -unset init
 hierarchy -check -top $design
