@@ -3,10 +3,12 @@ package rqa_model_pkg;
   // LIMITS
   localparam int FLOW_COUNT = 4096;
   localparam int BYTES_MAX = 4194303;
-  localparam int ORDER_WINDOW = 24;    // cycles within which a record and a grant may swap
+  localparam int ORDER_WINDOW = 24;    // cycles with burst_ready high within which a later grant may pass a record
+  localparam int FOLD_WINDOW = ORDER_WINDOW + 12;  // the same, plus eight buffer entries at three issues in four cycles
   localparam int LANE_WINDOW = 2;      // two records of one slice cycle come from adjacent beats
   localparam int DEPTH_FC = 8'hC4;
-  localparam int STATE_LIMIT = 16;     // alternatives kept per prefix
+  localparam int STATE_LIMIT = 32;     // alternatives kept per prefix
+  localparam int CAND_DEPTH = 12;
 
   typedef struct {
     int flow;
@@ -17,19 +19,27 @@ package rqa_model_pkg;
 
   typedef struct {
     int t;
+    int ready;                         // cycles with burst_ready high up to and including t
+    int slice_grants;                  // grants taken for the flow's slice up to t
     int value;
     bit depth;
   } record_event_t;
 
   typedef struct {
     int t;
+    int ready;                         // cycles with burst_ready high before t
+    int slice_grants;                  // grants taken for the flow's slice before this one
     int bytes;
   } grant_event_t;
 
+  // An open operation is a record operation that later grants can still be folded into.
   typedef struct {
     int d;                             // net demand
     bit depth;                         // last request type
     bit granted_last;                  // a grant alone was the last operation
+    bit open;
+    longint pre;                       // record result before the folded grants, unclamped
+    int folded;                        // folded grant bytes, clamped
   } demand_t;
 
   // CRC-16 0x1021
@@ -240,6 +250,9 @@ package rqa_model_pkg;
       origin.d = 0;
       origin.depth = 1'b0;
       origin.granted_last = 1'b0;
+      origin.open = 1'b0;
+      origin.pre = 0;
+      origin.folded = 0;
       base.push_back(origin);
     endfunction
   endclass
@@ -249,7 +262,8 @@ package rqa_model_pkg;
 
     function void add(demand_t state);
       foreach (items[i])
-        if (items[i].d == state.d && items[i].depth == state.depth && items[i].granted_last == state.granted_last)
+        if (items[i].d == state.d && items[i].depth == state.depth && items[i].granted_last == state.granted_last &&
+            items[i].open == state.open && items[i].pre == state.pre && items[i].folded == state.folded)
           return;
       if (items.size() < STATE_LIMIT)
         items.push_back(state);
@@ -270,7 +284,21 @@ package rqa_model_pkg;
     int grants;
     int requests;
 
+    // burst_ready history, set by the bench in the middle of every cycle
+    int ready_through;                 // cycles with burst_ready high up to and including this one
+    int ready_before;                  // the same, before this cycle
+    int slice_grants[8];
+
+    // Flows with a record that no request has covered yet, per slice. Once CAND_DEPTH of them wait the
+    // list may be full, and a request of zero bytes it drops is not made again.
+    bit unreported[8][int];
+    int crowded_at[8];
+
     function new();
+      ready_through = 0;
+      ready_before = 0;
+      foreach (slice_grants[s])
+        slice_grants[s] = 0;
       reset();
     endfunction
 
@@ -280,6 +308,10 @@ package rqa_model_pkg;
         priority_of[i] = 0;
         limit_of[i] = 0;
       end
+      foreach (unreported[s]) begin
+        unreported[s].delete();
+        crowded_at[s] = -1;
+      end
       bursts = 0;
       piggyback_records = 0;
       depth_records = 0;
@@ -287,6 +319,12 @@ package rqa_model_pkg;
       truncated = 0;
       grants = 0;
       requests = 0;
+    endfunction
+
+    function void note_ready(bit ready);
+      ready_before = ready_through;
+      if (ready)
+        ready_through++;
     endfunction
 
     function flow_history history(int flow);
@@ -303,20 +341,30 @@ package rqa_model_pkg;
     function void add_record(int flow, bit depth, int value, int t);
       record_event_t event_entry;
       flow_history events;
+      int slice;
       event_entry.t = t;
+      event_entry.ready = ready_through;
+      event_entry.slice_grants = slice_grants[flow >> 9];
       event_entry.value = value;
       event_entry.depth = depth;
       events = history(flow);
       events.records.push_back(event_entry);
+      slice = flow >> 9;
+      unreported[slice][flow] = 1'b1;
+      if (unreported[slice].size() >= CAND_DEPTH)
+        crowded_at[slice] = t;
     endfunction
 
     function void add_grant(int flow, int bytes, int t);
       grant_event_t event_entry;
       flow_history events;
       event_entry.t = t;
+      event_entry.ready = ready_before;
+      event_entry.slice_grants = slice_grants[flow >> 9];
       event_entry.bytes = bytes;
       events = history(flow);
       events.grants.push_back(event_entry);
+      slice_grants[flow >> 9]++;
       grants++;
     endfunction
 
@@ -327,27 +375,72 @@ package rqa_model_pkg;
       truncated += item.truncated;
     endfunction
 
+    // ORDER OF A RECORD AND A GRANT
+    // A grant taken up to the record's beat reaches the slice first.
+    function bit grant_first(record_event_t record, grant_event_t grant);
+      return grant.t <= record.t;
+    endfunction
+
+    function bit record_first(record_event_t record, grant_event_t grant);
+      return grant.t > record.t && grant.ready - record.ready >= ORDER_WINDOW;
+    endfunction
+
+    // A grant folds into a record that still waits in its slice. The record reaches the slice within the
+    // order window, waits behind at most eight entries, and each grant for the slice holds the issue stage
+    // for at most one more cycle.
+    function bit foldable(record_event_t record, grant_event_t grant);
+      return grant.t > record.t && grant.ready - record.ready < FOLD_WINDOW + grant.slice_grants - record.slice_grants;
+    endfunction
+
     // Prefix (i, j) is reachable unless an excluded event had to be applied before an included one.
     function bit prefix_valid(flow_history events, int i, int j);
-      if (j > 0 && i < events.records.size() && events.grants[j - 1].t > events.records[i].t + ORDER_WINDOW)
+      if (j > 0 && i < events.records.size() && record_first(events.records[i], events.grants[j - 1]))
         return 0;
-      if (i > 0 && j < events.grants.size() && events.records[i - 1].t > events.grants[j].t + ORDER_WINDOW)
+      if (i > 0 && j < events.grants.size() && grant_first(events.records[i - 1], events.grants[j]))
         return 0;
       return 1;
     endfunction
 
-    // one operation
-    function demand_t apply(demand_t state, bit with_record, bit replace, int value, bit depth, int grant);
+    // OPERATIONS
+    function demand_t record_operation(demand_t state, bit replace, int value, bit depth);
       demand_t next;
-      longint d;
-      d = state.d;
-      next.depth = state.depth;
-      next.granted_last = !with_record;
-      if (with_record) begin
-        d = replace ? longint'(value) : d + value;
-        next.depth = depth;
-      end
-      next.d = clamp(d - grant);
+      next.pre = replace ? longint'(value) : longint'(state.d) + value;
+      next.folded = 0;
+      next.open = 1'b1;
+      next.d = clamp(next.pre);
+      next.depth = depth;
+      next.granted_last = 1'b0;
+      return next;
+    endfunction
+
+    function demand_t grant_operation(demand_t state, int bytes);
+      demand_t next;
+      next = state;
+      next.d = clamp(longint'(state.d) - bytes);
+      next.open = 1'b0;
+      next.pre = 0;
+      next.folded = 0;
+      next.granted_last = 1'b1;
+      return next;
+    endfunction
+
+    // A grant folded into a waiting record applies after it, with all folded grants summed and clamped once.
+    function demand_t fold_operation(demand_t state, int bytes);
+      demand_t next;
+      longint sum;
+      next = state;
+      sum = longint'(state.folded) + bytes;
+      next.folded = sum > BYTES_MAX ? BYTES_MAX : int'(sum);
+      next.d = clamp(state.pre - next.folded);
+      return next;
+    endfunction
+
+    function demand_t closed(demand_t state);
+      demand_t next;
+      next = state;
+      next.open = 1'b0;
+      next.pre = 0;
+      next.folded = 0;
       return next;
     endfunction
 
@@ -368,8 +461,8 @@ package rqa_model_pkg;
       return (i - events.base_k) * (n - events.base_n + 1) + (j - events.base_n);
     endfunction
 
-    // Sets of (D, type) over every order the interface allows, for prefixes from the base up to k_high
-    // records and n grants. A prefix (i, j) sits at spot(events, n, i, j).
+    // Sets of states over every order the interface allows, for prefixes from the base up to k_high records
+    // and n grants. A prefix (i, j) sits at spot(events, n, i, j).
     function void reachable(flow_history events, int k_high, int n, ref state_set lattice[]);
       int width;
       int base_k;
@@ -388,6 +481,7 @@ package rqa_model_pkg;
       for (int i = base_k; i <= k_high; i++) begin
         for (int j = base_n; j <= n; j++) begin
           state_set entry_set;
+          state_set previous;
           if (i == base_k && j == base_n)
             continue;
           if (!prefix_valid(events, i, j))
@@ -395,44 +489,34 @@ package rqa_model_pkg;
           entry_set = new();
 
           // one record
-          if (i > base_k && lattice[spot(events, n, i - 1, j)] != null)
-            foreach (lattice[spot(events, n, i - 1, j)].items[s])
-              entry_set.add(apply(lattice[spot(events, n, i - 1, j)].items[s], 1'b1, events.records[i - 1].depth, events.records[i - 1].value,
-                                  events.records[i - 1].depth, 0));
-
-          // one grant
-          if (j > base_n && lattice[spot(events, n, i, j - 1)] != null)
-            foreach (lattice[spot(events, n, i, j - 1)].items[s])
-              entry_set.add(apply(lattice[spot(events, n, i, j - 1)].items[s], 1'b0, 1'b0, 0, 1'b0, events.grants[j - 1].bytes));
-
-          // record and grant in one operation
-          if (i > base_k && j > base_n && lattice[spot(events, n, i - 1, j - 1)] != null) begin
-            int gap;
-            gap = events.records[i - 1].t - events.grants[j - 1].t;
-            if (gap <= ORDER_WINDOW && gap >= -ORDER_WINDOW)
-              foreach (lattice[spot(events, n, i - 1, j - 1)].items[s])
-                entry_set.add(apply(lattice[spot(events, n, i - 1, j - 1)].items[s], 1'b1, events.records[i - 1].depth,
-                                    events.records[i - 1].value, events.records[i - 1].depth, events.grants[j - 1].bytes));
+          if (i > base_k) begin
+            previous = lattice[spot(events, n, i - 1, j)];
+            if (previous != null)
+              foreach (previous.items[s])
+                entry_set.add(record_operation(previous.items[s], events.records[i - 1].depth, events.records[i - 1].value,
+                                               events.records[i - 1].depth));
           end
 
-          // two records combined, with or without a grant
+          // two records combined
           if (i >= base_k + 2 && events.records[i - 1].t - events.records[i - 2].t <= LANE_WINDOW) begin
             bit replace;
             int value;
-            bit depth;
             combine(events.records[i - 2], events.records[i - 1], replace, value);
-            depth = events.records[i - 1].depth;
-            if (lattice[spot(events, n, i - 2, j)] != null)
-              foreach (lattice[spot(events, n, i - 2, j)].items[s])
-                entry_set.add(apply(lattice[spot(events, n, i - 2, j)].items[s], 1'b1, replace, value, depth, 0));
-            if (j > base_n && lattice[spot(events, n, i - 2, j - 1)] != null) begin
-              int gap;
-              gap = events.records[i - 1].t - events.grants[j - 1].t;
-              if (gap <= ORDER_WINDOW && gap >= -ORDER_WINDOW)
-                foreach (lattice[spot(events, n, i - 2, j - 1)].items[s])
-                  entry_set.add(apply(lattice[spot(events, n, i - 2, j - 1)].items[s], 1'b1, replace, value, depth,
-                                      events.grants[j - 1].bytes));
-            end
+            previous = lattice[spot(events, n, i - 2, j)];
+            if (previous != null)
+              foreach (previous.items[s])
+                entry_set.add(record_operation(previous.items[s], replace, value, events.records[i - 1].depth));
+          end
+
+          // one grant, alone or folded into the record operation before it
+          if (j > base_n) begin
+            previous = lattice[spot(events, n, i, j - 1)];
+            if (previous != null)
+              foreach (previous.items[s]) begin
+                entry_set.add(grant_operation(previous.items[s], events.grants[j - 1].bytes));
+                if (previous.items[s].open && i > 0 && foldable(events.records[i - 1], events.grants[j - 1]))
+                  entry_set.add(fold_operation(previous.items[s], events.grants[j - 1].bytes));
+              end
           end
 
           if (entry_set.items.size() > 0)
@@ -461,19 +545,21 @@ package rqa_model_pkg;
     endfunction
 
     // A prefix is firm when every event in it had to be applied before every event after it, so later
-    // requests can start from it. Events not yet seen can only arrive at now or later.
+    // requests can start from it. Events not yet seen can only arrive at now or later. Its states keep
+    // their open operation, because later grants may still fold into it.
     function bit firm(flow_history events, int k, int n, int now);
       int k_total;
       int n_total;
       k_total = events.records.size();
       n_total = events.grants.size();
       if (k > 0) begin
-        if (events.records[k - 1].t + ORDER_WINDOW >= (n < n_total ? events.grants[n].t : now))
+        if (n < n_total ? !record_first(events.records[k - 1], events.grants[n])
+                        : ready_before - events.records[k - 1].ready < ORDER_WINDOW)
           return 0;
         if (events.records[k - 1].t + LANE_WINDOW >= (k < k_total ? events.records[k].t : now))
           return 0;
       end
-      if (n > 0 && events.grants[n - 1].t + ORDER_WINDOW >= (k < k_total ? events.records[k].t : now))
+      if (n > 0 && k < k_total && !grant_first(events.records[k], events.grants[n - 1]))
         return 0;
       return 1;
     endfunction
@@ -599,7 +685,7 @@ package rqa_model_pkg;
             seen = lattice[spot(events, n, k_low, n)];
             foreach (seen.items[s])
               if (agrees(seen.items[s], limit, word) && lawful(events, k_low, n, seen.items[s]))
-                kept.push_back(seen.items[s]);
+                kept.push_back(closed(seen.items[s]));
             remember(events, n, k_low, k_high, word);
             events.base = kept;
             events.base_k = k_low;
@@ -608,6 +694,8 @@ package rqa_model_pkg;
             remember(events, n, k_low, k_high, word);
             advance(events, now);
           end
+          if (k_low == events.records.size())
+            unreported[flow >> 9].delete(flow);
         end
       end
 
@@ -681,7 +769,9 @@ package rqa_model_pkg;
                            events.requested ? show_word(events.last_word) : "none");
         return 0;
       end
-      if (k_total > 0 && !(events.requested && events.last_k_high == k_total) && n_total <= events.last_n) begin
+      // A request of zero bytes that a full list dropped is not made again.
+      if (k_total > 0 && !(events.requested && events.last_k_high == k_total) && n_total <= events.last_n &&
+          crowded_at[flow >> 9] < events.records[events.requested ? events.last_k_high : 0].t) begin
         reason = $sformatf("flow %0d: %0d records, the last request saw %0d and no grant followed it", flow,
                            k_total, events.requested ? events.last_k_high : 0);
         return 0;

@@ -4,12 +4,12 @@ module rqa_tb;
 
   localparam int INIT_LIMIT = 300;
   localparam int LATENCY_LIMIT = 20;
-  localparam int ORDER_BOUND = 16;
+  localparam int ORDER_BOUND = 32;
   localparam int SWEEP_BOUND = 2048;
   localparam int RECOVERY_BOUND = 40;
   localparam int APB_TIMEOUT = 400;          // pclk cycles, covers a main reset and initialization
   localparam int APB_BOUND = 9;              // pclk cycles of one access, setup phase included
-  localparam real WATCHDOG_NS = 60000.0;
+  localparam real WATCHDOG_NS = 100000.0;
   localparam logic [31:0] ID_VALUE = 32'h5251_4101;
 
   localparam logic [15:0] ADDRESS_ID = 16'h0000;
@@ -202,6 +202,11 @@ module rqa_tb;
     if (errors <= 60)
       $display("ERROR cycle %0d: %s", cycle, text);
   endfunction
+
+  // Record and grant order depends on the cycles with burst_ready high between them.
+  always @(negedge clk)
+    if (model != null)
+      model.note_ready(burst_ready === 1'b1);
 
   // BURST DRIVER
   burst current;
@@ -460,6 +465,11 @@ module rqa_tb;
   // BURST MAKERS
   function automatic int local_flow(int slice, int index);
     return slice * 512 + (index & 511);
+  endfunction
+
+  // every flow once, slices in turn
+  function automatic int interleaved_flow(int index);
+    return ((index & 7) << 9) | ((index >> 3) & 511);
   endfunction
 
   // Flows that a run checks by hand are kept out of the background traffic.
@@ -801,7 +811,6 @@ module rqa_tb;
     burst first_burst;
     request_t found[$];
     int configured[$];
-    int touched[$];
     int ends[4];
     flow_limited = local_flow(1, 40);
     flow_weighted = local_flow(6, 77);
@@ -831,6 +840,25 @@ module rqa_tb;
     ready_percent = 70;
     cycles(400);
 
+    // demand in every word
+    traffic_on = 1'b0;
+    for (int i = 0; i < FLOW_COUNT; i += 4) begin
+      burst item;
+      item = new_burst(interleaved_flow(i));
+      item.segment_header(1'b1, 0, 1000 + i);
+      for (int j = 1; j < 4; j++)
+        item.depth_frame(interleaved_flow(i + j), 2000 + i + j);
+      item.parse();
+      while (burst_queue.size() > 2)
+        @(posedge clk);
+      burst_queue.push_back(item);
+    end
+    while (burst_queue.size() > 0 || current != null)
+      @(posedge clk);
+    cycles(40);
+    traffic_on = 1'b1;
+    cycles(100);
+
     // reset during a write
     write_done = 1'b0;
     fork
@@ -843,9 +871,6 @@ module rqa_tb;
     @(posedge clk);
     if (write_done)
       fail("configuration write finished before the reset, so the case was not made");
-    foreach (model.flows[flow])
-      if (model.flows[flow].records.size() > 0 && !reserved.exists(flow))
-        touched.push_back(flow);
     first_burst = single_burst(flow_limited, 5000);
     main_reset(20, 1'b1, first_burst);
     while (!write_done)
@@ -868,11 +893,14 @@ module rqa_tb;
     send(single_burst(flow_weighted, 2000));
 
     // old demand and settings gone
+    ready_percent = 100;
     foreach (configured[i])
       burst_queue.push_back(single_burst(configured[i], 100 + i));
-    foreach (touched[i])
-      if (i < 400)
-        burst_queue.push_back(single_burst(touched[i], 1 + i % 7));
+    for (int i = 0; i < FLOW_COUNT; i++) begin
+      while (burst_queue.size() > 2)
+        @(posedge clk);
+      burst_queue.push_back(single_burst(interleaved_flow(i), 1 + i % 7));
+    end
     settle();
     counters_check();
 
@@ -1186,15 +1214,78 @@ module rqa_tb;
 
   // High priority behind low, on every chain link. The bound on the high request starts when it is at its list
   // head, which the latency budget puts two cycles plus one per hop ahead of req_data (its own cand_out, the
-  // hops, the merge), so it is the isolated latency less those cycles plus the 16-cycle ordering bound. The
+  // hops, the merge), so it is the isolated latency less those cycles plus the 32-cycle ordering bound. The
   // isolated burst carries the high request in the same lane as under traffic.
   task automatic run_priority();
     for (int column = 0; column < 2; column++)
       for (int row = 1; row < 4; row++)
-        priority_link(4 * column + row, row);
+        priority_link(4 * column + row, row, 15);
+
+    // high request level with the traffic ahead
+    for (int column = 0; column < 2; column++)
+      for (int row = 1; row < 4; row++)
+        priority_link(4 * column + row, row, 8);
+
+    // full buffers
+    full_buffer();
   endtask
 
-  task automatic priority_link(int source, int row);
+  // Fillers stall the places north of slice 1 of each column. Slice 2 then sends a priority-2 and a priority-9
+  // candidate into slice 1's buffer, which fills, two priority-5 candidates wait in slices 2 and 3, and an
+  // older priority-5 flow waits at slice 1's list head. With the hint at 5 the buffered candidates compete at
+  // 5 and 9, so the priority-9 one must leave before both.
+  task automatic full_buffer();
+    int fillers[8][$];
+    int low[2];
+    int high[2];
+    int level[2][3];
+    for (int c = 0; c < 2; c++) begin
+      for (int j = 0; j < 8; j++)
+        fillers[4 * c].push_back(local_flow(4 * c, 420 + 2 * j));
+      for (int j = 0; j < 4; j++)
+        fillers[4 * c + 1].push_back(local_flow(4 * c + 1, 420 + 2 * j));
+      low[c] = local_flow(4 * c + 2, 440);
+      high[c] = local_flow(4 * c + 2, 442);
+      level[c][0] = local_flow(4 * c + 1, 444);
+      level[c][1] = local_flow(4 * c + 2, 446);
+      level[c][2] = local_flow(4 * c + 3, 448);
+      config_write(low[c], 2, 0);
+      config_write(high[c], 9, 0);
+      foreach (level[c][i])
+        config_write(level[c][i], 5, 0);
+    end
+
+    ready_low = 1'b1;
+    cycles(4);
+    for (int row = 0; row < 2; row++)
+      foreach (fillers[row][j])
+        burst_queue.push_back(single_burst(fillers[row][j], 30 + j, fillers[row + 4][j], 40 + j));
+    cycles(80);
+    burst_queue.push_back(single_burst(low[0], 300, low[1], 310));
+    cycles(40);
+    burst_queue.push_back(single_burst(level[0][0], 500, level[1][0], 510));
+    cycles(40);
+    burst_queue.push_back(single_burst(high[0], 900, high[1], 910));
+    cycles(40);
+    burst_queue.push_back(single_burst(level[0][1], 520, level[1][1], 530));
+    cycles(20);
+    burst_queue.push_back(single_burst(level[0][2], 540, level[1][2], 550));
+    cycles(40);
+    ready_low = 1'b0;
+    settle(64, 1000);
+
+    for (int c = 0; c < 2; c++) begin
+      int first;
+      first = first_request(high[c], 0);
+      if (first < 0 || first > first_request(level[c][0], 0) || first > first_request(low[c], 0))
+        fail($sformatf("slice %0d: buffered priority-9 flow %0d left at %0d, after the priority-5 list head at %0d %s",
+                       4 * c + 1, high[c], first, first_request(level[c][0], 0),
+                       $sformatf("or the priority-2 flow buffered with it at %0d", first_request(low[c], 0))));
+    end
+    finish_run();
+  endtask
+
+  task automatic priority_link(int source, int row, int high_priority);
     int near[$];
     int far[$];
     int low[$];
@@ -1216,8 +1307,8 @@ module rqa_tb;
     end
     for (int i = 0; i < 3; i++)
       low.push_back(local_flow(source, 200 + 5 * i));
-    high = local_flow(source, 301);
-    config_write(high, 15, 0);
+    high = local_flow(source, high_priority == 15 ? 301 : 305);
+    config_write(high, high_priority, 0);
 
     // no contention
     item = single_burst(local_flow((source + 4) % 8, 77), 50, high, 800);
@@ -1352,7 +1443,83 @@ module rqa_tb;
         fail($sformatf("after 20 grants of 100: %s, expected bytes %0d count 20", model.show_word(found[found.size() - 1].word),
                        100000 - 2000 + 1));
     end
+
+    // full input buffer behind a blocked bank
+    for (int slice = 0; slice < 8; slice++)
+      buffer_fill(slice);
+
+    // grants long after a record that still waits in its slice
+    for (int slice = 0; slice < 8; slice++)
+      for (int bank = 1; bank < 3; bank++)
+        record_first(slice, bank);
     finish_run();
+  endtask
+
+  // A grant run on bank 1 holds a bank-1 record at the head of the slice's input buffer while records for
+  // even flows of banks 0 and 2 fill the buffer and back up into the hub. Grants then go to the odd bank-1
+  // neighbours of some, which must not fold into them, and to two waiting flows, which must. Record bytes
+  // and types cover every field bit.
+  task automatic buffer_fill(int slice);
+    int head;
+    int waiting[12];
+    int blockers[6];
+    int run[$];
+    int lanes[14];
+    head = local_flow(slice, 4 * 60 + 1);
+    for (int i = 0; i < 12; i++)
+      waiting[i] = local_flow(slice, 4 * (80 + 9 * i) + (i % 2 == 0 ? 0 : 2 * (i % 4 == 1)));
+    for (int i = 0; i < 6; i++)
+      blockers[i] = local_flow(slice, 4 * (70 + 11 * i) + 1);
+
+    // demand on the neighbours
+    for (int i = 0; i < 12; i += 2)
+      burst_queue.push_back(single_burst(waiting[i] + 1, 300000 + 1000 * i, waiting[i] + 1 + 4, 200000 + 1000 * i));
+    settle(32);
+
+    // grant run, then records for the blocked slice
+    for (int k = 0; k < 70; k++)
+      run.push_back(blockers[k % 6]);
+    for (int i = 0; i < 6; i++)
+      run[30 + 3 * i] = waiting[2 * i] + 1;
+    run[52] = waiting[2];
+    run[58] = waiting[4];
+    foreach (run[k])
+      grant_queue.push_back('{run[k], 1 + k});
+    cycles(2);
+    lanes = '{head, waiting[0], waiting[1], waiting[2], waiting[3], waiting[4], waiting[5], waiting[5], waiting[6],
+              waiting[7], waiting[8], waiting[9], waiting[10], waiting[11]};
+    for (int i = 0; i < 14; i += 2)
+      burst_queue.push_back(single_burst(lanes[i], $urandom_range(1, BYTES_MAX), lanes[i + 1],
+                                         $urandom_range(1, BYTES_MAX)));
+    settle(32);
+  endtask
+
+  // Two records wait in a slice's input buffer behind a grant run on their bank while bursts for other
+  // slices keep burst_ready high. Grants for the second come more than 24 such cycles after its beat, so they
+  // must apply after it. On even slices they meet a queue depth near the top of the range, and two of them
+  // folded into it are summed and clamped once.
+  task automatic record_first(int slice, int bank);
+    int flow;
+    int others;
+    bit saturate;
+    flow = local_flow(slice, 4 * 90 + bank);
+    others = (slice + 3) % 8;
+    saturate = slice % 2 == 0;
+    for (int k = 0; k < 64; k++)
+      grant_queue.push_back('{local_flow(slice, 4 * (70 + 11 * (k % 6)) + bank), 5});
+    cycles(2);
+    burst_queue.push_back(single_burst(local_flow(others, 6), 10, local_flow(slice, 4 * 91 + bank), 2000 + slice));
+    burst_queue.push_back(single_burst(local_flow(others, 7), 10, flow, saturate ? 4000000 : 30000 + slice));
+    for (int i = 0; i < 60; i++) begin
+      while (burst_queue.size() > 2)
+        @(posedge clk);
+      burst_queue.push_back(single_burst(local_flow(others, 8 + i), 100 + i));
+      if (i == 36)
+        grant_queue.insert(0, '{flow, saturate ? 3000000 : 700});
+      if (i == 42)
+        grant_queue.insert(0, '{flow, saturate ? 3000000 : 900});
+    end
+    settle(32);
   endtask
 
   // Configuration access under load, in every slice and both macros
@@ -1372,14 +1539,17 @@ module rqa_tb;
         idle_worst = apb_latency;
     end
 
-    // APB under a request stream
+    // APB under a request stream. Requests for banks 0 to 2 take the macro in every cycle they can, and grants
+    // hold bank 3, where the sweep then waits, so only the wait rule lets APB in.
     busy_worst = 0;
     for (int slice = 0; slice < 8; slice++)
       for (int macro = 0; macro < 2; macro++) begin
         int streamed[4];
         int others[2];
-        for (int i = 0; i < 4; i++)
-          streamed[i] = local_flow(slice, 256 * macro + 16 + 3 * i);
+        for (int i = 0; i < 4; i++) begin
+          streamed[i] = local_flow(slice, 256 * macro + 16 + 4 * i + i % 3);
+          config_write(streamed[i], 1 + 4 * i + macro, 2000 + 100 * i + slice);
+        end
         for (int i = 0; i < 2; i++)
           others[i] = local_flow(slice, 256 * macro + 200 + 7 * i);
         busy = 1'b1;
@@ -1390,12 +1560,23 @@ module rqa_tb;
             while (busy) begin
               while (burst_queue.size() > 2)
                 @(posedge clk);
-              burst_queue.push_back(single_burst(streamed[i % 4], $urandom_range(64, 3000)));
+              burst_queue.push_back(single_burst(streamed[i % 4], $urandom_range(64, 3000), streamed[(i + 1) % 4],
+                                                 $urandom_range(64, 3000)));
               i++;
             end
           end
           begin
-            cycles(12);
+            int k;
+            k = 0;
+            while (busy) begin
+              if (grant_queue.size() < 2)
+                grant_queue.push_back('{local_flow(slice, 4 * (100 + k % 8) + 3), 1});
+              k++;
+              @(posedge clk);
+            end
+          end
+          begin
+            cycles(24);
             foreach (others[i]) begin
               config_write(others[i], $urandom_range(15), $urandom_range(0, 50000));
               if (apb_latency > busy_worst)
@@ -1410,6 +1591,8 @@ module rqa_tb;
             busy = 1'b0;
           end
         join
+        foreach (streamed[i])
+          config_check(streamed[i]);
       end
 
     // The bound is five pclk cycles of handshake and synchronizer stages and at most 24 clk cycles in the main
@@ -1480,6 +1663,72 @@ module rqa_tb;
         fail($sformatf("flow %0d: %0d requests for %0d chunks", limited[i], found.size(), expected));
     end
     $display("re-inserted chunks reached req_data at most %0d cycles after their grant", worst);
+
+    // re-inserts while the slices issue a request every cycle
+    scheduler_on = 1'b0;
+    for (int slice = 0; slice < 8; slice++)
+      reinsert_under_load(slice);
+    finish_run();
+  endtask
+
+  // Six clipped flows of a slice are granted in consecutive cycles while two records a cycle for the slice
+  // keep its issue stage busy, so re-inserts and sweep reads get only the reserved cycles. The first four find
+  // room in the re-insert queue and must be requested within 24 cycles plus the ordering bound. The others may
+  // be left to the sweep, whose bound grows by four cycles for each grant.
+  localparam int REINSERT_BOUND = 24 + ORDER_BOUND + 4;
+  localparam int LOADED_SWEEP_BOUND = SWEEP_BOUND + 4 * 6 + ORDER_BOUND + 8;
+
+  task automatic reinsert_under_load(int slice);
+    int clipped[6];
+    int granted_at[6];
+    int stream_index;
+    bit streaming;
+    for (int k = 0; k < 6; k++) begin
+      clipped[k] = local_flow(slice, 4 * (40 + 7 * k) + k % 4);
+      config_write(clipped[k], 9, 100);
+    end
+    for (int k = 0; k < 6; k += 2)
+      burst_queue.push_back(single_burst(clipped[k], 1000, clipped[k + 1], 1000));
+    settle(32);
+
+    streaming = 1'b1;
+    stream_index = 0;
+    fork
+      while (streaming) begin
+        while (burst_queue.size() > 2)
+          @(posedge clk);
+        burst_queue.push_back(single_burst(local_flow(slice, 300 + stream_index % 48), 1 + stream_index % 97,
+                                           local_flow(slice, 360 + stream_index % 48), 1 + stream_index % 89));
+        stream_index++;
+      end
+      begin
+        bit done;
+        cycles(200);
+        for (int k = 0; k < 6; k++)
+          grant_queue.push_back('{clipped[k], 100});
+        while (grant_queue.size() > 0 || grant_valid)
+          @(posedge clk);
+        for (int k = 0; k < 6; k++)
+          granted_at[k] = model.flows[clipped[k]].grants[model.flows[clipped[k]].grants.size() - 1].t;
+        done = 1'b0;
+        while (!done && cycle < granted_at[5] + LOADED_SWEEP_BOUND) begin
+          @(posedge clk);
+          done = 1'b1;
+          foreach (clipped[k])
+            if (first_request(clipped[k], granted_at[k]) < 0)
+              done = 1'b0;
+        end
+        foreach (clipped[k]) begin
+          int seen;
+          seen = first_request(clipped[k], granted_at[k]);
+          if (seen < 0 || seen - granted_at[k] > (k < 4 ? REINSERT_BOUND : LOADED_SWEEP_BOUND))
+            fail($sformatf("clipped flow %0d granted at cycle %0d under full load requested at %0d, bound %0d cycles",
+                           clipped[k], granted_at[k], seen, k < 4 ? REINSERT_BOUND : LOADED_SWEEP_BOUND));
+        end
+        streaming = 1'b0;
+      end
+    join
+    settle();
   endtask
 
   // Back-to-back records and grants of one flow, two records of one cycle, and a grant that empties a
@@ -1634,7 +1883,105 @@ module rqa_tb;
       if (!model.could_hold(raced[i], scheduler.outstanding[raced[i]]))
         fail($sformatf("flow %0d: scheduler holds %0d bytes, the block %0d", raced[i], scheduler.outstanding[raced[i]],
                        model.outstanding_of(raced[i])));
+
+    // small remainders on waiting requests
+    remainders();
+    finish_run();
   endtask
+
+  // A full list of flows of equal priority waits in each slice, inserted one stamp apart, and grants leave
+  // each with 2^b bytes, the grant and the demand differing in bit b alone. Every bit of the byte count meets
+  // every bank of every slice. A grant that leaves bytes updates the entry in place, so each slice's flows
+  // must leave in insert order with the bytes left.
+  localparam int REMAINDER_ROUNDS = 8;
+
+  task automatic remainders();
+    for (int round = 0; round < REMAINDER_ROUNDS; round++) begin
+      int flows[8][CAND_DEPTH];
+      int bit_of[CAND_DEPTH];
+      int released;
+      for (int j = 0; j < CAND_DEPTH; j++) begin
+        bit_of[j] = (3 * round + j / 4 + 5 * (j % 4)) % 22;
+        for (int slice = 0; slice < 8; slice++)
+          flows[slice][j] = local_flow(slice, 160 + CAND_DEPTH * round + j);
+      end
+
+      ready_low = 1'b1;
+      cycles(4);
+      for (int j = 0; j < CAND_DEPTH; j++) begin
+        for (int row = 0; row < 4; row++)
+          burst_queue.push_back(single_burst(flows[row][j], remainder_demand(bit_of[j]), flows[row + 4][j],
+                                             remainder_demand(bit_of[j])));
+        cycles(20);
+      end
+      cycles(20);
+      for (int j = 0; j < CAND_DEPTH; j++)
+        for (int slice = 0; slice < 8; slice++)
+          grant_queue.push_back('{flows[slice][j], remainder_demand(bit_of[j]) - (1 << bit_of[j])});
+      while (grant_queue.size() > 0 || grant_valid)
+        @(posedge clk);
+      cycles(20);
+      released = cycle;
+      ready_low = 1'b0;
+      settle(64, 1000);
+
+      for (int slice = 0; slice < 8; slice++) begin
+        int previous;
+        previous = -1;
+        for (int j = 0; j < CAND_DEPTH; j++) begin
+          int at;
+          at = first_request(flows[slice][j], released);
+          if (at < 0 || at <= previous)
+            fail($sformatf("slice %0d: flow %0d, left with %0d bytes by a grant while it waited, left at %0d, after %0d",
+                           slice, flows[slice][j], 1 << bit_of[j], at, previous));
+          previous = at;
+        end
+      end
+
+      // A grant turns the 2^b bytes left into credit, and a piggyback then leaves 2^b bytes again, into a list
+      // full of equal priority, which drops it. The sweep must make it again.
+      ready_low = 1'b1;
+      cycles(4);
+      for (int j = 0; j < 26; j++)
+        for (int row = 0; row < 4; row++)
+          burst_queue.push_back(single_burst(local_flow(row, 300 + j), 10 + j, local_flow(row + 4, 300 + j), 20 + j));
+      for (int j = 0; j < CAND_DEPTH; j++)
+        for (int slice = 0; slice < 8; slice++)
+          grant_queue.push_back('{flows[slice][j], credit_piggyback(bit_of[j])});
+      while (grant_queue.size() > 0 || grant_valid || burst_queue.size() > 0)
+        @(posedge clk);
+      cycles(40);
+      for (int j = 0; j < CAND_DEPTH; j++)
+        for (int row = 0; row < 4; row++)
+          burst_queue.push_back(single_burst(flows[row][j], credit_piggyback(bit_of[j]), flows[row + 4][j], 1 << bit_of[j]));
+      cycles(100);
+      released = cycle;
+      ready_low = 1'b0;
+      for (int slice = 0; slice < 8; slice++) begin
+        int seen;
+        for (int j = 0; j < CAND_DEPTH; j++) begin
+          wait_request(flows[slice][j], released, released + SWEEP_BOUND + 64 - cycle, seen);
+          if (seen < 0)
+            fail($sformatf("flow %0d, dropped from a full list with %0d bytes, not made again by the sweep", flows[slice][j],
+                           1 << bit_of[j]));
+        end
+        for (int j = 0; j < 26; j++)
+          wait_request(local_flow(slice, 300 + j), released, released + SWEEP_BOUND + 64 - cycle, seen);
+      end
+      settle(64);
+    end
+  endtask
+
+  // Piggyback that leaves 2^b bytes after a credit, the credit and the piggyback negated differing in bit b
+  // alone.
+  function automatic int credit_piggyback(int b);
+    return b < 21 ? 2 << b : 3 << 20;
+  endfunction
+
+  // demand whose grant leaves 2^b bytes and differs from it in bit b alone
+  function automatic int remainder_demand(int b);
+    return (b < 21 ? 1 << (b + 1) : 1 << 20) + (1 << b);
+  endfunction
 
   // Fillers take the places between each list and req_data first, and some stay in the list, so the ordered
   // flows are inserted deep in a list that holds them and must leave it by priority and then by age. Rounds
@@ -1796,7 +2143,188 @@ module rqa_tb;
           worst = first_request(flow, released) - released;
       end
     $display("last dropped flow recovered %0d cycles after the output freed", worst);
+
+    // deep lists, one slice of each column at a time
+    for (int row = 0; row < 4; row++)
+      deep_list(row);
+
+    // age order in both columns
+    age_order();
     finish_run();
+  endtask
+
+  // Ordered flows fill one list, inserted one stamp apart at the head, in the middle and at the tail of a
+  // deep list, then granted in place at every position and emptied at position 9. While the list drains
+  // slowly a second one is emptied and new flows are inserted at the tail, behind the last entry left. With
+  // one slice of a column active the column keeps its list order, so they must leave exactly by priority and
+  // then insert order.
+  localparam int DEEP_COUNT = CAND_DEPTH;
+  localparam int DEEP_FILLERS = 18;
+  localparam int DEEP_EMPTIED = 8;           // priority 3, at list position 9
+  localparam int DEEP_DRAINED = 1;           // priority 4, emptied while the list drains
+  localparam int DEEP_LATE = 4;
+
+  task automatic deep_list(int row);
+    int active[2];
+    int flows[2][DEEP_COUNT];
+    int demand[2][DEEP_COUNT];
+    int fillers[2][DEEP_FILLERS];
+    int late[2][DEEP_LATE];
+    int priorities[DEEP_COUNT];
+    int expected[$];
+    int released;
+    priorities = '{9, 4, 12, 7, 5, 15, 10, 13, 3, 14, 2, 2};
+    active = '{row, row + 4};
+    foreach (active[c]) begin
+      for (int i = 0; i < DEEP_COUNT; i++) begin
+        flows[c][i] = local_flow(active[c], 220 + 5 * i);
+        demand[c][i] = 1000 + 37 * i + 500 * c;
+        config_write(flows[c][i], priorities[i], i % 4 == 3 ? 700 + i : 0);
+      end
+      for (int j = 0; j < DEEP_FILLERS; j++) begin
+        fillers[c][j] = local_flow(active[c], 364 + 2 * j);
+        if (j % 3 == 2)
+          config_write(fillers[c][j], 0, 20 + j);
+      end
+      for (int k = 0; k < DEEP_LATE; k++) begin
+        late[c][k] = local_flow(active[c], 301 + 2 * k);
+        config_write(late[c][k], 1, 0);
+      end
+    end
+
+    // fillers, then one insert per stamp
+    ready_low = 1'b1;
+    cycles(4);
+    for (int j = 0; j < DEEP_FILLERS; j++)
+      burst_queue.push_back(single_burst(fillers[0][j], 30 + j, fillers[1][j], 40 + j));
+    cycles(80);
+    for (int i = 0; i < DEEP_COUNT; i++) begin
+      burst_queue.push_back(single_burst(flows[0][i], demand[0][i], flows[1][i], demand[1][i]));
+      cycles(20);
+    end
+    cycles(20);
+
+    // update, grant and delete in place
+    burst_queue.push_back(single_burst(flows[0][0], 11, flows[1][0], 3000));
+    cycles(30);
+    for (int i = 0; i < DEEP_COUNT; i++)
+      foreach (active[c])
+        if (i != DEEP_DRAINED)
+          grant_queue.push_back('{flows[c][i], i == DEEP_EMPTIED ? demand[c][i] : 1 + i});
+    cycles(60);
+
+    // slow drain with a delete and tail inserts
+    released = cycle;
+    ready_percent = 40;
+    ready_low = 1'b0;
+    foreach (active[c])
+      grant_queue.push_back('{flows[c][DEEP_DRAINED], demand[c][DEEP_DRAINED]});
+    for (int k = 0; k < DEEP_LATE; k++) begin
+      burst_queue.push_back(single_burst(late[0][k], 50 + k, late[1][k], 60 + k));
+      cycles(20);
+    end
+    settle(64, 1000);
+    ready_percent = 100;
+
+    for (int p = 15; p > 0; p--)
+      for (int i = 0; i < DEEP_COUNT; i++)
+        if (priorities[i] == p && i != DEEP_EMPTIED && i != DEEP_DRAINED)
+          expected.push_back(i);
+    foreach (active[c]) begin
+      int previous;
+      bit sorted;
+      string order;
+      previous = -1;
+      sorted = 1'b1;
+      order = "";
+      foreach (expected[e]) begin
+        int i;
+        int at;
+        int left;
+        int limit;
+        request_t found[$];
+        i = expected[e];
+        at = first_request(flows[c][i], released);
+        order = {order, $sformatf(" %0d:%0d", priorities[i], at)};
+        if (at < 0 || at <= previous)
+          sorted = 1'b0;
+        previous = at;
+
+        // The grants were applied long before the list could pop, so the request carries them.
+        left = i > 0 ? demand[c][i] - 1 - i : (c == 0 ? demand[c][i] + 11 - 1 : 3000 - 1);
+        limit = i % 4 == 3 ? 700 + i : 0;
+        if (requests_of(flows[c][i], released, found) > 0 &&
+            (found[0].word[7:0] != 1 || found[0].word[35:14] != (limit != 0 && left > limit ? limit : left)))
+          fail($sformatf("slice %0d deep list: %s, expected bytes %0d count 1 after the grant in place", active[c],
+                         model.show_word(found[0].word), limit != 0 && left > limit ? limit : left));
+      end
+      for (int k = 0; k < DEEP_LATE; k++) begin
+        int at;
+        at = first_request(late[c][k], released);
+        order = {order, $sformatf(" late:%0d", at)};
+        if (at < 0 || at <= previous)
+          sorted = 1'b0;
+        previous = at;
+      end
+      $display("slice %0d deep list, priority and cycle:%s", active[c], order);
+      if (!sorted)
+        fail($sformatf("slice %0d deep list left out of order", active[c]));
+    end
+  endtask
+
+  // Equal priority, inserted from 40 to 7,200 cycles apart. Fillers of priority 0 take the places ahead of
+  // the lists first, and the ordered flows are the best waiting, so raising never lifts one above another.
+  // A flow of a slice can only be passed by an older one from its own list or from the south, so an older
+  // flow leaves before every younger flow of its own slice and of the slices south of it.
+  localparam int AGE_ROUNDS = 6;
+  localparam int AGE_PRIORITY = 6;
+
+  task automatic age_order();
+    int flows[8][AGE_ROUNDS];
+    int offsets[AGE_ROUNDS];
+    int start;
+    int released;
+    offsets = '{0, 40, 80, 700, 3600, 7200};
+    for (int slice = 0; slice < 8; slice++)
+      for (int r = 0; r < AGE_ROUNDS; r++) begin
+        flows[slice][r] = local_flow(slice, 487 + 2 * r);
+        config_write(flows[slice][r], AGE_PRIORITY, 0);
+      end
+
+    ready_low = 1'b1;
+    cycles(4);
+    for (int j = 0; j < 12; j++)
+      for (int row = 0; row < 4; row++)
+        burst_queue.push_back(single_burst(local_flow(row, 364 + 2 * j), 60 + j, local_flow(row + 4, 364 + 2 * j), 70 + j));
+    while (burst_queue.size() > 0 || current != null)
+      @(posedge clk);
+    cycles(80);
+    start = cycle;
+    for (int r = 0; r < AGE_ROUNDS; r++) begin
+      while (cycle < start + offsets[r])
+        @(posedge clk);
+      for (int row = 0; row < 4; row++)
+        burst_queue.push_back(single_burst(flows[row][r], 900 + 10 * r + row, flows[row + 4][r], 950 + 10 * r + row));
+    end
+    cycles(60);
+    released = cycle;
+    ready_low = 1'b0;
+    settle(64, 1000);
+
+    for (int column = 0; column < 2; column++)
+      for (int north = 0; north < 4; north++)
+        for (int south = north; south < 4; south++)
+          for (int older = 0; older < AGE_ROUNDS; older++)
+            for (int younger = older + 1; younger < AGE_ROUNDS; younger++) begin
+              int first;
+              int second;
+              first = first_request(flows[4 * column + north][older], released);
+              second = first_request(flows[4 * column + south][younger], released);
+              if (first < 0 || second < 0 || first > second)
+                fail($sformatf("age order: flow %0d of slice %0d, %0d cycles older than flow %0d of slice %0d, left at %0d, after it at %0d",
+                               flows[4 * column + north][older], 4 * column + north, offsets[younger] - offsets[older],
+                               flows[4 * column + south][younger], 4 * column + south, first, second));
+            end
   endtask
 
   // WATCHDOG
