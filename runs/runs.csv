@@ -6,8 +6,8 @@ sizing_depth24,e733a3b,rqa_slice,placed,24,74.52x140.40,-59.7,-37601.4,,,,6212,3
 sizing_depth12,e733a3b,rqa_slice,placed,12,69.66x140.40,-8.2,-73.4,,,,5094,23796,54,cell-count sizing
 sizing_depth10,e733a3b,rqa_slice,placed,10,69.66x140.40,0.5,0,,,,4952,22548,52,cell-count sizing
 sizing_depth11,e733a3b,rqa_slice,placed,11,69.66x140.40,-1.2,-1.9,,,,5065,23326,54,cell-count sizing; chosen depth
-sizing2_depth11,uncommitted RTL after the pop change,rqa_slice,placed,11,69.66x140.40,1.8,0,,,,4999,22412,52.9,cell-count sizing on the new RTL
-sizing2_depth12,uncommitted RTL after the pop change,rqa_slice,placed,12,69.66x140.40,0.6,0,,,,5102,23221,54,cell-count sizing on the new RTL; chosen depth
-sizing2_depth13,uncommitted RTL after the pop change,rqa_slice,placed,13,69.66x140.40,-2.6,-3.8,,,,5192,23843,55,cell-count sizing on the new RTL
-slice_place_2,this commit,rqa_slice,placed,12,69.66x140.40,0.6,0,,,,5102,23221,54,placement after the pop change and sizing
-top_place_2,this commit,rqa_top,placed,12,178.74x612.90,21.4,0,,,,,19690,,eight abstracts of slice_place_2; whole design 205458 cells
+sizing2_depth11,798b5aa,rqa_slice,placed,11,69.66x140.40,1.8,0,,,,4999,22412,52.9,cell-count sizing on the new RTL
+sizing2_depth12,798b5aa,rqa_slice,placed,12,69.66x140.40,0.6,0,,,,5102,23221,54,cell-count sizing on the new RTL; chosen depth
+sizing2_depth13,798b5aa,rqa_slice,placed,13,69.66x140.40,-2.6,-3.8,,,,5192,23843,55,cell-count sizing on the new RTL
+slice_place_2,798b5aa,rqa_slice,placed,12,69.66x140.40,0.6,0,,,,5102,23221,54,placement after the pop change and sizing
+top_place_2,798b5aa,rqa_top,placed,12,178.74x612.90,21.4,0,,,,,19690,,eight abstracts of slice_place_2; whole design 205458 cells

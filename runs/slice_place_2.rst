@@ -7,7 +7,7 @@ longer fans out to the shift of every entry, the configuration request is
 registered before it enables its clock gate, and ``CAND_DEPTH`` is 12 from
 the sizing runs. The outline is 69.66 um by 140.40 um. Both levels were
 placed again with ``make slice-place`` (8 threads) and ``make top-place``
-(4 threads), on the commit that carries this record.
+(4 threads), at commit 798b5aa.
 
 ==============================  =================  =================
 figure                          ``slice_place_1``  this run

@@ -2,7 +2,8 @@
 set -u
 cd "$(dirname "$0")/.."
 
-jobs=4
+jobs=8
+sim_jobs=14
 logs=build/ci
 mkdir -p "$logs"
 passed=0
@@ -22,9 +23,9 @@ step() {
     fi
 }
 
-# RTL AND BENCH
-step slice_design_bench signoff run signoff/rqa_slice.toml -j $jobs --only lock,design,bench --out build/signoff_ci_slice
-step top_design_bench signoff run signoff/rqa_top.toml -j $jobs --only lock,design,bench --out build/signoff_ci_top
+# RTL, BENCH AND MUTANTS
+step slice_function signoff run signoff/rqa_slice.toml -j $sim_jobs --only lock,design,bench,mutants --out build/signoff_ci_slice
+step top_function signoff run signoff/rqa_top.toml -j $sim_jobs --only lock,design,bench,mutants --out build/signoff_ci_top
 
 # SLICE THROUGH GLOBAL PLACEMENT
 step slice_place make slice-place NUM_CORES=$jobs

@@ -9,8 +9,8 @@ per cycle. It is built in ASAP7 at 850 MHz as a top level, `rqa_top`, around
 eight copies of one hardened slice, `rqa_slice`, with 32 demand banks
 (`fakeregfile_128x64`) and 16 configuration macros (`fakeram7_256x32`).
 
-<img src="runs/images/slice_place_1.png" width="160" alt="placed slice">
-<img src="runs/images/top_place_1.png" width="110" alt="placed top">
+<img src="runs/images/slice_place_2.png" width="160" alt="placed slice">
+<img src="runs/images/top_place_2.png" width="110" alt="placed top">
 
 The slice after placement (banks on the west edge, configuration macros in
 the second column, spine edge to the east) and the top with eight slice
@@ -24,20 +24,21 @@ and every figure that rests on the typical-only macro views is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| main clock | 850 MHz | slice WNS -3.8 ps placed (estimate), top +38.5 ps placed | `slice_place_1`, `top_place_1` |
+| main clock, slice | 850 MHz at SS | WNS +0.6 ps placed, ideal clocks (estimate) | `slice_place_2` |
+| main clock, top | 850 MHz at SS | WNS +21.4 ps placed, ideal clocks (estimate) | `top_place_2` |
 | burst data | 128 bits a cycle | 128.000 | bench `workload` |
 | grants | 1 a cycle | 1.000 | bench `workload` |
 | requests | 1 a cycle | 1.000 | bench `workload` |
 | request latency | at most 20 cycles | 18 | bench `latency` |
-| cells, whole design as placed | about 206,000 | 206,294 at `CAND_DEPTH` 11 | `sizing_depth11` |
-| slice utilization, placed | 54% | 54% | `sizing_depth11` |
-| slice outline | about 2:1 | 69.66 x 140.40 um | `sizing_depth11` |
-| row channels | at most 12 um | 6.48 um | `top_place_1` |
-| SLVT share | at most 25% of cells | slice 3.7%, top 20.4% placed | `slice_place_1`, `top_place_1` |
-| skew, insertion, tap spread | 100 ps, 595 ps, 20 ps | not yet measured (no clock tree) | |
-| hold buffers | under 10% of cell area | not yet measured | |
-| static IR drop | 3% (1% slice, 2% top) | not yet measured | |
-| flat timing, both levels, SS and FF | no violation | not yet run | |
+| cells, whole design as placed | about 206,000 | 205,458 (`CAND_DEPTH` 12) | `slice_place_2`, `top_place_2` |
+| slice utilization, placed | 54% | 54% | `slice_place_2` |
+| slice outline | about 2:1 | 69.66 x 140.40 um | `slice_place_2` |
+| row channels | at most 12 um | 6.48 um | `top_place_2` |
+| SLVT share | at most 25% of cells | slice 0.5%, top 20.4% placed (taps out) | `slice_place_2`, `top_place_2` |
+| skew, insertion, tap spread | 100 ps, 595 ps, 20 ps | not measured yet (no clock tree) | |
+| hold buffers | under 10% of cell area | not measured yet | |
+| static IR drop | 3% (1% slice, 2% top) | not measured yet | |
+| flat timing, both levels, SS and FF | no violation | not run yet | |
 
 ## What is closed and what is open
 
@@ -88,5 +89,6 @@ signed off.
 
 ## Figures in this file
 
-The figures above come from the runs of commit b788ae5 (first placements)
-and e733a3b (sizing) and from the bench of the commit that carries this file.
+The layout figures come from the runs of commit 798b5aa (`slice_place_2`,
+`top_place_2`).
+The bench figures come from the bench of the commit that carries this file.
