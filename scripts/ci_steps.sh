@@ -23,9 +23,9 @@ step() {
     fi
 }
 
-# RTL, BENCH AND MUTANTS
-step slice_function signoff run signoff/rqa_slice.toml -j $sim_jobs --only lock,design,bench,mutants --out build/signoff_ci_slice
-step top_function signoff run signoff/rqa_top.toml -j $sim_jobs --only lock,design,bench,mutants --out build/signoff_ci_top
+# RTL, BENCH, MUTANTS AND COVERAGE
+step slice_function signoff run signoff/rqa_slice.toml -j $sim_jobs --only lock,design,bench,mutants,coverage --out build/signoff_ci_slice
+step top_function signoff run signoff/rqa_top.toml -j $sim_jobs --only lock,design,bench,mutants,coverage --out build/signoff_ci_top
 
 # SLICE THROUGH GLOBAL PLACEMENT
 step slice_place make slice-place NUM_CORES=$jobs
