@@ -1456,33 +1456,42 @@ module rqa_tb;
   endtask
 
   // A grant run on bank 1 holds a bank-1 record at the head of the slice's input buffer while records for
-  // even flows of banks 0 and 2 fill the buffer and back up into the hub. Grants then go to the odd bank-1
-  // neighbours of some, which must not fold into them, and to two waiting flows, which must. Record bytes
-  // and types cover every field bit.
+  // even flows of bank 0 fill the other seven places and back up into the hub. Grants then go to the odd
+  // bank-1 neighbour of the record in each place, which must not fold into it, and to two waiting flows,
+  // which must. Records of bank 2 wait in the hub. Record bytes and types cover every field bit.
   task automatic buffer_fill(int slice);
     int head;
+    int other_bank;
     int waiting[12];
     int blockers[6];
     int run[$];
     int lanes[14];
     head = local_flow(slice, 4 * 60 + 1);
+    other_bank = local_flow(slice, 4 * 60 + 3);
     for (int i = 0; i < 12; i++)
-      waiting[i] = local_flow(slice, 4 * (80 + 9 * i) + (i % 2 == 0 ? 0 : 2 * (i % 4 == 1)));
+      waiting[i] = local_flow(slice, 4 * (82 + 9 * i) + (i > 8 ? 2 : 0));
     for (int i = 0; i < 6; i++)
       blockers[i] = local_flow(slice, 4 * (70 + 11 * i) + 1);
 
     // demand on the neighbours
     for (int i = 0; i < 12; i += 2)
-      burst_queue.push_back(single_burst(waiting[i] + 1, 300000 + 1000 * i, waiting[i] + 1 + 4, 200000 + 1000 * i));
+      burst_queue.push_back(single_burst(waiting[i] + 1, 300000 + 1000 * i, waiting[i + 1] + 1, 200000 + 1000 * i));
     settle(32);
 
     // grant run, then records for the blocked slice
     for (int k = 0; k < 70; k++)
       run.push_back(blockers[k % 6]);
-    for (int i = 0; i < 6; i++)
-      run[30 + 3 * i] = waiting[2 * i] + 1;
+    for (int i = 0; i < 7; i++)
+      run[30 + 3 * i] = waiting[i] + 1;
     run[52] = waiting[2];
     run[58] = waiting[4];
+
+    // The head leaves in one of two free cycles of its bank, which cannot both be reserved for the sweep,
+    // and the first waiting record is then at the head when its neighbour is granted.
+    for (int i = 0; i < 2; i++) begin
+      run.push_back(other_bank);
+      run.push_back(waiting[0] + 1);
+    end
     foreach (run[k])
       grant_queue.push_back('{run[k], 1 + k});
     cycles(2);
