@@ -31,6 +31,11 @@ step top_function signoff run signoff/rqa_top.toml -j $sim_jobs --only lock,desi
 step slice_place make slice-place NUM_CORES=$jobs
 step slice_early make slice-early
 step slice_floorplan_check make slice-check
+step slice_scan_shift make check-scan-slice
+step slice_cell_shares make check-shares-slice
+
+# FOUR-STATE RESET
+step reset_xcheck make check-reset
 
 # TOP SYNTHESIS
 # The top's early run times the paths into the slices with views of the slice just placed.
