@@ -197,3 +197,173 @@ be taken.
 ``make check-bad-inputs`` runs the three ``-bad`` targets and passes only
 when each fails with its own check's verdict. It printed ``pass`` for all
 three (about 2 minutes).
+
+Flat timing and clock figures
+-----------------------------
+
+``scripts/flat_timing.tcl`` times both levels flat in OpenSTA (``sta``). It
+reads the slice's netlist and the top's, links ``rqa_top``, reads the top's
+SPEF and the slice's SPEF once for each of ``u_slice_0`` to ``u_slice_7``
+(``read_spef -path``), then the top's constraints of one mode, with
+propagated clocks. Each session loads one corner, because with several
+loaded the fast view gets slow delays. ``make flat-timing`` (from
+``scripts/flat.mk``) runs four sessions, two at a time: setup and hold at SS
+and hold at FF, in ``func`` and in ``shift``. Each writes
+``flat_MODE_CORNER.txt`` with its verdicts, the 20 worst paths of each check
+and a table of the neighbour links under ``build/flat/SOURCE``.
+
+A session fails on any of these:
+
+* a slice instance that is not linked to the slice netlist, or any black box
+  other than a tap, filler or decap cell;
+* a net that drives a load and has no parasitics, or has only part of them;
+* an unconstrained endpoint, as ``check_setup -unconstrained_endpoints``
+  lists them;
+* negative setup or hold slack, with the worst and total figures printed;
+* a neighbour link without a timed path, or with negative hold slack;
+* in ``func``, an insertion delay above 595 ps, a skew above 100 ps or a tap
+  spread above 20 ps.
+
+The neighbour links are the chain links of both columns and the merge
+links, 16 in all. In the RTL the chain runs north, so slice ``s+1`` drives
+``cand_in_*`` of slice ``s``, and ``cand_in_ready`` of slice ``s`` returns
+to ``cand_out_ready`` of slice ``s+1``. Slices 0 and 4 drive ``u_merge``,
+which returns ``column_ready`` to their ``cand_out_ready``. Each link is
+found through the receiving pins, and its start must lie in the sending
+slice.
+
+The clock figures are taken with the derates removed, since they stand for
+OCV in the checks above. Insertion is the latest ``clk`` arrival at a
+register or macro clock pin. Skew is the latest minus the earliest register
+arrival, given without and with the 48 macro clock pins. Clock gates are no
+sinks and are left out. A slice's ``clk`` pin has no timing node of its own,
+so its tap arrival is read at the first cells inside the slice on its clock
+net.
+
+The routed databases did not exist when this was run. ``FLAT_SOURCE=cts``
+reads the slice's ``4_cts.odb`` and the top's ``4_htree.odb``, with netlists
+and placement-estimated SPEF written from them by
+``scripts/flat_estimated_views.tcl``. The slice's macro views are typical
+only. Every figure below is therefore an estimate. One session took about
+230 s and 2.4 GB.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - input
+     - what it printed
+   * - trees of both levels, ``make flat-timing FLAT_SOURCE=cts``
+     - ``FLAT FAIL`` in all four sessions. ``func`` at SS: setup worst
+       -76.6 ps (``u_reset_sync.sync_q`` to ``g_spine[0].u_spine.pair1_credit_q[3]``),
+       hold worst -40.0 ps (``grant_bytes[20]`` to ``u_hub.grant_bytes_q[20]``),
+       ``pass neighbour-hold 16 links, worst hold 202.0 ps``,
+       ``pass insertion 482.6 ps``, ``pass skew 96.4 ps``,
+       ``pass tap-spread 5.4 ps``. ``func`` at FF: hold worst -39.3 ps,
+       worst link 94.7 ps (``ready, merge to slice 0``), insertion 309.0 ps,
+       skew 67.7 ps, tap spread 5.2 ps. ``shift``: hold worst -37.1 ps (SS)
+       and -39.3 ps (FF).
+   * - ``tests/cases/flat_late_tap_1.tcl``, which gives the wire from slice
+       1's tap into the slice 400 ps, ``make flat-timing-bad``
+     - ``FAIL neighbour-hold 16 links, worst hold -278.3 ps`` (``slice 2 to
+       slice 1``, and -216.9 ps on ``ready, slice 0 to slice 1``),
+       ``FAIL insertion 708.8 ps``, ``FAIL skew 467.5 ps``,
+       ``FAIL tap-spread 405.0 ps``, exit 1
+   * - ``tests/cases/flat_slice_renamed.v`` as the slice netlist, whose
+       module has another name, ``make flat-link-bad``
+     - ``FAIL linked-slices 0 of 8 slice instances linked``, ``FAIL
+       unlinked-instances 8 instances without a cell``, ``FAIL parasitics``
+       on the slices' pins, and the link table stops with ``find_timing_paths
+       command failed``, exit 1
+   * - ``tests/cases/flat_slow_tap_5.tcl``, which gives the wire from slice
+       5's tap 30 ps, ``make flat-clocks-bad``
+     - ``FAIL skew 114.5 ps``, ``FAIL tap-spread 35.1 ps``, with every link
+       still passing, exit 1
+
+Besides those, each session on these inputs failed on three things that are
+not timing figures:
+
+* 45 drivers with a load had no or only part of their parasitics (of 3,937
+  unannotated and 14 partly annotated drivers reported, the rest driving
+  nothing). They are the top's H-tree nets (``htree_pair_0``,
+  ``htree_row_0`` and others), which ``estimate_parasitics -placement`` left
+  out. They are timed with no wire,
+  so the tap arrivals above are early. The extracted SPEF of the routed top
+  must cover them.
+* In ``func``, 8 unconstrained endpoints: the first flop of each slice's
+  chain 0 (``g_bank[0].u_bank.result_q[6]``, pin ``SI``), which only the
+  top's ``scan_in`` ports reach. The ``func`` constraints set a false path
+  from those ports, so OpenSTA propagates no arrival to these pins.
+* In ``shift``, 8,696 unconstrained endpoints: the flops behind the slices'
+  clock gates (``u_cfg.u_request_gate`` and others). With ``test_mode`` held
+  at 1 the ``ICGx1`` passes no rising edge in OpenSTA, so these registers
+  are not timed in ``shift`` by this check.
+
+The setup miss is the reset fan-out to the spine's credit registers, and the
+hold misses are ports into the top's input registers and top-to-spine paths
+at FF. They lie in the top's own logic at the tree stage, before routing and
+hold repair. The routed views are to be run with ``make flat-timing``, which
+reads ``build/rqa_slice/6_final.v``, ``build/rqa_slice/6_final.spef``,
+``build/rqa_top/6_final.v`` and ``build/rqa_top/6_final_SS.spef`` (or
+``_FF``).
+
+Static IR drop across both levels
+---------------------------------
+
+``scripts/flat_ir.tcl`` runs ``analyze_power_grid`` on each level's
+database, for ``VDD`` and ``VSS``, at 0.7 V with the typical Liberty.
+``make flat-ir`` runs the slice and then the top. Cell power comes from a
+stated toggle rate of 0.2 of the clock on every net (``set_power_activity
+-global``), with the clocks at their own rate. Each bank is given 1.2 mW and
+each configuration macro 0.6 mW with ``set_pdnsim_inst_power``, in place of
+their Liberty power.
+
+The slice is fed where the top feeds it: the sources are the top's M5 to M6
+vias over each slice, read from the top's database and taken into the
+slice's coordinates. Copies whose vias fall alike share one run, which gave
+four source sets (each east slice matches the west slice of its row).
+The top is fed at bumps on a 50 um grid for each rail, the two rails offset
+by half a pitch, with a 16 um pad on the nearest M9 strap of the bump's
+rail. Each slice is given the slice's total power. M8 and M9 take the
+extraction rules' resistance (``set_layer_rc``). The limits are the
+specification's 1% in the slice, 2% in the top and 3% for the two together,
+where the sum takes the slice's worst drop and the top's worst drop.
+
+OpenROAD joins a hardened block's current to one node that it ties, through
+1 mOhm, to each of the block's M5 strap pins at the height of the block's
+centre (seen in ``write_pg_spice``). The top's figure therefore has each
+slice's whole current running along its M5 straps to that row, which the
+slice's own run counts again from the real vias. The top's figure and the
+sum are pessimistic by that much. The top's drop at its own cells is printed
+as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - input
+     - what it printed
+   * - ``build/rqa_slice/4_cts.odb`` and ``build/rqa_top/4_htree.odb``,
+       placement parasitics, ``make flat-ir FLAT_SOURCE=cts``
+     - ``slice power 18.24 mW: cells 12.24 mW``, ``pass slice VDD 2.90 mV,
+       0.41%``, ``pass slice VSS 3.61 mV, 0.52%``, ``top power 159.19 mW:
+       own cells 13.27 mW``, ``FAIL top VDD 28.00 mV, 4.00%`` (22.73 mV at
+       the top's own cells, 48 bumps), ``FAIL top VSS 36.00 mV, 5.14%``
+       (30.12 mV, 36 bumps), ``FAIL slice and top VSS 39.61 mV, 5.66%``,
+       exit 1
+   * - ``tests/cases/ir_slice_north_feed.tcl``, which keeps only the vias
+       over the slice's north 10 um, with
+       ``tests/cases/ir_top_north_bumps.tcl``, which keeps only the bumps of
+       the north band, ``make flat-ir-bad``
+     - ``FAIL slice VDD 483.00 mV, 69.00%`` from 15 to 30 sources,
+       ``FAIL slice VSS 473.00 mV``, ``FAIL top VDD 1150.00 mV, 164.29%``
+       from 4 bumps, ``FAIL top VSS 1080.00 mV`` from 3 bumps, and both
+       sums, exit 1
+
+The solver is linear, so a drop beyond the supply is only a measure of the
+fault. The top's 2% is missed on the tree-stage databases at both rails.
+Neither the workload's activity nor the routed wiring was used. The figures
+rest on the stated toggle rate and on placement parasitics, and are
+estimates. The
+top's solver counted 155 mW where the power report gave 159.19 mW, and the
+cause of the difference was not looked into.
