@@ -11,3 +11,4 @@ sizing2_depth12,798b5aa,rqa_slice,placed,12,69.66x140.40,0.6,0,,,,5102,23221,54,
 sizing2_depth13,798b5aa,rqa_slice,placed,13,69.66x140.40,-2.6,-3.8,,,,5192,23843,55,cell-count sizing on the new RTL
 slice_place_2,798b5aa,rqa_slice,placed,12,69.66x140.40,0.6,0,,,,5102,23221,54,placement after the pop change and sizing
 top_place_2,798b5aa,rqa_top,placed,12,178.74x612.90,21.4,0,,,,,19690,,eight abstracts of slice_place_2; whole design 205458 cells
+top_route_1,pending,rqa_top,global route,12,178.74x612.90,8.3,0,8.4,0,,2906,21632,,H-tree and local trees on the views of the slice after its tree; detailed route stopped at DRT-0073 on cand_in_data[0] of the slice abstract

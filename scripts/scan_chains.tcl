@@ -57,10 +57,11 @@ proc is_scan_sink {iterm} {
 }
 
 # Breadth-first search from a net to the next scan input or scan_out port, through at most
-# four buffers, inverters or lockup latches. Returns the kind, the target and the cells passed.
+# twelve buffers, inverters or lockup latches. Returns the kind, the target and the cells passed.
+# The top's links cross up to 450 um of spine, where repair puts a buffer about every 100 um.
 proc next_link {net output_port} {
   set frontier [list [list $net {}]]
-  for {set depth 0} {$depth <= 4} {incr depth} {
+  for {set depth 0} {$depth <= 12} {incr depth} {
     set next_frontier {}
     foreach entry $frontier {
       lassign $entry current passed

@@ -1,6 +1,7 @@
 source flow/rqa_top/setup.tcl
 set_thread_count $thread_count
 
+# DATABASE AND TIMING VIEWS
 read_db $build_dir/3_place.odb
 foreach lib $cell_libs(SS) {
     read_liberty $lib
@@ -8,6 +9,7 @@ foreach lib $cell_libs(SS) {
 read_liberty $slice_views/${slice_master}_SS.lib
 read_sdc constraints/rqa_top_func.sdc
 source $rc_script
+set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
 proc centre {box} {
@@ -62,11 +64,11 @@ set root_y [expr {$die_top - 3.0}]
 
 # BUFFERS
 set root [add_buffer htree_root $htree_buffer $spine_x $root_y]
-set band [add_buffer htree_band $htree_buffer [expr {$spine_x + 3.0}] $root_y]
+set band [add_buffer htree_band $branch_buffer [expr {$spine_x + 3.0}] $root_y]
 set middle [add_buffer htree_middle $htree_buffer $spine_x $middle_y]
 foreach pair {0 1} {
     set pair_buffer($pair) [add_buffer htree_pair_$pair $htree_buffer $spine_x $pair_y($pair)]
-    set spine_buffer($pair) [add_buffer htree_spine_$pair $htree_buffer [expr {$spine_x + 3.0}] $pair_y($pair)]
+    set spine_buffer($pair) [add_buffer htree_spine_$pair $branch_buffer [expr {$spine_x + 3.0}] $pair_y($pair)]
 }
 foreach row {0 1 2 3} {
     set row_buffer($row) [add_buffer htree_row_$row $htree_buffer $spine_x $row_y($row)]
@@ -75,7 +77,7 @@ foreach row {0 1 2 3} {
     set tap($row) [add_buffer htree_tap_$row $tap_buffer $west $row_y($row)]
     set tap([expr {$row + 4}]) [add_buffer htree_tap_[expr {$row + 4}] $tap_buffer $east $row_y($row)]
 }
-set merge [add_buffer htree_merge $htree_buffer [expr {$spine_x - 3.0}] $row_y(0)]
+set merge [add_buffer htree_merge $branch_buffer [expr {$spine_x - 3.0}] $row_y(0)]
 
 # LOCAL SINKS
 # The spine banks of each row pair hang on that pair's branch. The column merge and the flops on the cand_out links of
@@ -105,6 +107,7 @@ foreach name {merge_sinks band_sinks spine_sinks(0) spine_sinks(1)} {
         error "no clock sinks found for $name"
     }
 }
+puts "HTREE sinks: band [llength $band_sinks], merge [llength $merge_sinks], spine [llength $spine_sinks(0)] and [llength $spine_sinks(1)]"
 
 # NETS
 foreach buffer [list $root $band] {
@@ -124,12 +127,12 @@ foreach row {0 1 2 3} {
     }
     lappend htree_nets [connect htree_row_$row $row_buffer($row) $loads]
 }
-foreach number [array names slice] {
+foreach number [lsort [array names slice]] {
     lappend htree_nets [connect htree_tap_$number $tap($number) [list [$slice($number) findITerm clk]]]
 }
-set local_nets [list [connect clk_band $band $band_sinks] [connect clk_merge $merge $merge_sinks]]
+set branches [dict create band [connect clk_band $band $band_sinks] merge [connect clk_merge $merge $merge_sinks]]
 foreach pair {0 1} {
-    lappend local_nets [connect clk_spine_$pair $spine_buffer($pair) $spine_sinks($pair)]
+    dict set branches spine_$pair [connect clk_spine_$pair $spine_buffer($pair) $spine_sinks($pair)]
 }
 
 # LEGALIZATION
@@ -141,8 +144,9 @@ foreach inst [$block getInsts] {
 }
 
 # TRUNK ROUTING RULE
-# The H-tree nets take double width and spacing. Routing must keep them on M6 and M7 (set_routing_layers -clock M6-M7),
-# which the global router applies to every clock net that drives no register.
+# The H-tree nets take double width and spacing. The global router keeps clock nets that drive no register on the
+# clock layers (M6 and M7, set in the route stage), so the trunk and branches stay there. A tap net ends on the slice's
+# M4 clk pin a few microns away, and the router treats it as a leaf on the signal layers.
 create_ndr -name htree -width *2 -spacing *2
 foreach net $htree_nets {
     assign_ndr -ndr htree -net [$net getName]
@@ -150,10 +154,109 @@ foreach net $htree_nets {
 
 # LOCAL TREES
 # Only the listed nets get a tree, so the H-tree is not buffered again. pclk has a tree of its own.
-lappend local_nets [[$block findBTerm pclk] getNet]
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -clk_nets [lmap net $local_nets { $net getName }] \
-    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx12f_ASAP7_75t_L
+set local_nets [lmap net [dict values $branches] { $net getName }]
+lappend local_nets [[[$block findBTerm pclk] getNet] getName]
+clock_tree_synthesis -clk_nets $local_nets -buf_list $local_tree_buffers -root_buf [lindex $local_tree_buffers end]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# SLICE INSERTION
+# A slice view carries the slice's own tree in its arcs only when it was written from a database that has one, as the
+# abstract step decides from the database name. A view of the placed slice is timed with an ideal clock inside, so the
+# top's flops are then balanced to the slices' clk pins.
+proc liberty_clock_tree {file side} {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    set pattern [string map [list SIDE $side] {timing_type : SIDE_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}]
+    if {![regexp $pattern $text -> value]} {
+        error "no ${side}_clock_tree_path on the clk pin in $file"
+    }
+    return $value
+}
+set slice_odb $::env(SLICE_ODB)
+set view $slice_views/${slice_master}_SS.lib
+set tree_min [liberty_clock_tree $view min]
+set tree_max [liberty_clock_tree $view max]
+if {[regexp {cts|route|final} [file tail $slice_odb]]} {
+    set slice_insertion [expr {($tree_min + $tree_max) / 2}]
+} else {
+    set slice_insertion 0.0
+}
+puts "HTREE slice views from [file tail $slice_odb]: clock tree [format %.1f $tree_min] to [format %.1f $tree_max] ps at SS,\
+    balanced to [format %.1f $slice_insertion] ps behind the clk pin"
+
+# BALANCE TO THE SLICES
+# Each local tree's mean arrival is brought to the slices' mean flop arrival at SS by a chain of buffers ahead of its
+# branch buffer. A chain can only add delay, so a tree that is already late is reported and left.
+proc leaf_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set output [$inst findITerm Y]
+        if {$output ne "NULL" && [$output getNet] eq "NULL"} {
+            # The tree builder hangs unconnected inverters on some nets as dummy loads, to even out a level.
+            continue
+        } elseif {$output ne "NULL" && [string match BUF* [[$inst getMaster] getName]]} {
+            lappend pins {*}[leaf_pins [$output getNet]]
+        } else {
+            lappend pins [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+        }
+    }
+    return $pins
+}
+
+proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+
+set tap_pins [lmap number [lsort [array names slice]] { sta::find_pin "[$slice($number) getName]/clk" }]
+set slice_target [expr {[mean_arrival $tap_pins] + $slice_insertion}]
+set delay_count 0
+foreach name [dict keys $branches] {
+    set buffer [$block findInst htree_$name]
+    set pins [leaf_pins [[$buffer findITerm Y] getNet]]
+    set stage 0.0
+    set inserted 0
+    while {1} {
+        set arrival [mean_arrival $pins]
+        set deficit [expr {$slice_target - $arrival}]
+        if {$inserted >= $max_delay_stages || $deficit <= max($stage, 10.0) / 2} {
+            break
+        }
+        set feed [[$buffer findITerm A] getNet]
+        lassign [centre [$buffer getBBox]] x y
+        insert_buffer -buffer_cell $delay_buffer -net [$feed getName] -load_pins [list [sta::find_pin "[$buffer getName]/A"]] \
+            -location [list $x $y] -buffer_name htree_delay_${name}_$inserted -net_name htree_delay_${name}
+        incr inserted
+        incr delay_count
+        estimate_parasitics -placement
+        set stage [expr {[mean_arrival $pins] - $arrival}]
+    }
+    puts "BALANCE $name: [llength $pins] flops at [format %.1f $arrival] ps, slices' flops at [format %.1f $slice_target] ps,\
+        $inserted delay buffers"
+}
+
+# LEGALIZATION AND REPORTS
 detailed_placement
 check_placement -verbose
+estimate_parasitics -placement
+set clock_cells 0
+foreach inst [$block getInsts] {
+    if {[string match clkbuf* [$inst getName]] || [string match htree_* [$inst getName]]} {
+        incr clock_cells
+    }
+}
+report_clock_latency -include_internal_latency > $build_dir/4_htree.latency.rpt
+report_clock_skew > $build_dir/4_htree.skew.rpt
+puts "HTREE [llength $htree_nets] trunk nets, $clock_cells clock cells, $delay_count delay buffers,\
+    slices' flops at [format %.1f $slice_target] ps (SS, placement parasitics)"
 write_db $build_dir/4_htree.odb

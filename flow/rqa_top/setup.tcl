@@ -73,5 +73,18 @@ set place_density 0.55
 # CLOCK
 set htree_buffer BUFx16f_ASAP7_75t_L
 set tap_buffer BUFx12f_ASAP7_75t_L
+set branch_buffer BUFx8_ASAP7_75t_L
+set local_tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set delay_buffer BUFx4_ASAP7_75t_L
+set max_delay_stages 24
 set merge_pattern u_merge.*
 set tap_spread_limit_ps 20.0
+
+# ROUTING
+# M1 carries the cells' pins and rails only. The H-tree keeps to M6 and M7, and the slices' outlines block M1 to M5.
+set signal_layers M2-M7
+set htree_layers M6-M7
+set filler_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
+
+# FINISH
+set rcx_rules $platform_dir/rcx_patterns.rules

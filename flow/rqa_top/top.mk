@@ -36,7 +36,7 @@ ifeq ($(SLICE_ODB),)
 	@test -f $(TOP_BUILD)/slice/rqa_slice.lef || { echo "top abstract: no slice database under build/rqa_slice"; exit 1; }
 	@echo "top abstract: no slice database under build/rqa_slice, keeping the views in $(TOP_BUILD)/slice"
 else
-	$(call top_stage,abstract,$(TOP_BUILD)/slice/rqa_slice.lef,$(SLICE_ODB) $(TOP_FLOW)/slice_abstract.tcl $(TOP_FLOW)/setup.tcl,,\
+	$(call top_stage,abstract,$(TOP_BUILD)/slice/rqa_slice.lef,$(SLICE_ODB) $(wildcard $(basename $(SLICE_ODB)).spef) $(TOP_FLOW)/slice_abstract.tcl $(TOP_FLOW)/setup.tcl,,\
 		for corner in SS TT FF; do SLICE_ODB=$(SLICE_ODB) CORNER=$$corner $(TOP_OPENROAD) $(TOP_FLOW)/slice_abstract.tcl || exit 1; done)
 endif
 
@@ -56,13 +56,73 @@ top-place: top-floorplan
 	@grep -E "^PLACED" $(TOP_BUILD)/logs/place.log
 
 top-htree: top-place
-	$(call top_stage,htree,$(TOP_BUILD)/4_htree.odb,$(TOP_FLOW)/htree.tcl $(TOP_FLOW)/tap_report.tcl $(TOP_FLOW)/setup.tcl $(TOP_SDC),place,\
-		$(TOP_OPENROAD) $(TOP_FLOW)/htree.tcl)
+	$(call top_stage,htree,$(TOP_BUILD)/4_htree.odb,$(TOP_FLOW)/htree.tcl $(TOP_FLOW)/setup.tcl $(TOP_SDC),place,\
+		SLICE_ODB=$(SLICE_ODB) $(TOP_OPENROAD) $(TOP_FLOW)/htree.tcl)
+	@grep -E "^(HTREE|BALANCE)" $(TOP_BUILD)/logs/htree.log
+	@$(MAKE) --no-print-directory top-tap-report TAP_STAGE=4_htree
+
+# TAP REPORT
+# The spread of the eight tap arrivals at SS and FF, on the tree's database or, with TAP_STAGE=6_final, on the
+# extracted layout. It fails above the limit, on either corner.
+TAP_STAGE ?= 4_htree
+.PHONY: top-tap-report top-tap-bad
+top-tap-report:
 	@status=0; for corner in SS FF; do \
-		rm -f $(TOP_BUILD)/tap_report_$$corner.txt; \
-		CORNER=$$corner $(TOP_OPENROAD) $(TOP_FLOW)/tap_report.tcl > $(TOP_BUILD)/logs/tap_report_$$corner.log 2>&1 || status=1; \
-		cat $(TOP_BUILD)/tap_report_$$corner.txt 2>/dev/null || tail -20 $(TOP_BUILD)/logs/tap_report_$$corner.log; \
+		spef=$(TOP_BUILD)/$(TAP_STAGE)_$$corner.spef; \
+		CORNER=$$corner TAP_ODB=$(TOP_BUILD)/$(TAP_STAGE).odb TAP_REPORT=$(TOP_BUILD)/$(TAP_STAGE).tap_$$corner.txt \
+		  TAP_SPEF=$$(test -f $$spef && echo $$spef) $(TOP_OPENROAD) $(TOP_FLOW)/tap_report.tcl \
+		  > $(TOP_BUILD)/logs/tap_report_$(TAP_STAGE)_$$corner.log 2>&1 || status=1; \
+		grep -E "^(spread|TAP)" $(TOP_BUILD)/logs/tap_report_$(TAP_STAGE)_$$corner.log \
+		  || tail -5 $(TOP_BUILD)/logs/tap_report_$(TAP_STAGE)_$$corner.log; \
 	done; exit $$status
+
+# The bad input moves tap 2 up the spine. The target passes only when the tap report fails on it for the spread.
+top-tap-bad:
+	@mkdir -p $(TOP_BUILD)/tests $(TOP_BUILD)/logs
+	TAP_IN=$(TOP_BUILD)/4_htree.odb TAP_OUT=$(TOP_BUILD)/tests/4_htree_tap_moved.odb \
+	  $(TOP_OPENROAD) tests/cases/top_tap_moved.tcl > $(TOP_BUILD)/logs/tap_bad_edit.log 2>&1
+	@if CORNER=SS TAP_ODB=$(TOP_BUILD)/tests/4_htree_tap_moved.odb TAP_REPORT=$(TOP_BUILD)/tests/tap_moved_SS.txt \
+	  $(TOP_OPENROAD) $(TOP_FLOW)/tap_report.tcl > $(TOP_BUILD)/logs/tap_bad.log 2>&1; then \
+		echo "tap report passed a moved tap"; exit 1; \
+	fi; \
+	cat $(TOP_BUILD)/tests/tap_moved_SS.txt; grep -q "^TAP SPREAD FAIL" $(TOP_BUILD)/logs/tap_bad.log || \
+	  { echo "tap report stopped without judging the spread"; tail -5 $(TOP_BUILD)/logs/tap_bad.log; exit 1; }; \
+	grep "^TAP SPREAD FAIL" $(TOP_BUILD)/logs/tap_bad.log
+
+.PHONY: top-route top-final top-gds top-signoff
+top-route: top-htree
+	$(call top_stage,route,$(TOP_BUILD)/5_route.odb,$(TOP_FLOW)/route.tcl $(TOP_FLOW)/setup.tcl $(TOP_SDC),htree,\
+		$(TOP_OPENROAD) $(TOP_FLOW)/route.tcl)
+	@grep -E "^(SLACK|ROUTED)|GRT-0096|Total overflow" $(TOP_BUILD)/logs/route.log
+
+top-final: top-route
+	$(call top_stage,final,$(TOP_BUILD)/6_final.odb,$(TOP_FLOW)/final.tcl $(TOP_FLOW)/setup.tcl $(TOP_SDC),route,\
+		$(TOP_OPENROAD) $(TOP_FLOW)/final.tcl)
+	@grep -E "^FINAL" $(TOP_BUILD)/logs/final.log
+	@$(MAKE) --no-print-directory top-tap-report TAP_STAGE=6_final
+	@$(MAKE) --no-print-directory top-gds
+
+# GDS
+# The routed top's DEF is streamed with the cells' GDS and the slice's own. The SRAM macros inside the slice have
+# no layout in the kit, so their cells may stay empty.
+SLICE_GDS ?= build/rqa_slice/6_final.gds
+TOP_GDS_CELLS = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+TOP_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(TOP_BUILD)/slice/rqa_slice.lef
+
+top-gds:
+	@test -f $(SLICE_GDS) || { echo "top gds: $(SLICE_GDS) does not exist yet, so the top's GDS can't be completed"; exit 1; }
+	$(call top_stage,gds,$(TOP_BUILD)/6_final.gds,$(SLICE_GDS) $(TOP_BUILD)/6_final.def,final,\
+		$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+		  --output $(TOP_BUILD)/klayout.lyt --lef-files $(TOP_LEFS) --reference-dir $(TOP_BUILD) && \
+		GDS_ALLOW_EMPTY="fake.*" klayout -zz -rd design_name=rqa_top -rd in_def=$(TOP_BUILD)/6_final.def \
+		  -rd in_files="$(TOP_GDS_CELLS) $(SLICE_GDS)" -rd seal_file="" -rd layer_map="" \
+		  -rd out_file=$(TOP_BUILD)/6_final.gds -rd tech_file=$(TOP_BUILD)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py)
+	@grep -E "ERROR|All LEF cells|No orphan" $(TOP_BUILD)/logs/gds.log
+
+top-signoff:
+	$(SIGNOFF) run signoff/rqa_top.toml -j $(TOP_CORES) --out build/signoff_top > build/signoff_top.log 2>&1; \
+	  status=$$?; tail -40 build/signoff_top.log; exit $$status
 
 top-early: top-synth
 	$(SIGNOFF) run signoff/rqa_top.toml -j $(TOP_CORES) --early $(TOP_BUILD)/1_synth.v --out build/signoff_early_top
