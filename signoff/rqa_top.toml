@@ -71,3 +71,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after synthesis, and the top's chains are stitched by placement through the slices' chains"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*", "u_merge.scan_lockup_*"]
+reason = "lockup latches between scan segments on different clock branches, inserted by the flow when it stitches the chains"

@@ -1,4 +1,5 @@
 source flow/rqa_top/setup.tcl
+source flow/rqa_top/scan.tcl
 set_thread_count $thread_count
 
 # NETLIST AND VIEWS
@@ -145,6 +146,9 @@ foreach {column pair pattern} $spine_banks {
     }
     puts "REGION $name: $members instances in ([format %.2f $left] [format %.2f $bottom]) ([format %.2f $right] [format %.2f $top])"
 }
+
+# SCAN FLOPS
+scan_swap_top_flops $scan_swap scan_en $scan_keep
 
 # POWER GRID
 source flow/rqa_top/pdn.tcl

@@ -90,7 +90,7 @@ set merge_sinks {}
 set band_sinks {}
 foreach iterm [$clock_net getITerms] {
     set inst [$iterm getInst]
-    if {[[$inst getMaster] getName] eq $slice_master} {
+    if {[[$inst getMaster] getName] eq $slice_master || [string match scan_lockup_slice_* [$inst getName]]} {
         continue
     }
     set group [$inst getGroup]
@@ -127,8 +127,14 @@ foreach row {0 1 2 3} {
     }
     lappend htree_nets [connect htree_row_$row $row_buffer($row) $loads]
 }
+# The lockup latch behind each slice's chain takes that slice's tap.
 foreach number [lsort [array names slice]] {
-    lappend htree_nets [connect htree_tap_$number $tap($number) [list [$slice($number) findITerm clk]]]
+    set loads [list [$slice($number) findITerm clk]]
+    set lockup [$block findInst scan_lockup_slice_$number]
+    if {$lockup ne "NULL"} {
+        lappend loads [$lockup findITerm CLK]
+    }
+    lappend htree_nets [connect htree_tap_$number $tap($number) $loads]
 }
 set branches [dict create band [connect clk_band $band $band_sinks] merge [connect clk_merge $merge $merge_sinks]]
 foreach pair {0 1} {

@@ -1,4 +1,5 @@
 source flow/rqa_top/setup.tcl
+source flow/rqa_top/scan.tcl
 set_thread_count $thread_count
 
 # DATABASE AND TIMING VIEWS
@@ -24,6 +25,9 @@ foreach tie [list $tie_high $tie_low] {
 # Timing-driven placement keeps none of its own buffering, because that step stopped with RSZ-2008 on this
 # netlist. The repair after placement buffers instead.
 global_placement -density $place_density -timing_driven -keep_resize_below_overflow 0 -routability_driven
+
+# SCAN CHAINS
+scan_stitch_top_chains $slice_master clk pclk $scan_apb_chain $scan_strip_height $scan_lockup_cell $merge_pattern
 
 # PORT BUFFERS AND ELECTRICAL REPAIR
 estimate_parasitics -placement

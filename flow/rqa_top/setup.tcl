@@ -88,3 +88,11 @@ set filler_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
 
 # FINISH
 set rcx_rules $platform_dir/rcx_patterns.rules
+
+# SCAN
+# The synchronizers keep their plain flops and stay off the chains.
+set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_keep {*.u_sync_*}
+set scan_apb_chain 8
+set scan_strip_height 8.1              ;# 30 rows
+set scan_lockup_cell DLLx1_ASAP7_75t_L
