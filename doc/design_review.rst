@@ -55,7 +55,8 @@ First review
      - Each slice clears its banks after reset and reports ``init_done``.
        The top keeps its ports closed and ``grant_ready`` low until all
        eight report.
-     - ``main_reset`` and the four-state reset simulation.
+     - ``main_reset`` and the four-state reset simulation
+       (``make check-reset``).
    * - DR-5
      - high
      - With grants always first, a run of grants to one bank blocked every
@@ -96,7 +97,8 @@ First review
      - The merge and the flops on that link hang on the row 0 branch, and
        ``cand_out_ready`` is under the slice's hold budget.
      - Flat timing at SS and FF with every chain link and the merge link
-       listed, and the tap report (next phase).
+       listed (``make flat-timing``), and the tap report
+       (``make top-tap-report``).
    * - DR-10
      - medium
      - The outline and cell count were sized on the synthesized netlist,
@@ -106,8 +108,9 @@ First review
      - The outline is sized from placed figures with scan flops and taps in
        (about 68 um wide). Macros are clocked a little early and delay cells
        cover the rest.
-     - Placed utilization and cell-count checks on every run, and the
-       hold-buffer share check on every full run.
+     - Placed utilization and cell-count checks (``make slice-check``,
+       ``make count-cells``), and the hold-buffer share check
+       (``make check-shares-slice``, ``make check-shares-top``).
 
 Second review
 -------------
