@@ -9,6 +9,7 @@ PYTHON_EXE ?= python3
 YOSYS ?= yosys
 OPENROAD ?= openroad
 SIGNOFF ?= signoff
+KLAYOUT ?= klayout
 
 TOOL_VERSIONS := $(shell $(YOSYS) -V; $(OPENROAD) -version)
 
@@ -41,7 +42,7 @@ SLICE_SETUP := flow/rqa_slice/setup.tcl
 SLICE_ENV := BUILD_DIR=$(SLICE_BUILD) DESIGN_JSON=$(SLICE_DESIGN)
 SLICE_LOGS := $(SLICE_BUILD)/logs
 
-.PHONY: slice-synth slice-floorplan slice-place slice-check slice-early slice-image slice-clean
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-views slice-route-image slice-check slice-early slice-image slice-clean
 slice-synth: $(SLICE_BUILD)/1_synth.v
 slice-floorplan: $(SLICE_BUILD)/2_floorplan.odb
 slice-place: $(SLICE_BUILD)/3_place.odb
@@ -68,6 +69,58 @@ $(SLICE_BUILD)/place.stamp: FORCE | $(SLICE_BUILD)/2_floorplan.odb
 
 $(SLICE_BUILD)/3_place.odb: $(SLICE_BUILD)/place.stamp
 	$(call run_stage,$(SLICE_ENV) $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/rqa_slice/place.tcl,$(SLICE_LOGS)/3_place.log)
+
+$(SLICE_BUILD)/cts.stamp: FORCE | $(SLICE_BUILD)/3_place.odb
+	$(call refresh_stamp,$@,$(SLICE_BUILD)/3_place.odb $(SLICE_SDC) flow/lib/views.tcl flow/lib/floorplan.tcl \
+	  flow/rqa_slice/clock.tcl,\
+	  DESIGN|LIBRARIES|CLOCK TREE,$(SLICE_SETUP))
+
+$(SLICE_BUILD)/4_cts.odb: $(SLICE_BUILD)/cts.stamp
+	$(call run_stage,$(SLICE_ENV) $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/rqa_slice/clock.tcl,$(SLICE_LOGS)/4_cts.log)
+
+$(SLICE_BUILD)/route.stamp: FORCE | $(SLICE_BUILD)/4_cts.odb
+	$(call refresh_stamp,$@,$(SLICE_BUILD)/4_cts.odb $(SLICE_SDC) flow/lib/views.tcl flow/rqa_slice/route.tcl,\
+	  DESIGN|LIBRARIES|CLOCK TREE|ROUTING,$(SLICE_SETUP))
+
+# Routing takes its own thread count, so that its result does not follow NUM_CORES.
+$(SLICE_BUILD)/5_route.odb: $(SLICE_BUILD)/route.stamp
+	$(call run_stage,$(SLICE_ENV) $(OPENROAD) -exit -no_init flow/rqa_slice/route.tcl,$(SLICE_LOGS)/5_route.log)
+
+$(SLICE_BUILD)/final.stamp: FORCE | $(SLICE_BUILD)/5_route.odb
+	$(call refresh_stamp,$@,$(SLICE_BUILD)/5_route.odb $(SLICE_SDC) flow/lib/views.tcl flow/rqa_slice/final.tcl,\
+	  DESIGN|LIBRARIES|FINISH,$(SLICE_SETUP))
+
+$(SLICE_BUILD)/6_final.odb: $(SLICE_BUILD)/final.stamp
+	$(call run_stage,$(SLICE_ENV) $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/rqa_slice/final.tcl,$(SLICE_LOGS)/6_final.log)
+
+# The GDS merge is the platform's own. Its technology file's LEF paths count from the DEF's folder.
+SLICE_LYT := $(SLICE_BUILD)/objects/klayout.lyt
+SLICE_LEFS := $(foreach lef,asap7_tech_1x_201209 asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_L_1x_220121a \
+  asap7sc7p5t_28_SL_1x_220121a fakeregfile_128x64 fakeram7_256x32,$(FLOW_HOME)/platforms/asap7/lef/$(lef).lef)
+SLICE_CELL_GDS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(SLICE_BUILD)/6_final.gds: $(SLICE_BUILD)/6_final.odb
+	@mkdir -p $(dir $(SLICE_LYT))
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  --output $(SLICE_LYT) --lef-files $(SLICE_LEFS) --reference-dir $(SLICE_BUILD)
+	$(call run_stage,GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -zz -rd design_name=rqa_slice -rd in_def=$(SLICE_BUILD)/6_final.def \
+	  -rd in_files="$(SLICE_CELL_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(SLICE_LYT) -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py,$(SLICE_LOGS)/6_gds.log)
+
+# Final timing, one corner a session, in the functional mode with the extracted parasitics
+$(SLICE_BUILD)/reports/6_final_timing_%.txt: $(SLICE_BUILD)/6_final.odb flow/rqa_slice/final_timing.tcl
+	$(call run_stage,$(SLICE_ENV) CORNER=$* $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/rqa_slice/final_timing.tcl,$(SLICE_LOGS)/6_timing_$*.log)
+
+slice-cts: $(SLICE_BUILD)/4_cts.odb
+slice-route: $(SLICE_BUILD)/5_route.odb
+slice-final: $(SLICE_BUILD)/6_final.gds $(SLICE_BUILD)/reports/6_final_timing_ss.txt $(SLICE_BUILD)/reports/6_final_timing_ff.txt
+
+slice-route-image: $(SLICE_BUILD)/6_final.gds
+	$(PYTHON_EXE) flow/rqa_slice/gds_image.py $< $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp $(SLICE_BUILD)/reports/6_final.png
+
+# The abstract and timing views come from the top's rule, which takes the slice's most advanced database.
+slice-views: slice-final
+	$(MAKE) top-abstract
 
 slice-check: $(SLICE_BUILD)/3_place.odb
 	ODB=$(SLICE_BUILD)/3_place.odb SETUP=flow/rqa_slice/setup.tcl \

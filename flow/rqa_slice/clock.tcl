@@ -1,27 +1,212 @@
 source flow/lib/views.tcl
+source flow/lib/floorplan.tcl
 source flow/rqa_slice/setup.tcl
 set build_dir $::env(BUILD_DIR)
+set reports $build_dir/reports
+file mkdir $reports
 
 open_stage $build_dir/3_place.odb
-set_dont_use $dont_use_cells
+set_dont_use [concat $dont_use_cells *_ASAP7_75t_SL]
+set block [ord::get_db_block]
+
+# MACRO CLOCK PINS
+# The tree builder would give the macros a tree of their own, clocked well apart from the
+# registers. Their clock pins come off now and join the register tree once it is built.
+set clock_net [[$block findBTerm clk] getNet]
+set macro_clock_pins {}
+foreach iterm [$clock_net getITerms] {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lappend macro_clock_pins $iterm
+  }
+}
+foreach iterm $macro_clock_pins {
+  $iterm disconnect
+}
+utl::info FLW 201 "Took [llength $macro_clock_pins] macro clock pins off the clock net."
 
 # CLOCK WIRES
-# The platform estimates clock wires at the M1 to M3 average; the trunk runs on M5.
-set_wire_rc -clock -layer M5
-set_routing_layers -clock M4-M5
+# The platform estimates clock wires at the M1 to M3 average; the tree runs on M4 and M5.
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -clock $clock_layers
 
 # TREE
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_$primary_suffix \
-  -buf_list [list BUFx4_ASAP7_75t_$primary_suffix BUFx8_ASAP7_75t_$primary_suffix BUFx12_ASAP7_75t_$primary_suffix] \
-  -sink_clustering_enable
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable
 set_propagated_clock [all_clocks]
 repair_clock_nets
+
+# MACROS ON THE REGISTER TREE
+# The macros get a branch of their own: a trunk buffer at the middle of their clock pins, fed
+# from the register tree a few levels above the leaves, and one buffer beside each macro. They
+# are then clocked a little ahead of the registers, which covers part of the 50 ps hold of
+# their inputs and starts their reads earlier.
+proc pin_point {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc add_clock_buffer {name master feed x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] clkbuf_$name]
+  set net [odb::dbNet_create $block clknet_$name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+
+# Register clock pins reached from the clock port through tree buffers alone, with the
+# nets above each. Registers behind a clock gate are left out.
+proc ungated_sinks {root_net} {
+  set sinks {}
+  set front [list [list $root_net {}]]
+  while {[llength $front]} {
+    set next {}
+    foreach entry $front {
+      lassign $entry net above
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} continue
+        set master [[$iterm getInst] getMaster]
+        if {[string match BUF* [$master getName]]} {
+          set output [[$iterm getInst] findITerm Y]
+          if {[$output getNet] ne "NULL"} {
+            lappend next [list [$output getNet] [linsert $above 0 $net]]
+          }
+        } elseif {[string match SDF* [$master getName]]} {
+          lappend sinks [list $iterm [linsert $above 0 $net]]
+        }
+      }
+    }
+    set front $next
+  }
+  return $sinks
+}
+
+set macro_pins {}
+set trunk_x 0
+set trunk_y 0
+foreach iterm $macro_clock_pins {
+  dict lappend macro_pins [$iterm getInst] $iterm
+  lassign [pin_point $iterm] x y
+  set trunk_x [expr {$trunk_x + $x / [llength $macro_clock_pins]}]
+  set trunk_y [expr {$trunk_y + $y / [llength $macro_clock_pins]}]
+}
+
+set feed ""
+set feed_distance inf
+foreach sink [ungated_sinks $clock_net] {
+  set nets [lindex $sink 1]
+  set net [lindex $nets [expr {min($macro_clock_levels, [llength $nets] - 1)}]]
+  foreach iterm [$net getITerms] {
+    lassign [pin_point $iterm] x y
+    set distance [expr {abs($x - $trunk_x) + abs($y - $trunk_y)}]
+    if {$distance < $feed_distance} {
+      set feed $net
+      set feed_distance $distance
+    }
+  }
+}
+set trunk [add_clock_buffer macros $macro_clock_buffer $feed $trunk_x $trunk_y]
+utl::info FLW 202 "Macro clock trunk fed from [$feed getName], [format %.1f [um $feed_distance]] um away."
+
+# Each buffer stands just east of its macro's clock pins, past the halo.
+dict for {macro pins} $macro_pins {
+  lassign [pin_point [lindex $pins 0]] x y
+  set name [string map {. _ [ _ ] _ \\ {}} [$macro getName]]
+  set net [add_clock_buffer $name $macro_clock_buffer $trunk [expr {$x + [dbu [lindex $macro_halo 0]] + [dbu 0.5]}] $y]
+  foreach iterm $pins {
+    $iterm connect $net
+  }
+}
+
+# DETAILED PLACEMENT
 detailed_placement
 
 # CONSTRAINTS AFTER THE TREE
 # Port budgets move to the mean register arrival once the tree exists.
-set clock_tree_built 1
+set ::clock_tree_built 1
+set ::sdc_mode flow
 read_sdc $sdc_file
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_checks -path_delay max -scenes ss -group_path_count 10 -digits 1 > $reports/4_cts_setup_ss_unrepaired.txt
+report_checks -path_delay min -scenes ff -group_path_count 10 -digits 1 > $reports/4_cts_hold_ff_unrepaired.txt
+
+# ELECTRICAL REPAIR
+repair_design
+
+# SETUP REPAIR
+unset_dont_use *_ASAP7_75t_SL
+repair_timing -setup -skip_last_gasp
+
+# HOLD REPAIR
+# SLVT only makes hold worse. The delay cells are barred elsewhere but are the cheapest way to
+# add delay on the macro inputs.
+set_dont_use *_ASAP7_75t_SL
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# REPORTS
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
+# Latency and skew one corner at a time, since a report over both mixes their arrivals.
+file delete $reports/4_cts_skew.txt $reports/4_cts_latency.txt
+foreach corner [dict keys $timing_corners] {
+  report_clock_skew -setup -scenes $corner >> $reports/4_cts_skew.txt
+  report_clock_skew -hold -scenes $corner >> $reports/4_cts_skew.txt
+  report_clock_latency -scenes $corner >> $reports/4_cts_latency.txt
+}
+
+# Register and macro arrivals at each corner, from the same helper that sets the port budgets
+set arrivals [dict get [::clock_arrival::latencies] clk]
+set channel [open $reports/4_cts_arrivals.txt w]
+foreach corner [dict keys $timing_corners] {
+  foreach group {registers macros} {
+    set times {}
+    dict for {pin corners} $arrivals {
+      set is_macro [expr {[[[$pin instance] cell] name] in $macro_masters}]
+      if {$is_macro == ($group eq "macros")} {
+        lappend times [expr {[dict get $corners $corner] * 1e12}]
+      }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    puts $channel [format "%s %-9s %5d pins  min %6.1f  mean %6.1f  max %6.1f ps" $corner $group [llength $times] \
+      [tcl::mathfunc::min {*}$times] $mean [tcl::mathfunc::max {*}$times]]
+  }
+}
+close $channel
+report_checks -path_delay max -scenes ss -group_path_count 10 -fields {fanout capacitance slew input_pin} -digits 1 > $reports/4_cts_setup_ss.txt
+report_checks -path_delay min -scenes ff -group_path_count 10 -digits 1 > $reports/4_cts_hold_ff.txt
+report_checks -path_delay min -scenes ss -group_path_count 10 -digits 1 > $reports/4_cts_hold_ss.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/4_cts_electrical.txt
+
+# Hold buffers are the cells that hold repair named hold*.
+set cell_area 0.0
+set hold_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} continue
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  set cell_area [expr {$cell_area + $area}]
+  if {[string match hold* [$inst getName]]} {
+    set hold_area [expr {$hold_area + $area}]
+  }
+}
+set channel [open $reports/4_cts_hold_area.txt w]
+puts $channel [format "cell area %.2f um2, hold buffers %.2f um2 (%.2f%%)" $cell_area $hold_area [expr {100 * $hold_area / $cell_area}]]
+close $channel
 write_db $build_dir/4_cts.odb

@@ -48,6 +48,27 @@ set place_repair_timing 1
 set min_routing_layer M2
 set max_routing_layer M5
 
+# CLOCK TREE
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_layers M4-M5
+set clock_wire_layer M5
+set macro_clock_levels 4               ;# tree levels above the register leaves
+set macro_clock_buffer BUFx12_ASAP7_75t_L     ;# two clock pins of 25 fF on a bank
+set hold_margin 8                      ;# ps, for flat timing at the top
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# ROUTING
+set routing_layers M2-M5
+set routing_adjustment 0.25
+set route_threads 6
+set detour_buffer BUFx4_ASAP7_75t_R
+set detour_rounds 3
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+
+# FINISH
+set rcx_rules $platform_dir/rcx_patterns.rules
+
 # SCAN
 set scan_chains 4
 set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3}

@@ -1,0 +1,148 @@
+source flow/lib/views.tcl
+source flow/lib/floorplan.tcl
+source flow/rqa_slice/setup.tcl
+set build_dir $::env(BUILD_DIR)
+set reports $build_dir/reports
+file mkdir $reports
+
+set ::clock_tree_built 1
+open_stage $build_dir/4_cts.odb
+set_propagated_clock [all_clocks]
+set_thread_count $route_threads
+set_dont_use [concat $dont_use_cells *_ASAP7_75t_SL]
+
+# GLOBAL ROUTE
+set_routing_layers -signal $routing_layers -clock $clock_layers
+set_global_routing_layer_adjustment $routing_layers $routing_adjustment
+pin_access
+
+# DETOURS AROUND THE CONFIGURATION MACROS
+# No horizontal layer crosses the configuration macros, and the gap between them holds fewer
+# tracks than the nets that want it. The router leaves the last few nets straight across the
+# macros, so each of those nets gets a buffer in the open row above or below the column.
+
+proc overflow_nets {report} {
+  set names {}
+  if {![file exists $report]} {
+    return $names
+  }
+  set channel [open $report]
+  foreach line [split [read $channel] \n] {
+    foreach {-> name} [regexp -all -inline {net:(\S+)} $line] {
+      if {$name ni $names} {
+        lappend names $name
+      }
+    }
+  }
+  close $channel
+  return $names
+}
+
+set column_bottom inf
+set column_top -inf
+set column_x 0.0
+foreach macro [instances_of_master $config_master] {
+  set box [$macro getBBox]
+  set column_bottom [expr {min($column_bottom, [um [$box yMin]])}]
+  set column_top [expr {max($column_top, [um [$box yMax]])}]
+  set column_x [expr {([um [$box xMin]] + [um [$box xMax]]) / 2}]
+}
+set column_middle [expr {($column_bottom + $column_top) / 2}]
+lassign $macro_halo halo_x halo_y
+
+# A clock net that crosses gets a detour too. Its registers are then clocked later, which the
+# timing repair below and the skew report take up. The router stops on overflow (GRT-0116), and
+# its report then names the nets that overflow.
+set detours 0
+for {set round 0} {1} {incr round} {
+  set report $reports/5_1_congestion_$round.rpt
+  file delete $report
+  if {![catch {global_route -congestion_report_file $report -verbose} message]} {
+    break
+  }
+  set names [overflow_nets $report]
+  if {$round == $detour_rounds || ![llength $names]} {
+    error "global routing still overflows after $round rounds of detours: $message"
+  }
+  foreach name $names {
+    set net [[ord::get_db_block] findNet $name]
+    if {[$net getSigType] eq "CLOCK"} {
+      utl::warn FLW 301 "Clock net $name crosses a configuration macro and gets a detour."
+    }
+    set pin_y 0.0
+    set pins [$net getITerms]
+    foreach iterm $pins {
+      set box [$iterm getBBox]
+      set pin_y [expr {$pin_y + [um [expr {([$box yMin] + [$box yMax]) / 2}]] / [llength $pins]}]
+    }
+    set detour_y [expr {$pin_y > $column_middle ? $column_top + $halo_y + 1.0 : $column_bottom - $halo_y - 1.0}]
+    insert_buffer -buffer_cell $detour_buffer -net $name -location [list $column_x $detour_y] \
+      -buffer_name detour_$detours -net_name detour_net_$detours
+    incr detours
+  }
+
+  # The whole design is routed again, because incremental routing of a congested result stops
+  # with a heap underflow (GRT-0183).
+  detailed_placement
+}
+utl::info FLW 302 "Global route clean after $round rounds with $detours detour buffers."
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_checks -path_delay max -scenes ss -group_path_count 10 -digits 1 > $reports/5_1_setup_ss_unrepaired.txt
+
+# ELECTRICAL REPAIR
+repair_design
+global_route -start_incremental
+detailed_placement
+file delete $reports/5_1_congestion_repair_design.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_1_congestion_repair_design.rpt
+if {[llength [overflow_nets $reports/5_1_congestion_repair_design.rpt]]} {
+  error "global routing overflows after repair design"
+}
+
+# TIMING REPAIR
+estimate_parasitics -global_routing
+unset_dont_use *_ASAP7_75t_SL
+repair_timing -setup -skip_last_gasp
+set_dont_use *_ASAP7_75t_SL
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
+global_route -start_incremental
+detailed_placement
+file delete $reports/5_1_congestion_repair_timing.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_1_congestion_repair_timing.rpt
+if {[llength [overflow_nets $reports/5_1_congestion_repair_timing.rpt]]} {
+  error "global routing overflows after repair timing"
+}
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
+report_checks -path_delay max -scenes ss -group_path_count 10 -fields {fanout capacitance slew input_pin} -digits 1 > $reports/5_1_setup_ss.txt
+report_checks -path_delay min -scenes ff -group_path_count 10 -digits 1 > $reports/5_1_hold_ff.txt
+
+# ANTENNAS
+# The technology LEF has no antenna rules and the kit has no diode cell, so repair runs only if
+# the check ever finds a violation, and then stops for want of a diode.
+if {[check_antennas -report_file $reports/5_1_antennas.txt]} {
+  repair_antennas -iterations 5
+}
+
+# DETAILED ROUTE
+detailed_route -output_drc $reports/5_2_route_drc.rpt -verbose 1
+if {[check_antennas -report_file $reports/5_2_antennas.txt]} {
+  error "antenna violations after detailed routing"
+}
+
+# FILLER CELLS
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+
+# REPORTS
+report_design_area
+write_db $build_dir/5_route.odb
