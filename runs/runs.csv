@@ -11,4 +11,6 @@ sizing2_depth12,798b5aa,rqa_slice,placed,12,69.66x140.40,0.6,0,,,,5102,23221,54,
 sizing2_depth13,798b5aa,rqa_slice,placed,13,69.66x140.40,-2.6,-3.8,,,,5192,23843,55,cell-count sizing on the new RTL
 slice_place_2,798b5aa,rqa_slice,placed,12,69.66x140.40,0.6,0,,,,5102,23221,54,placement after the pop change and sizing
 top_place_2,798b5aa,rqa_top,placed,12,178.74x612.90,21.4,0,,,,,19690,,eight abstracts of slice_place_2; whole design 205458 cells
-top_route_1,pending,rqa_top,global route,12,178.74x612.90,8.3,0,8.4,0,,2906,21632,,H-tree and local trees on the views of the slice after its tree; detailed route stopped at DRT-0073 on cand_in_data[0] of the slice abstract
+top_route_1,f1a7044,rqa_top,global route,12,178.74x612.90,8.3,0,8.4,0,,2906,21632,,H-tree and local trees on the views of the slice after its tree; detailed route stopped at DRT-0073 on cand_in_data[0] of the slice abstract
+slice_route_1,84fbb48,rqa_slice,global route,12,69.66x140.40,0.4,0,8.3,0,,,,,tree with its own macro branch; 13 detour buffers around the configuration macros; detailed route stopped at DRT-0255 on the off-grid pins of the second configuration macro
+slice_place_3,this commit,rqa_slice,placed,12,69.66x140.40,0.09,0,,,,5105,23230,54.1,macro gap rounded to whole M4 pitches; whole design 205699 cells

@@ -26,7 +26,8 @@ lassign $macro_halo halo_x halo_y
 # DEMAND BANKS
 # Flipped about the vertical axis so that their pins, on the west side of the master, face east.
 set banks [instances_of_master $bank_master]
-set bank_gap [expr {2 * $halo_y}]
+# The gap is a whole number of M4 pitches, so that every macro's pins stay on the track grid.
+set bank_gap [expr {ceil(2 * $halo_y / 0.048) * 0.048}]
 set bank_bottom [snap_down [expr {$core_bottom + ($core_height - [column_height $banks $bank_gap]) / 2}] 0.048]
 place_macro_column $banks $core_left $bank_bottom $bank_gap MY
 
