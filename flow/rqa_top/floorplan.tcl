@@ -17,8 +17,8 @@ link_design $design_name
 read_sdc constraints/rqa_top_func.sdc
 
 # OUTLINE
-# Slice origins stand on a 2.16 um grid in y, where the M4 tracks (0.048) and the rows (0.27) of both levels coincide,
-# and on a 0.432 um grid in x, where the sites (0.054) and the M5 tracks (0.048) do.
+# Slice origins stand on a 2.16 um grid in y, where the M4 tracks (0.048) and the rows (0.27) of both levels coincide.
+# The west column stands on a 0.432 um grid in x, where the sites (0.054) and the M5 tracks (0.048) do.
 set block [ord::get_db_block]
 set slice [[ord::get_db] findMaster $slice_master]
 set slice_width [ord::dbu_to_microns [$slice getWidth]]
@@ -26,7 +26,12 @@ set slice_height [ord::dbu_to_microns [$slice getHeight]]
 set grid_x 0.432
 set grid_y 2.16
 set west_x [expr {ceil($edge_margin / $grid_x) * $grid_x}]
+# The east column is mirrored, so its M5 tracks meet the top's only when its east edge stands 0.012 um east of a
+# track. Off that grid the detailed router finds no access point on the slice's pins.
 set east_x [expr {ceil(($west_x + $slice_width + $spine_width) / $grid_x) * $grid_x}]
+while {round(($east_x + $slice_width) * 1000) % 48 != 24} {
+    set east_x [expr {$east_x + 0.054}]
+}
 set row_y {}
 set y [expr {ceil($edge_margin / $grid_y) * $grid_y}]
 foreach row {3 2 1 0} {

@@ -1,4 +1,5 @@
 source flow/rqa_top/setup.tcl
+source flow/rqa_top/clock_figures.tcl
 set_thread_count $thread_count
 
 # DATABASE AND TIMING VIEWS
@@ -160,7 +161,9 @@ foreach net $htree_nets {
 
 # LOCAL TREES
 # Only the listed nets get a tree, so the H-tree is not buffered again. pclk has a tree of its own.
-set_wire_rc -clock -layer M5
+# Clock wires are estimated as M7. The global router puts every clock net that drives no register on M6 and M7, and
+# with the M5 estimate the trunk came out about 50 ps slower than routed, so the balance below was 30 ps off.
+set_wire_rc -clock -layer M7
 set local_nets [lmap net [dict values $branches] { $net getName }]
 lappend local_nets [[[$block findBTerm pclk] getNet] getName]
 clock_tree_synthesis -clk_nets $local_nets -buf_list $local_tree_buffers -root_buf [lindex $local_tree_buffers end]
@@ -171,16 +174,6 @@ estimate_parasitics -placement
 # A slice view carries the slice's own tree in its arcs only when it was written from a database that has one, as the
 # abstract step decides from the database name. A view of the placed slice is timed with an ideal clock inside, so the
 # top's flops are then balanced to the slices' clk pins.
-proc liberty_clock_tree {file side} {
-    set channel [open $file]
-    set text [read $channel]
-    close $channel
-    set pattern [string map [list SIDE $side] {timing_type : SIDE_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}]
-    if {![regexp $pattern $text -> value]} {
-        error "no ${side}_clock_tree_path on the clk pin in $file"
-    }
-    return $value
-}
 set slice_odb $::env(SLICE_ODB)
 set view $slice_views/${slice_master}_SS.lib
 set tree_min [liberty_clock_tree $view min]
@@ -265,4 +258,5 @@ report_clock_latency -include_internal_latency > $build_dir/4_htree.latency.rpt
 report_clock_skew > $build_dir/4_htree.skew.rpt
 puts "HTREE [llength $htree_nets] trunk nets, $clock_cells clock cells, $delay_count delay buffers,\
     slices' flops at [format %.1f $slice_target] ps (SS, placement parasitics)"
+report_clock_spread "after the tree (SS, placement parasitics)" $slice_master $tree_min $tree_max
 write_db $build_dir/4_htree.odb

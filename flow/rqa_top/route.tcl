@@ -11,7 +11,8 @@ foreach corner {SS FF} {
 }
 read_db $build_dir/4_htree.odb
 source $rc_script
-set_wire_rc -clock -layer M5
+# Clock wires as in the tree stage
+set_wire_rc -clock -layer M7
 set_dont_use $dont_use_cells
 
 # CONSTRAINTS AFTER THE TREE

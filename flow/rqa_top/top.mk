@@ -8,20 +8,25 @@ SIGNOFF ?= signoff
 
 # The slice abstract comes from the slice's most advanced database under build/rqa_slice.
 SLICE_ODB ?= $(firstword $(foreach stage,final route cts place floorplan,$(wildcard build/rqa_slice/*$(stage)*.odb)))
+TOP_SCAN := $(TOP_FLOW)/scan.tcl flow/lib/scan.tcl
 TOP_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 # STAGE STAMPS
 # Each stage is stamped with a hash of its inputs and of the stamps before it, and not with file times,
-# because build/ outlives a fresh checkout. $(1) stage, $(2) output, $(3) inputs, $(4) earlier stages, $(5) command.
+# because build/ outlives a fresh checkout. Of the setup file, a stage hashes only the sections that it reads.
+# $(1) stage, $(2) output, $(3) inputs, $(4) setup sections (a regular expression), $(5) earlier stages, $(6) command.
+TOP_SETUP := $(TOP_FLOW)/setup.tcl
+
 define top_stage
 	@mkdir -p $(TOP_BUILD)/logs
-	@hash=$$( { echo "$(3)"; cat $(3) $(foreach stage,$(4),$(TOP_BUILD)/$(stage).stamp); } | sha256sum | cut -c1-16) && \
+	@hash=$$( { echo "$(3) $(4)"; cat $(3) $(foreach stage,$(5),$(TOP_BUILD)/$(stage).stamp); \
+	  awk '/^# [A-Z ]+$$/ {keep = substr($$0, 3) ~ /^($(4))$$/; next} keep' $(TOP_SETUP); } | sha256sum | cut -c1-16) && \
 	if [ -f $(2) ] && [ "$$(cat $(TOP_BUILD)/$(1).stamp 2>/dev/null)" = "$$hash" ]; then \
 		echo "top $(1): up to date"; \
 	else \
 		echo "top $(1): running, log in $(TOP_BUILD)/logs/$(1).log"; \
 		rm -f $(TOP_BUILD)/$(1).stamp; \
-		( $(5) ) > $(TOP_BUILD)/logs/$(1).log 2>&1 || { tail -30 $(TOP_BUILD)/logs/$(1).log; exit 1; }; \
+		( $(6) ) > $(TOP_BUILD)/logs/$(1).log 2>&1 || { tail -30 $(TOP_BUILD)/logs/$(1).log; exit 1; }; \
 		echo "$$hash" > $(TOP_BUILD)/$(1).stamp; \
 	fi
 endef
@@ -36,29 +41,33 @@ ifeq ($(SLICE_ODB),)
 	@test -f $(TOP_BUILD)/slice/rqa_slice.lef || { echo "top abstract: no slice database under build/rqa_slice"; exit 1; }
 	@echo "top abstract: no slice database under build/rqa_slice, keeping the views in $(TOP_BUILD)/slice"
 else
-	$(call top_stage,abstract,$(TOP_BUILD)/slice/rqa_slice.lef,$(SLICE_ODB) $(wildcard $(basename $(SLICE_ODB)).spef) $(TOP_FLOW)/slice_abstract.tcl $(TOP_FLOW)/setup.tcl,,\
+	$(call top_stage,abstract,$(TOP_BUILD)/slice/rqa_slice.lef,$(SLICE_ODB) $(wildcard $(basename $(SLICE_ODB)).spef) $(TOP_FLOW)/slice_abstract.tcl,\
+		DESIGN|PLATFORM,,\
 		for corner in SS TT FF; do SLICE_ODB=$(SLICE_ODB) CORNER=$$corner $(TOP_OPENROAD) $(TOP_FLOW)/slice_abstract.tcl || exit 1; done)
 endif
 
 top-synth:
-	$(call top_stage,synth,$(TOP_BUILD)/1_synth.v,$(TOP_RTL) $(TOP_FLOW)/synth.tcl $(TOP_FLOW)/setup.tcl,,\
+	$(call top_stage,synth,$(TOP_BUILD)/1_synth.v,$(TOP_RTL) $(TOP_FLOW)/synth.tcl,DESIGN|PLATFORM|SYNTHESIS,,\
 		TOP_BUILD=$(TOP_BUILD) TOP_RTL="$(TOP_RTL)" $(YOSYS) -c $(TOP_FLOW)/synth.tcl)
 	@grep -E "^SYNTH" $(TOP_BUILD)/logs/synth.log
 
 top-floorplan: top-synth top-abstract
-	$(call top_stage,floorplan,$(TOP_BUILD)/2_floorplan.odb,$(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/setup.tcl $(TOP_SDC),synth abstract,\
+	$(call top_stage,floorplan,$(TOP_BUILD)/2_floorplan.odb,$(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/pdn.tcl $(TOP_SCAN) $(TOP_SDC),\
+		DESIGN|PLATFORM|FLOORPLAN|SCAN,synth abstract,\
 		$(TOP_OPENROAD) $(TOP_FLOW)/floorplan.tcl)
 	@grep -E "^(DIE|SPINE|REGION)" $(TOP_BUILD)/logs/floorplan.log
 
 top-place: top-floorplan
-	$(call top_stage,place,$(TOP_BUILD)/3_place.odb,$(TOP_FLOW)/place.tcl $(TOP_FLOW)/setup.tcl $(TOP_SDC),floorplan,\
+	$(call top_stage,place,$(TOP_BUILD)/3_place.odb,$(TOP_FLOW)/place.tcl $(TOP_SCAN) $(TOP_SDC),\
+		DESIGN|PLATFORM|SYNTHESIS|PLACEMENT|CLOCK|SCAN,floorplan,\
 		$(TOP_OPENROAD) $(TOP_FLOW)/place.tcl)
 	@grep -E "^PLACED" $(TOP_BUILD)/logs/place.log
 
 top-htree: top-place
-	$(call top_stage,htree,$(TOP_BUILD)/4_htree.odb,$(TOP_FLOW)/htree.tcl $(TOP_FLOW)/setup.tcl $(TOP_SDC),place,\
+	$(call top_stage,htree,$(TOP_BUILD)/4_htree.odb,$(TOP_FLOW)/htree.tcl $(TOP_FLOW)/clock_figures.tcl $(TOP_SDC),\
+		DESIGN|PLATFORM|SYNTHESIS|FLOORPLAN|CLOCK,place,\
 		SLICE_ODB=$(SLICE_ODB) $(TOP_OPENROAD) $(TOP_FLOW)/htree.tcl)
-	@grep -E "^(HTREE|BALANCE)" $(TOP_BUILD)/logs/htree.log
+	@grep -E "^(HTREE|BALANCE|SKEW)" $(TOP_BUILD)/logs/htree.log
 	@$(MAKE) --no-print-directory top-tap-report TAP_STAGE=4_htree
 
 # TAP REPORT
@@ -91,12 +100,12 @@ top-tap-bad:
 
 .PHONY: top-route top-final top-gds top-signoff
 top-route: top-htree
-	$(call top_stage,route,$(TOP_BUILD)/5_route.odb,$(TOP_FLOW)/route.tcl $(TOP_FLOW)/setup.tcl $(TOP_SDC),htree,\
+	$(call top_stage,route,$(TOP_BUILD)/5_route.odb,$(TOP_FLOW)/route.tcl $(TOP_SDC),DESIGN|PLATFORM|SYNTHESIS|ROUTING,htree,\
 		$(TOP_OPENROAD) $(TOP_FLOW)/route.tcl)
 	@grep -E "^(SLACK|ROUTED)|GRT-0096|Total overflow" $(TOP_BUILD)/logs/route.log
 
 top-final: top-route
-	$(call top_stage,final,$(TOP_BUILD)/6_final.odb,$(TOP_FLOW)/final.tcl $(TOP_FLOW)/setup.tcl $(TOP_SDC),route,\
+	$(call top_stage,final,$(TOP_BUILD)/6_final.odb,$(TOP_FLOW)/final.tcl $(TOP_SDC),DESIGN|PLATFORM|ROUTING|FINISH,route,\
 		$(TOP_OPENROAD) $(TOP_FLOW)/final.tcl)
 	@grep -E "^FINAL" $(TOP_BUILD)/logs/final.log
 	@$(MAKE) --no-print-directory top-tap-report TAP_STAGE=6_final
@@ -112,7 +121,7 @@ TOP_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 
 top-gds:
 	@test -f $(SLICE_GDS) || { echo "top gds: $(SLICE_GDS) does not exist yet, so the top's GDS can't be completed"; exit 1; }
-	$(call top_stage,gds,$(TOP_BUILD)/6_final.gds,$(SLICE_GDS) $(TOP_BUILD)/6_final.def,final,\
+	$(call top_stage,gds,$(TOP_BUILD)/6_final.gds,$(SLICE_GDS) $(TOP_BUILD)/6_final.def,DESIGN,final,\
 		$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
 		  --output $(TOP_BUILD)/klayout.lyt --lef-files $(TOP_LEFS) --reference-dir $(TOP_BUILD) && \
 		GDS_ALLOW_EMPTY="fake.*" klayout -zz -rd design_name=rqa_top -rd in_def=$(TOP_BUILD)/6_final.def \
