@@ -14,4 +14,4 @@ top_place_2,798b5aa,rqa_top,placed,12,178.74x612.90,21.4,0,,,,,19690,,eight abst
 top_route_1,f1a7044,rqa_top,global route,12,178.74x612.90,8.3,0,8.4,0,,2906,21632,,H-tree and local trees on the views of the slice after its tree; detailed route stopped at DRT-0073 on cand_in_data[0] of the slice abstract
 slice_route_1,84fbb48,rqa_slice,global route,12,69.66x140.40,0.4,0,8.3,0,,,,,tree with its own macro branch; 13 detour buffers around the configuration macros; detailed route stopped at DRT-0255 on the off-grid pins of the second configuration macro
 slice_place_3,5189aa0,rqa_slice,placed,12,69.66x140.40,0.09,0,,,,5105,23230,54.1,macro gap rounded to whole M4 pitches; whole design 205699 cells
-top_route_2,pending,rqa_top,global route,12,178.85x612.90,34.4,0,8.0,0,,3116,21415,,scan in; abstract pins cut out of the M4 obstruction and east column on the M5 track grid, so pin access completes; clock wires estimated as M7, spread across both levels 92.0 ps derated at global route; first detailed-route pass left 14455 markers (7498 M4 Rect Only on the slice pins) and was stopped
+top_route_2,71339c0,rqa_top,global route,12,178.85x612.90,34.4,0,8.0,0,,3116,21415,,scan in; abstract pins cut out of the M4 obstruction and east column on the M5 track grid, so pin access completes; clock wires estimated as M7, spread across both levels 92.0 ps derated at global route; first detailed-route pass left 14455 markers (7498 M4 Rect Only on the slice pins) and was stopped
