@@ -113,3 +113,25 @@ finished detailed route. The final and GDS steps were run once on the tree's
 database only, to try the scripts (write_db, write_def, write_verilog and
 the platform's GDS merge with ``GDS_ALLOW_EMPTY``). Timing above is the
 flow's own, with both corners in one session and estimated parasitics.
+
+Detailed route after the gap fix
+--------------------------------
+
+The placement of ``slice_place_3`` (commit 5189aa0) was taken through the
+tree and route stages again with ``make slice-route`` (6 threads). Global
+routing ended with no overflow after the detour buffers. Detailed routing
+no longer stopped on the macros, and its markers fell from 11,703 after the
+first pass to 3,148 and then 933, where they stayed from the fourth to the
+nineteenth pass. The run was stopped there::
+
+   Viol/Layer          M4
+   Rect Only          930
+   Short                3
+
+Every remaining marker is on M4, where the slice's signal pins lie. The pins
+are drawn 0.024 um wide and 0.24 um tall (``place_pin -pin_size`` in
+``flow/lib/floorplan.tcl``) on a layer whose tracks run horizontally, so a
+wire that ends on one makes a shape that M4 forbids. The top's first
+detailed-route pass shows the same marker on the same pins (``top_route_2``).
+Pins drawn along the track are the next change. No routed database, GDS or
+SPEF came out of this run.
