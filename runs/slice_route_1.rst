@@ -121,8 +121,9 @@ The placement of ``slice_place_3`` (commit 5189aa0) was taken through the
 tree and route stages again with ``make slice-route`` (6 threads). Global
 routing ended with no overflow after the detour buffers. Detailed routing
 no longer stopped on the macros, and its markers fell from 11,703 after the
-first pass to 3,148 and then 933, where they stayed from the fourth to the
-nineteenth pass. The run was stopped there::
+first pass to 3,148 after the second and to about 930 later, where they
+stayed (933 to 946 in the sixteenth to nineteenth passes). The run was
+stopped in its nineteenth pass. The last report read::
 
    Viol/Layer          M4
    Rect Only          930
