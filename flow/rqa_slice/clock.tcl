@@ -171,7 +171,7 @@ foreach corner [dict keys $timing_corners] {
   report_clock_latency -scenes $corner >> $reports/4_cts_latency.txt
 }
 
-# Register and macro arrivals at each corner, from the same helper that sets the port budgets
+# Register and macro arrivals at each corner, from the same procedure that sets the port budgets
 set arrivals [dict get [::clock_arrival::latencies] clk]
 set channel [open $reports/4_cts_arrivals.txt w]
 foreach corner [dict keys $timing_corners] {
