@@ -69,9 +69,11 @@ proc pins_matching {patterns} {
   return $names
 }
 
+# Pins sit on the east edge on a horizontal layer, so each is drawn along its track at the
+# layer's wire width: a shape across the track breaks the layer's width table where a wire ends.
 proc place_pin_run {names x y pitch layer} {
   foreach name $names {
-    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size {0.024 0.24} -force_to_die_boundary
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size {0.24 0.024} -force_to_die_boundary
     set y [expr {$y + $pitch}]
   }
 }

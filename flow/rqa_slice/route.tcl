@@ -134,6 +134,7 @@ if {[check_antennas -report_file $reports/5_1_antennas.txt]} {
 
 # DETAILED ROUTE
 detailed_route -output_drc $reports/5_2_route_drc.rpt -verbose 1
+write_db $build_dir/5_2_droute.odb
 if {[check_antennas -report_file $reports/5_2_antennas.txt]} {
   error "antenna violations after detailed routing"
 }

@@ -61,10 +61,14 @@ set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 # ROUTING
 set routing_layers M2-M5
 set routing_adjustment 0.25
-set route_threads 6
+set route_threads 8
 set detour_buffer BUFx4_ASAP7_75t_R
 set detour_rounds 3
-set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Every threshold voltage needs fillers of its own implant, or filler placement stops (DPL-0050).
+set fill_cells {}
+foreach vt {R L SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
 
 # FINISH
 set rcx_rules $platform_dir/rcx_patterns.rules

@@ -71,6 +71,7 @@ set channel [open $build_dir/5_route.drc.rpt]
 set markers [llength [regexp -all -inline {violation type} [read $channel]]]
 close $channel
 puts "ROUTED with $markers router markers"
+write_db $build_dir/5_2_droute.odb
 
 # FILLER
 filler_placement $filler_cells

@@ -37,8 +37,10 @@ if {$corner eq "SS"} {
 
     # PIN CLEARANCE
     # The bloated obstruction covers the signal pins on their own layer, and the detailed router then finds no access
-    # point on them. Each pin is cut out of it with one minimum spacing of its layer on every side.
+    # point on them. Each pin is cut out of it with the spacing that its layer asks next to a wide shape, since the
+    # obstruction is wide. With only the minimum spacing, the pin below the widest piece had no access point.
     set tech [ord::get_db_tech]
+    set wide [[[ord::get_db_block] getDieArea] dy]
     set holes [dict create]
     foreach bterm [[ord::get_db_block] getBTerms] {
         if {[$bterm getSigType] ne "SIGNAL"} {
@@ -48,6 +50,9 @@ if {$corner eq "SS"} {
             foreach box [$bpin getBoxes] {
                 set layer [$box getTechLayer]
                 set space [$layer getSpacing]
+                if {[$layer hasV55SpacingRules]} {
+                    set space [expr {max($space, [$layer findV55Spacing $wide $wide])}]
+                }
                 dict lappend holes [$layer getName] [list [expr {[$box xMin] - $space}] [expr {[$box yMin] - $space}] \
                     [expr {[$box xMax] + $space}] [expr {[$box yMax] + $space}]]
             }
