@@ -42,7 +42,7 @@ SLICE_SETUP := flow/rqa_slice/setup.tcl
 SLICE_ENV := BUILD_DIR=$(SLICE_BUILD) DESIGN_JSON=$(SLICE_DESIGN)
 SLICE_LOGS := $(SLICE_BUILD)/logs
 
-.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-views slice-route-image slice-check slice-early slice-image slice-clean
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-eco slice-final slice-views slice-route-image slice-check slice-early slice-image slice-clean
 slice-synth: $(SLICE_BUILD)/1_synth.v
 slice-floorplan: $(SLICE_BUILD)/2_floorplan.odb
 slice-place: $(SLICE_BUILD)/3_place.odb
@@ -86,8 +86,16 @@ $(SLICE_BUILD)/route.stamp: FORCE | $(SLICE_BUILD)/4_cts.odb
 $(SLICE_BUILD)/5_route.odb: $(SLICE_BUILD)/route.stamp
 	$(call run_stage,$(SLICE_ENV) $(OPENROAD) -exit -no_init flow/rqa_slice/route.tcl,$(SLICE_LOGS)/5_route.log)
 
-$(SLICE_BUILD)/final.stamp: FORCE | $(SLICE_BUILD)/5_route.odb
-	$(call refresh_stamp,$@,$(SLICE_BUILD)/5_route.odb $(SLICE_SDC) flow/lib/views.tcl flow/rqa_slice/final.tcl,\
+# The ECO repairs what the extracted slice still misses, and routes the nets that it changed.
+$(SLICE_BUILD)/eco.stamp: FORCE | $(SLICE_BUILD)/5_route.odb
+	$(call refresh_stamp,$@,$(SLICE_BUILD)/5_route.odb $(SLICE_SDC) flow/lib/views.tcl flow/rqa_slice/eco.tcl,\
+	  DESIGN|LIBRARIES|CLOCK TREE|ROUTING|ECO|FINISH,$(SLICE_SETUP))
+
+$(SLICE_BUILD)/5_3_eco.odb: $(SLICE_BUILD)/eco.stamp
+	$(call run_stage,$(SLICE_ENV) $(OPENROAD) -exit -no_init flow/rqa_slice/eco.tcl,$(SLICE_LOGS)/5_3_eco.log)
+
+$(SLICE_BUILD)/final.stamp: FORCE | $(SLICE_BUILD)/5_3_eco.odb
+	$(call refresh_stamp,$@,$(SLICE_BUILD)/5_3_eco.odb $(SLICE_SDC) flow/lib/views.tcl flow/rqa_slice/final.tcl,\
 	  DESIGN|LIBRARIES|FINISH,$(SLICE_SETUP))
 
 $(SLICE_BUILD)/6_final.odb: $(SLICE_BUILD)/final.stamp
@@ -113,6 +121,7 @@ $(SLICE_BUILD)/reports/6_final_timing_%.txt: $(SLICE_BUILD)/6_final.odb flow/rqa
 
 slice-cts: $(SLICE_BUILD)/4_cts.odb
 slice-route: $(SLICE_BUILD)/5_route.odb
+slice-eco: $(SLICE_BUILD)/5_3_eco.odb
 slice-final: $(SLICE_BUILD)/6_final.gds $(SLICE_BUILD)/reports/6_final_timing_ss.txt $(SLICE_BUILD)/reports/6_final_timing_ff.txt
 
 slice-route-image: $(SLICE_BUILD)/6_final.gds

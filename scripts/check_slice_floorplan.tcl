@@ -31,9 +31,13 @@ foreach inst [$block getInsts] {
 }
 
 # UTILIZATION
+# Fillers of the routed slice only fill the rows, so they stay out.
 set used 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} {
+    continue
+  }
   set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
 }
 set utilization [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]

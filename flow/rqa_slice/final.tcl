@@ -5,7 +5,7 @@ set reports $build_dir/reports
 file mkdir $reports
 
 set ::clock_tree_built 1
-open_stage $build_dir/5_route.odb
+open_stage $build_dir/5_3_eco.odb
 set_propagated_clock [all_clocks]
 global_connect
 

@@ -8,11 +8,11 @@ set corner $::env(CORNER)
 set timing_corners [list $corner [dict get $timing_corners $corner]]
 read_timing_views
 read_db $build_dir/6_final.odb
+read_spef $build_dir/6_final.spef
 set ::clock_tree_built 1
 set ::sdc_mode func
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
-read_spef $build_dir/6_final.spef
 
 # REPORTS
 set prefix $reports/6_final

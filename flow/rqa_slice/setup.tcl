@@ -70,6 +70,12 @@ foreach vt {R L SL} {
   lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
 
+# ECO
+# Margins of the repair on the extracted slice, where the flow's estimates at global route fell short.
+set eco_setup_margin 15
+set eco_clock_slew 55                  ;# ps at SS, about 47 ps at TT, where sign-off allows 60
+set eco_max_slew 300                   ;# ps at SS, where Liberty allows 320
+
 # FINISH
 set rcx_rules $platform_dir/rcx_patterns.rules
 
