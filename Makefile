@@ -88,11 +88,13 @@ $(SLICE_BUILD)/5_route.odb: $(SLICE_BUILD)/route.stamp
 
 # The ECO repairs what the extracted slice still misses, and routes the nets that it changed.
 $(SLICE_BUILD)/eco.stamp: FORCE | $(SLICE_BUILD)/5_route.odb
-	$(call refresh_stamp,$@,$(SLICE_BUILD)/5_route.odb $(SLICE_SDC) flow/lib/views.tcl flow/rqa_slice/eco.tcl,\
+	$(call refresh_stamp,$@,$(SLICE_BUILD)/5_route.odb $(SLICE_SDC) flow/lib/views.tcl flow/rqa_slice/eco.tcl \
+	  flow/rqa_slice/eco_apply.tcl,\
 	  DESIGN|LIBRARIES|CLOCK TREE|ROUTING|ECO|FINISH,$(SLICE_SETUP))
 
 $(SLICE_BUILD)/5_3_eco.odb: $(SLICE_BUILD)/eco.stamp
 	$(call run_stage,$(SLICE_ENV) $(OPENROAD) -exit -no_init flow/rqa_slice/eco.tcl,$(SLICE_LOGS)/5_3_eco.log)
+	$(call run_stage,$(SLICE_ENV) $(OPENROAD) -exit -no_init flow/rqa_slice/eco_apply.tcl,$(SLICE_LOGS)/5_3_eco_apply.log)
 
 $(SLICE_BUILD)/final.stamp: FORCE | $(SLICE_BUILD)/5_3_eco.odb
 	$(call refresh_stamp,$@,$(SLICE_BUILD)/5_3_eco.odb $(SLICE_SDC) flow/lib/views.tcl flow/rqa_slice/final.tcl,\

@@ -32,13 +32,16 @@ report_checks -path_delay max -group_path_count 10 -digits 1 > $reports/5_3_eco_
 
 # THRESHOLD VOLTAGE SWAPS
 # The ECO changes only the threshold voltage of cells. The flavours share their footprint and pins, so the routed
-# wires stay as they are and no net is routed again.
+# wires stay as they are and no net is routed again. Extraction drops the router's patches from this session's
+# database, so the swaps are written out and applied to the routed database in a session of their own.
+set swaps {}
 proc faster_flavour {inst} {
   set name [[$inst getMaster] getName]
   if {![regsub {_ASAP7_75t_[RL]$} $name _ASAP7_75t_SL faster]} {
     return 0
   }
   $inst swapMaster [[ord::get_db] findMaster $faster]
+  lappend ::swaps [list [$inst getName] $faster]
   return 1
 }
 
@@ -103,4 +106,6 @@ report_check_types -max_slew -max_capacitance -violators > $reports/5_3_eco_elec
 report_checks -path_delay max -group_path_count 10 -digits 1 > $reports/5_3_eco_setup.txt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/5_3_eco_hold.txt
 
-write_db $build_dir/5_3_eco.odb
+set channel [open $build_dir/5_3_eco_swaps.txt w]
+puts $channel [join $swaps \n]
+close $channel
