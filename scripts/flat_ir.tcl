@@ -265,6 +265,9 @@ proc run_top {} {
   read_views TT
   read_liberty $::env(SLICE_LIB)
   read_db $::env(ODB)
+  # Cells added after the floorplan, such as the H-tree's, can reach here with their supply pins unconnected, and the
+  # solver would leave their current out.
+  global_connect
   read_sdc constraints/rqa_top_func.sdc
   propagate_clocks
   parasitics
@@ -272,6 +275,12 @@ proc run_top {} {
   # The platform gives M8 and M9 no resistance. These are the extraction rules' values.
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
+
+  # The solver draws a slice's whole current from the middle of each of its M5 strap pins, so with their real
+  # resistance the top would count the straps a second time and crowd the current at mid-height. M5 is made nearly
+  # ideal here because the slice's run takes its drop from the M5 to M6 vias down. The top's own M5 straps are short
+  # segments between M6 straps and lose their resistance too.
+  set_layer_rc -layer M5 -resistance 1e-7
 
   # SLICE FIGURES
   set slice_figures [exec cat $::env(SLICE_FIGURES)]

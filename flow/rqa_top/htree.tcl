@@ -259,4 +259,5 @@ report_clock_skew > $build_dir/4_htree.skew.rpt
 puts "HTREE [llength $htree_nets] trunk nets, $clock_cells clock cells, $delay_count delay buffers,\
     slices' flops at [format %.1f $slice_target] ps (SS, placement parasitics)"
 report_clock_spread "after the tree (SS, placement parasitics)" $slice_master $tree_min $tree_max
+global_connect
 write_db $build_dir/4_htree.odb

@@ -13,8 +13,9 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 11.9 -pitch 27.0 -offset 6.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 11.9 -pitch 27.0 -offset 6.0
+# M8 and M9 carry no signals, so their straps take the kit's widest allowed width (2 um) at half the former pitch.
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 4.75 -pitch 13.5 -offset 3.0
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 4.75 -pitch 13.5 -offset 3.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
