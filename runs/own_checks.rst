@@ -367,3 +367,46 @@ rest on the stated toggle rate and on placement parasitics, and are
 estimates. The
 top's solver counted 155 mW where the power report gave 159.19 mW, and the
 cause of the difference was not looked into.
+
+The top's M5 straps are now taken as nearly ideal in the top's solve
+(``set_layer_rc -layer M5 -resistance 1e-7``), since the slice's own run
+already counts its straps from the real vias, and ``global_connect`` joins
+the 776 supply pins of the H-tree's cells that the tree database left open,
+which were the missing 5 mW. A layer-by-layer trial, each layer in turn made
+nearly ideal in the ``VDD`` solve, had shown M5 as by far the largest term
+(27.97 mV at the slices, 4.71 mV with M5 ideal, 14.28 mV with M7 ideal).
+The grid's M8 and M9 straps went from 1.6 um at 27 um pitch to 2.0 um at
+13.5 um. On copies of the same tree databases, with the grid rebuilt on the
+copy by ``pdngen``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - case
+     - top VDD
+     - top VSS
+     - with slice VDD
+     - with slice VSS
+   * - former script and grid
+     - 4.00%
+     - 5.14%
+     - 4.50%
+     - 5.55%
+   * - M5 taken as ideal, pins joined, former grid
+     - 1.30%
+     - 1.37%
+     - 1.80%
+     - 1.78%
+   * - the same with the new M8 and M9
+     - 0.98%
+     - 0.91%
+     - 1.48%
+     - 1.32%
+
+``make flat-ir-bad`` still fails at both levels on the same bad inputs
+(top 5.74% and 8.50%). Taking M5 as ideal also removes the resistance of
+the top's own short M5 segments, worth about 1.35 mV at the top's cells, and
+makes each slice's drop at the top an average over its vias. The new grid has
+been through the top's floorplan, placement and routing stages, but not yet
+through DRC, and sign-off's own IR check has not run on the top.
