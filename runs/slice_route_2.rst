@@ -82,7 +82,7 @@ Liberty slew, SS                25 pins, 366 ps   met
 clock slew, TT                  62.2 ps           60.46 ps (limit 60)
 LVS                             passed            passed
 DRC                             passed            passed
-verdict                         FAIL              see below
+verdict                         FAIL              OPEN, one item
 ==============================  ================  ================
 
 Flat timing of the slice after the ECO, from ``make slice-final``: setup
@@ -94,7 +94,15 @@ What is still open
 One register's clock pin, ``u_list.entry_q[600]``, sits at the far end of
 a long leaf wire and has a 60.46 ps edge at TT against 60. The SLVT leaf
 buffer took only 1.8 ps off. A buffer beside the register needs a routing
-ECO, which did not run clean, so the item is on the pending list.
+ECO, which did not run clean, so the item is on the pending list. With
+it there, the second run after the ECO ended::
+
+   SIGNOFF OPEN rqa_slice (not signed off): 26 passed; open: clocks; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Among the 26 are DRC, LVS, the grid, IR drop (0.52% on VDD and 0.39% on
+VSS against 1%), power (36.9 mW on the workload), gate-level simulation of
+the synthesised and final netlists, equivalence, RTL against the netlist,
+mutants (90% and 70%) and coverage.
 
 The clock detour buffer makes the 90 or so registers behind
 ``clknet_5_20_0_clk_regs`` about 125 ps late (``detour_94579``, a
