@@ -59,6 +59,18 @@ Global routing ended with no overflow. Detailed routing converged in both
 builds::
 
    build on the tree views:    7478 after the first pass, 1427 after the second, 1165 at 80% of the third
-   build on the routed views:  7380 after the first pass, 1448 after the second
+   build on the routed views:  7380, 1448, 1162, 226, 165, 143, 117, 111
 
-Each pass took 15 to 30 minutes at 4 to 6 threads.
+The first three passes took 15 to 30 minutes each at 4 to 6 threads, the
+later ones about two minutes. After the eighth pass every marker left was
+of one kind::
+
+   Viol/Layer          M2     M3     M4     M5
+   Rect Only            6      3     15     87
+
+The count fell by a few a pass from there, and the route had not ended when
+the session closed, so the markers' places were not read (the router writes
+its report at the end). There is no routed top database, GDS, extraction,
+sign-off run, or flat timing and IR drop on routed views from this build.
+Most of these markers are on M5, the layer of the top's own pins and of the
+slices' supply pins and the top's M5 straps, which is where to look first.
