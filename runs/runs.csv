@@ -16,4 +16,4 @@ slice_route_1,84fbb48,rqa_slice,global route,12,69.66x140.40,0.4,0,8.3,0,,,,,tre
 slice_place_3,5189aa0,rqa_slice,placed,12,69.66x140.40,0.09,0,,,,5105,23230,54.1,macro gap rounded to whole M4 pitches; whole design 205699 cells
 top_route_2,71339c0,rqa_top,global route,12,178.85x612.90,34.4,0,8.0,0,,3116,21415,,scan in; abstract pins cut out of the M4 obstruction and east column on the M5 track grid, so pin access completes; clock wires estimated as M7, spread across both levels 92.0 ps derated at global route; first detailed-route pass left 14455 markers (7498 M4 Rect Only on the slice pins) and was stopped
 slice_route_2,d845064,rqa_slice,final,12,69.66x140.40,15.1,0,0.4,0,0,3403,24544,56.0,pins along their tracks; routed with no marker; ECO swaps 103 cells to SLVT; sign-off open on one register clock edge at TT (60.46 ps against 60)
-top_route_3,1d0076a,rqa_top,detailed route,12,178.85x612.90,20.8,0,8.1,0,111,,19917,,views of the routed slice; insertion 542.4 ps and skew across both levels 143.3 ps after the tree (slice clock detour); detailed route at 111 markers (all Rect Only M2 to M5) after eight passes when the session closed
+top_route_3,1d0076a,rqa_top,detailed route,12,178.85x612.90,20.8,0,8.1,0,105,,19917,,views of the routed slice; insertion 542.4 ps and skew across both levels 143.3 ps after the tree (slice clock detour); detailed route at 105 markers (Rect Only on M2 to M5) after seventeen passes when the session closed

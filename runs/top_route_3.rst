@@ -68,8 +68,9 @@ of one kind::
    Viol/Layer          M2     M3     M4     M5
    Rect Only            6      3     15     87
 
-The count fell by a few a pass from there, and the route had not ended when
-the session closed, so the markers' places were not read (the router writes
+The count fell by a few a pass from there, to 105 after the seventeenth pass
+and the same in later ones, and the route had not ended when the session
+closed, so the markers' places were not read (the router writes
 its report at the end). There is no routed top database, GDS, extraction,
 sign-off run, or flat timing and IR drop on routed views from this build.
 Most of these markers are on M5, the layer of the top's own pins and of the
