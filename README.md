@@ -81,7 +81,8 @@ Open:
   `u_list.entry_q[600]` is 60.46 ps at TT against 60. It needs a buffer
   beside the register, and so a routing ECO.
 - The top's detailed route was still running when this file was written,
-  so the top has no GDS and no `signoff run` yet, and flat timing, the clock
+  held at 105 markers of the Rect Only kind on M2 to M5 after seventeen
+  passes (`top_route_3`), so the top has no GDS and no `signoff run` yet, and flat timing, the clock
   figures and IR drop have not been run on routed views of both levels.
 - Skew across both levels is 143.3 ps after the top's tree against 100 ps.
   A detour buffer on one of the slice's clock nets, added where the net
