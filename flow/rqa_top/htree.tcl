@@ -151,10 +151,16 @@ foreach inst [$block getInsts] {
 }
 
 # TRUNK ROUTING RULE
-# The H-tree nets take double width and spacing. The global router keeps clock nets that drive no register on the
-# clock layers (M6 and M7, set in the route stage), so the trunk and branches stay there. A tap net ends on the slice's
-# M4 clk pin a few microns away, and the router treats it as a leaf on the signal layers.
-create_ndr -name htree -width *2 -spacing *2
+# The H-tree nets take double width and spacing on M6 and M7. The global router keeps clock nets that drive no
+# register on the clock layers (M6 and M7, set in the route stage), so the trunk and branches stay there. A tap net
+# ends on the slice's M4 clk pin a few microns away, and the router treats it as a leaf on the signal layers.
+# Below M6 the nets keep the default width: with double width there, the via stacks down to the buffers' pins left
+# notched shapes on M2 to M5, which the rectangle-only rule of those layers forbids, and which the detailed router
+# could not remove (105 markers after seventeen passes, every one on an H-tree net).
+# M1 carries no wire of these nets, since signals start on M2, but the parasitic estimate takes a rule's width from
+# the first routing layer: with M1 at the default width, the trunk was estimated 60 ps slower than on double-width M7.
+# M1 therefore keeps double width, and the estimate stays that of the wires that are routed.
+create_ndr -name htree -width {M1 *2 M6 *2 M7 *2} -spacing {M6 *2 M7 *2}
 foreach net $htree_nets {
     assign_ndr -ndr htree -net [$net getName]
 }

@@ -64,17 +64,3 @@ report_slack "SLACK after repair at global route"
 report_checks -path_delay max -scenes SS -group_path_count 10 -fields {slew cap fanout} -digits 1 > $build_dir/5_route.grt_setup_SS.rpt
 report_checks -path_delay min -scenes FF -group_path_count 10 -fields {slew cap fanout} -digits 1 > $build_dir/5_route.grt_hold_FF.rpt
 write_db $build_dir/5_1_grt.odb
-
-# DETAILED ROUTE
-detailed_route -output_drc $build_dir/5_route.drc.rpt -verbose 1
-set channel [open $build_dir/5_route.drc.rpt]
-set markers [llength [regexp -all -inline {violation type} [read $channel]]]
-close $channel
-puts "ROUTED with $markers router markers"
-write_db $build_dir/5_2_droute.odb
-
-# FILLER
-filler_placement $filler_cells
-global_connect
-check_placement -verbose
-write_db $build_dir/5_route.odb

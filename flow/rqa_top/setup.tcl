@@ -84,6 +84,7 @@ set tap_spread_limit_ps 20.0
 # M1 carries the cells' pins and rails only. The H-tree keeps to M6 and M7, and the slices' outlines block M1 to M5.
 set signal_layers M2-M7
 set htree_layers M6-M7
+set droute_threads 8
 # Every threshold voltage needs fillers of its own implant, or filler placement stops (DPL-0050).
 set filler_cells [lmap vt {R L SL} { list FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt }]
 set filler_cells [concat {*}$filler_cells]

@@ -98,14 +98,20 @@ top-tap-bad:
 	  { echo "tap report stopped without judging the spread"; tail -5 $(TOP_BUILD)/logs/tap_bad.log; exit 1; }; \
 	grep "^TAP SPREAD FAIL" $(TOP_BUILD)/logs/tap_bad.log
 
-.PHONY: top-route top-final top-gds top-signoff
-top-route: top-htree
-	$(call top_stage,route,$(TOP_BUILD)/5_route.odb,$(TOP_FLOW)/route.tcl $(TOP_SDC),DESIGN|PLATFORM|SYNTHESIS|ROUTING,htree,\
+.PHONY: top-groute top-route top-final top-gds top-signoff
+top-groute: top-htree
+	$(call top_stage,route,$(TOP_BUILD)/5_1_grt.odb,$(TOP_FLOW)/route.tcl $(TOP_SDC),DESIGN|PLATFORM|SYNTHESIS|ROUTING,htree,\
 		$(TOP_OPENROAD) $(TOP_FLOW)/route.tcl)
-	@grep -E "^(SLACK|ROUTED)|GRT-0096|Total overflow" $(TOP_BUILD)/logs/route.log
+	@grep -E "^SLACK|GRT-0096|Total overflow" $(TOP_BUILD)/logs/route.log
+
+# Detailed routing and fillers, restartable from the global route's database.
+top-route: top-groute
+	$(call top_stage,droute,$(TOP_BUILD)/5_route.odb,$(TOP_FLOW)/droute.tcl,DESIGN|PLATFORM|ROUTING,route,\
+		$(TOP_OPENROAD) $(TOP_FLOW)/droute.tcl)
+	@grep -E "^ROUTED|DRT-0199" $(TOP_BUILD)/logs/droute.log | tail -3
 
 top-final: top-route
-	$(call top_stage,final,$(TOP_BUILD)/6_final.odb,$(TOP_FLOW)/final.tcl $(TOP_SDC),DESIGN|PLATFORM|ROUTING|FINISH,route,\
+	$(call top_stage,final,$(TOP_BUILD)/6_final.odb,$(TOP_FLOW)/final.tcl $(TOP_SDC),DESIGN|PLATFORM|ROUTING|FINISH,droute,\
 		$(TOP_OPENROAD) $(TOP_FLOW)/final.tcl)
 	@grep -E "^FINAL" $(TOP_BUILD)/logs/final.log
 	@$(MAKE) --no-print-directory top-tap-report TAP_STAGE=6_final
