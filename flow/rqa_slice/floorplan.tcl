@@ -36,8 +36,10 @@ set configs [instances_of_master $config_master]
 set config_width [lindex [macro_size [lindex $configs 0]] 0]
 set config_left [expr {$core_left + $config_column_position * $core_width - $config_width / 2}]
 set config_left [snap_down $config_left 0.054 $core_left]
-set config_bottom [snap_down [expr {$core_bottom + ($core_height - [column_height $configs $bank_gap]) / 2}] 0.048]
-place_macro_column $configs $config_left $config_bottom $bank_gap MY
+# The column's gap is the only way across it below its ends, so it is wide enough for every net that crosses there.
+set config_gap [expr {ceil($config_gap / 0.048) * 0.048}]
+set config_bottom [snap_down [expr {$core_bottom + ($core_height - [column_height $configs $config_gap]) / 2}] 0.048]
+place_macro_column $configs $config_left $config_bottom $config_gap MY
 
 # ROWS AND TAPS
 tapcell -distance $tap_distance \

@@ -29,6 +29,10 @@ set bank_master fakeregfile_128x64
 set config_master fakeram7_256x32
 set config_column_position 0.40        ;# macro centre, as a share of the core width
 set macro_halo {1.08 0.54}             ;# x and y keep-out around each macro
+# No horizontal layer crosses a configuration macro. With the banks' gap of 1.1 um between the two, 17 nets found no
+# track across the column and took detour buffers around its ends, a clock net among them, whose 90 registers were
+# then clocked 125 ps late. With 4.32 um the slice routes globally with no detour.
+set config_gap 4.32
 set tap_distance 25
 
 # PINS
