@@ -11,6 +11,19 @@ foreach corner {SS FF} {
 }
 read_db $build_dir/5_route.odb
 
+# NET NAMES
+# Verilog keeps nets and instances in one name space, and the H-tree names each net after its driver (htree_pair_0
+# drives htree_pair_0), which stops a netlist reader. Such a net takes the suffix _net; its wires stay as they are.
+set renamed 0
+foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    if {[[ord::get_db_block] findInst $name] ne "NULL"} {
+        $net rename ${name}_net
+        incr renamed
+    }
+}
+puts "FINAL renamed $renamed nets that shared an instance's name"
+
 # HAND-OFF VIEWS
 # The database and the DEF are written ahead of extraction, which drops the router's patches.
 write_db $build_dir/6_final.odb

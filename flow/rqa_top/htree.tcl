@@ -229,11 +229,12 @@ set delay_count 0
 foreach name [dict keys $branches] {
     set buffer [$block findInst htree_$name]
     set pins [leaf_pins [[$buffer findITerm Y] getNet]]
+    set target [expr {$name eq "band" ? $slice_target + $htree_band_allowance : $slice_target}]
     set stage 0.0
     set inserted 0
     while {1} {
         set arrival [mean_arrival $pins]
-        set deficit [expr {$slice_target - $arrival}]
+        set deficit [expr {$target - $arrival}]
         if {$inserted >= $max_delay_stages || $deficit <= max($stage, 10.0) / 2} {
             break
         }
@@ -246,8 +247,8 @@ foreach name [dict keys $branches] {
         estimate_parasitics -placement
         set stage [expr {[mean_arrival $pins] - $arrival}]
     }
-    puts "BALANCE $name: [llength $pins] flops at [format %.1f $arrival] ps, slices' flops at [format %.1f $slice_target] ps,\
-        $inserted delay buffers"
+    puts "BALANCE $name: [llength $pins] flops at [format %.1f $arrival] ps, target [format %.1f $target] ps,\
+        slices' flops at [format %.1f $slice_target] ps, $inserted delay buffers"
 }
 
 # LEGALIZATION AND REPORTS
