@@ -74,5 +74,17 @@ reason = "flops are swapped for scan flops after synthesis, and the top's chains
 
 [[allow]]
 what = "latch"
-names = ["scan_lockup_*", "u_merge.scan_lockup_*"]
+names = ["scan_lockup_*"]
 reason = "lockup latches between scan segments on different clock branches, inserted by the flow when it stitches the chains"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "the APB slave takes word addresses (bits 1:0 ignored); it captures the access at psel, since its acknowledge crosses two synchronizers and cannot return before the access phase, so penable is not needed; it stores only the configuration word's fields (priority 27:24, burst limit 21:0), which leave write-data bits 23:22 and 31:28 unused"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_slice_*.scan_in"]
+modes = ["func"]
+reason = "the top's scan inputs feed the slices' chains straight; with scan_en held at 0 in func mode the chains carry no data, and they are timed in shift mode"
