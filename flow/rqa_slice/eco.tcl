@@ -40,6 +40,7 @@ proc faster_flavour {inst} {
   if {![regsub {_ASAP7_75t_[RL]$} $name _ASAP7_75t_SL faster]} {
     return 0
   }
+  set ::original([$inst getName]) $name
   $inst swapMaster [[ord::get_db] findMaster $faster]
   lappend ::swaps [list [$inst getName] $faster]
   return 1
@@ -102,6 +103,35 @@ for {set round 0} {$round < 4} {incr round} {
   }
 }
 report_slack "after the swaps"
+
+# HOLD GUARD
+# A faster cell also shortens the hold paths through it: a scan flop swapped for setup made the hold of its
+# neighbour's scan input miss at FF. Every swapped cell on a hold path under the margin takes its own flavour back.
+set undone {}
+foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $eco_hold_margin] {
+  foreach point [get_property $path_end points] {
+    # A path's first point may be a port, which belongs to no cell.
+    set cell [get_cells -quiet -of_objects [get_property $point pin]]
+    if {$cell eq ""} {
+      continue
+    }
+    set name [[sta::sta_to_db_inst $cell] getName]
+    if {[info exists original($name)] && $name ni $undone} {
+      [[ord::get_db_block] findInst $name] swapMaster [[ord::get_db] findMaster $original($name)]
+      lappend undone $name
+    }
+  }
+}
+set kept {}
+foreach swap $swaps {
+  if {[lindex $swap 0] ni $undone} {
+    lappend kept $swap
+  }
+}
+set swaps $kept
+utl::info FLW 315 "[llength $undone] swapped cells on hold paths within $eco_hold_margin ps take their own flavour back."
+report_slack "after the hold guard"
 report_check_types -max_slew -max_capacitance -violators > $reports/5_3_eco_electrical.txt
 report_checks -path_delay max -group_path_count 10 -digits 1 > $reports/5_3_eco_setup.txt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/5_3_eco_hold.txt

@@ -92,7 +92,7 @@ report_worst_slack -min
 report_checks -path_delay max -scenes ss -group_path_count 10 -digits 1 > $reports/5_1_setup_ss_unrepaired.txt
 
 # ELECTRICAL REPAIR
-repair_design
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 global_route -start_incremental
 detailed_placement
 file delete $reports/5_1_congestion_repair_design.rpt
@@ -107,7 +107,7 @@ unset_dont_use *_ASAP7_75t_SL
 repair_timing -setup -skip_last_gasp
 set_dont_use *_ASAP7_75t_SL
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $route_hold_margin
 set_dont_use $hold_cells
 global_route -start_incremental
 detailed_placement

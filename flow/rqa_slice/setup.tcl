@@ -66,6 +66,12 @@ set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 set routing_layers M2-M5
 set routing_adjustment 0.25
 set route_threads 8
+# Repair at global route against extraction's figures: the extracted slice of slice_route_3 missed hold by 6 ps on a
+# scan input's long wire that the estimate had passed at the 8 ps of the tree stage, and 96 pins of one scan-enable
+# branch (a BUFx2 on 47 flops) read 487 ps of slew against the 320 ps that Liberty allows.
+set route_hold_margin 15               ;# ps
+set route_slew_margin 30               ;# percent of the limit
+set route_cap_margin 10                ;# percent of the limit
 set detour_buffer BUFx4_ASAP7_75t_R
 set detour_rounds 3
 # Every threshold voltage needs fillers of its own implant, or filler placement stops (DPL-0050).
@@ -79,6 +85,7 @@ foreach vt {R L SL} {
 set eco_setup_margin 15
 set eco_clock_slew 55                  ;# ps at SS, about 47 ps at TT, where sign-off allows 60
 set eco_max_slew 300                   ;# ps at SS, where Liberty allows 320
+set eco_hold_margin 2                  ;# ps; a swap that leaves less on a hold path is undone
 
 # FINISH
 set rcx_rules $platform_dir/rcx_patterns.rules
