@@ -112,11 +112,11 @@ foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endp
     -slack_max $eco_hold_margin] {
   foreach point [get_property $path_end points] {
     # A path's first point may be a port, which belongs to no cell.
-    set cell [get_cells -quiet -of_objects [get_property $point pin]]
-    if {$cell eq ""} {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port]} {
       continue
     }
-    set name [[sta::sta_to_db_inst $cell] getName]
+    set name [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName]
     if {[info exists original($name)] && $name ni $undone} {
       [[ord::get_db_block] findInst $name] swapMaster [[ord::get_db] findMaster $original($name)]
       lappend undone $name
