@@ -410,3 +410,69 @@ the top's own short M5 segments, worth about 1.35 mV at the top's cells, and
 makes each slice's drop at the top an average over its vias. The new grid has
 been through the top's floorplan, placement and routing stages, but not yet
 through DRC, and sign-off's own IR check has not run on the top.
+
+Own checks on the routed databases of both levels
+-------------------------------------------------
+
+Run on ``top_route_5`` and the slice under it (``slice_route_3``), both
+final databases with their extracted SPEF, in a checkout at 28b08f0. The
+bad-input runs listed above were not repeated on these databases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - check
+     - what it printed
+   * - ``make check-shares-top``
+     - ``pass slvt-share 4180 of 21470 cells are SLVT, 19.47%``, ``pass
+       hold-share 932 hold buffers, 67.94 of 3122.22 um2 cell area, 2.18%``
+   * - ``make check-shares-slice``
+     - ``pass slvt-share 418 of 24064 cells are SLVT, 1.74%``, ``pass
+       hold-share 408 hold buffers, 41.61 of 3380.46 um2 cell area, 1.23%``
+   * - ``make count-cells`` (placed databases)
+     - ``slice 23273 cells, top 19903 cells, whole design 206087 cells,
+       +0.0% against 206000``, pass
+   * - ``make slice-check`` and the same script on ``6_final.odb``
+     - utilization 54.1% placed and 55.9% final, all items pass
+   * - ``make check-scan-slice``
+     - four chains of 786, 786, 786 and 787 flops, 1043 shift cycles,
+       ``scan shift: pass``
+   * - ``make check-scan-top``
+     - nine chains (eight of 3494 to 3498 flops through the slices' chains
+       with two lockup latches each, and the APB chain of 81), 3754 shift
+       cycles, ``scan shift: pass``
+   * - ``make check-reset``
+     - 443 clk and 49 pclk samples, 0 unknown, ``reset xcheck: pass``
+   * - ``make flat-ir``
+     - slice 2.93 mV (0.42%) VDD and 3.26 mV (0.47%) VSS; top 6.43 mV
+       (0.92%) from 48 bumps and 5.85 mV (0.84%) from 36 bumps; together
+       1.34% and 1.30%: ``IR PASS`` at both levels. Slice power 18.42 mW
+       with the macros at the specification's 6.00 mW; top 161.55 mW.
+   * - ``make flat-timing``, func, SS
+     - setup +12.7 ps, hold +11.1 ps, insertion 511.9 ps, tap spread
+       12.8 ps: pass; skew 240.6 ps: FAIL; 9 unconstrained endpoints: FAIL
+   * - ``make flat-timing``, func, FF
+     - hold -30.9 ps, 228 endpoints: FAIL; skew 159.4 ps: FAIL;
+       insertion 351.6 ps and tap spread 10.8 ps: pass
+   * - ``make flat-timing``, shift, SS and FF
+     - setup +877.0 ps, hold +11.1 ps at SS and -30.9 ps at FF; 8704
+       unconstrained endpoints: FAIL
+
+Neighbour hold paths, every chain link and the merge link, all timed, worst
+124.3 ps at SS and 68.3 ps at FF (slice 4 into the merge). The skew figure
+takes every register clock pin, the lockup latches among them: its early
+end is ``scan_lockup_slice_6`` at 271.3 ps (SS), and its late end a slice
+bank register at 511.9 ps. The figure without the latches was not
+computed. The hold misses at FF are the ones of the top's own timing (the
+band into the spine, ``runs/top_route_5.rst``). The unconstrained
+endpoints are the known gaps of the flat script: in func mode the first SI
+of each slice's chain and one APB scan input; in shift mode the flops
+behind test-enabled clock gates, which OpenSTA leaves untimed.
+
+The own IR figures differ from the sign-off's top IR check (4.54% and
+4.38%): that check feeds the grid over the 13 M9 pin shapes of each rail,
+not the bumps, and counts each slice at the 36.82 mW of its own sign-off
+run, whose macros take their Liberty power (29.7 mW of it), where the own
+check takes the specification's 1.2 mW per bank and 0.6 mW per
+configuration macro.

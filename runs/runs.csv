@@ -17,3 +17,7 @@ slice_place_3,5189aa0,rqa_slice,placed,12,69.66x140.40,0.09,0,,,,5105,23230,54.1
 top_route_2,71339c0,rqa_top,global route,12,178.85x612.90,34.4,0,8.0,0,,3116,21415,,scan in; abstract pins cut out of the M4 obstruction and east column on the M5 track grid, so pin access completes; clock wires estimated as M7, spread across both levels 92.0 ps derated at global route; first detailed-route pass left 14455 markers (7498 M4 Rect Only on the slice pins) and was stopped
 slice_route_2,d845064,rqa_slice,final,12,69.66x140.40,15.1,0,0.4,0,0,3403,24544,56.0,pins along their tracks; routed with no marker; ECO swaps 103 cells to SLVT; sign-off open on one register clock edge at TT (60.46 ps against 60)
 top_route_3,1d0076a,rqa_top,detailed route,12,178.85x612.90,20.8,0,8.1,0,105,,19917,,views of the routed slice; insertion 542.4 ps and skew across both levels 143.3 ps after the tree (slice clock detour); detailed route at 105 markers (Rect Only on M2 to M5) after seventeen passes when the session closed
+top_route_4,60566c4,rqa_top,final,12,178.85x612.90,-11.9,-11.9,-30.0,0,0,3139.9,21706,,H-tree rule at double width on M6 and M7 only: routed with no marker in six passes; views of slice_route_2; hold at FF -30.0 ps from the band into the spine after extraction; final stage and net renaming at 6793aee
+slice_route_3,37a1d51,rqa_slice,final,12,69.66x140.40,15.5,0,-6.2,0,0,3397.8,24064,55.9,configuration gap 4.32 um: no detour buffer; register clock latency up to 264 ps at SS; sign-off misses slew on one scan-enable branch (96 pins) and hold at FF (2 endpoints)
+top_route_5,6793aee,rqa_top,final,12,178.85x612.90,12.7,0,-30.9,0,0,3129.1,21628,,views of slice_route_3 and the band 40 ps behind; routed with no marker in five passes; hold at FF -30.9 ps from the band into the spine after extraction
+slice_route_4,e40d337,rqa_slice,final,12,69.66x140.40,14.4,0,-1.0,0,0,,,,route repair with 30% slew and 15 ps hold margins and the ECO's hold guard: no slew violation; hold at FF -1.0 ps on scan_in[3]; the top has not been built on it
