@@ -5,15 +5,34 @@ rqa_slice,bench_grants_per_cycle,1
 rqa_slice,bench_request_latency_cycles,18
 rqa_slice,bench_requests_per_cycle,1
 rqa_slice,bench_west_requests_per_cycle,1
-rqa_slice,cell_area_um2,3403.28
+rqa_slice,cell_area_um2,3397.78
 rqa_slice,core_area_um2,9442.59
 rqa_slice,die_area_um2,9780.26
 rqa_slice,excepted_endpoints,0
 rqa_slice,exceptions,4
-rqa_slice,hold_slack_ns,0.000362
+rqa_slice,hold_slack_ns,-0.006249
 rqa_slice,period_ns,1.1765
-rqa_slice,power_mw,36.8559
-rqa_slice,setup_slack_ns,0.015111
+rqa_slice,power_mw,36.8192
+rqa_slice,setup_slack_ns,0.015472
 rqa_slice,synth_cells,23830
 rqa_slice,timed_endpoints,13342
-rqa_slice,wire_length_um,168055
+rqa_slice,wire_length_um,167508
+rqa_top,bench_burst_bits_per_cycle,128
+rqa_top,bench_cycles,8162
+rqa_top,bench_grants_per_cycle,1
+rqa_top,bench_request_latency_cycles,18
+rqa_top,bench_requests_per_cycle,1
+rqa_top,bench_west_requests_per_cycle,1
+rqa_top,cell_area_um2,3129.13
+rqa_top,core_area_um2,107910
+rqa_top,die_area_um2,109616
+rqa_top,excepted_endpoints,333
+rqa_top,exceptions,13
+rqa_top,hold_slack_ns,-0.030879
+rqa_top,max_delays_ns,1.1765
+rqa_top,period_ns,1.1765
+rqa_top,power_mw,308.778
+rqa_top,setup_slack_ns,0.012741
+rqa_top,synth_cells,18013
+rqa_top,timed_endpoints,15159
+rqa_top,wire_length_um,410028

@@ -100,4 +100,25 @@ Own checks on this build
 Sign-off
 --------
 
-See the README's targets table and ``runs/signoff.csv``.
+``signoff run signoff/rqa_top.toml -j 5 --record`` (1 h 40 min, DRC
+100 minutes of it): SIGNOFF FAIL, 23 checks pass; failed::
+
+   FAIL  drc          3 of 5 items passed, 6013 s
+           fail rule/M6.W.3: 14 of 'M6 vertical width may not be an even integer multiple of its minimum width'
+           fail rule/M7.W.3: 2 of 'M7 horizontal width may not be an even integer multiple of its minimum width'
+           note: the deck ran on 224 of the die's 1116 windows
+   FAIL  slack        hold/func/FF: -0.030879 ns, 220 of 7400 endpoints; hold/func/TT: -0.010711 ns, 20 endpoints
+   FAIL  electrical   slew/func/SS: 78 pins over; worst _17315_/A 0.4196 ns (at most 0.32)
+   FAIL  ir           drop/VDD: 4.5437 %, drop/VSS: 4.3836 % (at most 2), over 13 M9 pin shapes a rail
+   FAIL  rtl          registers: 643 of 3047 registers' next states differ from the RTL
+   FAIL  levels       rqa_slice: the slice run says FAIL
+
+Setup passes at SS, TT and FF in both modes (+12.7 ps at SS), and LVS,
+equivalence with the synthesized netlist, gate-level simulation of the
+bench, crossings, grid, power (308.8 mW), routing, clocks, structure and
+mutants pass. The DRC markers sit on the H-tree in the spine: the trunk's
+rule doubles the width on M6 and M7, so its wrong-way jogs are an even
+multiple of the minimum width. Nine registers of ``u_extractor`` in the RTL
+have no partner in the final netlist, and the next states of what reads
+them could not be matched; the top's synthesis does not keep flop names the
+way sign-off's help asks. Each miss has a row in ``signoff/pending``.
