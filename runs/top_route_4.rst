@@ -99,8 +99,11 @@ build takes up.
 Sign-off
 --------
 
-See the README for the verdict of ``signoff run signoff/rqa_top.toml`` on
-this build. Its first run stopped in the netlist reader (above); the run
-after the renaming found nine APB inputs that the design leaves unread by
-intent and the scan inputs crossing into the slices' chains, which the
-configuration now lists with their reasons (commit 28b08f0).
+``signoff run signoff/rqa_top.toml`` did not complete on this build. Its
+first run stopped in the netlist reader (above) and was ended. The second,
+after the renaming, was ended after ten checks had reported, once the build
+of ``top_route_5`` had started: of those, structure found nine APB inputs
+that the design leaves unread by intent, and crossings the scan inputs
+crossing into the slices' chains, which the configuration now lists with
+their reasons (commit 28b08f0); lock, size, design, equiv, LVS,
+placement, power and grid passed. There is no verdict for this build.

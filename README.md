@@ -29,7 +29,7 @@ rests on the typical-only macro views is an estimate.
 | target | limit | measured | run |
 |---|---|---|---|
 | sign-off, slice | SIGNOFF PASS | FAIL: 24 checks pass, DRC and LVS among them; hold at FF -6.2 ps (2 endpoints), slew over 320 ps on 96 pins of one scan-enable branch, and a pending row left from `slice_route_2` that no longer fails | `slice_route_3` |
-| sign-off, slice (later build) | SIGNOFF PASS | OPEN: 26 checks pass, slew and electrical among them; open: hold at FF -1.0 ps on one scan input (`signoff/pending` row of that run, not on main) | `slice_route_4` |
+| sign-off, slice (later build) | SIGNOFF PASS | OPEN: 26 checks pass, slew and electrical among them; open: hold at FF -1.0 ps on one scan input, the slice's row in `signoff/pending` | `slice_route_4` |
 | sign-off, top | SIGNOFF PASS | FAIL: 23 checks pass (LVS, equiv, gatesim, crossings, grid, power, routing, clocks, mutants, coverage among them); failed: hold, slew, IR, DRC (16 wrong-way H-tree shapes on M6 and M7), `rtl` register matching, and `levels` (the slice run under it is FAIL) | `top_route_5` |
 | main clock, slice | 850 MHz at SS | sign-off setup +15.5 ps in both modes at SS, TT and FF, extracted, 5% OCV | `slice_route_3` |
 | main clock, top | 850 MHz at SS | sign-off setup met at SS, TT and FF in both modes (final stage +12.7 ps at SS) | `top_route_5` |
@@ -114,8 +114,9 @@ Open (each with its figure in `signoff/pending` or below):
 - The slice under the top (`slice_route_3`) misses hold at FF by 6.2 ps on
   two scan inputs and slew on 96 pins of one scan-enable branch; its
   sign-off run also still carried the clock-edge row of `slice_route_2`,
-  which no longer failed, so its verdict is FAIL. Its rows are in
-  `signoff/pending`. The later `slice_route_4` fixes the slew and leaves
+  which no longer failed, so its verdict is FAIL. Its rows stood in the
+  pending list of b8586f3; `signoff/pending` now carries the one row of
+  `slice_route_4`, whose flow the current commit holds. The later `slice_route_4` fixes the slew and leaves
   -1.0 ps of hold on the same scan input; the top has not been rebuilt on
   it, so the top's `levels` check reads a slice run that is not PASS.
 - Skew across both levels, flat on the extracted views: 240.6 ps at SS and
@@ -133,10 +134,10 @@ Open (each with its figure in `signoff/pending` or below):
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `rtl/models/` holds simulation models of the two macros |
-| `tb/` | testbench `rqa_tb`, reference model, scheduler model, pending list |
+| `tb/` | testbench `rqa_tb`, reference model, scheduler model |
 | `constraints/` | SDC of each level by mode (`func`, `shift`) |
 | `flow/` | Tcl flow library (`flow/lib/`) and the setup, floorplan, power grid, placement and clock files of each level |
-| `signoff/` | sign-off configuration of each level and the specification's locked limits |
+| `signoff/` | sign-off configuration of each level, the specification's locked limits and the pending list |
 | `scripts/` | the project's own checks and the CI steps |
 | `tests/cases/` | bad inputs that each own check is seen to fail on |
 | `runs/` | run table (`runs.csv`), run records and their pictures |
