@@ -68,8 +68,10 @@ set routing_adjustment 0.25
 set route_threads 8
 # Repair at global route against extraction's figures: the extracted slice of slice_route_3 missed hold by 6 ps on a
 # scan input's long wire that the estimate had passed at the 8 ps of the tree stage, and 96 pins of one scan-enable
-# branch (a BUFx2 on 47 flops) read 487 ps of slew against the 320 ps that Liberty allows.
-set route_hold_margin 15               ;# ps
+# branch (a BUFx2 on 47 flops) read 487 ps of slew against the 320 ps that Liberty allows. At 15 ps, slice_route_4
+# still missed by 1.0 ps on that input (16 ps between the estimate and extraction); the margin adds the 6 ps by which
+# hold inside a block reads worse in flat timing at the top than alone.
+set route_hold_margin 22               ;# ps
 set route_slew_margin 30               ;# percent of the limit
 set route_cap_margin 10                ;# percent of the limit
 set detour_buffer BUFx4_ASAP7_75t_R
@@ -85,7 +87,7 @@ foreach vt {R L SL} {
 set eco_setup_margin 15
 set eco_clock_slew 55                  ;# ps at SS, about 47 ps at TT, where sign-off allows 60
 set eco_max_slew 300                   ;# ps at SS, where Liberty allows 320
-set eco_hold_margin 2                  ;# ps; a swap that leaves less on a hold path is undone
+set eco_hold_margin 6                  ;# ps; a swap that leaves less on a hold path is undone (flat timing reads less)
 
 # FINISH
 set rcx_rules $platform_dir/rcx_patterns.rules
