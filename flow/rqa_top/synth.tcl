@@ -17,7 +17,9 @@ hierarchy -check -top $design_name
 setattr -set keep 1 w:*u_spine.pair*_q %ci1 {t:$*dff*} %i
 
 # GENERIC SYNTHESIS
-synth -top $design_name -flatten -noabc \
+# No flop is merged into a memory read port. memory_dff moved the extractor's read pointer into the read ports of its
+# entry buffer, and memory_map rebuilt it as an unnamed copy, which sign-off's rtl check could not pair (top_route_5).
+synth -top $design_name -flatten -noabc -nordff \
     -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 chformal -remove
 # Name each flop after the register it holds, so that floorplan queries and proofs find it.
