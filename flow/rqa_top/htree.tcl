@@ -151,7 +151,9 @@ foreach inst [$block getInsts] {
 }
 
 # TRUNK ROUTING RULE
-# The H-tree nets take double width and spacing on M6 and M7. The global router keeps clock nets that drive no
+# The H-tree nets take three times the width and double spacing on M6 and M7. The deck forbids a wrong-way width that
+# is an even multiple of the minimum (M6.W.3, M7.W.3): at double width, the trunk's jogs in the spine of top_route_5
+# left 14 such shapes on M6 and 2 on M7. The global router keeps clock nets that drive no
 # register on the clock layers (M6 and M7, set in the route stage), so the trunk and branches stay there. A tap net
 # ends on the slice's M4 clk pin a few microns away, and the router treats it as a leaf on the signal layers.
 # Below M6 the nets keep the default width: with double width there, the via stacks down to the buffers' pins left
@@ -159,8 +161,8 @@ foreach inst [$block getInsts] {
 # could not remove (105 markers after seventeen passes, every one on an H-tree net).
 # M1 carries no wire of these nets, since signals start on M2, but the parasitic estimate takes a rule's width from
 # the first routing layer: with M1 at the default width, the trunk was estimated 60 ps slower than on double-width M7.
-# M1 therefore keeps double width, and the estimate stays that of the wires that are routed.
-create_ndr -name htree -width {M1 *2 M6 *2 M7 *2} -spacing {M6 *2 M7 *2}
+# M1 therefore takes the trunk's width, and the estimate stays that of the wires that are routed.
+create_ndr -name htree -width {M1 *3 M6 *3 M7 *3} -spacing {M6 *2 M7 *2}
 foreach net $htree_nets {
     assign_ndr -ndr htree -net [$net getName]
 }

@@ -36,7 +36,7 @@ proc report_slack {stage} {
 
 # REPAIR AFTER THE TREE
 report_slack "SLACK after the tree"
-repair_design
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin 8 -max_buffer_percent 10
 detailed_placement
@@ -53,7 +53,7 @@ estimate_parasitics -global_routing
 report_slack "SLACK at global route"
 
 # REPAIR AT GLOBAL ROUTE
-repair_design
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin 8 -max_buffer_percent 10
 global_route -start_incremental

@@ -90,9 +90,20 @@ set htree_band_allowance 40.0
 set signal_layers M2-M7
 set htree_layers M6-M7
 set droute_threads 8
+# Electrical repair at global route leaves room for extraction: on the extracted top of top_route_5, 78 pins that the
+# global-route estimate had passed read up to 420 ps of slew against the 320 ps limit.
+set route_slew_margin 30               ;# percent of the limit
+set route_cap_margin 10                ;# percent of the limit
 # Every threshold voltage needs fillers of its own implant, or filler placement stops (DPL-0050).
 set filler_cells [lmap vt {R L SL} { list FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt }]
 set filler_cells [concat {*}$filler_cells]
+
+# ECO
+# Margins of the repair on the extracted top. Hold keeps room for the slices' own hold, which flat timing reads a few
+# ps worse than each level alone.
+set eco_hold_margin 6                  ;# ps
+set eco_slew_margin 10                 ;# percent of the limit
+set eco_cap_margin 10                  ;# percent of the limit
 
 # FINISH
 set rcx_rules $platform_dir/rcx_patterns.rules
