@@ -9,19 +9,12 @@ foreach corner {SS FF} {
     }
     read_liberty -corner $corner $slice_views/${slice_master}_$corner.lib
 }
-read_db $build_dir/5_route.odb
+read_db $build_dir/5_3_eco.odb
 
 # NET NAMES
-# Verilog keeps nets and instances in one name space, and the H-tree names each net after its driver (htree_pair_0
-# drives htree_pair_0), which stops a netlist reader. Such a net takes the suffix _net; its wires stay as they are.
-set renamed 0
-foreach net [[ord::get_db_block] getNets] {
-    set name [$net getName]
-    if {[[ord::get_db_block] findInst $name] ne "NULL"} {
-        $net rename ${name}_net
-        incr renamed
-    }
-}
+# The ECO stage has renamed the nets that shared an instance's name; this finds any left.
+source flow/rqa_top/net_names.tcl
+set renamed [rename_instance_nets]
 puts "FINAL renamed $renamed nets that shared an instance's name"
 
 # HAND-OFF VIEWS

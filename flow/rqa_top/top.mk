@@ -98,7 +98,7 @@ top-tap-bad:
 	  { echo "tap report stopped without judging the spread"; tail -5 $(TOP_BUILD)/logs/tap_bad.log; exit 1; }; \
 	grep "^TAP SPREAD FAIL" $(TOP_BUILD)/logs/tap_bad.log
 
-.PHONY: top-groute top-route top-final top-gds top-signoff
+.PHONY: top-groute top-route top-eco top-final top-gds top-signoff
 top-groute: top-htree
 	$(call top_stage,route,$(TOP_BUILD)/5_1_grt.odb,$(TOP_FLOW)/route.tcl $(TOP_SDC),DESIGN|PLATFORM|SYNTHESIS|ROUTING,htree,\
 		$(TOP_OPENROAD) $(TOP_FLOW)/route.tcl)
@@ -110,8 +110,15 @@ top-route: top-groute
 		$(TOP_OPENROAD) $(TOP_FLOW)/droute.tcl)
 	@grep -E "^ROUTED|DRT-0199" $(TOP_BUILD)/logs/droute.log | tail -3
 
-top-final: top-route
-	$(call top_stage,final,$(TOP_BUILD)/6_final.odb,$(TOP_FLOW)/final.tcl $(TOP_SDC),DESIGN|PLATFORM|ROUTING|FINISH,droute,\
+# ECO on the routed top: slew and hold repair against its extraction, and routing of the changed nets.
+top-eco: top-route
+	$(call top_stage,eco,$(TOP_BUILD)/5_3_eco.odb,$(TOP_FLOW)/eco_extract.tcl $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/net_names.tcl $(TOP_SDC),\
+		DESIGN|PLATFORM|ROUTING|ECO|FINISH,droute,\
+		$(TOP_OPENROAD) $(TOP_FLOW)/eco_extract.tcl && $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl)
+	@grep -E "^ECO" $(TOP_BUILD)/logs/eco.log
+
+top-final: top-eco
+	$(call top_stage,final,$(TOP_BUILD)/6_final.odb,$(TOP_FLOW)/final.tcl $(TOP_FLOW)/net_names.tcl $(TOP_SDC),DESIGN|PLATFORM|ROUTING|FINISH,eco,\
 		$(TOP_OPENROAD) $(TOP_FLOW)/final.tcl)
 	@grep -E "^FINAL" $(TOP_BUILD)/logs/final.log
 	@$(MAKE) --no-print-directory top-tap-report TAP_STAGE=6_final
@@ -134,6 +141,12 @@ top-gds:
 		  -rd in_files="$(TOP_GDS_CELLS) $(SLICE_GDS)" -rd seal_file="" -rd layer_map="" \
 		  -rd out_file=$(TOP_BUILD)/6_final.gds -rd tech_file=$(TOP_BUILD)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py)
 	@grep -E "ERROR|All LEF cells|No orphan" $(TOP_BUILD)/logs/gds.log
+
+# FEED POINTS
+# Sign-off's IR check feeds the top's grid at the bumps. The points follow the M9 straps of the routed top.
+.PHONY: bump-sources
+bump-sources:
+	ODB=$(TOP_BUILD)/6_final.odb OUT=signoff/rqa_top.bumps.toml $(TOP_OPENROAD) scripts/bump_sources.tcl | grep "^BUMPS"
 
 top-signoff:
 	$(SIGNOFF) run signoff/rqa_top.toml -j $(TOP_CORES) --out build/signoff_top > build/signoff_top.log 2>&1; \

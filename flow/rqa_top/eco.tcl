@@ -1,0 +1,134 @@
+source flow/rqa_top/setup.tcl
+set_thread_count $thread_count
+
+# ECO ON THE ROUTED TOP
+# Repair at global route works on the router's estimate. On the extracted top of top_route_5 the branches below the
+# H-tree trunk arrived 31 to 41 ps later than estimated, and hold from the north band into the spine missed by
+# 30.9 ps at FF and 10.7 ps at TT; 78 pins missed the slew limit. This stage repairs slew and hold against the
+# extracted parasitics of the routed database, places the new cells with every other cell held, and routes again
+# only the nets whose pins were added or moved.
+
+# DATABASE, VIEWS AND EXTRACTED PARASITICS
+define_corners SS TT FF
+foreach corner {SS TT FF} {
+    foreach lib $cell_libs($corner) {
+        read_liberty -corner $corner $lib
+    }
+    read_liberty -corner $corner $slice_views/${slice_master}_$corner.lib
+}
+read_db $build_dir/5_route.odb
+source flow/rqa_top/net_names.tcl
+puts "ECO renamed [rename_instance_nets] nets that shared an instance's name"
+# The kit has one set of extraction rules, so every corner reads the same parasitics.
+foreach corner {SS TT FF} {
+    read_spef -corner $corner $build_dir/5_3_eco_routed.spef
+}
+# Nets that the ECO adds or changes are estimated from the placement until they are routed.
+source $rc_script
+set_wire_rc -clock -layer M7
+set_dont_use $dont_use_cells
+
+# CONSTRAINTS
+# As in the route stage, the test controls stay free, so that shift paths are repaired too.
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+read_sdc constraints/rqa_top_func.sdc
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_dont_touch [get_nets htree_*]
+set_dont_touch [get_cells htree_*]
+
+proc report_slack {stage} {
+    puts [format "ECO %s: SS setup WNS %.1f ps, TT hold WNS %.1f ps, FF hold WNS %.1f ps TNS %.1f ps, slew violations %d" \
+        $stage [sta::worst_slack -max -corner SS] [sta::worst_slack -min -corner TT] \
+        [sta::worst_slack -min -corner FF] [sta::total_negative_slack -min -corner FF] [sta::max_slew_violation_count]]
+}
+report_slack "on the routed top"
+report_checks -path_delay min -scenes FF -group_path_count 10 -fields {slew cap fanout} -digits 1 \
+    > $build_dir/5_3_eco.hold_FF_before.rpt
+report_check_types -max_slew -max_capacitance -violators > $build_dir/5_3_eco.electrical_before.rpt
+
+# STATE BEFORE THE ECO
+set block [ord::get_db_block]
+remove_fillers
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# REPAIR
+global_route -start_incremental
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 10
+report_slack "after repair, changed nets estimated"
+
+# PLACEMENT OF THE NEW AND RESIZED CELLS
+# Cells that the repair left as they were are locked, so the legalizer moves only the new and the resized ones.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] ne "LOCKED" && [$inst getPlacementStatus] ne "FIRM"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# NETS ROUTED AGAIN
+# Every net on a cell that is new, resized or moved loses its wires and is routed afresh. The H-tree is not touched.
+set changed 0
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+        continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name net} $touched {
+    if {[string match htree_* $name]} {
+        error "the ECO would reroute the H-tree net $name"
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+set present [dict create]
+foreach inst [$block getInsts] {
+    dict set present [$inst getName] 1
+}
+# A removed cell would leave its nets' wires dangling, and no repair here removes one.
+foreach name [dict keys $before] {
+    if {![dict exists $present $name]} {
+        error "the ECO removed $name"
+    }
+}
+puts "ECO $changed new, resized or moved cells, [dict size $touched] nets to route again"
+global_route -end_incremental -congestion_report_file $build_dir/5_3_eco.congestion.rpt
+
+# DETAILED ROUTE
+set_thread_count $droute_threads
+file mkdir $build_dir/eco
+detailed_route -output_drc $build_dir/eco/5_3_eco_route.drc.rpt -verbose 1
+set channel [open $build_dir/eco/5_3_eco_route.drc.rpt]
+set markers [llength [regexp -all -inline {violation type} [read $channel]]]
+close $channel
+puts "ECO routed with $markers router markers"
+
+# FILLER
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+write_db $build_dir/5_3_eco.odb
