@@ -1,4 +1,5 @@
-include = "signoff/rqa_top.limits.toml"
+# The bumps' feed points for the IR check come from their own file, which scripts/bump_sources.tcl writes.
+include = ["signoff/rqa_top.limits.toml", "signoff/rqa_top.bumps.toml"]
 design = "design.json"
 patience = 4
 
