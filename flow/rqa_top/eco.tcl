@@ -119,7 +119,7 @@ puts "ECO $changed new, resized or moved cells, [dict size $touched] nets to rou
 global_route -end_incremental -congestion_report_file $build_dir/5_3_eco.congestion.rpt
 
 # DETAILED ROUTE
-set_thread_count $droute_threads
+set_thread_count $eco_route_threads
 file mkdir $build_dir/eco
 detailed_route -output_drc $build_dir/eco/5_3_eco_route.drc.rpt -verbose 1
 set channel [open $build_dir/eco/5_3_eco_route.drc.rpt]

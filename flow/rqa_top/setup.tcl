@@ -104,6 +104,8 @@ set filler_cells [concat {*}$filler_cells]
 set eco_hold_margin 6                  ;# ps
 set eco_slew_margin 10                 ;# percent of the limit
 set eco_cap_margin 10                  ;# percent of the limit
+# The ECO's detailed route passes over the whole die and took about as long as the first, so it takes more threads.
+set eco_route_threads 12
 
 # FINISH
 set rcx_rules $platform_dir/rcx_patterns.rules
