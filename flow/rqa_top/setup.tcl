@@ -102,7 +102,9 @@ set filler_cells [concat {*}$filler_cells]
 # Margins of the repair on the extracted top. Hold keeps room for the slices' own hold, which flat timing reads a few
 # ps worse than each level alone.
 set eco_hold_margin 6                  ;# ps
-set eco_slew_margin 10                 ;# percent of the limit
+# Electrical repair sizes a net's buffers on its placement estimate: on top_route_5, with the margin at 10%, a spine
+# register's net into two slices' inputs stayed at 320.8 ps of extracted slew against the limit of 320.
+set eco_slew_margin 20                 ;# percent of the limit
 set eco_cap_margin 10                  ;# percent of the limit
 # The ECO's detailed route passes over the whole die and took about as long as the first, so it takes more threads.
 set eco_route_threads 12
