@@ -37,7 +37,7 @@ MODE=$(1) CORNER=$(2) TREE=$(FLAT_TREE) REPORT_DIR=$(3) CASE=$(4) \
   timeout 3600 $(STA) -no_init -no_splash -exit scripts/flat_timing.tcl > $(3)/flat_$(1)_$(2).log 2>&1
 endef
 
-.PHONY: flat-views flat-timing flat-timing-bad flat-clocks-bad flat-link-bad flat-ir flat-ir-bad flat-checks
+.PHONY: flat-views flat-timing flat-timing-bad flat-clocks-bad flat-unconstrained-bad flat-link-bad flat-ir flat-ir-bad flat-checks
 
 # ESTIMATED VIEWS
 # The databases are named as plain files, never as prerequisites, so that no stage of the flow is run from here.
@@ -85,6 +85,12 @@ flat-clocks-bad: flat-views
 	@mkdir -p $(FLAT_REPORTS)/bad_tap
 	$(call flat_session,func,SS,$(FLAT_REPORTS)/bad_tap,tests/cases/flat_slow_tap_5.tcl) \
 	  || { grep -E "^(FAIL|FLAT)" $(FLAT_REPORTS)/bad_tap/flat_func_SS.txt; exit 1; }
+
+# Must fail: the grant byte inputs lose their constraint in func mode.
+flat-unconstrained-bad: flat-views
+	@mkdir -p $(FLAT_REPORTS)/bad_unconstrained
+	$(call flat_session,func,SS,$(FLAT_REPORTS)/bad_unconstrained,tests/cases/flat_unconstrained_grant.tcl) \
+	  || { grep -E "^(FAIL|FLAT)" $(FLAT_REPORTS)/bad_unconstrained/flat_func_SS.txt; exit 1; }
 
 # Must fail: the slice netlist holds no rqa_slice, so the eight slices stay unlinked.
 flat-link-bad: FLAT_SLICE_NETLIST := tests/cases/flat_slice_renamed.v

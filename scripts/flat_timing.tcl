@@ -116,6 +116,12 @@ proc run_checks {} {
     set ::clock_tree_built 1
   }
   read_sdc constraints/rqa_top_$mode.sdc
+  # OpenSTA passes no clock edge through an ICG whose SE is held at 1, which leaves every gated register untimed in
+  # shift mode. Test mode, which drives only the gates' SE, is left free there, so both of its values are timed.
+  if {$mode eq "shift"} {
+    unset_case_analysis [get_ports test_mode]
+    note "test_mode left free in shift mode, so the clock gates pass the clock"
+  }
   if {$tree_built} {
     set_propagated_clock [all_clocks]
   } else {
@@ -139,6 +145,22 @@ proc run_checks {} {
   if {[regexp {There (?:are|is) (\d+) unconstrained} $unconstrained -> counted] && $counted != [llength $endpoints]} {
     error "check_setup counted $counted unconstrained endpoints and listed [llength $endpoints]"
   }
+  # In func mode the SDC takes every path from the scan inputs as false, since the chains carry no data there. In
+  # shift mode test_mode, left free above, is static. An endpoint that only those inputs reach is listed, not failed.
+  set static_inputs [dict get {func scan_in* shift test_mode} $mode]
+  set static_only {}
+  foreach name $endpoints {
+    set endpoint [get_pins -quiet $name]
+    if {$endpoint eq ""} {
+      set endpoint [get_ports $name]
+    }
+    set starts [lmap start [get_fanin -to $endpoint -flat -startpoints_only -trace_arcs all] { get_full_name $start }]
+    if {[llength $starts] && ![llength [lsearch -all -inline -not -glob $starts $static_inputs]]} {
+      lappend static_only $name
+    }
+  }
+  set endpoints [lmap name $endpoints { expr {$name in $static_only ? [continue] : $name} }]
+  note "[llength $static_only] unconstrained endpoints reached only from $static_inputs: [lrange $static_only 0 8]"
   judge unconstrained [expr {[llength $endpoints] == 0}] "[llength $endpoints] unconstrained endpoints [lrange $endpoints 0 7]"
 
   # SETUP AND HOLD
@@ -221,7 +243,16 @@ proc clock_figures {} {
   }
   unset_timing_derate
   sta::worst_slack_cmd max
-  set sinks [all_registers -clock clk -clock_pins]
+  # Skew is judged over the flip-flops and the macros. A lockup latch between scan segments is open while the clock is
+  # low, so the segment after it sees half a period of hold margin and needs no balance with it; latches are listed.
+  set sinks [all_registers -edge_triggered -clock clk -clock_pins]
+  set latch_arrivals [lmap pin [all_registers -level_sensitive -clock clk -clock_pins] {
+    get_property $pin arrival_max_rise
+  }]
+  if {[llength $latch_arrivals]} {
+    note [format "latches   %6d clock pins, earliest %7.1f ps, latest %7.1f ps (not judged)" [llength $latch_arrivals] \
+      [tcl::mathfunc::min {*}$latch_arrivals] [tcl::mathfunc::max {*}$latch_arrivals]]
+  }
   set macro_pins {}
   foreach macro [get_cells -hierarchical -filter "ref_name =~ fake*"] {
     foreach pin [get_pins -of_objects $macro -filter "direction == input"] {
