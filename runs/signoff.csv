@@ -5,18 +5,18 @@ rqa_slice,bench_grants_per_cycle,1
 rqa_slice,bench_request_latency_cycles,18
 rqa_slice,bench_requests_per_cycle,1
 rqa_slice,bench_west_requests_per_cycle,1
-rqa_slice,cell_area_um2,3397.78
+rqa_slice,cell_area_um2,3451.19
 rqa_slice,core_area_um2,9442.59
 rqa_slice,die_area_um2,9780.26
 rqa_slice,excepted_endpoints,0
 rqa_slice,exceptions,4
-rqa_slice,hold_slack_ns,-0.006249
+rqa_slice,hold_slack_ns,0.008082
 rqa_slice,period_ns,1.1765
-rqa_slice,power_mw,36.8192
-rqa_slice,setup_slack_ns,0.015472
+rqa_slice,power_mw,36.8245
+rqa_slice,setup_slack_ns,0.017351
 rqa_slice,synth_cells,23830
 rqa_slice,timed_endpoints,13342
-rqa_slice,wire_length_um,167508
+rqa_slice,wire_length_um,168125
 rqa_top,bench_burst_bits_per_cycle,128
 rqa_top,bench_cycles,8162
 rqa_top,bench_grants_per_cycle,1
