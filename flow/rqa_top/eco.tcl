@@ -4,9 +4,10 @@ set_thread_count $thread_count
 # ECO ON THE ROUTED TOP
 # Repair at global route works on the router's estimate. On the extracted top of top_route_5 the branches below the
 # H-tree trunk arrived 31 to 41 ps later than estimated, and hold from the north band into the spine missed by
-# 30.9 ps at FF and 10.7 ps at TT; 78 pins missed the slew limit. This stage repairs slew and hold against the
-# extracted parasitics of the routed database, places the new cells with every other cell held, and routes again
-# only the nets whose pins were added or moved.
+# 30.9 ps at FF and 10.7 ps at TT; 78 pins missed the slew limit. On top_route_6 a scan link of 450 um from the south
+# spine into the band missed setup by 84 ps at SS, where global route had estimated no path under +32 ps. This stage
+# repairs slew, setup and hold against the extracted parasitics of the routed database, places the new cells with
+# every other cell held, and routes again only the nets whose pins were added or moved.
 
 # DATABASE, VIEWS AND EXTRACTED PARASITICS
 define_corners SS TT FF
@@ -58,6 +59,7 @@ foreach inst [$block getInsts] {
 # REPAIR
 global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 10
 report_slack "after repair, changed nets estimated"
 

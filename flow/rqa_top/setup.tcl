@@ -102,6 +102,7 @@ set filler_cells [concat {*}$filler_cells]
 # Margins of the repair on the extracted top. Hold keeps room for the slices' own hold, which flat timing reads a few
 # ps worse than each level alone.
 set eco_hold_margin 6                  ;# ps
+set eco_setup_margin 20                ;# ps, for the nets that the ECO changes, which are estimated until routed
 # Electrical repair sizes a net's buffers on its placement estimate: on top_route_5, with the margin at 10%, a spine
 # register's net into two slices' inputs stayed at 320.8 ps of extracted slew against the limit of 320.
 set eco_slew_margin 20                 ;# percent of the limit
