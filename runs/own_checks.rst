@@ -218,11 +218,18 @@ A session fails on any of these:
   other than a tap, filler or decap cell;
 * a net that drives a load and has no parasitics, or has only part of them;
 * an unconstrained endpoint, as ``check_setup -unconstrained_endpoints``
-  lists them;
+  lists them, unless only the scan inputs reach it in ``func`` (the SDC
+  takes their paths as false there) or only ``test_mode`` reaches it in
+  ``shift``; such endpoints are listed;
 * negative setup or hold slack, with the worst and total figures printed;
 * a neighbour link without a timed path, or with negative hold slack;
 * in ``func``, an insertion delay above 595 ps, a skew above 100 ps or a tap
   spread above 20 ps.
+
+In ``shift`` the session leaves ``test_mode`` free after reading the SDC.
+OpenSTA passes no clock edge through an ICG whose SE is held at 1, so with
+the SDC's case analysis every register behind a clock gate was untimed;
+with ``test_mode`` free both of its values are timed.
 
 The neighbour links are the chain links of both columns and the merge
 links, 16 in all. In the RTL the chain runs north, so slice ``s+1`` drives
@@ -234,8 +241,11 @@ slice.
 
 The clock figures are taken with the derates removed, since they stand for
 OCV in the checks above. Insertion is the latest ``clk`` arrival at a
-register or macro clock pin. Skew is the latest minus the earliest register
-arrival, given without and with the 48 macro clock pins. Clock gates are no
+register or macro clock pin. Skew is the latest minus the earliest
+flip-flop arrival, given without and with the 48 macro clock pins. The
+lockup latches are listed with their earliest and latest arrival but not
+judged: a latch is open while the clock is low, so the segment after it
+has half a period of hold margin. Clock gates are no
 sinks and are left out. A slice's ``clk`` pin has no timing node of its own,
 so its tap arrival is read at the first cells inside the slice on its clock
 net.
@@ -306,6 +316,37 @@ hold repair. The routed views are to be run with ``make flat-timing``, which
 reads ``build/rqa_slice/6_final.v``, ``build/rqa_slice/6_final.spef``,
 ``build/rqa_top/6_final.v`` and ``build/rqa_top/6_final_SS.spef`` (or
 ``_FF``).
+
+Changes of a5aeaa1
+~~~~~~~~~~~~~~~~~~~
+
+Skew over flip-flops only, ``test_mode`` free in ``shift``, and endpoints
+that only the static inputs reach listed rather than failed came in at
+commit a5aeaa1. Its sessions and bad inputs ran on the top of the ECO
+trial (``runs/top_eco_1.rst``) with the final views of ``slice_route_3``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - input
+     - what it printed
+   * - ``func`` at SS, the views as they stand
+     - ``9 unconstrained endpoints reached only from scan_in*`` (the first SI
+       of each slice's chain and of the APB chain), ``pass unconstrained 0
+       unconstrained endpoints``, setup +9.5 ps, hold +11.1 ps
+   * - ``shift`` at SS
+     - ``144 unconstrained endpoints reached only from test_mode`` (the SE
+       pins of the slices' clock gates), ``pass unconstrained``, setup
+       +877.2 ps, hold +11.1 ps; 8704 were unconstrained before
+   * - ``tests/cases/flat_unconstrained_grant.tcl``, which puts the grant
+       byte inputs under a false path, ``make flat-unconstrained-bad``
+     - ``FAIL unconstrained 22 unconstrained endpoints``
+       (``u_hub.grant_bytes_q[0]`` and on), ``FLAT FAIL func SS``, exit 1
+   * - ``tests/cases/flat_late_tap_1.tcl``, ``make flat-timing-bad``
+     - ``FAIL skew 472.1 ps over 28066 register clock pins at FF``, ``FAIL
+       insertion 745.7 ps``, ``FAIL tap-spread 403.5 ps``, ``FAIL
+       neighbour-hold``, ``FLAT FAIL func FF, 6 items``, exit 1
 
 Static IR drop across both levels
 ---------------------------------
@@ -476,3 +517,14 @@ not the bumps, and counts each slice at the 36.82 mW of its own sign-off
 run, whose macros take their Liberty power (29.7 mW of it), where the own
 check takes the specification's 1.2 mW per bank and 0.6 mW per
 configuration macro.
+
+Slice of slice_route_5
+~~~~~~~~~~~~~~~~~~~~~~
+
+On the final database of ``slice_route_5``: ``make check-shares-slice``
+printed ``pass slvt-share 274 of 24557 cells are SLVT, 1.12%`` and ``pass
+hold-share 830 hold buffers, 84.68 of 3433.87 um2 cell area, 2.47%``;
+``make check-scan-slice`` shifted the four chains (786, 786, 786 and 787
+flops) in 1043 cycles, ``scan shift: pass``; the floorplan check passed
+every item, with 56.5% of the core (54.1% placed). The top's own checks
+were not rerun, since the top on this slice has no final database.
