@@ -62,7 +62,14 @@ ECO attempts
    Detailed routing stopped nine minutes in, on a pin of a net that the
    ECO had not touched.
 3. At eea2d3b, which frees the nets that DRT-1231 names and routes again:
-   running when this record was written; its result is not known.
+   the repair came out as in attempt 2, and detailed routing stopped on
+   the same pin about ten minutes in. The script then failed to find the
+   instance, since it had taken the backslashes out of the pin's name, and
+   the database keeps the bus brackets escaped as the log prints them.
+   The next commit looks the name up as printed (checked by hand on the
+   routed database: the escaped name finds the flop, the plain one does
+   not). Whether freeing that net's wires lets the router find an access
+   point has not been seen.
 
 What is open
 ------------

@@ -136,7 +136,7 @@ for {set attempt 1} {[catch {detailed_route -output_drc $build_dir/eco/5_3_eco_r
     close $channel
     set freed 0
     foreach {-> pin} $pins {
-        set pin [string map {\\ {}} $pin]
+        # The database keeps the bus brackets escaped, as the log prints them.
         set split [string last / $pin]
         set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
         if {$inst eq "NULL"} {

@@ -93,8 +93,10 @@ Open (the top's rows stand in `signoff/pending` as `top_route_5` left them):
 - The top on the signed-off slice (`top_route_6`) is routed with no marker,
   but its ECO stage (slew, setup and hold repair against the extracted
   routed top, then routing of the changed nets) has not completed: its
-  first route stopped on DRT-1231 at a pin of an untouched net, and the
-  stage now frees such nets and routes again. Before the ECO, the extracted
+  route stopped twice on DRT-1231 at the SE pin of an untouched spine
+  flop. The stage now frees the nets that the error names and routes
+  again; that path has not yet run to its end (the second time it failed
+  to find the instance by its unescaped name, since fixed). Before the ECO, the extracted
   top misses setup by 83.8 ps at SS on a 450 um scan link from the south
   spine into the band, and hold by 53.5 ps at FF. The ECO's repair met
   both on its estimate (+20.9 ps and +6.2 ps). No final database, GDS,
@@ -173,7 +175,7 @@ signed off.
 ## Figures in this file
 
 Each run's commit is in `runs/runs.csv`: `slice_route_5` at 2148ab3,
-`top_route_6` from e439ea7 (its ECO stage at eea2d3b, not completed),
+`top_route_6` from e439ea7 (its ECO stage not completed),
 `top_eco_1` at 0be9b03 on the database of `top_route_5`, `top_route_5` at
 6793aee (built on `slice_route_3` at 37a1d51; its sign-off ran with the
 configuration of 28b08f0 and the pending list of b8586f3) and
