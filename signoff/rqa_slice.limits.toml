@@ -24,3 +24,7 @@ top_supply_layer = "M5"
 [power]
 macro_mw.fakeregfile_128x64 = 1.2
 macro_mw.fakeram7_256x32 = 0.6
+
+[[goal]]
+figure = "die_area_um2"
+max = 9800
