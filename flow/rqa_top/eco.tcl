@@ -120,46 +120,6 @@ foreach name [dict keys $before] {
 puts "ECO $changed new, resized or moved cells, [dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $build_dir/5_3_eco.congestion.rpt
 
-# DETAILED ROUTE
-set_thread_count $eco_route_threads
+# The detailed route runs in sessions of its own, from this database.
 file mkdir $build_dir/eco
-# The router can stop with DRT-1231 on a pin of a net that the ECO left alone (a spine flop's SE on this build's
-# first attempt). Such a net loses its wires too, and routing starts again; the stage log names the pins.
-set log $build_dir/logs/eco.log
-for {set attempt 1} {[catch {detailed_route -output_drc $build_dir/eco/5_3_eco_route.drc.rpt -verbose 1} message]} \
-        {incr attempt} {
-    if {$attempt == 3 || ![string match *DRT-1231* $message] || ![file exists $log]} {
-        error "detailed route stopped: $message"
-    }
-    set channel [open $log]
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $channel]]
-    close $channel
-    set freed 0
-    foreach {-> pin} $pins {
-        # The database keeps the bus brackets escaped, as the log prints them.
-        set split [string last / $pin]
-        set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-        if {$inst eq "NULL"} {
-            error "DRT-1231 names $pin, which is in no instance"
-        }
-        set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr freed
-        }
-    }
-    puts "ECO detailed route stopped on DRT-1231, attempt $attempt: [llength $pins] pins named, $freed nets freed"
-    if {!$freed} {
-        error "detailed route stopped on DRT-1231 with no net left to free"
-    }
-}
-set channel [open $build_dir/eco/5_3_eco_route.drc.rpt]
-set markers [llength [regexp -all -inline {violation type} [read $channel]]]
-close $channel
-puts "ECO routed with $markers router markers"
-
-# FILLER
-filler_placement $filler_cells
-global_connect
-check_placement -verbose
-write_db $build_dir/5_3_eco.odb
+write_db $build_dir/eco/5_3_eco_grt.odb

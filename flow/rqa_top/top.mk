@@ -111,10 +111,15 @@ top-route: top-groute
 	@grep -E "^ROUTED|DRT-0199" $(TOP_BUILD)/logs/droute.log | tail -3
 
 # ECO on the routed top: slew and hold repair against its extraction, and routing of the changed nets.
+# A detailed route that stops on DRT-1231 frees the pin's net and asks for a new session (exit code 3).
 top-eco: top-route
-	$(call top_stage,eco,$(TOP_BUILD)/5_3_eco.odb,$(TOP_FLOW)/eco_extract.tcl $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/net_names.tcl $(TOP_SDC),\
-		DESIGN|PLATFORM|ROUTING|ECO|FINISH,droute,\
-		$(TOP_OPENROAD) $(TOP_FLOW)/eco_extract.tcl && $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl)
+	$(call top_stage,eco,$(TOP_BUILD)/5_3_eco.odb,$(TOP_FLOW)/eco_extract.tcl $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_route.tcl \
+		$(TOP_FLOW)/net_names.tcl $(TOP_SDC),DESIGN|PLATFORM|ROUTING|ECO|FINISH,droute,\
+		$(TOP_OPENROAD) $(TOP_FLOW)/eco_extract.tcl && $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl && \
+		for attempt in 1 2 3; do \
+			$(TOP_OPENROAD) $(TOP_FLOW)/eco_route.tcl > $(TOP_BUILD)/logs/eco_route.log 2>&1; status=$$?; \
+			cat $(TOP_BUILD)/logs/eco_route.log; test $$status -eq 3 || break; \
+		done; exit $$status)
 	@grep -E "^ECO" $(TOP_BUILD)/logs/eco.log
 
 top-final: top-eco
