@@ -332,8 +332,9 @@ The chain links are flop to flop between slices on different taps. The link
 between rows 1 and 2 shares about 170 ps of the 300 ps of tree, so OCV takes
 about 40 ps of its hold margin. Each slice takes a fixed hold budget on
 ``cand_in_*``, ``cand_in_hint_*`` and ``cand_out_ready`` that covers the worst
-link at both corners, and fixes hold inside itself. Scan segments on
-different taps are joined through lockup latches.
+link at both corners, and fixes hold inside itself. Scan links take a
+lockup latch only where the capturing clock can arrive later than the
+launching one (see Scan).
 
 The macros need 50 ps of hold on every input. Their clock pins are taken from
 a point of the slice tree a little ahead of the register leaves, and delay
@@ -344,9 +345,36 @@ Scan
 
 Flops are swapped to ``SDFHx1`` by an odb script and stitched by placement.
 Each slice has four chains. At the top, chain ``s`` (0 to 7) runs through
-slice ``s``'s four chains and a share of the top's own ``clk`` flops, and
-chain 8 holds the ``pclk`` flops. No chain ends on a synchronizer's first
-stage.
+slice ``s``'s four chains and then through a share of the top's own ``clk``
+flops to ``scan_out[s]``, and chain 8 holds the ``pclk`` flops. No chain ends
+on a synchronizer's first stage.
+
+A chain's share of the top's flops lies along its own path: north up its
+side of the spine from slice ``s``, through the spine banks it passes, then
+in its own lane of the north spine and the band to the scan ports at the
+west end of the north edge. The flops are swept along that path in strips
+of 30 rows. Each strip is cut across the path into runs, one for every chain
+that has joined by then, in proportion to the flops each chain still needs.
+The lanes keep the west column's chains on the west side of the spine and
+along the south edge of the band, so they never cross, and the shares differ
+by at most one flop.
+
+Within a chain the flops on the branches balanced to the slices (spine banks
+and merge) come first and the band's flops last. A lockup latch
+(``DLLx1``) is placed only where the capturing clock can arrive later than
+the launching one:
+
+- after each slice, on that slice's tap, since the slice's registers and
+  the top's overlap in arrival (``scan_lockup_slice_s``);
+- where the chain passes into the band, on the branch of the flop ahead of
+  it, since the band's target lies 40 ps behind the others
+  (``scan_lockup_s``, or ``scan_lockup_merge_s`` on the merge branch).
+
+Links between the spine banks and the merge keep the full period without a
+latch, the longest being the one from a row pair 1 bank to the row pair 0
+bank (about 290 um). A link from the band back to those branches never
+occurs, because on the extracted top, hold from the band into the spine
+banks missed at FF, and such a link would carry the same risk.
 
 Power
 -----

@@ -2,6 +2,11 @@ read_db $::env(ODB)
 set block [ord::get_db_block]
 
 # NETLIST
+# The H-tree names each net after its driver, and Verilog keeps nets and instances in one name space, so on a
+# database from before the final stage such a net is renamed here as the final stage does it.
+source flow/rqa_top/net_names.tcl
+rename_instance_nets
+
 # Taps, fillers and other cells without a signal pin have no model and stay out.
 set physical_only {}
 foreach inst [$block getInsts] {

@@ -83,6 +83,8 @@ set merge [add_buffer htree_merge $branch_buffer [expr {$spine_x - 3.0}] $row_y(
 # LOCAL SINKS
 # The spine banks of each row pair hang on that pair's branch. The column merge and the flops on the cand_out links of
 # slices 0 and 4 hang on the row 0 branch, so that the link shares the tree with the slices. All else is the north band.
+# A lockup latch ahead of the band stays on the branch of the flop before it: in that flop's spine bank group, or on
+# the merge branch under the name scan_lockup_merge_N.
 set clock_net [$clk_port getNet]
 foreach pair {0 1} {
     set spine_sinks($pair) {}
@@ -97,7 +99,7 @@ foreach iterm [$clock_net getITerms] {
     set group [$inst getGroup]
     if {$group ne "NULL" && [regexp {pair_(\d)$} [$group getName] -> pair]} {
         lappend spine_sinks($pair) $iterm
-    } elseif {[string match $merge_pattern [string map {\\ {}} [$inst getName]]]} {
+    } elseif {[string match $merge_pattern [string map {\\ {}} [$inst getName]]] || [string match scan_lockup_merge_* [$inst getName]]} {
         lappend merge_sinks $iterm
     } else {
         lappend band_sinks $iterm

@@ -120,10 +120,11 @@ Open (the top's rows stand in `signoff/pending` as `top_route_5` left them):
     the synthesized netlist alone, `signoff run --only rtl` then proves
     3073 of 3103 registers and passes.
   - `levels`: the slice run is now PASS; the top must be rebuilt on it.
-- The scan stitching gives each chain the top flops nearest its slice
-  until every chain is full, so the southern chains end in the band, and
-  every branch change gets a lockup latch, which leaves such a link half a
-  period. This makes the longest setup paths of the top.
+- The scan stitching now gives each chain the top flops along its own path
+  and a lockup latch only where the capturing clock can arrive later
+  (`runs/top_scan_1.rst`). On the tree stage's database with placement
+  parasitics the worst scan-input setup slack at SS is +317.9 ps, against
+  +11.1 ps with the old stitching, but no top has been routed with it yet.
 - Skew across both levels on `top_route_5`: 240.6 ps at SS and 159.4 ps at
   FF against 100 ps, counting the lockup latches. The flat script now
   judges flip-flops only and lists the latches; it has not been run on a
