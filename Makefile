@@ -162,3 +162,6 @@ count-cells: $(SLICE_BUILD)/3_place.odb
 
 include scripts/checks.mk
 include scripts/flat.mk
+
+# HAND-OFF VIEWS
+include scripts/handoff.mk

@@ -528,3 +528,83 @@ hold-share 830 hold buffers, 84.68 of 3433.87 um2 cell area, 2.47%``;
 flops) in 1043 cycles, ``scan shift: pass``; the floorplan check passed
 every item, with 56.5% of the core (54.1% placed). The top's own checks
 were not rerun, since the top on this slice has no final database.
+
+Hand-off views and slice budgets by placement
+---------------------------------------------
+
+``make handoff`` (``scripts/handoff.mk``) writes the views of both levels
+into ``build/handoff/`` from the final databases, and its last step,
+``scripts/handoff_check.sh``, fails on any view that is missing or empty
+and otherwise writes ``MANIFEST.txt``. The slice part ran on the final
+database of ``slice_route_5`` (about 4 minutes, one thread), the top part on
+the first final database of ``top_route_6``'s build once its ECO stage had
+completed (about 1.5 minutes). When the ECO stage ran again and wrote a new
+final database, ``make handoff`` wrote the top's views again and left the
+slice's as they were (``up to date``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - input
+     - what it printed
+   * - ``make handoff-slice`` before the top's final database existed, then
+       ``make handoff``
+     - ``handoff check: pass, 9 views in build/handoff``, then ``FAIL
+       handoff top: build/rqa_top/6_final.odb is missing or empty; make
+       top-final writes it``, exit 2
+   * - ``make handoff`` on both final databases
+     - ``handoff check: pass, 15 views in build/handoff``
+   * - ``tests/cases/handoff_empty_ff_liberty.sh``, a copy of the views
+       with an empty FF model, ``make handoff-bad``
+     - ``handoff check: FAIL rqa_slice_FF.lib is empty``, ``FAIL 1 of 9
+       views missing or empty``, exit 2
+
+The slice models written for the hand-off are identical to the top's own
+views of the same database (``build/rqa_top/slice``). The hand-off slice
+SDC for ``func``, read alone in ``sta`` with the hand-off netlist and SPEF
+at SS, gave setup +17.4 ps, as sign-off does, and hold +22.4 ps at SS.
+
+``scripts/budget_report.tcl`` (``make budget-report``, from
+``scripts/flat.mk``) reads both levels flat as the flat timing does, takes
+the slice's budgets from ``constraints/rqa_slice.sdc`` in ``func`` mode,
+and for each of the eight slice copies gives the worst late and early
+figure of every port group against them, at SS and at FF, one session a
+corner. It fails on any figure outside a budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - input
+     - what it printed
+   * - final slice of ``slice_route_5`` under the tree database of
+       ``top_route_6`` (placement-estimated top parasitics),
+       ``FLAT_SOURCE=cts`` with the slice's final netlist and SPEF, the
+       first version, which read an output's required time at its driver
+     - ``FAIL u_slice_N scan_out late 758.7 ps against 700 ps`` for all
+       eight copies, ``BUDGET FAIL SS, 8 group figures``. The driver's
+       slack is that of the path into the top's lockup latch, timed at the
+       latch's opening edge, half a period early.
+   * - the same views, required times from the worst path through each
+       port, a path into a latch allowed half a period of borrow
+     - ``BUDGET PASS SS`` and ``BUDGET PASS FF``; ``scan_out`` late at
+       most 320.9 ps (about 18 minutes for both sessions)
+   * - final views of both levels (``make budget-report``), a path into a
+       latch allowed the borrow limit that ``report_checks`` gives for it
+       (552.8 ps at SS on the tree views)
+     - ``BUDGET PASS SS`` and ``BUDGET PASS FF`` (about 27 minutes)
+   * - ``tests/cases/budget_slow_grant_5.tcl``, which gives the spine wires
+       into slice 5's grant byte pins 600 ps, on the final views,
+       ``make budget-report-bad``
+     - ``FAIL u_slice_5 upd_grant_bytes late 992.0 ps against 700 ps``,
+       ``BUDGET FAIL SS, 1 group figures outside the slice's budgets``,
+       exit 2 (on the tree views, with the first required-time rule, the
+       same case printed 985.4 ps)
+
+Two sessions on the final views stopped with ``FAIL report stopped: no
+time borrow reported on the latch path through u_slice_0/scan_out[3]``,
+because the latch's report was not captured (the command ran in a scope
+without the pin's variable). The check stopped as it must, and the
+capture was fixed before the passing run. A session of the report takes
+10 to 25 minutes, most of it in one path search for each output bit.

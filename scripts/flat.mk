@@ -123,3 +123,41 @@ flat-ir-bad:
 	@$(call ir_levels,$(FLAT_REPORTS)/ir_bad,tests/cases/ir_slice_north_feed.tcl,tests/cases/ir_top_north_bumps.tcl)
 
 flat-checks: flat-timing flat-ir
+
+# SLICE BUDGETS BY PLACEMENT
+# Each of the eight slice copies against the slice's own port budgets, on the same flat views. The slice's views can
+# be named apart, for example the final slice under a top that has only its tree.
+BUDGET_SLICE_NETLIST ?= $(FLAT_SLICE_NETLIST)
+BUDGET_SLICE_SPEF ?= $(FLAT_SLICE_SPEF)
+BUDGET_REPORTS ?= $(FLAT_REPORTS)/budget
+
+# $(1) corner, $(2) report folder, $(3) bad input or nothing.
+define budget_session
+CORNER=$(1) TREE=$(FLAT_TREE) REPORT_DIR=$(2) CASE=$(3) \
+  TOP_NETLIST=$(FLAT_TOP_NETLIST) SLICE_NETLIST=$(BUDGET_SLICE_NETLIST) \
+  TOP_SPEF=$(subst CORNER,$(1),$(FLAT_TOP_SPEF)) SLICE_SPEF=$(subst CORNER,$(1),$(BUDGET_SLICE_SPEF)) \
+  timeout 3600 $(STA) -no_init -no_splash -exit scripts/budget_report.tcl > $(2)/budget_$(1).log 2>&1
+endef
+
+.PHONY: budget-report budget-report-bad
+budget-report: flat-views
+	@mkdir -p $(BUDGET_REPORTS)
+	@for view in $(FLAT_TOP_NETLIST) $(BUDGET_SLICE_NETLIST) $(subst CORNER,SS,$(FLAT_TOP_SPEF) $(BUDGET_SLICE_SPEF)); do \
+	  test -s $$view || { echo "FAIL budget report: $$view is missing or empty"; exit 1; }; \
+	done
+	@status=0; \
+	( $(call budget_session,SS,$(BUDGET_REPORTS),) ) & first=$$!; \
+	( $(call budget_session,FF,$(BUDGET_REPORTS),) ) & second=$$!; \
+	wait $$first || status=1; \
+	wait $$second || status=1; \
+	for corner in SS FF; do \
+	  grep -E "^(FAIL|BUDGET)" $(BUDGET_REPORTS)/budget_$$corner.txt 2>/dev/null \
+	    || { echo "FAIL budget $$corner left no report, see $(BUDGET_REPORTS)/budget_$$corner.log"; status=1; }; \
+	done; \
+	exit $$status
+
+# Must fail: the spine wires into slice 5's grant byte pins take 600 ps.
+budget-report-bad: flat-views
+	@mkdir -p $(BUDGET_REPORTS)/bad
+	$(call budget_session,SS,$(BUDGET_REPORTS)/bad,tests/cases/budget_slow_grant_5.tcl) \
+	  || { grep -E "^(FAIL|BUDGET)" $(BUDGET_REPORTS)/bad/budget_SS.txt; exit 1; }

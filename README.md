@@ -149,7 +149,7 @@ Open (the top's rows stand in `signoff/pending` as `top_route_5` left them):
 | `scripts/` | the project's own checks and the CI steps |
 | `tests/cases/` | bad inputs that each own check is seen to fail on |
 | `runs/` | run table (`runs.csv`), run records and their pictures |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, design review, integration notes |
 
 ## Tools
 
@@ -170,6 +170,8 @@ signed off.
     make own-checks              # reset, scan shift and cell-share checks on the newest databases
     make check-bad-inputs        # each own check must fail on its bad input
     make flat-timing flat-ir     # flat timing, clock figures and IR drop across both levels
+    make budget-report           # the slice's port budgets in each of its eight placements, flat
+    make handoff                 # hand-off views of both levels and their manifest in build/handoff
 
 `build/` holds every generated file and may be a link to a cache folder.
 
