@@ -367,8 +367,9 @@ the launching one:
 - after each slice, on that slice's tap, since the slice's registers and
   the top's overlap in arrival (``scan_lockup_slice_s``);
 - where the chain passes into the band, on the branch of the flop ahead of
-  it, since the band's target lies 40 ps behind the others
-  (``scan_lockup_s``, or ``scan_lockup_merge_s`` on the merge branch).
+  it, since the band's branch leaves the clock at the root and shares no
+  part of the trunk with the others (``scan_lockup_s``, or
+  ``scan_lockup_merge_s`` on the merge branch).
 
 Links between the spine banks and the merge keep the full period without a
 latch, the longest being the one from a row pair 1 bank to the row pair 0

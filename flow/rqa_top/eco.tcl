@@ -26,7 +26,7 @@ foreach corner {SS TT FF} {
 }
 # Nets that the ECO adds or changes are estimated from the placement until they are routed.
 source $rc_script
-set_wire_rc -clock -layer M7
+set_wire_rc -clock -resistance $clock_wire_resistance -capacitance $clock_wire_capacitance
 set_dont_use $dont_use_cells
 
 # CONSTRAINTS

@@ -161,19 +161,20 @@ foreach inst [$block getInsts] {
 # Below M6 the nets keep the default width: with double width there, the via stacks down to the buffers' pins left
 # notched shapes on M2 to M5, which the rectangle-only rule of those layers forbids, and which the detailed router
 # could not remove (105 markers after seventeen passes, every one on an H-tree net).
-# M1 carries no wire of these nets, since signals start on M2, but the parasitic estimate takes a rule's width from
-# the first routing layer: with M1 at the default width, the trunk was estimated 60 ps slower than on double-width M7.
-# M1 therefore takes the trunk's width, and the estimate stays that of the wires that are routed.
-create_ndr -name htree -width {M1 *3 M6 *3 M7 *3} -spacing {M6 *2 M7 *2}
+# The rule gives M1 no width of its own. The placement estimate divides a rule's resistance by its width on M1, while
+# extraction keeps the minimum-width resistance at any width: with M1 at three times the width, the trunk was
+# estimated at a third of the resistance it extracts, and every branch below it arrived 45 to 55 ps later on the
+# extracted top of top_route_6 than the tree stage had balanced it.
+create_ndr -name htree -width {M6 *3 M7 *3} -spacing {M6 *2 M7 *2}
 foreach net $htree_nets {
     assign_ndr -ndr htree -net [$net getName]
 }
 
 # LOCAL TREES
 # Only the listed nets get a tree, so the H-tree is not buffered again. pclk has a tree of its own.
-# Clock wires are estimated as M7. The global router puts every clock net that drives no register on M6 and M7, and
-# with the M5 estimate the trunk came out about 50 ps slower than routed, so the balance below was 30 ps off.
-set_wire_rc -clock -layer M7
+# Clock wires are estimated as the trunk extracts, on M7. The global router puts every clock net that drives no register
+# on M6 and M7, and the leaf nets are short.
+set_wire_rc -clock -resistance $clock_wire_resistance -capacitance $clock_wire_capacitance
 set local_nets [lmap net [dict values $branches] { $net getName }]
 lappend local_nets [[[$block findBTerm pclk] getNet] getName]
 clock_tree_synthesis -clk_nets $local_nets -buf_list $local_tree_buffers -root_buf [lindex $local_tree_buffers end]
@@ -233,12 +234,11 @@ set delay_count 0
 foreach name [dict keys $branches] {
     set buffer [$block findInst htree_$name]
     set pins [leaf_pins [[$buffer findITerm Y] getNet]]
-    set target [expr {$name eq "band" ? $slice_target + $htree_band_allowance : $slice_target}]
     set stage 0.0
     set inserted 0
     while {1} {
         set arrival [mean_arrival $pins]
-        set deficit [expr {$target - $arrival}]
+        set deficit [expr {$slice_target - $arrival}]
         if {$inserted >= $max_delay_stages || $deficit <= max($stage, 10.0) / 2} {
             break
         }
@@ -251,8 +251,8 @@ foreach name [dict keys $branches] {
         estimate_parasitics -placement
         set stage [expr {[mean_arrival $pins] - $arrival}]
     }
-    puts "BALANCE $name: [llength $pins] flops at [format %.1f $arrival] ps, target [format %.1f $target] ps,\
-        slices' flops at [format %.1f $slice_target] ps, $inserted delay buffers"
+    puts "BALANCE $name: [llength $pins] flops at [format %.1f $arrival] ps, slices' flops at [format %.1f $slice_target] ps,\
+        $inserted delay buffers"
 }
 
 # LEGALIZATION AND REPORTS

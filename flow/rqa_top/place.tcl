@@ -27,8 +27,7 @@ foreach tie [list $tie_high $tie_low] {
 global_placement -density $place_density -timing_driven -keep_resize_below_overflow 0 -routability_driven
 
 # SCAN CHAINS
-scan_stitch_top_chains $slice_master clk pclk $scan_apb_chain $scan_strip_height $scan_lockup_cell $merge_pattern \
-    $htree_band_allowance
+scan_stitch_top_chains $slice_master clk pclk $scan_apb_chain $scan_strip_height $scan_lockup_cell $merge_pattern
 
 # PORT BUFFERS AND ELECTRICAL REPAIR
 estimate_parasitics -placement

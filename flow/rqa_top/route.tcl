@@ -12,7 +12,7 @@ foreach corner {SS FF} {
 read_db $build_dir/4_htree.odb
 source $rc_script
 # Clock wires as in the tree stage
-set_wire_rc -clock -layer M7
+set_wire_rc -clock -resistance $clock_wire_resistance -capacitance $clock_wire_capacitance
 set_dont_use $dont_use_cells
 
 # CONSTRAINTS AFTER THE TREE

@@ -194,13 +194,15 @@ proc manhattan {from to} {
 #
 # A chain takes its flops on the branches balanced to the slices first and those of the band last, each by progress
 # along the corridor. A lockup latch goes only where the next flop's clock can arrive later than the last one's:
-# after the slice, whose registers spread across the top's, and where the chain passes into the band, whose target
-# lies band_allowance behind. scan_lockup_slice_N belongs on slice N's tap, and the H-tree script moves its clock pin
-# there. The latch ahead of the band takes the branch of the flop before it: that flop's spine bank group, or the
-# name scan_lockup_merge_N on the merge branch, since the H-tree script sorts clock sinks by group and name. No link
+# after the slice, whose registers spread across the top's, and where the chain passes into the band. The band's
+# branch leaves the clock at the root and shares no part of the trunk with the others, so its arrival against theirs
+# rests on the estimate of the trunk, which extraction had read 40 ps slower before the clock wire values were set.
+# scan_lockup_slice_N belongs on slice N's tap, and the H-tree script moves its clock pin there. The latch ahead of
+# the band takes the branch of the flop before it: that flop's spine bank group, or the name scan_lockup_merge_N on
+# the merge branch, since the H-tree script sorts clock sinks by group and name. No link
 # passes from the band back to the other branches: on the extracted top of top_route_6, hold from the band into the
 # spine missed by 53.5 ps at FF.
-proc scan_stitch_top_chains {slice_master main_clock apb_clock apb_chain strip_height lockup_cell merge_pattern band_allowance} {
+proc scan_stitch_top_chains {slice_master main_clock apb_clock apb_chain strip_height lockup_cell merge_pattern} {
   set block [ord::get_db_block]
   set lockup_master [[ord::get_db] findMaster $lockup_cell]
   if {$lockup_master eq "NULL"} {
@@ -271,7 +273,7 @@ proc scan_stitch_top_chains {slice_master main_clock apb_clock apb_chain strip_h
         set progress [expr {$band_bottom + max(0.0, $spine_east - $x)}]
         set across $y
       }
-      lappend main_flops [list $inst $x $y $branch [expr {$branch eq "band" ? $band_allowance : 0.0}] $progress $across]
+      lappend main_flops [list $inst $x $y $branch [expr {$branch eq "band" ? 1 : 0}] $progress $across]
     } elseif {$clock eq $apb_net} {
       lappend apb_flops [list $inst $x $y]
     } else {

@@ -79,11 +79,12 @@ set delay_buffer BUFx4_ASAP7_75t_L
 set max_delay_stages 24
 set merge_pattern u_merge.*
 set tap_spread_limit_ps 20.0
-# The north band's branch leaves the clk net at the root, and every other branch runs through the trunk, which the
-# placement estimate takes as faster than it routes: on the extracted top of top_route_4 the branches below the trunk
-# arrived 30 to 38 ps later at SS than the tree stage estimated and the band 6 ps earlier, and hold from the band into
-# the spine missed by 30 ps at FF. The band's target lies this much behind the slices' (ps at SS).
-set htree_band_allowance 40.0
+# Clock wires are estimated as they extract. The extraction rules hold a single width for each layer, so the trunk's
+# triple width keeps the resistance of a minimum-width M7 wire, and double spacing leaves it less capacitance than the
+# platform's M7 figure (0.147 fF/um). On the extracted top of top_route_6 the trunk read 12.5 ohm/um and 0.123 fF/um,
+# and the band's branch on M6 and M7 0.124 fF/um.
+set clock_wire_resistance 1.25311E-02  ;# kohm/um, M7 in the platform's setRC.tcl
+set clock_wire_capacitance 0.123       ;# fF/um
 
 # ROUTING
 # M1 carries the cells' pins and rails only. The H-tree keeps to M6 and M7, and the slices' outlines block M1 to M5.

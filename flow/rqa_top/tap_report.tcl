@@ -23,7 +23,7 @@ if {[info exists ::env(TAP_SPEF)] && $::env(TAP_SPEF) ne ""} {
     estimate_parasitics -global_routing
     set parasitics "global routes"
 } else {
-    set_wire_rc -clock -layer M7
+    set_wire_rc -clock -resistance $clock_wire_resistance -capacitance $clock_wire_capacitance
     estimate_parasitics -placement
     set parasitics "placement estimate"
 }

@@ -19,8 +19,8 @@ TOP_SETUP := $(TOP_FLOW)/setup.tcl
 
 define top_stage
 	@mkdir -p $(TOP_BUILD)/logs
-	@hash=$$( { echo "$(3) $(4)"; cat $(3) $(foreach stage,$(5),$(TOP_BUILD)/$(stage).stamp); \
-	  awk '/^# [A-Z ]+$$/ {keep = substr($$0, 3) ~ /^($(4))$$/; next} keep' $(TOP_SETUP); } | sha256sum | cut -c1-16) && \
+	@hash=$$( { echo "$(3) $(strip $(4))"; cat $(3) $(foreach stage,$(5),$(TOP_BUILD)/$(stage).stamp); \
+	  awk '/^# [A-Z ]+$$/ {keep = substr($$0, 3) ~ /^($(strip $(4)))$$/; next} keep' $(TOP_SETUP); } | sha256sum | cut -c1-16) && \
 	if [ -f $(2) ] && [ "$$(cat $(TOP_BUILD)/$(1).stamp 2>/dev/null)" = "$$hash" ]; then \
 		echo "top $(1): up to date"; \
 	else \
@@ -100,7 +100,7 @@ top-tap-bad:
 
 .PHONY: top-groute top-route top-eco top-final top-gds top-signoff
 top-groute: top-htree
-	$(call top_stage,route,$(TOP_BUILD)/5_1_grt.odb,$(TOP_FLOW)/route.tcl $(TOP_SDC),DESIGN|PLATFORM|SYNTHESIS|ROUTING,htree,\
+	$(call top_stage,route,$(TOP_BUILD)/5_1_grt.odb,$(TOP_FLOW)/route.tcl $(TOP_SDC),DESIGN|PLATFORM|SYNTHESIS|CLOCK|ROUTING,htree,\
 		$(TOP_OPENROAD) $(TOP_FLOW)/route.tcl)
 	@grep -E "^SLACK|GRT-0096|Total overflow" $(TOP_BUILD)/logs/route.log
 
@@ -114,7 +114,7 @@ top-route: top-groute
 # A detailed route that stops on DRT-1231 frees the pin's net and asks for a new session (exit code 3).
 top-eco: top-route
 	$(call top_stage,eco,$(TOP_BUILD)/5_3_eco.odb,$(TOP_FLOW)/eco_extract.tcl $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_route.tcl \
-		$(TOP_FLOW)/net_names.tcl $(TOP_SDC),DESIGN|PLATFORM|ROUTING|ECO|FINISH,droute,\
+		$(TOP_FLOW)/net_names.tcl $(TOP_SDC),DESIGN|PLATFORM|CLOCK|ROUTING|ECO|FINISH,droute,\
 		$(TOP_OPENROAD) $(TOP_FLOW)/eco_extract.tcl && $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl && \
 		for attempt in 1 2 3; do \
 			$(TOP_OPENROAD) $(TOP_FLOW)/eco_route.tcl > $(TOP_BUILD)/logs/eco_route.log 2>&1; status=$$?; \

@@ -107,6 +107,11 @@ Open (the top's rows stand in `signoff/pending` as `top_route_5` left them):
     stage. On `top_route_5`'s own database it met hold (+4.4 ps at FF) and
     left one slew pin at 320.8 ps (`runs/top_eco_1.rst`); the slew margin
     is now 20%.
+  - hold from the band into the spine: the tree stage now estimates clock
+    wires as they extract, and the band's 40 ps allowance is gone. Routed
+    from that tree (`top_route_7`, no ECO yet), the extracted top misses
+    hold by 10.4 ps at FF and setup by 0.4 ps at SS, against 53.5 ps and
+    83.8 ps on `top_route_6` (`runs/top_route_7.rst`).
   - DRC M6.W.3 and M7.W.3 (16 shapes of the double-width H-tree): the
     trunk's rule is now three times the minimum width.
   - IR drop in sign-off (4.54% and 4.38%, fed over the 13 M9 pin shapes):
