@@ -22,5 +22,6 @@ slice_route_3,37a1d51,rqa_slice,final,12,69.66x140.40,15.5,0,-6.2,0,0,3397.8,240
 top_route_5,6793aee,rqa_top,final,12,178.85x612.90,12.7,0,-30.9,0,0,3129.1,21628,,views of slice_route_3 and the band 40 ps behind; routed with no marker in five passes; hold at FF -30.9 ps from the band into the spine after extraction
 slice_route_4,e40d337,rqa_slice,final,12,69.66x140.40,14.4,0,-1.0,0,0,,,,route repair with 30% slew and 15 ps hold margins and the ECO's hold guard: no slew violation; hold at FF -1.0 ps on scan_in[3]; the top has not been built on it
 slice_route_5,2148ab3,rqa_slice,final,12,69.66x140.40,17.4,0,8.1,0,0,3451.2,24557,56.5,hold margin 22 ps at global route and the ECO's hold guard at 6 ps; sign-off PASS
-top_route_6,e439ea7,rqa_top,detailed route,12,178.85x612.90,-83.8,,-53.5,0,0,,,,views of slice_route_5; routed with no marker; figures of the extracted routed database before the ECO (setup on two scan links into the band); the ECO stage had not completed
-top_route_7,,rqa_top,detailed route,12,178.85x612.90,-0.4,-0.4,-10.4,0,0,,,,placement of top_route_6; clock wires estimated as they extract and no band allowance; detailed route by hand at 4 threads with no marker; figures of the extracted routed database before the ECO
+top_route_6,e439ea7,rqa_top,final,12,178.85x612.90,16.9,0,0.6,0,0,3224.1,22536,,views of slice_route_5; ECO and final at b449919 (DRT-1231 freed in a new route session); sign-off FAIL on latch names, clock slew at TT, IR at the bumps and 5 spacing markers
+top_route_7,829f986,rqa_top,detailed route,12,178.85x612.90,-0.4,-0.4,-10.4,0,0,,,,placement of top_route_6; clock wires estimated as they extract and no band allowance; detailed route by hand at 4 threads with no marker; figures of the extracted routed database before the ECO
+top_scan_1,75be6f7,rqa_top,tree,4,178.85x612.90,147.7,,,,,,,,stitching by region on the synthesis and views of top_route_6; worst scan-input setup +317.9 ps at SS with placement parasitics; top scan check passes on the tree database

@@ -23,16 +23,16 @@ rqa_top,bench_grants_per_cycle,1
 rqa_top,bench_request_latency_cycles,18
 rqa_top,bench_requests_per_cycle,1
 rqa_top,bench_west_requests_per_cycle,1
-rqa_top,cell_area_um2,3129.13
+rqa_top,cell_area_um2,3224.13
 rqa_top,core_area_um2,107910
 rqa_top,die_area_um2,109616
 rqa_top,excepted_endpoints,333
 rqa_top,exceptions,13
-rqa_top,hold_slack_ns,-0.030879
+rqa_top,hold_slack_ns,0.000551
 rqa_top,max_delays_ns,1.1765
 rqa_top,period_ns,1.1765
-rqa_top,power_mw,308.778
-rqa_top,setup_slack_ns,0.012741
-rqa_top,synth_cells,18013
-rqa_top,timed_endpoints,15159
-rqa_top,wire_length_um,410028
+rqa_top,power_mw,308.993
+rqa_top,setup_slack_ns,0.016861
+rqa_top,synth_cells,18145
+rqa_top,timed_endpoints,15153
+rqa_top,wire_length_um,408608
