@@ -46,17 +46,17 @@
     "inc": [],
     "plusargs": [
       "+test=workload",
-      "+test=latency",
-      "+test=main_reset",
+      "+test=latency,beat_pause",
+      "+test=main_reset,reserved_phase",
       "+test=apb_reset",
       "+test=headers",
-      "+test=west_column",
-      "+test=priority",
-      "+test=grant_run",
+      "+test=west_column,same_flow_order",
+      "+test=priority,hint_cand_out",
+      "+test=grant_run,grant_beside_request",
       "+test=config_access",
-      "+test=burst_limit",
+      "+test=burst_limit,sweep_share",
       "+test=grant_count",
-      "+test=list_overflow"
+      "+test=list_overflow,tie_order"
     ]
   },
   "spec": "doc/spec.rst",

@@ -3,9 +3,14 @@ Design review
 
 The plan was reviewed twice before design work by reviewers who had no part
 in it and read only the requirements and the plan. They worked concrete
-cases through it and reported the faults they could show. The table keeps
-each finding, what we changed, and the test or run that covers it. Test
-names are the testbench runs (``+test=NAME``) of ``rqa_tb``.
+cases through it and reported the faults they could show. After RTL freeze
+the specification and the interface note were read again for cases that
+they leave open, and each case found was first made to happen in a
+directed test. The tables keep each finding, what we changed, and the test
+or run that covers it. Test names are the tests (``+test=NAME``) of
+``rqa_tb``. A bench run may chain several tests with a main reset between
+them (``+test=grant_run,grant_beside_request``), because the sign-off bench
+allows twelve runs.
 
 First review
 ------------
@@ -181,3 +186,98 @@ Second review
        limit of zero means no limit.
      - ``main_reset``: a burst for an unprogrammed flow right after
        initialization.
+
+Reading of the specification after freeze
+-----------------------------------------
+
+These cases were found by reading the specification and the interface note
+against the frozen RTL. DR-17, DR-18, DR-22 and DR-23 pass on the frozen
+RTL, so only the documents changed. DR-19 to DR-21 fail on it and are the
+reasons for the RTL changes after freeze in the freeze record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-17
+     - medium
+     - The specification let a grant that takes a waiting record out of turn
+       issue beside the head request (or a sweep read in the reserved
+       cycle), so both would read configuration macro 0 and need the list's
+       one insert port, and one new flow would be lost or listed with the
+       other's priority and limit.
+     - None in the RTL: the issue stage already counts a grant with its
+       record as the cycle's request operation, and the head request and
+       the sweep wait. The specification now says so.
+     - ``grant_beside_request``: four rounds in slice 0, one of them in the
+       reserved cycle, with flows 0x004 and 0x005 of different limits; both
+       requested within 20 cycles of the grant with their own figures.
+   * - DR-18
+     - medium
+     - With the hint leaving out the sender's ``cand_out``, a full buffer of
+       priority-1 candidates in slice 1 would lose to a stream of priority-5
+       list heads every cycle while a priority-7 candidate waited in slice
+       2's ``cand_out``.
+     - None in the RTL: the hint already covers a valid ``cand_out``. The
+       specification now says so and why.
+     - ``hint_cand_out``: the priority-7 request leaves within 32 cycles of
+       ``req_ready`` rising.
+   * - DR-19
+     - high
+     - A newer request of a flow could pass an older one in a chain buffer
+       when APB had raised its priority or their stamps lay more than 8,192
+       cycles apart. The older one then superseded it with a stale figure,
+       and ``reported`` stopped further requests, so 2,000 bytes were
+       stranded in the test.
+     - An arriving candidate whose flow matches a buffered one takes that
+       entry's place and does not compete in that cycle, so the buffer never
+       holds two requests of one flow and one flow's requests leave in list
+       order.
+     - ``same_flow_order``: both variants, only the 5,000-byte request
+       leaves.
+   * - DR-20
+     - high
+     - Under full load in slice 2, grants re-inserted clipped flows faster
+       than one in four cycles, so the re-insert queue never emptied, took
+       every reserved cycle and stopped the pointer. Flows that the full
+       queue had to drop were never found.
+     - Every second reserved cycle belongs to the pointer. The sweep bound
+       under load is now 4,096 cycles and the re-insert bound 40 cycles.
+     - ``sweep_share``: victims left to the pointer are requested within two
+       pointer passes while the queue stays full; ``burst_limit`` with the
+       new re-insert bound.
+   * - DR-21
+     - high
+     - A beat was parsed only once the next one was in, so when the source
+       paused for 40 cycles after a beat with whole headers, its requests
+       left about 58 cycles after the beat, and a grant accepted in the pause
+       was applied before the record, against the record-first rule.
+     - A beat whose successor is not in is loaded alone and parsed up to the
+       first header that crosses into the successor, and loaded again once
+       the successor is in.
+     - ``beat_pause``: whole, second and third headers of a paused beat, the
+       latency limit and a grant 30 cycles after the beat.
+   * - DR-22
+     - low
+     - The interface note left the order free between requests of equal
+       priority and stamp, while the chain gives such a tie to the buffered
+       candidate and the merge to the west column, so a list head that won
+       the tie would pass every test.
+     - None in the RTL: the interface note now states the chain's rule as
+       seen at the port.
+     - ``tie_order``: slice-3 and slice-1 requests of one stamp, the
+       slice-3 one in the older and in the newer buffer slot, 16 trials
+       each.
+   * - DR-23
+     - low
+     - Neither document said which cycle of four is the reserved one, so
+       a reserved cycle moved by one would pass every test.
+     - None in the RTL: both documents now give the reserved cycles from
+       ``init_done`` and, at the ports, from the rise of ``grant_ready``.
+     - ``reserved_phase``: slice 0 kept busy with records, ``req_valid``
+       low in exactly the cycles that the reserved ones predict.

@@ -199,6 +199,12 @@ burst. For one burst:
 The piggyback record carries ``burst_flow``. A queue-depth record carries the
 flow from its frame, which may belong to any slice.
 
+A header counts as arrived with the beat that holds its last byte, and
+later beats are not waited for. When the source pauses inside a burst, the
+records of headers that are whole in the beats already accepted leave as
+they would at the end of the burst, so the latency limit and the ordering
+of records and grants below count from that beat.
+
 Demand arithmetic
 -----------------
 
@@ -276,8 +282,9 @@ When a request is made
   dropped request of zero bytes is not made again.
 
 Each request record therefore yields at least one request (apart from a
-dropped request of zero bytes), and requests for
-one flow that wait in a list at the same time merge into one. Once the block
+dropped request of zero bytes), requests for one flow that wait in a list
+at the same time merge into one, and so do two requests of one flow that
+meet in a chain buffer, where the newer one takes the older one's place. Once the block
 is idle, take for every flow with outstanding bytes its last request and the
 grants applied after it (those beyond its count). Either the request is
 clipped and waits for its grant, or its bytes less those grants equal the
@@ -297,7 +304,16 @@ request is the time its flow entered its slice's list. Exceptions:
   32 cycles once it is at the head of its slice's list and ``req_ready``
   stays high, whatever the other traffic, because at most 26 candidates can
   stand between a list head and the output and they drain at one a cycle.
-* Between equal priority and stamp the order is free.
+* Between requests of equal priority and stamp that wait at the same time,
+  the one inserted first in a slice goes first, one from a slice further
+  south goes ahead of one from a slice to its north, and between the two
+  columns the west one goes first. This is the chain's rule seen at the
+  port: a buffered or arriving candidate wins a tie over the list head,
+  and the merge gives a tie to the west column.
+
+Requests of one flow reach ``req_data`` in the order in which they left
+their list, whatever their priorities and stamps, so the last request of a
+flow always carries its latest figure and priority.
 
 Initialization and reset
 ------------------------
@@ -351,6 +367,15 @@ cycle a grant for the flow is applied      the leaving request was clipped
 Full list receives a better request        the worst waiting request is
                                            dropped and made again by the
                                            sweep
+Grant for a flow whose record waits        the grant's record leaves the
+behind the head of its slice's input       buffer out of turn and is the
+buffer                                     cycle's only request operation;
+                                           the head request issues in a
+                                           later cycle, each with its own
+                                           priority and limit
+Newer request of a flow reaches a chain    the newer request takes the
+buffer that holds an older one of the      older one's place, and only the
+flow                                       newer one reaches ``req_data``
 APB access to a configuration word while   served within two slice cycles;
 operations read it                         an operation in the same cycle
                                            reads the old word
@@ -363,12 +388,16 @@ HCS
 Sweep bound
 ~~~~~~~~~~~
 
-The sweep visits every flow of a slice within 2,048 cycles plus four cycles
-for each grant that takes the bank it needs in one of its reserved cycles.
-A request it finds leaves its list at its priority as above. A grant that
-re-inserts a flow does so within 24 cycles unless grants keep taking the
-flow's bank, or leaves it to the sweep when four re-inserts are already
-waiting.
+Counting the first cycle with ``grant_ready`` high after a main reset as
+cycle 0, the reserved cycles of every slice are the cycles ``c`` with
+``c mod 4 = 3``, and those with ``c mod 8 = 3`` belong to the pointer. The
+sweep visits every flow of a slice within 4,096 cycles, also while
+grants keep the re-insert queue full, plus eight cycles for each of the
+pointer's reserved cycles that a grant to the bank it needs, a grant with
+its record or an APB access to its macro takes. A request it finds leaves
+its list at its priority as above. A grant that re-inserts a flow does so
+within 40 cycles unless grants keep taking the flow's bank, or leaves it to
+the sweep when four re-inserts are already waiting.
 
 APB registers
 -------------

@@ -54,8 +54,14 @@ Extractor
 
 Beats enter an input register. The window holds the current beat and the
 next one, so a header that starts in the current beat is whole in the
-window. The current beat is parsed once the next beat is in, or at once when
-it ends the burst. A parse position runs through the burst: it starts at
+window. A beat that ends its burst, or whose next beat is already in, is
+loaded with both and leaves the input buffer. A beat whose next beat is not
+in yet is loaded alone and stays in the buffer. Its headers are taken up to
+the first one that runs past its byte 15, which waits, and once the next
+beat is in the beat is loaded again with it and parsing goes on from that
+header. A beat loaded alone whose headers are all whole leaves the buffer
+when it has been parsed, so a source that pauses inside a burst never holds
+back a header that is already whole. A parse position runs through the burst: it starts at
 byte 0 for the segment header, then moves to the pointer and along the chain
 (8 bytes for a queue-depth frame, ``6 + LEN`` for a generic header). The
 position may jump past several beats, which are then only counted down.
@@ -89,8 +95,10 @@ for the same flow are combined there into one entry (interface note), and
 records enter an 8-entry input buffer in lane order. A grant whose flow
 matches a record waiting in the buffer issues together with the oldest such
 record, which leaves the buffer out of turn, as one combined operation with
-the record first. Grants therefore do not overtake an earlier record of
-their flow inside the slice. Two exceptions remain: a second record of the
+the record first. That operation is the cycle's request operation, so the
+head request and sweep reads wait in that cycle, and the configuration
+macros and the list's insert port serve one operation a cycle. Grants
+therefore do not overtake an earlier record of their flow inside the slice. Two exceptions remain: a second record of the
 flow that is still waiting is applied after the grant, and when an APB
 access that has already waited holds the record's configuration macro, the
 grant issues alone.
@@ -98,15 +106,22 @@ grant issues alone.
 The bank of a local flow is ``flow[1:0]`` and its word address
 ``flow[8:2]``, so consecutive flows fall in different banks. Each cycle the
 issue stage starts at most one grant operation and one other operation,
-which is either the request at the head of the input buffer or a sweep read:
+which is the grant's own record, the request at the head of the input
+buffer or a sweep read:
 
 * A grant always issues in the cycle after it reaches the slice. When the
   head request names the same flow, both issue as one operation.
 * The head request issues when its bank is free of the grant and its
   configuration macro is not taken by APB (see below).
 * In one cycle of every four, the reserved cycle, a waiting sweep read goes
-  ahead of the request. In other cycles a sweep read issues only when no
-  request does. A sweep read never takes the grant's bank.
+  ahead of the request. Counting the first cycle with ``init_done`` high as
+  cycle 0, cycle ``n`` is reserved when ``n mod 4 = 3``. ``grant_ready``
+  rises four cycles later (two spine registers, the top's init register
+  and the hub's), so at the ports the reserved cycles are those with
+  ``(c - G) mod 4 = 3``, ``G`` being the first cycle with ``grant_ready``
+  high. In other cycles a
+  sweep read issues only when no request does. A sweep read never takes the
+  grant's bank, and a grant with its record goes ahead of it.
 
 Requests and sweep reads therefore never reach the list in one cycle, and
 the insert port serves one of them a cycle. Grants never wait, so the slice
@@ -190,10 +205,17 @@ Sweep
 The sweep reads flows through the banks and offers those with outstanding
 bytes and ``reported`` clear to the list. Flows queued for re-insert by a
 grant (a 4-entry queue) go first. A pointer runs through the 512 local flows
-in order otherwise, and moves on once the read of its flow has issued. In
-one cycle of every four the sweep goes ahead of requests, so under full load
-it visits every flow within 2,048 cycles, unless grants keep taking the bank
-it needs.
+in order otherwise, and moves on once the read of its flow has issued.
+Every second reserved cycle (``n mod 8 = 7``) belongs to the pointer, which
+then goes ahead of the queue, so a queue that grants keep full cannot stop
+it. Under full load the queue and the pointer therefore each issue at least
+once in eight cycles:
+
+* the pointer visits every flow within 4,096 cycles, plus eight cycles for
+  each of its reserved cycles that is taken by a grant to its flow's bank, a
+  grant with its record or an APB access to its flow's macro;
+* a re-insert that finds room in the queue reaches the list within 40
+  cycles of its grant, unless grants keep taking the flow's bank.
 
 Compare-and-select chain
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -203,6 +225,17 @@ Each slice's chain stage has a two-entry buffer on ``cand_in`` and the
 the stage loads the best of its own list head, the buffered candidates and
 the candidate arriving on ``cand_in``, which bypasses the empty buffer, so a
 hop takes one cycle. Candidates that arrive and do not win enter the buffer.
+
+Requests of one flow must leave in the order in which they left their list,
+because each supersedes the ones before it. A newer request can overtake an
+older one in a buffer when its priority was raised by APB, or when their
+stamps lie more than 8,192 cycles apart. An arriving candidate whose flow
+(all 12 bits) matches a buffered one therefore does not compete in that
+cycle and takes the buffered entry's place, data and position, and the older
+request is dropped. If the buffered entry leaves in that same cycle, the
+arriving one enters the buffer behind it as usual. The buffer never holds
+two requests of one flow, and the match is an equality compare beside the
+priority compares, so it adds no depth to the link path.
 
 Best means higher priority, then older stamp (a stamp ``a`` is older than
 ``b`` when ``(b - a) mod 1024`` lies from 1 to 511). Equal keys go to the
@@ -216,8 +249,11 @@ full is filled by the candidates behind it, so it cannot hold a better one
 back for long. The hint is registered, so raising every waiting candidate
 would also raise one for a cycle after the better candidate has already
 moved on. ``cand_out_hint_*`` is
-registered and gives the best priority of the list head, the buffer and
-``cand_in_hint``.
+registered and gives the best priority of ``cand_out`` while it holds a
+candidate, the list head, the buffer and ``cand_in_hint``. ``cand_out``
+counts because a candidate held there still waits, and without it a
+receiver whose buffer is full would compete below that candidate's priority
+and could hold it back without bound.
 
 ``cand_in_ready`` leaves a register and is high when the buffer will have a
 free entry in the next cycle whatever happens in it, so the sender loads its

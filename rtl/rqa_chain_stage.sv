@@ -21,6 +21,7 @@ module rqa_chain_stage (
 );
 
   localparam int PRIORITY_LSB = 20;
+  localparam int FLOW_LSB     = 46;
 
   // A stamp is older when it lies 1 to 511 steps behind the other
   function automatic logic older(input logic [9:0] stamp_a,
@@ -58,6 +59,8 @@ module rqa_chain_stage (
   logic [9:0]  newer_stamp;
   logic [9:0]  arrive_stamp;
   logic [9:0]  head_stamp;
+  logic [11:0] older_flow;
+  logic [11:0] newer_flow;
 
   assign arrive          = cand_in_valid && ready_q;
   assign buffer_full     = slot_valid_q[0] && slot_valid_q[1];
@@ -70,6 +73,23 @@ module rqa_chain_stage (
   assign newer_stamp     = slot_q[1][9:0];
   assign arrive_stamp    = cand_in_data[9:0];
   assign head_stamp      = head_candidate[9:0];
+  assign older_flow      = slot_q[0][FLOW_LSB +: 12];
+  assign newer_flow      = slot_q[1][FLOW_LSB +: 12];
+
+  // SAME FLOW
+  // A candidate that arrives while an older request of its flow waits in the buffer takes that
+  // entry's place and does not compete in this cycle. It supersedes the older request, which must
+  // therefore never leave after it.
+  logic [1:0] same_flow;
+  logic       replace;
+  logic       compete;
+
+  for (genvar k = 0; k < 2; k++) begin : g_same_flow
+    assign same_flow[k] = slot_valid_q[k] && (slot_q[k][FLOW_LSB +: 12] == cand_in_data[FLOW_LSB +: 12]);
+  end
+
+  assign replace = arrive && (same_flow != 2'b00);
+  assign compete = arrive && !replace;
 
   // SELECT
   // Nothing arrives while the buffer is full, so only the buffered candidates and the head
@@ -119,14 +139,14 @@ module rqa_chain_stage (
   assign head_wins   = head_valid
                     && (!slot_valid_q[0] || head_beats_older)
                     && (!slot_valid_q[1] || head_beats_newer)
-                    && (!arrive || head_beats_arrive);
-  assign arrive_wins = arrive
+                    && (!compete || head_beats_arrive);
+  assign arrive_wins = compete
                     && (!slot_valid_q[0] || arrive_beats_older)
                     && (!slot_valid_q[1] || arrive_beats_newer)
                     && (!head_valid || !head_beats_arrive);
   assign newer_wins  = slot_valid_q[1]
                     && (!slot_valid_q[0] || newer_beats_older)
-                    && (!arrive || !arrive_beats_newer)
+                    && (!compete || !arrive_beats_newer)
                     && (!head_valid || !head_beats_newer);
 
   // Stamps spread over more than half the range can order in a circle, and then the older slot goes
@@ -164,20 +184,28 @@ module rqa_chain_stage (
   // LINK BUFFER
   logic        take_older;
   logic        take_newer;
+  logic        replaced_taken;
   logic        enter;
+  logic [57:0] slot_data [2];
   logic        kept_valid [2];
   logic [57:0] kept [2];
   logic        slot_valid_next [2];
 
-  assign take_older = load && select_older;
-  assign take_newer = load && select_newer;
-  assign enter      = arrive && !(load && arrive_wins);
+  // A replaced entry that leaves in this cycle leaves with its old data, and the newer request then
+  // enters behind it
+  assign take_older     = load && select_older;
+  assign take_newer     = load && select_newer;
+  assign replaced_taken = (same_flow[0] && take_older) || (same_flow[1] && take_newer);
+  assign enter          = arrive && !(load && arrive_wins) && !(replace && !replaced_taken);
 
   always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      slot_data[s] = (replace && same_flow[s]) ? cand_in_data : slot_q[s];
+    end
     kept_valid[0] = take_older ? slot_valid_q[1] : slot_valid_q[0];
-    kept[0]       = take_older ? slot_q[1] : slot_q[0];
+    kept[0]       = take_older ? slot_data[1] : slot_data[0];
     kept_valid[1] = slot_valid_q[1] && !take_older && !take_newer;
-    kept[1]       = slot_q[1];
+    kept[1]       = slot_data[1];
     slot_valid_next[0] = kept_valid[0] || enter;
     slot_valid_next[1] = kept_valid[1] || (enter && kept_valid[0]);
   end
@@ -255,5 +283,13 @@ module rqa_chain_stage (
 
   // The sender loads only when a slot is free
   assert property (@(posedge clk) disable iff (!rst_n || !reset_seen_q) !(arrive && buffer_full));
+
+  // The buffer never holds two requests of one flow. The compare drives nothing else, and
+  // synthesis removes it.
+  logic buffered_flows_equal;
+
+  assign buffered_flows_equal = older_flow == newer_flow;
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen_q) !(buffer_full && buffered_flows_equal));
 
 endmodule

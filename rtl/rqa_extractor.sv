@@ -92,9 +92,15 @@ module rqa_extractor (
   logic             head_member;
   logic             head_parsable;
   logic             discard;
+  logic             window_free;
+  logic             load_whole;
+  logic             load_alone;
+  logic             reload;
+  logic             alone_done;
   logic             window_load;
   logic             window_consume;
   logic             window_valid_q;
+  logic             window_alone_q;
   logic [22:0][7:0] load_byte;
   logic [5:0]       load_valid_bytes;
 
@@ -106,9 +112,18 @@ module rqa_extractor (
   assign head_parsable  = entry_eop_q[read_pointer_q] || follow_present;
 
   // A beat outside a burst leaves the buffer without reaching the window
-  assign discard     = head_present && !head_member;
-  assign window_load = go && head_present && head_member && head_parsable && (!window_valid_q || window_consume);
-  assign pop         = discard || window_load;
+  assign discard = head_present && !head_member;
+
+  // A beat whose successor is not in yet is loaded alone and stays in the buffer. Its headers are
+  // taken up to the first one that runs into the successor, and the beat is loaded again, with the
+  // successor's bytes, once that is in. A beat loaded alone that needs no more leaves when consumed.
+  assign window_free = go && head_present && head_member && (!window_valid_q || (window_consume && !window_alone_q));
+  assign load_whole  = window_free && head_parsable;
+  assign load_alone  = window_free && !head_parsable;
+  assign reload      = go && window_valid_q && window_alone_q && follow_present;
+  assign alone_done  = window_consume && window_alone_q;
+  assign window_load = load_whole || load_alone || reload;
+  assign pop         = discard || load_whole || reload || alone_done;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -128,11 +143,11 @@ module rqa_extractor (
     end
   end
 
-  // A successor that opens a new burst contributes no bytes
+  // A successor that opens a new burst, or is not in yet, contributes no bytes
   always_comb begin
     if (entry_eop_q[read_pointer_q]) begin
       load_valid_bytes = 6'd16 - {2'b00, entry_empty_q[read_pointer_q]};
-    end else if (entry_sop_q[follow_pointer]) begin
+    end else if (!follow_present || entry_sop_q[follow_pointer]) begin
       load_valid_bytes = 6'd16;
     end else if (entry_eop_q[follow_pointer]) begin
       load_valid_bytes = 6'd32 - {2'b00, entry_empty_q[follow_pointer]};
@@ -150,9 +165,11 @@ module rqa_extractor (
   logic [15:0]       load_beyond;
   logic [15:0]       load_onward;
   logic [15:0]       load_third;
+  logic [15:0]       load_second_crosses;
   logic              load_segment_pfv;
   logic [15:0]       load_segment_sum;
   logic              load_segment_third;
+  logic              load_segment_second_crosses;
 
   // For every byte of the beat, the header that would start there and where the next one starts
   for (genvar i = 0; i < 16; i++) begin : g_position
@@ -176,9 +193,16 @@ module rqa_extractor (
     assign load_third[i] = load_onward[i] && load_onward[load_next[i]];
   end
 
-  assign load_segment_pfv   = load_byte[0][7];
-  assign load_segment_sum   = 16'd8 + {1'b0, load_byte[0][6:0], load_byte[1]};
-  assign load_segment_third = load_segment_pfv && (load_valid_bytes >= 6'd8) && (load_segment_sum[15:4] == 12'd0) && load_onward[load_segment_sum[3:0]];
+  // In a beat loaded alone a header that runs past byte 15 reads as truncated. Where it follows a
+  // whole header of the beat, that is found here too, for the same reason as the third header.
+  for (genvar i = 0; i < 16; i++) begin : g_second_crosses
+    assign load_second_crosses[i] = load_onward[i] && load_truncated[load_next[i]];
+  end
+
+  assign load_segment_pfv            = load_byte[0][7];
+  assign load_segment_sum            = 16'd8 + {1'b0, load_byte[0][6:0], load_byte[1]};
+  assign load_segment_third          = load_segment_pfv && (load_valid_bytes >= 6'd8) && (load_segment_sum[15:4] == 12'd0) && load_onward[load_segment_sum[3:0]];
+  assign load_segment_second_crosses = load_segment_pfv && (load_valid_bytes >= 6'd8) && (load_segment_sum[15:4] == 12'd0) && load_truncated[load_segment_sum[3:0]];
 
   // WINDOW REGISTERS
   logic              window_sop_q;
@@ -191,7 +215,9 @@ module rqa_extractor (
   logic [15:0]       window_truncated_q;
   logic [15:0]       window_beyond_q;
   logic [15:0]       window_third_q;
+  logic [15:0]       window_second_crosses_q;
   logic              segment_third_q;
+  logic              segment_second_crosses_q;
   logic              segment_continues_q;
   logic              segment_truncated_q;
   logic              segment_in_beat_q;
@@ -201,31 +227,36 @@ module rqa_extractor (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       window_valid_q <= 1'b0;
+      window_alone_q <= 1'b0;
     end else if (window_load) begin
       window_valid_q <= 1'b1;
+      window_alone_q <= load_alone;
     end else if (window_consume) begin
       window_valid_q <= 1'b0;
+      window_alone_q <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (window_load) begin
-      window_sop_q        <= entry_sop_q[read_pointer_q];
-      window_eop_q        <= entry_eop_q[read_pointer_q];
-      window_flow_q       <= entry_flow_q[read_pointer_q];
-      window_byte_q       <= load_byte;
-      window_in_beat_q    <= load_in_beat;
-      window_next_q       <= load_next;
-      window_skip_q       <= load_skip;
-      window_truncated_q  <= load_truncated;
-      window_beyond_q     <= load_beyond;
-      window_third_q      <= load_third;
-      segment_third_q     <= load_segment_third;
-      segment_continues_q <= load_segment_pfv && (load_valid_bytes >= 6'd8);
-      segment_truncated_q <= load_valid_bytes < 6'd8;
-      segment_in_beat_q   <= load_segment_sum[15:4] == 12'd0;
-      segment_next_q      <= load_segment_sum[3:0];
-      segment_skip_q      <= {1'b0, load_segment_sum[15:4] - 12'd1};
+      window_sop_q             <= entry_sop_q[read_pointer_q];
+      window_eop_q             <= entry_eop_q[read_pointer_q];
+      window_flow_q            <= entry_flow_q[read_pointer_q];
+      window_byte_q            <= load_byte;
+      window_in_beat_q         <= load_in_beat;
+      window_next_q            <= load_next;
+      window_skip_q            <= load_skip;
+      window_truncated_q       <= load_truncated;
+      window_beyond_q          <= load_beyond;
+      window_third_q           <= load_third;
+      segment_third_q          <= load_segment_third;
+      window_second_crosses_q  <= load_second_crosses;
+      segment_second_crosses_q <= load_segment_second_crosses;
+      segment_continues_q      <= load_segment_pfv && (load_valid_bytes >= 6'd8);
+      segment_truncated_q      <= load_valid_bytes < 6'd8;
+      segment_in_beat_q        <= load_segment_sum[15:4] == 12'd0;
+      segment_next_q           <= load_segment_sum[3:0];
+      segment_skip_q           <= {1'b0, load_segment_sum[15:4] - 12'd1};
     end
   end
 
@@ -249,6 +280,10 @@ module rqa_extractor (
   logic        second_truncated;
   logic        second_continues;
   logic        third_header;
+  logic        parse_step;
+  logic        first_crosses;
+  logic        second_crosses;
+  logic        crossing;
   logic        active_next;
   logic [12:0] skip_next;
   logic [3:0]  position_next;
@@ -283,15 +318,27 @@ module rqa_extractor (
   assign second_truncated = window_truncated_q[second_position];
   assign second_continues = second_present && !second_truncated;
 
-  // A third header in the beat holds the window for one more cycle
+  // A third header in the beat holds the window for one more cycle, and so does a header that
+  // crosses into the successor of a beat loaded alone, until the beat is loaded again
   assign third_header   = window_valid_q && (start ? segment_third_q : (here && window_third_q[chain_position_q]));
-  assign window_consume = go && window_valid_q && !third_header;
+  assign first_crosses  = window_alone_q && !start && here && window_truncated_q[chain_position_q];
+  assign second_crosses = window_alone_q && (start ? segment_second_crosses_q : (here && window_second_crosses_q[chain_position_q]));
+  assign crossing       = first_crosses || second_crosses;
+  assign parse_step        = go && window_valid_q && !reload;
+  assign window_consume = parse_step && !third_header && !crossing;
 
   always_comb begin
     active_next   = chain_active_q;
     skip_next     = chain_skip_q - 13'd1;
     position_next = chain_position_q;
-    if (third_header) begin
+    if (first_crosses) begin
+      active_next   = 1'b1;
+      skip_next     = 13'd0;
+    end else if (second_crosses) begin
+      active_next   = 1'b1;
+      skip_next     = 13'd0;
+      position_next = second_position;
+    end else if (third_header) begin
       active_next   = 1'b1;
       skip_next     = 13'd0;
       position_next = window_next_q[second_position];
@@ -315,14 +362,14 @@ module rqa_extractor (
     if (!rst_n) begin
       chain_active_q <= 1'b0;
       resume_q       <= 1'b0;
-    end else if (go && window_valid_q) begin
+    end else if (parse_step) begin
       chain_active_q <= active_next;
-      resume_q       <= third_header;
+      resume_q       <= third_header || crossing;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (go && window_valid_q) begin
+    if (parse_step) begin
       chain_skip_q     <= skip_next;
       chain_position_q <= position_next;
     end
@@ -349,8 +396,8 @@ module rqa_extractor (
       slot_valid_q <= 2'b00;
       slot_start_q <= 1'b0;
     end else if (go) begin
-      slot_valid_q <= {window_valid_q && second_present, window_valid_q && first_present};
-      slot_start_q <= window_valid_q && start;
+      slot_valid_q <= {parse_step && second_present && !second_crosses, parse_step && first_present && !first_crosses};
+      slot_start_q <= parse_step && start;
     end
   end
 

@@ -123,6 +123,7 @@ module rqa_slice #(
   logic       sweep_valid;
   logic [8:0] sweep_flow;
   logic       sweep_take;
+  logic       pointer_turn;
   logic       reinsert_valid;
   logic [8:0] reinsert_flow;
 
@@ -133,6 +134,7 @@ module rqa_slice #(
     .reinsert_valid (reinsert_valid),
     .reinsert_flow  (reinsert_flow),
     .sweep_take     (sweep_take),
+    .pointer_turn   (pointer_turn),
     .sweep_valid    (sweep_valid),
     .sweep_flow     (sweep_flow)
   );
@@ -177,6 +179,7 @@ module rqa_slice #(
     .sweep_valid           (sweep_valid),
     .sweep_flow            (sweep_flow),
     .sweep_take            (sweep_take),
+    .pointer_turn          (pointer_turn),
     .apb_waiting_valid     (apb_waiting_valid),
     .apb_waiting_macro     (apb_waiting_macro),
     .apb_new_valid         (apb_new_valid),

@@ -21,6 +21,7 @@ module rqa_slice_issue (
   input  logic             sweep_valid,
   input  logic [8:0]       sweep_flow,
   output logic             sweep_take,
+  output logic             pointer_turn,
 
   input  logic             apb_waiting_valid,
   input  logic             apb_waiting_macro,
@@ -46,18 +47,21 @@ module rqa_slice_issue (
 );
 
   // RESERVED CYCLE
-  logic [1:0] phase_q;
+  // One cycle in four is reserved for the sweep, and every second reserved cycle goes to the pointer
+  // ahead of the re-insert queue, so that a queue kept full by grants cannot stop the pointer.
+  logic [2:0] phase_q;
   logic       reserved;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      phase_q <= 2'd0;
+      phase_q <= 3'd0;
     end else if (init_done) begin
-      phase_q <= phase_q + 2'd1;
+      phase_q <= phase_q + 3'd1;
     end
   end
 
-  assign reserved = (phase_q == 2'd3);
+  assign reserved     = (phase_q[1:0] == 2'd3);
+  assign pointer_turn = (phase_q == 3'd7);
 
   // ARBITRATION
   logic combined;

@@ -8,6 +8,7 @@ module rqa_sweep (
   input  logic [8:0] reinsert_flow,
 
   input  logic       sweep_take,
+  input  logic       pointer_turn,
   output logic       sweep_valid,
   output logic [8:0] sweep_flow
 );
@@ -22,16 +23,18 @@ module rqa_sweep (
   logic       queue_pop;
   logic       queue_push;
   logic [2:0] queue_kept;
+  logic       queue_first;
 
-  // Queued re-inserts go ahead of the pointer
+  // Queued re-inserts go ahead of the pointer, except in the pointer's own reserved cycle
+  assign queue_first = (queue_fill_q != 3'd0) && !pointer_turn;
   assign sweep_valid = init_done;
-  assign sweep_flow  = (queue_fill_q != 3'd0) ? queue_q[0] : pointer_q;
+  assign sweep_flow  = queue_first ? queue_q[0] : pointer_q;
 
   // POINTER
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pointer_q <= 9'd0;
-    end else if (sweep_take && (queue_fill_q == 3'd0)) begin
+    end else if (sweep_take && !queue_first) begin
       pointer_q <= pointer_q + 9'd1;
     end
   end
@@ -51,7 +54,7 @@ module rqa_sweep (
   end
 
   // A re-insert that finds four waiting is left to the pointer
-  assign queue_pop  = sweep_take && (queue_fill_q != 3'd0);
+  assign queue_pop  = sweep_take && queue_first;
   assign queue_kept = queue_fill_q - {2'd0, queue_pop};
   assign queue_push = reinsert_valid_q && (queue_kept != 3'(QUEUE_DEPTH));
 

@@ -72,6 +72,8 @@ package rqa_model_pkg;
     byte unsigned data[$];
     int flow;
     int gap;                           // idle cycles ahead of the first beat
+    int pause_beat;                    // beat held back by pause idle cycles, -1 for none
+    int pause;
     bit stray;                         // beats sent outside a burst, without burst_sop
     int accept_cycle;
     int last_cycle;
@@ -85,6 +87,8 @@ package rqa_model_pkg;
     function new();
       accept_cycle = -1;
       last_cycle = -1;
+      pause_beat = -1;
+      pause = 0;
     endfunction
 
     function logic [15:0] check_sequence(int first, int count);

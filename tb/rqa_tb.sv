@@ -5,7 +5,8 @@ module rqa_tb;
   localparam int INIT_LIMIT = 300;
   localparam int LATENCY_LIMIT = 20;
   localparam int ORDER_BOUND = 32;
-  localparam int SWEEP_BOUND = 2048;
+  localparam int SWEEP_BOUND = 4096;
+  localparam int REINSERT_LIMIT = 40;
   localparam int RECOVERY_BOUND = 40;
   localparam int APB_TIMEOUT = 400;          // pclk cycles, covers a main reset and initialization
   localparam int APB_BOUND = 9;              // pclk cycles of one access, setup phase included
@@ -136,6 +137,7 @@ module rqa_tb;
   bit scheduler_on;
   int ready_percent;
   bit ready_low;
+  int grant_period;                          // scheduler grants only in cycles that are a multiple of it
   bit traffic_on;
   int traffic_kind;
   int flow_sequence;
@@ -162,6 +164,7 @@ module rqa_tb;
     scheduler_on = 1'b0;
     ready_percent = 100;
     ready_low = 1'b0;
+    grant_period = 1;
     traffic_on = 1'b0;
     traffic_kind = 0;
     flow_sequence = 0;
@@ -239,6 +242,8 @@ module rqa_tb;
       beat_index++;
       if (beat_index == current.beats())
         current = null;
+      else if (beat_index == current.pause_beat)
+        gap_left = current.pause;
     end
 
     if (port_hold) begin
@@ -293,7 +298,7 @@ module rqa_tb;
     end else begin
       int flow;
       int bytes;
-      if (scheduler_on && scheduler.next_grant(flow, bytes)) begin
+      if (scheduler_on && cycle % grant_period == 0 && scheduler.next_grant(flow, bytes)) begin
         grant_valid <= 1'b1;
         grant_flow <= 12'(flow);
         grant_bytes <= 22'(bytes);
@@ -343,6 +348,22 @@ module rqa_tb;
 
     if (window_on)
       window_cycles++;
+  end
+
+  // The first cycle with grant_ready high after each main reset, which the reserved cycles count from
+  int grant_ready_at;
+  bit phase_watch;
+  int request_gaps[$];
+
+  initial grant_ready_at = -1;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      grant_ready_at = -1;
+    else if (grant_ready === 1'b1 && grant_ready_at < 0)
+      grant_ready_at = cycle;
+    if (phase_watch && req_valid !== 1'b1)
+      request_gaps.push_back(cycle);
   end
 
   // OUTPUT CHECKS
@@ -1614,7 +1635,7 @@ module rqa_tb;
     finish_run();
   endtask
 
-  // Burst limits below demand. A re-insert is due within 24 cycles of its grant, and the list head then
+  // Burst limits below demand. A re-insert is due within 40 cycles of its grant, and the list head then
   // reaches req_data within the latency limit.
   task automatic run_burst_limit();
     int limited[$];
@@ -1662,7 +1683,7 @@ module rqa_tb;
           delay = found[expected].t - model.flows[limited[i]].grants[expected - 1].t;
           if (delay > worst)
             worst = delay;
-          if (delay > 24 + LATENCY_LIMIT)
+          if (delay > REINSERT_LIMIT + LATENCY_LIMIT)
             fail($sformatf("flow %0d chunk %0d requested %0d cycles after the grant", limited[i], expected, delay));
         end
         remaining -= bytes;
@@ -1682,10 +1703,10 @@ module rqa_tb;
 
   // Six clipped flows of a slice are granted in consecutive cycles while two records a cycle for the slice
   // keep its issue stage busy, so re-inserts and sweep reads get only the reserved cycles. The first four find
-  // room in the re-insert queue and must be requested within 24 cycles plus the ordering bound. The others may
-  // be left to the sweep, whose bound grows by four cycles for each grant.
-  localparam int REINSERT_BOUND = 24 + ORDER_BOUND + 4;
-  localparam int LOADED_SWEEP_BOUND = SWEEP_BOUND + 4 * 6 + ORDER_BOUND + 8;
+  // room in the re-insert queue and must be requested within 40 cycles plus the ordering bound. The others may
+  // be left to the sweep, whose bound grows by eight cycles for each grant.
+  localparam int REINSERT_BOUND = REINSERT_LIMIT + ORDER_BOUND + 4;
+  localparam int LOADED_SWEEP_BOUND = SWEEP_BOUND + 8 * 6 + ORDER_BOUND + 8;
 
   task automatic reinsert_under_load(int slice);
     int clipped[6];
@@ -2336,6 +2357,409 @@ module rqa_tb;
             end
   endtask
 
+  // Slice 0 holds a record of bank 0 at the head of its input buffer and a queue depth of bank 1 behind it,
+  // both held by a grant run on bank 0. A grant for the second flow then takes its record out of turn in the
+  // first cycle in which the head's bank is free. That pair counts as the cycle's request operation, so the
+  // head issues in a later cycle, and each flow reaches req_data soon after with its own priority and limit.
+  // The head's record stays below its limit and the other flow is clipped, so a record applied twice or a
+  // limit taken from the wrong flow shows in the bytes. Rounds start one cycle apart modulo four, so that one
+  // of them meets the reserved cycle.
+  task automatic run_grant_beside_request();
+    for (int round = 0; round < 4; round++) begin
+      int head;
+      int taken;
+      int granted_at;
+      int head_at;
+      int taken_at;
+      burst item;
+      head = local_flow(0, 4 + 32 * round);
+      taken = head + 1;
+      config_write(head, 3, 3000 + round);
+      config_write(taken, 11, 1000 + round);
+      while (cycle % 4 != round)
+        @(posedge clk);
+      for (int k = 0; k < 40; k++)
+        grant_queue.push_back('{local_flow(0, 4 * (100 + k % 6)), 1});
+      grant_queue.push_back('{taken, 1200});
+      cycles(4);
+      item = single_burst(head, 2000, taken, 5000);
+      burst_queue.push_back(item);
+      while (grant_queue.size() > 0 || grant_valid)
+        @(posedge clk);
+      granted_at = model.flows[taken].grants[model.flows[taken].grants.size() - 1].t;
+      cycles(LATENCY_LIMIT + 4);
+      head_at = first_request(head, granted_at);
+      taken_at = first_request(taken, granted_at);
+      $display("round %0d: records for flows %0d and %0d accepted at cycle %0d, grant for flow %0d at %0d, requests at %0d and %0d",
+               round, head, taken, item.accept_cycle, taken, granted_at, head_at, taken_at);
+      if (item.accept_cycle < 0 || item.accept_cycle + 16 > granted_at)
+        fail($sformatf("round %0d: the records were not waiting in slice 0 when the grant came", round));
+      if (head_at < 0 || head_at - granted_at > LATENCY_LIMIT)
+        fail($sformatf("round %0d: head flow %0d not requested within %0d cycles of the grant beside it", round, head,
+                       LATENCY_LIMIT));
+      if (taken_at < 0 || taken_at - granted_at > LATENCY_LIMIT)
+        fail($sformatf("round %0d: flow %0d, granted with its record, not requested within %0d cycles", round, taken,
+                       LATENCY_LIMIT));
+    end
+    finish_run();
+  endtask
+
+  // Fillers of slice 1 take every place between its cand_out and req_data, and its own cand_out, so that two
+  // candidates from the south stop in its link buffer.
+  task automatic block_slice_one(int first);
+    for (int j = 0; j < 10; j += 2)
+      burst_queue.push_back(single_burst(local_flow(1, first + j), 30 + j, local_flow(1, first + j + 1), 40 + j));
+    cycles(80);
+  endtask
+
+  // Two priority-1 candidates of slice 2 fill slice 1's buffer, and a priority-7 one waits in slice 2's
+  // cand_out with the list and buffer behind it empty. Slice 1's list is full of priority-5 flows, and two
+  // records a cycle for more of them keep it from running dry for longer than the ordering bound. Only the
+  // hint of slice 2's cand_out raises the buffered pair above slice 1's head, so the priority-7 request must
+  // leave within the ordering bound once req_ready rises.
+  task automatic run_hint_cand_out();
+    int low[2];
+    int high;
+    int stream[24];
+    int released;
+    int seen;
+    bit streaming;
+    low[0] = local_flow(2, 40);
+    low[1] = local_flow(2, 42);
+    high = local_flow(2, 44);
+    foreach (low[i])
+      config_write(low[i], 1, 0);
+    config_write(high, 7, 0);
+    foreach (stream[i]) begin
+      stream[i] = local_flow(1, 200 + i);
+      config_write(stream[i], 5, 0);
+    end
+
+    ready_low = 1'b1;
+    cycles(4);
+    block_slice_one(100);
+    burst_queue.push_back(single_burst(low[0], 300, low[1], 310));
+    cycles(40);
+    burst_queue.push_back(single_burst(high, 900));
+    cycles(40);
+
+    streaming = 1'b1;
+    fork
+      begin
+        int i;
+        i = 0;
+        while (streaming) begin
+          while (burst_queue.size() > 1)
+            @(posedge clk);
+          burst_queue.push_back(single_burst(stream[(2 * i) % 24], 100 + i % 50, stream[(2 * i + 1) % 24], 200 + i % 50));
+          i++;
+        end
+      end
+      begin
+        cycles(60);
+        released = cycle;
+        ready_low = 1'b0;
+        cycles(300);
+        streaming = 1'b0;
+      end
+    join
+    settle(64, 1000);
+
+    seen = first_request(high, released);
+    $display("req_ready rose at cycle %0d; priority-1 requests at %0d and %0d, priority-7 request at %0d", released,
+             first_request(low[0], released), first_request(low[1], released), seen);
+    if (seen < 0 || seen - released > ORDER_BOUND)
+      fail($sformatf("priority-7 flow %0d in slice 2's cand_out left at cycle %0d, %0d cycles after req_ready rose, bound %0d",
+                     high, seen, seen < 0 ? -1 : seen - released, ORDER_BOUND));
+    finish_run();
+  endtask
+
+  // A request O of a slice-2 flow waits in slice 1's buffer. A newer request N of the flow follows into the
+  // buffer, first after APB raised the flow's priority, then after the age stamps wrapped. N must not leave
+  // ahead of O, because a request supersedes every earlier one.
+  task automatic run_same_flow_order();
+    same_flow_pair(local_flow(2, 60), 1'b1, 120);
+    same_flow_pair(local_flow(2, 64), 1'b0, 140);
+    finish_run();
+  endtask
+
+  localparam int STAMP_WRAP_WAIT = 8400;     // past 8,192 cycles, so the newer stamp reads as the older
+
+  task automatic same_flow_pair(int flow, bit raise, int fillers);
+    int released;
+    request_t found[$];
+    string order;
+    string cause;
+    cause = raise ? "priority raised by APB" : "age stamps wrapped";
+    config_write(flow, raise ? 1 : 2, 0);
+    ready_low = 1'b1;
+    cycles(4);
+    block_slice_one(fillers);
+    burst_queue.push_back(single_burst(flow, 3000));
+    cycles(40);
+    if (raise)
+      config_write(flow, 7, 0);
+    else
+      cycles(STAMP_WRAP_WAIT);
+    burst_queue.push_back(single_burst(flow, 2000));
+    cycles(40);
+    released = cycle;
+    ready_low = 1'b0;
+    settle(64, 1000);
+
+    order = "";
+    void'(requests_of(flow, released, found));
+    foreach (found[i])
+      order = {order, $sformatf(" [cycle %0d %s]", found[i].t, model.show_word(found[i].word))};
+    $display("flow %0d, %s: requests after req_ready rose at cycle %0d:%s", flow, cause, released, order);
+    if (found.size() == 0 || found[found.size() - 1].word[35:14] != 5000 ||
+        found[found.size() - 1].word[13:10] != (raise ? 7 : 2))
+      fail($sformatf("flow %0d: the last request is not the newer one of 5000 bytes (%s)", flow, cause));
+  endtask
+
+  // Slice 2 gets a record in every cycle, and the scheduler grants every request in every third cycle. Flows
+  // of bank 3 with large demand and a 1,000-byte limit are re-inserted by almost every grant, more than one in
+  // four cycles, so the re-insert queue stays full. Victims of 1,500 bytes are clipped at 1,000, and their
+  // re-insert may find the queue full and fall to the pointer. The pointer reads one flow in every eight
+  // cycles, and a grant can cost a flow one of its turns at most once, because grants come only in every
+  // third cycle, so the remaining 500 bytes must be requested within two pointer passes.
+  localparam int SHARE_BOUND = 2 * SWEEP_BOUND + ORDER_BOUND + 16;
+
+  task automatic run_sweep_share();
+    int looped[16];
+    int busy[48];
+    int victims[6];
+    int granted_at[6];
+    int seen[6];
+    bit loading;
+    bit done;
+    for (int k = 0; k < 16; k++) begin
+      looped[k] = local_flow(2, 4 * (10 + k) + 3);
+      config_write(looped[k], 1, 1000);
+    end
+    for (int k = 0; k < 48; k++)
+      busy[k] = local_flow(2, 4 * (40 + k) + k % 3);
+    for (int v = 0; v < 6; v++) begin
+      victims[v] = local_flow(2, 4 * (100 + v) + v % 3);
+      config_write(victims[v], 12, 1000);
+      granted_at[v] = -1;
+      seen[v] = -1;
+    end
+    scheduler_on = 1'b1;
+    grant_period = 3;
+
+    loading = 1'b1;
+    fork
+      begin
+        int i;
+        i = 0;
+        while (loading) begin
+          while (burst_queue.size() > 1)
+            @(posedge clk);
+          if (i >= 300 && i < 1200 && i % 150 == 0)
+            burst_queue.push_back(single_burst(victims[(i - 300) / 150], 1500));
+          else if (i % 4 == 0)
+            burst_queue.push_back(single_burst(local_flow(5, 7), 0, looped[(i / 4) % 16], 60000));
+          else
+            burst_queue.push_back(single_burst(local_flow(5, 7), 0, busy[i % 48], 0));
+          i++;
+        end
+      end
+      begin
+        int start;
+        start = cycle;
+        done = 1'b0;
+        while (!done && cycle - start < 1200 + SHARE_BOUND + 600) begin
+          @(posedge clk);
+          done = 1'b1;
+          foreach (victims[v]) begin
+            if (granted_at[v] < 0 && model.flows.exists(victims[v]) && model.flows[victims[v]].grants.size() > 0)
+              granted_at[v] = model.flows[victims[v]].grants[0].t;
+            if (granted_at[v] >= 0 && seen[v] < 0)
+              seen[v] = first_request(victims[v], granted_at[v] + 1);
+            if (seen[v] < 0 && (granted_at[v] < 0 || cycle - granted_at[v] <= SHARE_BOUND))
+              done = 1'b0;
+          end
+        end
+        loading = 1'b0;
+      end
+    join
+
+    foreach (victims[v]) begin
+      $display("victim %0d: first grant at cycle %0d, rest requested at %0d, %0d cycles later", victims[v], granted_at[v],
+               seen[v], seen[v] < 0 ? -1 : seen[v] - granted_at[v]);
+      if (granted_at[v] < 0 || seen[v] < 0 || seen[v] - granted_at[v] > SHARE_BOUND)
+        fail($sformatf("victim flow %0d granted at cycle %0d: rest not requested within %0d cycles under load", victims[v],
+                       granted_at[v], SHARE_BOUND));
+    end
+    grant_period = 1;
+    finish_run();
+  endtask
+
+  // Beat 0 of a two-beat burst holds whole headers, and the source pauses for 40 cycles before beat 1 with
+  // burst_ready high. Records of headers that are whole in beat 0 must reach req_data within the latency
+  // limit of that beat, and a grant accepted 30 cycles after it must apply after its record. Headers that
+  // cross into beat 1, as the second header of the beat or as its third, wait for beat 1.
+  task automatic run_beat_pause();
+    burst items[3];
+    int carriers[3];
+    int depths[3];
+    for (int i = 0; i < 3; i++) begin
+      carriers[i] = local_flow(i == 1 ? 7 : 3, 50 + i);
+      depths[i] = local_flow(i == 1 ? 3 : 7, 60 + i);
+      items[i] = new_burst(carriers[i]);
+    end
+
+    // whole queue depth in beat 0
+    items[0].segment_header(1'b1, 0, 1111);
+    items[0].depth_frame(depths[0], 5000);
+    items[0].generic_header(4);
+    items[0].payload(4);
+
+    // second header of beat 0 crossing into beat 1
+    items[1].segment_header(1'b1, 4, 2222);
+    items[1].payload(4);
+    items[1].depth_frame(depths[1], 6000);
+    items[1].generic_header(0);
+
+    // third header of beat 0 crossing into beat 1
+    items[2].segment_header(1'b1, 0, 3333);
+    items[2].generic_header(0);
+    items[2].depth_frame(depths[2], 7000);
+    items[2].generic_header(0);
+
+    foreach (items[i]) begin
+      int piggyback_at;
+      int depth_at;
+      int depth_beat;
+      items[i].parse();
+      items[i].pause_beat = 1;
+      items[i].pause = 40;
+      burst_queue.push_back(items[i]);
+      wait_accepted(items[i]);
+      if (i == 0) begin
+        cycles(30);
+        grant_queue.push_back('{depths[0], 1200});
+      end
+      wait_sent(items[i]);
+      cycles(LATENCY_LIMIT + 20);
+      piggyback_at = first_request(carriers[i], items[i].accept_cycle);
+      depth_at = first_request(depths[i], items[i].accept_cycle);
+      depth_beat = i == 0 ? items[i].accept_cycle : items[i].last_cycle;
+      $display("burst %0d: beat 0 at cycle %0d, beat 1 at %0d; piggyback request at %0d, queue-depth request at %0d",
+               i, items[i].accept_cycle, items[i].last_cycle, piggyback_at, depth_at);
+      if (items[i].last_cycle - items[i].accept_cycle <= 40)
+        fail($sformatf("burst %0d: the source did not pause between its beats", i));
+      if (piggyback_at < 0 || piggyback_at - items[i].accept_cycle > LATENCY_LIMIT)
+        fail($sformatf("burst %0d: piggyback request %0d cycles after beat 0, limit %0d", i,
+                       piggyback_at < 0 ? -1 : piggyback_at - items[i].accept_cycle, LATENCY_LIMIT));
+      if (depth_at < 0 || depth_at - depth_beat > LATENCY_LIMIT)
+        fail($sformatf("burst %0d: queue-depth request %0d cycles after the beat that completes its header, limit %0d", i,
+                       depth_at < 0 ? -1 : depth_at - depth_beat, LATENCY_LIMIT));
+    end
+    finish_run();
+  endtask
+
+  // Records for slice 0 arrive faster than it issues, with no grant and no APB access, so the slice issues
+  // a request in every cycle but the reserved ones, which the sweep takes. Counting the first cycle with
+  // grant_ready high as cycle 0, cycle c is reserved when c mod 4 = 3, and a request that slice 0 issues in
+  // cycle c is in req_data in cycle c + 5 (bank 2, list 1, cand_out 1, merge 1). So req_valid must be low
+  // in exactly one cycle of every four, the cycles c with (c - 5) mod 4 = 3 after grant_ready rose.
+  localparam int SLICE_ZERO_OUTPUT = 5;
+  localparam int PHASE_WINDOW = 400;
+
+  task automatic run_reserved_phase();
+    int stream[16];
+    bit streaming;
+    int wrong;
+    for (int k = 0; k < 16; k++)
+      stream[k] = local_flow(0, 8 + 3 * k);
+    streaming = 1'b1;
+    fork
+      begin
+        int i;
+        i = 0;
+        while (streaming) begin
+          while (burst_queue.size() > 1)
+            @(posedge clk);
+          burst_queue.push_back(single_burst(local_flow(4, 9), 0, stream[i % 16], 0));
+          i++;
+        end
+      end
+      begin
+        cycles(100);
+        request_gaps.delete();
+        phase_watch = 1'b1;
+        cycles(PHASE_WINDOW);
+        phase_watch = 1'b0;
+        streaming = 1'b0;
+      end
+    join
+    settle();
+
+    wrong = 0;
+    foreach (request_gaps[i])
+      if ((request_gaps[i] - grant_ready_at - SLICE_ZERO_OUTPUT) % 4 != 3)
+        wrong++;
+    $display("grant_ready rose in cycle %0d; req_valid low in %0d of %0d cycles, %0d of them off the reserved phase%s",
+             grant_ready_at, request_gaps.size(), PHASE_WINDOW, wrong,
+             request_gaps.size() > 0 ? $sformatf(", first at cycle %0d", request_gaps[0]) : "");
+    if (wrong != 0 || request_gaps.size() != PHASE_WINDOW / 4)
+      fail($sformatf("req_valid low in %0d of %0d cycles, %0d of them outside cycles c with (c - %0d) mod 4 = 3 after grant_ready rose",
+                     request_gaps.size(), PHASE_WINDOW, wrong, SLICE_ZERO_OUTPUT));
+    finish_run();
+  endtask
+
+  // Two requests of equal priority and stamp meet in slice 1: one of slice 1 at its list head and one of
+  // slice 3 in its link buffer, in the older slot, or in the newer one behind a priority-2 request of slice
+  // 2. The one from the south must leave first. Their records leave one beat, and slice 3 lies one spine
+  // register further, so they are inserted one cycle apart. Trials start at every cycle modulo 16, so that a
+  // stamp step falls between the two inserts in one trial at most.
+  task automatic run_tie_order();
+    int south;
+    int north;
+    int behind;
+    int south_first;
+    south = local_flow(3, 100);
+    north = local_flow(1, 300);
+    behind = local_flow(2, 200);
+    config_write(south, 4, 0);
+    config_write(north, 4, 0);
+    config_write(behind, 2, 0);
+    for (int slot = 0; slot < 2; slot++) begin
+      south_first = 0;
+      for (int trial = 0; trial < 16; trial++) begin
+        int released;
+        int south_at;
+        int north_at;
+        ready_low = 1'b1;
+        cycles(4);
+        block_slice_one(100);
+        if (slot == 1) begin
+          burst_queue.push_back(single_burst(behind, 50 + trial));
+          cycles(40);
+        end
+        while (cycle % 16 != trial)
+          @(posedge clk);
+        burst_queue.push_back(single_burst(north, 100 + trial, south, 200 + trial));
+        cycles(60);
+        released = cycle;
+        ready_low = 1'b0;
+        settle(64, 1000);
+        south_at = first_request(south, released);
+        north_at = first_request(north, released);
+        if (south_at >= 0 && north_at >= 0 && south_at < north_at)
+          south_first++;
+        $display("%s slot, trial %0d: slice-3 request at cycle %0d, slice-1 request at %0d", slot == 0 ? "older" : "newer",
+                 trial, south_at, north_at);
+      end
+      if (south_first < 15)
+        fail($sformatf("the request from the south in the %s slot left first in %0d of 16 trials of equal priority, expected 15 at least",
+                       slot == 0 ? "older" : "newer", south_first));
+    end
+    finish_run();
+  endtask
+
   // WATCHDOG
   initial begin
     #(WATCHDOG_NS);
@@ -2345,14 +2769,20 @@ module rqa_tb;
   end
 
   // SEQUENCE
-  initial begin
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
-    $display("run %s, clk period %0.4f ns", test_name, period_ns);
-    if (crc_of_string("123456789") != 16'h29B1)
-      fail("HCS of 123456789 is not 0x29B1");
-    first_reset();
-    case (test_name)
+  // A run may name several tests, separated by commas, with a main reset between them.
+  task automatic next_test();
+    traffic_on = 1'b0;
+    scheduler_on = 1'b0;
+    ready_low = 1'b0;
+    ready_percent = 100;
+    grant_period = 1;
+    flood_flows.delete();
+    main_reset(12, 1'b0);
+  endtask
+
+  task automatic run_test(string name);
+    $display("test %s from cycle %0d", name, cycle);
+    case (name)
       "workload": run_workload();
       "latency": run_latency();
       "main_reset": run_main_reset();
@@ -2365,8 +2795,37 @@ module rqa_tb;
       "burst_limit": run_burst_limit();
       "grant_count": run_grant_count();
       "list_overflow": run_list_overflow();
-      default: fail($sformatf("unknown test %s", test_name));
+      "grant_beside_request": run_grant_beside_request();
+      "hint_cand_out": run_hint_cand_out();
+      "same_flow_order": run_same_flow_order();
+      "sweep_share": run_sweep_share();
+      "beat_pause": run_beat_pause();
+      "reserved_phase": run_reserved_phase();
+      "tie_order": run_tie_order();
+      default: fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  initial begin
+    string tests[$];
+    int from;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    $display("run %s, clk period %0.4f ns", test_name, period_ns);
+    from = 0;
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == ",") begin
+        tests.push_back(test_name.substr(from, i - 1));
+        from = i + 1;
+      end
+    if (crc_of_string("123456789") != 16'h29B1)
+      fail("HCS of 123456789 is not 0x29B1");
+    first_reset();
+    foreach (tests[i]) begin
+      if (i > 0)
+        next_test();
+      run_test(tests[i]);
+    end
     $display("FIGURE cycles %0d", cycle);
     $display("%0d requests, %0d grants taken and %0d ignored, %0d beats, %0d errors", requests_seen, grants_taken,
              grants_ignored, beats_accepted, errors);
