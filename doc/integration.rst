@@ -316,12 +316,10 @@ slice, and 100 ps of skew across both levels. Figures so far:
 figure                             SS             FF             run
 =================================  =============  =============  ===========================
 tap spread, extracted layout       11.8 ps        9.8 ps         ``top_route_6`` final
-tap spread, extracted layout       13.4 ps        11.4 ps        ``top_route_5``
-tap spread, tree estimate          3.7 ps         not recorded   ``top_route_6`` (tree stage)
-insertion, flat, extracted         511.9 ps       351.6 ps       ``top_route_5``
-skew across both levels, flat      240.6 ps       159.4 ps       ``top_route_5``, lockup
-                                                                 latches counted
-worst neighbour-link hold, flat    124.3 ps       68.3 ps        ``top_route_5``
+tap spread, tree estimate          3.7 ps         3.3 ps         ``top_route_6`` (tree stage)
+insertion, flat, extracted         515.9 ps       354.6 ps       ``top_route_6``
+skew over registers, flat          80.1 ps        97.5 ps        ``top_route_6``
+worst neighbour-link hold, flat    143.3 ps       82.5 ps        ``top_route_6``
 =================================  =============  =============  ===========================
 
 The tap report on the final database of ``top_route_6``, once its ECO stage
@@ -425,11 +423,14 @@ chain inverts exactly when it holds an odd number of flops.
   chains need no lockup latch (``slice_route_5``).
 * Top: nine chains. Chain ``s`` (0 to 7) runs from ``scan_in[s]`` through
   slice ``s``'s four chains and a share of the top's own ``clk`` flops to
-  ``scan_out[s]``. Chain 8 holds the ``pclk`` flops. A lockup latch
-  (``DLLx1_ASAP7_75t_L``, named ``scan_lockup_*``) joins every change of
-  clock branch, and the latch behind each slice's chain is clocked from
-  that slice's tap. On ``top_route_5`` the eight main chains held 3,494 to
-  3,498 flops with two lockup latches each, and the APB chain 81 flops.
+  ``scan_out[s]``, taking the top's flops along its own path up the spine
+  and along the band. Chain 8 holds the ``pclk`` flops. A lockup latch
+  (``DLLx1_ASAP7_75t_L``, named ``scan_lockup_*``) stands behind each
+  slice's chain, clocked from that slice's tap, and one more where the
+  chain passes into the north band. With this stitching the eight main
+  chains hold 3,497 or 3,498 flops and the APB chain 81 flops, on the tree
+  stage's database of ``top_scan_1``; the routed ``top_route_6`` predates
+  it and has a latch at every change of clock branch.
 * No chain ends on a synchronizer's first stage.
 
 Shift runs at 100 MHz on ``clk`` and ``pclk``. ``make check-scan-slice``
@@ -472,26 +473,26 @@ sign-off takes the macros' typical-only Liberty power):
      - 0.47%
      - ``slice_route_3``
    * - top, own check from the bumps (limit 2%)
-     - 0.92%
-     - 0.84%
-     - ``top_route_5``
+     - 0.79%
+     - 0.94%
+     - ``top_route_6``
    * - both levels, own check (limit 3%)
-     - 1.34%
-     - 1.30%
-     - ``slice_route_3`` under ``top_route_5``
+     - 1.21%
+     - 1.40%
+     - ``slice_route_5`` under ``top_route_6``
    * - slice, sign-off
      - 0.40% on the worse rail
      - not given apart
      - ``slice_route_5``
-   * - top, sign-off over the 13 M9 pin shapes of each rail
-     - 4.54%
-     - 4.38%
-     - ``top_route_5``
+   * - top, sign-off from the bumps
+     - 5.81%
+     - 6.07%
+     - ``top_route_6``
 
-The top's sign-off figure was taken before sign-off was fed at the bumps,
-with each slice at its own sign-off power of 36.8 mW (29.7 mW of it the
-macros' Liberty power, against the specification's 6 mW). ``make flat-ir``
-runs the own check on both levels.
+Sign-off counts each slice at its own sign-off power of 36.8 mW (29.7 mW of
+it the macros' Liberty power, against the specification's 6 mW) and draws
+that current at one node of each slice, where the drop is worst. ``make
+flat-ir`` runs the own check on both levels.
 
 Slice budgets by placement
 --------------------------
@@ -534,20 +535,14 @@ and must fail.
 Open items
 ----------
 
-The top built on the signed-off slice (``top_route_6``) reached its final
-database while these notes were written. The tap report and the slice
-budgets by placement above come from its first final database, and the
-views last written by ``make handoff`` from the later one. These figures are
-still to be taken from it:
+The top of ``top_route_6`` is not signed off. Its sign-off run fails on four
+items, each listed in ``signoff/pending``: the names of three lockup
+latches, clock slew at TT on one leaf of the band's tree (72.3 ps against
+60 ps), IR drop at the bumps (above), and five spacing markers on M6 and M7
+at the spine's row 0 split. Slack, electrical rules, DRC, LVS, equivalence
+and the levels check pass. The top's scan shift check was not run on its
+final database.
 
-* insertion, skew over flip-flops and neighbour-link hold, flat across both
-  levels at SS and FF (``make flat-timing``);
-* the top's scan chains and their lengths (``make check-scan-top``);
-* static IR drop of the top and of both levels (``make flat-ir``), and the
-  top's sign-off IR figure from the bumps;
-* the top's sign-off run.
-
-Until then the insertion, skew, link, scan and IR figures of the top above
-come from ``top_route_5``, which stands on an older slice
-(``slice_route_3``). A later rebuild of the top replaces its final database,
-and ``make handoff`` then writes the top's views again.
+The RTL fixes that followed the review of the specification change the
+slice, so the slice and the top must both be built again before hand-off;
+the views that ``make handoff`` writes today stand on the frozen RTL.

@@ -2,46 +2,59 @@
 set -u
 cd "$(dirname "$0")/.."
 
-jobs=8
-sim_jobs=14
 logs=build/ci
+rm -rf "$logs"
 mkdir -p "$logs"
-passed=0
-failed=0
 
+# Each step leaves its verdict in a file of its own, since the lanes run side by side.
 step() {
     local name=$1
     shift
     local start=$SECONDS
     if "$@" > "$logs/$name.log" 2>&1; then
-        passed=$((passed + 1))
-        echo "PASS $name ($((SECONDS - start)) s)"
+        echo "PASS $name ($((SECONDS - start)) s)" | tee "$logs/$name.verdict"
     else
-        failed=$((failed + 1))
-        echo "FAIL $name ($((SECONDS - start)) s), last lines of $logs/$name.log:"
-        tail -n 25 "$logs/$name.log" | sed 's/^/    /'
+        {
+            echo "FAIL $name ($((SECONDS - start)) s), last lines of $logs/$name.log:"
+            tail -n 25 "$logs/$name.log" | sed 's/^/    /'
+        } | tee "$logs/$name.verdict"
     fi
 }
 
-# RTL, BENCH, MUTANTS AND COVERAGE
-step slice_function signoff run signoff/rqa_slice.toml -j $sim_jobs --only lock,design,bench,mutants,coverage --out build/signoff_ci_slice
-step top_function signoff run signoff/rqa_top.toml -j $sim_jobs --only lock,design,bench,mutants,coverage --out build/signoff_ci_top
+# LANES
+# Synthesis in Yosys runs on one core, so the simulations and the top's synthesis go beside the slice's flow.
+# Cores: 8 for the slice's placement, 6 for the simulations, 1 for the top's synthesis.
+slice_lane() {
+    step slice_place make slice-place NUM_CORES=8
+    step slice_early make slice-early
+    step slice_floorplan_check make slice-check
+    step slice_scan_shift make check-scan-slice
+    step slice_cell_shares make check-shares-slice
+    step reset_xcheck make check-reset
+}
 
-# SLICE THROUGH GLOBAL PLACEMENT
-step slice_place make slice-place NUM_CORES=$jobs
-step slice_early make slice-early
-step slice_floorplan_check make slice-check
-step slice_scan_shift make check-scan-slice
-step slice_cell_shares make check-shares-slice
+# RTL, bench, mutants and coverage of both levels.
+function_lane() {
+    step slice_function signoff run signoff/rqa_slice.toml -j 6 --only lock,design,bench,mutants,coverage \
+        --out build/signoff_ci_slice
+    step top_function signoff run signoff/rqa_top.toml -j 6 --only lock,design,bench,mutants,coverage \
+        --out build/signoff_ci_top
+}
 
-# FOUR-STATE RESET
-step reset_xcheck make check-reset
+slice_lane &
+slice_pid=$!
+function_lane &
+function_pid=$!
+step top_synth make top-synth
+wait $slice_pid $function_pid
 
-# TOP SYNTHESIS
+# TOP
 # The top's early run times the paths into the slices with views of the slice just placed.
 step top_abstract make top-abstract
-step top_synth make top-synth
 step top_early make top-early
 
+passed=$(cat "$logs"/*.verdict | grep -c '^PASS')
+failed=$(cat "$logs"/*.verdict | grep -c '^FAIL')
+expected=11
 echo "$passed passed, $failed failed"
-test "$failed" -eq 0
+test "$failed" -eq 0 && test "$passed" -eq "$expected"

@@ -10,136 +10,110 @@ eight copies of one hardened slice, `rqa_slice`, with 32 demand banks
 (`fakeregfile_128x64`) and 16 configuration macros (`fakeram7_256x32`).
 
 <img src="runs/images/slice_route_5.png" width="160" alt="routed slice">
-<img src="runs/images/top_route_5.png" width="110" alt="routed top">
+<img src="runs/images/top_route_6.png" width="110" alt="routed top">
 
 The routed slice of `slice_route_5`, drawn from its GDS, with the banks on
 the west edge, the two configuration macros in the second column with the
 4.32 um gap between them, and the pin edge to the east. The routed top of
-`top_route_5`, with eight slices in two columns, the H-tree and the top's
+`top_route_6`, with eight slices in two columns, the H-tree and the top's
 own logic in the spine and the north band.
 
 ## Targets
 
 Figures come from the runs named in the last column, recorded in `runs/`
 (`runs/runs.csv` names each run's commit). The slice of `slice_route_5`
-signs off PASS. The last top with a sign-off run, `top_route_5`, stands on
-the older slice of `slice_route_3`; the top built on `slice_route_5`
-(`top_route_6`) is routed, but its ECO stage had not completed, so it has
-no final database or sign-off run yet. Every figure that rests on the
+signs off PASS. The top built on it, `top_route_6`, reached its final
+database and GDS, and its sign-off run fails on four items, each in
+`signoff/pending`. Both layouts stand on the RTL as frozen; the RTL has
+since changed for three failing review cases (see below), and neither
+level has been laid out on the changed RTL. Every figure that rests on the
 typical-only macro views is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | sign-off, slice | SIGNOFF PASS | PASS: 27 checks pass, none pending | `slice_route_5` |
-| sign-off, slice under `top_route_5` | SIGNOFF PASS | FAIL: 24 checks pass; hold at FF -6.2 ps (2 endpoints), slew on 96 pins of one scan-enable branch, a stale pending row | `slice_route_3` |
-| sign-off, top | SIGNOFF PASS | FAIL: 23 checks pass (LVS, equiv, gatesim, crossings, grid, power, routing, clocks, mutants, coverage among them); failed: hold, slew, IR, DRC (16 wrong-way H-tree shapes on M6 and M7), `rtl` register matching, and `levels` (the slice run under it is FAIL) | `top_route_5` |
+| sign-off, top | SIGNOFF PASS | FAIL: 27 checks pass (slack, electrical, DRC, LVS, equiv, rtl, gatesim, levels, mutants, coverage among them); failed and pending: lockup latch names (3), clock slew at TT (10 pins, 72.3 of 60 ps), IR at the bumps, 5 spacing markers on M6 and M7 | `top_route_6` |
 | main clock, slice | 850 MHz at SS | sign-off setup +17.4 ps in both modes at SS, extracted, 5% OCV; hold +8.1 ps at FF | `slice_route_5` |
-| main clock, top | 850 MHz at SS | sign-off setup met at SS, TT and FF in both modes (final stage +12.7 ps at SS) | `top_route_5` |
-| hold, top | no violation at FF | -30.9 ps at FF (220 endpoints), -10.7 ps at TT, from the north band into the spine; on the extracted routed top of `top_route_6` before its ECO, -53.5 ps at FF and setup -83.8 ps at SS on a scan link | `top_route_5`, `top_route_6` |
-| ECO on the routed top | no violation after it | on `top_route_5`'s database (trial): FF hold -30.9 to +4.4 ps, slew misses 78 to 1, setup +9.5 ps, routed with no marker | `top_eco_1` |
+| main clock, top | 850 MHz at SS | sign-off setup +16.9 ps at SS, +87.4 ps at TT, +123.9 ps at FF, both modes | `top_route_6` |
+| hold, top | no violation | sign-off +27.4 ps at SS, +13.9 ps at TT, +0.6 ps at FF; before the ECO the extracted routed top read -53.5 ps at FF | `top_route_6` |
+| clock estimate at the tree stage | as extracted | within 2 to 3 ps per branch of the extraction on the same tree (was 45 to 55 ps early below the trunk); FF hold before the ECO -10.4 ps instead of -53.5 ps | `top_route_7` (trial, no ECO) |
+| scan links at the top | no violation | worst scan-input setup +317.9 ps at SS at the tree stage, against +11.1 ps with the old stitching; not routed yet | `top_scan_1` |
 | burst data | 128 bits a cycle | 128.000 | bench `workload` |
 | grants | 1 a cycle | 1.000 | bench `workload` |
 | requests | 1 a cycle | 1.000 | bench `workload` |
 | request latency | at most 20 cycles | 18 | bench `latency` |
 | cells, whole design as placed | about 206,000 | 206,087 (slice 23,273, top 19,903) | own check `count-cells`, `top_route_5` |
 | slice utilization | 54% placed | 54.1% placed, 56.5% routed | `slice_route_5` |
-| slice outline | about 2:1 | 69.66 x 140.40 um | `slice_route_5` |
-| row channels | at most 12 um | 6.48 um | `top_route_5` |
-| SLVT share | at most 25% of cells | slice 1.12%, top 19.47%, routed | own check, `slice_route_5`, `top_route_5` |
-| hold buffers | under 10% of cell area | slice 2.47%, top 2.18%, routed | own check, `slice_route_5`, `top_route_5` |
-| tap spread | 20 ps | 13.4 ps at SS, 11.4 ps at FF, extracted | tap report, `top_route_5` |
-| insertion | 595 ps | 511.9 ps at SS to the latest slice register, flat on the extracted views of both levels | own check `flat-timing`, `top_route_5` |
-| skew across both levels | 100 ps | 240.6 ps at SS and 159.4 ps at FF (missed); the early end is a lockup latch at 271.3 ps, and the skew of registers alone was not computed; inside the slice, sign-off reads 38.1 ps | own check `flat-timing`, `top_route_5` |
-| static IR drop | 1% slice, 2% top, 3% together | own check: slice 0.42% VDD and 0.47% VSS, top 0.92% and 0.84%, together 1.34% and 1.30%; sign-off: slice 0.40%, top 4.54% and 4.38% (missed: fed over 13 M9 pin shapes a rail, with each slice at its sign-off power of 36.8 mW) | `slice_route_3`, `top_route_5` |
-| flat timing, both levels | no violation at SS and FF | setup +12.7 ps at SS; hold -30.9 ps at FF (228 endpoints, the top's band into the spine) and +11.1 ps at SS; all 16 neighbour links met, worst hold 68.3 ps at FF | own check `flat-timing`, `top_route_5` |
-| mutants | 26 of 30, control 14 of 20 | top: pass, four survivors; slice 90% and 70% | `top_route_5`, `slice_route_5` |
-| coverage | 90% of lines and branches | top 99.8% and 99.2%, slice 100% and 99.4% | `signoff run --only coverage` |
+| slice outline | about 2:1, die at most 9,800 um2 | 69.66 x 140.40 um, 9,780 um2 | `slice_route_5` |
+| row channels | at most 12 um | 6.48 um | `top_route_6` |
+| SLVT share | at most 25% of cells | slice 1.12%, top 13.37%, after the ECO | own check, `slice_route_5`, `top_route_6` |
+| hold buffers | under 10% of cell area | slice 2.47%, top 3.25%, after the ECO | own check, `slice_route_5`, `top_route_6` |
+| tap spread | 20 ps | 11.8 ps at SS, 9.8 ps at FF, extracted | tap report, `top_route_6` |
+| insertion | 595 ps | 515.9 ps at SS, 354.6 ps at FF, flat on the extracted views of both levels | own check `flat-timing`, `top_route_6` |
+| skew across both levels | 100 ps | 80.1 ps at SS, 97.5 ps at FF, over 28,064 register clock pins; the 17 lockup latches are listed apart | own check `flat-timing`, `top_route_6` |
+| flat timing, both levels | no violation at SS and FF | both modes pass at SS and FF: setup +16.9 ps at SS, hold +0.6 ps at FF; all 16 neighbour links met, worst hold 82.5 ps at FF | own check `flat-timing`, `top_route_6` |
+| slice budgets in all eight placements | met | pass at SS and FF, tightest `cand_in_data` of `u_slice_2`, 352.5 of 360 ps | own check `budget-report`, `top_route_6` |
+| static IR drop | 1% slice, 2% top, 3% together | own check: slice 0.42% VDD and 0.47% VSS, top 0.79% and 0.94%, together 1.21% and 1.40%; sign-off: slice 0.40%, top 5.81% and 6.07% from the bumps (missed) | `slice_route_5`, `top_route_6` |
+| mutants | 26 of 30, control 14 of 20 | top 26 and 18, slice 90% and 70% | `top_route_6`, `slice_route_5` |
+| coverage | 90% of lines and branches | top 99.8% and 99.2%, slice 100% and 99.4% | `top_route_6`, `slice_route_5` |
 
 ## What is closed and what is open
 
-RTL freeze: the RTL is frozen as it stands at commit 798b5aa; no RTL file
-has changed since, and both levels have been through routing, GDS and a
-full sign-off run on it (`runs/rtl_freeze.rst`). Changes after the freeze
-need a failing test or report as their reason.
+RTL: frozen at commit 798b5aa, on which both layouts stand. A reading of
+the specification after freeze found seven cases (DR-17 to DR-23 in
+`doc/design_review.rst`), each first made to happen in a directed test.
+Four pass on the frozen RTL and changed only the documents. Three failed
+(a newer request overtaking an older one of its flow in a chain buffer,
+re-inserts stalling the sweep pointer, a beat parsed only when the next one
+arrives), and the RTL changed for them in one batch (`runs/rtl_freeze.rst`).
+The bench, mutants and coverage run on the changed RTL; the layouts do
+not.
 
 Closed:
 
-- Specification (`doc/spec.rst`), interface (`doc/interface.rst`) and the
-  review table (`doc/design_review.rst`), with both reviews' cases covered
-  by named bench runs.
+- Specification (`doc/spec.rst`), interface (`doc/interface.rst`), the
+  review table (`doc/design_review.rst`) and the integration notes
+  (`doc/integration.rst`).
 - Full RTL of both levels, the reference model and the self-checking
-  testbench with twelve runs, all passing at both levels.
-- Mutants and coverage at both levels, above their bars, with coverage in
-  CI.
-- Both levels from RTL to GDS. The slice: scan, its own clock tree with the
-  macros clocked ahead of the registers, routing with no marker, an ECO
-  stage on the routed database, extraction and the GDS. The top: eight
-  slice instances, scan chains through the slices' chains, the scripted
-  H-tree with its tap report, routing with no marker (`top_route_5`),
-  extraction and the GDS with the slices' layout inside.
-- `signoff run` on both levels in both modes (`func`, `shift`) at SS, TT and
-  FF with extracted parasitics and 5% OCV, figures in `runs/signoff.csv`.
-  The slice signs off PASS (`slice_route_5`). At the top (`top_route_5`),
-  LVS, equivalence with the synthesized netlist, gate-level simulation,
-  crossings, grid, power and mutants pass.
-- Own checks, each seen to fail on its bad input (`runs/own_checks.rst`),
-  run on the routed databases of both levels: scan shift through every
-  chain, four-state reset simulation, SLVT and hold-buffer shares, floorplan
-  and utilization, cell count, flat timing with clock figures across both
-  levels, and static IR drop per rail.
+  testbench (twelve runs, some chaining several tests), passing at both
+  levels, with mutants and coverage above their bars.
+- The slice from RTL to GDS and SIGNOFF PASS (`slice_route_5`).
+- The top from RTL to GDS on that slice (`top_route_6`): scan through the
+  slices' chains, the scripted H-tree with its tap report, routing, an ECO
+  stage against the extracted routed top (hold -53.5 to +0.6 ps at FF,
+  setup -83.8 to +16.9 ps at SS), final database and GDS. The ECO's route
+  restarts in a new session when DRT-1231 stops it.
+- Own checks, each seen to fail on its bad input (`runs/own_checks.rst`):
+  scan shift through every chain, four-state reset simulation, SLVT and
+  hold-buffer shares, floorplan and utilization, cell count, flat timing
+  with clock figures across both levels, slice budgets by placement,
+  static IR drop per rail, and the hand-off views (`make handoff`).
 
-Open (the top's rows stand in `signoff/pending` as `top_route_5` left them):
+Open (rows in `signoff/pending`):
 
-- The top on the signed-off slice (`top_route_6`) is routed with no marker,
-  but its ECO stage (slew, setup and hold repair against the extracted
-  routed top, then routing of the changed nets) has not completed: its
-  route stopped twice on DRT-1231 at the SE pin of an untouched spine
-  flop. The stage now frees the nets that the error names and routes
-  again; that path has not yet run to its end (the second time it failed
-  to find the instance by its unescaped name, since fixed). Before the ECO, the extracted
-  top misses setup by 83.8 ps at SS on a 450 um scan link from the south
-  spine into the band, and hold by 53.5 ps at FF. The ECO's repair met
-  both on its estimate (+20.9 ps and +6.2 ps). No final database, GDS,
-  tap report on the extracted layout or sign-off run of this top exists.
-- The changes that should close the misses of `top_route_5` are in the
-  flow but not yet proved by a sign-off run of the top:
-  - hold (-30.9 ps at FF, -10.7 ps at TT) and slew (78 pins): the ECO
-    stage. On `top_route_5`'s own database it met hold (+4.4 ps at FF) and
-    left one slew pin at 320.8 ps (`runs/top_eco_1.rst`); the slew margin
-    is now 20%.
-  - hold from the band into the spine: the tree stage now estimates clock
-    wires as they extract, and the band's 40 ps allowance is gone. Routed
-    from that tree (`top_route_7`, no ECO yet), the extracted top misses
-    hold by 10.4 ps at FF and setup by 0.4 ps at SS, against 53.5 ps and
-    83.8 ps on `top_route_6` (`runs/top_route_7.rst`).
-  - DRC M6.W.3 and M7.W.3 (16 shapes of the double-width H-tree): the
-    trunk's rule is now three times the minimum width.
-  - IR drop in sign-off (4.54% and 4.38%, fed over the 13 M9 pin shapes):
-    sign-off is now fed at the 48 VDD and 36 VSS bumps
-    (`signoff/rqa_top.bumps.toml`, written by `scripts/bump_sources.tcl`).
-    Each slice still counts at its own sign-off power (36.8 mW, 29.7 mW
-    of it the macros' Liberty power), against the specification's 6 mW of
-    macro power that the own check uses, so the sign-off figure may stay
-    above the own check's 0.92%.
-  - `rtl` register matching (643 of 3047): synthesis with `-nordff`. On
-    the synthesized netlist alone, `signoff run --only rtl` then proves
-    3073 of 3103 registers and passes.
-  - `levels`: the slice run is now PASS; the top must be rebuilt on it.
-- The scan stitching now gives each chain the top flops along its own path
-  and a lockup latch only where the capturing clock can arrive later
-  (`runs/top_scan_1.rst`). On the tree stage's database with placement
-  parasitics the worst scan-input setup slack at SS is +317.9 ps, against
-  +11.1 ps with the old stitching, but no top has been routed with it yet.
-- Skew across both levels on `top_route_5`: 240.6 ps at SS and 159.4 ps at
-  FF against 100 ps, counting the lockup latches. The flat script now
-  judges flip-flops only and lists the latches; it has not been run on a
-  final top since.
-- Flat timing now lists, instead of failing, the unconstrained endpoints
-  that only the scan inputs (func) or `test_mode` (shift) reach, and times
-  the gated registers in shift mode. On the ECO trial's top both modes
-  passed this item at SS; the FF sessions were not rerun.
-- Four mutants of the top's draw survive, listed in the mutant report. The
-  count meets the bar.
+- The top is not signed off. Its four failing items on `top_route_6`:
+  - IR drop at the bumps, 5.81% VDD and 6.07% VSS against 2%, worst at the
+    single node where the solver draws a slice's whole 36.8 mW (29.7 mW of
+    it the macros' Liberty power). The grid has not yet been redesigned for
+    that current.
+  - Clock slew at TT on one leaf of the band's tree (72.3 ps against
+    60 ps, 10 pins). Neither the tree stage nor the ECO repairs it.
+  - Five M6 and M7 spacing markers at the spine's row 0 split between the
+    3x H-tree wires and the band's clock or signal nets, which the router's
+    own check did not see. Cause not found.
+  - Three lockup latches named with the merge prefix, which the latch
+    entry does not match. The stitching now names them `scan_lockup_merge_N`.
+- Flow changes made after `top_route_6` and not yet through a full build:
+  the scan stitching by region with lockup latches only where needed
+  (`top_scan_1`, tree stage only), and the clock wire values that make the
+  tree stage see the trunk as extracted (`top_route_7`, routed by hand but
+  without its ECO or sign-off). The global-route estimate of the clock
+  still reads the branches below the trunk 41 to 51 ps early.
+- The changed RTL has no layout. The slice's first build on it stopped in
+  repair at global route on GRT-0183 (a heap underflow of the router on a
+  plain signal net); catching the error and routing again in the same
+  session then stopped on GRT-0172. The top's scan shift check has not run
+  on `top_route_6`'s final database.
 - The design is not signed off.
 
 ## Layout of the repository
@@ -183,16 +157,15 @@ signed off.
 ## Figures in this file
 
 Each run's commit is in `runs/runs.csv`: `slice_route_5` at 2148ab3,
-`top_route_6` from e439ea7 (its ECO stage not completed),
-`top_eco_1` at 0be9b03 on the database of `top_route_5`, `top_route_5` at
-6793aee (built on `slice_route_3` at 37a1d51; its sign-off ran with the
-configuration of 28b08f0 and the pending list of b8586f3) and
-`slice_place_3` at 5189aa0. The slice's own checks ran on `slice_route_5`;
-the top's own checks on routed views ran on `top_route_5` with
-`slice_route_3` (`runs/own_checks.rst`), and the cell count on their placed
-databases. `runs/signoff.csv` holds the sign-off figures of `slice_route_5`
-and `top_route_5`. The flow at the commit that carries this file builds the
-slice of `slice_route_5`; the top it builds is `top_route_6`, whose ECO had
-not completed. The bench, mutant and coverage figures come from the commit
-that carries this file; CI passed 11 of 11 steps in a clean clone at
-7b82532.
+`top_route_6` from e439ea7 with its ECO, final stage and sign-off at
+b449919 (pending list and records at 2d7f3ab), `top_route_7` with the
+clock changes of 829f986 on `top_route_6`'s placement, and `top_scan_1`
+at 75be6f7. `runs/signoff.csv` holds the sign-off figures of
+`slice_route_5` and `top_route_6`. The own checks of the top ran on the
+final views of `top_route_6` and `slice_route_5`; the cell count comes from
+the placed databases of `top_route_5`. The bench, mutant and coverage
+figures of both levels come from the frozen RTL's runs in those sign-off
+runs; CI runs them on the changed RTL at the commit that carries this
+file. The flow at that commit builds neither `slice_route_5` nor
+`top_route_6` exactly, since the RTL and the top's scan and clock steps
+have changed since.
