@@ -445,14 +445,20 @@ Both levels have one supply, ``VDD`` and ``VSS``.
 * Slice: M1 and M2 rails along the rows, M5 straps of 0.12 um at a pitch of
   5.4 um, and an M4 and M5 ring that joins the straps over the bank column.
   The M5 straps are the slice's supply pins.
-* Top: M5, M6 (0.288 um at 5.4 um) and M7 (0.544 um at 10.8 um) straps, and
-  an M8 and M9 mesh of 2.0 um straps at 13.5 um. The top joins the slices'
-  M5 straps from M6. The M9 straps are the top's supply pins.
-* Bumps: one 50 um grid for each rail, the two offset by half a pitch, each
-  bump with a 16 um pad on the nearest M9 strap of its rail: 48 ``VDD``
-  and 36 ``VSS`` bumps over the die (``flow/lib/bumps.tcl``). Sign-off's IR
-  check takes them from ``signoff/rqa_top.bumps.toml``, which
-  ``make bump-sources`` writes from the routed top.
+* Top: M5, M6 (0.288 um at 5.4 um) and M7 (0.544 um at 10.8 um) straps
+  over the spine and the band, and over each slice its own M6 (0.544 um at
+  4.32 um, a pair centred on the slice's mid-height) and M7 (0.544 um at
+  2.7 um), which join the slice's M5 straps. The M8 straps (2.0 um) take a
+  pitch that divides the slice row pitch, so that a pair lies on every
+  slice's mid-height. The M9 straps (2.0 um at 6.75 um) are the top's
+  supply pins. ``top_route_6`` was built with the earlier grid (M6 and
+  M7 of the top across the slices, M8 and M9 at 13.5 um).
+* Bumps: one 50 um grid for each rail, each bump with a 16 um pad on the
+  nearest M9 strap of its rail, the columns mirrored about the die's centre
+  line with ``VSS`` on it and over each slice column's middle and ``VDD``
+  halfway between (``flow/lib/bumps.tcl``). Sign-off's IR check takes them
+  from ``signoff/rqa_top.bumps.toml``, which ``make bump-sources`` writes
+  from the routed top.
 
 The specification's 3% static drop is shared as 1% in the slice and 2% in
 the top, because the drops add. Each bank counts 1.2 mW and each
