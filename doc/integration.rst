@@ -72,7 +72,7 @@ The corners are ASAP7's SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
 * The SDC files are written by ``write_sdc`` after the committed
   constraints are read on the final layout. Each port delay is there tied
   to the register nearest the mean clock arrival (``-reference_pin``), as
-  the committed constraints ask, so the files need no helper script. The
+  the committed constraints ask, so the files need no script of the flow. The
   written reason of every exception stays in the committed constraints
   (``constraints/``), which remain the source.
 * The abstracts are written with ``write_abstract_lef

@@ -21,7 +21,7 @@ read_db $::env(ODB)
 read_spef $::env(SPEF)
 
 # CONSTRAINTS
-# The written SDC carries the ports' reference registers as found on this layout, so it needs no helper of the flow.
+# The written SDC carries the ports' reference registers as found on this layout, so it needs no script of the flow.
 set ::clock_tree_built 1
 if {$level eq "slice"} {
     set ::sdc_mode $mode
