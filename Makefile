@@ -82,9 +82,13 @@ $(SLICE_BUILD)/route.stamp: FORCE | $(SLICE_BUILD)/4_cts.odb
 	$(call refresh_stamp,$@,$(SLICE_BUILD)/4_cts.odb $(SLICE_SDC) flow/lib/views.tcl flow/rqa_slice/route.tcl,\
 	  DESIGN|LIBRARIES|CLOCK TREE|ROUTING,$(SLICE_SETUP))
 
-# Routing takes its own thread count, so that its result does not follow NUM_CORES.
+# Routing takes its own thread count, so that its result does not follow NUM_CORES. A session that the router's
+# incremental update stops writes its database and exits with 3; the next session starts from that database.
 $(SLICE_BUILD)/5_route.odb: $(SLICE_BUILD)/route.stamp
-	$(call run_stage,$(SLICE_ENV) $(OPENROAD) -exit -no_init flow/rqa_slice/route.tcl,$(SLICE_LOGS)/5_route.log)
+	@rm -f $(SLICE_BUILD)/5_1_restart.odb
+	$(call run_stage,(restart=0; for attempt in 1 2 3; do \
+	  $(SLICE_ENV) ROUTE_RESTART=$$restart $(OPENROAD) -exit -no_init flow/rqa_slice/route.tcl; status=$$?; \
+	  test $$status -eq 3 || break; restart=1; done; exit $$status),$(SLICE_LOGS)/5_route.log)
 
 # The ECO repairs what the extracted slice still misses, and routes the nets that it changed.
 $(SLICE_BUILD)/eco.stamp: FORCE | $(SLICE_BUILD)/5_route.odb
@@ -165,3 +169,6 @@ include scripts/flat.mk
 
 # HAND-OFF VIEWS
 include scripts/handoff.mk
+
+# SIGN-OFF
+include scripts/signoff.mk

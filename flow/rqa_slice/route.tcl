@@ -6,10 +6,18 @@ set reports $build_dir/reports
 file mkdir $reports
 
 set ::clock_tree_built 1
-open_stage $build_dir/4_cts.odb
+# A session that the router's incremental update stops (GRT-0183, below) writes its database and asks for a new
+# session, which starts from that database and routes it anew.
+set restart_db $build_dir/5_1_restart.odb
+set restarted [expr {[info exists ::env(ROUTE_RESTART)] && $::env(ROUTE_RESTART)}]
+open_stage [expr {$restarted ? $restart_db : "$build_dir/4_cts.odb"}]
 set_propagated_clock [all_clocks]
 set_thread_count $route_threads
 set_dont_use [concat $dont_use_cells *_ASAP7_75t_SL]
+
+if {$restarted} {
+  detailed_placement
+}
 
 # GLOBAL ROUTE
 set_routing_layers -signal $routing_layers -clock $clock_layers
@@ -53,7 +61,8 @@ lassign $macro_halo halo_x halo_y
 # A clock net that crosses gets a detour too. Its registers are then clocked later, which the
 # timing repair below and the skew report take up. The router stops on overflow (GRT-0116), and
 # its report then names the nets that overflow.
-set detours 0
+# A restarted session keeps the detours of the first and numbers new ones after them.
+set detours [llength [get_cells -quiet detour_*]]
 for {set round 0} {1} {incr round} {
   set report $reports/5_1_congestion_$round.rpt
   file delete $report
@@ -91,12 +100,30 @@ report_worst_slack -max
 report_worst_slack -min
 report_checks -path_delay max -scenes ss -group_path_count 10 -digits 1 > $reports/5_1_setup_ss_unrepaired.txt
 
+# RESTART ON A HEAP UNDERFLOW
+# The repairs below reroute each net that they change by the router's incremental maze route. On one netlist that
+# stopped with a heap underflow (GRT-0183) on a plain signal net, and a second global route in the same session then
+# stopped on GRT-0172. The repairs so far are kept: the database is written and the stage asks for a new session
+# (exit code 3), which legalises the placement, routes the whole design again and repeats the repairs.
+proc guarded_repair {script} {
+  if {[catch {uplevel 1 $script} message]} {
+    if {[string match *GRT-0183* $message] || [string match -nocase "*heap underflow*" $message]} {
+      utl::warn FLW 303 "Repair stopped in the incremental router ($message); restarting in a new session."
+      write_db $::restart_db
+      exit 3
+    }
+    error $message
+  }
+}
+
 # ELECTRICAL REPAIR
-repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
-global_route -start_incremental
-detailed_placement
-file delete $reports/5_1_congestion_repair_design.rpt
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_1_congestion_repair_design.rpt
+guarded_repair {repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin}
+guarded_repair {
+  global_route -start_incremental
+  detailed_placement
+  file delete $reports/5_1_congestion_repair_design.rpt
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_1_congestion_repair_design.rpt
+}
 if {[llength [overflow_nets $reports/5_1_congestion_repair_design.rpt]]} {
   error "global routing overflows after repair design"
 }
@@ -104,15 +131,17 @@ if {[llength [overflow_nets $reports/5_1_congestion_repair_design.rpt]]} {
 # TIMING REPAIR
 estimate_parasitics -global_routing
 unset_dont_use *_ASAP7_75t_SL
-repair_timing -setup -skip_last_gasp
+guarded_repair {repair_timing -setup -skip_last_gasp}
 set_dont_use *_ASAP7_75t_SL
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $route_hold_margin
+guarded_repair {repair_timing -hold -hold_margin $route_hold_margin}
 set_dont_use $hold_cells
-global_route -start_incremental
-detailed_placement
-file delete $reports/5_1_congestion_repair_timing.rpt
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_1_congestion_repair_timing.rpt
+guarded_repair {
+  global_route -start_incremental
+  detailed_placement
+  file delete $reports/5_1_congestion_repair_timing.rpt
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_1_congestion_repair_timing.rpt
+}
 if {[llength [overflow_nets $reports/5_1_congestion_repair_timing.rpt]]} {
   error "global routing overflows after repair timing"
 }
