@@ -56,8 +56,74 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# REPAIR
 global_route -start_incremental
+
+# CLOCK EDGES
+# Neither the tree stage nor the repairs below change a clock net, and the tree builder sized the local trees on the
+# placement estimate. Each driver of a register clock pin whose slew at TT is above the target takes the next size of
+# the local trees' buffers, or at the largest size the SLVT flavour, for up to three rounds. The H-tree is left alone.
+# A resized driver is placed and its nets are routed again with the rest of the ECO.
+proc tt_slew {pin} {
+    set vertex [lindex [$pin vertices] 0]
+    set scenes [list [sta::find_scene TT]]
+    return [expr {max([$vertex slew_scenes_string rise $scenes max 0 3], [$vertex slew_scenes_string fall $scenes max 0 3])}]
+}
+proc clock_pin_driver {pin} {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+proc stronger_clock_cell {master} {
+    set sizes [lmap cell $::local_tree_buffers { regsub {_ASAP7_75t_[LRS]+$} $cell {} }]
+    if {![regexp {^(.*)_ASAP7_75t_([LRS]+)$} $master -> base flavour]} {
+        return ""
+    }
+    set index [lsearch -exact $sizes $base]
+    if {$index >= 0 && $index < [llength $sizes] - 1} {
+        return [lindex $sizes [expr {$index + 1}]]_ASAP7_75t_$flavour
+    } elseif {$flavour ne "SL"} {
+        return ${base}_ASAP7_75t_SL
+    }
+    return ""
+}
+for {set round 0} {$round < 3} {incr round} {
+    set drivers [dict create]
+    set worst 0.0
+    foreach pin [all_registers -clock_pins] {
+        set slew [tt_slew $pin]
+        set worst [expr {max($worst, $slew)}]
+        if {$slew > $eco_clock_slew} {
+            set driver [clock_pin_driver $pin]
+            if {$driver ne "NULL" && ![string match htree_* [$driver getName]]} {
+                dict set drivers [$driver getName] $driver
+            }
+        }
+    }
+    puts [format "ECO clock edges, round %d: worst clock-pin slew %.1f ps at TT, %d drivers above %s ps" \
+        $round $worst [dict size $drivers] $eco_clock_slew]
+    set changed_drivers 0
+    dict for {name driver} $drivers {
+        set master [[$driver getMaster] getName]
+        set stronger [stronger_clock_cell $master]
+        if {$stronger eq ""} {
+            puts "ECO clock edges: $name ($master) has no stronger cell"
+            continue
+        }
+        $driver swapMaster [[ord::get_db] findMaster $stronger]
+        puts "ECO clock edges: $name $master -> $stronger"
+        incr changed_drivers
+    }
+    if {!$changed_drivers} {
+        break
+    }
+}
+report_slack "after the clock edges"
+
+# REPAIR
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 10

@@ -108,6 +108,10 @@ set eco_setup_margin 20                ;# ps, for the nets that the ECO changes,
 # register's net into two slices' inputs stayed at 320.8 ps of extracted slew against the limit of 320.
 set eco_slew_margin 20                 ;# percent of the limit
 set eco_cap_margin 10                  ;# percent of the limit
+# Sign-off holds the registers' clock-pin slew at TT to 60 ps. On the extracted top of top_route_6 one leaf of the band's
+# local tree read 72.3 ps there. The ECO strengthens each driver of a clock pin above this target; the margin covers
+# the change of the driver's nets when they are routed again.
+set eco_clock_slew 52                  ;# ps at TT
 # The ECO's detailed route passes over the whole die and took about as long as the first, so it takes more threads.
 set eco_route_threads 12
 
