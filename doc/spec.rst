@@ -351,6 +351,73 @@ receiver's ports, ``clk`` at the spine centre, the grant and request ports
 and APB, each bus in ascending bit order. The first die is about 175 um by
 610 um, and the top routes signals on M1 to M7.
 
+Derivations
+~~~~~~~~~~~
+
+The main sizes follow from a few figures, each worked once here. The
+figures of cells and area are those of ``slice_route_6`` and
+``top_route_8``; the layout records name their commits.
+
+Slice height. The four banks (``fakeregfile_128x64``, 8.36 by 33.6 um)
+stand in one column with gaps of 1.104 um, twice the 0.54 um halo rounded up
+to the M4 pitch of 0.048 um: 4 x 33.6 + 3 x 1.104 = 137.71 um. The smallest
+whole number of 0.27 um rows that holds the column is 514 rows, a core
+138.78 um high, and a margin of 0.81 um on each side gives 140.40 um.
+
+Slice width. The placed slice, with scan flops, taps and the six macros,
+covers 5,122 um2. At the planned 54% that asks for 9,485 um2 of core, or
+68.35 um of core width at 138.78 um. The core takes 1,260 sites of
+0.054 um, 68.04 um (54.2% placed), and with its margins the die is
+69.66 um wide: 69.66 x 140.40 um is 9,780 um2, within the outline's goal of
+9,800 um2, and a ratio of 2.0 to 1. Repair, the tree and hold buffers bring
+the routed slice to 5,347 um2 (56.6%).
+
+Row pitch and channels. Slice origins stand on a 2.16 um grid in y, where
+the M4 tracks (0.048 um) and the rows (0.27 um) of both levels coincide,
+so that the slices' pins stay on the top's tracks. The planned
+6 um channel rounds up to 6.48 um, so rows repeat every 146.88 um, and the
+channels stay under their 12 um limit. Each slice keeps a 1.08 um halo, so
+4.32 um between two slices' halos stays free of the top's cells.
+
+Spine. Each column's spine register banks stand in a lane of their own,
+14.04 um wide between the slice's halo and the spine's centre, so that a
+bank's flops lie within about 14 um of the pins they serve. Two lanes and
+the slices' halos make the spine 30.24 um, the planned 30 um on the
+0.432 um grid of the slices' x positions, where the sites (0.054 um) and
+the M5 tracks (0.048 um) coincide. The H-tree's M7 trunk and the
+eight tap buffers sit on the spine's centre line between the lanes.
+
+North band. The die's height is the four rows (6.48 um from the south edge,
+3 x 146.88 + 140.40 um) and the band: 587.52 um plus 25 um, rounded up to
+the 0.54 um grid, is 612.90 um, which leaves the band 25.38 um. The band
+holds the extractor, hub, merge and APB bridge, and its flops and logic
+spill into the spine's north end beside row 0.
+
+H-tree levels and taps. Each slice's ``clk`` pin stands at mid-height of its
+spine edge, 73.44 um (half a slice and half a channel) from the middle of
+its row pair's channel, and the two row pairs' middles lie 146.88 um either
+side of the column's middle, between rows 1 and 2. The tree therefore has
+three levels below the root: the trunk from the north edge to the column's
+middle, a branch to each row pair's middle and a branch to each row, which
+ends in a tap buffer beside the pin. Every tap sees the same wire from the
+split, so the eight taps differ only by their loads and by the east and
+west stubs, against the 20 ps limit. Of the 595 ps insertion limit about
+300 ps is for the top's tree and at most 250 ps for the slice's own.
+
+Hold budgets on the chain links. A link runs between two slices on
+different taps. On the least shared link (rows 1 and 2) about 170 ps of the
+tree is not shared, and 5% OCV on both sides of it costs about 40 ps; the
+taps may lie 20 ps apart. The receiver takes 40 ps (input ``-min`` of
+-40 ps) and the sender 20 ps (output ``-min`` of -20 ps), so a link holds
+for 60 ps of clock difference, and each slice fixes its hold against those
+figures. The integration notes give the late budgets.
+
+IR split. The 3% static drop is shared as 1% in the slice and 2% in the top.
+The top's grid carries the current of all eight slices and of its own logic
+from the bumps down to M6, while a slice's drop from its M5 pins to its
+rails carries only its own current over at most half a slice's height, so
+the larger share goes to the top.
+
 Clocking
 --------
 

@@ -23,22 +23,29 @@ step() {
 
 # LANES
 # Synthesis in Yosys runs on one core, so the simulations and the top's synthesis go beside the slice's flow.
-# Cores: 8 for the slice's placement, 6 for the simulations, 1 for the top's synthesis.
+# Cores: 8 for the slice's placement and 6 for the slice's simulations at first; once the placement ends, the top's
+# simulations take 6 and the slice's own checks 1 each, beside the top's synthesis on 1.
+top_function() {
+    step top_function signoff run signoff/rqa_top.toml -j 6 --only lock,design,bench,mutants,coverage \
+        --out build/signoff_ci_top
+}
+
 slice_lane() {
     step slice_place make slice-place NUM_CORES=8
+    top_function &
+    local top_function_pid=$!
     step slice_early make slice-early
     step slice_floorplan_check make slice-check
     step slice_scan_shift make check-scan-slice
     step slice_cell_shares make check-shares-slice
     step reset_xcheck make check-reset
+    wait $top_function_pid
 }
 
-# RTL, bench, mutants and coverage of both levels.
+# RTL, bench, mutants and coverage of the slice.
 function_lane() {
     step slice_function signoff run signoff/rqa_slice.toml -j 6 --only lock,design,bench,mutants,coverage \
         --out build/signoff_ci_slice
-    step top_function signoff run signoff/rqa_top.toml -j 6 --only lock,design,bench,mutants,coverage \
-        --out build/signoff_ci_top
 }
 
 slice_lane &
