@@ -26,3 +26,4 @@ top_route_6,e439ea7,rqa_top,final,12,178.85x612.90,16.9,0,0.6,0,0,3224.1,22536,,
 top_route_7,829f986,rqa_top,detailed route,12,178.85x612.90,-0.4,-0.4,-10.4,0,0,,,,placement of top_route_6; clock wires estimated as they extract and no band allowance; detailed route by hand at 4 threads with no marker; figures of the extracted routed database before the ECO
 top_scan_1,75be6f7,rqa_top,tree,4,178.85x612.90,147.7,,,,,,,,stitching by region on the synthesis and views of top_route_6; worst scan-input setup +317.9 ps at SS with placement parasitics; top scan check passes on the tree database
 top_grid_ir,a5a00ab,rqa_top,global route,12,178.85x612.90,38.5,,7.9,0,,,20091,,grid and bump columns redesigned for sign-off's slice load; PSM with sign-off's resistances reads 1.26% VDD and 1.78% VSS at the bumps; sign-off not run
+slice_route_6,2678d53,rqa_slice,final,12,69.66x140.40,15.2,0,7.6,0,0,5347,25243,56.6,first layout of the RTL after freeze; SIGNOFF PASS; no restart of the route stage needed
