@@ -306,7 +306,8 @@ slice's ``clk`` pin, with M6 stubs. Tap ``N`` drives ``u_slice_N`` and the
 lockup latch behind that slice's scan chain. Each row-pair branch also
 drives a local tree for its spine registers, a branch from the root drives
 the north band, and the column merge hangs on the row 0 branch. The tree
-nets take three times the minimum width and spacing on M6 and M7.
+nets take three times the minimum width on M6 and M7, with double spacing in
+global routing and three times the spacing in detailed routing.
 
 The targets are a tap spread of 20 ps, at most 595 ps from ``clk`` to any
 register, split as about 300 ps to the taps and at most 250 ps inside a

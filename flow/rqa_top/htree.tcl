@@ -153,7 +153,7 @@ foreach inst [$block getInsts] {
 }
 
 # TRUNK ROUTING RULE
-# The H-tree nets take three times the width and three times the spacing on M6 and M7. The deck forbids a wrong-way width that
+# The H-tree nets take three times the width and double spacing on M6 and M7. The deck forbids a wrong-way width that
 # is an even multiple of the minimum (M6.W.3, M7.W.3): at double width, the trunk's jogs in the spine of top_route_5
 # left 14 such shapes on M6 and 2 on M7. The global router keeps clock nets that drive no
 # register on the clock layers (M6 and M7, set in the route stage), so the trunk and branches stay there. A tap net
@@ -165,11 +165,7 @@ foreach inst [$block getInsts] {
 # extraction keeps the minimum-width resistance at any width: with M1 at three times the width, the trunk was
 # estimated at a third of the resistance it extracts, and every branch below it arrived 45 to 55 ps later on the
 # extracted top of top_route_6 than the tree stage had balanced it.
-# The spacing is three times the minimum. The technology LEF's spacing table asks 0.072 um beside any M6 or M7 wire
-# wider than 0.033 um, and the detailed router holds a net with a rule to the rule's spacing: at double spacing
-# (0.064 um) the extracted top of top_route_6 had five M6 and M7 spacing markers in sign-off between the trunk and the
-# band's nets, which the router's own check did not report.
-create_ndr -name htree -width {M6 *3 M7 *3} -spacing {M6 *3 M7 *3}
+create_ndr -name htree -width {M6 *3 M7 *3} -spacing {M6 *2 M7 *2}
 foreach net $htree_nets {
     assign_ndr -ndr htree -net [$net getName]
 }
