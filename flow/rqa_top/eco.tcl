@@ -121,6 +121,58 @@ for {set round 0} {$round < 3} {incr round} {
         break
     }
 }
+
+# A slow edge that a stronger driver does not cure comes from the leaf wire. On top_route_8 the band's leaf buffers
+# clkbuf_8_150 and 151 (BUFx12f) read 70.0 ps at TT at their far registers, and 69.0 ps with the SLVT flavour.
+# Each register whose clock pin is still above the target moves to a copy of its driver, fed from the driver's own
+# input and placed at the centre of the registers it takes, so that their arrival keeps about the same buffer delay
+# while their wire shrinks.
+proc box_centre {box} {
+    set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+proc clone_clock_driver {driver pins number} {
+    set block [ord::get_db_block]
+    set name eco_clock_clone_$number
+    set clone [odb::dbInst_create $block [$driver getMaster] $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$clone findITerm A] connect [[$driver findITerm A] getNet]
+    [$clone findITerm Y] connect $output
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach pin $pins {
+        set iterm [sta::sta_to_db_pin $pin]
+        lassign [box_centre [[$iterm getInst] getBBox]] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        $iterm disconnect
+        $iterm connect $output
+    }
+    # The driver's own net loses these pins, so its wires are routed again too.
+    lappend ::clone_source_nets [[$driver findITerm Y] getNet]
+    set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+    $clone setLocation [expr {round($sum_x / [llength $pins] * $dbu)}] [expr {round($sum_y / [llength $pins] * $dbu)}]
+    $clone setPlacementStatus PLACED
+    puts "ECO clock edges: $name ([[$driver getMaster] getName]) takes [llength $pins] registers from [$driver getName]"
+}
+set clone_source_nets {}
+set slow [dict create]
+foreach pin [all_registers -clock_pins] {
+    if {[tt_slew $pin] > $eco_clock_slew} {
+        set driver [clock_pin_driver $pin]
+        if {$driver ne "NULL" && ![string match htree_* [$driver getName]]} {
+            dict lappend slow [$driver getName] $pin
+        }
+    }
+}
+set clones 0
+dict for {name pins} $slow {
+    clone_clock_driver [[ord::get_db_block] findInst $name] $pins $clones
+    incr clones
+}
+# The copies' nets have no parasitics until they are routed and extracted, so the copies' slew is judged there.
+puts "ECO clock edges: $clones driver copies"
 report_slack "after the clock edges"
 
 # REPAIR
@@ -163,6 +215,9 @@ foreach inst [$block getInsts] {
             dict set touched [$net getName] $net
         }
     }
+}
+foreach net $clone_source_nets {
+    dict set touched [$net getName] $net
 }
 dict for {name net} $touched {
     if {[string match htree_* $name]} {
