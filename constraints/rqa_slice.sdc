@@ -35,6 +35,9 @@ foreach master {fakeregfile_128x64 fakeram7_256x32} {
 # PORT ENVIRONMENT
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
+# The chain outputs drive a neighbour slice or the merge across the channel. On the routed top of top_route_8 one such
+# link carried 28.4 fF, where a BUFx2 sized for 5 fF took 117 ps and put the data 19 ps past the receiver's 360 ps.
+set_load 30 [get_ports {cand_out_* cand_in_ready}]
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]

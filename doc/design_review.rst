@@ -271,8 +271,8 @@ reasons for the RTL changes after freeze in the freeze record.
      - None in the RTL: the interface note now states the chain's rule as
        seen at the port.
      - ``tie_order``: slice-3 and slice-1 requests of one stamp, the
-       slice-3 one in the older and in the newer buffer slot, 16 trials
-       each.
+       slice-3 one in the older and in the newer buffer slot, and in the
+       older slot with the buffer full, 16 trials each.
    * - DR-23
      - low
      - Neither document said which cycle of four is the reserved one, so

@@ -197,8 +197,10 @@ nearest that mean. The clock is 1176.5 ps in ``func`` and 10 ns in
      - -20
 
 Late figures are the ``-max`` input and output delays, early figures the
-``-min`` ones. Every input has a ``BUFx4_ASAP7_75t_R`` driver and every
-output a 5 fF load.
+``-min`` ones. Every input has a ``BUFx4_ASAP7_75t_R`` driver. The chain
+outputs (``cand_out_*``, ``cand_in_ready``) carry a 30 fF load, since a
+link across the channel carried up to 28.4 fF on the routed top of
+``top_route_8``, and the other outputs 5 fF.
 
 The figures are derived as follows:
 

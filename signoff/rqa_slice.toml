@@ -60,10 +60,12 @@ input_ns = [-0.040, 0.700]
 [[timing.port]]
 name = "cand_out_*"
 output_ns = [-0.020, 0.880]
+load_ff = 30
 
 [[timing.port]]
 name = "cand_in_ready"
 output_ns = [-0.020, 0.880]
+load_ff = 30
 
 [[timing.port]]
 name = "scan_in"

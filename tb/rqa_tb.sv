@@ -2711,22 +2711,29 @@ module rqa_tb;
   endtask
 
   // Two requests of equal priority and stamp meet in slice 1: one of slice 1 at its list head and one of
-  // slice 3 in its link buffer, in the older slot, or in the newer one behind a priority-2 request of slice
-  // 2. The one from the south must leave first. Their records leave one beat, and slice 3 lies one spine
-  // register further, so they are inserted one cycle apart. Trials start at every cycle modulo 16, so that a
-  // stamp step falls between the two inserts in one trial at most.
+  // slice 3 in its link buffer, in the older slot, in the newer one behind a priority-2 request of slice 2,
+  // or in the older one with that request behind it, so that the full buffer competes at the raised
+  // priority. The one from the south must leave first. Their records leave one beat, and slice 3 lies one
+  // spine register further, so they are inserted one cycle apart. Trials start at every cycle modulo 16, so
+  // that a stamp step falls between the two inserts in one trial at most.
+  localparam int TIE_OLDER = 0;
+  localparam int TIE_NEWER = 1;
+  localparam int TIE_OLDER_FULL = 2;
+
   task automatic run_tie_order();
     int south;
     int north;
     int behind;
     int south_first;
+    string places[3];
     south = local_flow(3, 100);
     north = local_flow(1, 300);
     behind = local_flow(2, 200);
+    places = '{"older slot", "newer slot", "older slot of a full buffer"};
     config_write(south, 4, 0);
     config_write(north, 4, 0);
     config_write(behind, 2, 0);
-    for (int slot = 0; slot < 2; slot++) begin
+    for (int slot = TIE_OLDER; slot <= TIE_OLDER_FULL; slot++) begin
       south_first = 0;
       for (int trial = 0; trial < 16; trial++) begin
         int released;
@@ -2735,7 +2742,7 @@ module rqa_tb;
         ready_low = 1'b1;
         cycles(4);
         block_slice_one(100);
-        if (slot == 1) begin
+        if (slot == TIE_NEWER) begin
           burst_queue.push_back(single_burst(behind, 50 + trial));
           cycles(40);
         end
@@ -2743,6 +2750,10 @@ module rqa_tb;
           @(posedge clk);
         burst_queue.push_back(single_burst(north, 100 + trial, south, 200 + trial));
         cycles(60);
+        if (slot == TIE_OLDER_FULL) begin
+          burst_queue.push_back(single_burst(behind, 50 + trial));
+          cycles(40);
+        end
         released = cycle;
         ready_low = 1'b0;
         settle(64, 1000);
@@ -2750,12 +2761,12 @@ module rqa_tb;
         north_at = first_request(north, released);
         if (south_at >= 0 && north_at >= 0 && south_at < north_at)
           south_first++;
-        $display("%s slot, trial %0d: slice-3 request at cycle %0d, slice-1 request at %0d", slot == 0 ? "older" : "newer",
-                 trial, south_at, north_at);
+        $display("%s, trial %0d: slice-3 request at cycle %0d, slice-1 request at %0d", places[slot], trial, south_at,
+                 north_at);
       end
       if (south_first < 15)
-        fail($sformatf("the request from the south in the %s slot left first in %0d of 16 trials of equal priority, expected 15 at least",
-                       slot == 0 ? "older" : "newer", south_first));
+        fail($sformatf("the request from the south in the %s left first in %0d of 16 trials of equal priority, expected 15 at least",
+                       places[slot], south_first));
     end
     finish_run();
   endtask
