@@ -198,8 +198,11 @@ puts "HTREE slice views from [file tail $slice_odb]: clock tree [format %.1f $tr
     balanced to [format %.1f $slice_insertion] ps behind the clk pin"
 
 # BALANCE TO THE SLICES
-# Each local tree's mean arrival is brought to the slices' mean flop arrival at SS by a chain of buffers ahead of its
-# branch buffer. A chain can only add delay, so a tree that is already late is reported and left.
+# Each local tree's mean arrival is brought to at least the slices' mean flop arrival at SS by a chain of buffers ahead
+# of its branch buffer. A chain can only add delay, so a tree that is already late is reported and left. The slices'
+# own trees spread from 176.5 to 236.7 ps behind their clk pin, so their latest registers set the skew across both
+# levels against the top's earliest: with each branch rounded to the nearest stage, the band's earliest register of
+# top_route_9 was 100.2 ps ahead of a slice's latest at FF, against the limit of 100.
 proc leaf_pins {net} {
     set pins {}
     foreach iterm [$net getITerms] {
@@ -234,12 +237,11 @@ set delay_count 0
 foreach name [dict keys $branches] {
     set buffer [$block findInst htree_$name]
     set pins [leaf_pins [[$buffer findITerm Y] getNet]]
-    set stage 0.0
     set inserted 0
     while {1} {
         set arrival [mean_arrival $pins]
         set deficit [expr {$slice_target - $arrival}]
-        if {$inserted >= $max_delay_stages || $deficit <= max($stage, 10.0) / 2} {
+        if {$inserted >= $max_delay_stages || $deficit <= 0.0} {
             break
         }
         set feed [[$buffer findITerm A] getNet]
@@ -249,7 +251,6 @@ foreach name [dict keys $branches] {
         incr inserted
         incr delay_count
         estimate_parasitics -placement
-        set stage [expr {[mean_arrival $pins] - $arrival}]
     }
     puts "BALANCE $name: [llength $pins] flops at [format %.1f $arrival] ps, slices' flops at [format %.1f $slice_target] ps,\
         $inserted delay buffers"
