@@ -70,8 +70,9 @@ set route_threads 8
 # scan input's long wire that the estimate had passed at the 8 ps of the tree stage, and 96 pins of one scan-enable
 # branch (a BUFx2 on 47 flops) read 487 ps of slew against the 320 ps that Liberty allows. At 15 ps, slice_route_4
 # still missed by 1.0 ps on that input (16 ps between the estimate and extraction); the margin adds the 6 ps by which
-# hold inside a block reads worse in flat timing at the top than alone.
-set route_hold_margin 22               ;# ps
+# hold inside a block reads worse in flat timing at the top than alone. At 22 ps, slice_route_7 missed by 1.7 ps at FF
+# from scan_in[2] into a bank result register (24 ps between the estimate and extraction), so 30 ps keeps the 6 ps.
+set route_hold_margin 30               ;# ps
 set route_slew_margin 30               ;# percent of the limit
 set route_cap_margin 10                ;# percent of the limit
 set detour_buffer BUFx4_ASAP7_75t_R
