@@ -12,9 +12,9 @@ placements.
 
 These notes give what an integrator needs at the boundary of each level. The
 behaviour at the ports is specified in the interface note, and the plan
-behind the numbers in the specification. The slice signs off PASS
-(``slice_route_5``). The top is not signed off, and the figures still to be
-taken from its final database are listed under open items.
+behind the numbers in the specification. Both levels sign off PASS: the
+slice of ``slice_route_6`` and the top of ``top_route_9`` built on it. Two
+of the project's own checks still miss on them, as listed under open items.
 
 Views
 -----
@@ -81,10 +81,10 @@ The corners are ASAP7's SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
   to a wide shape. Without the cut the router finds no access point on the
   pins.
 
-From the final slice of ``slice_route_5`` the slice models give
-``clk`` to ``cand_out_valid`` at the smallest load as 405.2 ps at SS,
-286.9 ps at TT and 218.8 ps at FF, with the slice's clock tree inside
-(``make handoff-slice``).
+The slice models of ``slice_route_5`` gave ``clk`` to ``cand_out_valid``
+at the smallest load as 405.2 ps at SS, 286.9 ps at TT and 218.8 ps at FF,
+with the slice's clock tree inside (``make handoff-slice``). They have not
+been read again on ``slice_route_6``.
 
 Slice pins
 ----------
@@ -318,37 +318,34 @@ slice, and 100 ps of skew across both levels. Figures so far:
 =================================  =============  =============  ===========================
 figure                             SS             FF             run
 =================================  =============  =============  ===========================
-tap spread, extracted layout       11.8 ps        9.8 ps         ``top_route_6`` final
-tap spread, tree estimate          3.7 ps         3.3 ps         ``top_route_6`` (tree stage)
-insertion, flat, extracted         515.9 ps       354.6 ps       ``top_route_6``
-skew over registers, flat          80.1 ps        97.5 ps        ``top_route_6``
-worst neighbour-link hold, flat    143.3 ps       82.5 ps        ``top_route_6``
+tap spread, extracted layout       16.8 ps        15.3 ps        ``top_route_9`` final
+tap spread, tree estimate          9.5 ps         8.2 ps         ``top_route_9`` (tree stage)
+insertion, flat, extracted         546.9 ps       374.4 ps       ``top_route_9``
+skew over registers, flat          81.1 ps        100.2 ps       ``top_route_9`` (missed at FF)
+worst neighbour-link hold, flat    125.3 ps       67.7 ps        ``top_route_9``
 =================================  =============  =============  ===========================
 
-The tap report on the final database of ``top_route_6``, once its ECO stage
-had completed (``flow/rqa_top/tap_report.tcl`` on ``6_final.odb`` with its
-extracted SPEF), read:
+The tap report on the final database of ``top_route_9``
+(``flow/rqa_top/tap_report.tcl`` on ``6_final.odb`` with its extracted
+SPEF) read:
 
 ::
 
    tap            slice          early ps    late ps
-   htree_tap_0    u_slice_0         262.3      298.9
-   htree_tap_1    u_slice_1         263.9      300.6
-   htree_tap_2    u_slice_2         253.6      289.0
-   htree_tap_3    u_slice_3         256.1      291.9
-   htree_tap_4    u_slice_4         261.4      297.8
-   htree_tap_5    u_slice_5         263.7      300.4
-   htree_tap_6    u_slice_6         253.4      288.8
-   htree_tap_7    u_slice_7         255.9      291.8
-   spread at SS: early 10.5 ps, late 11.8 ps, limit 20.0 ps
-   spread at FF: early 8.6 ps, late 9.8 ps, limit 20.0 ps
+   htree_tap_0    u_slice_0         279.4      317.8
+   htree_tap_1    u_slice_1         283.4      322.3
+   htree_tap_2    u_slice_2         268.6      305.7
+   htree_tap_3    u_slice_3         272.1      309.6
+   htree_tap_4    u_slice_4         279.5      317.9
+   htree_tap_5    u_slice_5         283.3      322.2
+   htree_tap_6    u_slice_6         268.5      305.6
+   htree_tap_7    u_slice_7         271.5      309.0
+   spread at SS: early 14.9 ps, late 16.8 ps, limit 20.0 ps
+   spread at FF: early 13.4 ps, late 15.3 ps, limit 20.0 ps
 
-A later final database of the same build, written when its ECO stage ran
-again, gave the same spread, with every tap within 0.1 ps of the figures
-above. As on ``top_route_5``, the taps of row pair 0 arrive about 10 ps after
-those of pair 1. The skew figure of that run takes the lockup latches as its early
-end. The flat script now judges flip-flops only and has not been run on a
-final top since.
+The taps of row pair 0 arrive about 12 ps after those of pair 1, as on
+every routed top so far. The whole flat excerpt and the tap report of this
+run are in ``runs/flat_timing_top_route_9.txt``.
 
 ``make top-tap-report TAP_STAGE=6_final`` reads the taps on the extracted
 final top, and ``make flat-timing`` gives insertion, skew and the link
@@ -423,17 +420,16 @@ chain inverts exactly when it holds an odd number of flops.
 
 * Slice: four chains, ``scan_in[3:0]`` to ``scan_out[3:0]``, of 786, 786,
   786 and 787 flops, stitched by placement. The slice has one clock, so its
-  chains need no lockup latch (``slice_route_5``).
+  chains need no lockup latch (``slice_route_6``).
 * Top: nine chains. Chain ``s`` (0 to 7) runs from ``scan_in[s]`` through
   slice ``s``'s four chains and a share of the top's own ``clk`` flops to
   ``scan_out[s]``, taking the top's flops along its own path up the spine
   and along the band. Chain 8 holds the ``pclk`` flops. A lockup latch
   (``DLLx1_ASAP7_75t_L``, named ``scan_lockup_*``) stands behind each
   slice's chain, clocked from that slice's tap, and one more where the
-  chain passes into the north band. With this stitching the eight main
-  chains hold 3,497 or 3,498 flops and the APB chain 81 flops, on the tree
-  stage's database of ``top_scan_1``; the routed ``top_route_6`` predates
-  it and has a latch at every change of clock branch.
+  chain passes into the north band. On ``top_route_9`` the eight main
+  chains hold 3,500 or 3,501 flops with two latches each, and the APB
+  chain 81 flops.
 * No chain ends on a synchronizer's first stage.
 
 Shift runs at 100 MHz on ``clk`` and ``pclk``. ``make check-scan-slice``
@@ -454,8 +450,7 @@ Both levels have one supply, ``VDD`` and ``VSS``.
   2.7 um), which join the slice's M5 straps. The M8 straps (2.0 um) take a
   pitch that divides the slice row pitch, so that a pair lies on every
   slice's mid-height. The M9 straps (2.0 um at 6.75 um) are the top's
-  supply pins. ``top_route_6`` was built with the earlier grid (M6 and
-  M7 of the top across the slices, M8 and M9 at 13.5 um).
+  supply pins.
 * Bumps: one 50 um grid for each rail, each bump with a 16 um pad on the
   nearest M9 strap of its rail, the columns mirrored about the die's centre
   line with ``VSS`` on it and over each slice column's middle and ``VDD``
@@ -478,25 +473,25 @@ sign-off takes the macros' typical-only Liberty power):
      - VSS
      - run
    * - slice, own check (limit 1%)
-     - 0.42%
-     - 0.47%
-     - ``slice_route_3``
+     - 0.50%
+     - 0.40%
+     - ``slice_route_6``
    * - top, own check from the bumps (limit 2%)
-     - 0.79%
-     - 0.94%
-     - ``top_route_6``
+     - 0.80%
+     - 0.75%
+     - ``top_route_9``
    * - both levels, own check (limit 3%)
-     - 1.21%
-     - 1.40%
-     - ``slice_route_5`` under ``top_route_6``
+     - 1.29%
+     - 1.16%
+     - ``slice_route_6`` under ``top_route_9``
    * - slice, sign-off
-     - 0.40% on the worse rail
+     - 0.33% on the worse rail
      - not given apart
-     - ``slice_route_5``
+     - ``slice_route_6``
    * - top, sign-off from the bumps
-     - 5.81%
-     - 6.07%
-     - ``top_route_6``
+     - 1.34%
+     - 1.78%
+     - ``top_route_9``
 
 Sign-off counts each slice at its own sign-off power of 36.8 mW (29.7 mW of
 it the macros' Liberty power, against the specification's 6 mW) and draws
@@ -521,37 +516,42 @@ that limit. Ports with no timed path (tied ``slice_id``, the test
 controls under case analysis, the tied chain inputs of slices 3 and 7) are
 listed and not judged.
 
-On the final views of both levels (``slice_route_5`` under ``top_route_6``)
-every copy met every budget at SS and FF. The smallest margins were:
+On the final views of both levels (``slice_route_6`` under ``top_route_8``,
+whose links are those of ``top_route_9``) every copy met every budget at
+FF, and at SS six copies missed on ``cand_in_data``:
 
 ====================  =========  ======  ======  ============  ==========
 port group            copy       corner  side    figure (ps)   budget (ps)
 ====================  =========  ======  ======  ============  ==========
-``cand_in_data``      u_slice_2  SS      late    352.5         360
-``cand_in_valid``     u_slice_2  SS      late    339.6         360
-``cand_out_ready``    u_slice_2  SS      late    317.9         360
-``upd_credit``        u_slice_0  FF      early   9.5           -20
-``cfg_rsp_rdata``     u_slice_2  FF      early   18.9          -20
+``cand_in_data``      u_slice_2  SS      late    379.0         360
+``cand_in_data``      u_slice_6  SS      late    377.6         360
+``cand_in_data``      u_slice_0  SS      late    376.3         360
+``cand_in_data``      u_slice_5  SS      late    368.7         360
+``cand_in_data``      u_slice_1  SS      late    367.1         360
+``cand_in_data``      u_slice_4  SS      late    362.5         360
+``cand_in_valid``     u_slice_4  SS      late    348.2         360
 ====================  =========  ======  ======  ============  ==========
 
-The chain inputs of slice 2, which slice 3 drives, use the most of their
-budget. The spine ports use at most 372 ps of their
-700 ps. The slice's macro paths rest on typical-only views, so these
-figures are estimates. ``make budget-report-bad`` gives the spine wires
-into slice 5's grant byte pins 600 ps (``tests/cases/budget_slow_grant_5.tcl``)
-and must fail.
+The sender's output buffer on these links, a ``BUFx2`` that the slice
+sized for the 5 fF of its constraints, drives up to 28.4 fF across the
+channel (117 ps, with 237 ps of slew). Flat timing meets the same links
+with +18.0 ps, since the receivers' compare has slack of its own. The
+slice's constraints now give the chain outputs 30 fF. The slice's macro
+paths rest on typical-only views, so these figures are estimates. ``make
+budget-report-bad`` gives the spine wires into slice 5's grant byte pins
+600 ps (``tests/cases/budget_slow_grant_5.tcl``) and must fail.
 
 Open items
 ----------
 
-The top of ``top_route_6`` is not signed off. Its sign-off run fails on four
-items, each listed in ``signoff/pending``: the names of three lockup
-latches, clock slew at TT on one leaf of the band's tree (72.3 ps against
-60 ps), IR drop at the bumps (above), and five spacing markers on M6 and M7
-at the spine's row 0 split. Slack, electrical rules, DRC, LVS, equivalence
-and the levels check pass. The top's scan shift check was not run on its
-final database.
+Both levels sign off PASS (``slice_route_6``, ``top_route_9``). Two of the
+project's own checks miss on them, each listed in ``signoff/pending``:
 
-The RTL fixes that followed the review of the specification change the
-slice, so the slice and the top must both be built again before hand-off;
-the views that ``make handoff`` writes today stand on the frozen RTL.
+* Skew across both levels at FF, 100.2 ps against 100 ps, between the
+  band's earliest register and a slice's latest. The tree stage now brings
+  each local tree to at least the slices' mean arrival.
+* The slice budget on ``cand_in_data`` at SS, above.
+
+Both fixes change the slice or the top's tree, so both levels are being
+built again; the views that ``make handoff`` writes from the databases
+named here carry both misses.

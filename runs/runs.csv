@@ -27,3 +27,6 @@ top_route_7,829f986,rqa_top,detailed route,12,178.85x612.90,-0.4,-0.4,-10.4,0,0,
 top_scan_1,75be6f7,rqa_top,tree,4,178.85x612.90,147.7,,,,,,,,stitching by region on the synthesis and views of top_route_6; worst scan-input setup +317.9 ps at SS with placement parasitics; top scan check passes on the tree database
 top_grid_ir,a5a00ab,rqa_top,global route,12,178.85x612.90,38.5,,7.9,0,,,20091,,grid and bump columns redesigned for sign-off's slice load; PSM with sign-off's resistances reads 1.26% VDD and 1.78% VSS at the bumps; sign-off not run
 slice_route_6,2678d53,rqa_slice,final,12,69.66x140.40,15.2,0,7.6,0,0,5347,25243,56.6,first layout of the RTL after freeze; SIGNOFF PASS; no restart of the route stage needed
+top_route_8,2678d53,rqa_top,final,12,178.85x612.90,61.4,0,6.3,0,0,3244,22422,,first make signoff; sign-off FAIL on three stale pending rows and clock slew at TT 72.8 ps; budget report misses at SS (cand_in_data 379.0 of 360 ps)
+slice_route_7,039588c,rqa_slice,final,12,69.66x140.40,15.2,0,-1.8,0,0,,,,chain outputs at 30 fF; sign-off FAIL on one hold endpoint at FF (scan_in[2], -1.8 ps); stopped before the top
+top_route_9,b140215,rqa_top,final,12,178.85x612.90,62.2,0,5.4,0,0,3244,22426,,SIGNOFF PASS on slice_route_6; detailed route with the H-tree at triple spacing and ECO driver copies on slow clock leaves; own flat skew at FF 100.2 ps (limit 100)

@@ -9,117 +9,109 @@ per cycle. It is built in ASAP7 at 850 MHz as a top level, `rqa_top`, around
 eight copies of one hardened slice, `rqa_slice`, with 32 demand banks
 (`fakeregfile_128x64`) and 16 configuration macros (`fakeram7_256x32`).
 
-<img src="runs/images/slice_route_5.png" width="160" alt="routed slice">
-<img src="runs/images/top_route_6.png" width="110" alt="routed top">
+<img src="runs/images/slice_route_6.png" width="160" alt="routed slice">
+<img src="runs/images/top_route_9.png" width="110" alt="routed top">
 
-The routed slice of `slice_route_5`, drawn from its GDS, with the banks on
-the west edge, the two configuration macros in the second column with the
-4.32 um gap between them, and the pin edge to the east. The routed top of
-`top_route_6`, with eight slices in two columns, the H-tree and the top's
-own logic in the spine and the north band.
+The routed slice of `slice_route_6`, drawn from its GDS, with the banks on
+the west edge, the two configuration macros in the second column and the
+pin edge to the east. The routed top of `top_route_9`, with eight slices in
+two columns, the H-tree and the top's own logic in the spine and the north
+band.
 
 ## Targets
 
 Figures come from the runs named in the last column, recorded in `runs/`
-(`runs/runs.csv` names each run's commit). The slice of `slice_route_5`
-signs off PASS. The top built on it, `top_route_6`, reached its final
-database and GDS, and its sign-off run fails on four items, each in
-`signoff/pending`. Both layouts stand on the RTL as frozen; the RTL has
-since changed for three failing review cases (see below), and neither
-level has been laid out on the changed RTL. Every figure that rests on the
-typical-only macro views is an estimate.
+(`runs/runs.csv` names each run's commit). Both levels are SIGNOFF PASS:
+the slice of `slice_route_6` and the top of `top_route_9`, built on it,
+each on the RTL after freeze. The design is not yet signed off, because two
+of the project's own checks miss on those databases (flat skew at FF by
+0.2 ps, and the slice's input budget on the chain links at SS), and because
+the two passing sign-off runs did not come from one `make signoff` of one
+commit. Every figure that rests on the typical-only macro views is an
+estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sign-off, slice | SIGNOFF PASS | PASS: 27 checks pass, none pending | `slice_route_5` |
-| sign-off, top | SIGNOFF PASS | FAIL: 27 checks pass (slack, electrical, DRC, LVS, equiv, rtl, gatesim, levels, mutants, coverage among them); failed and pending: lockup latch names (3), clock slew at TT (10 pins, 72.3 of 60 ps), IR at the bumps, 5 spacing markers on M6 and M7 | `top_route_6` |
-| main clock, slice | 850 MHz at SS | sign-off setup +17.4 ps in both modes at SS, extracted, 5% OCV; hold +8.1 ps at FF | `slice_route_5` |
-| main clock, top | 850 MHz at SS | sign-off setup +16.9 ps at SS, +87.4 ps at TT, +123.9 ps at FF, both modes | `top_route_6` |
-| hold, top | no violation | sign-off +27.4 ps at SS, +13.9 ps at TT, +0.6 ps at FF; before the ECO the extracted routed top read -53.5 ps at FF | `top_route_6` |
-| clock estimate at the tree stage | as extracted | within 2 to 3 ps per branch of the extraction on the same tree (was 45 to 55 ps early below the trunk); FF hold before the ECO -10.4 ps instead of -53.5 ps | `top_route_7` (trial, no ECO) |
-| scan links at the top | no violation | worst scan-input setup +317.9 ps at SS at the tree stage, against +11.1 ps with the old stitching; not routed yet | `top_scan_1` |
+| sign-off, slice | SIGNOFF PASS | PASS: 28 checks pass, none pending | `slice_route_6` |
+| sign-off, top | SIGNOFF PASS | PASS: 29 checks pass, none pending | `top_route_9` |
+| main clock, slice | 850 MHz at SS | sign-off setup +15.2 ps in both modes at SS, extracted, 5% OCV; hold +7.6 ps at FF | `slice_route_6` |
+| main clock, top | 850 MHz at SS | sign-off setup +62.2 ps at SS, +224.7 ps at TT, +303.8 ps at FF, both modes | `top_route_9` |
+| hold, top | no violation | sign-off +25.3 ps at SS, +13.8 ps at TT, +5.4 ps at FF; before the ECO the extracted routed top read -31.4 ps at FF | `top_route_9` |
+| clock slew | 60 ps at TT | slice 23.5 ps, top 51.5 ps (sign-off) | `slice_route_6`, `top_route_9` |
 | burst data | 128 bits a cycle | 128.000 | bench `workload` |
 | grants | 1 a cycle | 1.000 | bench `workload` |
 | requests | 1 a cycle | 1.000 | bench `workload` |
 | request latency | at most 20 cycles | 18 | bench `latency` |
-| cells, whole design as placed | about 206,000 | 206,087 (slice 23,273, top 19,903) | own check `count-cells`, `top_route_5` |
-| slice utilization | 54% placed | 54.1% placed, 56.5% routed | `slice_route_5` |
-| slice outline | about 2:1, die at most 9,800 um2 | 69.66 x 140.40 um, 9,780 um2 | `slice_route_5` |
-| row channels | at most 12 um | 6.48 um | `top_route_6` |
-| SLVT share | at most 25% of cells | slice 1.12%, top 13.37%, after the ECO | own check, `slice_route_5`, `top_route_6` |
-| hold buffers | under 10% of cell area | slice 2.47%, top 3.25%, after the ECO | own check, `slice_route_5`, `top_route_6` |
-| tap spread | 20 ps | 11.8 ps at SS, 9.8 ps at FF, extracted | tap report, `top_route_6` |
-| insertion | 595 ps | 515.9 ps at SS, 354.6 ps at FF, flat on the extracted views of both levels | own check `flat-timing`, `top_route_6` |
-| skew across both levels | 100 ps | 80.1 ps at SS, 97.5 ps at FF, over 28,064 register clock pins; the 17 lockup latches are listed apart | own check `flat-timing`, `top_route_6` |
-| flat timing, both levels | no violation at SS and FF | both modes pass at SS and FF: setup +16.9 ps at SS, hold +0.6 ps at FF; all 16 neighbour links met, worst hold 82.5 ps at FF | own check `flat-timing`, `top_route_6` |
-| slice budgets in all eight placements | met | pass at SS and FF, tightest `cand_in_data` of `u_slice_2`, 352.5 of 360 ps | own check `budget-report`, `top_route_6` |
-| static IR drop | 1% slice, 2% top, 3% together | own check: slice 0.42% VDD and 0.47% VSS, top 0.79% and 0.94%, together 1.21% and 1.40%; sign-off: slice 0.40%, top 5.81% and 6.07% from the bumps (missed) | `slice_route_5`, `top_route_6` |
-| mutants | 26 of 30, control 14 of 20 | top 26 and 18, slice 90% and 70% | `top_route_6`, `slice_route_5` |
-| coverage | 90% of lines and branches | top 99.8% and 99.2%, slice 100% and 99.4% | `top_route_6`, `slice_route_5` |
+| cells, whole design as placed | about 206,000 | 206,087 (slice 23,273, top 19,903) on the frozen RTL; the routed slice of `slice_route_6` holds 25,243 and the routed top 22,426 | own check `count-cells`, `top_route_5`; sign-off |
+| slice utilization | 54% placed | 54.2% placed, 56.6% routed | `slice_route_6` |
+| slice outline | about 2:1, die at most 9,800 um2 | 69.66 x 140.40 um, 9,780 um2 | `slice_route_6` |
+| row channels | at most 12 um | 6.48 um | `top_route_9` |
+| SLVT share | at most 25% of cells | slice 1.16%, top 12.49%, after the ECO | own check, `slice_route_6`, `top_route_9` |
+| hold buffers | under 10% of cell area | slice 2.57%, top 2.65%, after the ECO | own check, `slice_route_6`, `top_route_9` |
+| tap spread | 20 ps | 16.8 ps at SS, 15.3 ps at FF, extracted | tap report, `top_route_9` |
+| insertion | 595 ps | 546.9 ps at SS, 374.4 ps at FF, flat on the extracted views of both levels | own check `flat-timing`, `top_route_9` |
+| skew across both levels | 100 ps | 81.1 ps at SS; **100.2 ps at FF (missed)**, over 28,090 register clock pins; the 16 lockup latches are listed apart | own check `flat-timing`, `top_route_9` |
+| flat timing, both levels | no violation at SS and FF | setup +18.0 ps at SS, hold +5.4 ps at FF in both modes; all 16 neighbour links met, worst hold 67.7 ps at FF | own check `flat-timing`, `top_route_9` |
+| slice budgets in all eight placements | met | FF passes; **SS misses**: `cand_in_data` arrives 362.5 to 379.0 ps against 360 ps in six placements | own check `budget-report`, `top_route_8` |
+| static IR drop | 1% slice, 2% top, 3% together | sign-off: slice 0.33%, top 1.34% VDD and 1.78% VSS from the bumps; own check: slice 0.50% and 0.40%, top 0.80% and 0.75%, together 1.29% and 1.16% | `slice_route_6`, `top_route_9` |
+| mutants | 85% of all, 70% of control | top 90% (27 of 30) and 95% (19 of 20), slice 90% and 70% | `top_route_9`, `slice_route_6` |
+| coverage | 90% of lines and branches | top 99.8% and 99.3%, slice 100% and 99.4% | `top_route_9`, `slice_route_6` |
 
 ## What is closed and what is open
 
-RTL: frozen at commit 798b5aa, on which both layouts stand. A reading of
-the specification after freeze found seven cases (DR-17 to DR-23 in
-`doc/design_review.rst`), each first made to happen in a directed test.
-Four pass on the frozen RTL and changed only the documents. Three failed
-(a newer request overtaking an older one of its flow in a chain buffer,
-re-inserts stalling the sweep pointer, a beat parsed only when the next one
-arrives), and the RTL changed for them in one batch (`runs/rtl_freeze.rst`).
-The bench, mutants and coverage run on the changed RTL; the layouts do
-not.
+RTL: frozen at commit 798b5aa, then changed once after freeze for three
+failing review cases (DR-19 to DR-21 in `doc/design_review.rst`,
+`runs/rtl_freeze.rst`). Both layouts stand on the changed RTL.
 
 Closed:
 
-- Specification (`doc/spec.rst`), interface (`doc/interface.rst`), the
-  review table (`doc/design_review.rst`) and the integration notes
+- Specification (`doc/spec.rst`, with the derivation of the main sizes and
+  margins), interface (`doc/interface.rst`), the review table
+  (`doc/design_review.rst`) and the integration notes
   (`doc/integration.rst`).
 - Full RTL of both levels, the reference model and the self-checking
-  testbench (twelve runs, some chaining several tests), passing at both
-  levels, with mutants and coverage above their bars.
-- The slice from RTL to GDS and SIGNOFF PASS (`slice_route_5`).
-- The top from RTL to GDS on that slice (`top_route_6`): scan through the
-  slices' chains, the scripted H-tree with its tap report, routing, an ECO
-  stage against the extracted routed top (hold -53.5 to +0.6 ps at FF,
-  setup -83.8 to +16.9 ps at SS), final database and GDS. The ECO's route
-  restarts in a new session when DRT-1231 stops it.
-- Own checks, each seen to fail on its bad input (`runs/own_checks.rst`):
-  scan shift through every chain, four-state reset simulation, SLVT and
-  hold-buffer shares, floorplan and utilization, cell count, flat timing
-  with clock figures across both levels, slice budgets by placement,
-  static IR drop per rail, and the hand-off views (`make handoff`).
+  testbench, passing at both levels, with mutants and coverage above their
+  bars.
+- The slice from RTL to GDS and SIGNOFF PASS (`slice_route_6`).
+- The top from RTL to GDS on that slice and SIGNOFF PASS (`top_route_9`):
+  scan through the slices' chains stitched by region, the scripted H-tree
+  with its tap report, routing, an ECO stage against the extracted routed
+  top (hold, slew and setup repair, slow clock leaves), final database and
+  GDS.
+- Own checks on those databases, each seen to fail on its bad input
+  (`runs/own_checks.rst`): scan shift through every chain of both levels,
+  four-state reset simulation, SLVT and hold-buffer shares, static IR drop
+  per rail, the tap report and the hand-off views (`make handoff`).
+- `make signoff` runs both levels to GDS with their ECO stages, both
+  sign-offs, the own checks and the hand-off in one command. Its first run
+  (`top_route_8`, at 2678d53 from an empty `build/`) gave SIGNOFF PASS for
+  the slice and FAIL for the top, on three stale pending rows and clock slew.
 
 Open (rows in `signoff/pending`):
 
-- The top is not signed off. Its four failing items on `top_route_6`:
-  - IR drop at the bumps, 5.81% VDD and 6.07% VSS against 2%, worst at the
-    single node where the solver draws a slice's whole 36.8 mW (29.7 mW of
-    it the macros' Liberty power). The grid and the bump columns have since
-    been redesigned for that load (`runs/top_grid_ir.rst`): a PSM session
-    with sign-off's resistances and that load reads 1.26% VDD and 1.78% VSS
-    at the bumps on the tree-stage top. Much of the gain
-    comes from M6 and M8 pairs centred on each slice's mid-height, where the
-    solver draws the slice's current, and helps that model more than the
-    real grid. Sign-off has not run on the new grid.
-  - Clock slew at TT on one leaf of the band's tree (72.3 ps against
-    60 ps, 10 pins). Neither the tree stage nor the ECO repairs it.
-  - Five M6 and M7 spacing markers at the spine's row 0 split between the
-    3x H-tree wires and the band's clock or signal nets, which the router's
-    own check did not see. Cause not found.
-  - Three lockup latches named with the merge prefix, which the latch
-    entry does not match. The stitching now names them `scan_lockup_merge_N`.
-- Flow changes made after `top_route_6` and not yet through a full build:
-  the scan stitching by region with lockup latches only where needed
-  (`top_scan_1`, tree stage only), and the clock wire values that make the
-  tree stage see the trunk as extracted (`top_route_7`, routed by hand but
-  without its ECO or sign-off). The global-route estimate of the clock
-  still reads the branches below the trunk 41 to 51 ps early.
-- The changed RTL has no layout. The slice's first build on it stopped in
-  repair at global route on GRT-0183 (a heap underflow of the router on a
-  plain signal net); catching the error and routing again in the same
-  session then stopped on GRT-0172. The top's scan shift check has not run
-  on `top_route_6`'s final database.
-- The design is not signed off.
+- Flat skew across both levels at FF, 100.2 ps against 100 on
+  `top_route_9` (98.6 ps on `top_route_8`): the band's earliest register
+  against a slice's latest. The tree stage now brings each local tree to at
+  least the slices' mean arrival instead of the nearest delay stage.
+- The slice's input budget on the chain links at SS: `cand_in_data`
+  arrives up to 379.0 ps after the receiver's mean clock against 360 ps
+  (flat timing meets these links with +18.0 ps). The sender's output buffer
+  was sized for the 5 fF of the slice's SDC and drives up to 28.4 fF. The
+  SDC now gives the chain outputs 30 fF.
+- Both fixes are committed and are being built as `slice_route_8` and
+  `top_route_10` by `make signoff`; the first slice with the 30 fF load
+  (`slice_route_7`) missed hold by 1.8 ps at FF on `scan_in[2]`, so the
+  slice's hold margin at global route went from 22 to 30 ps. Neither has a
+  result in this file yet.
+- Release 1.0 is not declared: no single `make signoff` from a clean
+  checkout has yet given SIGNOFF PASS at both levels with every own check
+  passing.
+- Mutant survivors at the top that no test at the top's ports can see:
+  the bank clear's count inverted (equivalent: the banks are cleared in the
+  second half of initialization instead of the first), the configuration
+  macro's enable held at 1 (reads while idle, whose data nothing uses), and
+  the chain's local valid held at 1 (a valid hint of priority 0 acts as no
+  hint).
 
 ## Layout of the repository
 
@@ -156,21 +148,24 @@ signed off.
     make flat-timing flat-ir     # flat timing, clock figures and IR drop across both levels
     make budget-report           # the slice's port budgets in each of its eight placements, flat
     make handoff                 # hand-off views of both levels and their manifest in build/handoff
+    make signoff                 # both levels to GDS with their ECO stages, sign-off at both levels,
+                                 # the own checks and the hand-off; build/signoff_summary.txt
 
 `build/` holds every generated file and may be a link to a cache folder.
 
 ## Figures in this file
 
-Each run's commit is in `runs/runs.csv`: `slice_route_5` at 2148ab3,
-`top_route_6` from e439ea7 with its ECO, final stage and sign-off at
-b449919 (pending list and records at 2d7f3ab), `top_route_7` with the
-clock changes of 829f986 on `top_route_6`'s placement, and `top_scan_1`
-at 75be6f7. `runs/signoff.csv` holds the sign-off figures of
-`slice_route_5` and `top_route_6`. The own checks of the top ran on the
-final views of `top_route_6` and `slice_route_5`; the cell count comes from
-the placed databases of `top_route_5`. The bench, mutant and coverage
-figures of both levels come from the frozen RTL's runs in those sign-off
-runs; CI runs them on the changed RTL at the commit that carries this
-file. The flow at that commit builds neither `slice_route_5` nor
-`top_route_6` exactly, since the RTL and the top's scan and clock steps
-have changed since.
+Each run's commit is in `runs/runs.csv`. `slice_route_6` was built by
+`make slice-final` and `make signoff` at 2678d53. `top_route_8` is that
+`make signoff`'s top, whose ECO stage ran at 8ba548d. `top_route_9` took
+`top_route_8`'s global-route database (the stages before it hash to the
+same inputs) and ran its detailed route at 62fa650 and its ECO and final stages at
+b140215,
+and its sign-off at 479f86f. `runs/signoff.csv` holds the sign-off figures
+of `slice_route_6` and `top_route_9`. The own checks of the top ran on the
+final views of `top_route_9` on `slice_route_6`, except the budget report,
+which is `top_route_8`'s on the same slice; the cell count comes from the
+placed databases of `top_route_5`. The flow at the commit that carries this
+file builds neither `slice_route_6` nor `top_route_9` exactly, since the
+slice's chain loads and hold margin and the top's tree balance changed for
+the two own-check misses.
