@@ -516,20 +516,19 @@ that limit. Ports with no timed path (tied ``slice_id``, the test
 controls under case analysis, the tied chain inputs of slices 3 and 7) are
 listed and not judged.
 
-On the final views of both levels (``slice_route_6`` under ``top_route_8``,
-whose links are those of ``top_route_9``) every copy met every budget at
-FF, and at SS six copies missed on ``cand_in_data``:
+On the final views of both levels (``slice_route_6`` under ``top_route_9``)
+every copy met every budget at FF, and at SS six copies missed on
+``cand_in_data``:
 
 ====================  =========  ======  ======  ============  ==========
 port group            copy       corner  side    figure (ps)   budget (ps)
 ====================  =========  ======  ======  ============  ==========
-``cand_in_data``      u_slice_2  SS      late    379.0         360
-``cand_in_data``      u_slice_6  SS      late    377.6         360
-``cand_in_data``      u_slice_0  SS      late    376.3         360
-``cand_in_data``      u_slice_5  SS      late    368.7         360
-``cand_in_data``      u_slice_1  SS      late    367.1         360
-``cand_in_data``      u_slice_4  SS      late    362.5         360
-``cand_in_valid``     u_slice_4  SS      late    348.2         360
+``cand_in_data``      u_slice_2  SS      late    379.1         360
+``cand_in_data``      u_slice_6  SS      late    377.8         360
+``cand_in_data``      u_slice_0  SS      late    377.4         360
+``cand_in_data``      u_slice_5  SS      late    367.1         360
+``cand_in_data``      u_slice_1  SS      late    365.5         360
+``cand_in_data``      u_slice_4  SS      late    363.7         360
 ====================  =========  ======  ======  ============  ==========
 
 The sender's output buffer on these links, a ``BUFx2`` that the slice

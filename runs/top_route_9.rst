@@ -74,7 +74,13 @@ The earliest register is in the band and the latest inside a slice, whose
 own tree spreads 60 ps. The tree stage rounded each local tree to the
 nearest delay stage, which left the band 6.4 ps ahead of the slices' mean.
 It now brings each local tree to at least that mean (4e9c673). The budget
-report reads the same links as on ``top_route_8`` (see there). The flat
+report misses at SS as on ``top_route_8`` (see there), by up to 19.1 ps::
+
+   FAIL  u_slice_2 cand_in_data late 379.1 ps against 360 ps
+   BUDGET FAIL SS, 6 group figures outside the slice's budgets
+   BUDGET PASS FF
+
+The flat
 excerpt and the tap report of this run are in
 ``runs/flat_timing_top_route_9.txt``.
 

@@ -52,7 +52,7 @@ estimate.
 | insertion | 595 ps | 546.9 ps at SS, 374.4 ps at FF, flat on the extracted views of both levels | own check `flat-timing`, `top_route_9` |
 | skew across both levels | 100 ps | 81.1 ps at SS; **100.2 ps at FF (missed)**, over 28,090 register clock pins; the 16 lockup latches are listed apart | own check `flat-timing`, `top_route_9` |
 | flat timing, both levels | no violation at SS and FF | setup +18.0 ps at SS, hold +5.4 ps at FF in both modes; all 16 neighbour links met, worst hold 67.7 ps at FF | own check `flat-timing`, `top_route_9` |
-| slice budgets in all eight placements | met | FF passes; **SS misses**: `cand_in_data` arrives 362.5 to 379.0 ps against 360 ps in six placements | own check `budget-report`, `top_route_8` |
+| slice budgets in all eight placements | met | FF passes; **SS misses**: `cand_in_data` arrives 363.7 to 379.1 ps against 360 ps in six placements | own check `budget-report`, `top_route_9` |
 | static IR drop | 1% slice, 2% top, 3% together | sign-off: slice 0.33%, top 1.34% VDD and 1.78% VSS from the bumps; own check: slice 0.50% and 0.40%, top 0.80% and 0.75%, together 1.29% and 1.16% | `slice_route_6`, `top_route_9` |
 | mutants | 85% of all, 70% of control | top 90% (27 of 30) and 95% (19 of 20), slice 90% and 70% | `top_route_9`, `slice_route_6` |
 | coverage | 90% of lines and branches | top 99.8% and 99.3%, slice 100% and 99.4% | `top_route_9`, `slice_route_6` |
@@ -94,7 +94,7 @@ Open (rows in `signoff/pending`):
   against a slice's latest. The tree stage now brings each local tree to at
   least the slices' mean arrival instead of the nearest delay stage.
 - The slice's input budget on the chain links at SS: `cand_in_data`
-  arrives up to 379.0 ps after the receiver's mean clock against 360 ps
+  arrives up to 379.1 ps after the receiver's mean clock against 360 ps
   (flat timing meets these links with +18.0 ps). The sender's output buffer
   was sized for the 5 fF of the slice's SDC and drives up to 28.4 fF. The
   SDC now gives the chain outputs 30 fF.
@@ -163,8 +163,7 @@ same inputs) and ran its detailed route at 62fa650 and its ECO and final stages 
 b140215,
 and its sign-off at 479f86f. `runs/signoff.csv` holds the sign-off figures
 of `slice_route_6` and `top_route_9`. The own checks of the top ran on the
-final views of `top_route_9` on `slice_route_6`, except the budget report,
-which is `top_route_8`'s on the same slice; the cell count comes from the
+final views of `top_route_9` on `slice_route_6`; the cell count comes from the
 placed databases of `top_route_5`. The flow at the commit that carries this
 file builds neither `slice_route_6` nor `top_route_9` exactly, since the
 slice's chain loads and hold margin and the top's tree balance changed for
