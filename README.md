@@ -81,7 +81,9 @@ Closed:
 - Own checks on those databases, each seen to fail on its bad input
   (`runs/own_checks.rst`): scan shift through every chain of both levels,
   four-state reset simulation, SLVT and hold-buffer shares, static IR drop
-  per rail, the tap report and the hand-off views (`make handoff`).
+  per rail and the tap report. The hand-off views (`make handoff`) were
+  built from `top_route_8` on the same slice, and not again from
+  `top_route_9`.
 - `make signoff` runs both levels to GDS with their ECO stages, both
   sign-offs, the own checks and the hand-off in one command. Its first run
   (`top_route_8`, at 2678d53 from an empty `build/`) gave SIGNOFF PASS for
