@@ -12,9 +12,10 @@ placements.
 
 These notes give what an integrator needs at the boundary of each level. The
 behaviour at the ports is specified in the interface note, and the plan
-behind the numbers in the specification. Both levels sign off PASS: the
-slice of ``slice_route_6`` and the top of ``top_route_9`` built on it. Two
-of the project's own checks still miss on them, as listed under open items.
+behind the numbers in the specification. The figures here come from the
+release run: the slice of ``slice_route_8`` and the top of
+``top_route_10`` built on it, both from one ``make signoff`` at commit
+1eba9ab (``runs/release_1_0.rst``).
 
 Views
 -----
@@ -84,7 +85,7 @@ The corners are ASAP7's SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
 The slice models of ``slice_route_5`` gave ``clk`` to ``cand_out_valid``
 at the smallest load as 405.2 ps at SS, 286.9 ps at TT and 218.8 ps at FF,
 with the slice's clock tree inside (``make handoff-slice``). They have not
-been read again on ``slice_route_6``.
+been read again on ``slice_route_8``.
 
 Slice pins
 ----------
@@ -318,34 +319,34 @@ slice, and 100 ps of skew across both levels. Figures so far:
 =================================  =============  =============  ===========================
 figure                             SS             FF             run
 =================================  =============  =============  ===========================
-tap spread, extracted layout       16.8 ps        15.3 ps        ``top_route_9`` final
-tap spread, tree estimate          9.5 ps         8.2 ps         ``top_route_9`` (tree stage)
-insertion, flat, extracted         546.9 ps       374.4 ps       ``top_route_9``
-skew over registers, flat          81.1 ps        100.2 ps       ``top_route_9`` (missed at FF)
-worst neighbour-link hold, flat    125.3 ps       67.7 ps        ``top_route_9``
+tap spread, extracted layout       13.7 ps        12.5 ps        ``top_route_10`` final
+tap spread, tree estimate          9.5 ps         8.2 ps         ``top_route_10`` (tree stage)
+insertion, flat, extracted         538.9 ps       367.1 ps       ``top_route_10``
+skew over registers, flat          69.1 ps        76.7 ps        ``top_route_10``
+worst neighbour-link hold, flat    84.6 ps        44.7 ps        ``top_route_10``
 =================================  =============  =============  ===========================
 
-The tap report on the final database of ``top_route_9``
+The tap report on the final database of ``top_route_10``
 (``flow/rqa_top/tap_report.tcl`` on ``6_final.odb`` with its extracted
 SPEF) read:
 
 ::
 
    tap            slice          early ps    late ps
-   htree_tap_0    u_slice_0         279.4      317.8
-   htree_tap_1    u_slice_1         283.4      322.3
-   htree_tap_2    u_slice_2         268.6      305.7
-   htree_tap_3    u_slice_3         272.1      309.6
-   htree_tap_4    u_slice_4         279.5      317.9
-   htree_tap_5    u_slice_5         283.3      322.2
-   htree_tap_6    u_slice_6         268.5      305.6
-   htree_tap_7    u_slice_7         271.5      309.0
-   spread at SS: early 14.9 ps, late 16.8 ps, limit 20.0 ps
-   spread at FF: early 13.4 ps, late 15.3 ps, limit 20.0 ps
+   htree_tap_0    u_slice_0         269.4      306.6
+   htree_tap_1    u_slice_1         270.5      307.7
+   htree_tap_2    u_slice_2         258.3      294.1
+   htree_tap_3    u_slice_3         261.1      297.5
+   htree_tap_4    u_slice_4         269.3      306.4
+   htree_tap_5    u_slice_5         270.4      307.7
+   htree_tap_6    u_slice_6         258.2      294.0
+   htree_tap_7    u_slice_7         261.1      297.5
+   spread at SS: early 12.3 ps, late 13.7 ps, limit 20.0 ps
+   spread at FF: early 11.0 ps, late 12.5 ps, limit 20.0 ps
 
 The taps of row pair 0 arrive about 12 ps after those of pair 1, as on
 every routed top so far. The whole flat excerpt and the tap report of this
-run are in ``runs/flat_timing_top_route_9.txt``.
+run are in ``runs/flat_timing_top_route_10.txt``.
 
 ``make top-tap-report TAP_STAGE=6_final`` reads the taps on the extracted
 final top, and ``make flat-timing`` gives insertion, skew and the link
@@ -420,14 +421,14 @@ chain inverts exactly when it holds an odd number of flops.
 
 * Slice: four chains, ``scan_in[3:0]`` to ``scan_out[3:0]``, of 786, 786,
   786 and 787 flops, stitched by placement. The slice has one clock, so its
-  chains need no lockup latch (``slice_route_6``).
+  chains need no lockup latch (``slice_route_8``).
 * Top: nine chains. Chain ``s`` (0 to 7) runs from ``scan_in[s]`` through
   slice ``s``'s four chains and a share of the top's own ``clk`` flops to
   ``scan_out[s]``, taking the top's flops along its own path up the spine
   and along the band. Chain 8 holds the ``pclk`` flops. A lockup latch
   (``DLLx1_ASAP7_75t_L``, named ``scan_lockup_*``) stands behind each
   slice's chain, clocked from that slice's tap, and one more where the
-  chain passes into the north band. On ``top_route_9`` the eight main
+  chain passes into the north band. On ``top_route_10`` the eight main
   chains hold 3,500 or 3,501 flops with two latches each, and the APB
   chain 81 flops.
 * No chain ends on a synchronizer's first stage.
@@ -473,25 +474,25 @@ sign-off takes the macros' typical-only Liberty power):
      - VSS
      - run
    * - slice, own check (limit 1%)
-     - 0.50%
-     - 0.40%
-     - ``slice_route_6``
+     - 0.36%
+     - 0.45%
+     - ``slice_route_8``
    * - top, own check from the bumps (limit 2%)
-     - 0.80%
      - 0.75%
-     - ``top_route_9``
+     - 0.73%
+     - ``top_route_10``
    * - both levels, own check (limit 3%)
-     - 1.29%
-     - 1.16%
-     - ``slice_route_6`` under ``top_route_9``
+     - 1.11%
+     - 1.18%
+     - ``slice_route_8`` under ``top_route_10``
    * - slice, sign-off
      - 0.33% on the worse rail
      - not given apart
-     - ``slice_route_6``
+     - ``slice_route_8``
    * - top, sign-off from the bumps
-     - 1.34%
+     - 1.26%
      - 1.78%
-     - ``top_route_9``
+     - ``top_route_10``
 
 Sign-off counts each slice at its own sign-off power of 36.8 mW (29.7 mW of
 it the macros' Liberty power, against the specification's 6 mW) and draws
@@ -516,26 +517,23 @@ that limit. Ports with no timed path (tied ``slice_id``, the test
 controls under case analysis, the tied chain inputs of slices 3 and 7) are
 listed and not judged.
 
-On the final views of both levels (``slice_route_6`` under ``top_route_9``)
-every copy met every budget at FF, and at SS six copies missed on
-``cand_in_data``:
+On the final views of both levels (``slice_route_8`` under
+``top_route_10``) every copy met every budget at SS and FF. The smallest
+margins were:
 
 ====================  =========  ======  ======  ============  ==========
 port group            copy       corner  side    figure (ps)   budget (ps)
 ====================  =========  ======  ======  ============  ==========
-``cand_in_data``      u_slice_2  SS      late    379.1         360
-``cand_in_data``      u_slice_6  SS      late    377.8         360
-``cand_in_data``      u_slice_0  SS      late    377.4         360
-``cand_in_data``      u_slice_5  SS      late    367.1         360
-``cand_in_data``      u_slice_1  SS      late    365.5         360
-``cand_in_data``      u_slice_4  SS      late    363.7         360
+``cfg_rsp_rdata``     u_slice_0  FF      early   4.8           -20
+``upd_credit``        u_slice_0  FF      early   7.8           -20
+``cand_out_data``     u_slice_0  FF      early   8.1           -20
+``cand_in_data``      u_slice_0  SS      late    284.2         360
 ====================  =========  ======  ======  ============  ==========
 
-The sender's output buffer on these links, a ``BUFx2`` that the slice
-sized for the 5 fF of its constraints, drives up to 28.4 fF across the
-channel (117 ps, with 237 ps of slew). Flat timing meets the same links
-with +18.0 ps, since the receivers' compare has slack of its own. The
-slice's constraints now give the chain outputs 30 fF. The slice's macro
+On ``top_route_9``, whose slice timed its chain outputs at 5 fF,
+``cand_in_data`` reached 379.1 ps: the sender's ``BUFx2`` drove up to
+28.4 fF across the channel. The slice's constraints now give the chain
+outputs 30 fF, and the slice sizes those drivers for it. The slice's macro
 paths rest on typical-only views, so these figures are estimates. ``make
 budget-report-bad`` gives the spine wires into slice 5's grant byte pins
 600 ps (``tests/cases/budget_slow_grant_5.tcl``) and must fail.
@@ -543,14 +541,8 @@ budget-report-bad`` gives the spine wires into slice 5's grant byte pins
 Open items
 ----------
 
-Both levels sign off PASS (``slice_route_6``, ``top_route_9``). Two of the
-project's own checks miss on them, each listed in ``signoff/pending``:
-
-* Skew across both levels at FF, 100.2 ps against 100 ps, between the
-  band's earliest register and a slice's latest. The tree stage now brings
-  each local tree to at least the slices' mean arrival.
-* The slice budget on ``cand_in_data`` at SS, above.
-
-Both fixes change the slice or the top's tree, so both levels are being
-built again; the views that ``make handoff`` writes from the databases
-named here carry both misses.
+Both levels sign off PASS in the release run, and every own check passes.
+The figures on the macros' paths rest on their typical-only views and are
+estimates. Hold at FF is the tightest figure (+5.7 ps at the top and in
+flat timing), so a change of the slices' surroundings should be timed flat
+again with ``make flat-timing``.

@@ -9,53 +9,57 @@ per cycle. It is built in ASAP7 at 850 MHz as a top level, `rqa_top`, around
 eight copies of one hardened slice, `rqa_slice`, with 32 demand banks
 (`fakeregfile_128x64`) and 16 configuration macros (`fakeram7_256x32`).
 
-<img src="runs/images/slice_route_6.png" width="160" alt="routed slice">
-<img src="runs/images/top_route_9.png" width="110" alt="routed top">
+<img src="runs/images/slice_route_8.png" width="160" alt="routed slice">
+<img src="runs/images/top_route_10.png" width="110" alt="routed top">
 
-The routed slice of `slice_route_6`, drawn from its GDS, with the banks on
+The routed slice of `slice_route_8`, drawn from its GDS, with the banks on
 the west edge, the two configuration macros in the second column and the
-pin edge to the east. The routed top of `top_route_9`, with eight slices in
+pin edge to the east. The routed top of `top_route_10`, with eight slices in
 two columns, the H-tree and the top's own logic in the spine and the north
 band.
 
+## Release
+
+Release 1.0 is commit 1eba9ab. Its `make signoff` run (`runs/release_1_0.rst`)
+built the slice `slice_route_8` and the top `top_route_10` and gave
+SIGNOFF PASS at both levels, with every own check passing (the
+summary is in the record). The run started from a clean checkout but not
+from an empty `build/`: it took both synthesized netlists and the slice's
+floorplan, placement and tree from the run before, whose stage inputs hash
+the same, so a confirming run from an empty `build/` is still to be made.
+
 ## Targets
 
-Figures come from the runs named in the last column, recorded in `runs/`
-(`runs/runs.csv` names each run's commit). Both levels are SIGNOFF PASS:
-the slice of `slice_route_6` and the top of `top_route_9`, built on it,
-each on the RTL after freeze. The design is not yet signed off, because two
-of the project's own checks miss on those databases (flat skew at FF by
-0.2 ps, and the slice's input budget on the chain links at SS), and because
-the two passing sign-off runs did not come from one `make signoff` of one
-commit. Every figure that rests on the typical-only macro views is an
-estimate.
+Figures come from the release run unless the last column names another run
+(`runs/runs.csv` names each run's commit). Every figure that rests on the
+typical-only macro views is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sign-off, slice | SIGNOFF PASS | PASS: 28 checks pass, none pending | `slice_route_6` |
-| sign-off, top | SIGNOFF PASS | PASS: 29 checks pass, none pending | `top_route_9` |
-| main clock, slice | 850 MHz at SS | sign-off setup +15.2 ps in both modes at SS, extracted, 5% OCV; hold +7.6 ps at FF | `slice_route_6` |
-| main clock, top | 850 MHz at SS | sign-off setup +62.2 ps at SS, +224.7 ps at TT, +303.8 ps at FF, both modes | `top_route_9` |
-| hold, top | no violation | sign-off +25.3 ps at SS, +13.8 ps at TT, +5.4 ps at FF; before the ECO the extracted routed top read -31.4 ps at FF | `top_route_9` |
-| clock slew | 60 ps at TT | slice 23.5 ps, top 51.5 ps (sign-off) | `slice_route_6`, `top_route_9` |
+| sign-off, slice | SIGNOFF PASS | PASS: 28 checks pass, none pending | `slice_route_8` |
+| sign-off, top | SIGNOFF PASS | PASS: 29 checks pass, none pending | `top_route_10` |
+| main clock, slice | 850 MHz at SS | sign-off setup +14.9 ps in both modes at SS, extracted, 5% OCV; hold +10.4 ps at FF | `slice_route_8` |
+| main clock, top | 850 MHz at SS | sign-off setup +84.9 ps at SS, +226.7 ps at TT, +304.8 ps at FF, both modes | `top_route_10` |
+| hold, top | no violation | sign-off +24.1 ps at SS, +13.5 ps at TT, +5.7 ps at FF; before the ECO the extracted routed top read -16.6 ps at FF | `top_route_10` |
+| clock slew | 60 ps at TT | slice 26.4 ps, top 46.1 ps (sign-off) | `slice_route_8`, `top_route_10` |
 | burst data | 128 bits a cycle | 128.000 | bench `workload` |
 | grants | 1 a cycle | 1.000 | bench `workload` |
 | requests | 1 a cycle | 1.000 | bench `workload` |
 | request latency | at most 20 cycles | 18 | bench `latency` |
-| cells, whole design as placed | about 206,000 | 206,087 (slice 23,273, top 19,903) on the frozen RTL; the routed slice of `slice_route_6` holds 25,243 and the routed top 22,426 | own check `count-cells`, `top_route_5`; sign-off |
-| slice utilization | 54% placed | 54.2% placed, 56.6% routed | `slice_route_6` |
-| slice outline | about 2:1, die at most 9,800 um2 | 69.66 x 140.40 um, 9,780 um2 | `slice_route_6` |
-| row channels | at most 12 um | 6.48 um | `top_route_9` |
-| SLVT share | at most 25% of cells | slice 1.16%, top 12.49%, after the ECO | own check, `slice_route_6`, `top_route_9` |
-| hold buffers | under 10% of cell area | slice 2.57%, top 2.65%, after the ECO | own check, `slice_route_6`, `top_route_9` |
-| tap spread | 20 ps | 16.8 ps at SS, 15.3 ps at FF, extracted | tap report, `top_route_9` |
-| insertion | 595 ps | 546.9 ps at SS, 374.4 ps at FF, flat on the extracted views of both levels | own check `flat-timing`, `top_route_9` |
-| skew across both levels | 100 ps | 81.1 ps at SS; **100.2 ps at FF (missed)**, over 28,090 register clock pins; the 16 lockup latches are listed apart | own check `flat-timing`, `top_route_9` |
-| flat timing, both levels | no violation at SS and FF | setup +18.0 ps at SS, hold +5.4 ps at FF in both modes; all 16 neighbour links met, worst hold 67.7 ps at FF | own check `flat-timing`, `top_route_9` |
-| slice budgets in all eight placements | met | FF passes; **SS misses**: `cand_in_data` arrives 363.7 to 379.1 ps against 360 ps in six placements | own check `budget-report`, `top_route_9` |
-| static IR drop | 1% slice, 2% top, 3% together | sign-off: slice 0.33%, top 1.34% VDD and 1.78% VSS from the bumps; own check: slice 0.50% and 0.40%, top 0.80% and 0.75%, together 1.29% and 1.16% | `slice_route_6`, `top_route_9` |
-| mutants | 85% of all, 70% of control | top 90% (27 of 30) and 95% (19 of 20), slice 90% and 70% | `top_route_9`, `slice_route_6` |
-| coverage | 90% of lines and branches | top 99.8% and 99.3%, slice 100% and 99.4% | `top_route_9`, `slice_route_6` |
+| cells, whole design as placed | about 206,000 | 206,087 (slice 23,273, top 19,903) on the frozen RTL; routed, the slice holds 26,751 cells and the top 22,300 | own check `count-cells`, `top_route_5`; sign-off |
+| slice utilization | 54% placed | 54% placed (5,130 um2), 58.3% routed | `slice_route_8` |
+| slice outline | about 2:1, die at most 9,800 um2 | 69.66 x 140.40 um, 9,780 um2 | `slice_route_8` |
+| row channels | at most 12 um | 6.48 um | `top_route_10` |
+| SLVT share | at most 25% of cells | slice 2.69%, top 12.59%, after the ECO | own check |
+| hold buffers | under 10% of cell area | slice 6.66%, top 2.51%, after the ECO | own check |
+| tap spread | 20 ps | 13.7 ps at SS, 12.5 ps at FF, extracted | tap report |
+| insertion | 595 ps | 538.9 ps at SS, 367.1 ps at FF, flat on the extracted views of both levels | own check `flat-timing` |
+| skew across both levels | 100 ps | 69.1 ps at SS, 76.7 ps at FF, over 28,090 register clock pins; the 15 lockup latches are listed apart | own check `flat-timing` |
+| flat timing, both levels | no violation at SS and FF | both modes pass at SS and FF: setup +23.0 ps at SS, hold +5.7 ps at FF; all 16 neighbour links met, worst hold 44.7 ps at FF | own check `flat-timing` |
+| slice budgets in all eight placements | met | pass at SS and FF; the smallest margin 24.8 ps (`cfg_rsp_rdata` of `u_slice_0`, early, FF); `cand_in_data` at most 284.2 of 360 ps | own check `budget-report` |
+| static IR drop | 1% slice, 2% top, 3% together | sign-off: slice 0.33%, top 1.26% VDD and 1.78% VSS from the bumps; own check: slice 0.36% and 0.45%, top 0.75% and 0.73%, together 1.11% and 1.18% | `slice_route_8`, `top_route_10` |
+| mutants | 85% of all, 70% of control | top 90% (27 of 30) and 95% (19 of 20), slice 90% and 70% | `top_route_10`, `slice_route_8` |
+| coverage | 90% of lines and branches | top 99.8% and 99.3%, slice 100% and 99.4% | `top_route_10`, `slice_route_8` |
 
 ## What is closed and what is open
 
@@ -72,49 +76,43 @@ Closed:
 - Full RTL of both levels, the reference model and the self-checking
   testbench, passing at both levels, with mutants and coverage above their
   bars.
-- The slice from RTL to GDS and SIGNOFF PASS (`slice_route_6`).
-- The top from RTL to GDS on that slice and SIGNOFF PASS (`top_route_9`):
-  scan through the slices' chains stitched by region, the scripted H-tree
-  with its tap report, routing, an ECO stage against the extracted routed
-  top (hold, slew and setup repair, slow clock leaves), final database and
-  GDS.
-- Own checks on those databases, each seen to fail on its bad input
-  (`runs/own_checks.rst`): scan shift through every chain of both levels,
-  four-state reset simulation, SLVT and hold-buffer shares, static IR drop
-  per rail and the tap report. The hand-off views (`make handoff`) were
-  built from `top_route_8` on the same slice, and not again from
-  `top_route_9`.
-- `make signoff` runs both levels to GDS with their ECO stages, both
-  sign-offs, the own checks and the hand-off in one command. Its first run
-  (`top_route_8`, at 2678d53 from an empty `build/`) gave SIGNOFF PASS for
-  the slice and FAIL for the top, on three stale pending rows and clock slew.
+- Both levels from RTL to GDS by `make signoff` in one run at one commit:
+  synthesis, scan, floorplan, placement, the slice's tree and the top's
+  scripted H-tree, routing, an ECO stage on each extracted routed level,
+  final databases, GDS, sign-off at both levels, the own checks and the
+  hand-off views (`make handoff`).
+- Own checks, each seen to fail on its bad input (`runs/own_checks.rst`):
+  scan shift through every chain of both levels, four-state reset
+  simulation, SLVT and hold-buffer shares, flat timing with clock figures
+  across both levels, slice budgets by placement, static IR drop per rail,
+  the tap report and the hand-off views. All pass in the release run.
+- The classes of earlier runs, each fixed at its cause: hold from the band
+  into the spine (-53.5 ps before the ECO on `top_route_6`, -16.6 ps now,
+  with the clock wires estimated as they extract and each local tree
+  balanced to at least the slices' mean), the scan links across the die
+  (stitching by region), DRT-1231 in the ECO's route (sessions of its own),
+  clock slew at TT (driver copies on slow leaves), M6 and M7 spacing beside
+  the H-tree, IR at the bumps (the grid for sign-off's slice load), flat
+  skew at FF (100.2 ps on `top_route_9`) and the chain links' input budget
+  (379.1 ps on `top_route_9`, slice outputs timed at the link's load).
 
-Open (rows in `signoff/pending`):
+Open:
 
-- Flat skew across both levels at FF, 100.2 ps against 100 on
-  `top_route_9` (98.6 ps on `top_route_8`): the band's earliest register
-  against a slice's latest. The tree stage now brings each local tree to at
-  least the slices' mean arrival instead of the nearest delay stage.
-- The slice's input budget on the chain links at SS: `cand_in_data`
-  arrives up to 379.1 ps after the receiver's mean clock against 360 ps
-  (flat timing meets these links with +18.0 ps). The sender's output buffer
-  was sized for the 5 fF of the slice's SDC and drives up to 28.4 fF. The
-  SDC now gives the chain outputs 30 fF.
-- Both fixes are committed and are being built as `slice_route_8` and
-  `top_route_10` by `make signoff`; the first slice with the 30 fF load
-  (`slice_route_7`) missed hold by 1.8 ps at FF on `scan_in[2]`, so the
-  slice's hold margin at global route went from 22 to 30 ps. Neither has a
-  result in this file yet.
-- Release 1.0 is not declared: no single `make signoff` from a clean
-  checkout has yet given SIGNOFF PASS at both levels with every own check
-  passing.
-- Mutant survivors at the top that no test at the top's ports can see:
-  the bank clear's count inverted (equivalent: the banks are cleared in the
-  second half of initialization instead of the first), the configuration
-  macro's enable held at 1 (reads while idle, whose data nothing uses), and
-  the chain's local valid held at 1 (a valid hint of priority 0 acts as no
-  hint).
-
+- No sign-off item or own check misses on the release run's databases.
+  What remains:
+  - Mutant survivors at the top that no test at the top's ports can see:
+    the bank clear's count inverted (equivalent: the banks are cleared in
+    the second half of initialization instead of the first), the
+    configuration macro's enable held at 1 (reads while idle, whose data
+    nothing uses), and the chain's local valid held at 1 (a valid hint of
+    priority 0 acts as no hint, though it breaks the interface note's rule
+    for the slice's hint port, which only a slice-level bench could check).
+  - The slice route stage's restart after GRT-0183 has not been exercised,
+    since no run after it hit that error.
+  - A `make signoff` from an empty `build/` at the release commit has not
+    been made (see Release).
+  - Hold at FF is the tightest figure at both levels (+10.4 ps in the
+    slice, +5.7 ps at the top and in flat timing).
 ## Layout of the repository
 
 | folder | contents |
@@ -157,16 +155,8 @@ signed off.
 
 ## Figures in this file
 
-Each run's commit is in `runs/runs.csv`. `slice_route_6` was built by
-`make slice-final` and `make signoff` at 2678d53. `top_route_8` is that
-`make signoff`'s top, whose ECO stage ran at 8ba548d. `top_route_9` took
-`top_route_8`'s global-route database (the stages before it hash to the
-same inputs) and ran its detailed route at 62fa650 and its ECO and final stages at
-b140215,
-and its sign-off at 479f86f. `runs/signoff.csv` holds the sign-off figures
-of `slice_route_6` and `top_route_9`. The own checks of the top ran on the
-final views of `top_route_9` on `slice_route_6`; the cell count comes from the
-placed databases of `top_route_5`. The flow at the commit that carries this
-file builds neither `slice_route_6` nor `top_route_9` exactly, since the
-slice's chain loads and hold margin and the top's tree balance changed for
-the two own-check misses.
+The figures without a run name come from the release run at 1eba9ab
+(`slice_route_8`, `top_route_10`, `runs/release_1_0.rst`);
+`runs/signoff.csv` holds both levels' sign-off figures from it. The cell
+count comes from the placed databases of `top_route_5`, on the frozen RTL.
+`runs/runs.csv` names the commit of every other run.
