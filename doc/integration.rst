@@ -13,9 +13,9 @@ placements.
 These notes give what an integrator needs at the boundary of each level. The
 behaviour at the ports is specified in the interface note, and the plan
 behind the numbers in the specification. The figures here come from the
-release run: the slice of ``slice_route_8`` and the top of
-``top_route_10`` built on it, both from one ``make signoff`` at commit
-1eba9ab (``runs/release_1_0.rst``).
+release run: the slice of ``slice_route_9`` and the top of
+``top_route_11`` built on it, both from one ``make signoff`` at commit
+ad34700 from an empty build folder (``runs/release_1_0.rst``).
 
 Views
 -----
@@ -82,10 +82,10 @@ The corners are ASAP7's SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
   to a wide shape. Without the cut the router finds no access point on the
   pins.
 
-The slice models of ``slice_route_5`` gave ``clk`` to ``cand_out_valid``
-at the smallest load as 405.2 ps at SS, 286.9 ps at TT and 218.8 ps at FF,
-with the slice's clock tree inside (``make handoff-slice``). They have not
-been read again on ``slice_route_8``.
+The slice models of ``slice_route_9`` give ``clk`` to ``cand_out_valid``
+at the smallest load (1.44 fF) as 324.3 ps at SS, 240.0 ps at TT and
+192.5 ps at FF, and at 23.04 fF as 356.3, 261.8 and 208.3 ps, with the
+slice's clock tree inside (``make handoff``).
 
 Slice pins
 ----------
@@ -319,34 +319,34 @@ slice, and 100 ps of skew across both levels. Figures so far:
 =================================  =============  =============  ===========================
 figure                             SS             FF             run
 =================================  =============  =============  ===========================
-tap spread, extracted layout       13.7 ps        12.5 ps        ``top_route_10`` final
-tap spread, tree estimate          9.5 ps         8.2 ps         ``top_route_10`` (tree stage)
-insertion, flat, extracted         538.9 ps       367.1 ps       ``top_route_10``
-skew over registers, flat          69.1 ps        76.7 ps        ``top_route_10``
-worst neighbour-link hold, flat    84.6 ps        44.7 ps        ``top_route_10``
+tap spread, extracted layout       11.5 ps        10.2 ps        ``top_route_11`` final
+tap spread, tree estimate          9.5 ps         8.2 ps         ``top_route_11`` (tree stage)
+insertion, flat, extracted         544.9 ps       371.8 ps       ``top_route_11``
+skew over registers, flat          67.0 ps        78.2 ps        ``top_route_11``
+worst neighbour-link hold, flat    87.7 ps        48.1 ps        ``top_route_11``
 =================================  =============  =============  ===========================
 
-The tap report on the final database of ``top_route_10``
+The tap report on the final database of ``top_route_11``
 (``flow/rqa_top/tap_report.tcl`` on ``6_final.odb`` with its extracted
 SPEF) read:
 
 ::
 
    tap            slice          early ps    late ps
-   htree_tap_0    u_slice_0         269.4      306.6
-   htree_tap_1    u_slice_1         270.5      307.7
-   htree_tap_2    u_slice_2         258.3      294.1
-   htree_tap_3    u_slice_3         261.1      297.5
-   htree_tap_4    u_slice_4         269.3      306.4
-   htree_tap_5    u_slice_5         270.4      307.7
-   htree_tap_6    u_slice_6         258.2      294.0
-   htree_tap_7    u_slice_7         261.1      297.5
-   spread at SS: early 12.3 ps, late 13.7 ps, limit 20.0 ps
-   spread at FF: early 11.0 ps, late 12.5 ps, limit 20.0 ps
+   htree_tap_0    u_slice_0         275.0      312.9
+   htree_tap_1    u_slice_1         276.2      314.0
+   htree_tap_2    u_slice_2         266.0      302.6
+   htree_tap_3    u_slice_3         269.2      306.4
+   htree_tap_4    u_slice_4         274.8      312.6
+   htree_tap_5    u_slice_5         276.2      314.0
+   htree_tap_6    u_slice_6         265.9      302.5
+   htree_tap_7    u_slice_7         268.9      306.0
+   spread at SS: early 10.4 ps, late 11.5 ps, limit 20.0 ps
+   spread at FF: early 8.9 ps, late 10.2 ps, limit 20.0 ps
 
-The taps of row pair 0 arrive about 12 ps after those of pair 1, as on
+The taps of row pair 0 arrive about 10 ps after those of pair 1, as on
 every routed top so far. The whole flat excerpt and the tap report of this
-run are in ``runs/flat_timing_top_route_10.txt``.
+run are in ``runs/flat_timing_top_route_11.txt``.
 
 ``make top-tap-report TAP_STAGE=6_final`` reads the taps on the extracted
 final top, and ``make flat-timing`` gives insertion, skew and the link
@@ -421,14 +421,14 @@ chain inverts exactly when it holds an odd number of flops.
 
 * Slice: four chains, ``scan_in[3:0]`` to ``scan_out[3:0]``, of 786, 786,
   786 and 787 flops, stitched by placement. The slice has one clock, so its
-  chains need no lockup latch (``slice_route_8``).
+  chains need no lockup latch (``slice_route_9``).
 * Top: nine chains. Chain ``s`` (0 to 7) runs from ``scan_in[s]`` through
   slice ``s``'s four chains and a share of the top's own ``clk`` flops to
   ``scan_out[s]``, taking the top's flops along its own path up the spine
   and along the band. Chain 8 holds the ``pclk`` flops. A lockup latch
   (``DLLx1_ASAP7_75t_L``, named ``scan_lockup_*``) stands behind each
   slice's chain, clocked from that slice's tap, and one more where the
-  chain passes into the north band. On ``top_route_10`` the eight main
+  chain passes into the north band. On ``top_route_11`` the eight main
   chains hold 3,500 or 3,501 flops with two latches each, and the APB
   chain 81 flops.
 * No chain ends on a synchronizer's first stage.
@@ -476,23 +476,23 @@ sign-off takes the macros' typical-only Liberty power):
    * - slice, own check (limit 1%)
      - 0.36%
      - 0.45%
-     - ``slice_route_8``
+     - ``slice_route_9``
    * - top, own check from the bumps (limit 2%)
-     - 0.75%
-     - 0.73%
-     - ``top_route_10``
+     - 0.69%
+     - 0.65%
+     - ``top_route_11``
    * - both levels, own check (limit 3%)
-     - 1.11%
-     - 1.18%
-     - ``slice_route_8`` under ``top_route_10``
+     - 1.05%
+     - 1.10%
+     - ``slice_route_9`` under ``top_route_11``
    * - slice, sign-off
-     - 0.33% on the worse rail
-     - not given apart
-     - ``slice_route_8``
+     - 0.33%
+     - 0.30%
+     - ``slice_route_9``
    * - top, sign-off from the bumps
      - 1.26%
      - 1.78%
-     - ``top_route_10``
+     - ``top_route_11``
 
 Sign-off counts each slice at its own sign-off power of 36.8 mW (29.7 mW of
 it the macros' Liberty power, against the specification's 6 mW) and draws
@@ -517,17 +517,17 @@ that limit. Ports with no timed path (tied ``slice_id``, the test
 controls under case analysis, the tied chain inputs of slices 3 and 7) are
 listed and not judged.
 
-On the final views of both levels (``slice_route_8`` under
-``top_route_10``) every copy met every budget at SS and FF. The smallest
+On the final views of both levels (``slice_route_9`` under
+``top_route_11``) every copy met every budget at SS and FF. The smallest
 margins were:
 
 ====================  =========  ======  ======  ============  ==========
 port group            copy       corner  side    figure (ps)   budget (ps)
 ====================  =========  ======  ======  ============  ==========
-``cfg_rsp_rdata``     u_slice_0  FF      early   4.8           -20
-``upd_credit``        u_slice_0  FF      early   7.8           -20
-``cand_out_data``     u_slice_0  FF      early   8.1           -20
-``cand_in_data``      u_slice_0  SS      late    284.2         360
+``upd_credit``        u_slice_0  FF      early   5.5           -20
+``cand_out_data``     u_slice_0  FF      early   7.6           -20
+``cfg_rsp_rdata``     u_slice_6  FF      early   16.0          -20
+``cand_in_data``      u_slice_2  SS      late    291.3         360
 ====================  =========  ======  ======  ============  ==========
 
 On ``top_route_9``, whose slice timed its chain outputs at 5 fF,

@@ -31,4 +31,6 @@ top_route_8,2678d53,rqa_top,final,12,178.85x612.90,61.4,0,6.3,0,0,3244,22422,,fi
 slice_route_7,039588c,rqa_slice,final,12,69.66x140.40,15.2,0,-1.8,0,0,,,,chain outputs at 30 fF; sign-off FAIL on one hold endpoint at FF (scan_in[2], -1.8 ps); stopped before the top
 top_route_9,b140215,rqa_top,final,12,178.85x612.90,62.2,0,5.4,0,0,3244,22426,,SIGNOFF PASS on slice_route_6; detailed route with the H-tree at triple spacing and ECO driver copies on slow clock leaves; own flat skew at FF 100.2 ps (limit 100)
 slice_route_8,1eba9ab,rqa_slice,final,12,69.66x140.40,14.9,0,10.4,0,0,,26751,58.3,chain outputs at 30 fF and hold margin 30 ps at global route; SIGNOFF PASS
-top_route_10,1eba9ab,rqa_top,final,12,178.85x612.90,84.9,0,5.7,0,0,3232,22300,,release run (make signoff) on slice_route_8; SIGNOFF PASS at both levels; every own check passes
+top_route_10,1eba9ab,rqa_top,final,12,178.85x612.90,84.9,0,5.7,0,0,3232,22300,,make signoff on slice_route_8 with synthesis and the slice to its tree kept in build; SIGNOFF PASS at both levels; every own check passes
+slice_route_9,ad34700,rqa_slice,final,12,69.66x140.40,14.9,0,10.4,0,0,,26751,58.3,release run (make signoff from an empty build folder); flow of 1eba9ab; SIGNOFF PASS
+top_route_11,ad34700,rqa_top,final,12,178.85x612.90,18.6,0,5.7,0,0,3249,22501,,release run (make signoff from an empty build folder) on slice_route_9; SIGNOFF PASS at both levels; every own check passes

@@ -10,29 +10,29 @@ rqa_slice,core_area_um2,9442.59
 rqa_slice,die_area_um2,9780.26
 rqa_slice,excepted_endpoints,0
 rqa_slice,exceptions,4
-rqa_slice,hold_slack_ns,0.010356
+rqa_slice,hold_slack_ns,0.010392
 rqa_slice,period_ns,1.1765
-rqa_slice,power_mw,36.8064
-rqa_slice,setup_slack_ns,0.014906
+rqa_slice,power_mw,36.8066
+rqa_slice,setup_slack_ns,0.014905
 rqa_slice,synth_cells,24030
 rqa_slice,timed_endpoints,13346
-rqa_slice,wire_length_um,170184
+rqa_slice,wire_length_um,170208
 rqa_top,bench_burst_bits_per_cycle,128
 rqa_top,bench_cycles,8162
 rqa_top,bench_grants_per_cycle,1
 rqa_top,bench_request_latency_cycles,18
 rqa_top,bench_requests_per_cycle,1
 rqa_top,bench_west_requests_per_cycle,1
-rqa_top,cell_area_um2,3231.88
+rqa_top,cell_area_um2,3249.44
 rqa_top,core_area_um2,107910
 rqa_top,die_area_um2,109616
 rqa_top,excepted_endpoints,333
 rqa_top,exceptions,13
-rqa_top,hold_slack_ns,0.005727
+rqa_top,hold_slack_ns,0.005723
 rqa_top,max_delays_ns,1.1765
 rqa_top,period_ns,1.1765
-rqa_top,power_mw,308.857
-rqa_top,setup_slack_ns,0.084872
+rqa_top,power_mw,308.976
+rqa_top,setup_slack_ns,0.018595
 rqa_top,synth_cells,18175
 rqa_top,timed_endpoints,15221
-rqa_top,wire_length_um,416048
+rqa_top,wire_length_um,419188

@@ -2,8 +2,9 @@ Top on slice_route_8, with the tree balanced to at least the slices' mean
 =========================================================================
 
 ``make signoff`` at commit 1eba9ab (``TOP_CORES=8``), the top stages from
-the slice's abstract on, on the slice of ``slice_route_8``. This is the
-run of the release record.
+the slice's abstract on, on the slice of ``slice_route_8``. Its build folder kept
+both synthesized netlists; the release run that replaced it, from an
+empty build folder, is ``top_route_11``.
 
 Changes since ``top_route_9``
 -----------------------------

@@ -9,24 +9,23 @@ per cycle. It is built in ASAP7 at 850 MHz as a top level, `rqa_top`, around
 eight copies of one hardened slice, `rqa_slice`, with 32 demand banks
 (`fakeregfile_128x64`) and 16 configuration macros (`fakeram7_256x32`).
 
-<img src="runs/images/slice_route_8.png" width="160" alt="routed slice">
-<img src="runs/images/top_route_10.png" width="110" alt="routed top">
+<img src="runs/images/slice_route_9.png" width="160" alt="routed slice">
+<img src="runs/images/top_route_11.png" width="110" alt="routed top">
 
-The routed slice of `slice_route_8`, drawn from its GDS, with the banks on
+The routed slice of `slice_route_9`, drawn from its GDS, with the banks on
 the west edge, the two configuration macros in the second column and the
-pin edge to the east. The routed top of `top_route_10`, with eight slices in
+pin edge to the east. The routed top of `top_route_11`, with eight slices in
 two columns, the H-tree and the top's own logic in the spine and the north
 band.
 
 ## Release
 
-Release 1.0 is commit 1eba9ab. Its `make signoff` run (`runs/release_1_0.rst`)
-built the slice `slice_route_8` and the top `top_route_10` and gave
-SIGNOFF PASS at both levels, with every own check passing (the
-summary is in the record). The run started from a clean checkout but not
-from an empty `build/`: it took both synthesized netlists and the slice's
-floorplan, placement and tree from the run before, whose stage inputs hash
-the same, so a confirming run from an empty `build/` is still to be made.
+Release 1.0 is commit ad34700. Its `make signoff` run
+(`runs/release_1_0.rst`), from a clean clone with an empty `build/`,
+built the slice `slice_route_9` and the top `top_route_11` in 2 h 10 min
+and gave SIGNOFF PASS at both levels, with every own check passing (the
+summary is in the record). The flow, constraints, RTL and tests at ad34700
+are those of 1eba9ab; the commits after it add run records and documents.
 
 ## Targets
 
@@ -36,30 +35,30 @@ typical-only macro views is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sign-off, slice | SIGNOFF PASS | PASS: 28 checks pass, none pending | `slice_route_8` |
-| sign-off, top | SIGNOFF PASS | PASS: 29 checks pass, none pending | `top_route_10` |
-| main clock, slice | 850 MHz at SS | sign-off setup +14.9 ps in both modes at SS, extracted, 5% OCV; hold +10.4 ps at FF | `slice_route_8` |
-| main clock, top | 850 MHz at SS | sign-off setup +84.9 ps at SS, +226.7 ps at TT, +304.8 ps at FF, both modes | `top_route_10` |
-| hold, top | no violation | sign-off +24.1 ps at SS, +13.5 ps at TT, +5.7 ps at FF; before the ECO the extracted routed top read -16.6 ps at FF | `top_route_10` |
-| clock slew | 60 ps at TT | slice 26.4 ps, top 46.1 ps (sign-off) | `slice_route_8`, `top_route_10` |
+| sign-off, slice | SIGNOFF PASS | PASS: 28 checks pass, none pending | `slice_route_9` |
+| sign-off, top | SIGNOFF PASS | PASS: 29 checks pass, none pending | `top_route_11` |
+| main clock, slice | 850 MHz at SS | sign-off setup +14.9 ps in both modes at SS, extracted, 5% OCV; hold +10.4 ps at FF | `slice_route_9` |
+| main clock, top | 850 MHz at SS | sign-off setup +18.6 ps at SS, +227.0 ps at TT, +305.7 ps at FF, both modes | `top_route_11` |
+| hold, top | no violation | sign-off +24.6 ps at SS, +13.5 ps at TT, +5.7 ps at FF; before the ECO the extracted routed top read -8.8 ps at FF | `top_route_11` |
+| clock slew | 60 ps at TT | slice 26.4 ps, top 35.0 ps (sign-off) | `slice_route_9`, `top_route_11` |
 | burst data | 128 bits a cycle | 128.000 | bench `workload` |
 | grants | 1 a cycle | 1.000 | bench `workload` |
 | requests | 1 a cycle | 1.000 | bench `workload` |
 | request latency | at most 20 cycles | 18 | bench `latency` |
-| cells, whole design as placed | about 206,000 | 206,087 (slice 23,273, top 19,903) on the frozen RTL; routed, the slice holds 26,751 cells and the top 22,300 | own check `count-cells`, `top_route_5`; sign-off |
-| slice utilization | 54% placed | 54% placed (5,130 um2), 58.3% routed | `slice_route_8` |
-| slice outline | about 2:1, die at most 9,800 um2 | 69.66 x 140.40 um, 9,780 um2 | `slice_route_8` |
-| row channels | at most 12 um | 6.48 um | `top_route_10` |
-| SLVT share | at most 25% of cells | slice 2.69%, top 12.59%, after the ECO | own check |
-| hold buffers | under 10% of cell area | slice 6.66%, top 2.51%, after the ECO | own check |
-| tap spread | 20 ps | 13.7 ps at SS, 12.5 ps at FF, extracted | tap report |
-| insertion | 595 ps | 538.9 ps at SS, 367.1 ps at FF, flat on the extracted views of both levels | own check `flat-timing` |
-| skew across both levels | 100 ps | 69.1 ps at SS, 76.7 ps at FF, over 28,090 register clock pins; the 15 lockup latches are listed apart | own check `flat-timing` |
-| flat timing, both levels | no violation at SS and FF | both modes pass at SS and FF: setup +23.0 ps at SS, hold +5.7 ps at FF; all 16 neighbour links met, worst hold 44.7 ps at FF | own check `flat-timing` |
-| slice budgets in all eight placements | met | pass at SS and FF; the smallest margin 24.8 ps (`cfg_rsp_rdata` of `u_slice_0`, early, FF); `cand_in_data` at most 284.2 of 360 ps | own check `budget-report` |
-| static IR drop | 1% slice, 2% top, 3% together | sign-off: slice 0.33%, top 1.26% VDD and 1.78% VSS from the bumps; own check: slice 0.36% and 0.45%, top 0.75% and 0.73%, together 1.11% and 1.18% | `slice_route_8`, `top_route_10` |
-| mutants | 85% of all, 70% of control | top 90% (27 of 30) and 95% (19 of 20), slice 90% and 70% | `top_route_10`, `slice_route_8` |
-| coverage | 90% of lines and branches | top 99.8% and 99.3%, slice 100% and 99.4% | `top_route_10`, `slice_route_8` |
+| cells, whole design as placed | about 206,000 | 206,087 (slice 23,273, top 19,903) on the frozen RTL; routed, the slice holds 26,751 cells and the top 22,501 | own check `count-cells`, `top_route_5`; `slice_route_9`, `top_route_11` |
+| slice utilization | 54% placed | 54% placed (5,130 um2), 58.3% routed | `slice_route_9` |
+| slice outline | about 2:1, die at most 9,800 um2 | 69.66 x 140.40 um, 9,780 um2 | `slice_route_9` |
+| row channels | at most 12 um | 6.48 um | `top_route_11` |
+| SLVT share | at most 25% of cells | slice 2.69%, top 12.48%, after the ECO | own check |
+| hold buffers | under 10% of cell area | slice 6.66%, top 2.86%, after the ECO | own check |
+| tap spread | 20 ps | 11.5 ps at SS, 10.2 ps at FF, extracted | tap report |
+| insertion | 595 ps | 544.9 ps at SS, 371.8 ps at FF, flat on the extracted views of both levels | own check `flat-timing` |
+| skew across both levels | 100 ps | 67.0 ps at SS, 78.2 ps at FF, over 28,090 register clock pins; the 15 lockup latches are listed apart | own check `flat-timing` |
+| flat timing, both levels | no violation at SS and FF | both modes pass at SS and FF: setup +18.6 ps at SS, hold +5.7 ps at FF; all 16 neighbour links met, worst hold 48.1 ps at FF | own check `flat-timing` |
+| slice budgets in all eight placements | met | pass at SS and FF; the smallest margin 25.5 ps (`upd_credit` of `u_slice_0`, early, FF); `cand_in_data` at most 291.3 of 360 ps | own check `budget-report` |
+| static IR drop | 1% slice, 2% top, 3% together | sign-off: slice 0.33%, top 1.26% VDD and 1.78% VSS from the bumps; own check: slice 0.36% and 0.45%, top 0.69% and 0.65%, together 1.05% and 1.10% | `slice_route_9`, `top_route_11` |
+| mutants | 85% of all, 70% of control | top 90% (27 of 30) and 95% (19 of 20), slice 90% and 70% | `top_route_11`, `slice_route_9` |
+| coverage | 90% of lines and branches | top 99.8% and 99.3%, slice 100% and 99.4% | `top_route_11`, `slice_route_9` |
 
 ## What is closed and what is open
 
@@ -87,7 +86,7 @@ Closed:
   across both levels, slice budgets by placement, static IR drop per rail,
   the tap report and the hand-off views. All pass in the release run.
 - The classes of earlier runs, each fixed at its cause: hold from the band
-  into the spine (-53.5 ps before the ECO on `top_route_6`, -16.6 ps now,
+  into the spine (-53.5 ps before the ECO on `top_route_6`, -8.8 ps now,
   with the clock wires estimated as they extract and each local tree
   balanced to at least the slices' mean), the scan links across the die
   (stitching by region), DRT-1231 in the ECO's route (sessions of its own),
@@ -109,10 +108,11 @@ Open:
     for the slice's hint port, which only a slice-level bench could check).
   - The slice route stage's restart after GRT-0183 has not been exercised,
     since no run after it hit that error.
-  - A `make signoff` from an empty `build/` at the release commit has not
-    been made (see Release).
   - Hold at FF is the tightest figure at both levels (+10.4 ps in the
-    slice, +5.7 ps at the top and in flat timing).
+    slice, +5.7 ps at the top and in flat timing), and the top's setup at
+    SS (+18.6 ps) is near the ECO's setup margin of 20 ps, which the ECO
+    therefore does not act on.
+
 ## Layout of the repository
 
 | folder | contents |
@@ -155,8 +155,8 @@ signed off.
 
 ## Figures in this file
 
-The figures without a run name come from the release run at 1eba9ab
-(`slice_route_8`, `top_route_10`, `runs/release_1_0.rst`);
+The figures without a run name come from the release run at ad34700
+(`slice_route_9`, `top_route_11`, `runs/release_1_0.rst`);
 `runs/signoff.csv` holds both levels' sign-off figures from it. The cell
-count comes from the placed databases of `top_route_5`, on the frozen RTL.
+count on the frozen RTL comes from the placed databases of `top_route_5`.
 `runs/runs.csv` names the commit of every other run.
