@@ -52,7 +52,7 @@
       "+test=headers",
       "+test=west_column,same_flow_order",
       "+test=priority,hint_cand_out",
-      "+test=grant_run,grant_beside_request",
+      "+test=grant_run,grant_beside_request,youngest_record",
       "+test=config_access",
       "+test=burst_limit,sweep_share",
       "+test=grant_count",

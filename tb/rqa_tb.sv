@@ -1524,6 +1524,42 @@ module rqa_tb;
     settle(32);
   endtask
 
+  // A grant run on bank 1 holds a bank-1 record at the head of a slice's input buffer, and seven records of
+  // banks 0 and 2 fill the places behind it. Grants then come for the record in the last place, then for the
+  // one in the place before it, so each leaves out of turn from deep in the buffer while every record ahead of
+  // it must stay where it is. A record lost or applied twice shows in its flow's requests.
+  task automatic run_youngest_record();
+    int slices[2];
+    slices = '{2, 7};
+    foreach (slices[i]) begin
+      int slice;
+      int head;
+      int behind[9];
+      int blockers[6];
+      int run[$];
+      slice = slices[i];
+      head = local_flow(slice, 4 * 61 + 1);
+      for (int j = 0; j < 9; j++)
+        behind[j] = local_flow(slice, 4 * (90 + 5 * j) + (j % 3 == 2 ? 2 : 0));
+      for (int j = 0; j < 6; j++)
+        blockers[j] = local_flow(slice, 4 * (70 + 11 * j) + 1);
+
+      for (int k = 0; k < 60; k++)
+        run.push_back(blockers[k % 6]);
+      run[30] = behind[6];
+      run[36] = behind[5];
+      foreach (run[k])
+        grant_queue.push_back('{run[k], 3 + k});
+      cycles(2);
+
+      burst_queue.push_back(single_burst(head, 1000 + slice, behind[0], 20000 + slice));
+      for (int j = 1; j < 9; j += 2)
+        burst_queue.push_back(single_burst(behind[j], 3000 + 100 * j + slice, behind[j + 1], 40000 + 100 * j + slice));
+      settle(32);
+    end
+    finish_run();
+  endtask
+
   // Two records wait in a slice's input buffer behind a grant run on their bank while bursts for other
   // slices keep burst_ready high. Grants for the second come more than 24 such cycles after its beat, so they
   // must apply after it. On even slices they meet a queue depth near the top of the range, and two of them
@@ -2813,6 +2849,7 @@ module rqa_tb;
       "beat_pause": run_beat_pause();
       "reserved_phase": run_reserved_phase();
       "tie_order": run_tie_order();
+      "youngest_record": run_youngest_record();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
