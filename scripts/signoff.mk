@@ -1,8 +1,9 @@
 # SIGN-OFF
-# One command from a clean checkout: both levels to GDS with their ECO stages, sign-off at both levels, the own
-# checks on the final views of both levels and the hand-off views. Each step runs even when one before it failed
-# (a step that needs a missing result then fails for want of it). build/signoff_summary.txt lists each step with its
-# result and time, and the target fails unless both levels read SIGNOFF PASS and every own check passes.
+# One command from a clean checkout: both levels to GDS with their ECO stages, sign-off at both levels under the
+# release bars, the own checks on the final views of both levels and the hand-off views. Each step runs even when
+# one before it failed (a step that needs a missing result then fails for want of it). build/signoff_summary.txt
+# lists each step with its result and time, and the target fails unless both levels read SIGNOFF PASS and every
+# own check passes.
 SIGNOFF_SUMMARY := build/signoff_summary.txt
 SIGNOFF_LOGS := build/signoff_logs
 SIGNOFF_TOP_CORES ?= 8
@@ -19,10 +20,10 @@ signoff:
 	  if [ -n "$$verdict" ] && [ "$$verdict" != "SIGNOFF PASS" ]; then result=FAIL; fi; \
 	  echo "$$name $$result $$(( ($$(date +%s) - start) / 60 )) min $$verdict" | tee -a $(SIGNOFF_SUMMARY); }; \
 	step slice_build $(MAKE) --no-print-directory slice-final NUM_CORES=$(NUM_CORES); \
-	step slice_signoff $(SIGNOFF) run signoff/rqa_slice.toml -j $(SIGNOFF_CHECK_CORES) --record & \
+	step slice_signoff $(SIGNOFF) run signoff/rqa_slice.toml -j $(SIGNOFF_CHECK_CORES) --release --record & \
 	step top_build $(MAKE) --no-print-directory top-final TOP_CORES=$(SIGNOFF_TOP_CORES); \
 	wait; \
-	step top_signoff $(SIGNOFF) run signoff/rqa_top.toml -j $(SIGNOFF_TOP_CORES) --record & \
+	step top_signoff $(SIGNOFF) run signoff/rqa_top.toml -j $(SIGNOFF_TOP_CORES) --release --record & \
 	{ step check_reset $(MAKE) --no-print-directory check-reset; \
 	  step check_scan_slice $(MAKE) --no-print-directory check-scan-slice; \
 	  step check_shares_slice $(MAKE) --no-print-directory check-shares-slice; \
