@@ -50,8 +50,8 @@
       "+test=main_reset,reserved_phase",
       "+test=apb_reset",
       "+test=headers",
-      "+test=west_column,same_flow_order",
-      "+test=priority,hint_cand_out",
+      "+test=west_column,same_flow_order,stalled_load",
+      "+test=priority,hint_cand_out,raised_tie,hint_new_head",
       "+test=grant_run,grant_beside_request",
       "+test=config_access",
       "+test=burst_limit,sweep_share",

@@ -2474,6 +2474,128 @@ module rqa_tb;
     finish_run();
   endtask
 
+  // Two priority-2 requests of slice 2 fill slice 1's buffer, and a priority-5 one waits in slice 2's cand_out,
+  // so the pair competes at 5. Slice 1's list head also has priority 5 and was inserted 40 cycles before the
+  // pair. At equal raised priority the older stamp wins, so the head must leave before both.
+  task automatic run_raised_tie();
+    int head;
+    int pair[2];
+    int behind;
+    int head_at;
+    int pair_at[2];
+    head = local_flow(1, 320);
+    pair[0] = local_flow(2, 80);
+    pair[1] = local_flow(2, 82);
+    behind = local_flow(2, 84);
+    config_write(head, 5, 0);
+    foreach (pair[i])
+      config_write(pair[i], 2, 0);
+    config_write(behind, 5, 0);
+
+    ready_low = 1'b1;
+    cycles(4);
+    block_slice_one(100);
+    burst_queue.push_back(single_burst(head, 600));
+    cycles(40);
+    burst_queue.push_back(single_burst(pair[0], 300, pair[1], 310));
+    cycles(40);
+    burst_queue.push_back(single_burst(behind, 900));
+    cycles(40);
+    ready_low = 1'b0;
+    settle(64, 1000);
+
+    head_at = first_request(head, 0);
+    foreach (pair[i])
+      pair_at[i] = first_request(pair[i], 0);
+    $display("raised tie: slice-1 head at cycle %0d, buffered pair at %0d and %0d, priority-5 flow behind at %0d", head_at,
+             pair_at[0], pair_at[1], first_request(behind, 0));
+    if (head_at < 0 || pair_at[0] < 0 || pair_at[1] < 0 || head_at > pair_at[0] || head_at > pair_at[1])
+      fail($sformatf("slice-1 head %0d of priority 5 left at cycle %0d, after the younger buffered pair raised to 5 (%0d and %0d)",
+                     head, head_at, pair_at[0], pair_at[1]));
+    finish_run();
+  endtask
+
+  // Slice 2 sends a run of priority-3 requests from its list while two priority-1 requests of slice 3 wait in
+  // its full buffer. One beat then inserts a priority-7 request into slice 2's list and a priority-5 one into
+  // the empty slice 3 in the same cycle. Slice 2 loads the priority-7 request at once. One cycle later the hint
+  // already shows the priority-5 request, although it is still slice 3's list head and nothing waits south of
+  // it, so the older buffered request must go next and the priority-5 one right after it. The places north of
+  // slice 2 hold only priority-0 fillers by then, so req_data keeps slice 2's order.
+  localparam int NEW_HEAD_RUN = 10;
+  localparam int NEW_HEAD_DELAY = 2;
+
+  task automatic run_hint_new_head();
+    int run[NEW_HEAD_RUN];
+    int pair[2];
+    int top;
+    int rising;
+    int released;
+    int at;
+    int earlier;
+    int later;
+    string order;
+    burst item;
+    for (int i = 0; i < NEW_HEAD_RUN; i++) begin
+      run[i] = local_flow(2, 140 + i);
+      config_write(run[i], 3, 0);
+    end
+    pair[0] = local_flow(3, 90);
+    pair[1] = local_flow(3, 92);
+    foreach (pair[i])
+      config_write(pair[i], 1, 0);
+    top = local_flow(2, 160);
+    rising = local_flow(3, 94);
+    config_write(top, 7, 0);
+    config_write(rising, 5, 0);
+
+    // fillers hold every place from slice 2's cand_out to req_data
+    ready_low = 1'b1;
+    cycles(4);
+    for (int j = 0; j < 12; j += 2)
+      burst_queue.push_back(single_burst(local_flow(2, 100 + j), 30 + j, local_flow(2, 101 + j), 40 + j));
+    cycles(60);
+    for (int i = 0; i < NEW_HEAD_RUN; i += 2)
+      burst_queue.push_back(single_burst(run[i], 500 + i, run[i + 1], 600 + i));
+    cycles(60);
+    burst_queue.push_back(single_burst(pair[0], 300, pair[1], 310));
+    cycles(60);
+
+    // The release comes a few cycles after the beat, so that the new heads land in the middle of the run.
+    released = cycle;
+    item = single_burst(top, 900, rising, 800);
+    burst_queue.push_back(item);
+    wait_accepted(item);
+    cycles(NEW_HEAD_DELAY);
+    ready_low = 1'b0;
+    settle(64, 1000);
+
+    order = "";
+    at = -1;
+    earlier = 0;
+    later = 0;
+    foreach (request_log[i])
+      if (request_log[i].t >= released) begin
+        int flow;
+        flow = request_log[i].word[47:36];
+        order = {order, $sformatf(" %0d:%0d", flow, request_log[i].word[13:10])};
+        if (flow == top)
+          at = i;
+        else if (request_log[i].word[13:10] == 3 && at < 0)
+          earlier++;
+        else if (request_log[i].word[13:10] == 3)
+          later++;
+      end
+    $display("new head: beat at cycle %0d, flow and priority in req_data order:%s", item.accept_cycle, order);
+    if (at < 0 || at + 2 >= request_log.size() || request_log[at + 1].word[47:36] != pair[0] ||
+        request_log[at + 2].word[47:36] != rising)
+      fail($sformatf("the priority-7 request of slice 2 is not followed by the buffered request %0d and then the priority-5 request %0d",
+                     pair[0], rising));
+    if (earlier == 0 || later == 0)
+      fail($sformatf("the new heads were not inserted inside the priority-3 run (%0d before, %0d after), so the case was not made",
+                     earlier, later));
+    finish_run();
+  endtask
+
   // A request O of a slice-2 flow waits in slice 1's buffer. A newer request N of the flow follows into the
   // buffer, first after APB raised the flow's priority, then after the age stamps wrapped. N must not leave
   // ahead of O, because a request supersedes every earlier one.
@@ -2515,6 +2637,56 @@ module rqa_tb;
     if (found.size() == 0 || found[found.size() - 1].word[35:14] != 5000 ||
         found[found.size() - 1].word[13:10] != (raise ? 7 : 2))
       fail($sformatf("flow %0d: the last request is not the newer one of 5000 bytes (%s)", flow, cause));
+  endtask
+
+  // Slice 1's buffer is full with two priority-2 requests of slice 2, so slice 2's cand_out cannot move on. A
+  // request of another slice-2 flow still loads into that empty cand_out and so leaves its list. APB then raises
+  // the flow's priority and a second record follows. It must enter the list as a new request at priority 7, not
+  // update the first one in place. Priority-3 heads in slice 1's list keep the first request in slice 1's buffer
+  // until the second one takes its place there.
+  task automatic run_stalled_load();
+    int pair[2];
+    int heads[4];
+    int flow;
+    int released;
+    request_t found[$];
+    string order;
+    pair[0] = local_flow(2, 72);
+    pair[1] = local_flow(2, 74);
+    foreach (pair[i])
+      config_write(pair[i], 2, 0);
+    foreach (heads[i]) begin
+      heads[i] = local_flow(1, 240 + 2 * i);
+      config_write(heads[i], 3, 0);
+    end
+    flow = local_flow(2, 70);
+    config_write(flow, 1, 0);
+
+    ready_low = 1'b1;
+    cycles(4);
+    block_slice_one(100);
+    burst_queue.push_back(single_burst(heads[0], 400, heads[1], 410));
+    burst_queue.push_back(single_burst(heads[2], 420, heads[3], 430));
+    cycles(40);
+    burst_queue.push_back(single_burst(pair[0], 300, pair[1], 310));
+    cycles(40);
+    burst_queue.push_back(single_burst(flow, 3000));
+    cycles(40);
+    config_write(flow, 7, 0);
+    burst_queue.push_back(single_burst(flow, 2000));
+    cycles(40);
+    released = cycle;
+    ready_low = 1'b0;
+    settle(64, 1000);
+
+    order = "";
+    void'(requests_of(flow, released, found));
+    foreach (found[i])
+      order = {order, $sformatf(" [cycle %0d %s]", found[i].t, model.show_word(found[i].word))};
+    $display("flow %0d loaded into a stalled cand_out: requests after req_ready rose at cycle %0d:%s", flow, released, order);
+    if (found.size() == 0 || found[found.size() - 1].word[35:14] != 5000 || found[found.size() - 1].word[13:10] != 7)
+      fail($sformatf("flow %0d: the last request is not a new one of 5000 bytes at the raised priority 7", flow));
+    finish_run();
   endtask
 
   // Slice 2 gets a record in every cycle, and the scheduler grants every request in every third cycle. Flows
@@ -2813,6 +2985,9 @@ module rqa_tb;
       "beat_pause": run_beat_pause();
       "reserved_phase": run_reserved_phase();
       "tie_order": run_tie_order();
+      "raised_tie": run_raised_tie();
+      "hint_new_head": run_hint_new_head();
+      "stalled_load": run_stalled_load();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
