@@ -1,0 +1,136 @@
+Verification
+============
+
+The top-level testbench ``rqa_tb`` drives the block only at the ports of
+``rqa_top``. It is written from the specification and the interface note,
+and checks every request on ``req_data`` against the reference model
+(``rqa_model``), which keeps every order of records and grants that the
+interface allows. A scheduler model takes the requests and returns grants.
+The hardened slice has no bench of its own: sign-off tests it where it
+stands, in all eight copies, through the top's bench.
+
+Runs
+----
+
+Sign-off allows twelve bench runs, so a run may chain several tests with a
+main reset between them. Each test prints what it measured, and a run passes
+when its last line is ``BENCH PASS``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - run (``+test=``)
+     - what it covers
+   * - ``workload``
+     - sustained traffic, the throughput figures and the activity for power
+   * - ``latency,beat_pause``
+     - one isolated request per slice, the latency figure, a source pause
+       after whole headers
+   * - ``main_reset,reserved_phase``
+     - main reset alone in mid-traffic, first access after it, grants during
+       the bank clear, the reserved sweep cycles
+   * - ``apb_reset``
+     - APB reset alone, abandoned and first accesses
+   * - ``headers``
+     - header chains across beats, HCS errors, truncation, stray beats
+   * - ``west_column,same_flow_order``
+     - one column at one request a cycle, same-flow order in a chain buffer
+   * - ``priority,hint_cand_out``
+     - priority order through the chain and merge, the hint of a held
+       ``cand_out``
+   * - ``grant_run,grant_beside_request,youngest_record``
+     - grant runs on one bank, full input buffers, grants that take a record
+       out of turn from any place of the buffer
+   * - ``config_access``
+     - APB access to the configuration words under load
+   * - ``burst_limit,sweep_share``
+     - clipped requests and their grants, the sweep under clipped traffic
+   * - ``grant_count``
+     - applied-grant counts, grants in flight, remainders
+   * - ``list_overflow,tie_order``
+     - full lists, recovery by the sweep, ties between slices and columns
+
+Mutants
+-------
+
+Sign-off draws 30 mutants over all modules and 20 more in control logic at
+each level, and the bench must catch 85% and 70% of them. The figures below
+come from ``signoff run --only lock,design,bench,mutants,coverage`` on the
+bench of commit b78e9e1 (``runs/bench_mutants.rst``); release 1.0's bench
+is beside them.
+
+==========  ==================  ==================  ===================
+level       mutants, all        mutants, control    lines and branches
+==========  ==================  ==================  ===================
+slice, 1.0  27 of 30 (90%)      14 of 20 (70%)      100% and 99.4%
+slice       28 of 30 (93.3%)    17 of 20 (85%)      100% and 99.4%
+top, 1.0    27 of 30 (90%)      19 of 20 (95%)      99.8% and 99.3%
+top         27 of 30 (90%)      19 of 20 (95%)      99.8% and 99.3%
+==========  ==================  ==================  ===================
+
+The tests ``youngest_record``, ``raised_tie``, ``hint_new_head`` and
+``stalled_load`` were written for the slice's survivors 29, 91, 90 and 92
+of release 1.0, and each was seen to fail with its mutant on. All twelve
+runs take 11 s together.
+
+The one slice branch that no run reaches is the saturation of a same-flow
+pair's sum (``rqa_slice_input``), which is the subject of survivors 21 and
+27 below.
+
+Survivors
+---------
+
+A survivor is a mutant that no run catches. Each one left at either level
+is listed here with what it changes and why no sequence at the top's ports
+shows it. Mutant numbers are those of sign-off's default draw at each
+level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 28 40
+
+   * - mutants
+     - place
+     - effect
+     - why no port shows it
+   * - slice 21, slice 27
+     - ``rqa_slice_input``, the sum of a same-flow pair (``pair_bytes``
+       saturation, bit 5 of lane 0 in ``pair_sum``)
+     - two records of one flow in one cycle with a piggyback in lane 1 get
+       a wrong sum
+     - The sum is used only when lane 1 carries a piggyback. The extractor
+       takes a piggyback only from the segment header, the first header of
+       a burst, so it always leaves on lane 0, and lane 1 always carries a
+       queue depth. The hub sends a pair only as the extractor made it, so
+       a slice never sees a piggyback on ``upd_req1``. The slice's own
+       interface allows it, and only a bench at the slice's ports could
+       drive it.
+   * - slice 101, slice 107, top 27
+     - ``rqa_chain_stage``, ``local_valid`` and ``hint_valid_next`` (top 27
+       in ``u_slice_2``)
+     - ``cand_out_hint_valid`` is high while nothing waits in or behind the
+       slice
+     - The hint's priority register is unchanged, and while nothing waits
+       it holds 0. Both receivers, the next chain stage and the merge, take
+       an invalid hint as priority 0, so they see the same number in every
+       cycle, and the order and timing of ``req_data`` do not change. The
+       mutants break the interface note's rule for the slice's hint port,
+       which only a bench at the slice's ports could check.
+   * - slice 102, top 21
+     - ``rqa_cfg_port``, ``read_here`` of macro 0, and ``ce_in`` of macro 1
+       in ``u_slice_2``
+     - a configuration macro is read in every idle cycle
+     - A write still needs ``write``, so no word changes. Read data is taken
+       only in the cycle after its own read (the list's insert stage and
+       the APB response register), and an idle read changes the macro's
+       output only in the cycle after that.
+   * - top 19, top 101
+     - ``rqa_slice_init``, ``bank_clear`` in ``u_slice_7`` and
+       ``u_slice_5``
+     - the slice clears its banks in the second half of initialization
+     - The clear still writes zero to all 128 words of every bank (the word
+       address is the count's low seven bits) and ends in the cycle in
+       which ``init_done`` rises. No operation, sweep read or APB access
+       reaches a slice before ``init_done``, and the top opens its ports
+       four cycles later, so every read still finds a cleared word.

@@ -1,0 +1,77 @@
+Rebuild repeatability
+=====================
+
+A rebuild of release 1.0 from an empty build folder (``make signoff
+NUM_CORES=8`` at 2d5bc2b in a fresh clone) gave the same final figures as
+``slice_route_9`` within 0.1 ps, but the slice's detailed route took eight
+passes where ``slice_route_9`` took six. We built the slice twice more from
+empty build folders at commit 2d5bc2b, in two clones at paths of different
+length, with ``NUM_CORES=4``, and compared every stage's output by content:
+the netlist with ``diff``, each database as a DEF written from it, and the
+logs line by line.
+
+Result
+------
+
+=============================  ==============================================
+output                         two builds
+=============================  ==============================================
+``1_synth.v``, synthesis stat  byte-equal
+``2_floorplan.odb``            byte-equal
+``3_1_global.odb``             byte-equal
+``3_place.odb``                one cell's orientation differs
+``4_cts.odb`` and its reports  byte-equal
+route inputs (stage stamp)     equal
+``5_route.log``                equal through global route, repair and the
+                               timing reports, then apart inside the first
+                               pass of detailed route
+=============================  ==============================================
+
+The placement difference is the mirroring step at the end of detailed
+placement::
+
+   a:  [INFO DPL-0020] Mirrored 10088 instances.
+   b:  [INFO DPL-0020] Mirrored 10089 instances.
+   a:  - _26071_ NAND2x1_ASAP7_75t_R + PLACED ( 22140 26730 ) N ;
+   b:  - _26071_ NAND2x1_ASAP7_75t_R + PLACED ( 22140 26730 ) FN ;
+
+Placement was run again in both clones. Clone a repeated itself byte for
+byte. Clone b's second run mirrored 10088 cells and equalled clone a. The
+step alone, run on the same database in new sessions, repeated at any
+working folder and environment, so the tie it breaks depends on state inside
+the placement session and not on the checkout's path. The clock-tree stage
+places that cell again, and its database is byte-equal in both clones.
+
+Detailed routing then starts from byte-equal inputs and still parts within
+its first pass at eight threads::
+
+   a:      Completing 60% with 4715 violations.    Completing 80% with 6696 violations.
+   b:      Completing 60% with 4716 violations.    Completing 80% with 6694 violations.
+
+=====================================  ========================================
+build                                  markers after each pass
+=====================================  ========================================
+``slice_route_9`` (release)            10954, 2301, 1965, 108, 2, 0
+rebuild of 1.0 in a fresh clone        10947, 2293, 1977, 103, 9, 4, 4, 0
+clone a, this study                    10950, 2287, 1970, 84, 8, 1, 1, 0
+``slice_route_10`` (bench rebuild)      10955, 2315, 1983, 98, 5, 5, 0
+=====================================  ========================================
+
+Cause and what we did
+---------------------
+
+Neither difference comes from the flow. We read every script in
+``flow/lib`` and ``flow/rqa_slice``: build paths are relative, and nothing
+reads the time, the environment or the checkout's path. Both come from the
+tools: the placer's mirroring breaks a tie differently from one session to
+the next, and the detailed router's threads do not repeat its first pass.
+We changed nothing. Routing on one thread would likely repeat, but it was
+not tried, since it would take several times longer.
+
+A rebuild therefore repeats exactly through global placement, and by
+content through the clock tree; from detailed routing on, the wiring and
+the ECO's cells differ, and the final slacks have agreed within 0.1 ps in
+every rebuild so far. Clone b's route was stopped after its first pass
+diverged, and a second route at one path was not run, so the router's
+run-to-run difference rests on its byte-equal inputs and not on a repeat
+at one path.
