@@ -3,7 +3,8 @@
 # release bars, the own checks on the final views of both levels and the hand-off views. Each step runs even when
 # one before it failed (a step that needs a missing result then fails for want of it). build/signoff_summary.txt
 # lists each step with its result and time, and the target fails unless both levels read SIGNOFF PASS and every
-# own check passes.
+# own check passes. Under the release bars sign-off compares its main figures with runs/signoff.csv and cannot
+# write it, so a change that moves them is recorded first by a run of its own with --record.
 SIGNOFF_SUMMARY := build/signoff_summary.txt
 SIGNOFF_LOGS := build/signoff_logs
 SIGNOFF_TOP_CORES ?= 8
@@ -20,10 +21,10 @@ signoff:
 	  if [ -n "$$verdict" ] && [ "$$verdict" != "SIGNOFF PASS" ]; then result=FAIL; fi; \
 	  echo "$$name $$result $$(( ($$(date +%s) - start) / 60 )) min $$verdict" | tee -a $(SIGNOFF_SUMMARY); }; \
 	step slice_build $(MAKE) --no-print-directory slice-final NUM_CORES=$(NUM_CORES); \
-	step slice_signoff $(SIGNOFF) run signoff/rqa_slice.toml -j $(SIGNOFF_CHECK_CORES) --release --record & \
+	step slice_signoff $(SIGNOFF) run signoff/rqa_slice.toml -j $(SIGNOFF_CHECK_CORES) --release & \
 	step top_build $(MAKE) --no-print-directory top-final TOP_CORES=$(SIGNOFF_TOP_CORES); \
 	wait; \
-	step top_signoff $(SIGNOFF) run signoff/rqa_top.toml -j $(SIGNOFF_TOP_CORES) --release --record & \
+	step top_signoff $(SIGNOFF) run signoff/rqa_top.toml -j $(SIGNOFF_TOP_CORES) --release & \
 	{ step check_reset $(MAKE) --no-print-directory check-reset; \
 	  step check_scan_slice $(MAKE) --no-print-directory check-scan-slice; \
 	  step check_shares_slice $(MAKE) --no-print-directory check-shares-slice; \
