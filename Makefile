@@ -19,7 +19,7 @@ TOOL_VERSIONS := $(shell $(YOSYS) -V; $(OPENROAD) -version)
 define refresh_stamp
 	@mkdir -p $(dir $1)
 	@{ sha256sum $2; awk '/^# [A-Z ]+$$/ {keep = substr($$0, 3) ~ /^($(strip $3))$$/; next} keep' $4; \
-	  echo "$(TOOL_VERSIONS) $(FLOW_HOME)"; } > $1.new
+	  echo "$(TOOL_VERSIONS) $(FLOW_HOME)$(if $5, $5)"; } > $1.new
 	@if cmp -s $1.new $1; then rm $1.new; else mv $1.new $1; fi
 endef
 
@@ -37,6 +37,9 @@ json_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(op
 SLICE_DESIGN ?= designs/rqa_slice.json
 SLICE_BUILD ?= build/rqa_slice
 SLICE_RTL = $(call json_files,$(SLICE_DESIGN))
+# The bench's part of the design file does not reach the layout, so a new test rebuilds nothing
+SLICE_DESIGN_HASH = $(shell $(PYTHON) -c 'import json, sys; design = json.load(open(sys.argv[1])); design.pop("bench"); \
+  print(json.dumps(design, sort_keys=True))' $(SLICE_DESIGN) | sha256sum | cut -c1-16)
 SLICE_SDC := constraints/rqa_slice.sdc
 SLICE_SETUP := flow/rqa_slice/setup.tcl
 SLICE_ENV := BUILD_DIR=$(SLICE_BUILD) DESIGN_JSON=$(SLICE_DESIGN)
@@ -48,8 +51,8 @@ slice-floorplan: $(SLICE_BUILD)/2_floorplan.odb
 slice-place: $(SLICE_BUILD)/3_place.odb
 
 $(SLICE_BUILD)/synth.stamp: FORCE
-	$(call refresh_stamp,$@,$(SLICE_DESIGN) $(SLICE_RTL) flow/lib/views.tcl flow/rqa_slice/synth.tcl,\
-	  DESIGN|LIBRARIES|SYNTHESIS,$(SLICE_SETUP))
+	$(call refresh_stamp,$@,$(SLICE_RTL) flow/lib/views.tcl flow/rqa_slice/synth.tcl,\
+	  DESIGN|LIBRARIES|SYNTHESIS,$(SLICE_SETUP),$(SLICE_DESIGN_HASH))
 
 $(SLICE_BUILD)/1_synth.v: $(SLICE_BUILD)/synth.stamp
 	$(call run_stage,$(SLICE_ENV) $(YOSYS) -c flow/rqa_slice/synth.tcl,$(SLICE_LOGS)/1_synth.log)
