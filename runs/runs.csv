@@ -34,3 +34,5 @@ slice_route_8,1eba9ab,rqa_slice,final,12,69.66x140.40,14.9,0,10.4,0,0,,26751,58.
 top_route_10,1eba9ab,rqa_top,final,12,178.85x612.90,84.9,0,5.7,0,0,3232,22300,,make signoff on slice_route_8 with synthesis and the slice to its tree kept in build; SIGNOFF PASS at both levels; every own check passes
 slice_route_9,ad34700,rqa_slice,final,12,69.66x140.40,14.9,0,10.4,0,0,,26751,58.3,release run (make signoff from an empty build folder); flow of 1eba9ab; SIGNOFF PASS
 top_route_11,ad34700,rqa_top,final,12,178.85x612.90,18.6,0,5.7,0,0,3249,22501,,release run (make signoff from an empty build folder) on slice_route_9; SIGNOFF PASS at both levels; every own check passes
+slice_route_10,2d5bc2b,rqa_slice,final,12,69.66x140.40,15.0,0,10.4,0,0,,26751,58.3,release 1.0 rebuilt from an empty build folder (flow of 1eba9ab); SIGNOFF PASS under --release at 987db55 on the bench of b78e9e1
+top_route_12,2d5bc2b,rqa_top,final,12,178.85x612.90,18.6,0,5.7,0,0,3249,22501,,release 1.0 rebuilt on slice_route_10 from an empty build folder; SIGNOFF PASS under --release at 987db55 on the bench of b78e9e1; every own check passes

@@ -25,7 +25,17 @@ Release 1.0 is commit ad34700. Its `make signoff` run
 built the slice `slice_route_9` and the top `top_route_11` in 2 h 10 min
 and gave SIGNOFF PASS at both levels, with every own check passing (the
 summary is in the record). The flow, constraints, RTL and tests at ad34700
-are those of 1eba9ab; the commits after it add run records and documents.
+are those of 1eba9ab.
+
+After the release the bench gained four tests, written for mutants that
+survived the release's sign-off (`runs/bench_mutants.rst`, bench of
+b78e9e1). No new test failed on the released RTL, so the RTL, flow and
+layouts are still release 1.0's. Both levels were rebuilt with the
+release's flow and signed off under the release bars on the new bench
+(`slice_route_10`, `top_route_12`, `runs/bench_signoff.rst`). `make signoff`
+now ends in sign-off at both levels under `--release`, and
+`doc/verification.rst` lists every mutant left at either level with the
+reason no port shows it.
 
 ## Targets
 
@@ -57,8 +67,8 @@ typical-only macro views is an estimate.
 | flat timing, both levels | no violation at SS and FF | both modes pass at SS and FF: setup +18.6 ps at SS, hold +5.7 ps at FF; all 16 neighbour links met, worst hold 48.1 ps at FF | own check `flat-timing` |
 | slice budgets in all eight placements | met | pass at SS and FF; the smallest margin 25.5 ps (`upd_credit` of `u_slice_0`, early, FF); `cand_in_data` at most 291.3 of 360 ps | own check `budget-report` |
 | static IR drop | 1% slice, 2% top, 3% together | sign-off: slice 0.33%, top 1.26% VDD and 1.78% VSS from the bumps; own check: slice 0.36% and 0.45%, top 0.69% and 0.65%, together 1.05% and 1.10% | `slice_route_9`, `top_route_11` |
-| mutants | 85% of all, 70% of control | top 90% (27 of 30) and 95% (19 of 20), slice 90% and 70% | `top_route_11`, `slice_route_9` |
-| coverage | 90% of lines and branches | top 99.8% and 99.3%, slice 100% and 99.4% | `top_route_11`, `slice_route_9` |
+| mutants | 85% of all, 70% of control | top 90% (27 of 30) and 95% (19 of 20), slice 93.3% (28 of 30) and 85% (17 of 20) on the bench of b78e9e1; the release's bench gave the slice 90% and 70% | `top_route_12`, `slice_route_10` |
+| coverage | 90% of lines and branches | top 99.8% and 99.3%, slice 100% and 99.4% | `top_route_12`, `slice_route_10` |
 
 ## What is closed and what is open
 
@@ -99,19 +109,49 @@ Open:
 
 - No sign-off item or own check misses on the release run's databases.
   What remains:
-  - Mutant survivors at the top that no test at the top's ports can see:
-    the bank clear's count inverted (equivalent: the banks are cleared in
-    the second half of initialization instead of the first), the
-    configuration macro's enable held at 1 (reads while idle, whose data
-    nothing uses), and the chain's local valid held at 1 (a valid hint of
-    priority 0 acts as no hint, though it breaks the interface note's rule
-    for the slice's hint port, which only a slice-level bench could check).
+  - Mutant survivors that no sequence at the top's ports can show, each
+    with its reason in `doc/verification.rst`: slice 21 and 27 (the sum
+    of a same-flow pair with a piggyback in lane 1, which the extractor
+    never sends), slice 101, slice 107 and top 27 (a valid hint of
+    priority 0, which every receiver takes as no hint, though it breaks
+    the interface note's rule for the slice's hint port), slice 102 and
+    top 21 (idle reads of a configuration macro whose data nothing uses),
+    top 19 and top 101 (the bank clear in the second half of
+    initialization). Only a bench at the slice's ports could see the
+    first two groups, and sign-off does not count one at a release.
+  - The reference model takes a request's priority from the flow's
+    current configuration, while the interface note lets a waiting
+    request keep the priority it was inserted with. The model is stricter
+    than the interface, so a test that changes a priority under a waiting
+    request that then leaves could fail on a correct design. No test does
+    that now.
+  - A rebuild repeats exactly through global placement and by content
+    through the slice's clock tree. The placer's mirroring breaks one tie
+    differently from session to session, and the detailed router's eight
+    threads part within its first pass from equal inputs, so wiring and
+    the ECO's cells differ between rebuilds while the final slacks have
+    agreed within 0.1 ps (`runs/rebuild_repeat.rst`). The flow has no
+    part in it; routing on one thread was not tried.
   - The slice route stage's restart after GRT-0183 has not been exercised,
     since no run after it hit that error.
   - Hold at FF is the tightest figure at both levels (+10.4 ps in the
     slice, +5.7 ps at the top and in flat timing), and the top's setup at
     SS (+18.6 ps) is near the ECO's setup margin of 20 ps, which the ECO
     therefore does not act on.
+  - Power and area, which the next job acts on. Sign-off's power at TT on
+    the workload is 36.81 mW for the slice (`slice_route_10`), and its
+    instance table gives the six macros 23.7 mW by their Liberty views,
+    22.9 mW of it internal energy, charged in every cycle because no
+    macro's clock is gated. With the specification's 6.0 mW for the six
+    macros, they take 29.7 mW of the 36.8. The slice's hold buffers grew
+    from 830 (`slice_route_5`) to 2,352 (6.66% of its cell area,
+    `slice_route_9` and `slice_route_10`) as the hold margin at global
+    route rose from 22 to 30 ps, a margin that stands in for the gap
+    between the estimate and extraction. The top's synthesis maps to SLVT
+    wherever that is faster, so 12.48% of the top's cells are SLVT against
+    2.69% in the slice, with +227 ps of setup slack at TT.
+  - Figures on the macros' paths rest on their typical-only views and are
+    estimates.
 
 ## Layout of the repository
 
@@ -125,7 +165,7 @@ Open:
 | `scripts/` | the project's own checks and the CI steps |
 | `tests/cases/` | bad inputs that each own check is seen to fail on |
 | `runs/` | run table (`runs.csv`), run records and their pictures |
-| `doc/` | specification, interface, design review, integration notes |
+| `doc/` | specification, interface, verification notes, design review, integration notes |
 
 ## Tools
 
@@ -148,8 +188,9 @@ signed off.
     make flat-timing flat-ir     # flat timing, clock figures and IR drop across both levels
     make budget-report           # the slice's port budgets in each of its eight placements, flat
     make handoff                 # hand-off views of both levels and their manifest in build/handoff
-    make signoff                 # both levels to GDS with their ECO stages, sign-off at both levels,
-                                 # the own checks and the hand-off; build/signoff_summary.txt
+    make signoff                 # both levels to GDS with their ECO stages, sign-off at both levels
+                                 # under the release bars, the own checks and the hand-off;
+                                 # build/signoff_summary.txt
 
 `build/` holds every generated file and may be a link to a cache folder.
 
@@ -157,6 +198,9 @@ signed off.
 
 The figures without a run name come from the release run at ad34700
 (`slice_route_9`, `top_route_11`, `runs/release_1_0.rst`);
-`runs/signoff.csv` holds both levels' sign-off figures from it. The cell
-count on the frozen RTL comes from the placed databases of `top_route_5`.
+`runs/signoff.csv` holds both levels' sign-off figures from it. The
+mutant and coverage figures come from the sign-off of `slice_route_10` and
+`top_route_12`, the release's layouts rebuilt at 987db55 and signed off on
+the bench of b78e9e1 (`runs/bench_signoff.rst`). The cell count on the
+frozen RTL comes from the placed databases of `top_route_5`.
 `runs/runs.csv` names the commit of every other run.
