@@ -168,6 +168,7 @@ count-cells: $(SLICE_BUILD)/3_place.odb
 	SLICE_ODB=$(SLICE_BUILD)/3_place.odb TOP_ODB=$(TOP_BUILD)/3_place.odb $(OPENROAD) -exit -no_init -no_splash scripts/check_cell_count.tcl
 
 include scripts/checks.mk
+include scripts/power.mk
 include scripts/flat.mk
 
 # HAND-OFF VIEWS

@@ -281,3 +281,105 @@ reasons for the RTL changes after freeze in the freeze record.
        ``init_done`` and, at the ports, from the rise of ``grant_ready``.
      - ``reserved_phase``: slice 0 kept busy with records, ``req_valid``
        low in exactly the cycles that the reserved ones predict.
+
+Review of the macro clock gates
+-------------------------------
+
+Release 1.1 puts every macro clock pin behind a clock gate of its own, which
+changes the clocking plan, so the changed specification was reviewed in the
+same way by one reviewer who had no part in the change and read only the
+requirements and the specification. The reviewer worked a gated cycle before
+a forwarded write, APB accesses in gated cycles, reset and the first cycles
+after it, scan shift and the change back, and the enables' setup at SS and
+hold at FF. The wrapper assertions named below check in every bench run at
+both levels that a macro's own enable is never high while its gate's enable
+is low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-24
+     - high
+     - The enable table named one sweep flow while the sweep has two
+       sources. If the pointer, in its own reserved cycle, were blocked by
+       a grant to its bank and the queue's head took the cycle instead, that
+       head's bank and macro would be read with their gates shut.
+     - None in the RTL: the sweep offers one flow a cycle, chosen from
+       registers at the start of the cycle, and waits when that flow cannot
+       issue. The specification's sweep section now says so.
+     - The assertions in ``rqa_bank_ram`` and ``rqa_cfg_ram`` in every run
+       at both levels. No directed test makes this exact case.
+   * - DR-25
+     - high
+     - A main reset shorter than three cycles lets the top sample the init
+       done of slices that have not yet seen the reset, so ``grant_ready``
+       can rise for a few cycles during their initialization and those
+       grants are lost. This predates the gates.
+     - None in the RTL: the interface note now requires ``rst_n`` low for at
+       least four cycles of a running ``clk``.
+     - ``main_reset`` holds ``rst_n`` for 12 and 20 cycles. No test holds it
+       for exactly four, and no test shows the loss with a shorter pulse.
+   * - DR-26
+     - medium
+     - The wrapper assertions are checked from time zero, before the slice
+       has seen its reset, and in ``shift`` the gate's functional enable is
+       not the one in effect.
+     - None: each gate enable covers the macro's own enable for every state
+       of the registers behind them, by the terms it is built from, so the
+       implication holds before reset and during shift as well. An unknown
+       antecedent passes vacuously.
+     - The assertions in every run at both levels, from time zero.
+   * - DR-27
+     - low
+     - "From the cycle after its capture" could be read as starting one
+       cycle after an APB access can first be performed.
+     - The specification now says that the gate opens in every cycle from
+       the first one in which the access can be performed.
+     - ``config_access``, with the assertion in ``rqa_cfg_ram``.
+   * - DR-28
+     - low
+     - The text said the read gates stay shut until ``init_done``, while the
+       table showed that condition on the head's term only.
+     - The table now puts ``init_done`` on every read term, as the RTL does
+       (``grant_valid`` and ``sweep_valid`` carry it).
+     - ``main_reset`` and ``reserved_phase``, with the assertions.
+   * - DR-29
+     - low
+     - The banks were described as having one clock, while the gates act
+       on ``rclk`` and ``wclk`` apart.
+     - The specification names both pins and says that the word returned
+       on a read of the word being written is never used.
+     - ``grant_run``, whose grants to one flow forward in every cycle.
+   * - DR-30
+     - low
+     - The estimate of idle reads held only for load spread over the slices,
+       and a lone grant opens a configuration gate that it does not use.
+     - The power section gives the gate-open rates measured on the
+       workload, and the sign-off power of the release counts them.
+     - Sign-off ``power`` on the workload, and the flow's power report.
+   * - DR-31
+     - low
+     - The exit from scan shift was not specified.
+     - The specification states that a main reset follows scan, whose
+       initialization clears every demand and configuration word.
+     - The scan shift check of both levels. No test runs functional traffic
+       after shift.
+   * - DR-32
+     - low
+     - With the gates' test enable on ``test_mode``, every gate is open in
+       capture, so a stuck-at fault on a gate enable cannot be detected.
+     - None: the requirements set no fault-coverage target, and the
+       flow-flag gates are built the same way.
+     - Not covered.
+   * - DR-33
+     - low
+     - The slice height's derivation gave 514 rows as the least that hold the
+       bank column, which needs 511.
+     - The derivation now gives the 511 rows and why the core takes 514.
+     - The floorplan check (``make slice-check``).

@@ -328,6 +328,12 @@ holds ``burst_ready``, ``req_valid`` and ``grant_ready`` low and ignores
 of ``rst_n``. A main reset discards all demand and requests in flight, and
 the scheduler must be reset with the block. Status counters clear.
 
+``rst_n`` must stay low for at least four cycles of a running ``clk``. The
+slices take their reset three registers after the top, and a shorter pulse
+lets the top sample the init done of slices that have not yet seen the
+reset, so ``grant_ready`` could rise for a few cycles during their
+initialization and the grants taken then would be lost.
+
 An APB reset alone returns the APB slave to idle and does not change the
 main domain. An access that was waiting is abandoned: if its main-domain part
 had started it completes there, and its response is dropped.

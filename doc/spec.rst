@@ -132,12 +132,15 @@ Demand banks
 ~~~~~~~~~~~~
 
 Each bank is one ``fakeregfile_128x64`` behind ``rqa_bank_ram``: 128 words,
-one read and one write port on the same clock. An operation issued in cycle
+one read and one write port, clocked at ``rclk`` and ``wclk`` from ``clk``
+through a gate each. An operation issued in cycle
 ``t`` presents its read address in ``t``. In ``t + 1`` the read word, or the
 forwarded result of the operation issued in ``t - 1`` on the same word, goes
 through the update adder, and the new word is written at the end of
 ``t + 1``. That loop is one cycle. A read of the word being written returns
-the old word, which forwarding replaces. A sweep read passes through the
+the old word, which forwarding replaces, so the value that the macro returns
+in that case is never used and the small skew between the two gated pins
+does not matter. A sweep read passes through the
 same stage and writes nothing.
 
 The word holds ``D`` in bits 22:0 (two's complement), the type in bit 23 and
@@ -208,7 +211,10 @@ grant (a 4-entry queue) go first. A pointer runs through the 512 local flows
 in order otherwise, and moves on once the read of its flow has issued.
 Every second reserved cycle (``n mod 8 = 7``) belongs to the pointer, which
 then goes ahead of the queue, so a queue that grants keep full cannot stop
-it. Under full load the queue and the pointer therefore each issue at least
+it. The sweep offers one flow a cycle, chosen from registers at the start of
+the cycle: the queue's head when the queue holds a flow and the cycle is not
+the pointer's, else the pointer's flow. When that flow cannot issue, the
+sweep waits, and the other source never takes the cycle. Under full load the queue and the pointer therefore each issue at least
 once in eight cycles:
 
 * the pointer visits every flow within 4,096 cycles, plus eight cycles for
@@ -360,9 +366,10 @@ figures of cells and area are those of ``slice_route_6`` and
 
 Slice height. The four banks (``fakeregfile_128x64``, 8.36 by 33.6 um)
 stand in one column with gaps of 1.104 um, twice the 0.54 um halo rounded up
-to the M4 pitch of 0.048 um: 4 x 33.6 + 3 x 1.104 = 137.71 um. The smallest
-whole number of 0.27 um rows that holds the column is 514 rows, a core
-138.78 um high, and a margin of 0.81 um on each side gives 140.40 um.
+to the M4 pitch of 0.048 um: 4 x 33.6 + 3 x 1.104 = 137.71 um. The column
+alone would fit in 511 rows of 0.27 um. The core takes 514 rows, 138.78 um,
+so that about one halo (0.53 um) lies between each end of the centred column
+and the core's edge, and a margin of 0.81 um on each side gives 140.40 um.
 
 Slice width. The placed slice, with scan flops, taps and the six macros,
 covers 5,122 um2. At the planned 54% that asks for 9,485 um2 of core, or
@@ -439,9 +446,79 @@ link at both corners, and fixes hold inside itself. Scan links take a
 lockup latch only where the capturing clock can arrive later than the
 launching one (see Scan).
 
-The macros need 50 ps of hold on every input. Their clock pins are taken from
+The macros need 50 ps of hold on every input. Their clock gates are fed from
 a point of the slice tree a little ahead of the register leaves, and delay
 cells cover the rest, so hold buffers stay under 10% of cell area.
+
+Macro clock gates
+~~~~~~~~~~~~~~~~~
+
+Every macro clock pin has a clock gate of its own in the macro's wrapper: a
+read gate on ``rclk`` and a write gate on ``wclk`` of each bank, and one gate
+on ``clk`` of each configuration macro, ten in a slice. A macro is clocked
+only in the cycles in which it can be read or written, and it still sees its
+own enables, so a cycle in which its gate opens and no operation issues is an
+idle access whose data nothing uses.
+
+The gate's latch follows its enable while ``clk`` is low, so the enable must
+settle before the rising edge at the gate's clock pin, which lies one gate
+and one buffer ahead of the macro's pin. The gate's setup at SS is about
+60 ps, against the macro's 50 ps. The enables therefore come from registers,
+with at most a compare and an OR behind them:
+
+==================  ==========================================  ==================
+gate                enable                                      known
+==================  ==========================================  ==================
+bank read           once ``init_done`` is high, a grant whose   start of the issue
+                    flow is in the bank, the input buffer's     cycle ``t``
+                    head in the bank, or the sweep's flow of
+                    the cycle in the bank
+bank write          the bank's write enable: an initialization  start of ``t + 1``
+                    clear or a write operation in the modify
+                    stage
+configuration       ``init_busy``, an APB access held in the    start of ``t``
+                    slice for the macro, or, once
+                    ``init_done`` is high, a grant, head or
+                    sweep flow of the macro
+==================  ==========================================  ==================
+
+The issue decision itself (``bank_valid``, ``cfg_read_valid``) is known only
+late in ``t``. It compares the head's bank with the grant's, weighs the APB
+access that has waited and the reserved cycle, and reached the macros about
+1,200 ps after the clock edge at SS in release 1.0, with 99 ps of slack at the
+banks' ``ren_in`` and 41 ps at the configuration macros' ``ce_in``. Behind a
+gate whose clock pin is about 40 ps earlier and whose setup is 10 ps longer,
+the configuration macro would have none left. The read and configuration
+enables therefore cover every flow that can issue in ``t``, not only the one
+that does, and they reach the gates with several hundred picoseconds to
+spare. A bank's read gate opens for the head's bank and the sweep's bank even
+when only one of them issues, which costs about one idle read in eight
+cycles under load. The write enable is registered in ``t``, so the write
+gate uses it as it stands, and the read-modify-write loop stays one cycle.
+
+Forwarding is unchanged. An operation issued in ``t`` writes in ``t + 1``
+through the write gate, whatever the read gate does in ``t + 1``, and the
+forwarded word comes from the result register, not from the macro. An APB
+access held in the slice's capture registers opens its macro's gate in every
+cycle from the first one in which it can be performed, the cycle after it
+arrives at the slice's port, until the cycle in which it is performed. After a main reset the read gates stay shut until ``init_done``
+rises, while the clears open the write gates and ``init_busy`` opens the
+configuration gates.
+
+``test_mode`` opens every gate, as it does the flow-flag gates, so in the
+``shift`` mode each macro sees every clock edge as without gates, and acts on
+whatever enables the shifting registers give it. Macro contents are not kept
+across scan shift. After scan, a main reset starts the block again: the
+initialization clears every demand word and every configuration word, and
+the configuration is written again over APB. The gates are timed in both modes, with ``test_mode`` held
+at 0 in ``func`` and at 1 in ``shift``. Each wrapper asserts in simulation
+that the macro's own enable is never high while its gate's enable is low.
+
+The tree reaches the gates through one trunk buffer fed four levels above the
+register leaves, and each gate drives its pin through a buffer beside it,
+because a gate alone would give the 25 fF pin about 100 ps of slew against the
+60 ps allowed. The gates are balanced with the macros' clock pins, and the
+registers' tree is built without them.
 
 Scan
 ----
@@ -487,3 +564,33 @@ The slice has M1 and M2 rails and straps up to M5. The top adds M6 and M7
 straps and an M8 and M9 mesh fed at bump positions, and joins the slices' M5
 straps from M6. The 3% static drop limit is shared as 1% in the slice and 2%
 in the top. Each bank counts 1.2 mW and each configuration macro 0.6 mW.
+
+Sign-off's power adds those figures to the macros' own Liberty power, which
+is almost all clock-pin energy: 1.345 pJ on each edge at each of a bank's
+``rclk`` and ``wclk`` and a configuration macro's ``clk``, or 2.29 mW for a
+pin clocked in every cycle at 850 MHz. Without gates the ten pins of a slice
+took 22.9 mW of its 36.8 mW at TT in release 1.0 (``slice_route_10``).
+
+With the gates, a pin costs that figure times the share of cycles in which
+its gate is open. Under load the sweep reads one bank and one configuration
+macro in nearly every cycle, which gives each bank's read gate a quarter of
+the cycles and each configuration gate a half, and grants, records and the
+head's extra openings add the rest. Writes come only from requests, grants
+and initialization. On slice 0's share of the workload the flow's power
+report measured:
+
+=====================  ============  =========  =======
+pins                   open share    pins       mW
+=====================  ============  =========  =======
+bank ``rclk``          0.30 to 0.31  4          2.8
+bank ``wclk``          0.06          4          0.6
+configuration ``clk``  0.57 to 0.58  2          2.6
+=====================  ============  =========  =======
+
+The macros' clock pins thus fall from 22.9 to about 6.0 mW, and the slice
+from 36.8 to about 19.9 mW, against the 25.7 mW of release 1.1's goal. The
+top counts each slice at its own sign-off power, so eight slices and the
+top's own 14.5 mW come to about 174 mW, against 216 mW. The gates and their
+buffers add under 0.1 mW. The flow-flag gates, open in about 1.6% of cycles,
+already save about 1.7 mW a slice.
+

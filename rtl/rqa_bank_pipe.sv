@@ -2,7 +2,9 @@
 module rqa_bank_pipe (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
+  input  logic        op_clock_enable,
   input  logic        op_valid,
   input  logic        op_write,
   input  logic        op_grant,
@@ -94,13 +96,15 @@ module rqa_bank_pipe (
   assign bank_write_data    = {clear_q ? 9'd0 : word_next[31:23], demand_next};
 
   rqa_bank_ram u_ram (
-    .clk           (clk),
-    .read_enable   (op_valid),
-    .read_address  (op_address),
-    .read_data     (read_data),
-    .write_enable  (bank_write),
-    .write_address (bank_write_address),
-    .write_data    (bank_write_data)
+    .clk               (clk),
+    .test_mode         (test_mode),
+    .read_clock_enable (op_clock_enable),
+    .read_enable       (op_valid),
+    .read_address      (op_address),
+    .read_data         (read_data),
+    .write_enable      (bank_write),
+    .write_address     (bank_write_address),
+    .write_data        (bank_write_data)
   );
 
   // RESULT REGISTER

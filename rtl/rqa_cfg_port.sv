@@ -20,6 +20,7 @@ module rqa_cfg_port (
   output logic        apb_new_valid,
   output logic        apb_new_macro,
 
+  input  logic [1:0]  read_clock_enable,
   input  logic        read_valid,
   input  logic [8:0]  read_flow,
   output logic [3:0]  read_priority,
@@ -90,25 +91,29 @@ module rqa_cfg_port (
   for (genvar m = 0; m < 2; m++) begin : g_macro
     logic       access_here;
     logic       read_here;
+    logic       clock_enable;
     logic       enable;
     logic       write;
     logic [7:0] address;
     logic [31:0] write_data;
 
-    assign access_here = access_go && (flow_q[8] == m);
-    assign read_here   = read_valid && (read_flow[8] == m);
-    assign enable      = init_busy || access_here || read_here;
-    assign write       = init_busy || (access_here && write_q);
-    assign address     = init_busy ? clear_address : (access_here ? flow_q[7:0] : read_flow[7:0]);
-    assign write_data  = init_busy ? 32'd0 : {6'd0, wdata_q};
+    assign access_here  = access_go && (flow_q[8] == m);
+    assign read_here    = read_valid && (read_flow[8] == m);
+    assign enable       = init_busy || access_here || read_here;
+    assign clock_enable = init_busy || (pending && (flow_q[8] == m)) || read_clock_enable[m];
+    assign write        = init_busy || (access_here && write_q);
+    assign address      = init_busy ? clear_address : (access_here ? flow_q[7:0] : read_flow[7:0]);
+    assign write_data   = init_busy ? 32'd0 : {6'd0, wdata_q};
 
     rqa_cfg_ram u_ram (
-      .clk        (clk),
-      .enable     (enable),
-      .write      (write),
-      .address    (address),
-      .write_data (write_data),
-      .read_data  (macro_read_data[m])
+      .clk          (clk),
+      .test_mode    (test_mode),
+      .clock_enable (clock_enable),
+      .enable       (enable),
+      .write        (write),
+      .address      (address),
+      .write_data   (write_data),
+      .read_data    (macro_read_data[m])
     );
   end
 

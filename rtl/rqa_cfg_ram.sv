@@ -1,6 +1,8 @@
-// Configuration macro, one single-port access a cycle.
+// Configuration macro, one single-port access a cycle, its clock gated.
 module rqa_cfg_ram (
   input  logic        clk,
+  input  logic        test_mode,
+  input  logic        clock_enable,
   input  logic        enable,
   input  logic        write,
   input  logic [7:0]  address,
@@ -8,13 +10,28 @@ module rqa_cfg_ram (
   output logic [31:0] read_data
 );
 
+  // CLOCK GATE
+  // The access decision comes late in the cycle, so the gate takes a wider enable built from
+  // registered terms, high in every cycle in which the macro can be accessed.
+  logic macro_clk;
+
+  rqa_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (clock_enable),
+    .test_enable (test_mode),
+    .gated_clk   (macro_clk)
+  );
+
   fakeram7_256x32 u_macro (
     .rd_out  (read_data),
     .addr_in (address),
     .we_in   (write),
     .wd_in   (write_data),
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (enable)
   );
+
+  // ASSERTIONS
+  assert property (@(posedge clk) enable |-> clock_enable);
 
 endmodule

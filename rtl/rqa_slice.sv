@@ -146,6 +146,8 @@ module rqa_slice #(
   logic             apb_new_macro;
   logic             cfg_read_valid;
   logic [8:0]       cfg_read_flow;
+  logic [3:0]       bank_clock_enable;
+  logic [1:0]       cfg_clock_enable;
   logic [3:0]       bank_valid;
   logic [3:0]       bank_write;
   logic [3:0]       bank_grant;
@@ -186,6 +188,8 @@ module rqa_slice #(
     .apb_new_macro         (apb_new_macro),
     .cfg_read_valid        (cfg_read_valid),
     .cfg_read_flow         (cfg_read_flow),
+    .bank_clock_enable     (bank_clock_enable),
+    .cfg_clock_enable      (cfg_clock_enable),
     .bank_valid            (bank_valid),
     .bank_write            (bank_write),
     .bank_grant            (bank_grant),
@@ -207,20 +211,22 @@ module rqa_slice #(
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
     rqa_bank_pipe u_bank (
-      .clk           (clk),
-      .rst_n         (rst_n_q),
-      .op_valid      (bank_valid[b]),
-      .op_write      (bank_write[b]),
-      .op_grant      (bank_grant[b]),
-      .op_request    (bank_request[b]),
-      .op_replace    (bank_replace[b]),
-      .op_type       (bank_type[b]),
-      .op_address    (bank_address[b]),
-      .op_operand    (bank_operand[b]),
-      .clear_valid   (bank_clear),
-      .clear_address (clear_address[6:0]),
-      .result        (bank_result[b]),
-      .result_empty  (bank_empty[b])
+      .clk             (clk),
+      .rst_n           (rst_n_q),
+      .test_mode       (test_mode),
+      .op_clock_enable (bank_clock_enable[b]),
+      .op_valid        (bank_valid[b]),
+      .op_write        (bank_write[b]),
+      .op_grant        (bank_grant[b]),
+      .op_request      (bank_request[b]),
+      .op_replace      (bank_replace[b]),
+      .op_type         (bank_type[b]),
+      .op_address      (bank_address[b]),
+      .op_operand      (bank_operand[b]),
+      .clear_valid     (bank_clear),
+      .clear_address   (clear_address[6:0]),
+      .result          (bank_result[b]),
+      .result_empty    (bank_empty[b])
     );
   end
 
@@ -245,6 +251,7 @@ module rqa_slice #(
     .apb_waiting_macro (apb_waiting_macro),
     .apb_new_valid     (apb_new_valid),
     .apb_new_macro     (apb_new_macro),
+    .read_clock_enable (cfg_clock_enable),
     .read_valid        (cfg_read_valid),
     .read_flow         (cfg_read_flow),
     .read_priority     (read_priority),

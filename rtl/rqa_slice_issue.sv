@@ -30,6 +30,8 @@ module rqa_slice_issue (
   output logic             cfg_read_valid,
   output logic [8:0]       cfg_read_flow,
 
+  output logic [3:0]       bank_clock_enable,
+  output logic [1:0]       cfg_clock_enable,
   output logic [3:0]       bank_valid,
   output logic [3:0]       bank_write,
   output logic [3:0]       bank_grant,
@@ -135,6 +137,26 @@ module rqa_slice_issue (
         bank_address[b] = other_flow[8:2];
         bank_operand[b] = request_go ? head_operand : 23'd0;
       end
+    end
+  end
+
+  // MACRO CLOCK ENABLES
+  // Each enable covers every flow that can issue in the cycle, from registered terms only, so
+  // that it meets the clock gate's setup ahead of the macro's clock pin.
+  logic head_possible;
+
+  assign head_possible = init_done && head_valid;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      bank_clock_enable[b] = (grant_valid && (grant_flow[1:0] == 2'(b)))
+                          || (head_possible && (head_flow[1:0] == 2'(b)))
+                          || (sweep_valid && (sweep_flow[1:0] == 2'(b)));
+    end
+    for (int m = 0; m < 2; m++) begin
+      cfg_clock_enable[m] = (grant_valid && (grant_flow[8] == 1'(m)))
+                         || (head_possible && (head_flow[8] == 1'(m)))
+                         || (sweep_valid && (sweep_flow[8] == 1'(m)));
     end
   end
 

@@ -1,6 +1,11 @@
 include = "signoff/rqa_slice.limits.toml"
 design = "designs/rqa_slice.json"
 
+# Power of release 1.1: at most 70% of release 1.0 at TT on the workload
+[[goal]]
+figure = "power_mw"
+max = 25.7
+
 [files]
 synth = "build/rqa_slice/1_synth.v"
 odb = "build/rqa_slice/6_final.odb"

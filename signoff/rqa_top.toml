@@ -3,6 +3,11 @@ include = ["signoff/rqa_top.limits.toml", "signoff/rqa_top.bumps.toml"]
 design = "design.json"
 patience = 4
 
+# Power of release 1.1: at most 70% of release 1.0 at TT on the workload
+[[goal]]
+figure = "power_mw"
+max = 216.0
+
 [vars]
 slice_views = "build/rqa_top/slice"
 slice_gds = "build/rqa_slice/6_final.gds"

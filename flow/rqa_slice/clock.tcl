@@ -9,20 +9,27 @@ open_stage $build_dir/3_place.odb
 set_dont_use [concat $dont_use_cells *_ASAP7_75t_SL]
 set block [ord::get_db_block]
 
-# MACRO CLOCK PINS
-# The tree builder would give the macros a tree of their own, clocked well apart from the
-# registers. Their clock pins come off now and join the register tree once it is built.
+# MACRO CLOCK GATES
+# Each macro clock pin sits behind its own clock gate. The tree builder would give the gates a
+# tree of their own, clocked well apart from the registers, so their clock pins come off now
+# and join the register tree once it is built.
 set clock_net [[$block findBTerm clk] getNet]
-set macro_clock_pins {}
+set macro_gates {}
 foreach iterm [$clock_net getITerms] {
-  if {[[[$iterm getInst] getMaster] isBlock]} {
-    lappend macro_clock_pins $iterm
+  set inst [$iterm getInst]
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set gated_net [[$inst findITerm GCLK] getNet]
+  foreach load [$gated_net getITerms] {
+    if {[[[$load getInst] getMaster] isBlock]} {
+      lappend macro_gates $inst
+      break
+    }
   }
 }
-foreach iterm $macro_clock_pins {
-  $iterm disconnect
+foreach gate $macro_gates {
+  [$gate findITerm CLK] disconnect
 }
-utl::info FLW 201 "Took [llength $macro_clock_pins] macro clock pins off the clock net."
+utl::info FLW 201 "Took [llength $macro_gates] macro clock gates off the clock net."
 
 # CLOCK WIRES
 # The platform estimates clock wires at the M1 to M3 average; the tree runs on M4 and M5.
@@ -35,10 +42,10 @@ set_propagated_clock [all_clocks]
 repair_clock_nets
 
 # MACROS ON THE REGISTER TREE
-# The macros get a branch of their own: a trunk buffer at the middle of their clock pins, fed
-# from the register tree a few levels above the leaves, and one buffer beside each macro. They
-# are then clocked a little ahead of the registers, which covers part of the 50 ps hold of
-# their inputs and starts their reads earlier.
+# The macro gates get a branch of their own: a trunk buffer at the middle of the gates, fed
+# from the top of the register tree. Each gate stands just east of its macro clock pin, past
+# the halo, and drives the pin through a buffer beside it, since a gate alone would drive the
+# 25 fF pin with twice the clock slew allowed.
 proc pin_point {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -56,69 +63,43 @@ proc add_clock_buffer {name master feed x y} {
   return $net
 }
 
-# Register clock pins reached from the clock port through tree buffers alone, with the
-# nets above each. Registers behind a clock gate are left out.
-proc ungated_sinks {root_net} {
-  set sinks {}
-  set front [list [list $root_net {}]]
-  while {[llength $front]} {
-    set next {}
-    foreach entry $front {
-      lassign $entry net above
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} continue
-        set master [[$iterm getInst] getMaster]
-        if {[string match BUF* [$master getName]]} {
-          set output [[$iterm getInst] findITerm Y]
-          if {[$output getNet] ne "NULL"} {
-            lappend next [list [$output getNet] [linsert $above 0 $net]]
-          }
-        } elseif {[string match SDF* [$master getName]]} {
-          lappend sinks [list $iterm [linsert $above 0 $net]]
-        }
-      }
-    }
-    set front $next
-  }
-  return $sinks
-}
-
-set macro_pins {}
+# GATES BESIDE THEIR PINS
 set trunk_x 0
 set trunk_y 0
-foreach iterm $macro_clock_pins {
-  dict lappend macro_pins [$iterm getInst] $iterm
-  lassign [pin_point $iterm] x y
-  set trunk_x [expr {$trunk_x + $x / [llength $macro_clock_pins]}]
-  set trunk_y [expr {$trunk_y + $y / [llength $macro_clock_pins]}]
+foreach gate $macro_gates {
+  set gated_net [[$gate findITerm GCLK] getNet]
+  foreach load [$gated_net getITerms] {
+    if {[[[$load getInst] getMaster] isBlock]} {
+      set pin $load
+    }
+  }
+  lassign [pin_point $pin] x y
+  set x [expr {$x + [dbu [lindex $macro_halo 0]] + [dbu 0.5]}]
+  set name [string map {. _ [ _ ] _ \\ {}} [$gate getName]]
+  $pin disconnect
+  $pin connect [add_clock_buffer $name $macro_gate_buffer $gated_net $x $y]
+  $gate setLocation [expr {round($x + [dbu 2.0])}] [expr {round($y)}]
+  set trunk_x [expr {$trunk_x + $x / [llength $macro_gates]}]
+  set trunk_y [expr {$trunk_y + $y / [llength $macro_gates]}]
 }
 
-set feed ""
-set feed_distance inf
-foreach sink [ungated_sinks $clock_net] {
-  set nets [lindex $sink 1]
-  set net [lindex $nets [expr {min($macro_clock_levels, [llength $nets] - 1)}]]
-  foreach iterm [$net getITerms] {
-    lassign [pin_point $iterm] x y
-    set distance [expr {abs($x - $trunk_x) + abs($y - $trunk_y)}]
-    if {$distance < $feed_distance} {
-      set feed $net
-      set feed_distance $distance
+# TRUNK
+# The trunk hangs a fixed number of root buffers below the clock port, where the gate and the
+# buffer behind it bring the macro pins in with the registers at SS and a little after them at FF.
+set feed $clock_net
+for {set level 0} {$level < $macro_clock_depth} {incr level} {
+  foreach iterm [$feed getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set feed [[[$iterm getInst] findITerm Y] getNet]
+      break
     }
   }
 }
 set trunk [add_clock_buffer macros $macro_clock_buffer $feed $trunk_x $trunk_y]
-utl::info FLW 202 "Macro clock trunk fed from [$feed getName], [format %.1f [um $feed_distance]] um away."
-
-# Each buffer stands just east of its macro's clock pins, past the halo.
-dict for {macro pins} $macro_pins {
-  lassign [pin_point [lindex $pins 0]] x y
-  set name [string map {. _ [ _ ] _ \\ {}} [$macro getName]]
-  set net [add_clock_buffer $name $macro_clock_buffer $trunk [expr {$x + [dbu [lindex $macro_halo 0]] + [dbu 0.5]}] $y]
-  foreach iterm $pins {
-    $iterm connect $net
-  }
+foreach gate $macro_gates {
+  [$gate findITerm CLK] connect $trunk
 }
+utl::info FLW 202 "Macro clock trunk fed from [$feed getName]."
 
 # DETAILED PLACEMENT
 detailed_placement
@@ -139,7 +120,9 @@ report_checks -path_delay min -scenes ff -group_path_count 10 -digits 1 > $repor
 repair_design
 
 # SETUP REPAIR
+# Freeing SLVT also frees the SLVT copies of the barred cells, so those are barred again
 unset_dont_use *_ASAP7_75t_SL
+set_dont_use $dont_use_cells
 repair_timing -setup -skip_last_gasp
 
 # HOLD REPAIR

@@ -37,7 +37,9 @@ file mkdir $reports
 report_worst_slack -max
 report_checks -path_delay max -scenes ss -group_path_count 10 -fields {fanout capacitance slew input_pin} -digits 1 > $reports/3_place_setup_ss_unrepaired.txt
 if {$place_repair_timing} {
+  # Freeing SLVT also frees the SLVT copies of the barred cells, so those are barred again
   unset_dont_use *_ASAP7_75t_SL
+  set_dont_use $dont_use_cells
   repair_timing -setup -skip_last_gasp
 }
 

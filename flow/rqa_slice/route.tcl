@@ -130,7 +130,9 @@ if {[llength [overflow_nets $reports/5_1_congestion_repair_design.rpt]]} {
 
 # TIMING REPAIR
 estimate_parasitics -global_routing
+# Freeing SLVT also frees the SLVT copies of the barred cells, so those are barred again
 unset_dont_use *_ASAP7_75t_SL
+set_dont_use $dont_use_cells
 guarded_repair {repair_timing -setup -skip_last_gasp}
 set_dont_use *_ASAP7_75t_SL
 unset_dont_use $hold_cells

@@ -57,8 +57,9 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_layers M4-M5
 set clock_wire_layer M5
-set macro_clock_levels 4               ;# tree levels above the register leaves
-set macro_clock_buffer BUFx12_ASAP7_75t_L     ;# two clock pins of 25 fF on a bank
+set macro_clock_depth 1                ;# root buffers between the clock port and the macro trunk
+set macro_clock_buffer BUFx12_ASAP7_75t_L     ;# trunk to the ten macro clock gates
+set macro_gate_buffer BUFx8_ASAP7_75t_L       ;# one 25 fF macro clock pin behind its gate
 set hold_margin 8                      ;# ps, for flat timing at the top
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
