@@ -291,9 +291,9 @@ same way by one reviewer who had no part in the change and read only the
 requirements and the specification. The reviewer worked a gated cycle before
 a forwarded write, APB accesses in gated cycles, reset and the first cycles
 after it, scan shift and the change back, and the enables' setup at SS and
-hold at FF. The wrapper assertions named below check in every bench run at
-both levels that a macro's own enable is never high while its gate's enable
-is low.
+hold at FF. The assertions in ``rqa_bank_ram`` and ``rqa_cfg_ram`` check
+in every bench run at both levels, from the slice's first reset on, that a
+macro's own enable is never high while its gate's enable is low.
 
 .. list-table::
    :header-rows: 1
@@ -327,14 +327,16 @@ is low.
        for exactly four, and no test shows the loss with a shorter pulse.
    * - DR-26
      - medium
-     - The wrapper assertions are checked from time zero, before the slice
-       has seen its reset, and in ``shift`` the gate's functional enable is
-       not the one in effect.
-     - None: each gate enable covers the macro's own enable for every state
-       of the registers behind them, by the terms it is built from, so the
-       implication holds before reset and during shift as well. An unknown
-       antecedent passes vacuously.
-     - The assertions in every run at both levels, from time zero.
+     - The wrapper assertions were checked from time zero, before the
+       slice has seen its reset. In the four-state reset simulation their
+       enables are unknown then, and the assertions of all 48 macros
+       fired before the reset arrived.
+     - Each wrapper takes the slice's reset, and its assertion waits for
+       the first one, as the other assertions of the design do. Each gate
+       enable covers the macro's own enable for every state of the
+       registers behind them, so the check also holds during shift.
+     - The four-state reset check (``make check-reset``) and every bench
+       run at both levels.
    * - DR-27
      - low
      - "From the cycle after its capture" could be read as starting one

@@ -447,8 +447,9 @@ lockup latch only where the capturing clock can arrive later than the
 launching one (see Scan).
 
 The macros need 50 ps of hold on every input. Their clock gates are fed from
-a point of the slice tree a little ahead of the register leaves, and delay
-cells cover the rest, so hold buffers stay under 10% of cell area.
+near the root of the slice tree, so that the macro pins are clocked about
+with the registers, and delay cells cover the rest, so hold buffers stay
+under 10% of cell area.
 
 Macro clock gates
 ~~~~~~~~~~~~~~~~~
@@ -511,14 +512,17 @@ whatever enables the shifting registers give it. Macro contents are not kept
 across scan shift. After scan, a main reset starts the block again: the
 initialization clears every demand word and every configuration word, and
 the configuration is written again over APB. The gates are timed in both modes, with ``test_mode`` held
-at 0 in ``func`` and at 1 in ``shift``. Each wrapper asserts in simulation
-that the macro's own enable is never high while its gate's enable is low.
+at 0 in ``func`` and at 1 in ``shift``. From the slice's first reset on, each
+wrapper asserts in simulation that the macro's own enable is never high
+while its gate's enable is low.
 
-The tree reaches the gates through one trunk buffer fed four levels above the
-register leaves, and each gate drives its pin through a buffer beside it,
-because a gate alone would give the 25 fF pin about 100 ps of slew against the
-60 ps allowed. The gates are balanced with the macros' clock pins, and the
-registers' tree is built without them.
+The tree reaches the gates through one trunk buffer, which hangs one root
+buffer below the clock port, and each gate drives its pin through a buffer
+beside it, because a gate alone would give the 25 fF pin about 100 ps of
+slew against the 60 ps allowed. The gate adds 45 ps at FF and 65 ps at SS to
+the macro branch, so the trunk is fed that high in the tree to bring the
+macro pins in near the registers' mean at SS and about 20 ps after it at FF.
+Release 1.0 clocked the macros a few picoseconds ahead of the registers.
 
 Scan
 ----

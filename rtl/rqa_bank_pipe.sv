@@ -97,6 +97,7 @@ module rqa_bank_pipe (
 
   rqa_bank_ram u_ram (
     .clk               (clk),
+    .rst_n             (rst_n),
     .test_mode         (test_mode),
     .read_clock_enable (op_clock_enable),
     .read_enable       (op_valid),

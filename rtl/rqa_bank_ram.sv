@@ -1,6 +1,7 @@
 // Demand bank macro, one read and one write port on the slice clock, each clock pin gated.
 module rqa_bank_ram (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        test_mode,
   input  logic        read_clock_enable,
   input  logic        read_enable,
@@ -51,6 +52,19 @@ module rqa_bank_ram (
   assign read_data = read_word[31:0];
 
   // ASSERTIONS
-  assert property (@(posedge clk) read_enable |-> read_clock_enable);
+  // The register starts at zero in simulation so that the check waits for the first reset from
+  // any start state. It drives nothing else, and synthesis removes it.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen_q = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen_q <= 1'b1;
+    end
+  end
+
+  // The macro is never read while its read gate is shut
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen_q) !read_enable || read_clock_enable);
 
 endmodule

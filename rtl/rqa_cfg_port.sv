@@ -107,6 +107,7 @@ module rqa_cfg_port (
 
     rqa_cfg_ram u_ram (
       .clk          (clk),
+      .rst_n        (rst_n),
       .test_mode    (test_mode),
       .clock_enable (clock_enable),
       .enable       (enable),

@@ -1,6 +1,7 @@
 // Configuration macro, one single-port access a cycle, its clock gated.
 module rqa_cfg_ram (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        test_mode,
   input  logic        clock_enable,
   input  logic        enable,
@@ -32,6 +33,19 @@ module rqa_cfg_ram (
   );
 
   // ASSERTIONS
-  assert property (@(posedge clk) enable |-> clock_enable);
+  // The register starts at zero in simulation so that the check waits for the first reset from
+  // any start state. It drives nothing else, and synthesis removes it.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen_q = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen_q <= 1'b1;
+    end
+  end
+
+  // The macro is never accessed while its gate is shut
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen_q) !enable || clock_enable);
 
 endmodule

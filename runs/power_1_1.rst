@@ -74,28 +74,31 @@ By kind
 
 Slice:
 
-===================================  ======
-kind                                    1.0
-===================================  ======
-macro clock pins                     22.873
-macro other pins                      0.030
-macro leakage                         0.773
-macro constant (fakeram7_256x32)      1.200
-macro constant (fakeregfile_128x64)   4.800
-register clock pins (estimate)        2.136
-register data (rest)                  0.275
-clock buffers and clock gates         2.552
-data logic                            1.027
-hold buffers                          0.076
-repair buffers                        1.046
-fillers and taps                      0.000
-leakage RVT                           0.003
-leakage LVT                           0.005
-leakage SLVT                          0.010
-total                                36.806
-sign-off power_mw                    36.806
-difference                           +0.000
-===================================  ======
+===================================  ======  =========
+kind                                    1.0        1.1
+===================================  ======  =========
+macro clock pins                     22.873      5.944
+macro other pins                      0.030      0.030
+macro leakage                         0.773      0.773
+macro constant (fakeram7_256x32)      1.200      1.200
+macro constant (fakeregfile_128x64)   4.800      4.800
+register clock pins (estimate)        2.136      2.152
+register data (rest)                  0.275      0.278
+clock buffers and clock gates         2.552      2.512
+data logic                            1.027      1.027
+hold buffers                          0.076      0.096
+repair buffers                        1.046      1.058
+fillers and taps                      0.000      0.000
+leakage RVT                           0.003      0.003
+leakage LVT                           0.005      0.005
+leakage SLVT                          0.010      0.014
+total                                36.806     19.892
+sign-off power_mw                    36.806     19.892
+difference                           +0.000     +0.000
+===================================  ======  =========
+
+The column 1.1 comes from the sign-off power check of ``slice_route_11``,
+the first layout with gated macro clocks, by the same command.
 
 Top:
 
