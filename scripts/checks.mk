@@ -53,7 +53,7 @@ check-shares-bad:
 check-bad-inputs:
 	@mkdir -p $(CHECKS_BUILD)
 	@status=0; for entry in "check-reset-bad:reset xcheck: FAIL" "check-scan-bad:scan shift: FAIL" \
-		"check-shares-bad:FAIL (slvt|hold)-share"; do \
+		"check-shares-bad:FAIL (slvt|hold)-share" "power-table-bad:power table: FAIL .*no column"; do \
 		target=$${entry%%:*}; verdict=$${entry#*:}; log=$(CHECKS_BUILD)/$$target.log; \
 		if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target > $$log 2>&1; then \
 			echo "FAIL $$target passed on its bad input"; status=1; \

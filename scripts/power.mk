@@ -39,3 +39,10 @@ slice-power-bad: $(POWER_WORK)/activity.vcd
 	else \
 	  tail -n 20 $(POWER_WORK)/bad_scope.log; echo "FAIL the power report stopped without its verdict"; exit 1; \
 	fi
+
+# POWER TABLE
+# The table of sign-off's power by kind and unit must refuse an instance table without a leakage column.
+.PHONY: power-table-bad
+power-table-bad:
+	$(PYTHON) scripts/power_table.py tests/cases/power_table_missing_column.tsv build/signoff/rqa_slice/activity/activity.tcl \
+	  $(SLICE_BUILD)/6_final.v build/signoff/rqa_slice/report.json $(FLOW_HOME)/platforms/asap7/lib/NLDM
