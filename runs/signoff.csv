@@ -12,7 +12,7 @@ rqa_slice,excepted_endpoints,0
 rqa_slice,exceptions,4
 rqa_slice,hold_slack_ns,0.010392
 rqa_slice,period_ns,1.1765
-rqa_slice,power_mw,36.8066
+rqa_slice,power_mw,19.8925
 rqa_slice,setup_slack_ns,0.014905
 rqa_slice,synth_cells,24030
 rqa_slice,timed_endpoints,13346
@@ -31,7 +31,7 @@ rqa_top,exceptions,13
 rqa_top,hold_slack_ns,0.005723
 rqa_top,max_delays_ns,1.1765
 rqa_top,period_ns,1.1765
-rqa_top,power_mw,308.976
+rqa_top,power_mw,173.663
 rqa_top,setup_slack_ns,0.018595
 rqa_top,synth_cells,18175
 rqa_top,timed_endpoints,15221

@@ -25,17 +25,22 @@ Release 1.0 is commit ad34700. Its `make signoff` run
 built the slice `slice_route_9` and the top `top_route_11` in 2 h 10 min
 and gave SIGNOFF PASS at both levels, with every own check passing (the
 summary is in the record). The flow, constraints, RTL and tests at ad34700
-are those of 1eba9ab.
+are those of 1eba9ab. After the release the bench gained four tests
+(`runs/bench_mutants.rst`), none of which failed on the released RTL, and
+both levels were rebuilt and signed off under the release bars on the new
+bench (`slice_route_10`, `top_route_12`, `runs/bench_signoff.rst`).
 
-After the release the bench gained four tests, written for mutants that
-survived the release's sign-off (`runs/bench_mutants.rst`, bench of
-b78e9e1). No new test failed on the released RTL, so the RTL, flow and
-layouts are still release 1.0's. Both levels were rebuilt with the
-release's flow and signed off under the release bars on the new bench
-(`slice_route_10`, `top_route_12`, `runs/bench_signoff.rst`). `make signoff`
-now ends in sign-off at both levels under `--release`, and
-`doc/verification.rst` lists every mutant left at either level with the
-reason no port shows it.
+Release 1.1, under way, cuts the sign-off power at TT to at most 70% of
+release 1.0's at both levels with the function and every target of 1.0
+unchanged. Every macro clock pin of the slice now sits behind a clock gate
+of its own (`doc/spec.rst`, Macro clock gates), whose enable comes from
+registers and covers every operation that can issue in the cycle. The
+change was reviewed again (DR-24 to DR-33 in `doc/design_review.rst`).
+`runs/power_1_1.rst` splits the power of both releases by kind and unit.
+The first gated slice (`slice_route_11`, `runs/slice_route_11.rst`) gave
+19.89 mW against 36.81 mW. Sign-off's power check, run alone with
+`--record` on that slice and on release 1.0's top around eight of it, gave
+19.89 and 173.66 mW, which `runs/signoff.csv` now holds.
 
 ## Targets
 
