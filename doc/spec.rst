@@ -516,13 +516,14 @@ at 0 in ``func`` and at 1 in ``shift``. From the slice's first reset on, each
 wrapper asserts in simulation that the macro's own enable is never high
 while its gate's enable is low.
 
-The tree reaches the gates through one trunk buffer, which hangs one root
-buffer below the clock port, and each gate drives its pin through a buffer
-beside it, because a gate alone would give the 25 fF pin about 100 ps of
-slew against the 60 ps allowed. The gate adds 45 ps at FF and 65 ps at SS to
-the macro branch, so the trunk is fed that high in the tree to bring the
-macro pins in near the registers' mean at SS and about 20 ps after it at FF.
-Release 1.0 clocked the macros a few picoseconds ahead of the registers.
+The tree reaches the gates through one trunk buffer, which hangs on the input
+of the register tree's root buffer, and each gate drives its pin through a
+buffer beside it, because a gate alone would give the 25 fF pin about 100 ps
+of slew against the 60 ps allowed. The gate adds 45 ps at FF and 65 ps at SS
+to the macro branch, so the trunk is fed that high in the tree. The macro
+pins then come in 12 to 19 ps ahead of the registers' mean at SS and within
+9 ps after it at FF, where release 1.0 clocked them a few picoseconds ahead
+at both corners.
 
 Scan
 ----

@@ -334,3 +334,54 @@ What is estimated and what was not done
 - The register clock-pin split rests on one clock slew. It was checked
   only against flops that toggle nothing but their clock, since sign-off's
   table gives power per instance and not per pin.
+
+What release 1.1 changes
+------------------------
+
+The macro clock pins were the one large cost with a clear cause: 22.87 mW
+of the slice's 36.81 mW, charged in every cycle whether a macro was read or
+not. Release 1.1 gates each of the ten pins (``doc/spec.rst``, Macro clock
+gates). On the workload the bank read gates open in 0.29 of the cycles, the
+bank write gates in 0.07 (initialization included) and the configuration
+gates in 0.57 to 0.59, the transition rates of their pins against the
+clock's in sign-off's activity of ``slice_route_11``::
+
+   set "::so::activity(g_bank\[0\].u_bank.u_ram.u_macro.rclk)" {4.85403e+08 0.142708}
+   set "::so::activity(g_bank\[0\].u_bank.u_ram.u_macro.wclk)" {1.18772e+08 0.034919}
+   set "::so::activity(u_cfg.g_macro\[0\].u_ram.u_macro.clk)" {1.00988e+09 0.296903}
+
+against 1.70063e+09 for ``clk``. The macros' clock pins fell from 22.87 to
+5.94 mW and the slice from 36.81 to 19.89 mW (54%), while every other row
+moved by less than 0.05 mW. Sign-off's power check, run alone with
+``--record`` on ``slice_route_11`` and on release 1.0's top around eight
+such slices, gave 19.89 and 173.66 mW, 54% and 56% of release 1.0's, against
+goals of 25.7 and 216 mW. The flow's power report on the placed slice with
+the tree (``make slice-power STAGE=4_cts``) read 19.91 mW for that slice and
+36.84 mW for release 1.0's, within 0.1% of sign-off on the same databases.
+
+Left for a later release:
+
+- Register clock gates. ``u_list.entry_q`` (1.69 mW with its leaf buffers)
+  has no load enable: every entry is written in every cycle from the list's
+  next-state logic, so a gate would need a new enable for each entry rather
+  than replace a hold multiplexer. The input buffer (0.45 mW) and the chain
+  buffers (0.30 mW) load on the issue and chain decisions, which arrive late
+  in the cycle, and a gate would need an enable built from registered terms
+  as the macros' are. Together they could save at most about 2.4 mW a
+  slice. The goals are met without them, so none was changed.
+- Threshold voltage at the top. A trial that mapped the top's synthesis to
+  RVT and LVT only and freed SLVT for setup repair alone, run through global
+  route on release 1.0's slice views, cut the top's SLVT share from 12.55%
+  to 0.05% and its leakage at TT from 37.35 to 14.11 uW, with setup at SS
+  +30.3 ps and hold at FF +8.1 ps after repair at global route. Global
+  route then needed 49 of its 50 congestion iterations, against 4, with the
+  same congestion at the north edge around the ``pclk`` root, so the change
+  was not taken into the release. The saving is 23 uW of about 174 mW.
+- The top's own power (14.52 mW) is 8% of the new total. Its clock takes
+  7.52 mW (H-tree 0.29, local trees 4.27, register clock pins 2.96) and the
+  extractor 4.47 mW. Nothing there was changed.
+
+The trial also showed that the slice flow's ``unset_dont_use`` of the
+SLVT cells freed the SLVT copies of the barred cells, and release 1.0's
+slice holds one ``NAND2x1p5_ASAP7_75t_SL``. Each such step now bars the
+barred cells again.

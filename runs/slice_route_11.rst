@@ -62,9 +62,11 @@ power at TT, stage report          36.84 mW (4_cts)     19.91 mW (4_cts)
 =================================  ===================  ===================
 
 The extracted hold of +0.9 ps is too thin for sign-off's fast corner and
-for flat timing at the top. The macro trunk now hangs one root buffer below
-the clock port (``macro_clock_depth``), which brings the macro pins in
-about 21 ps earlier at FF and 33 ps earlier at SS, near the registers' mean
-at SS and about 15 to 23 ps after it at FF, as a tree stage from this run's
-placement showed (configuration macro 0 at 243.9 ps at SS and 149.6 ps at
-FF, registers 237.2 and 134.6 ps on average).
+for flat timing at the top. A first fix hung the trunk a fixed number of
+root buffers below the clock port, but the tree builder puts a delay buffer
+ahead of the root in some runs and not in others, so the next placement fed
+it from ``clk_regs`` again. The trunk now hangs on the input of the register
+tree's root buffer, wherever that lies. On the placement of the next run the
+tree stage then put the macro pins 12 to 19 ps ahead of the registers' mean
+at SS (configuration macro 0 at 221.9 ps, registers 241.0 ps) and 1 to 9 ps
+after it at FF (137.6 to 144.9 ps, registers 136.2 ps).

@@ -84,17 +84,22 @@ foreach gate $macro_gates {
 }
 
 # TRUNK
-# The trunk hangs a fixed number of root buffers below the clock port, where the gate and the
-# buffer behind it bring the macro pins in with the registers at SS and a little after them at FF.
-set feed $clock_net
-for {set level 0} {$level < $macro_clock_depth} {incr level} {
-  foreach iterm [$feed getITerms] {
-    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      set feed [[[$iterm getInst] findITerm Y] getNet]
-      break
+# The trunk hangs on the input of the register tree's root buffer, the last buffer before the
+# tree's first split. The gate and the buffer behind it then bring the macro pins in with the
+# registers at SS and a little after them at FF, whatever delay buffers the tree builder puts
+# ahead of the root.
+set chain [list $clock_net]
+while {1} {
+  set loads {}
+  foreach iterm [[lindex $chain end] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
     }
   }
+  if {[llength $loads] != 1 || ![string match BUF* [[[lindex $loads 0] getMaster] getName]]} break
+  lappend chain [[[lindex $loads 0] findITerm Y] getNet]
 }
+set feed [lindex $chain [expr {max(0, [llength $chain] - 2)}]]
 set trunk [add_clock_buffer macros $macro_clock_buffer $feed $trunk_x $trunk_y]
 foreach gate $macro_gates {
   [$gate findITerm CLK] connect $trunk
