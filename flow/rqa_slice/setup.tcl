@@ -66,13 +66,13 @@ set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 set routing_layers M2-M5
 set routing_adjustment 0.25
 set route_threads 8
-# Repair at global route against extraction's figures. On slice_route_10's final netlist, extraction read hold on the
-# paths between registers a median 1.2 ps and at worst 13 ps below the estimate, and on the paths from the ports up to
-# 28 ps below it, 8 ps of that from the port budgets' reference register, which the stage sets before any parasitics.
-# A single margin of 30 ps (slice_route_7 had missed by 1.7 ps at 22 ps from scan_in[2]) took 1,975 hold buffers at
-# global route, 1,846 of them on scan inputs that sat just under it. Register paths now take 15 ps and port paths 30.
-set route_hold_margin 15               ;# ps, paths launched by registers
-set route_port_hold_margin 30          ;# ps, paths from input ports
+# Repair at global route against extraction's figures: the extracted slice of slice_route_3 missed hold by 6 ps on a
+# scan input's long wire that the estimate had passed at the 8 ps of the tree stage, and 96 pins of one scan-enable
+# branch (a BUFx2 on 47 flops) read 487 ps of slew against the 320 ps that Liberty allows. At 15 ps, slice_route_4
+# still missed by 1.0 ps on that input (16 ps between the estimate and extraction); the margin adds the 6 ps by which
+# hold inside a block reads worse in flat timing at the top than alone. At 22 ps, slice_route_7 missed by 1.7 ps at FF
+# from scan_in[2] into a bank result register (24 ps between the estimate and extraction), so 30 ps keeps the 6 ps.
+set route_hold_margin 30               ;# ps
 set route_slew_margin 30               ;# percent of the limit
 set route_cap_margin 10                ;# percent of the limit
 set detour_buffer BUFx4_ASAP7_75t_R
