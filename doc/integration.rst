@@ -494,10 +494,31 @@ sign-off takes the macros' typical-only Liberty power):
      - 1.78%
      - ``top_route_11``
 
-Sign-off counts each slice at its own sign-off power of 36.8 mW (29.7 mW of
-it the macros' Liberty power, against the specification's 6 mW) and draws
-that current at one node of each slice, where the drop is worst. ``make
-flat-ir`` runs the own check on both levels.
+Sign-off counts each slice at its own sign-off power and draws that current
+at one node of each slice, where the drop is worst. ``make flat-ir`` runs
+the own check on both levels. The IR figures above are those of release
+1.0, whose slice drew 36.8 mW.
+
+Power at TT on the bench's workload, by sign-off, with the specification's
+1.2 mW per bank and 0.6 mW per configuration macro added to the macros'
+Liberty power:
+
+=======================  ================  ================
+level                    release 1.0       release 1.1
+=======================  ================  ================
+slice                    36.81 mW          19.89 mW
+top with eight slices    308.97 mW         173.66 mW
+=======================  ================  ================
+
+The 1.0 figures are those of ``slice_route_10`` and ``top_route_12``. The
+1.1 figures are the record that release 1.1 is judged against: sign-off's
+power check on ``slice_route_11``, the first slice with gated macro clocks,
+and on release 1.0's top around eight such slices. In release 1.1 every
+macro clock pin sits behind a clock gate, and the macros' clock pins take
+5.9 mW of the slice's power instead of 22.9 mW. A slice whose banks and
+configuration macros are busier than slice 0 in the workload draws more:
+each bank read gate that opens in every cycle adds 1.6 mW to the figure,
+and each configuration gate 1.0 mW.
 
 Slice budgets by placement
 --------------------------

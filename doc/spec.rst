@@ -493,8 +493,9 @@ the configuration macro would have none left. The read and configuration
 enables therefore cover every flow that can issue in ``t``, not only the one
 that does, and they reach the gates with several hundred picoseconds to
 spare. A bank's read gate opens for the head's bank and the sweep's bank even
-when only one of them issues, which costs about one idle read in eight
-cycles under load. The write enable is registered in ``t``, so the write
+when only one of them issues, and a configuration gate opens for every grant
+of its half, which may issue without reading it. The power section gives
+the rates at which the gates open on the workload. The write enable is registered in ``t``, so the write
 gate uses it as it stands, and the read-modify-write loop stays one cycle.
 
 Forwarding is unchanged. An operation issued in ``t`` writes in ``t + 1``
@@ -581,21 +582,22 @@ its gate is open. Under load the sweep reads one bank and one configuration
 macro in nearly every cycle, which gives each bank's read gate a quarter of
 the cycles and each configuration gate a half, and grants, records and the
 head's extra openings add the rest. Writes come only from requests, grants
-and initialization. On slice 0's share of the workload the flow's power
-report measured:
+and initialization. On slice 0's share of the workload, sign-off's activity of the first gated
+slice (``slice_route_11``) gives:
 
 =====================  ============  =========  =======
 pins                   open share    pins       mW
 =====================  ============  =========  =======
-bank ``rclk``          0.30 to 0.31  4          2.8
-bank ``wclk``          0.06          4          0.6
-configuration ``clk``  0.57 to 0.58  2          2.6
+bank ``rclk``          0.29          4          2.6
+bank ``wclk``          0.07          4          0.6
+configuration ``clk``  0.57 to 0.59  2          2.7
 =====================  ============  =========  =======
 
-The macros' clock pins thus fall from 22.9 to about 6.0 mW, and the slice
-from 36.8 to about 19.9 mW, against the 25.7 mW of release 1.1's goal. The
-top counts each slice at its own sign-off power, so eight slices and the
-top's own 14.5 mW come to about 174 mW, against 216 mW. The gates and their
-buffers add under 0.1 mW. The flow-flag gates, open in about 1.6% of cycles,
-already save about 1.7 mW a slice.
+The write share includes the initialization's clears. The macros' clock
+pins thus fall from 22.9 to 5.9 mW, and sign-off gives the slice 19.9 mW,
+against the 25.7 mW of release 1.1's goal. The top counts each slice at its
+own sign-off power, so eight slices and the top's own 14.5 mW come to
+173.7 mW, against 216 mW. The gates and their buffers add under 0.1 mW.
+The flow-flag gates, open in about 1.6% of cycles, already save about
+1.7 mW a slice.
 
