@@ -67,7 +67,13 @@ slice, 1.0  27 of 30 (90%)      14 of 20 (70%)      100% and 99.4%
 slice       28 of 30 (93.3%)    17 of 20 (85%)      100% and 99.4%
 top, 1.0    27 of 30 (90%)      19 of 20 (95%)      99.8% and 99.3%
 top         27 of 30 (90%)      19 of 20 (95%)      99.8% and 99.3%
+slice, 1.1  28 of 30 (93.3%)    17 of 20 (85%)      100% and 99.4%
+top, 1.1    27 of 30 (90%)      19 of 20 (95%)      99.8% and 99.3%
 ==========  ==================  ==================  ===================
+
+The rows 1.1 come from the same command on the RTL with the macro clock
+gates (9f10ade). Sign-off drew the same mutants, and the same ones
+survived.
 
 The tests ``youngest_record``, ``raised_tie``, ``hint_new_head`` and
 ``stalled_load`` were written for the slice's survivors 29, 91, 90 and 92
@@ -124,7 +130,9 @@ level.
      - A write still needs ``write``, so no word changes. Read data is taken
        only in the cycle after its own read (the list's insert stage and
        the APB response register), and an idle read changes the macro's
-       output only in the cycle after that.
+       output only in the cycle after that. Since release 1.1 the macro
+       sees a clock edge only where its gate opens, which makes the idle
+       reads rarer but changes nothing else.
    * - top 19, top 101
      - ``rqa_slice_init``, ``bank_clear`` in ``u_slice_7`` and
        ``u_slice_5``

@@ -2,9 +2,10 @@ Slice with gated macro clocks, first layout
 ===========================================
 
 The first layout of the slice with a clock gate in front of every macro
-clock pin, built at 9f10ade's RTL with the tree of that commit's parent
-(the macro trunk fed from ``clk_regs``, two root buffers below the clock
-port). It served to judge the gates before routing and to record the
+clock pin, built from the RTL of 9f10ade with the first draft of its macro
+branch, whose trunk was fed four tree levels above the register leaves and
+so from ``clk_regs``, two root buffers below the clock port. Its placement
+script still freed the SLVT copies of the barred cells. It served to judge the gates before routing and to record the
 power figures that release 1.1 is compared with. It was not signed off
 whole: sign-off ran its ``power`` check alone, with ``--record``.
 
