@@ -64,6 +64,8 @@ typical-only macro views is an estimate.
 | slice utilization | 54% placed | 54% placed (5,130 um2), 58.3% routed | `slice_route_9` |
 | slice outline | about 2:1, die at most 9,800 um2 | 69.66 x 140.40 um, 9,780 um2 | `slice_route_9` |
 | row channels | at most 12 um | 6.48 um | `top_route_11` |
+| power, slice, TT on the workload | release 1.1: at most 25.7 mW (70% of 1.0) | 1.0: 36.81 mW; 1.1: 19.89 mW, sign-off's power check alone | 1.0: `slice_route_10`; 1.1: `slice_route_11` |
+| power, top with eight slices | release 1.1: at most 216 mW | 1.0: 308.97 mW; 1.1: 173.66 mW, power check alone on release 1.0's top around eight `slice_route_11` | 1.0: `top_route_12` |
 | SLVT share | at most 25% of cells | slice 2.69%, top 12.48%, after the ECO | own check |
 | hold buffers | under 10% of cell area | slice 6.66%, top 2.86%, after the ECO | own check |
 | tap spread | 20 ps | 11.5 ps at SS, 10.2 ps at FF, extracted | tap report |
@@ -143,18 +145,29 @@ Open:
     slice, +5.7 ps at the top and in flat timing), and the top's setup at
     SS (+18.6 ps) is near the ECO's setup margin of 20 ps, which the ECO
     therefore does not act on.
-  - Power and area, which the next job acts on. Sign-off's power at TT on
-    the workload is 36.81 mW for the slice (`slice_route_10`), and its
-    instance table gives the six macros 23.7 mW by their Liberty views,
-    22.9 mW of it internal energy, charged in every cycle because no
-    macro's clock is gated. With the specification's 6.0 mW for the six
-    macros, they take 29.7 mW of the 36.8. The slice's hold buffers grew
-    from 830 (`slice_route_5`) to 2,352 (6.66% of its cell area,
-    `slice_route_9` and `slice_route_10`) as the hold margin at global
-    route rose from 22 to 30 ps, a margin that stands in for the gap
-    between the estimate and extraction. The top's synthesis maps to SLVT
-    wherever that is faster, so 12.48% of the top's cells are SLVT against
-    2.69% in the slice, with +227 ps of setup slack at TT.
+  - Release 1.1's power work (`runs/power_1_1.rst`). The macro clock
+    gates alone take the slice from 36.81 to 19.89 mW and the top from
+    308.97 to 173.66 mW. Left for later, each with its figures in the
+    record: clock gates on register groups (the list's entries, 1.69 mW a
+    slice with their leaf buffers, have no load enable, and the input and
+    chain buffers load on decisions that arrive late in the cycle); the
+    top's synthesis without SLVT (a trial took the top's SLVT share from
+    12.55% to 0.05% and its leakage from 37 to 14 uW, but global route then
+    needed 49 of its 50 congestion passes); the top's own 14.5 mW, of which
+    the clock takes 7.5 mW.
+  - Hold buffers. Of the slice's 2,352, 1,975 come from the single 30 ps
+    margin at global route, and 1,846 of those sit on scan inputs that
+    read within a few picoseconds of extraction (`runs/slice_hold_buffers.rst`).
+    Split margins (15 ps between registers, 30 ps from the ports) gave 509
+    in a replay of `slice_route_10`'s route stage, with hold at FF +7.3 ps
+    after extraction. They are not in release 1.1, whose record holds
+    release 1.0's cell area, which they would move by about 5%.
+  - The interface note now asks for `rst_n` low for at least four cycles
+    (DR-25): a shorter pulse can let `grant_ready` rise during the slices'
+    initialization. No test holds `rst_n` for exactly four cycles, and no
+    test runs traffic after scan shift (DR-31). A stuck-at fault on a clock
+    gate's enable cannot be detected with the test enable on `test_mode`
+    (DR-32).
   - Figures on the macros' paths rest on their typical-only views and are
     estimates.
 
@@ -193,6 +206,8 @@ signed off.
     make flat-timing flat-ir     # flat timing, clock figures and IR drop across both levels
     make budget-report           # the slice's port budgets in each of its eight placements, flat
     make handoff                 # hand-off views of both levels and their manifest in build/handoff
+    make slice-power STAGE=4_cts # the slice's power at TT on a stage's database with the workload's
+                                 # activity, before routing (a flow report, not a sign-off check)
     make signoff                 # both levels to GDS with their ECO stages, sign-off at both levels
                                  # under the release bars, the own checks and the hand-off;
                                  # build/signoff_summary.txt
