@@ -16,7 +16,7 @@ rqa_slice,power_mw,19.8925
 rqa_slice,setup_slack_ns,0.014905
 rqa_slice,synth_cells,24030
 rqa_slice,timed_endpoints,13346
-rqa_slice,wire_length_um,170208
+rqa_slice,wire_length_um,174914
 rqa_top,bench_burst_bits_per_cycle,128
 rqa_top,bench_cycles,8162
 rqa_top,bench_grants_per_cycle,1
