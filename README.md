@@ -231,8 +231,12 @@ signed off.
 ## Figures in this file
 
 The figures without a run name come from the release run at ad34700
-(`slice_route_9`, `top_route_11`, `runs/release_1_0.rst`);
-`runs/signoff.csv` holds both levels' sign-off figures from it. The
+(`slice_route_9`, `top_route_11`, `runs/release_1_0.rst`).
+`runs/signoff.csv` holds both levels' sign-off figures from it, except the
+slice's power (`slice_route_11`) and wire length (`slice_route_12`) and the
+top's power (release 1.0's top around eight `slice_route_11`), renewed for
+release 1.1. The release 1.1 figures of the power rows come from the runs
+that they name, of commits 9f10ade and 20d7a80. The
 mutant and coverage figures come from the sign-off of `slice_route_10` and
 `top_route_12`, the release's layouts rebuilt at 987db55 and signed off on
 the bench of b78e9e1 (`runs/bench_signoff.rst`). The cell count on the
