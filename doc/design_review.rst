@@ -323,8 +323,13 @@ macro's own enable is never high while its gate's enable is low.
        grants are lost. This predates the gates.
      - None in the RTL: the interface note now requires ``rst_n`` low for at
        least four cycles of a running ``clk``.
-     - ``main_reset`` holds ``rst_n`` for 12 and 20 cycles. No test holds it
-       for exactly four, and no test shows the loss with a shorter pulse.
+     - ``main_reset`` holds ``rst_n`` for 12 and 20 cycles. The reset pulse
+       check (``make check-reset-pulse``, ``tb/reset_pulse_tb.sv``) pulls
+       ``rst_n`` low for four cycles after an initialization and passes; so
+       do pulses of three, two and one cycle. A pulse that spans no rising
+       edge of ``clk`` shows the loss (``grant_ready`` high 6 cycles after the
+       release, then low through the slices' initialization), so the finding
+       holds for pulses shorter than one cycle, not three.
    * - DR-26
      - medium
      - The wrapper assertions were checked from time zero, before the

@@ -329,10 +329,11 @@ of ``rst_n``. A main reset discards all demand and requests in flight, and
 the scheduler must be reset with the block. Status counters clear.
 
 ``rst_n`` must stay low for at least four cycles of a running ``clk``. The
-slices take their reset three registers after the top, and a shorter pulse
-lets the top sample the init done of slices that have not yet seen the
-reset, so ``grant_ready`` could rise for a few cycles during their
-initialization and the grants taken then would be lost.
+slices take their reset three registers after the top. A pulse that spans no
+rising edge of ``clk`` lets the top sample the init done of slices that have
+not yet seen the reset, so ``grant_ready`` rises for a few cycles during their
+initialization and the grants taken then would be lost. Pulses of one to
+four cycles were simulated without that loss; the four cycles keep a margin.
 
 An APB reset alone returns the APB slave to idle and does not change the
 main domain. An access that was waiting is abandoned: if its main-domain part

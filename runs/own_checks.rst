@@ -87,6 +87,48 @@ The check covers one reset of both domains from power-up with idle inputs.
 Reset in mid-traffic and a reset of one domain alone are left to the bench
 runs ``main_reset`` and ``apb_reset``.
 
+Main reset pulse after initialization
+-------------------------------------
+
+``tb/reset_pulse_tb.sv`` runs on the same elaborated RTL as the four-state
+reset check (``scripts/reset_pulse.sh``, ``make check-reset-pulse``). It
+resets both domains for 64 ``clk`` and 8 ``pclk`` cycles, measures the
+cycles from the rise of ``rst_n`` to the rise of ``grant_ready``, waits 64
+cycles, and pulls ``rst_n`` low again at a falling edge of ``clk`` for
+``+pulse_cycles=`` cycles (four by default, the least the interface note
+allows; 0 gives a pulse of a quarter period that spans no rising edge). For
+800 cycles after the release it samples ``grant_ready`` just after every
+rising edge. It fails when ``grant_ready`` is X, never falls, rises more than
+once, or rises sooner after the release than after the first reset, since
+every slice clears its banks and configuration again. It covers DR-25 of the
+design review. Elaboration and simulation take about 25 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - input
+     - what it printed
+   * - RTL as it stands, pulse of 4 cycles
+     - ``first initialization: grant_ready rose 265 cycles after rst_n
+       rose``, ``grant_ready rose 265 cycles after the release``,
+       ``reset pulse: pass``
+   * - pulses of 3, 2 and 1 cycles (plusarg files outside the repository)
+     - ``grant_ready rose 265 cycles after the release``, ``reset pulse:
+       pass`` each
+   * - ``tests/cases/reset_pulse_no_edge.args`` (a pulse that spans no
+       rising edge), ``make check-reset-pulse-bad``
+     - ``grant_ready rose 6 cycles after the release``, ``grant_ready rose
+       265 cycles after the release``, ``FAIL grant_ready rose 2 times after
+       the pulse, once expected``, ``reset pulse: FAIL``, exit 1
+
+The pulse's low phase reaches the slices through the synchronizer's
+asynchronous assertion, so any pulse that spans a rising edge keeps the
+synchronizer's output low for three edges and the slices are reset before the
+top's init flops are released. Only a pulse between two rising edges gives
+the two edges that let the top sample the slices' old init done. The
+interface note's four cycles keep a margin over that.
+
 Scan shift simulation
 ---------------------
 

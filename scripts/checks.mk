@@ -6,11 +6,12 @@ CHECK_TOP_ODB ?= $(firstword $(wildcard $(foreach stage,6_final 5_route 4_cts 3_
 CHECK_OPENROAD := openroad -exit -no_init -no_splash
 SCAN_CASE ?= tests/cases/scan_link_inverted.tcl
 RESET_CASE ?= tests/cases/reset_xcheck_no_main_reset.args
+PULSE_CASE ?= tests/cases/reset_pulse_no_edge.args
 
-.PHONY: own-checks check-reset check-scan-slice check-scan-top check-shares-slice check-shares-top
+.PHONY: own-checks check-reset check-reset-pulse check-reset-pulse-bad check-scan-slice check-scan-top check-shares-slice check-shares-top
 .PHONY: check-reset-bad check-scan-bad check-shares-bad check-bad-inputs
 
-own-checks: check-reset check-scan-slice check-scan-top check-shares-slice check-shares-top
+own-checks: check-reset check-reset-pulse check-scan-slice check-scan-top check-shares-slice check-shares-top
 
 # RESET
 check-reset:
@@ -18,6 +19,14 @@ check-reset:
 
 check-reset-bad:
 	scripts/reset_xcheck.sh $(RESET_CASE)
+
+# A main reset pulse after initialization: grant_ready stays low through the slices' new initialization. The bad
+# input is a pulse that spans no rising edge of clk, shorter than the interface note allows.
+check-reset-pulse:
+	scripts/reset_pulse.sh
+
+check-reset-pulse-bad:
+	scripts/reset_pulse.sh $(PULSE_CASE)
 
 # SCAN SHIFT
 check-scan-slice:
@@ -52,7 +61,7 @@ check-shares-bad:
 # Passes only when every check fails on its bad input with its own verdict, not for a missing file.
 check-bad-inputs:
 	@mkdir -p $(CHECKS_BUILD)
-	@status=0; for entry in "check-reset-bad:reset xcheck: FAIL" "check-scan-bad:scan shift: FAIL" \
+	@status=0; for entry in "check-reset-bad:reset xcheck: FAIL" "check-reset-pulse-bad:reset pulse: FAIL" "check-scan-bad:scan shift: FAIL" \
 		"check-shares-bad:FAIL (slvt|hold)-share" "power-table-bad:power table: FAIL .*no column"; do \
 		target=$${entry%%:*}; verdict=$${entry#*:}; log=$(CHECKS_BUILD)/$$target.log; \
 		if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target > $$log 2>&1; then \

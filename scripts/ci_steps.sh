@@ -39,6 +39,7 @@ slice_lane() {
     step slice_scan_shift make check-scan-slice
     step slice_cell_shares make check-shares-slice
     step reset_xcheck make check-reset
+    step reset_pulse make check-reset-pulse
     wait $top_function_pid
 }
 
@@ -62,6 +63,6 @@ step top_early make top-early
 
 passed=$(cat "$logs"/*.verdict | grep -c '^PASS')
 failed=$(cat "$logs"/*.verdict | grep -c '^FAIL')
-expected=11
+expected=12
 echo "$passed passed, $failed failed"
 test "$failed" -eq 0 && test "$passed" -eq "$expected"
