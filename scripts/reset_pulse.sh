@@ -1,6 +1,4 @@
 #!/usr/bin/env bash
-# A main reset pulse after initialization (tb/reset_pulse_tb.sv), on the RTL as the four-state reset check elaborates
-# it. An argument names a file of plusargs, the bad input that must fail.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 

@@ -1,11 +1,5 @@
 `timescale 1ns / 1ps
 
-// Main reset pulse after initialization (interface note, Initialization and reset): rst_n must stay low for at least
-// four cycles of a running clk. After a first, long reset and a finished initialization, rst_n falls again for
-// +pulse_cycles= cycles (four by default). From that fall on, grant_ready must go low, rise exactly once, and rise no
-// earlier after the pulse's release than it did after the first reset, since every slice clears its banks and
-// configuration again. A rise during the slices' initialization is the loss of grants that the note describes.
-
 module reset_pulse_tb;
 
   localparam int MAIN_RESET_CYCLES = 64;
@@ -163,6 +157,7 @@ module reset_pulse_tb;
     $display("rst_n low for %0d cycles", pulse_cycles);
 
     // Watch grant_ready from the release on
+    // A rise before a full initialization's count is a grant taken while the slices clear their banks.
     rises = 0;
     first_rise = -1;
     low_cycles = 0;
