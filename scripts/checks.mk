@@ -7,11 +7,12 @@ CHECK_OPENROAD := openroad -exit -no_init -no_splash
 SCAN_CASE ?= tests/cases/scan_link_inverted.tcl
 RESET_CASE ?= tests/cases/reset_xcheck_no_main_reset.args
 PULSE_CASE ?= tests/cases/reset_pulse_no_edge.args
+SCAN_EXIT_CASE ?= tests/cases/scan_exit_stamp_no_reset.tcl
 
 .PHONY: own-checks check-reset check-reset-pulse check-reset-pulse-bad check-scan-slice check-scan-top check-shares-slice check-shares-top
-.PHONY: check-reset-bad check-scan-bad check-shares-bad check-bad-inputs
+.PHONY: check-reset-bad check-scan-bad check-shares-bad check-bad-inputs check-scan-exit check-scan-exit-bad
 
-own-checks: check-reset check-reset-pulse check-scan-slice check-scan-top check-shares-slice check-shares-top
+own-checks: check-reset check-reset-pulse check-scan-slice check-scan-top check-scan-exit check-shares-slice check-shares-top
 
 # RESET
 check-reset:
@@ -43,6 +44,18 @@ check-scan-bad:
 	@test -n "$(CHECK_SLICE_ODB)" || { echo "FAIL no slice database under build/rqa_slice"; exit 1; }
 	CASE=$(SCAN_CASE) scripts/scan_shift_check.sh rqa_slice $(CHECK_SLICE_ODB)
 
+# SCAN EXIT
+# Two copies of the slice's netlist leave scan shift with opposite contents, take the main reset and initialization,
+# then the same traffic, and must answer alike. The bad input keeps the top bit of the list's age counter through
+# the reset.
+check-scan-exit:
+	@test -n "$(CHECK_SLICE_ODB)" || { echo "FAIL no slice database under build/rqa_slice"; exit 1; }
+	scripts/scan_exit_check.sh $(CHECK_SLICE_ODB)
+
+check-scan-exit-bad:
+	@test -n "$(CHECK_SLICE_ODB)" || { echo "FAIL no slice database under build/rqa_slice"; exit 1; }
+	CASE=$(SCAN_EXIT_CASE) scripts/scan_exit_check.sh $(CHECK_SLICE_ODB)
+
 # SLVT AND HOLD-BUFFER SHARES
 check-shares-slice:
 	@test -n "$(CHECK_SLICE_ODB)" || { echo "FAIL no slice database under build/rqa_slice"; exit 1; }
@@ -62,7 +75,8 @@ check-shares-bad:
 check-bad-inputs:
 	@mkdir -p $(CHECKS_BUILD)
 	@status=0; for entry in "check-reset-bad:reset xcheck: FAIL" "check-reset-pulse-bad:reset pulse: FAIL" "check-scan-bad:scan shift: FAIL" \
-		"check-shares-bad:FAIL (slvt|hold)-share" "power-table-bad:power table: FAIL .*no column"; do \
+		"check-shares-bad:FAIL (slvt|hold)-share" "power-table-bad:power table: FAIL .*no column" \
+		"check-scan-exit-bad:FAIL [0-9]+ output mismatches between the two instances"; do \
 		target=$${entry%%:*}; verdict=$${entry#*:}; log=$(CHECKS_BUILD)/$$target.log; \
 		if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target > $$log 2>&1; then \
 			echo "FAIL $$target passed on its bad input"; status=1; \
