@@ -10,7 +10,7 @@ PULSE_CASE ?= tests/cases/reset_pulse_no_edge.args
 SCAN_EXIT_CASE ?= tests/cases/scan_exit_stamp_no_reset.tcl
 
 .PHONY: own-checks check-reset check-reset-pulse check-reset-pulse-bad check-scan-slice check-scan-top check-shares-slice check-shares-top
-.PHONY: check-reset-bad check-scan-bad check-shares-bad check-bad-inputs check-scan-exit check-scan-exit-bad
+.PHONY: check-reset-bad check-scan-bad check-shares-bad check-bad-inputs check-scan-exit check-scan-exit-bad scan-exit-sweep
 
 own-checks: check-reset check-reset-pulse check-scan-slice check-scan-top check-scan-exit check-shares-slice check-shares-top
 
@@ -55,6 +55,11 @@ check-scan-exit:
 check-scan-exit-bad:
 	@test -n "$(CHECK_SLICE_ODB)" || { echo "FAIL no slice database under build/rqa_slice"; exit 1; }
 	CASE=$(SCAN_EXIT_CASE) scripts/scan_exit_check.sh $(CHECK_SLICE_ODB)
+
+# Takes the reset away from one flop at a time and lists which ones the bench sees. A measurement, not a check.
+scan-exit-sweep:
+	@test -n "$(CHECK_SLICE_ODB)" || { echo "FAIL no slice database under build/rqa_slice"; exit 1; }
+	CASE=tests/cases/scan_exit_reset_sweep.tcl scripts/scan_exit_check.sh $(CHECK_SLICE_ODB)
 
 # SLVT AND HOLD-BUFFER SHARES
 check-shares-slice:

@@ -24,9 +24,15 @@ done < "$build/chains.txt"
 plusargs+=("+shift=$((longest + 64))" "+traffic=${SCAN_EXIT_TRAFFIC:-4000}")
 
 # BUILD
-# Two threads at most, since the machine's other cores belong to longer runs.
+threads=${SCAN_EXIT_THREADS:-2}
+defines=()
+selects=$(grep -oP '^ *input \[\K[0-9]+(?=:0\] scan_exit_select;)' "$build/netlist.v" || true)
+if [[ -n $selects ]]; then
+    selects=$((selects + 1))
+    defines+=(-DSCAN_EXIT_SELECT=$selects)
+fi
 rm -rf "$build/obj"
-verilator --binary -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+verilator --binary "${defines[@]}" -j "$threads" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
     -Wno-TIMESCALEMOD --x-initial unique --x-assign unique --output-split-cfuncs 1000 \
     --Mdir "$build/obj" --top-module scan_exit_tb -o scan_exit_tb -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
     "$build/cells.v" "$build/netlist.v" rtl/models/fakeregfile_128x64.v rtl/models/fakeram7_256x32.v \
@@ -45,6 +51,35 @@ simulate() {
 verdict_of() {
     grep -m1 -oE '^scan exit: (pass|FAIL)$' "$1" || echo none
 }
+
+# SWEEP
+# With a netlist of selectable resets, each flop runs alone under each seed until one sees it.
+if [[ -n $selects ]]; then
+    detected=0
+    for ((index = 0; index < selects; index++)); do
+        flop=$(grep -oP "^select $index \K\S+" "$build/case.log")
+        result="not detected $flop"
+        for seed in "${seeds[@]}"; do
+            log=$build/simulation_${index}_$seed.log
+            simulate "$seed" +select=$index > "$log" 2>&1
+            case $(verdict_of "$log") in
+                "scan exit: pass") ;;
+                "scan exit: FAIL")
+                    first=$(grep -m1 -E '^FAIL cycle' "$log" || true)
+                    [[ -n $first ]] || { echo "FAIL select $index $flop failed without a mismatch, see $log"; exit 1; }
+                    detected=$((detected + 1))
+                    result="detected $flop with seed $seed: ${first#FAIL }"
+                    break ;;
+                *)
+                    echo "FAIL select $index $flop gave no verdict, see $log"
+                    exit 1 ;;
+            esac
+        done
+        echo "$result"
+    done
+    echo "reset sweep: $detected of $selects flops detected"
+    exit 0
+fi
 
 failed=0
 for seed in "${seeds[@]}"; do

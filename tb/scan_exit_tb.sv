@@ -20,7 +20,6 @@ module scan_exit_tb;
   always #5.0 clk = ~clk;
 
   // SHARED INPUTS
-  // Every input but scan_in is driven alike into both instances.
   logic rst_n = 1'b1;
   logic scan_en = 1'b1;
   logic test_mode = 1'b1;
@@ -66,6 +65,14 @@ module scan_exit_tb;
   outputs_t out_a;
   outputs_t out_b;
 
+  // A netlist from tests/cases/scan_exit_reset_sweep.tcl takes away the reset of the one flop that +select names.
+`ifdef SCAN_EXIT_SELECT
+  logic [`SCAN_EXIT_SELECT-1:0] select = '0;
+  `define SCAN_EXIT_SELECT_PORT , .scan_exit_select(select)
+`else
+  `define SCAN_EXIT_SELECT_PORT
+`endif
+
   `define SCAN_EXIT_SLICE(side) \
     wire [CHAINS-1:0] scan_out_``side; \
     wire [1:0] upd_credit_``side; \
@@ -95,6 +102,7 @@ module scan_exit_tb;
       .cand_out_valid(cand_out_valid_``side), .cand_out_data(cand_out_data_``side), \
       .cand_out_ready(cand_out_ready), \
       .cand_out_hint_valid(cand_out_hint_valid_``side), .cand_out_hint_prio(cand_out_hint_prio_``side) \
+      `SCAN_EXIT_SELECT_PORT \
     ); \
     assign out_``side = {scan_out_``side, upd_credit_``side, cfg_rsp_valid_``side, cfg_rsp_rdata_``side, \
       init_done_``side, cand_in_ready_``side, cand_out_valid_``side, cand_out_data_``side, \
@@ -119,6 +127,14 @@ module scan_exit_tb;
     end
     if (!$value$plusargs("traffic=%d", traffic_cycles))
       traffic_cycles = 4000;
+`ifdef SCAN_EXIT_SELECT
+    if ($value$plusargs("select=%d", value) && value < `SCAN_EXIT_SELECT) begin
+      select[value] = 1'b1;
+    end else begin
+      $display("FAIL no flop selected, or not one of %0d", `SCAN_EXIT_SELECT);
+      errors++;
+    end
+`endif
     for (int c = 0; c < CHAINS; c++) begin
       if ($value$plusargs($sformatf("delay%0d=%%d", c), value) && value < shift_cycles) begin
         delay[c] = value;
@@ -271,7 +287,6 @@ module scan_exit_tb;
       config_reads++;
   endtask
 
-  // One cycle of random traffic within the slice's port rules, driven after the falling edge.
   task automatic drive_traffic(logic updates);
     take_credits();
     watch_config();
@@ -330,7 +345,7 @@ module scan_exit_tb;
     if (cand_in_valid && cand_in_data[23:20] > cand_in_hint_prio)
       cand_in_hint_prio = cand_in_data[23:20];
 
-    // North side, with long stalls now and then so that the list fills
+    // North side, with stalls that fill the list
     if (stall > 0)
       stall--;
     else if ($urandom_range(99) == 0)
@@ -340,7 +355,7 @@ module scan_exit_tb;
       candidates_out++;
   endtask
 
-  // One cycle of the readout: no new traffic, a waiting candidate still goes in, and the north side takes all.
+  // Readout cycle
   task automatic readout_cycle();
     @(negedge clk);
     cycle++;
@@ -405,7 +420,7 @@ module scan_exit_tb;
       end
     end
 
-    // Exit from shift into the main reset, the shortest that the interface allows
+    // Exit into a four-cycle main reset
     @(negedge clk);
     scan_en = 1'b0;
     test_mode = 1'b0;
@@ -415,8 +430,8 @@ module scan_exit_tb;
     repeat (RESET_CYCLES) @(negedge clk);
     rst_n = 1'b1;
 
-    // Initialization, with a configuration access waiting from the first cycle after the slice's own reset
-    // register, which still holds the reset in the first cycle with rst_n high
+    // Initialization. A configuration read waits through it from the second cycle with rst_n high, because the
+    // slice's own reset register still holds the reset in the first.
     init_cycles = 0;
     compare_outputs();
     while (!(out_a.init_done && out_b.init_done) && init_cycles < INIT_TIMEOUT) begin
@@ -443,7 +458,7 @@ module scan_exit_tb;
       drive_traffic(1'b1);
     end
 
-    // Readout of every configuration word, then every limit set to none so that requests show the whole demand
+    // Configuration readout, then every limit set to none so that requests show the whole demand
     upd_req0_valid = 1'b0;
     upd_req1_valid = 1'b0;
     upd_grant_valid = 1'b0;
