@@ -375,8 +375,12 @@ macro's own enable is never high while its gate's enable is low.
      - The exit from scan shift was not specified.
      - The specification states that a main reset follows scan, whose
        initialization clears every demand and configuration word.
-     - The scan shift check of both levels. No test runs functional traffic
-       after shift.
+     - The scan shift check of both levels. At the slice, the scan exit
+       check (``make check-scan-exit``) leaves shift with opposite flop
+       contents in two copies of the final netlist, which then answer alike
+       after a four-cycle main reset and the initialization, under the same
+       traffic and a readout of every configuration and demand word. The
+       top's own flops and the APB bridge are not run after shift.
    * - DR-32
      - low
      - With the gates' test enable on ``test_mode``, every gate is open in

@@ -133,8 +133,8 @@ Scan shift simulation
 ---------------------
 
 ``scripts/scan_shift_check.sh`` takes a database, writes its netlist with
-``write_verilog`` (taps and other cells without a signal pin left out) and
-traces every chain from ``scan_in[i]`` with ``scripts/scan_chains.tcl``. The
+``write_verilog`` (taps and other cells without a signal pin left out, in
+``scripts/scan_netlist.sh``) and traces every chain from ``scan_in[i]`` with ``scripts/scan_chains.tcl``. The
 trace passes through buffers, inverters and lockup latches and fails when a
 chain does not reach ``scan_out[i]``, passes any other cell, or when a scan
 flop of the level lies on no chain. For each chain it gives the expected
@@ -194,6 +194,187 @@ simulation has therefore not been run. Its netlist with eight slices is
 about nine times the slice's and its chains about four times longer, so the
 target allows the simulation two hours, which is an estimate from the slice's
 run. The final databases did not exist when these runs were made.
+
+Exit from scan shift
+--------------------
+
+``tb/scan_exit_tb.sv`` holds two instances, A and B, of the slice's netlist
+(``scripts/scan_exit_check.sh``, ``make check-scan-exit``, with the database
+in ``CHECK_SLICE_ODB``). The netlist, the chain table and the cell models
+come from the same steps as in the scan shift check
+(``scripts/scan_netlist.sh``), with the clock gate model and the macro
+models. The simulator is Verilator, which is two-state, so every register,
+latch and macro word starts at a random value (``--x-initial unique`` and
+``+verilator+rand+reset+2``), and the values differ between A and B. It
+covers DR-31 of the design review. The run goes as follows:
+
+#. Shift. With ``scan_en`` and ``test_mode`` at 1, a random stream goes into
+   every chain of A and its complement into B, for the longest chain plus
+   64 cycles. Every sample of each ``scan_out`` after the chain's delay must
+   equal the input with the chain's polarity, and B's must be the
+   complement of A's. At the end every scan flop holds opposite values in
+   A and B.
+#. Exit. In the next cycle ``scan_en``, ``test_mode`` and ``rst_n`` fall
+   together, and ``rst_n`` stays low for four cycles, the least that the
+   interface note allows. A configuration read is presented at the second
+   rising edge with ``rst_n`` high, the first after the slice's own reset
+   register lets go, and waits through the initialization.
+#. Traffic, 4,000 cycles after ``init_done``. Records come in a third of
+   the cycles, a quarter of them with a second record on lane 1, and go
+   out only against the eight credits, with each returned credit taken a
+   cycle late, the least delay that the spine's registers give it. Lane 1
+   carries only queue depths, which keeps out the same-flow pair with a
+   piggyback in lane 1 that the extractor never sends. Grants come in a
+   quarter of the cycles. Configuration reads and writes go one at a time. Three quarters of the
+   flows come from 16 chosen at random and the rest from all 512.
+   Candidates from slice 3 are held until taken, with a hint at least as
+   high as the candidate's priority. The north side takes a candidate in
+   three cycles of four, with stalls of 20 to 80 cycles now and then.
+#. Readout. Every configuration word is read, then written with no burst
+   limit. Each flow then gets two piggybacks, one record every four cycles
+   so that the list drops none. The request of the first (1 byte) shows a
+   demand of 0 or more, and that of the second (4,194,302 bytes) shows a
+   credit. The north side takes every candidate.
+
+From the cycle in which ``rst_n`` rises, ``init_done``, ``upd_credit``,
+``cfg_rsp_valid``, ``cand_in_ready``, ``cand_out_valid`` and
+``cand_out_hint_valid`` are compared in every cycle, and ``cfg_rsp_rdata``,
+``cand_out_data`` and ``cand_out_hint_prio`` wherever their valid is high
+in A. ``scan_out`` is not compared after the shift, because its last flop
+on each chain may hold a word that no valid qualifies. Any difference
+fails. So does a shift sample that is wrong, no ``init_done`` within 400
+cycles, a configuration access unanswered 16 cycles after ``init_done``,
+or traffic that missed a port (no record, grant, write or incoming
+candidate, fewer than 1,024 configuration responses or fewer than 512
+requests in the demand readout).
+
+The script runs eight seeds (``SCAN_EXIT_SEEDS``), each with other scan
+contents, start values and traffic. The netlist, a Verilator build on two
+threads (about 80 s) and the eight runs take about 2 minutes. The bad input
+``tests/cases/scan_exit_stamp_no_reset.tcl`` (``make check-scan-exit-bad``)
+copies the database and puts an AO21 ahead of the D input of the top bit
+of the candidate list's age counter (``u_list.time_q[13]``), which feeds
+the flop's own value back while the reset is active. That bit then keeps
+what the shift left in it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - input
+     - what it printed
+   * - final slice database built at 20d7a80 (the commit of
+       ``slice_route_12``), ``make check-scan-exit``
+     - four chains of 786, 787, 786 and 787 flops, on every seed ``init_done
+       257 cycles after the reset`` and ``scan exit: pass``, for seed 1
+       ``seed 1: 13426 cycles compared, 2770 records, 990 grants, 618
+       configuration writes, 617 reads, 1235 responses`` and ``718
+       candidates taken from the south, 3076 sent north, 1024 of them in
+       the demand readout``, then ``scan exit: pass on 8 seeds``, exit 0
+       (1 min 52 s)
+   * - the same database with ``tests/cases/scan_exit_stamp_no_reset.tcl``,
+       ``make check-scan-exit-bad``
+     - for seed 1 ``FAIL cycle 268 after reset: cand_out_data differs, A
+       0150bac8a1080210, B 0150bac8a1080010`` (bit 9 of the stamp, the
+       counter's bit 13) and ``FAIL 4440 output mismatches between the two
+       instances``, ``scan exit: FAIL`` on every seed with 3,920 to 4,440
+       mismatches, then ``FAIL scan exit of ... on 8 of 8 seeds``, exit 1
+       (1 min 59 s)
+
+``make check-bad-inputs`` now also takes ``check-scan-exit-bad``, whose
+verdict is the bench's count of output mismatches. On this database it
+printed ``pass check-scan-exit-bad failed as it must`` and ``pass`` for the
+other five targets (4 min).
+
+What the check does not cover:
+
+- The top. Its own flops, chain 8 on ``pclk`` and the APB bridge are not
+  simulated after shift.
+- Any other exit. ``rst_n`` low through the shift, or function cycles
+  between the shift and the reset, were not run.
+- Correctness. The check compares two instances and no reference, so a
+  value that the initialization leaves wrong but always the same passes.
+  The function is the bench's job.
+- State that shows only after the run's 13,400 cycles or through sequences
+  that this traffic does not make. The reset sweep below lists 29 flops
+  whose lost reset the check did not see.
+- A demand word only shows through its requests (bytes, clipped and the
+  applied-grant count), and the stored request type is overwritten by the
+  readout's own records before it shows.
+- Four-state values and timing. The netlist is simulated without delays.
+
+Reset sweep
+~~~~~~~~~~~
+
+To see what the check can find, ``make scan-exit-sweep`` takes the reset
+away from one flop at a time. ``tests/cases/scan_exit_reset_sweep.tcl``
+puts the same AO21 ahead of every flop with a synchronous reset, 96 in all
+(every one but the per-flow flags, of which those of flows 0 and 1 take
+part), each behind an input of its own, so one Verilator build serves every
+flop. Each flop runs on the eight seeds until one of them fails. This is a
+measurement and has no limit. It took 10 min 31 s.
+
+It printed ``reset sweep: 67 of 96 flops detected``. By unit:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 12 13 50
+
+   * - unit
+     - flops
+     - detected
+     - not detected
+   * - initialization (``u_init``)
+     - 9
+     - 9
+     -
+   * - sweep (``u_sweep``)
+     - 12
+     - 12
+     -
+   * - input buffer (``u_input``)
+     - 9
+     - 8
+     - ``grant_valid_q``
+   * - candidate list (``u_list``)
+     - 31
+     - 25
+     - ``list_grant_valid_q``, ``list_insert_valid_q``, ``popped_q[0]``,
+       ``popped_q[1]``, ``time_q[0]``, ``valid_q[12]``
+   * - configuration port (``u_cfg``)
+     - 5
+     - 4
+     - ``waited_q``
+   * - chain stage (``u_chain``)
+     - 9
+     - 5
+     - ``hint_priority_q[0]`` to ``[3]``
+   * - issue (``u_issue``)
+     - 5
+     - 3
+     - ``modify_grant_valid_q``, ``modify_insert_valid_q``
+   * - flow flags (``u_flags``)
+     - 7
+     - 1
+     - ``set_valid_q``, ``clear_request_valid_q``, ``reported_q`` and
+       ``clipped_q`` of flows 0 and 1
+   * - bank pipelines (``g_bank``)
+     - 9
+     - 0
+     - ``valid_q`` and ``forward_q`` of all four, ``clear_q``
+
+All but one of the flops found showed by cycle 357 after the reset, within
+100 cycles of ``init_done``, and the issue stage's ``phase_q[2]`` at cycle
+841. Thirteen showed only on seeds 2 to 4, among them ``time_q[1]`` and six
+list entries. That ``time_q[0]`` never showed is expected, because an
+offset of one cycle changes a stamp only for an insert in the cycle in
+which the stamp steps.
+
+The sweep does not tell a flop whose reset has no effect after the
+initialization from one whose effect this traffic does not reach, and we
+have not traced the flops that went unseen one by one. The hint priority
+is a data field, compared only with its valid, so its flops were not
+expected to show.
 
 SLVT and hold-buffer shares
 ---------------------------

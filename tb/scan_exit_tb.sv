@@ -251,7 +251,7 @@ module scan_exit_tb;
     south_priority = '0;
   endtask
 
-  // The hub counts returned credits one cycle late, as its register does.
+  // Returned credits are taken a cycle late, the least delay that the spine's registers give them.
   task automatic take_credits();
     credits += credit_return;
     credit_return = out_a.upd_credit;

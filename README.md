@@ -178,10 +178,12 @@ Open:
     release 1.0's cell area, which they would move by about 5%.
   - The interface note now asks for `rst_n` low for at least four cycles
     (DR-25): a shorter pulse can let `grant_ready` rise during the slices'
-    initialization. No test holds `rst_n` for exactly four cycles, and no
-    test runs traffic after scan shift (DR-31). A stuck-at fault on a clock
-    gate's enable cannot be detected with the test enable on `test_mode`
-    (DR-32).
+    initialization. No test holds `rst_n` for exactly four cycles. Traffic
+    after scan shift runs on the slice alone (DR-31, own check
+    `check-scan-exit`, passed on the final slice built at 20d7a80 and not
+    yet part of a release run), so the top's own flops are not run after
+    shift. A stuck-at fault on a clock gate's enable cannot be detected
+    with the test enable on `test_mode` (DR-32).
   - Figures on the macros' paths rest on their typical-only views and are
     estimates.
 
@@ -215,7 +217,7 @@ signed off.
     make top-final               # top with eight slice instances, ECO on the routed top, GDS
     make bump-sources            # sign-off's IR feed points from the routed top's M9 straps
     make slice-check             # floorplan and scan targets of the slice's newest database
-    make own-checks              # reset, scan shift and cell-share checks on the newest databases
+    make own-checks              # reset, scan shift, scan exit and cell-share checks on the newest databases
     make check-bad-inputs        # each own check must fail on its bad input
     make flat-timing flat-ir     # flat timing, clock figures and IR drop across both levels
     make budget-report           # the slice's port budgets in each of its eight placements, flat
