@@ -177,8 +177,10 @@ Open:
     after extraction. They are not in release 1.1, whose record holds
     release 1.0's cell area, which they would move by about 5%.
   - The interface note now asks for `rst_n` low for at least four cycles
-    (DR-25): a shorter pulse can let `grant_ready` rise during the slices'
-    initialization. No test holds `rst_n` for exactly four cycles. Traffic
+    (DR-25). The reset pulse check (`make check-reset-pulse`, run in CI)
+    passes with pulses of four down to one cycle after an initialization,
+    and shows `grant_ready` rising during the slices' initialization only
+    with a pulse that spans no rising edge of `clk`. Traffic
     after scan shift runs on the slice alone (DR-31, own check
     `check-scan-exit`, passed on the final slice built at 20d7a80 and not
     yet part of a release run), so the top's own flops are not run after
@@ -217,7 +219,8 @@ signed off.
     make top-final               # top with eight slice instances, ECO on the routed top, GDS
     make bump-sources            # sign-off's IR feed points from the routed top's M9 straps
     make slice-check             # floorplan and scan targets of the slice's newest database
-    make own-checks              # reset, scan shift, scan exit and cell-share checks on the newest databases
+    make own-checks              # reset, reset pulse, scan shift, scan exit and cell-share checks on the newest
+                                 # databases
     make check-bad-inputs        # each own check must fail on its bad input
     make flat-timing flat-ir     # flat timing, clock figures and IR drop across both levels
     make budget-report           # the slice's port budgets in each of its eight placements, flat
