@@ -6,32 +6,6 @@ set block [ord::get_db_block]
 set_thread_count $eco_route_threads
 set log $build_dir/logs/eco_route.log
 
-# SPACING OF THE REROUTED NETS
-# The router holds a net with a rule to that rule's spacing only while it routes that net. The H-tree keeps its wires
-# here, and on top_route_13 a rerouted band net ran on M6 at 0.064 um from the trunk's M6 landing under a VIA67, where
-# the technology LEF's table asks 0.072 um beside a wire wider than 0.033 um. The router's own check passed it and
-# sign-off did not. Every net without wires, which this stage routes, therefore takes double spacing on M6 and M7.
-# A clock net keeps the tree's own rule, which already doubles the spacing on every layer.
-# A session after DRT-1231 finds the rule already in the database.
-if {[$block findNonDefaultRule eco_route] eq "NULL"} {
-    create_ndr -name eco_route -spacing {M6 *2 M7 *2}
-}
-set spaced 0
-set kept 0
-foreach net [$block getNets] {
-    if {[$net getWire] ne "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}
-        || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
-        continue
-    }
-    if {[$net getNonDefaultRule] ne "NULL"} {
-        incr kept
-        continue
-    }
-    assign_ndr -ndr eco_route -net [$net getName]
-    incr spaced
-}
-puts "ECO ROUTE $spaced nets take double spacing on M6 and M7, $kept keep their own rule"
-
 # The router can stop with DRT-1231 on a pin of a net that the ECO left alone (a spine flop's SE on top_route_6).
 # A second detailed_route in the same session then reports the old markers and routes nothing, so the pin's net
 # loses its wires here, the database is written again, and the stage starts a new session on it (exit code 3).
