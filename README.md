@@ -43,12 +43,20 @@ folder (`runs/slice_route_12.rst`), built the slice `slice_route_12` at
 19.90 mW, against the goal of 25.7 mW and 36.81 mW in release 1.0, and every
 sign-off check of the slice passed but one item of `record`: its wire
 length, 174,914 um, lay 2.8% above release 1.0's, whose figure the record
-still held. The top of that run had not finished at the stop. Release 1.1
-is therefore not signed off. `runs/signoff.csv` now holds the slice's power
-from `slice_route_11` and its wire length from `slice_route_12`, each renewed
-by sign-off with `--record`, and the top's power from release 1.0's top
-around eight `slice_route_11` (173.66 mW, against the goal of 216 mW). The
-next release run starts from these records.
+still held. `runs/signoff.csv` now holds the slice's power from
+`slice_route_11` and its wire length from `slice_route_12`, each renewed by
+sign-off with `--record`, and the top's power from release 1.0's top around
+eight `slice_route_11` (173.66 mW, against the goal of 216 mW).
+
+The top of that run, `top_route_13` (`runs/top_route_13.rst`), was finished
+afterwards in its build folder. Sign-off's placement and slack checks passed
+on it, and its routing check found one M6 spacing marker: the ECO's detailed
+route had moved a band net to 0.064 um from a landing of the H-tree's trunk,
+where 0.072 um is asked, and the router could not see it on the database as
+routed. The ECO route now reads the H-tree's wires back from DEF first
+(6143078), and the same ECO on that top then passed sign-off's routing check
+(`runs/top_eco_2.rst`). Release 1.1 is not signed off yet. A second release
+run at 6143078 was under way when this was written.
 
 ## Targets
 
@@ -154,11 +162,15 @@ Open:
     SS (+18.6 ps) is near the ECO's setup margin of 20 ps, which the ECO
     therefore does not act on.
   - Release 1.1 is not signed off. Its first release run failed the
-    slice's record on wire length alone and did not finish the top
-    (`runs/slice_route_12.rst`). On the gated slice only the reset, scan
-    shift and share checks have run; flat timing, flat IR drop, the budget
-    and tap reports, the top's scan check and the hand-off have not, since
-    no top has been built around it.
+    slice's record on wire length alone (`runs/slice_route_12.rst`), and
+    its top failed sign-off's routing check on one M6 spacing marker beside
+    the H-tree (`runs/top_route_13.rst`), since fixed in the ECO route
+    (`runs/top_eco_2.rst`). Around the gated slice only the reset, scan
+    shift, scan exit and share checks and sign-off's placement, slack and
+    routing checks of the top have run; flat timing, flat IR drop, the
+    budget and tap reports, the top's scan check and the hand-off have not.
+    The top's wire length (411,190 um) lies 1.9% below the record's and its
+    setup slack 20.7 ps above it, inside the record's bounds but near them.
   - Release 1.1's power work (`runs/power_1_1.rst`). The macro clock
     gates alone take the slice from 36.81 to 19.89 mW and the top from
     308.97 to 173.66 mW. Left for later, each with its figures in the
