@@ -55,8 +55,13 @@ route had moved a band net to 0.064 um from a landing of the H-tree's trunk,
 where 0.072 um is asked, and the router could not see it on the database as
 routed. The ECO route now reads the H-tree's wires back from DEF first
 (6143078), and the same ECO on that top then passed sign-off's routing check
-(`runs/top_eco_2.rst`). Release 1.1 is not signed off yet. A second release
-run at 6143078 was under way when this was written.
+(`runs/top_eco_2.rst`). The second release run, `make signoff` at 6143078
+from an empty build folder, rebuilt the slice as `slice_route_13` (its
+database the same as `slice_route_12`'s) and signed it off under
+`--release`, record and power goal included (`runs/slice_route_13.rst`).
+Its top was still in detailed routing after 2 h 30 min and is ended by this
+session's stop, so release 1.1 is not signed off: the top's release sign-off
+and the own checks across both levels remain.
 
 ## Targets
 
@@ -80,7 +85,7 @@ typical-only macro views is an estimate.
 | slice utilization | 54% placed | 54% placed (5,130 um2), 58.3% routed | `slice_route_9` |
 | slice outline | about 2:1, die at most 9,800 um2 | 69.66 x 140.40 um, 9,780 um2 | `slice_route_9` |
 | row channels | at most 12 um | 6.48 um | `top_route_11` |
-| power, slice, TT on the workload | release 1.1: at most 25.7 mW (70% of 1.0) | 1.0: 36.81 mW; 1.1: 19.90 mW in the first release run of 1.1 | 1.0: `slice_route_10`; 1.1: `slice_route_12` |
+| power, slice, TT on the workload | release 1.1: at most 25.7 mW (70% of 1.0) | 1.0: 36.81 mW; 1.1: 19.90 mW, slice signed off under `--release` in the second release run of 1.1 | 1.0: `slice_route_10`; 1.1: `slice_route_13` |
 | power, top with eight slices | release 1.1: at most 216 mW | 1.0: 308.97 mW; 1.1: 173.66 mW, power check alone on release 1.0's top around eight `slice_route_11` | 1.0: `top_route_12` |
 | SLVT share | at most 25% of cells | slice 2.69%, top 12.48%, after the ECO | own check |
 | hold buffers | under 10% of cell area | slice 6.66%, top 2.86%, after the ECO | own check |
@@ -165,7 +170,8 @@ Open:
     slice's record on wire length alone (`runs/slice_route_12.rst`), and
     its top failed sign-off's routing check on one M6 spacing marker beside
     the H-tree (`runs/top_route_13.rst`), since fixed in the ECO route
-    (`runs/top_eco_2.rst`). Around the gated slice only the reset, scan
+    (`runs/top_eco_2.rst`). The second release run at 6143078 signed off
+    the slice and did not finish its top (`runs/slice_route_13.rst`). Around the gated slice only the reset, scan
     shift, scan exit and share checks and sign-off's placement, slack and
     routing checks of the top have run; flat timing, flat IR drop, the
     budget and tap reports, the top's scan check and the hand-off have not.
@@ -253,7 +259,7 @@ The figures without a run name come from the release run at ad34700
 slice's power (`slice_route_11`) and wire length (`slice_route_12`) and the
 top's power (release 1.0's top around eight `slice_route_11`), renewed for
 release 1.1. The release 1.1 figures of the power rows come from the runs
-that they name, of commits 9f10ade and 20d7a80. The
+that they name, of commits 9f10ade and 6143078. The
 mutant and coverage figures come from the sign-off of `slice_route_10` and
 `top_route_12`, the release's layouts rebuilt at 987db55 and signed off on
 the bench of b78e9e1 (`runs/bench_signoff.rst`). The cell count on the
