@@ -102,25 +102,32 @@ the first layout with gated macro clocks, by the same command.
 
 Top:
 
-==============================  =======
-kind                                1.0
-==============================  =======
-rqa_slice blocks                294.450
-register clock pins (estimate)    2.956
-register data (rest)              1.262
-clock tree: H-tree                0.290
-clock tree: local trees           4.272
-data logic                        3.369
-hold buffers                      0.272
-repair buffers                    2.060
-fillers and taps                  0.000
-leakage RVT                       0.002
-leakage LVT                       0.013
-leakage SLVT                      0.028
-total                           308.973
-sign-off power_mw               308.973
-difference                       +0.000
-==============================  =======
+==============================  =======  =======
+kind                                1.0      1.1
+==============================  =======  =======
+rqa_slice blocks                294.450  159.199
+register clock pins (estimate)    2.956    2.955
+register data (rest)              1.262    1.258
+clock tree: H-tree                0.290    0.309
+clock tree: local trees           4.272    4.260
+data logic                        3.369    3.392
+hold buffers                      0.272    0.215
+repair buffers                    2.060    1.976
+fillers and taps                  0.000    0.000
+leakage RVT                       0.002    0.002
+leakage LVT                       0.013    0.013
+leakage SLVT                      0.028    0.028
+total                           308.973  173.606
+sign-off power_mw               308.973  173.606
+difference                       +0.000   +0.000
+==============================  =======  =======
+
+The top's column 1.1 comes from the top sign-off of the release run of
+1.1 (``top_route_15``, ``runs/release_1_1.rst``), by the same command on
+that run's build folder, which ends ``power table: PASS 173.606 mW against
+sign-off's 173.606 mW (+0.0000%)``. Each of its eight slices counts with
+the 19.90 mW of the release run's slice sign-off; the top's own cells take
+14.41 mW, against 14.52 mW in release 1.0.
 
 In the slice, the six macros take 29.68 mW of the 36.81 mW, and 22.87 mW
 of that is their clock pins, charged in every cycle. The clock, counted as

@@ -41,3 +41,5 @@ slice_route_12,20d7a80,rqa_slice,final,12,69.66x140.40,15.9,0,13.2,0,0,3663,2676
 top_route_13,20d7a80,rqa_top,final,12,178.85x612.90,39.3,0,6.9,0,1,3216,22104,,top of the first release run of 1.1 around slice_route_12; ECO and final finished in the same build folder; sign-off placement and slack pass, routing fails on one M6 spacing marker beside the H-tree trunk landing (router moved an untouched band net there)
 top_eco_2,6143078,rqa_top,final,12,178.85x612.90,39.3,0,6.9,0,0,3216,22104,,ECO stage of 6143078 (H-tree wires read back from DEF before the ECO route) on the routed top_route_13; sign-off placement slack and routing pass
 slice_route_13,6143078,rqa_slice,final,12,69.66x140.40,15.9,0,13.2,0,0,3663,26763,59,second release run of 1.1 (make signoff from an empty build folder); 6_final.odb the same as slice_route_12; SIGNOFF PASS under --release with record and power goal (19.90 mW); top of the run unfinished at the stop
+slice_route_14,c727ba3,rqa_slice,final,12,69.66x140.40,15.9,0,13.2,0,0,3663,26763,59,release run of 1.1 (make signoff from an empty build folder); 6_final.odb the same as slice_route_12 and slice_route_13; SIGNOFF PASS under --release with record and power goal (19.90 mW)
+top_route_15,c727ba3,rqa_top,final,12,178.85x612.90,39.3,0,6.9,0,0,3216,22104,,release run of 1.1 around slice_route_14; 6_final.odb the same as top_eco_2; SIGNOFF PASS under --release with record and power goal (173.61 mW); every own check passes
