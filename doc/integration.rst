@@ -82,10 +82,12 @@ The corners are ASAP7's SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
   to a wide shape. Without the cut the router finds no access point on the
   pins.
 
-The slice models of ``slice_route_9`` give ``clk`` to ``cand_out_valid``
-at the smallest load (1.44 fF) as 324.3 ps at SS, 240.0 ps at TT and
-192.5 ps at FF, and at 23.04 fF as 356.3, 261.8 and 208.3 ps, with the
-slice's clock tree inside (``make handoff``).
+The slice models of release 1.1 (``slice_route_14``) give ``clk`` to
+``cand_out_valid`` at the smallest load (1.44 fF) as 384.4 ps at SS,
+277.8 ps at TT and 216.6 ps at FF, and at 23.04 fF as 416.4, 299.5 and
+232.4 ps, with the slice's clock tree inside (``make handoff``). Release
+1.0's models (``slice_route_9``) gave 324.3, 240.0 and 192.5 ps at
+1.44 fF; the gated slice's clock insertion is about 60 ps later at SS.
 
 Slice pins
 ----------
@@ -506,19 +508,19 @@ Liberty power:
 =======================  ================  ================
 level                    release 1.0       release 1.1
 =======================  ================  ================
-slice                    36.81 mW          19.89 mW
-top with eight slices    308.97 mW         173.66 mW
+slice                    36.81 mW          19.90 mW
+top with eight slices    308.97 mW         173.61 mW
 =======================  ================  ================
 
-The 1.0 figures are those of ``slice_route_10`` and ``top_route_12``. The
-1.1 figures are the record that release 1.1 is judged against: sign-off's
-power check on ``slice_route_11``, the first slice with gated macro clocks,
-and on release 1.0's top around eight such slices. In release 1.1 every
-macro clock pin sits behind a clock gate, and the macros' clock pins take
-5.9 mW of the slice's power instead of 22.9 mW. A slice whose banks and
-configuration macros are busier than slice 0 in the workload draws more:
-each bank read gate that opens in every cycle adds 1.6 mW to the figure,
-and each configuration gate 1.0 mW.
+The 1.0 figures are those of ``slice_route_10`` and ``top_route_12``, the
+1.1 figures those of the release run of 1.1 (``slice_route_14`` and
+``top_route_15``, ``runs/release_1_1.rst``). In release 1.1 every macro
+clock pin sits behind a clock gate, and the macros' clock pins take
+5.9 mW of the slice's power instead of 22.9 mW; the top's own cells take
+14.4 mW. A slice whose banks and configuration macros are busier than
+slice 0 in the workload draws more: each bank read gate that opens in
+every cycle adds 1.6 mW to the figure, and each configuration gate
+1.0 mW.
 
 Slice budgets by placement
 --------------------------

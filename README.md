@@ -9,59 +9,42 @@ per cycle. It is built in ASAP7 at 850 MHz as a top level, `rqa_top`, around
 eight copies of one hardened slice, `rqa_slice`, with 32 demand banks
 (`fakeregfile_128x64`) and 16 configuration macros (`fakeram7_256x32`).
 
-<img src="runs/images/slice_route_9.png" width="160" alt="routed slice">
-<img src="runs/images/top_route_11.png" width="110" alt="routed top">
+<img src="runs/images/slice_route_12.png" width="160" alt="routed slice">
+<img src="runs/images/top_route_15.png" width="110" alt="routed top">
 
-The routed slice of `slice_route_9`, drawn from its GDS, with the banks on
-the west edge, the two configuration macros in the second column and the
-pin edge to the east. The routed top of `top_route_11`, with eight slices in
-two columns, the H-tree and the top's own logic in the spine and the north
-band.
+The routed slice of `slice_route_12` (the slice of release 1.1 has the same
+database), with the banks on the west edge, the two configuration macros
+in the second column and the pin edge to the east. The routed top of
+`top_route_15`, release 1.1's, with eight slices in two columns, the
+H-tree and the top's own logic in the spine and the north band.
 
 ## Release
 
-Release 1.0 is commit ad34700. Its `make signoff` run
-(`runs/release_1_0.rst`), from a clean clone with an empty `build/`,
-built the slice `slice_route_9` and the top `top_route_11` in 2 h 10 min
-and gave SIGNOFF PASS at both levels, with every own check passing (the
-summary is in the record). The flow, constraints, RTL and tests at ad34700
-are those of 1eba9ab. After the release the bench gained four tests
-(`runs/bench_mutants.rst`), none of which failed on the released RTL, and
-both levels were rebuilt and signed off under the release bars on the new
-bench (`slice_route_10`, `top_route_12`, `runs/bench_signoff.rst`).
+Release 1.1 is commit c727ba3. Its `make signoff` run
+(`runs/release_1_1.rst`), from a clean clone with an empty `build/`, built
+the slice `slice_route_14` and the top `top_route_15` in 4 h 59 min and
+gave SIGNOFF PASS at both levels under `--release`, the record and the
+power goals included, with every own check passing. Sign-off's power at TT
+on the workload is 19.90 mW for the slice (goal 25.7 mW, 36.81 mW in
+release 1.0) and 173.61 mW for the top with its eight slices (goal 216 mW,
+308.97 mW in release 1.0). The figures in this file come from that run
+unless a row names another.
 
-Release 1.1, under way, cuts the sign-off power at TT to at most 70% of
-release 1.0's at both levels with the function and every target of 1.0
-unchanged. Every macro clock pin of the slice now sits behind a clock gate
-of its own (`doc/spec.rst`, Macro clock gates), whose enable comes from
+Release 1.1 cut the power with the function and every target of 1.0
+unchanged: every macro clock pin of the slice sits behind a clock gate of
+its own (`doc/spec.rst`, Macro clock gates), whose enable comes from
 registers and covers every operation that can issue in the cycle. The
-change was reviewed again (DR-24 to DR-33 in `doc/design_review.rst`).
+change was reviewed (DR-24 to DR-33 in `doc/design_review.rst`).
 `runs/power_1_1.rst` splits the power of both releases by kind and unit.
+Two earlier release runs of 1.1 stay as records: the first, at 20d7a80,
+failed the slice's record on wire length and the top's routing check on
+one M6 spacing marker beside the H-tree (`runs/slice_route_12.rst`,
+`runs/top_route_13.rst`, fixed in `runs/top_eco_2.rst`); the second, at
+6143078, signed off the slice and ended before its top was routed
+(`runs/slice_route_13.rst`).
 
-The first release run of 1.1, `make signoff` at 20d7a80 from an empty build
-folder (`runs/slice_route_12.rst`), built the slice `slice_route_12` at
-19.90 mW, against the goal of 25.7 mW and 36.81 mW in release 1.0, and every
-sign-off check of the slice passed but one item of `record`: its wire
-length, 174,914 um, lay 2.8% above release 1.0's, whose figure the record
-still held. `runs/signoff.csv` now holds the slice's power from
-`slice_route_11` and its wire length from `slice_route_12`, each renewed by
-sign-off with `--record`, and the top's power from release 1.0's top around
-eight `slice_route_11` (173.66 mW, against the goal of 216 mW).
-
-The top of that run, `top_route_13` (`runs/top_route_13.rst`), was finished
-afterwards in its build folder. Sign-off's placement and slack checks passed
-on it, and its routing check found one M6 spacing marker: the ECO's detailed
-route had moved a band net to 0.064 um from a landing of the H-tree's trunk,
-where 0.072 um is asked, and the router could not see it on the database as
-routed. The ECO route now reads the H-tree's wires back from DEF first
-(6143078), and the same ECO on that top then passed sign-off's routing check
-(`runs/top_eco_2.rst`). The second release run, `make signoff` at 6143078
-from an empty build folder, rebuilt the slice as `slice_route_13` (its
-database the same as `slice_route_12`'s) and signed it off under
-`--release`, record and power goal included (`runs/slice_route_13.rst`).
-Its top was still in detailed routing after 2 h 30 min and is ended by this
-session's stop, so release 1.1 is not signed off: the top's release sign-off
-and the own checks across both levels remain.
+Release 1.0 is commit ad34700 (`runs/release_1_0.rst`): `slice_route_9`
+and `top_route_11`, SIGNOFF PASS at both levels, built in 2 h 10 min.
 
 ## Targets
 
@@ -71,32 +54,32 @@ typical-only macro views is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sign-off, slice | SIGNOFF PASS | PASS: 28 checks pass, none pending | `slice_route_9` |
-| sign-off, top | SIGNOFF PASS | PASS: 29 checks pass, none pending | `top_route_11` |
-| main clock, slice | 850 MHz at SS | sign-off setup +14.9 ps in both modes at SS, extracted, 5% OCV; hold +10.4 ps at FF | `slice_route_9` |
-| main clock, top | 850 MHz at SS | sign-off setup +18.6 ps at SS, +227.0 ps at TT, +305.7 ps at FF, both modes | `top_route_11` |
-| hold, top | no violation | sign-off +24.6 ps at SS, +13.5 ps at TT, +5.7 ps at FF; before the ECO the extracted routed top read -8.8 ps at FF | `top_route_11` |
-| clock slew | 60 ps at TT | slice 26.4 ps, top 35.0 ps (sign-off) | `slice_route_9`, `top_route_11` |
+| sign-off, slice | SIGNOFF PASS | PASS under `--release`: 28 checks pass, none pending | `slice_route_14` |
+| sign-off, top | SIGNOFF PASS | PASS under `--release`: 29 checks pass, none pending | `top_route_15` |
+| main clock, slice | 850 MHz at SS | sign-off setup +15.9 ps in both modes at SS, extracted, 5% OCV; hold +13.2 ps at FF | `slice_route_14` |
+| main clock, top | 850 MHz at SS | sign-off setup +39.3 ps at SS, +214.9 ps at TT, +296.2 ps at FF, both modes | `top_route_15` |
+| hold, top | no violation | sign-off +26.8 ps at SS, +13.5 ps at TT, +6.9 ps at FF | `top_route_15` |
+| clock slew | 60 ps at TT | slice 47.6 ps, top 30.6 ps (sign-off) | `slice_route_14`, `top_route_15` |
 | burst data | 128 bits a cycle | 128.000 | bench `workload` |
 | grants | 1 a cycle | 1.000 | bench `workload` |
 | requests | 1 a cycle | 1.000 | bench `workload` |
 | request latency | at most 20 cycles | 18 | bench `latency` |
-| cells, whole design as placed | about 206,000 | 206,087 (slice 23,273, top 19,903) on the frozen RTL; routed, the slice holds 26,751 cells and the top 22,501 | own check `count-cells`, `top_route_5`; `slice_route_9`, `top_route_11` |
-| slice utilization | 54% placed | 54% placed (5,130 um2), 58.3% routed | `slice_route_9` |
-| slice outline | about 2:1, die at most 9,800 um2 | 69.66 x 140.40 um, 9,780 um2 | `slice_route_9` |
-| row channels | at most 12 um | 6.48 um | `top_route_11` |
-| power, slice, TT on the workload | release 1.1: at most 25.7 mW (70% of 1.0) | 1.0: 36.81 mW; 1.1: 19.90 mW, slice signed off under `--release` in the second release run of 1.1 | 1.0: `slice_route_10`; 1.1: `slice_route_13` |
-| power, top with eight slices | release 1.1: at most 216 mW | 1.0: 308.97 mW; 1.1: 173.66 mW, power check alone on release 1.0's top around eight `slice_route_11` | 1.0: `top_route_12` |
-| SLVT share | at most 25% of cells | slice 2.69%, top 12.48%, after the ECO | own check |
-| hold buffers | under 10% of cell area | slice 6.66%, top 2.86%, after the ECO | own check |
-| tap spread | 20 ps | 11.5 ps at SS, 10.2 ps at FF, extracted | tap report |
-| insertion | 595 ps | 544.9 ps at SS, 371.8 ps at FF, flat on the extracted views of both levels | own check `flat-timing` |
-| skew across both levels | 100 ps | 67.0 ps at SS, 78.2 ps at FF, over 28,090 register clock pins; the 15 lockup latches are listed apart | own check `flat-timing` |
-| flat timing, both levels | no violation at SS and FF | both modes pass at SS and FF: setup +18.6 ps at SS, hold +5.7 ps at FF; all 16 neighbour links met, worst hold 48.1 ps at FF | own check `flat-timing` |
-| slice budgets in all eight placements | met | pass at SS and FF; the smallest margin 25.5 ps (`upd_credit` of `u_slice_0`, early, FF); `cand_in_data` at most 291.3 of 360 ps | own check `budget-report` |
-| static IR drop | 1% slice, 2% top, 3% together | sign-off: slice 0.33%, top 1.26% VDD and 1.78% VSS from the bumps; own check: slice 0.36% and 0.45%, top 0.69% and 0.65%, together 1.05% and 1.10% | `slice_route_9`, `top_route_11` |
-| mutants | 85% of all, 70% of control | top 90% (27 of 30) and 95% (19 of 20), slice 93.3% (28 of 30) and 85% (17 of 20) on the bench of b78e9e1; the release's bench gave the slice 90% and 70% | `top_route_12`, `slice_route_10` |
-| coverage | 90% of lines and branches | top 99.8% and 99.3%, slice 100% and 99.4% | `top_route_12`, `slice_route_10` |
+| cells, whole design as placed | about 206,000 | 211,054 (slice 23,866, top 20,126), 2.5% above, clock gates counted; routed, the slice holds 26,763 cells and the top 21,946 | own check `count-cells`, run by hand on the release run's placed databases; shares check |
+| slice utilization | 54% placed | 58.8% routed (sign-off) | `slice_route_14` |
+| slice outline | about 2:1, die at most 9,800 um2 | 69.66 x 140.40 um, 9,780 um2 | `slice_route_14` |
+| row channels | at most 12 um | 6.48 um | `top_route_11` (same floorplan) |
+| power, slice, TT on the workload | release 1.1: at most 25.7 mW (70% of 1.0) | 1.0: 36.81 mW; 1.1: 19.90 mW | 1.0: `slice_route_10`; 1.1: `slice_route_14` |
+| power, top with eight slices | release 1.1: at most 216 mW | 1.0: 308.97 mW; 1.1: 173.61 mW | 1.0: `top_route_12`; 1.1: `top_route_15` |
+| SLVT share | at most 25% of cells | slice 2.42%, top 12.59%, after the ECO | own check |
+| hold buffers | under 10% of cell area | slice 6.72% (2,400 buffers), top 2.14% (942), after the ECO | own check |
+| tap spread | 20 ps | 10.3 ps at SS, 9.2 ps at FF, extracted | tap report |
+| insertion | 595 ps | 531.7 ps at SS, 368.8 ps at FF, flat on the extracted views of both levels | own check `flat-timing` |
+| skew across both levels | 100 ps | 66.3 ps at SS, 94.5 ps at FF, over 28,090 register clock pins; the 14 lockup latches are listed apart | own check `flat-timing` |
+| flat timing, both levels | no violation at SS and FF | both modes pass at SS and FF: setup +18.2 ps at SS, hold +6.9 ps at FF; all 16 neighbour links met, worst hold 59.7 ps at FF | own check `flat-timing` |
+| slice budgets in all eight placements | met | pass at SS and FF; the smallest margin 29.4 ps (`cfg_rsp_rdata` of `u_slice_6`, early, SS); `cand_in_data` at most 283.1 of 360 ps | own check `budget-report` |
+| static IR drop | 1% slice, 2% top, 3% together | sign-off: slice 0.37% VDD and 0.30% VSS, top 1.31% and 1.22% from the bumps; own check: slice 0.36% and 0.39%, top 0.76% and 0.71%, together 1.12% and 1.11% | `slice_route_14`, `top_route_15` |
+| mutants | 85% of all, 70% of control | top 90% (27 of 30) and 95% (19 of 20), slice 93.3% (28 of 30) and 85% (17 of 20) | `top_route_15`, `slice_route_14` |
+| coverage | 90% of lines and branches | top 99.8% and 99.3%, slice 100% and 99.5% | `top_route_15`, `slice_route_14` |
 
 ## What is closed and what is open
 
@@ -162,24 +145,21 @@ Open:
     part in it; routing on one thread was not tried.
   - The slice route stage's restart after GRT-0183 has not been exercised,
     since no run after it hit that error.
-  - Hold at FF is the tightest figure at both levels (+10.4 ps in the
-    slice, +5.7 ps at the top and in flat timing), and the top's setup at
-    SS (+18.6 ps) is near the ECO's setup margin of 20 ps, which the ECO
-    therefore does not act on.
-  - Release 1.1 is not signed off. Its first release run failed the
-    slice's record on wire length alone (`runs/slice_route_12.rst`), and
-    its top failed sign-off's routing check on one M6 spacing marker beside
-    the H-tree (`runs/top_route_13.rst`), since fixed in the ECO route
-    (`runs/top_eco_2.rst`). The second release run at 6143078 signed off
-    the slice and did not finish its top (`runs/slice_route_13.rst`). Around the gated slice only the reset, scan
-    shift, scan exit and share checks and sign-off's placement, slack and
-    routing checks of the top have run; flat timing, flat IR drop, the
-    budget and tap reports, the top's scan check and the hand-off have not.
-    The top's wire length (411,190 um) lies 1.9% below the record's and its
-    setup slack 20.7 ps above it, inside the record's bounds but near them.
+  - Hold at FF is the tightest figure at both levels (+13.2 ps in the
+    slice, +6.9 ps at the top and in flat timing), and the flat skew at FF
+    reads 94.5 ps of the 100 ps allowed (78.2 ps in release 1.0), since
+    the gated slice's clock insertion is later than the top's own
+    registers' (`runs/release_1_1.rst`).
+  - `runs/signoff.csv` still holds the figures that release 1.1 was judged
+    against (the slice's power from `slice_route_11`, its wire length from
+    `slice_route_12`, the top's figures from release 1.0's top with its
+    power around eight `slice_route_11`); the release run passed the
+    record at both levels, and the top's setup slack (+39.3 ps) lies
+    20.7 ps above the recorded +18.6 ps, inside the 23.5 ps allowed. The
+    record was not renewed from the release run.
   - Release 1.1's power work (`runs/power_1_1.rst`). The macro clock
-    gates alone take the slice from 36.81 to 19.89 mW and the top from
-    308.97 to 173.66 mW. Left for later, each with its figures in the
+    gates alone take the slice from 36.81 to 19.90 mW and the top from
+    308.97 to 173.61 mW. Left for later, each with its figures in the
     record: clock gates on register groups (the list's entries, 1.69 mW a
     slice with their leaf buffers, have no load enable, and the input and
     chain buffers load on decisions that arrive late in the cycle); the
@@ -187,7 +167,7 @@ Open:
     12.55% to 0.05% and its leakage from 37 to 14 uW, but global route then
     needed 49 of its 50 congestion passes); the top's own 14.5 mW, of which
     the clock takes 7.5 mW.
-  - Hold buffers. Of the slice's 2,352, 1,975 come from the single 30 ps
+  - Hold buffers. Of release 1.0's 2,352 in the slice (2,400 in 1.1), 1,975 come from the single 30 ps
     margin at global route, and 1,846 of those sit on scan inputs that
     read within a few picoseconds of extraction (`runs/slice_hold_buffers.rst`).
     Split margins (15 ps between registers, 30 ps from the ports) gave 509
@@ -200,9 +180,9 @@ Open:
     and shows `grant_ready` rising during the slices' initialization only
     with a pulse that spans no rising edge of `clk`. Traffic
     after scan shift runs on the slice alone (DR-31, own check
-    `check-scan-exit`, passed on the final slice built at 20d7a80 and not
-    yet part of a release run), so the top's own flops are not run after
-    shift. A stuck-at fault on a clock gate's enable cannot be detected
+    `check-scan-exit`, passed on the final slice built at 20d7a80, whose
+    database is the release's, and not a step of `make signoff`), so the
+    top's own flops are not run after shift. A stuck-at fault on a clock gate's enable cannot be detected
     with the test enable on `test_mode` (DR-32).
   - Figures on the macros' paths rest on their typical-only views and are
     estimates.
@@ -253,15 +233,13 @@ signed off.
 
 ## Figures in this file
 
-The figures without a run name come from the release run at ad34700
-(`slice_route_9`, `top_route_11`, `runs/release_1_0.rst`).
-`runs/signoff.csv` holds both levels' sign-off figures from it, except the
-slice's power (`slice_route_11`) and wire length (`slice_route_12`) and the
-top's power (release 1.0's top around eight `slice_route_11`), renewed for
-release 1.1. The release 1.1 figures of the power rows come from the runs
-that they name, of commits 9f10ade and 6143078. The
-mutant and coverage figures come from the sign-off of `slice_route_10` and
-`top_route_12`, the release's layouts rebuilt at 987db55 and signed off on
-the bench of b78e9e1 (`runs/bench_signoff.rst`). The cell count on the
-frozen RTL comes from the placed databases of `top_route_5`.
-`runs/runs.csv` names the commit of every other run.
+The figures without a run name come from the release run of 1.1 at c727ba3
+(`slice_route_14`, `top_route_15`, `runs/release_1_1.rst`), and so do the
+rows that name those runs. The release 1.0 figures of the power rows come
+from `slice_route_10` and `top_route_12` (built at 2d5bc2b, signed off at
+987db55), and the row
+channels from `top_route_11` (release 1.0, ad34700), whose floorplan the
+top still uses. The cell count was run by hand on the release run's placed
+databases. `runs/signoff.csv` holds the figures that release 1.1 was judged
+against, not this run's (see the open items). `runs/runs.csv` names the
+commit of every other run.
