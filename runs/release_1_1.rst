@@ -141,6 +141,17 @@ the smallest load (1.44 fF) as 384.4 ps at SS, 277.8 ps at TT and 216.6 ps
 at FF, and at 23.04 fF as 416.4, 299.5 and 232.4 ps: about 60 ps later at
 SS than release 1.0's models, with the slice's clock insertion.
 
+Record renewed
+--------------
+
+After the run, sign-off's placement, slack and routing checks ran again on
+this run's top with ``--record`` (``--only placement,slack,routing``, its
+own output folder, 3 passed, SIGNOFF PARTIAL as ``--only`` gives) and
+wrote the top's cell area (3,215.82 um2), wire length (411,193 um), setup
+slack (+39.3 ps) and hold slack (+6.9 ps) to ``runs/signoff.csv``, in
+place of release 1.0's 3,249.44 um2, 419,188 um, +18.6 ps and +5.7 ps.
+The other figures of the file were not renewed.
+
 What was not checked
 --------------------
 

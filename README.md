@@ -150,13 +150,14 @@ Open:
     reads 94.5 ps of the 100 ps allowed (78.2 ps in release 1.0), since
     the gated slice's clock insertion is later than the top's own
     registers' (`runs/release_1_1.rst`).
-  - `runs/signoff.csv` still holds the figures that release 1.1 was judged
-    against (the slice's power from `slice_route_11`, its wire length from
-    `slice_route_12`, the top's figures from release 1.0's top with its
-    power around eight `slice_route_11`); the release run passed the
-    record at both levels, and the top's setup slack (+39.3 ps) lies
-    20.7 ps above the recorded +18.6 ps, inside the 23.5 ps allowed. The
-    record was not renewed from the release run.
+  - `runs/signoff.csv` holds the top's cell area, wire length and setup
+    and hold slack of the release run of 1.1, renewed after it by
+    sign-off's placement, slack and routing checks with `--record` on that
+    run's build folder (`runs/release_1_1.rst`). Its other figures are
+    those that release 1.1 was judged against: the slice's power from
+    `slice_route_11` and wire length from `slice_route_12`, the top's
+    power around eight `slice_route_11` (173.66 mW; the release read
+    173.61 mW) and the rest from release 1.0.
   - Release 1.1's power work (`runs/power_1_1.rst`). The macro clock
     gates alone take the slice from 36.81 to 19.90 mW and the top from
     308.97 to 173.61 mW. Left for later, each with its figures in the
@@ -240,6 +241,6 @@ from `slice_route_10` and `top_route_12` (built at 2d5bc2b, signed off at
 987db55), and the row
 channels from `top_route_11` (release 1.0, ad34700), whose floorplan the
 top still uses. The cell count was run by hand on the release run's placed
-databases. `runs/signoff.csv` holds the figures that release 1.1 was judged
-against, not this run's (see the open items). `runs/runs.csv` names the
+databases. `runs/signoff.csv` is described in the open items.
+`runs/runs.csv` names the
 commit of every other run.
