@@ -14,12 +14,12 @@ by::
 
    python3 scripts/power_table.py build/signoff/rqa_slice/power/instances.tsv \
        build/signoff/rqa_slice/activity/activity.tcl build/rqa_slice/6_final.v \
-       build/signoff/rqa_slice/report.json /opt/orfs/flow/platforms/asap7/lib/NLDM \
+       build/signoff/rqa_slice/report.json $FLOW_HOME/platforms/asap7/lib/NLDM \
        build/signoff/rqa_slice/power/macro0.lib build/signoff/rqa_slice/power/macro1.lib \
        --limits signoff/rqa_slice.limits.toml
    python3 scripts/power_table.py build/signoff/rqa_top/power/instances.tsv \
        build/signoff/rqa_top/activity/activity.tcl build/rqa_top/6_final.v \
-       build/signoff/rqa_top/report.json /opt/orfs/flow/platforms/asap7/lib/NLDM \
+       build/signoff/rqa_top/report.json $FLOW_HOME/platforms/asap7/lib/NLDM \
        build/signoff/rqa_top/power/macro0.lib build/signoff/rqa_top/power/macro1.lib \
        build/signoff/rqa_top/power/macro2.lib --limits signoff/rqa_top.limits.toml \
        --block rqa_slice=build/signoff/rqa_slice/report.json
@@ -255,6 +255,23 @@ The configuration port's request gate runs at the full rate in this
 workload: its enable is the absence of a pending access, so its 36 capture
 registers load in every cycle without an APB access and cost 0.97 uW each,
 with 41.8 uW for the gate and its branch. The response gate stays closed.
+
+We read why from the RTL (``rqa_cfg_port``). The gate's enable is
+``!pending``, where ``pending`` is ``request_valid_q || pending_q``, both
+registers. The capture registers ``write_q``, ``flow_q`` and ``wdata_q``
+sample the request bus in every cycle with no access pending, and the gate
+closes from the cycle after a request until the access reaches its macro,
+so that the request is held while it waits behind an operation. The
+workload's only APB traffic in its window is eight reads of the top's
+status counters, which never reach a slice's configuration port, so
+``pending`` stays low and the gate never closes. The enable is right for
+what the gate is for, which is holding a request. An enable that loads
+only with ``cfg_req_valid`` would close the gate almost always, but it
+would put an input port on the gate's enable, ahead of the rising edge at
+the gate, and leave ``flow_q`` unknown until the first request. The saving
+would be the gate, its branch and the 36 clock pins, about 77 uW a slice
+and 0.6 mW for eight slices (0.35% of the top's 173.61 mW). The RTL stays
+as it is.
 
 Register groups
 ---------------

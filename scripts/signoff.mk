@@ -1,10 +1,10 @@
 # SIGN-OFF
 # One command from a clean checkout: both levels to GDS with their ECO stages, sign-off at both levels under the
-# release bars, the own checks on the final views of both levels and the hand-off views. Each step runs even when
-# one before it failed (a step that needs a missing result then fails for want of it). build/signoff_summary.txt
-# lists each step with its result and time, and the target fails unless both levels read SIGNOFF PASS and every
-# own check passes. Under the release bars sign-off compares its main figures with runs/signoff.csv and cannot
-# write it, so a change that moves them is recorded first by a run of its own with --record.
+# release bars, the own checks on the final views of both levels (the cell count on the placed ones) and the hand-off
+# views. Each step runs even when one before it failed (a step that needs a missing result then fails for want of it).
+# build/signoff_summary.txt lists each step with its result and time, and the target fails unless both levels read
+# SIGNOFF PASS and every own check passes. Under the release bars sign-off compares its main figures with
+# runs/signoff.csv and cannot write it, so a change that moves them is recorded first by a run of its own with --record.
 SIGNOFF_SUMMARY := build/signoff_summary.txt
 SIGNOFF_LOGS := build/signoff_logs
 SIGNOFF_TOP_CORES ?= 8
@@ -26,7 +26,9 @@ signoff:
 	wait; \
 	step top_signoff $(SIGNOFF) run signoff/rqa_top.toml -j $(SIGNOFF_TOP_CORES) --release & \
 	{ step check_reset $(MAKE) --no-print-directory check-reset; \
+	  step count_cells $(MAKE) --no-print-directory count-cells; \
 	  step check_scan_slice $(MAKE) --no-print-directory check-scan-slice; \
+	  step check_scan_exit $(MAKE) --no-print-directory check-scan-exit; \
 	  step check_shares_slice $(MAKE) --no-print-directory check-shares-slice; \
 	  step check_shares_top $(MAKE) --no-print-directory check-shares-top; \
 	  step flat_timing $(MAKE) --no-print-directory flat-timing; \

@@ -9,42 +9,23 @@ per cycle. It is built in ASAP7 at 850 MHz as a top level, `rqa_top`, around
 eight copies of one hardened slice, `rqa_slice`, with 32 demand banks
 (`fakeregfile_128x64`) and 16 configuration macros (`fakeram7_256x32`).
 
-<img src="runs/images/slice_route_12.png" width="160" alt="routed slice">
 <img src="runs/images/top_route_15.png" width="110" alt="routed top">
 
-The routed slice of `slice_route_12` (the slice of release 1.1 has the same
-database), with the banks on the west edge, the two configuration macros
-in the second column and the pin edge to the east. The routed top of
-`top_route_15`, release 1.1's, with eight slices in two columns, the
-H-tree and the top's own logic in the spine and the north band.
+The routed top of release 1.1 (`top_route_15`): eight slices in two
+columns, the H-tree, and the top's own logic in the spine and the north
+band.
 
 ## Release
 
-Release 1.1 is commit c727ba3. Its `make signoff` run
-(`runs/release_1_1.rst`), from a clean clone with an empty `build/`, built
-the slice `slice_route_14` and the top `top_route_15` in 4 h 59 min and
-gave SIGNOFF PASS at both levels under `--release`, the record and the
-power goals included, with every own check passing. Sign-off's power at TT
-on the workload is 19.90 mW for the slice (goal 25.7 mW, 36.81 mW in
-release 1.0) and 173.61 mW for the top with its eight slices (goal 216 mW,
-308.97 mW in release 1.0). The figures in this file come from that run
-unless a row names another.
-
-Release 1.1 cut the power with the function and every target of 1.0
-unchanged: every macro clock pin of the slice sits behind a clock gate of
-its own (`doc/spec.rst`, Macro clock gates), whose enable comes from
-registers and covers every operation that can issue in the cycle. The
-change was reviewed (DR-24 to DR-33 in `doc/design_review.rst`).
-`runs/power_1_1.rst` splits the power of both releases by kind and unit.
-Two earlier release runs of 1.1 stay as records: the first, at 20d7a80,
-failed the slice's record on wire length and the top's routing check on
-one M6 spacing marker beside the H-tree (`runs/slice_route_12.rst`,
-`runs/top_route_13.rst`, fixed in `runs/top_eco_2.rst`); the second, at
-6143078, signed off the slice and ended before its top was routed
-(`runs/slice_route_13.rst`).
-
-Release 1.0 is commit ad34700 (`runs/release_1_0.rst`): `slice_route_9`
-and `top_route_11`, SIGNOFF PASS at both levels, built in 2 h 10 min.
+Release 1.1 is commit c727ba3, and release 1.0 is commit ad34700. Each was
+built by one `make signoff` from an empty `build/` at its own commit and
+signed off at both levels under `--release` (`runs/release_1_1.rst`,
+`runs/release_1_0.rst`), and each builds again from its own checkout.
+Release 1.1 added a clock gate in front of every macro clock pin of the
+slice (`doc/spec.rst`, Macro clock gates; DR-24 to DR-33 in
+`doc/design_review.rst`) and cut the power with the function unchanged
+(`runs/power_1_1.rst`). Work toward release 1.2 is under way on `main`.
+The figures below are release 1.1's.
 
 ## Targets
 
@@ -83,110 +64,38 @@ typical-only macro views is an estimate.
 
 ## What is closed and what is open
 
-RTL: frozen at commit 798b5aa, then changed once after freeze for three
-failing review cases (DR-19 to DR-21 in `doc/design_review.rst`,
-`runs/rtl_freeze.rst`). Both layouts stand on the changed RTL.
-
 Closed:
 
-- Specification (`doc/spec.rst`, with the derivation of the main sizes and
-  margins), interface (`doc/interface.rst`), the review table
-  (`doc/design_review.rst`) and the integration notes
-  (`doc/integration.rst`).
-- Full RTL of both levels, the reference model and the self-checking
-  testbench, passing at both levels, with mutants and coverage above their
-  bars.
-- Both levels from RTL to GDS by `make signoff` in one run at one commit:
-  synthesis, scan, floorplan, placement, the slice's tree and the top's
-  scripted H-tree, routing, an ECO stage on each extracted routed level,
-  final databases, GDS, sign-off at both levels, the own checks and the
-  hand-off views (`make handoff`).
-- Own checks, each seen to fail on its bad input (`runs/own_checks.rst`):
-  scan shift through every chain of both levels, four-state reset
-  simulation, SLVT and hold-buffer shares, flat timing with clock figures
-  across both levels, slice budgets by placement, static IR drop per rail,
-  the tap report and the hand-off views. All pass in the release run.
-- The classes of earlier runs, each fixed at its cause: hold from the band
-  into the spine (-53.5 ps before the ECO on `top_route_6`, -8.8 ps now,
-  with the clock wires estimated as they extract and each local tree
-  balanced to at least the slices' mean), the scan links across the die
-  (stitching by region), DRT-1231 in the ECO's route (sessions of its own),
-  clock slew at TT (driver copies on slow leaves), M6 and M7 spacing beside
-  the H-tree, IR at the bumps (the grid for sign-off's slice load), flat
-  skew at FF (100.2 ps on `top_route_9`) and the chain links' input budget
-  (379.1 ps on `top_route_9`, slice outputs timed at the link's load).
+- Specification with the derivation of the main sizes and margins
+  (`doc/spec.rst`), interface (`doc/interface.rst`), design review
+  (`doc/design_review.rst`) and integration notes (`doc/integration.rst`).
+- RTL of both levels, frozen at 798b5aa and changed once after the freeze
+  for three review cases (`runs/rtl_freeze.rst`); the reference model and
+  the self-checking testbench, with mutants and coverage above their bars
+  (`doc/verification.rst`).
+- Both levels from RTL to GDS by `make signoff` at one commit, with
+  sign-off at both levels, the own checks and the hand-off views.
+- Own checks, each seen to fail on its bad input (`runs/own_checks.rst`).
+- The classes of failure met in earlier runs, each fixed at its cause and
+  described in its run record under `runs/`.
 
-Open:
+Open (detail and figures in `doc/open_items.rst`):
 
-- No sign-off item or own check misses on the release run's databases.
-  What remains:
-  - Mutant survivors that no sequence at the top's ports can show, each
-    with its reason in `doc/verification.rst`: slice 21 and 27 (the sum
-    of a same-flow pair with a piggyback in lane 1, which the extractor
-    never sends), slice 101, slice 107 and top 27 (a valid hint of
-    priority 0, which every receiver takes as no hint, though it breaks
-    the interface note's rule for the slice's hint port), slice 102 and
-    top 21 (idle reads of a configuration macro whose data nothing uses),
-    top 19 and top 101 (the bank clear in the second half of
-    initialization). Only a bench at the slice's ports could see the
-    first two groups, and sign-off does not count one at a release.
-  - The reference model takes a request's priority from the flow's
-    current configuration, while the interface note lets a waiting
-    request keep the priority it was inserted with. The model is stricter
-    than the interface, so a test that changes a priority under a waiting
-    request that then leaves could fail on a correct design. No test does
-    that now.
-  - A rebuild repeats exactly through global placement and by content
-    through the slice's clock tree. The placer's mirroring breaks one tie
-    differently from session to session, and the detailed router's eight
-    threads part within its first pass from equal inputs, so wiring and
-    the ECO's cells differ between rebuilds while the final slacks have
-    agreed within 0.1 ps (`runs/rebuild_repeat.rst`). The flow has no
-    part in it; routing on one thread was not tried.
-  - The slice route stage's restart after GRT-0183 has not been exercised,
-    since no run after it hit that error.
-  - Hold at FF is the tightest figure at both levels (+13.2 ps in the
-    slice, +6.9 ps at the top and in flat timing), and the flat skew at FF
-    reads 94.5 ps of the 100 ps allowed (78.2 ps in release 1.0), since
-    the gated slice's clock insertion is later than the top's own
-    registers' (`runs/release_1_1.rst`).
-  - `runs/signoff.csv` holds the top's cell area, wire length and setup
-    and hold slack of the release run of 1.1, renewed after it by
-    sign-off's placement, slack and routing checks with `--record` on that
-    run's build folder (`runs/release_1_1.rst`). Its other figures are
-    those that release 1.1 was judged against: the slice's power from
-    `slice_route_11` and wire length from `slice_route_12`, the top's
-    power around eight `slice_route_11` (173.66 mW; the release read
-    173.61 mW) and the rest from release 1.0.
-  - Release 1.1's power work (`runs/power_1_1.rst`). The macro clock
-    gates alone take the slice from 36.81 to 19.90 mW and the top from
-    308.97 to 173.61 mW. Left for later, each with its figures in the
-    record: clock gates on register groups (the list's entries, 1.69 mW a
-    slice with their leaf buffers, have no load enable, and the input and
-    chain buffers load on decisions that arrive late in the cycle); the
-    top's synthesis without SLVT (a trial took the top's SLVT share from
-    12.55% to 0.05% and its leakage from 37 to 14 uW, but global route then
-    needed 49 of its 50 congestion passes); the top's own 14.5 mW, of which
-    the clock takes 7.5 mW.
-  - Hold buffers. Of release 1.0's 2,352 in the slice (2,400 in 1.1), 1,975 come from the single 30 ps
-    margin at global route, and 1,846 of those sit on scan inputs that
-    read within a few picoseconds of extraction (`runs/slice_hold_buffers.rst`).
-    Split margins (15 ps between registers, 30 ps from the ports) gave 509
-    in a replay of `slice_route_10`'s route stage, with hold at FF +7.3 ps
-    after extraction. They are not in release 1.1, whose record holds
-    release 1.0's cell area, which they would move by about 5%.
-  - The interface note now asks for `rst_n` low for at least four cycles
-    (DR-25). The reset pulse check (`make check-reset-pulse`, run in CI)
-    passes with pulses of four down to one cycle after an initialization,
-    and shows `grant_ready` rising during the slices' initialization only
-    with a pulse that spans no rising edge of `clk`. Traffic
-    after scan shift runs on the slice alone (DR-31, own check
-    `check-scan-exit`, passed on the final slice built at 20d7a80, whose
-    database is the release's, and not a step of `make signoff`), so the
-    top's own flops are not run after shift. A stuck-at fault on a clock gate's enable cannot be detected
-    with the test enable on `test_mode` (DR-32).
-  - Figures on the macros' paths rest on their typical-only views and are
-    estimates.
+- Mutant survivors that no sequence at the top's ports can show.
+- The reference model is stricter than the interface note on a waiting
+  request's priority.
+- Scan exit is checked on the slice alone, and a stuck-at fault on a clock
+  gate's enable is not detectable in test mode (DR-31, DR-32).
+- Hold at FF is the tightest figure, and the flat skew at FF reads 94.5 ps
+  of 100.
+- The slice carries 2,400 hold buffers, most of them from a single hold
+  margin at global route (`runs/slice_hold_buffers.rst`).
+- The top maps 12.59% of its cells to SLVT.
+- Rebuilds repeat the final slacks but not the wiring; the slice's
+  GRT-0183 restart is unexercised; the top's ECO route leans on the
+  H-tree's read-back.
+- `runs/signoff.csv` mixes figures from several runs.
+- Figures on the macros' paths rest on typical-only views.
 
 ## Layout of the repository
 
@@ -234,13 +143,8 @@ signed off.
 
 ## Figures in this file
 
-The figures without a run name come from the release run of 1.1 at c727ba3
-(`slice_route_14`, `top_route_15`, `runs/release_1_1.rst`), and so do the
-rows that name those runs. The release 1.0 figures of the power rows come
-from `slice_route_10` and `top_route_12` (built at 2d5bc2b, signed off at
-987db55), and the row
-channels from `top_route_11` (release 1.0, ad34700), whose floorplan the
-top still uses. The cell count was run by hand on the release run's placed
-databases. `runs/signoff.csv` is described in the open items.
-`runs/runs.csv` names the
-commit of every other run.
+The figures come from the release run of 1.1 at c727ba3 (`slice_route_14`,
+`top_route_15`) unless a row names another run. The release 1.0 power
+figures come from `slice_route_10` and `top_route_12`, and the row channels
+from `top_route_11`, whose floorplan the top still uses. `runs/runs.csv`
+names the commit of every run.
