@@ -6,6 +6,11 @@ design = "designs/rqa_slice.json"
 figure = "power_mw"
 max = 25.7
 
+# Cell area of release 1.2, with hold repaired by class of path
+[[goal]]
+figure = "cell_area_um2"
+max = 3520.0
+
 [files]
 synth = "build/rqa_slice/1_synth.v"
 odb = "build/rqa_slice/6_final.odb"

@@ -135,8 +135,24 @@ unset_dont_use *_ASAP7_75t_SL
 set_dont_use $dont_use_cells
 guarded_repair {repair_timing -setup -skip_last_gasp}
 set_dont_use *_ASAP7_75t_SL
+
+# HOLD REPAIR BY CLASS
+# Each class is repaired to its own margin with the other class out of the repair. The hold exceptions exist only
+# for these two repairs and are removed after each, so they never reach a later stage.
 unset_dont_use $hold_cells
+set data_inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ne "clk"} {
+    lappend data_inputs $port
+  }
+}
+set register_clocks [all_registers -clock_pins]
+set_false_path -hold -from $data_inputs
 guarded_repair {repair_timing -hold -hold_margin $route_hold_margin}
+unset_path_exceptions -hold -from $data_inputs
+set_false_path -hold -from $register_clocks
+guarded_repair {repair_timing -hold -hold_margin $route_port_hold_margin}
+unset_path_exceptions -hold -from $register_clocks
 set_dont_use $hold_cells
 guarded_repair {
   global_route -start_incremental

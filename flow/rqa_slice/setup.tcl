@@ -66,13 +66,13 @@ set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 set routing_layers M2-M5
 set routing_adjustment 0.25
 set route_threads 8
-# Repair at global route against extraction's figures: the extracted slice of slice_route_3 missed hold by 6 ps on a
-# scan input's long wire that the estimate had passed at the 8 ps of the tree stage, and 96 pins of one scan-enable
-# branch (a BUFx2 on 47 flops) read 487 ps of slew against the 320 ps that Liberty allows. At 15 ps, slice_route_4
-# still missed by 1.0 ps on that input (16 ps between the estimate and extraction); the margin adds the 6 ps by which
-# hold inside a block reads worse in flat timing at the top than alone. At 22 ps, slice_route_7 missed by 1.7 ps at FF
-# from scan_in[2] into a bank result register (24 ps between the estimate and extraction), so 30 ps keeps the 6 ps.
-set route_hold_margin 30               ;# ps
+# Hold repair at global route, one margin a class of path, each above the worst gap between the global-route estimate
+# and extraction near the margin (runs/slice_hold_buffers.rst). Paths launched by registers read within 13.2 ps of
+# extraction, since the estimate's error cancels between launch and capture. Paths from the ports read up to 28 ps
+# worse after extraction (scan_in[2] into a bank result register), and flat timing at the top reads the boundary
+# about 6 ps worse again. A single 30 ps margin for both gave 1,975 buffers, most of them on scan shift paths.
+set route_hold_margin 15               ;# ps, paths launched by registers
+set route_port_hold_margin 30          ;# ps, paths from the input ports
 set route_slew_margin 30               ;# percent of the limit
 set route_cap_margin 10                ;# percent of the limit
 set detour_buffer BUFx4_ASAP7_75t_R
@@ -89,6 +89,7 @@ set eco_setup_margin 15
 set eco_clock_slew 55                  ;# ps at SS, about 47 ps at TT, where sign-off allows 60
 set eco_max_slew 300                   ;# ps at SS, where Liberty allows 320
 set eco_hold_margin 6                  ;# ps; a swap that leaves less on a hold path is undone (flat timing reads less)
+set eco_hold_repair_margin 6           ;# ps, repair of the extracted slice, where flat timing reads the boundary less
 
 # FINISH
 set rcx_rules $platform_dir/rcx_patterns.rules
