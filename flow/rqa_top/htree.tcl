@@ -178,6 +178,18 @@ set_wire_rc -clock -resistance $clock_wire_resistance -capacitance $clock_wire_c
 set local_nets [lmap net [dict values $branches] { $net getName }]
 lappend local_nets [[[$block findBTerm pclk] getNet] getName]
 clock_tree_synthesis -clk_nets $local_nets -buf_list $local_tree_buffers -root_buf [lindex $local_tree_buffers end]
+
+# APB CLOCK ROOT
+# The tree builder gives pclk's two root nets double spacing. They join the root buffer and its 16 branch buffers,
+# which stand within about 15 um of one another beside the APB pins, and the global router holds them to M6 and M7.
+# The rule did not fit there: on top_route_15 the router spent 49 of its 50 passes on it before it dropped the rule
+# itself (GRT-0273), and without the rule the same database needed 3. pclk runs at 100 MHz, so its root takes the
+# default rule from the start.
+set pclk_port_net [[$block findBTerm pclk] getNet]
+set pclk_root_buffer [[lindex [$pclk_port_net getITerms] 0] getInst]
+foreach net [list $pclk_port_net [[$pclk_root_buffer findITerm Y] getNet]] {
+    $net setNonDefaultRule NULL
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
