@@ -28,6 +28,8 @@ foreach corner {SS TT FF} {
 source $rc_script
 set_wire_rc -clock -resistance $clock_wire_resistance -capacitance $clock_wire_capacitance
 set_dont_use $dont_use_cells
+# Only setup repair may use SLVT. The clock edges below take it by name.
+set_dont_use *_ASAP7_75t_SL
 
 # CONSTRAINTS
 # As in the route stage, the test controls stay free, so that shift paths are repaired too.
@@ -177,7 +179,11 @@ report_slack "after the clock edges"
 
 # REPAIR
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+# Freeing SLVT frees the barred cells' SLVT flavour too, so the barred list is set again.
+unset_dont_use *_ASAP7_75t_SL
+set_dont_use $dont_use_cells
 repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
+set_dont_use *_ASAP7_75t_SL
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 10
 report_slack "after repair, changed nets estimated"
 

@@ -11,6 +11,8 @@ read_liberty $slice_views/${slice_master}_SS.lib
 read_sdc constraints/rqa_top_func.sdc
 source $rc_script
 set_dont_use $dont_use_cells
+# The tree's dummy loads only add capacitance, so they keep to LVT and RVT.
+set_dont_use *_ASAP7_75t_SL
 set block [ord::get_db_block]
 
 proc centre {box} {

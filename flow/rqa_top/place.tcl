@@ -13,6 +13,8 @@ read_sdc constraints/rqa_top_func.sdc
 unset_case_analysis [get_ports {scan_en test_mode}]
 source $rc_script
 set_dont_use $dont_use_cells
+# SLVT stays out of tie, port and electrical repair, and only setup repair may use it.
+set_dont_use *_ASAP7_75t_SL
 
 # TIE CELLS
 # Synthesis leaves one tie cell of each kind for the whole top. Each load gets its own beside it.
@@ -35,7 +37,11 @@ buffer_ports
 repair_design
 
 # TIMING REPAIR
+# Freeing SLVT frees the barred cells' SLVT flavour too, so the barred list is set again.
+unset_dont_use *_ASAP7_75t_SL
+set_dont_use $dont_use_cells
 repair_timing -setup -skip_last_gasp
+set_dont_use *_ASAP7_75t_SL
 repair_design
 
 # LEGALIZATION

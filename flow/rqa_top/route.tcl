@@ -14,6 +14,8 @@ source $rc_script
 # Clock wires as in the tree stage
 set_wire_rc -clock -resistance $clock_wire_resistance -capacitance $clock_wire_capacitance
 set_dont_use $dont_use_cells
+# Only setup repair may use SLVT. Hold and electrical repair keep to LVT and RVT.
+set_dont_use *_ASAP7_75t_SL
 
 # CONSTRAINTS AFTER THE TREE
 # The port budgets take a register near the mean clock arrival as their reference, so the SDC is read once the
@@ -37,7 +39,11 @@ proc report_slack {stage} {
 # REPAIR AFTER THE TREE
 report_slack "SLACK after the tree"
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+# Freeing SLVT frees the barred cells' SLVT flavour too, so the barred list is set again.
+unset_dont_use *_ASAP7_75t_SL
+set_dont_use $dont_use_cells
 repair_timing -setup -skip_last_gasp
+set_dont_use *_ASAP7_75t_SL
 repair_timing -hold -hold_margin 8 -max_buffer_percent 10
 detailed_placement
 check_placement -verbose
@@ -54,7 +60,10 @@ report_slack "SLACK at global route"
 
 # REPAIR AT GLOBAL ROUTE
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
-repair_timing -setup -skip_last_gasp
+unset_dont_use *_ASAP7_75t_SL
+set_dont_use $dont_use_cells
+repair_timing -setup -setup_margin $route_setup_margin -skip_last_gasp
+set_dont_use *_ASAP7_75t_SL
 repair_timing -hold -hold_margin 8 -max_buffer_percent 10
 global_route -start_incremental
 detailed_placement

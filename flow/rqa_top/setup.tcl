@@ -28,8 +28,9 @@ set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_R
 
 # SYNTHESIS
-# Flops, ties and buffers are LVT. abc takes RVT or SLVT cells where they are faster.
+# Flops, ties and buffers are LVT, and abc maps to LVT and RVT. SLVT is left to setup repair, where a path needs it.
 set synth_flop_lib [lsearch -inline $cell_libs(SS) *SEQ_LVT_SS*]
+set synth_libs [lsearch -all -inline -not $cell_libs(SS) *_SLVT_*]
 set synth_period_ps 1176
 # The x4 flops have no scan twin. The reset synchronizers keep DFFASRHQNx1, the design's only asynchronous reset.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*}
@@ -95,6 +96,9 @@ set droute_threads 8
 # global-route estimate had passed read up to 420 ps of slew against the 320 ps limit.
 set route_slew_margin 30               ;# percent of the limit
 set route_cap_margin 10                ;# percent of the limit
+# With no SLVT from synthesis, setup repair at global route lifts the worst paths only to this margin, and routing
+# costs them more: top_route_15 read +48.3 ps at global route and +38.7 ps extracted, top_route_12 +51.5 and +20.3 ps.
+set route_setup_margin 50              ;# ps
 # Every threshold voltage needs fillers of its own implant, or filler placement stops (DPL-0050).
 set filler_cells [lmap vt {R L SL} { list FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt }]
 set filler_cells [concat {*}$filler_cells]

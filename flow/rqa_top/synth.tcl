@@ -35,7 +35,7 @@ dfflibmap -liberty $synth_flop_lib {*}$dont_use
 opt
 setundef -zero
 set liberty_args {}
-foreach lib $cell_libs(SS) {
+foreach lib $synth_libs {
     lappend liberty_args -liberty $lib
 }
 set constraints_file $build_dir/1_synth.abc.constr
