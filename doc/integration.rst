@@ -314,6 +314,12 @@ the north band, and the column merge hangs on the row 0 branch. The tree
 nets take three times the minimum width on M6 and M7, with double spacing in
 global routing and three times the spacing in detailed routing.
 
+Each local tree starts behind a chain of delay buffers, which
+``flow/rqa_top/htree_balance.tcl`` sizes against the slices' clock window
+(taps plus the clock tree of the slice view) at SS and FF together. The
+chain is all cell delay and shrinks more from SS to FF than the trunk does,
+so a tree balanced at SS alone comes early at FF.
+
 The targets are a tap spread of 20 ps, at most 595 ps from ``clk`` to any
 register, split as about 300 ps to the taps and at most 250 ps inside a
 slice, and 100 ps of skew across both levels. Figures so far:

@@ -11,24 +11,27 @@ proc liberty_clock_tree {file side} {
 
 # CLOCK SPREAD ACROSS BOTH LEVELS
 # A slice's registers arrive at its clk pin plus the clock tree of its view, from the shortest to the longest. The
-# figure is nominal, as in the flat timing, so the derates are dropped and a stage reports it last. The lockup latches
+# figure is nominal, as in the flat timing, so the derates are dropped and a stage reports it last. With the SS and
+# FF views loaded, a clock pin's late arrival is its SS figure and its early arrival its FF figure. The lockup latches
 # time only in shift mode and are listed apart.
-proc report_clock_spread {stage slice_master tree_min tree_max} {
+proc report_clock_spread {stage slice_master corner tree_min tree_max} {
     unset_timing_derate
+    set property [dict get {SS arrival_max_rise FF arrival_min_rise} $corner]
     foreach group {top slice lockup} {
         set early($group) 1e9
         set late($group) -1e9
     }
     foreach pin [all_registers -clock clk -clock_pins] {
         set inst [get_cells -of_objects $pin]
+        set arrival [get_property $pin $property]
         if {[get_property $inst ref_name] eq $slice_master} {
             set group slice
-            set min [expr {[get_property $pin arrival_min_rise] + $tree_min}]
-            set max [expr {[get_property $pin arrival_max_rise] + $tree_max}]
+            set min [expr {$arrival + $tree_min}]
+            set max [expr {$arrival + $tree_max}]
         } else {
             set group [expr {[string match scan_lockup_* [get_full_name $inst]] ? "lockup" : "top"}]
-            set min [get_property $pin arrival_min_rise]
-            set max [get_property $pin arrival_max_rise]
+            set min $arrival
+            set max $arrival
         }
         set early($group) [expr {min($early($group), $min)}]
         set late($group) [expr {max($late($group), $max)}]

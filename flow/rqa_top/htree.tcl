@@ -1,5 +1,4 @@
 source flow/rqa_top/setup.tcl
-source flow/rqa_top/clock_figures.tcl
 set_thread_count $thread_count
 
 # DATABASE AND TIMING VIEWS
@@ -178,98 +177,5 @@ set_wire_rc -clock -resistance $clock_wire_resistance -capacitance $clock_wire_c
 set local_nets [lmap net [dict values $branches] { $net getName }]
 lappend local_nets [[[$block findBTerm pclk] getNet] getName]
 clock_tree_synthesis -clk_nets $local_nets -buf_list $local_tree_buffers -root_buf [lindex $local_tree_buffers end]
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
-# SLICE INSERTION
-# A slice view carries the slice's own tree in its arcs only when it was written from a database that has one, as the
-# abstract step decides from the database name. A view of the placed slice is timed with an ideal clock inside, so the
-# top's flops are then balanced to the slices' clk pins.
-set slice_odb $::env(SLICE_ODB)
-set view $slice_views/${slice_master}_SS.lib
-set tree_min [liberty_clock_tree $view min]
-set tree_max [liberty_clock_tree $view max]
-if {[regexp {cts|route|final} [file tail $slice_odb]]} {
-    set slice_insertion [expr {($tree_min + $tree_max) / 2}]
-} else {
-    set slice_insertion 0.0
-}
-puts "HTREE slice views from [file tail $slice_odb]: clock tree [format %.1f $tree_min] to [format %.1f $tree_max] ps at SS,\
-    balanced to [format %.1f $slice_insertion] ps behind the clk pin"
-
-# BALANCE TO THE SLICES
-# Each local tree's mean arrival is brought to at least the slices' mean flop arrival at SS by a chain of buffers ahead
-# of its branch buffer. A chain can only add delay, so a tree that is already late is reported and left. The slices'
-# own trees spread from 176.5 to 236.7 ps behind their clk pin, so their latest registers set the skew across both
-# levels against the top's earliest: with each branch rounded to the nearest stage, the band's earliest register of
-# top_route_9 was 100.2 ps ahead of a slice's latest at FF, against the limit of 100.
-proc leaf_pins {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            continue
-        }
-        set inst [$iterm getInst]
-        set output [$inst findITerm Y]
-        if {$output ne "NULL" && [$output getNet] eq "NULL"} {
-            # The tree builder hangs unconnected inverters on some nets as dummy loads, to even out a level.
-            continue
-        } elseif {$output ne "NULL" && [string match BUF* [[$inst getMaster] getName]]} {
-            lappend pins {*}[leaf_pins [$output getNet]]
-        } else {
-            lappend pins [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
-        }
-    }
-    return $pins
-}
-
-proc mean_arrival {pins} {
-    set sum 0.0
-    foreach pin $pins {
-        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-    }
-    return [expr {$sum / [llength $pins]}]
-}
-
-set tap_pins [lmap number [lsort [array names slice]] { sta::find_pin "[$slice($number) getName]/clk" }]
-set slice_target [expr {[mean_arrival $tap_pins] + $slice_insertion}]
-set delay_count 0
-foreach name [dict keys $branches] {
-    set buffer [$block findInst htree_$name]
-    set pins [leaf_pins [[$buffer findITerm Y] getNet]]
-    set inserted 0
-    while {1} {
-        set arrival [mean_arrival $pins]
-        set deficit [expr {$slice_target - $arrival}]
-        if {$inserted >= $max_delay_stages || $deficit <= 0.0} {
-            break
-        }
-        set feed [[$buffer findITerm A] getNet]
-        lassign [centre [$buffer getBBox]] x y
-        insert_buffer -buffer_cell $delay_buffer -net [$feed getName] -load_pins [list [sta::find_pin "[$buffer getName]/A"]] \
-            -location [list $x $y] -buffer_name htree_delay_${name}_$inserted -net_name htree_delay_${name}
-        incr inserted
-        incr delay_count
-        estimate_parasitics -placement
-    }
-    puts "BALANCE $name: [llength $pins] flops at [format %.1f $arrival] ps, slices' flops at [format %.1f $slice_target] ps,\
-        $inserted delay buffers"
-}
-
-# LEGALIZATION AND REPORTS
-detailed_placement
-check_placement -verbose
-estimate_parasitics -placement
-set clock_cells 0
-foreach inst [$block getInsts] {
-    if {[string match clkbuf* [$inst getName]] || [string match htree_* [$inst getName]]} {
-        incr clock_cells
-    }
-}
-report_clock_latency -include_internal_latency > $build_dir/4_htree.latency.rpt
-report_clock_skew > $build_dir/4_htree.skew.rpt
-puts "HTREE [llength $htree_nets] trunk nets, $clock_cells clock cells, $delay_count delay buffers,\
-    slices' flops at [format %.1f $slice_target] ps (SS, placement parasitics)"
-report_clock_spread "after the tree (SS, placement parasitics)" $slice_master $tree_min $tree_max
-global_connect
-write_db $build_dir/4_htree.odb
+puts "HTREE [llength $htree_nets] trunk nets, local trees on [llength $local_nets] nets"
+write_db $build_dir/4_1_trees.odb

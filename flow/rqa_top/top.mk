@@ -64,9 +64,9 @@ top-place: top-floorplan
 	@grep -E "^PLACED" $(TOP_BUILD)/logs/place.log
 
 top-htree: top-place
-	$(call top_stage,htree,$(TOP_BUILD)/4_htree.odb,$(TOP_FLOW)/htree.tcl $(TOP_FLOW)/clock_figures.tcl $(TOP_SDC),\
-		DESIGN|PLATFORM|SYNTHESIS|FLOORPLAN|CLOCK,place,\
-		SLICE_ODB=$(SLICE_ODB) $(TOP_OPENROAD) $(TOP_FLOW)/htree.tcl)
+	$(call top_stage,htree,$(TOP_BUILD)/4_htree.odb,$(TOP_FLOW)/htree.tcl $(TOP_FLOW)/htree_balance.tcl $(TOP_FLOW)/clock_figures.tcl \
+		$(TOP_SDC),DESIGN|PLATFORM|SYNTHESIS|FLOORPLAN|CLOCK,place,\
+		$(TOP_OPENROAD) $(TOP_FLOW)/htree.tcl && SLICE_ODB=$(SLICE_ODB) $(TOP_OPENROAD) $(TOP_FLOW)/htree_balance.tcl)
 	@grep -E "^(HTREE|BALANCE|SKEW)" $(TOP_BUILD)/logs/htree.log
 	@$(MAKE) --no-print-directory top-tap-report TAP_STAGE=4_htree
 
