@@ -41,6 +41,74 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink
 set_propagated_clock [all_clocks]
 repair_clock_nets
 
+# BUFFERS BEHIND THE CONFIGURATION COLUMN
+# The tree builder puts some branch buffers over the configuration column, and legalization moves them out to its
+# nearer edge, which can be the far side from their loads. No horizontal layer crosses the column, so such a net runs
+# around its end. On slice_route_14 clkbuf_5_5__f_clk_regs stood east of the column with its seven leaf buffers west
+# of it, and its 170 registers were clocked 28 ps after their neighbours at FF. Each buffer whose straight line to
+# its loads crosses a macro moves to the middle of its loads, from the leaves up, so that the detour falls on a
+# single-load net higher in the tree.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc inside_macro {x y} {
+  foreach box $::macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc crosses_macro {x0 y0 x1 y1} {
+  for {set step 1} {$step < 64} {incr step} {
+    if {[inside_macro [expr {$x0 + ($x1 - $x0) * $step / 64.0}] [expr {$y0 + ($y1 - $y0) * $step / 64.0}]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set moved {}
+for {set pass 0} {$pass < 8} {incr pass} {
+  set moves 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    set loads [lmap iterm [[[$inst findITerm Y] getNet] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {![llength $loads]} {
+      continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $loads {
+      lassign [[$iterm getInst] getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set x [expr {round($sum_x / [llength $loads])}]
+    set y [expr {round($sum_y / [llength $loads])}]
+    lassign [$inst getLocation] buffer_x buffer_y
+    if {[crosses_macro $buffer_x $buffer_y $x $y] && ![inside_macro $x $y]} {
+      $inst setLocation $x $y
+      lappend moved [$inst getName]
+      incr moves
+    }
+  }
+  if {!$moves} {
+    break
+  }
+}
+detailed_placement
+utl::info FLW 203 "[llength [lsort -unique $moved]] clock buffers moved across a macro to their loads: [lsort -unique $moved]"
+
 # MACROS ON THE REGISTER TREE
 # The macro gates get a branch of their own: a trunk buffer at the middle of the gates, fed
 # from the top of the register tree. Each gate stands just east of its macro clock pin, past
