@@ -93,15 +93,20 @@ $(SLICE_BUILD)/5_route.odb: $(SLICE_BUILD)/route.stamp
 	  $(SLICE_ENV) ROUTE_RESTART=$$restart $(OPENROAD) -exit -no_init flow/rqa_slice/route.tcl; status=$$?; \
 	  test $$status -eq 3 || break; restart=1; done; exit $$status),$(SLICE_LOGS)/5_route.log)
 
-# The ECO repairs what the extracted slice still misses, and routes the nets that it changed.
+# The ECO repairs what the extracted slice still misses, and routes the nets that it changed. A detailed route that
+# stops on DRT-1231 frees the pin's net and asks for a new session (exit code 3).
 $(SLICE_BUILD)/eco.stamp: FORCE | $(SLICE_BUILD)/5_route.odb
 	$(call refresh_stamp,$@,$(SLICE_BUILD)/5_route.odb $(SLICE_SDC) flow/lib/views.tcl flow/rqa_slice/eco.tcl \
-	  flow/rqa_slice/eco_apply.tcl,\
+	  flow/rqa_slice/eco_apply.tcl flow/rqa_slice/eco_route.tcl,\
 	  DESIGN|LIBRARIES|CLOCK TREE|ROUTING|ECO|FINISH,$(SLICE_SETUP))
 
 $(SLICE_BUILD)/5_3_eco.odb: $(SLICE_BUILD)/eco.stamp
 	$(call run_stage,$(SLICE_ENV) $(OPENROAD) -exit -no_init flow/rqa_slice/eco.tcl,$(SLICE_LOGS)/5_3_eco.log)
 	$(call run_stage,$(SLICE_ENV) $(OPENROAD) -exit -no_init flow/rqa_slice/eco_apply.tcl,$(SLICE_LOGS)/5_3_eco_apply.log)
+	$(call run_stage,(for attempt in 1 2 3; do \
+	  $(SLICE_ENV) ECO_ROUTE_LOG=$(SLICE_LOGS)/5_3_eco_route_session.log $(OPENROAD) -exit -no_init flow/rqa_slice/eco_route.tcl \
+	    > $(SLICE_LOGS)/5_3_eco_route_session.log 2>&1; status=$$?; cat $(SLICE_LOGS)/5_3_eco_route_session.log; \
+	  test $$status -eq 3 || break; done; exit $$status),$(SLICE_LOGS)/5_3_eco_route.log)
 
 $(SLICE_BUILD)/final.stamp: FORCE | $(SLICE_BUILD)/5_3_eco.odb
 	$(call refresh_stamp,$@,$(SLICE_BUILD)/5_3_eco.odb $(SLICE_SDC) flow/lib/views.tcl flow/rqa_slice/final.tcl,\

@@ -106,17 +106,11 @@ if {$under} {
     }
   }
   global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
-  set_thread_count $route_threads
-  detailed_route -output_drc $reports/5_3_eco_route_drc.rpt -verbose 1
-  set channel [open $reports/5_3_eco_route_drc.rpt]
-  set markers [llength [regexp -all -inline {violation type} [read $channel]]]
-  close $channel
-  if {$markers} {
-    error "the hold repair's detailed route left $markers markers"
-  }
-  filler_placement $fill_cells
-  check_placement -verbose
-  global_connect
-  puts "ECO HOLD repaired: [dict size $touched] nets routed again, [hold_buffers] hold buffers"
+  puts "ECO HOLD repaired: [dict size $touched] nets to route again, [hold_buffers] hold buffers"
 }
-write_db $build_dir/5_3_eco.odb
+
+# The detailed route runs in sessions of its own, from this database, and only where the repair changed a net.
+write_db $build_dir/5_3_eco_grt.odb
+set channel [open $build_dir/5_3_eco_route.txt w]
+puts $channel [expr {$under ? "route" : "none"}]
+close $channel
