@@ -43,3 +43,5 @@ top_eco_2,6143078,rqa_top,final,12,178.85x612.90,39.3,0,6.9,0,0,3216,22104,,ECO 
 slice_route_13,6143078,rqa_slice,final,12,69.66x140.40,15.9,0,13.2,0,0,3663,26763,59,second release run of 1.1 (make signoff from an empty build folder); 6_final.odb the same as slice_route_12; SIGNOFF PASS under --release with record and power goal (19.90 mW); top of the run unfinished at the stop
 slice_route_14,c727ba3,rqa_slice,final,12,69.66x140.40,15.9,0,13.2,0,0,3663,26763,59,release run of 1.1 (make signoff from an empty build folder); 6_final.odb the same as slice_route_12 and slice_route_13; SIGNOFF PASS under --release with record and power goal (19.90 mW)
 top_route_15,c727ba3,rqa_top,final,12,178.85x612.90,39.3,0,6.9,0,0,3216,22104,,release run of 1.1 around slice_route_14; 6_final.odb the same as top_eco_2; SIGNOFF PASS under --release with record and power goal (173.61 mW); every own check passes
+slice_route_15,40f7e77,rqa_slice,final,12,69.66x140.40,15.6,0,6.8,0,0,3473,25305,57,hold repaired at global route by class of path (15 ps from registers and 30 ps from ports) and on the extracted slice in the ECO stage; route from release 1.1's tree stage; 546 hold buffers against 2400; sign-off passes but the record's cell area (moved 4.1%)
+slice_route_16,cb3e0c0,rqa_slice,final,12,69.66x140.40,15.0,0,7.1,0,0,3471,25271,57,slice_route_15 with branch buffers moved to their loads where a macro stood between; register clock spread at FF 18.2 ps against 41.4; 505 hold buffers; SIGNOFF PASS with --record (runs/signoff.csv renewed for the slice)

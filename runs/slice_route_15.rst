@@ -93,9 +93,24 @@ threshold voltage. The macros, taps and fillers add 773.4 uW in both
 runs. The slice's leakage is the same, since hold buffers are RVT and the
 SLVT cells come from setup repair and the ECO's swaps.
 
+The ECO's hold repair
+---------------------
+
+Nothing was under the ECO's 6 ps here, so the repair was exercised on a
+copy of this run's routed database with the margin raised to 12 ps. It
+found 21 endpoints and added 19 hold buffers. The first detailed route
+stopped on DRT-1231 at ``u_flags.g_group[5].clipped_q[31]``'s SE pin, on
+a net that the repair had not touched, which is why the route now runs in
+sessions of its own (as at the top): the second session, with that net's
+wires freed, routed with no marker. The final stage on that database read
+hold +12.3 ps at FF and setup +15.3 ps at SS after extraction.
+
 What was not run
 ----------------
 
-- The hold repair of the ECO stage was not needed here, so it was
-  exercised apart (below).
-- Flat timing with this slice was not run on this run alone.
+- Flat timing with this slice was not run on its own. The top of
+  ``top_route_16`` is built around it.
+- A hold repair in the ECO at the flow's own 6 ps margin on a route that
+  needs one (the late branch of ``runs/slice_hold_buffers.rst``) has not
+  occurred. ``slice_route_16`` moves that branch's buffer so that the
+  branch no longer runs around a configuration macro.
