@@ -38,17 +38,24 @@ Layout and timing
 -----------------
 
 - Hold at FF is the tightest figure at both levels (release 1.1: +13.2 ps
-  in the slice, +6.9 ps at the top and in flat timing).
+  in the slice, +6.9 ps at the top and in flat timing). The trials for
+  release 1.2 read +7.1 ps in the slice (``slice_route_16``) and +5.6 ps
+  at the top and in flat timing (``top_route_16``), where the worst path
+  runs from the band into spine pair 0.
 - Flat skew at FF read 94.5 ps of the 100 ps allowed in release 1.1
-  (78.2 ps in release 1.0), since the gated slice's clock insertion is
-  later than the top's own registers' (``runs/release_1_1.rst``).
-- Hold buffers. Of release 1.0's 2,352 in the slice (2,400 in 1.1), 1,975
-  come from the single 30 ps margin at global route, and 1,846 of those
-  sit on scan inputs that read within a few picoseconds of extraction
-  (``runs/slice_hold_buffers.rst``). Split margins (15 ps between
-  registers, 30 ps from the ports) gave 509 in a replay of
-  ``slice_route_10``'s route stage, with hold at FF +7.3 ps after
-  extraction.
+  (78.2 ps in release 1.0). The band's registers were early at FF and each
+  slice's registers behind ``clkbuf_5_5__f_clk_regs`` late. The trial top
+  balanced at both corners reads 82.3 ps around ``slice_route_15``
+  (``runs/top_route_16.rst``), and ``slice_route_16`` takes the late
+  branch in (``runs/slice_route_16.rst``). No top has been built around
+  ``slice_route_16`` yet.
+- Hold buffers. Release 1.1's slice carries 2,400, most of them from a
+  single 30 ps margin at global route (``runs/slice_hold_buffers.rst``).
+  ``slice_route_16`` carries 505. The slice ECO's hold repair on the
+  extracted layout has run only with its margin raised to 12 ps on a copy
+  (``runs/slice_route_15.rst``). The top's 942 (1,131 in
+  ``top_route_16``) come from the ports' reference register and the
+  band-to-spine skew at FF, not from a margin (``runs/top_hold_buffers.rst``).
 - A rebuild repeats exactly through global placement and by content
   through the slice's clock tree. The placer's mirroring breaks one tie
   differently from session to session, and the detailed router's eight
@@ -75,19 +82,18 @@ clock gates alone take the slice from 36.81 to 19.90 mW and the top from
 - Clock gates on register groups. The list's entries (1.69 mW a slice with
   their leaf buffers) have no load enable, and the input and chain buffers
   load on decisions that arrive late in the cycle.
-- The top's SLVT share (12.59% in release 1.1). A trial without SLVT in
-  synthesis took it to 0.05% and the top's leakage from 37 to 14 uW, but
-  global route then needed 49 of its 50 congestion passes.
+- The top's SLVT share (12.59% in release 1.1). ``top_route_16`` maps no
+  SLVT in synthesis and reads 0.19%, with its own leakage at TT 14.4 uW
+  against 37.2 uW. The earlier trial's 49 congestion passes came from
+  pclk's root rule, which release 1.1 shows too.
 - The top's own 14.5 mW, of which the clock takes 7.5 mW.
 
 Record
 ------
 
-``runs/signoff.csv`` holds the top's cell area, wire length and setup and
-hold slack of the release run of 1.1, renewed after it by sign-off's
-placement, slack and routing checks with ``--record`` on that run's build
-folder (``runs/release_1_1.rst``). Its other figures are those that release
-1.1 was judged against: the slice's power from ``slice_route_11`` and wire
-length from ``slice_route_12``, the top's power around eight
-``slice_route_11`` (173.66 mW, where the release read 173.61 mW) and the
-rest from release 1.0.
+``runs/signoff.csv`` holds the slice's figures of ``slice_route_16``,
+written by sign-off with ``--record`` (its cell area moved 4.1% with the
+hold repair). The top's cell area, wire length and setup and hold slack
+are those of the release run of 1.1, renewed after it with ``--record``
+(``runs/release_1_1.rst``), its power comes from a run around eight
+``slice_route_11`` (173.66 mW), and the rest from release 1.0.

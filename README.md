@@ -24,8 +24,21 @@ signed off at both levels under `--release` (`runs/release_1_1.rst`,
 Release 1.1 added a clock gate in front of every macro clock pin of the
 slice (`doc/spec.rst`, Macro clock gates; DR-24 to DR-33 in
 `doc/design_review.rst`) and cut the power with the function unchanged
-(`runs/power_1_1.rst`). Work toward release 1.2 is under way on `main`.
-The figures below are release 1.1's.
+(`runs/power_1_1.rst`). The figures below are release 1.1's.
+
+Work toward release 1.2 is under way on `main`, with the function
+unchanged. Its trials, each with its run record:
+
+- The slice repairs hold by class of path and again on its extracted
+  layout, and its tree's branch buffers stand on the side of a
+  configuration macro where their loads are (`slice_route_16`): 505 hold
+  buffers against 2,400, cell area 3,470.5 um2 against 3,662.5 (the new
+  goal is 3,520), register clock spread inside the slice at FF 18.2 ps
+  against 41.4, SIGNOFF PASS. `runs/signoff.csv` holds its figures.
+- The top maps no SLVT in synthesis and balances its local trees at SS and
+  FF (`top_route_16`, around `slice_route_15`): SLVT share 0.19% against
+  12.59%, its own leakage at TT 14.4 uW against 37.2, flat skew at FF
+  82.3 ps against 94.5 (target 85), flat hold +5.6 ps at FF.
 
 ## Targets
 
@@ -86,15 +99,15 @@ Open (detail and figures in `doc/open_items.rst`):
   request's priority.
 - Scan exit is checked on the slice alone, and a stuck-at fault on a clock
   gate's enable is not detectable in test mode (DR-31, DR-32).
-- Hold at FF is the tightest figure, and the flat skew at FF reads 94.5 ps
-  of 100.
-- The slice carries 2,400 hold buffers, most of them from a single hold
-  margin at global route (`runs/slice_hold_buffers.rst`).
-- The top maps 12.59% of its cells to SLVT.
+- Hold at FF is the tightest figure at both levels.
+- Release 1.1's flat skew at FF (94.5 ps of 100), the slice's 2,400 hold
+  buffers and the top's 12.59% SLVT, each addressed by the trials above
+  and not yet in a release.
 - Rebuilds repeat the final slacks but not the wiring; the slice's
   GRT-0183 restart is unexercised; the top's ECO route leans on the
   H-tree's read-back.
-- `runs/signoff.csv` mixes figures from several runs.
+- `runs/signoff.csv` holds the slice's figures of `slice_route_16` and the
+  top's from several runs.
 - Figures on the macros' paths rest on typical-only views.
 
 ## Layout of the repository
