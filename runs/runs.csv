@@ -45,3 +45,4 @@ slice_route_14,c727ba3,rqa_slice,final,12,69.66x140.40,15.9,0,13.2,0,0,3663,2676
 top_route_15,c727ba3,rqa_top,final,12,178.85x612.90,39.3,0,6.9,0,0,3216,22104,,release run of 1.1 around slice_route_14; 6_final.odb the same as top_eco_2; SIGNOFF PASS under --release with record and power goal (173.61 mW); every own check passes
 slice_route_15,40f7e77,rqa_slice,final,12,69.66x140.40,15.6,0,6.8,0,0,3473,25305,57,hold repaired at global route by class of path (15 ps from registers and 30 ps from ports) and on the extracted slice in the ECO stage; route from release 1.1's tree stage; 546 hold buffers against 2400; sign-off passes but the record's cell area (moved 4.1%)
 slice_route_16,cb3e0c0,rqa_slice,final,12,69.66x140.40,15.0,0,7.1,0,0,3471,25271,57,slice_route_15 with branch buffers moved to their loads where a macro stood between; register clock spread at FF 18.2 ps against 41.4; 505 hold buffers; SIGNOFF PASS with --record (runs/signoff.csv renewed for the slice)
+top_route_16,58c8afa,rqa_top,final,12,178.85x612.90,22.7,0,5.6,0,0,3201,22313,,top without SLVT from synthesis (0.19% SLVT; own leakage at TT 14.4 uW against 37.2) with pclk's root on the default rule (5 global-route passes) and local trees balanced at SS and FF; around slice_route_15; flat skew 56.6/82.3 ps at SS/FF (42.0/61.2 with slice_route_16 linked in); 1131 hold buffers

@@ -38,7 +38,11 @@ unchanged. Its trials, each with its run record:
 - The top maps no SLVT in synthesis and balances its local trees at SS and
   FF (`top_route_16`, around `slice_route_15`): SLVT share 0.19% against
   12.59%, its own leakage at TT 14.4 uW against 37.2, flat skew at FF
-  82.3 ps against 94.5 (target 85), flat hold +5.6 ps at FF.
+  82.3 ps against 94.5 (target 85), and 61.2 ps with `slice_route_16`
+  linked in; flat hold +5.6 ps at FF. Sign-off passed every group of the
+  design. It failed the levels check and the record's power because the
+  slice was signed off in another build folder, and the record's wire
+  length, which grew 2.2% (`runs/top_route_16.rst`).
 
 ## Targets
 
