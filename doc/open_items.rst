@@ -93,7 +93,8 @@ Record
 
 ``runs/signoff.csv`` holds the slice's figures of ``slice_route_16``,
 written by sign-off with ``--record`` (its cell area moved 4.1% with the
-hold repair). The top's cell area, wire length and setup and hold slack
-are those of the release run of 1.1, renewed after it with ``--record``
-(``runs/release_1_1.rst``), its power comes from a run around eight
-``slice_route_11`` (173.66 mW), and the rest from release 1.0.
+hold repair), and the top's cell area, wire length and setup and hold
+slack of ``top_route_16``, written by sign-off's placement, slack and
+routing checks with ``--record`` (its wire grew 2.2%). The top's power
+comes from a run around eight ``slice_route_11`` (173.66 mW), and its other
+figures from release 1.0.

@@ -42,7 +42,8 @@ unchanged. Its trials, each with its run record:
   linked in; flat hold +5.6 ps at FF. Sign-off passed every group of the
   design. It failed the levels check and the record's power because the
   slice was signed off in another build folder, and the record's wire
-  length, which grew 2.2% (`runs/top_route_16.rst`).
+  length, which grew 2.2% and was renewed from this run with `--record`
+  (`runs/top_route_16.rst`).
 
 ## Targets
 
@@ -110,8 +111,9 @@ Open (detail and figures in `doc/open_items.rst`):
 - Rebuilds repeat the final slacks but not the wiring; the slice's
   GRT-0183 restart is unexercised; the top's ECO route leans on the
   H-tree's read-back.
-- `runs/signoff.csv` holds the slice's figures of `slice_route_16` and the
-  top's from several runs.
+- `runs/signoff.csv` holds the slice's figures of `slice_route_16`, the
+  top's area, wire and slacks of `top_route_16`, and the top's power and
+  other figures from earlier runs.
 - Figures on the macros' paths rest on typical-only views.
 
 ## Layout of the repository
