@@ -68,7 +68,8 @@ position may jump past several beats, which are then only counted down.
 
 Each cycle the extractor takes up to two headers that start in the current
 beat. A 6-byte header chain can start three headers in one beat. Then the
-beat takes a second cycle, and ``burst_ready`` is low for that cycle. HCS is
+beat takes a second cycle. The input buffer absorbs such cycles while it has
+room, and ``burst_ready`` is low for each one that it cannot absorb. HCS is
 computed for both header slots in parallel, over the header bytes as selected
 from the window. Records leave on lanes 0 and 1 in byte order, lane 0 first.
 
