@@ -262,8 +262,8 @@ counts because a candidate held there still waits, and without it a
 receiver whose buffer is full would compete below that candidate's priority
 and could hold it back without bound.
 
-``cand_in_ready`` leaves a register and is high when the buffer will have a
-free entry in the next cycle whatever happens in it, so the sender loads its
+``cand_in_ready`` leaves a register. Out of reset it is high exactly in the
+cycles in which the buffer holds at most one candidate, so the sender loads its
 ``cand_out`` on ``cand_out_valid and cand_out_ready`` without a second
 register, and a link carries one candidate a cycle. The south-most slice's
 ``cand_in`` is tied invalid.
@@ -273,7 +273,8 @@ Column merge and output
 
 The merge takes ``cand_out`` of slices 0 and 4 and loads the better into the
 48-bit output register, with a one-entry skid buffer behind ``req_ready``.
-Each column candidate competes with priority
+Each column's candidates wait in a two-entry buffer, as in the chain, and
+leave it in arrival order. A column's candidate competes with priority
 ``max(own priority, column hint)``, as in the chain. Its ready signals leave
 registers, as in the chain.
 
