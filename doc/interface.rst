@@ -262,10 +262,12 @@ Requests to the scheduler
 -------------------------
 
 Demand is reported as an absolute figure. A request for flow F carries
-``bytes = min(max(D, 0), L)`` with ``L`` the flow's burst limit (a limit of 0
-means no limit), ``clipped = max(D, 0) > bytes``, the flow's priority, its
-last request type and its count ``N``, all read when the request leaves its
-slice's candidate list. A new request for F supersedes every earlier one.
+``bytes = min(max(D, 0), L)`` with ``L`` the burst limit (a limit of 0 means
+no limit), ``clipped = max(D, 0) > bytes``, the priority, the flow's last
+request type and its count ``N``. ``D``, the type and ``N`` are read when the
+request leaves its slice's candidate list, and ``L`` and the priority are
+those that the request's list entry holds. A new request for F supersedes
+every earlier one.
 
 When a request is made
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -434,8 +436,9 @@ address      name                  access  description
 ===========  ====================  ======  ===================================
 
 A configuration write takes effect for requests inserted after it. A request
-already waiting keeps the priority it was inserted with and takes the new
-burst limit at its next update.
+already waiting keeps the priority it was inserted with, and takes the new
+burst limit when a record of its flow next updates it. A grant's update keeps
+the limit.
 
 Slice ports
 -----------
