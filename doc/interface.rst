@@ -116,6 +116,12 @@ port               dir    width  description
 ``apb_pslverr``    out    1      error response, valid with ``apb_pready``
 =================  =====  =====  ==========================================
 
+Once the main domain is initialized, an access at the rated clocks takes at
+most seven ``pclk`` cycles, counted from its setup phase to the cycle with
+``apb_pready`` high, both included. An access whose setup phase directly
+follows the previous access phase, with no idle cycle between, takes one
+cycle more.
+
 Burst format
 ------------
 
