@@ -12,7 +12,13 @@ Conventions
 * All main-domain ports are sampled and driven on the rising edge of ``clk``.
   APB ports use the rising edge of ``pclk``.
 * A valid/ready transfer happens in a cycle where both are high. A sender
-  holds its data stable while valid is high and ready is low.
+  keeps valid high and its data stable until the transfer, except that the
+  burst source may withdraw a beat that has not been taken.
+* A bound of n cycles between two events means that the later one is sampled
+  at most n rising edges of ``clk`` after the edge that samples the earlier
+  one. The latency of a request, at most 20 cycles without contention, runs
+  from the edge that accepts the beat holding the header's last byte to the
+  edge that samples the request on ``req_data``.
 * Byte counts are unsigned 22-bit values (0 to 4,194,303).
 * Flow numbers are 12 bits. Slice ``s = flow[11:9]`` owns the flow, and the
   slice sees only the local flow ``flow[8:0]``.
