@@ -295,23 +295,29 @@ access until the acknowledge of the old one has fallen.
 Latency budget
 ~~~~~~~~~~~~~~
 
-Cycles from a beat accepted at ``burst_*`` to its request in ``req_data``,
-for the south-most slice with no contention:
+Cycles of a request's latency, counted as the interface note defines it,
+for the south-most slices (3 and 7) with no contention:
 
-========================================  ======
-stage                                     cycles
-========================================  ======
-input register and extractor              4
-hub                                       1
-spine, two row pairs                      2
-slice input register and issue            2
-bank read, modify and write               2
-list insert                               1
-head into the slice's own ``cand_out``    1
-chain hops through three slices           3
-column merge and output register          1
-total (limit 20)                          17
-========================================  ======
+==========================================  ======
+stage                                       cycles
+==========================================  ======
+input register and extractor                4
+hub                                         1
+spine, two row pairs                        2
+slice input register and issue              2
+bank read, modify and write                 2
+list insert                                 1
+head into the slice's own ``cand_out``      1
+chain hops through three slices             3
+column merge and output register            1
+issue waits for a reserved cycle            1
+window load behind a beat loaded alone      1
+total (limit 20)                            19
+==========================================  ======
+
+The last two rows are waits. The first comes when the request meets its
+slice's reserved cycle, and the second when the header ends in a beat that
+follows a beat loaded alone. Without them a request takes 17 cycles.
 
 Slices 0 and 1 pass one spine register and no or fewer chain hops, so they
 are faster. The testbench measures the figure on every slice.

@@ -62,7 +62,7 @@ typical-only macro views is an estimate.
 | burst data | 128 bits a cycle | 128.000 | bench `workload` |
 | grants | 1 a cycle | 1.000 | bench `workload` |
 | requests | 1 a cycle | 1.000 | bench `workload` |
-| request latency | at most 20 cycles | 18 | bench `latency` |
+| request latency | at most 20 cycles | 18 on the bench's one-beat bursts, and up to 19 for slices 3 and 7 when the header ends in a later beat | bench `latency` |
 | cells, whole design as placed | about 206,000 | 211,054 (slice 23,866, top 20,126), 2.5% above, clock gates counted; routed, the slice holds 26,763 cells and the top 21,946 | own check `count-cells`, run by hand on the release run's placed databases; shares check |
 | slice utilization | 54% placed | 58.8% routed (sign-off) | `slice_route_14` |
 | slice outline | about 2:1, die at most 9,800 um2 | 69.66 x 140.40 um, 9,780 um2 | `slice_route_14` |
