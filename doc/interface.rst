@@ -62,7 +62,10 @@ port               dir    width  description
 
 On a beat with ``burst_eop`` high, bytes 0 to ``15 - burst_empty`` are valid.
 On other beats all 16 bytes are valid and ``burst_empty`` is ignored. A beat
-with ``burst_sop`` high starts a new burst. A beat received outside a burst
+with ``burst_sop`` high starts a new burst. It also ends an unfinished burst,
+which is parsed as if its last accepted beat had carried ``burst_eop`` with
+``burst_empty`` at 0. Its whole headers stand, and a header that runs past
+that beat counts as truncated. A beat received outside a burst
 (after an end of burst and without ``burst_sop``) is accepted and discarded.
 
 Scheduler grants
