@@ -388,7 +388,8 @@ Each reset acts on its own domain only.
    has fallen.
 
 Slice ``rst_n`` (synchronous, active low)
-   Registered once at the slice's edge. While it is low, ``upd_credit`` is
+   Registered once at the slice's edge, so the outputs below follow it one
+   cycle later. While it is low, ``upd_credit`` is
    0 and ``cfg_rsp_valid``, ``init_done``, ``cand_out_valid``,
    ``cand_out_hint_valid`` and ``cand_in_ready`` are low, so no port of
    the slice accepts or offers a transfer. After it rises the slice writes
