@@ -52,7 +52,7 @@
       "+test=headers",
       "+test=west_column,same_flow_order,stalled_load",
       "+test=priority,hint_cand_out,raised_tie,hint_new_head",
-      "+test=grant_run,grant_beside_request,youngest_record",
+      "+test=grant_run,grant_beside_request,youngest_record,credit_wait",
       "+test=config_access",
       "+test=burst_limit,sweep_share",
       "+test=grant_count",

@@ -39,9 +39,10 @@ when its last line is ``BENCH PASS``.
    * - ``priority,hint_cand_out``
      - priority order through the chain and merge, the hint of a held
        ``cand_out``
-   * - ``grant_run,grant_beside_request,youngest_record``
+   * - ``grant_run,grant_beside_request,youngest_record,credit_wait``
      - grant runs on one bank, full input buffers, grants that take a record
-       out of turn from any place of the buffer
+       out of turn from any place of the buffer, a grant after a record that
+       waited in the hub for credit with no beat behind it
    * - ``config_access``
      - APB access to the configuration words under load
    * - ``burst_limit,sweep_share``

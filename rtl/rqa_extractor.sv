@@ -537,4 +537,72 @@ module rqa_extractor (
   assign record_bytes = out_bytes_q;
   assign record_type  = out_type_q;
 
+  // ASSERTIONS
+  // In simulation each record carries the number of cycles with burst_ready high up to and including the
+  // beat that holds its last byte. These registers drive nothing, and synthesis removes them.
+  localparam int ORDER_WINDOW = 24;
+
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen_q = 1'b0;
+  int   ready_total_q = 0;
+  /* verilator lint_on PROCASSINIT */
+  int         ready_earlier_q [2];          // ready_total_q one and two cycles back
+  int         entry_stamp_q   [3];
+  int         window_stamp_q  [2];          // loaded beat and its successor
+  int         slot_stamp_q    [2];
+  int         skid_stamp_q    [2];
+  int         out_stamp_q     [2];
+  int         hub_stamp_q     [2];
+  logic [1:0] hub_held_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen_q <= 1'b1;
+    end
+  end
+
+  // A queue-depth frame that starts at byte 9 or later ends in the successor
+  always_ff @(posedge clk) begin
+    ready_total_q      <= ready_total_q + (burst_ready_q ? 1 : 0);
+    ready_earlier_q[0] <= ready_total_q;
+    ready_earlier_q[1] <= ready_earlier_q[0];
+    if (accept) begin
+      entry_stamp_q[write_pointer_q] <= ready_total_q + 1;
+    end
+    if (window_load) begin
+      window_stamp_q[0] <= entry_stamp_q[read_pointer_q];
+      window_stamp_q[1] <= entry_stamp_q[follow_pointer];
+    end
+    if (go) begin
+      slot_stamp_q[0] <= window_stamp_q[first_position >= 4'd9];
+      slot_stamp_q[1] <= window_stamp_q[second_position >= 4'd9];
+      skid_stamp_q    <= slot_stamp_q;
+    end
+    if (out_free) begin
+      out_stamp_q <= skid_full ? skid_stamp_q : slot_stamp_q;
+    end
+    if (record_ready) begin
+      hub_stamp_q <= out_stamp_q;
+    end
+  end
+
+  // Records taken by the hub have all left it by the next cycle with record_ready high
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hub_held_q <= 2'b00;
+    end else if (record_ready) begin
+      hub_held_q <= out_valid_q;
+    end
+  end
+
+  // A record that leaves the hub in cycle t reaches its slice's input register together with a grant
+  // accepted at the port in t - 1, so grants accepted up to t - 2 pass it. Fewer than ORDER_WINDOW cycles
+  // with burst_ready high may lie between its beat and t - 2.
+  for (genvar l = 0; l < 2; l++) begin : g_order
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen_q)
+                     !(record_ready && hub_held_q[l]) || (ready_earlier_q[1] - hub_stamp_q[l] < ORDER_WINDOW))
+      else $error("a grant %0d cycles with burst_ready high after the beat of a lane %0d record reaches the slice ahead of it",
+                  ready_earlier_q[1] - hub_stamp_q[l], l);
+  end
+
 endmodule

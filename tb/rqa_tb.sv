@@ -1588,6 +1588,76 @@ module rqa_tb;
     settle(32);
   endtask
 
+  // Grants to flows of bank 1 of slice 6, one a cycle, keep the bank busy while ten queue depths of that bank
+  // fill the slice's input buffer and two of them wait in the hub for credit. A queue depth for a flow of bank 2
+  // of the slice comes last, and no beat follows it. The grant 42 cycles after that beat is for the flow. With 24
+  // or more cycles of burst_ready high between them the record applies first, and the flow's first request that
+  // counts the grant carries 1000 - 300 bytes.
+  task automatic run_credit_wait();
+    localparam int SLICE = 6;
+    localparam int BANK = 1;
+    localparam int GRANT_DELAY = 42;
+    localparam int RUN_TAIL = 60;
+    int granted[4];
+    int waiting[10];
+    int late;
+    burst items[11];
+    int beat_at;
+    int granted_at;
+    int ready_between;
+    int place;
+    request_t found[$];
+    for (int i = 0; i < 4; i++)
+      granted[i] = local_flow(SLICE, 4 * (20 + i) + BANK);
+    for (int i = 0; i < 10; i++)
+      waiting[i] = local_flow(SLICE, 4 * (40 + i) + BANK);
+    late = local_flow(SLICE, 4 * 60 + 2);
+
+    // grant run from cycle 0, bursts from cycle 20
+    for (int k = 0; k < 200; k++)
+      grant_queue.push_back('{granted[k % 4], 1});
+    cycles(20);
+    for (int i = 0; i < 10; i++)
+      items[i] = single_burst(waiting[i], 0, waiting[i], 10 + i);
+    items[10] = single_burst(late, 0, late, 1000);
+    foreach (items[i])
+      burst_queue.push_back(items[i]);
+
+    // The queue's head is taken at the next edge and accepted one cycle later.
+    while (items[10].accept_cycle < 0)
+      @(posedge clk);
+    @(negedge clk);
+    beat_at = items[10].accept_cycle;
+    place = beat_at + GRANT_DELAY - 1 - cycle;
+    grant_queue[place] = '{late, 300};
+    while (grant_queue.size() > place + RUN_TAIL + 1)
+      void'(grant_queue.pop_back());
+    settle(64);
+
+    granted_at = model.flows[late].grants[0].t;
+    ready_between = model.flows[late].grants[0].ready - model.flows[late].records[0].ready;
+    void'(requests_of(late, beat_at, found));
+    $display("queue depth for flow %0d accepted at cycle %0d, its grant at %0d with %0d cycles of burst_ready high between",
+             late, beat_at, granted_at, ready_between);
+    foreach (found[i])
+      $display("  request at %0d: %s", found[i].t, model.show_word(found[i].word));
+    if (granted_at - beat_at != GRANT_DELAY)
+      fail($sformatf("the grant came %0d cycles after the beat, not %0d", granted_at - beat_at, GRANT_DELAY));
+    if (ready_between >= ORDER_WINDOW) begin
+      int counted;
+      counted = -1;
+      foreach (found[i])
+        if (counted < 0 && found[i].word[7:0] == 8'd1)
+          counted = i;
+      if (counted < 0)
+        fail($sformatf("no request for flow %0d counts its grant", late));
+      else if (found[counted].word[35:14] != 22'd700)
+        fail($sformatf("%0d cycles of burst_ready high between record and grant, and the first request after the grant is %s, not 700 bytes",
+                       ready_between, model.show_word(found[counted].word)));
+    end
+    finish_run();
+  endtask
+
   // Configuration access under load, in every slice and both macros
   task automatic run_config_access();
     int idle_worst;
@@ -3025,6 +3095,7 @@ module rqa_tb;
       "raised_tie": run_raised_tie();
       "hint_new_head": run_hint_new_head();
       "stalled_load": run_stalled_load();
+      "credit_wait": run_credit_wait();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
