@@ -17,6 +17,7 @@ module rqa_extractor (
   output logic [1:0][21:0] record_bytes,
   output logic [1:0]       record_type,
   input  logic             record_ready,
+  input  logic             record_hold,       // the hub holds a record for credit in the next cycle
 
   output logic             burst_start_event,
   output logic             piggyback_event,
@@ -80,7 +81,7 @@ module rqa_extractor (
         read_pointer_q <= follow_pointer;
       end
       occupancy_q   <= occupancy_next;
-      burst_ready_q <= enable && (occupancy_next != 2'd3);
+      burst_ready_q <= enable && (occupancy_next != 2'd3) && !record_hold;
     end
   end
 

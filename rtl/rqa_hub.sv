@@ -9,6 +9,7 @@ module rqa_hub (
   input  logic [1:0][21:0]      record_bytes,
   input  logic [1:0]            record_type,
   output logic                  record_ready,
+  output logic                  record_hold,           // a record waits for credit in the next cycle
 
   input  logic                  grant_valid,
   input  logic [11:0]           grant_flow,
@@ -126,6 +127,7 @@ module rqa_hub (
   logic [7:0]      credit_pair;
   logic [2:0]      next_first_slice;
   logic [2:0]      next_second_slice;
+  logic [1:0]      sendable_next;
 
   always_comb begin
     for (int s = 0; s < 8; s++) begin
@@ -137,6 +139,8 @@ module rqa_hub (
 
   assign next_first_slice  = slot_flow_next[0][11:9];
   assign next_second_slice = slot_flow_next[1][11:9];
+  assign sendable_next[0]  = credit_any[next_first_slice];
+  assign sendable_next[1]  = (next_second_slice == next_first_slice) ? credit_pair[next_second_slice] : credit_any[next_second_slice];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -145,11 +149,15 @@ module rqa_hub (
       end
       sendable_q <= 2'b00;
     end else begin
-      credit_q      <= credit_next;
-      sendable_q[0] <= credit_any[next_first_slice];
-      sendable_q[1] <= (next_second_slice == next_first_slice) ? credit_pair[next_second_slice] : credit_any[next_second_slice];
+      credit_q   <= credit_next;
+      sendable_q <= sendable_next;
     end
   end
+
+  // burst_ready falls for every cycle in which a record waits here, so that the ready cycles between a
+  // record's beat and a later grant stop counting while it waits. This term carries the same credit
+  // arithmetic as sendable_q and ends on the one flop of burst_ready.
+  assign record_hold = (slot_valid_next[0] && !sendable_next[0]) || (slot_valid_next[1] && !sendable_next[1]);
 
   // COLUMN LANES
   for (genvar c = 0; c < 2; c++) begin : g_column

@@ -75,6 +75,7 @@ module rqa_top (
   logic [1:0][21:0] record_bytes;
   logic [1:0]       record_type;
   logic             record_ready;
+  logic             record_hold;
   logic             burst_start_event;
   logic             piggyback_event;
   logic [1:0]       queue_depth_events;
@@ -97,6 +98,7 @@ module rqa_top (
     .record_bytes       (record_bytes),
     .record_type        (record_type),
     .record_ready       (record_ready),
+    .record_hold        (record_hold),
     .burst_start_event  (burst_start_event),
     .piggyback_event    (piggyback_event),
     .queue_depth_events (queue_depth_events),
@@ -126,6 +128,7 @@ module rqa_top (
     .record_bytes       (record_bytes),
     .record_type        (record_type),
     .record_ready       (record_ready),
+    .record_hold        (record_hold),
     .grant_valid        (grant_valid),
     .grant_flow         (grant_flow),
     .grant_bytes        (grant_bytes),
