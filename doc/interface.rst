@@ -248,8 +248,9 @@ burst order, grants in grant order. Between a record and a grant of one flow
 the slice applies them in the order they reach it, and a grant that reaches
 the slice while a record of its flow waits there is applied after the
 oldest such record (with the two exceptions that the specification gives
-under the slice update unit). A record takes longer to reach its slice than a grant, and waits in
-the hub while its slice has no credit. So a grant accepted at the port
+under the slice update unit). A record takes longer to reach its slice than a grant, and
+``burst_ready`` is low while the record waits outside its slice for
+credit. So a grant accepted at the port
 after a record's beat may be applied first when fewer than 24 cycles with
 ``burst_ready`` high lie between the beat and the grant. Otherwise the
 record is applied first. The scheduler

@@ -77,9 +77,21 @@ Hub and credits
 
 The hub holds the two record lanes in an output register and sends each
 record when its slice has a credit. A record whose slice has none waits,
-and the record behind it waits too, so records leave in order. When both
-records of a cycle cannot go, the extractor stalls and ``burst_ready`` falls.
-Grants pass the hub in one cycle with no flow control.
+and the record behind it waits too, so records leave in order. The
+extractor stalls while a record waits, and ``burst_ready`` is low in every
+cycle of the wait. The hub works out for the next cycle whether a record
+will wait, from the same credit counts that set its send flags, so
+``burst_ready`` still leaves a register. Grants pass the hub in one cycle
+with no flow control.
+
+A record that leaves the hub in cycle ``t`` reaches its slice's input
+register in ``t + 2`` (rows 0 and 1) or ``t + 3`` (rows 2 and 3), and a
+grant accepted at the port in cycle ``g`` reaches it in ``g + 3`` or
+``g + 4``. A grant therefore passes a record only when it is accepted in
+``t - 2`` or earlier. No cycle spent waiting for credit has
+``burst_ready`` high, so the ready cycles between a record's beat and the
+last grant that can pass it come from the pipeline alone, within the 24
+of the interface note (Demand arithmetic).
 
 Each column's update bus has two record lanes and one grant lane, each with
 a 2-bit row number. The spine stage of a row pair decodes the row number into

@@ -52,6 +52,25 @@ when its last line is ``BENCH PASS``.
    * - ``list_overflow,tie_order``
      - full lists, recovery by the sweep, ties between slices and columns
 
+Order of records and grants
+---------------------------
+
+The bench cannot see inside the design, so the order rule of the interface
+note (Demand arithmetic) is checked by an assertion in the extractor. In
+simulation each record carries the number of cycles with ``burst_ready``
+high up to the beat that holds its last byte, through the extractor and the
+hub. The assertion fails when a grant accepted 24 or more such cycles after
+that beat can reach the record's slice first, with the offsets given in the
+specification (Hub and credits). A record is taken to leave the hub in the
+next cycle with ``record_ready`` high, which is never earlier than it
+really leaves. Its registers drive nothing, and synthesis removes them.
+
+``credit_wait`` holds records in the hub for credit behind a grant run,
+with no beat after them, and grants the last record's flow 42 cycles after
+its beat. The test checks the model's order and, when 24 or more ready
+cycles lie between the beat and the grant, that the flow's first request
+after the grant carries 700 bytes.
+
 Mutants
 -------
 
