@@ -89,11 +89,15 @@ top, 1.0    27 of 30 (90%)      19 of 20 (95%)      99.8% and 99.3%
 top         27 of 30 (90%)      19 of 20 (95%)      99.8% and 99.3%
 slice, 1.1  28 of 30 (93.3%)    17 of 20 (85%)      100% and 99.4%
 top, 1.1    27 of 30 (90%)      19 of 20 (95%)      99.8% and 99.3%
+slice, 1.2  28 of 30 (93.3%)    17 of 20 (85%)      100% and 99.5%
+top, 1.2    27 of 30 (90%)      18 of 20 (90%)      99.8% and 99.3%
 ==========  ==================  ==================  ===================
 
 The rows 1.1 come from the same command on the RTL with the macro clock
 gates (9f10ade). Sign-off drew the same mutants, and the same ones
-survived.
+survived. The rows 1.2 come from the RTL in which ``burst_ready`` falls
+while the hub holds a record (d14bcea). The top's control draw moved, so
+``top 101`` below is number 102 in it, and survivor 106 is new.
 
 The tests ``youngest_record``, ``raised_tie``, ``hint_new_head`` and
 ``stalled_load`` were written for the slice's survivors 29, 91, 90 and 92
@@ -153,7 +157,7 @@ level.
        output only in the cycle after that. Since release 1.1 the macro
        sees a clock edge only where its gate opens, which makes the idle
        reads rarer but changes nothing else.
-   * - top 19, top 101
+   * - top 19, top 101 (102 in the 1.2 draw)
      - ``rqa_slice_init``, ``bank_clear`` in ``u_slice_7`` and
        ``u_slice_5``
      - the slice clears its banks in the second half of initialization
@@ -162,3 +166,16 @@ level.
        which ``init_done`` rises. No operation, sweep read or APB access
        reaches a slice before ``init_done``, and the top opens its ports
        four cycles later, so every read still finds a cleared word.
+   * - top 106 (1.2 draw)
+     - ``rqa_extractor``, ``burst_ready_q`` in the input buffer's load
+       enable
+     - a beat waiting at the port is written into the input buffer entry
+       that the write pointer names, also while ``burst_ready`` is low
+     - The entry is free unless the buffer is full, and a full buffer
+       nearly always loads its head into the window in the same cycle. The
+       head is overwritten before it is read only when the buffer stays full
+       for two cycles, which takes a one-cycle hold in the hub followed by a
+       beat with three headers in the window. No run reaches that, and dense
+       header chains, with and without records held for credit, did not
+       reach it either. The case can arise at the ports, so this survivor
+       stays open.
