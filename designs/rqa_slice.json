@@ -43,7 +43,7 @@
       "+test=workload",
       "+test=latency,beat_pause",
       "+test=main_reset,reserved_phase",
-      "+test=apb_reset",
+      "+test=apb_reset,apb_main_reset,apb_reset_sweep",
       "+test=headers",
       "+test=west_column,same_flow_order,stalled_load",
       "+test=priority,hint_cand_out,raised_tie,hint_new_head",

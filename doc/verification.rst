@@ -30,8 +30,10 @@ when its last line is ``BENCH PASS``.
    * - ``main_reset,reserved_phase``
      - main reset alone in mid-traffic, first access after it, grants during
        the bank clear, the reserved sweep cycles
-   * - ``apb_reset``
-     - APB reset alone, abandoned and first accesses
+   * - ``apb_reset,apb_main_reset,apb_reset_sweep``
+     - APB reset alone, abandoned and first accesses, and a main reset that
+       falls 0 to 80 ns into a write, a read or the second of two
+       back-to-back accesses, once also during the initialization
    * - ``headers``
      - header chains across beats, HCS errors, truncation, stray beats
    * - ``west_column,same_flow_order``

@@ -132,6 +132,8 @@ module rqa_tb;
   int errors;
 
   bit port_hold;                             // main-domain drivers idle around a main reset
+  bit main_down;                             // from the fall of rst_n until initialization is done
+  realtime reset_fall_time;
   bit grant_hold;
   bit judging;                               // outputs are checked once the first reset has acted
   bit scheduler_on;
@@ -159,6 +161,8 @@ module rqa_tb;
     scheduler = new();
     errors = 0;
     port_hold = 1'b1;
+    main_down = 1'b1;
+    reset_fall_time = 0.0;
     grant_hold = 1'b1;
     judging = 1'b0;
     scheduler_on = 1'b0;
@@ -379,24 +383,40 @@ module rqa_tb;
     if (judging && !presetn && apb_pready)
       fail("apb_pready high during the APB reset");
 
+  int early_completions;
+
+  initial early_completions = 0;
+
+  // Sampled between edges, because the bench's tasks see a register's new value on the edge that loads it.
+  always @(negedge pclk)
+    if (judging && main_down && apb_pready) begin
+      early_completions++;
+      fail($sformatf("apb_pready high %0.1f ns after the fall of rst_n, before initialization was done",
+                     $realtime - reset_fall_time));
+    end
+
   // APB MASTER
   int apb_latency;
   bit apb_aborted;
   bit apb_busy;
   realtime apb_done_time;
+  event apb_setup;
 
+  // A chained access starts its setup phase on the edge that completed the one before, with apb_psel held high.
   task automatic apb_access(input bit write, input logic [15:0] address, input logic [31:0] wdata,
-                            output logic [31:0] rdata, output bit slverr);
+                            output logic [31:0] rdata, output bit slverr, input bit chained = 1'b0);
     apb_busy = 1'b1;
     apb_aborted = 1'b0;
     rdata = '0;
     slverr = 1'b0;
-    @(posedge pclk);
+    if (!chained)
+      @(posedge pclk);
     apb_psel <= 1'b1;
     apb_penable <= 1'b0;
     apb_pwrite <= write;
     apb_paddr <= address;
     apb_pwdata <= wdata;
+    -> apb_setup;
     @(posedge pclk);
     apb_penable <= 1'b1;
     apb_latency = 1;
@@ -423,13 +443,15 @@ module rqa_tb;
     apb_busy = 1'b0;
   endtask
 
-  task automatic apb_write(input logic [15:0] address, input logic [31:0] wdata, output bit slverr);
+  task automatic apb_write(input logic [15:0] address, input logic [31:0] wdata, output bit slverr,
+                           input bit chained = 1'b0);
     logic [31:0] unused;
-    apb_access(1'b1, address, wdata, unused, slverr);
+    apb_access(1'b1, address, wdata, unused, slverr, chained);
   endtask
 
-  task automatic apb_read(input logic [15:0] address, output logic [31:0] rdata, output bit slverr);
-    apb_access(1'b0, address, 32'($urandom), rdata, slverr);
+  task automatic apb_read(input logic [15:0] address, output logic [31:0] rdata, output bit slverr,
+                          input bit chained = 1'b0);
+    apb_access(1'b0, address, 32'($urandom), rdata, slverr, chained);
   endtask
 
   function automatic logic [15:0] config_address(int flow);
@@ -654,6 +676,18 @@ module rqa_tb;
 
   // Ports are low from the second edge after rst_n falls, since the first edge applies the synchronous reset.
   // The first burst is offered in the first cycle after the reset ends.
+  function automatic void assert_main_reset();
+    rst_n = 1'b0;
+    main_down = 1'b1;
+    reset_fall_time = $realtime;
+    model.reset();
+    scheduler.reset();
+    burst_queue.delete();
+    grant_queue.delete();
+    request_log.delete();
+    last_request_at.delete();
+  endfunction
+
   task automatic main_reset(int hold, bit flood_grants, burst first_burst = null);
     @(negedge clk);
     port_hold = 1'b1;
@@ -661,13 +695,7 @@ module rqa_tb;
     traffic_on = 1'b0;
     @(posedge clk);
     #(period_ns / 4.0);
-    rst_n = 1'b0;
-    model.reset();
-    scheduler.reset();
-    burst_queue.delete();
-    grant_queue.delete();
-    request_log.delete();
-    last_request_at.delete();
+    assert_main_reset();
     @(posedge clk);
     grant_hold = !flood_grants;
     repeat (hold) begin
@@ -703,6 +731,7 @@ module rqa_tb;
       end
     end
     init_done_time = $realtime;
+    main_down = 1'b0;
     if (init_cycles > INIT_LIMIT)
       fail($sformatf("initialization took %0d cycles, limit %0d", init_cycles, INIT_LIMIT));
     $display("initialization %0d cycles", init_cycles);
@@ -719,6 +748,35 @@ module rqa_tb;
     port_hold = 1'b0;
     grant_hold = 1'b0;
     judging = 1'b1;
+    initialization(1'b0);
+  endtask
+
+  // The main reset falls at a time after the setup phase of an APB access that is in step with neither clock,
+  // and stays low for whole clk periods. The access is the next one, or with skip set the one after it. With
+  // again set, a second reset falls 100 cycles into the initialization that follows.
+  realtime access_fall_time;
+
+  task automatic reset_into_access(realtime delay, int hold, bit again = 1'b0, bit skip = 1'b0);
+    @(apb_setup);
+    if (skip)
+      @(apb_setup);
+    port_hold = 1'b1;
+    grant_hold = 1'b1;
+    traffic_on = 1'b0;
+    #(delay);
+    assert_main_reset();
+    access_fall_time = $realtime;
+    #(hold * period_ns);
+    rst_n = 1'b1;
+    if (again) begin
+      repeat (100) @(posedge clk);
+      #(period_ns / 3.0);
+      assert_main_reset();
+      #(hold * period_ns);
+      rst_n = 1'b1;
+    end
+    port_hold = 1'b0;
+    grant_hold = 1'b0;
     initialization(1'b0);
   endtask
 
@@ -1001,6 +1059,140 @@ module rqa_tb;
     register_check(ADDRESS_STATUS, 1, "STATUS after the APB reset");
     config_check(flow_after);
     cycles(300);
+    finish_run();
+  endtask
+
+  // A write of 0x00013791 to CFG[0x7FB] with the main reset falling 40.3 ns after its setup phase, once for each
+  // hold from four to seven cycles. It must complete after the initialization, and the word must then hold it.
+  task automatic run_apb_main_reset();
+    localparam int FLOW = 'h7FB;
+    localparam logic [31:0] WORD = 32'h0001_3791;
+    bit slverr;
+    for (int hold = 4; hold <= 7; hold++) begin
+      fork
+        apb_write(config_address(FLOW), WORD, slverr);
+        reset_into_access(40.3, hold);
+      join
+      $display("write across a %0d-cycle main reset: apb_pready %0.1f ns after the fall of rst_n, %0.1f ns after initialization",
+               hold, apb_done_time - reset_fall_time, apb_done_time - init_done_time);
+      if (slverr || apb_aborted)
+        fail($sformatf("write across a %0d-cycle main reset failed", hold));
+      if (apb_done_time < init_done_time)
+        fail($sformatf("write across a %0d-cycle main reset completed before initialization", hold));
+      model.set_config(FLOW, WORD[27:24], WORD[21:0]);
+      config_check(FLOW);
+    end
+    finish_run();
+  endtask
+
+  // An access that completed before the first fall of rst_n was undone by the reset or read the word from before
+  // it. One that completed later must have waited for the initialization, so a write is present and a read
+  // returns the default.
+  int sweep_accesses;
+  int sweep_after;
+
+  task automatic check_written(int flow, logic [31:0] word, bit after);
+    if (after)
+      model.set_config(flow, word[27:24], word[21:0]);
+    config_check(flow);
+  endtask
+
+  task automatic check_read(int flow, logic [31:0] previous, logic [31:0] value, bit after);
+    logic [31:0] expected;
+    expected = after ? 32'd0 : previous & 32'h0F3F_FFFF;
+    if (value != expected)
+      fail($sformatf("read of CFG[%0d] across the main reset returned 0x%08h, expected 0x%08h", flow, value, expected));
+    config_check(flow);
+  endtask
+
+  // The main reset falls from 0 to 80 ns after the setup phase of a write, of a read, and of the second of two
+  // back-to-back accesses, with holds of four to seven cycles. Every fifth step also resets during the
+  // initialization.
+  task automatic run_apb_reset_sweep();
+    localparam int STEPS = 30;
+    sweep_accesses = 0;
+    sweep_after = 0;
+    early_completions = 0;
+    for (int step = 0; step < STEPS; step++) begin
+      realtime delay;
+      int hold;
+      bit again;
+      int flows[5];
+      logic [31:0] words[5];
+      logic [31:0] values[5];
+      bit errors_seen[5];
+      bit aborts[5];
+      realtime done[5];
+      realtime falls[5];
+      delay = 80.0 * (step + 0.5) / STEPS;
+      hold = 4 + step % 4;
+      again = step % 5 == 4;
+      foreach (flows[i]) begin
+        flows[i] = local_flow((step + 3 * i) % 8, 100 * (i + 1) + step);
+        words[i] = config_word(1 + (step + 5 * i) % 15, 1000 * (i + 1) + 37 * step);
+      end
+
+      // write
+      fork
+        begin
+          apb_write(config_address(flows[0]), words[0], errors_seen[0]);
+          done[0] = apb_done_time;
+          aborts[0] = apb_aborted;
+        end
+        reset_into_access(delay, hold, again);
+      join
+      falls[0] = access_fall_time;
+      check_written(flows[0], words[0], done[0] > falls[0]);
+
+      // read, then a write back to back
+      apb_write(config_address(flows[1]), words[1], errors_seen[1]);
+      fork
+        begin
+          apb_read(config_address(flows[1]), values[1], errors_seen[1]);
+          done[1] = apb_done_time;
+          aborts[1] = apb_aborted;
+          apb_write(config_address(flows[2]), words[2], errors_seen[2], 1'b1);
+          done[2] = apb_done_time;
+          aborts[2] = apb_aborted;
+        end
+        reset_into_access(delay, hold, again);
+      join
+      falls[1] = access_fall_time;
+      falls[2] = access_fall_time;
+      check_read(flows[1], words[1], values[1], done[1] > falls[1]);
+      check_written(flows[2], words[2], done[2] > falls[2]);
+
+      // write, then a read back to back, with the reset into the read
+      apb_write(config_address(flows[4]), words[4], errors_seen[4]);
+      fork
+        begin
+          apb_write(config_address(flows[3]), words[3], errors_seen[3]);
+          done[3] = apb_done_time;
+          aborts[3] = apb_aborted;
+          apb_read(config_address(flows[4]), values[4], errors_seen[4], 1'b1);
+          done[4] = apb_done_time;
+          aborts[4] = apb_aborted;
+        end
+        reset_into_access(delay, hold, again, 1'b1);
+      join
+      falls[3] = access_fall_time;
+      falls[4] = access_fall_time;
+      check_written(flows[3], words[3], done[3] > falls[3]);
+      check_read(flows[4], words[4], values[4], done[4] > falls[4]);
+
+      foreach (flows[i]) begin
+        sweep_accesses++;
+        if (done[i] > falls[i])
+          sweep_after++;
+        if (errors_seen[i] || aborts[i])
+          fail($sformatf("access to CFG[%0d] across the main reset failed", flows[i]));
+      end
+      $display("sweep step %0d: fall %0.1f ns into the access, hold %0d%0s, done after the fall (ns): %0.1f %0.1f %0.1f %0.1f %0.1f",
+               step, delay, hold, again ? " twice" : "", done[0] - falls[0], done[1] - falls[1], done[2] - falls[2],
+               done[3] - falls[3], done[4] - falls[4]);
+    end
+    $display("sweep: %0d of %0d accesses completed after the fall of rst_n, %0d of them before initialization was done",
+             sweep_after, sweep_accesses, early_completions);
     finish_run();
   endtask
 
@@ -3006,6 +3198,8 @@ module rqa_tb;
       "latency": run_latency();
       "main_reset": run_main_reset();
       "apb_reset": run_apb_reset();
+      "apb_main_reset": run_apb_main_reset();
+      "apb_reset_sweep": run_apb_reset_sweep();
       "headers": run_headers();
       "west_column": run_west_column();
       "priority": run_priority();
