@@ -2,6 +2,7 @@
 module rqa_apb_slave (
   input  logic        pclk,
   input  logic        presetn,               // synchronized to pclk
+  input  logic        main_reset_n,          // main reset, synchronized to pclk
 
   input  logic        apb_psel,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -47,18 +48,22 @@ module rqa_apb_slave (
 
   // ACCESS CAPTURE
   // An access is taken in its first cycle with apb_psel high, setup or access phase, so one that
-  // starts while the reset synchronizer still holds the slave is not missed
+  // starts while the reset synchronizer still holds the slave is not missed.
+  // During a main reset the access on the bus is taken again on every edge, because the master may
+  // or may not have seen an apb_pready that the reset withdrew.
   logic        capture;
+  logic        load_access;
   logic        transfer_q;
   logic        pready_q;
   logic [13:0] address_q;
   logic        write_q;
   logic [25:0] wdata_q;
 
-  assign capture = apb_psel && !transfer_q && !pready_q;
+  assign capture     = apb_psel && !transfer_q && !pready_q;
+  assign load_access = capture || (apb_psel && !main_reset_n);
 
   always_ff @(posedge pclk) begin
-    if (capture) begin
+    if (load_access) begin
       address_q <= apb_paddr[15:2];
       write_q   <= apb_pwrite;
       wdata_q   <= {apb_pwdata[27:24], apb_pwdata[21:0]};
@@ -71,7 +76,7 @@ module rqa_apb_slave (
 
   // HANDSHAKE
   // After a reset the slave waits in CLOSE until the main domain has dropped both levels,
-  // so a response to an abandoned access is never taken for a new one
+  // so a response to an abandoned access is never taken for a new one.
   state_t      state_q;
   logic        pending_q;
   logic        request_q;
@@ -87,6 +92,16 @@ module rqa_apb_slave (
       pready_q   <= 1'b0;
       pslverr_q  <= 1'b0;
       prdata_q   <= 32'd0;
+    end else if (!main_reset_n) begin
+      // From the fall of rst_n until two edges after its rise, an access on the bus stays requested and no
+      // acknowledge is taken, so an acknowledge from before the reset drains from u_sync_response unused and
+      // the main domain performs the access again after its initialization. Every edge sets these registers
+      // from apb_psel alone, which repairs the edge at which the reset fell, where some may have missed it.
+      pending_q  <= 1'b0;
+      pready_q   <= 1'b0;
+      transfer_q <= apb_psel;
+      request_q  <= apb_psel;
+      state_q    <= apb_psel ? REQUEST : CLOSE;
     end else begin
       pready_q <= 1'b0;
       if (capture) begin
@@ -121,7 +136,7 @@ module rqa_apb_slave (
   end
 
   assign access_request = request_q;
-  assign apb_pready     = pready_q;
+  assign apb_pready     = pready_q && main_reset_n;     // withdrawn at once by a main reset
   assign apb_pslverr    = pslverr_q;
   assign apb_prdata     = prdata_q;
 

@@ -148,12 +148,11 @@ module rqa_apb_target (
     end
   end
 
-  // Unlisted addresses and writes to read-only registers end in an error and change nothing
+  // Unlisted addresses and writes to read-only registers end in an error and change nothing.
+  // The response has no reset. It must not move while pclk can still sample the acknowledge, and a main reset
+  // clears the acknowledge on the same edge.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      rdata_q <= 32'd0;
-      error_q <= 1'b0;
-    end else if (state_q == EXECUTE && !config_access) begin
+    if (state_q == EXECUTE && !config_access) begin
       rdata_q <= (register_hit && !write_q) ? register_value : 32'd0;
       error_q <= !register_hit || write_q;
     end else if (state_q == CONFIG && cfg_rsp_valid) begin

@@ -44,6 +44,7 @@ module rqa_top (
   // RESETS
   logic reset_sync_n;
   logic presetn_sync;
+  logic main_reset_pclk_n;
 
   rqa_reset_sync u_reset_sync (
     .clk         (clk),
@@ -55,6 +56,13 @@ module rqa_top (
     .clk         (pclk),
     .reset_in_n  (presetn),
     .reset_out_n (presetn_sync)
+  );
+
+  // The APB slave must see a main reset at once, to withhold apb_pready and keep its access requested
+  rqa_reset_sync u_main_reset_pclk_sync (
+    .clk         (pclk),
+    .reset_in_n  (rst_n),
+    .reset_out_n (main_reset_pclk_n)
   );
 
   // INITIALIZATION
@@ -570,6 +578,7 @@ module rqa_top (
   rqa_apb_slave u_apb_slave (
     .pclk               (pclk),
     .presetn            (presetn_sync),
+    .main_reset_n       (main_reset_pclk_n),
     .apb_psel           (apb_psel),
     .apb_penable        (apb_penable),
     .apb_pwrite         (apb_pwrite),

@@ -387,7 +387,8 @@ module rqa_tb;
 
   initial early_completions = 0;
 
-  // Sampled between edges, because the bench's tasks see a register's new value on the edge that loads it.
+  // Sampled between edges, because a bench block on the pclk edge may run after the registers have taken their
+  // new values.
   always @(negedge pclk)
     if (judging && main_down && apb_pready) begin
       early_completions++;
