@@ -36,8 +36,8 @@ set_output_delay {*}$apb_outside -max 5000 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
 # RESETS
-# rst_n asserts asynchronously and is released through u_reset_sync, so only its delay to the synchronizer's
-# clear and data pins is bounded, and hold is not checked.
+# rst_n asserts asynchronously and is released through u_reset_sync on clk and u_main_reset_pclk_sync on pclk,
+# so only its delay to the synchronizers' clear and data pins is bounded, and hold is not checked.
 set_max_delay 1176.5 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 # presetn is released through u_apb_reset_sync on pclk. It takes the same bound for the same reason.

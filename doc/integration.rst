@@ -363,7 +363,7 @@ figures across both levels.
 Resets
 ------
 
-Each reset acts on its own domain only.
+Each reset clears only its own domain.
 
 ``rst_n`` (main reset, active low)
    Asserts asynchronously and is released through ``u_reset_sync``. The
@@ -375,9 +375,11 @@ Each reset acts on its own domain only.
    discards all demand and every request in flight, restores every
    configuration word to zero (no burst limit, priority 0) and clears the
    status counters. The scheduler must therefore be reset with the block.
-   An APB access made during the reset or the initialization waits with
-   ``apb_pready`` low and completes afterwards. A write in progress when
-   the reset arrives is made again after it.
+   The APB slave sees the reset through ``u_main_reset_pclk_sync`` on
+   ``pclk``, which withdraws ``apb_pready`` at once. An APB access made
+   during the reset or the initialization, or in progress when it arrives,
+   waits and is performed after the initialization, so a write in progress
+   is made again.
 
 ``presetn`` (APB reset, active low)
    Asserts asynchronously and is released through ``u_apb_reset_sync`` on
@@ -410,7 +412,15 @@ register map is in the interface note. Every crossing between ``clk`` and
   and write data settle a ``pclk`` cycle before the request rises.
 * The ``clk`` side performs the access and answers with an acknowledge
   level, which ``u_sync_response`` carries back. Read data and error are
-  loaded at least one ``clk`` cycle before the acknowledge rises.
+  loaded at least one ``clk`` cycle before the acknowledge rises. They have
+  no reset, so they stay still while the acknowledge can be sampled, also
+  when a main reset clears the acknowledge.
+* ``rst_n`` also reaches ``pclk`` through ``u_main_reset_pclk_sync``. While
+  its output is low the slave takes no acknowledge and keeps the access on
+  the bus requested, and it is released two ``pclk`` edges after ``rst_n``
+  rises. By then the acknowledge of an access that the reset undid has
+  drained from ``u_sync_response``, and the request may have risen with its
+  address, which the ``clk`` side reads only after its initialization.
 * Every path between the two clocks is bounded to one ``clk`` period
   (``set_max_delay -ignore_clock_latency``) with no hold check, because the
   clocks have no fixed phase.

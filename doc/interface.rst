@@ -340,11 +340,12 @@ main domain. An access that was waiting is abandoned: if its main-domain part
 had started it completes there, and its response is dropped.
 
 An APB access completes only when the main domain is out of reset and
-initialized. An access made during a main reset or initialization waits with
-``apb_pready`` low and completes after the initialization. If a main reset
-arrives while an access is in progress, the access completes after the
-initialization that follows, and a write made before the reset is made again
-after it.
+initialized. ``apb_pready`` is low from the fall of ``rst_n`` until the
+initialization is done, and if it is high when ``rst_n`` falls it falls at
+once. An access made during a main reset or initialization, or in progress
+when the reset arrives, waits and is performed after the initialization. A
+write made before the reset is therefore made again, and a read returns the
+word as the initialization left it.
 
 Hazards and their outcomes
 --------------------------

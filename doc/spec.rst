@@ -287,8 +287,14 @@ The ``pclk`` side completes the access and drops the request, and the
 stable while their level is raised. The ``clk`` side starts an access only
 when the main domain is initialized. A main reset clears the ``clk`` side,
 which then sees the request still raised and performs it again after
-initialization. An APB reset clears the ``pclk`` side, which starts no new
-access until the acknowledge of the old one has fallen.
+initialization. The ``pclk`` side sees the main reset through a reset
+synchronizer of its own. From the fall of ``rst_n`` until two ``pclk``
+edges after its rise, it withholds ``apb_pready``, takes no acknowledge and
+keeps the access on the bus requested. An acknowledge raised before the
+reset therefore drains unused, and the access completes only on the
+acknowledge that follows the initialization. An APB reset clears the
+``pclk`` side, which starts no new access until the acknowledge of the old
+one has fallen.
 
 Latency budget
 ~~~~~~~~~~~~~~

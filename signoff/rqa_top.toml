@@ -55,7 +55,7 @@ model = ["rtl/models/fakeram7_256x32.v"]
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-reason = "the main reset asserts asynchronously and is released through u_reset_sync"
+reason = "the main reset asserts asynchronously and is released through u_reset_sync on clk, and through u_main_reset_pclk_sync on pclk for the APB slave"
 
 [[crossing]]
 scheme = "reset"
@@ -65,12 +65,12 @@ reason = "the APB reset asserts asynchronously and is released through u_apb_res
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb_slave.request_q", "u_apb_slave.write_q", "u_apb_slave.address_q", "u_apb_slave.wdata_q"]
-reason = "APB access into clk through the two-stage u_sync_access; the address and write data settle a full pclk cycle before the request level rises, and the access is decoded only after the synchronized request rises"
+reason = "APB access into clk through the two-stage u_sync_access; the address and write data settle a full pclk cycle before the request level rises, and the access is decoded only after the synchronized request rises. During a main reset the request can rise on the edge that loads the address, but the clk side starts no access until its initialization has ended, at least 256 clk cycles after the reset"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb_target.acknowledge_q", "u_apb_target.busy_q", "u_apb_target.error_q", "u_apb_target.rdata_q"]
-reason = "APB response into pclk through the two-stage u_sync_response; the read data and error are loaded at least one clk cycle before the acknowledge level rises, and are taken only after the synchronized acknowledge rises"
+reason = "APB response into pclk through the two-stage u_sync_response; the read data and error are loaded at least one clk cycle before the acknowledge level rises, have no reset so that a main reset clearing the acknowledge leaves them still, and are taken only after the synchronized acknowledge rises. The slave takes no acknowledge while u_main_reset_pclk_sync holds the main reset, which lasts until the acknowledge from before the reset has drained"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
