@@ -46,10 +46,10 @@
     "inc": [],
     "plusargs": [
       "+test=workload",
-      "+test=latency,beat_pause",
+      "+test=latency,beat_pause,waiting_records",
       "+test=main_reset,reserved_phase",
-      "+test=apb_reset",
-      "+test=headers",
+      "+test=apb_reset,config_wait_grant",
+      "+test=headers,slice_ports",
       "+test=west_column,same_flow_order,stalled_load",
       "+test=priority,hint_cand_out,raised_tie,hint_new_head",
       "+test=grant_run,grant_beside_request,youngest_record",

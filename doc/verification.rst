@@ -24,16 +24,19 @@ when its last line is ``BENCH PASS``.
      - what it covers
    * - ``workload``
      - sustained traffic, the throughput figures and the activity for power
-   * - ``latency,beat_pause``
+   * - ``latency,beat_pause,waiting_records``
      - one isolated request per slice, the latency figure, a source pause
-       after whole headers
+       after whole headers, a grant after two waiting records of its flow
    * - ``main_reset,reserved_phase``
      - main reset alone in mid-traffic, first access after it, grants during
        the bank clear, the reserved sweep cycles
-   * - ``apb_reset``
-     - APB reset alone, abandoned and first accesses
-   * - ``headers``
-     - header chains across beats, HCS errors, truncation, stray beats
+   * - ``apb_reset,config_wait_grant``
+     - APB reset alone, abandoned and first accesses, a grant that finds its
+       record's configuration macro held by a waiting APB access
+   * - ``headers,slice_ports``
+     - header chains across beats, HCS errors, truncation, stray beats, and
+       a second slice driven at its own ports (records and grants of one
+       flow in one cycle, a piggyback in lane 1, merges and folds)
    * - ``west_column,same_flow_order``
      - one column at one request a cycle, same-flow order in a chain buffer
    * - ``priority,hint_cand_out``

@@ -111,6 +111,90 @@ module rqa_tb;
     .apb_pslverr(apb_pslverr)
   );
 
+  // LONE SLICE
+  // A second slice driven at its own ports, for what the hub never sends: a piggyback in lane 1, and records
+  // and grants placed to the cycle.
+  logic slice_rst_n;
+  logic slice_req0_valid;
+  logic [8:0] slice_req0_flow;
+  logic [21:0] slice_req0_bytes;
+  logic slice_req0_type;
+  logic slice_req1_valid;
+  logic [8:0] slice_req1_flow;
+  logic [21:0] slice_req1_bytes;
+  logic slice_req1_type;
+  logic slice_grant_valid;
+  logic [8:0] slice_grant_flow;
+  logic [21:0] slice_grant_bytes;
+  wire [1:0] slice_credit;
+  logic slice_cfg_valid;
+  logic [8:0] slice_cfg_flow;
+  wire slice_cfg_rsp_valid;
+  wire [25:0] slice_cfg_rsp_rdata;
+  wire slice_init_done;
+  wire slice_cand_valid;
+  wire [57:0] slice_cand_data;
+  wire slice_cand_in_ready;
+  wire slice_hint_valid;
+  wire [3:0] slice_hint_prio;
+  wire [3:0] slice_scan_out;
+
+  rqa_slice slice_alone (
+    .clk(clk),
+    .rst_n(slice_rst_n),
+    .scan_en(1'b0),
+    .test_mode(1'b0),
+    .scan_in(4'd0),
+    .scan_out(slice_scan_out),
+    .slice_id(3'd0),
+    .upd_req0_valid(slice_req0_valid),
+    .upd_req0_flow(slice_req0_flow),
+    .upd_req0_bytes(slice_req0_bytes),
+    .upd_req0_type(slice_req0_type),
+    .upd_req1_valid(slice_req1_valid),
+    .upd_req1_flow(slice_req1_flow),
+    .upd_req1_bytes(slice_req1_bytes),
+    .upd_req1_type(slice_req1_type),
+    .upd_grant_valid(slice_grant_valid),
+    .upd_grant_flow(slice_grant_flow),
+    .upd_grant_bytes(slice_grant_bytes),
+    .upd_credit(slice_credit),
+    .cfg_req_valid(slice_cfg_valid),
+    .cfg_req_write(1'b1),
+    .cfg_req_flow(slice_cfg_flow),
+    .cfg_req_wdata(26'd0),
+    .cfg_rsp_valid(slice_cfg_rsp_valid),
+    .cfg_rsp_rdata(slice_cfg_rsp_rdata),
+    .init_done(slice_init_done),
+    .cand_in_valid(1'b0),
+    .cand_in_data(58'd0),
+    .cand_in_ready(slice_cand_in_ready),
+    .cand_in_hint_valid(1'b0),
+    .cand_in_hint_prio(4'd0),
+    .cand_out_valid(slice_cand_valid),
+    .cand_out_data(slice_cand_data),
+    .cand_out_ready(1'b1),
+    .cand_out_hint_valid(slice_hint_valid),
+    .cand_out_hint_prio(slice_hint_prio)
+  );
+
+  initial begin
+    slice_rst_n = 1'b0;
+    slice_req0_valid = 1'b0;
+    slice_req0_flow = '0;
+    slice_req0_bytes = '0;
+    slice_req0_type = 1'b0;
+    slice_req1_valid = 1'b0;
+    slice_req1_flow = '0;
+    slice_req1_bytes = '0;
+    slice_req1_type = 1'b0;
+    slice_grant_valid = 1'b0;
+    slice_grant_flow = '0;
+    slice_grant_bytes = '0;
+    slice_cfg_valid = 1'b0;
+    slice_cfg_flow = '0;
+  end
+
   // BENCH STATE
   typedef struct {
     int flow;
@@ -2979,6 +3063,297 @@ module rqa_tb;
     finish_run();
   endtask
 
+  // Flow 0xA41 of slice 5 has no demand and takes a grant in every cycle, so the slice's bank-1 head cannot
+  // issue. Two queue depths of 0xA81 wait in the buffer, and a grant for the flow long after both must be
+  // applied after both.
+  task automatic run_waiting_records();
+    localparam int BLOCKER = 12'hA41;
+    localparam int FLOW = 12'hA81;
+    localparam int OTHER = 12'hAC1;
+    int start;
+    bit granted_seen;
+    burst second;
+    request_t found[$];
+    start = cycle;
+    for (int k = 0; k < 200; k++)
+      grant_queue.push_back('{BLOCKER, 1});
+    cycles(20);
+    burst_queue.push_back(single_burst(FLOW, 0, FLOW, 1000));
+    second = single_burst(FLOW, 0, FLOW, 2000);
+    burst_queue.push_back(second);
+    burst_queue.push_back(single_burst(OTHER, 0, OTHER, 5));
+    wait_accepted(second);
+    while (cycle < second.accept_cycle + 60)
+      @(posedge clk);
+    @(negedge clk);
+    while (grant_queue.size() > 40)
+      void'(grant_queue.pop_back());
+    grant_queue[0] = '{FLOW, 300};
+    while (grant_queue.size() > 0)
+      @(posedge clk);
+    cycles(40);
+    send(single_burst(FLOW, 1));
+    settle();
+
+    granted_seen = 1'b0;
+    void'(requests_of(FLOW, start, found));
+    foreach (found[i]) begin
+      int bytes;
+      int count;
+      bytes = found[i].word[35:14];
+      count = found[i].word[7:0];
+      $display("flow 0x%03h: %s at cycle %0d", FLOW, model.show_word(found[i].word), found[i].t);
+      if (count == 1 && bytes == 1700)
+        granted_seen = 1'b1;
+      if (!(count == 0 && (bytes == 1000 || bytes == 2000)) && !(count == 1 && (bytes == 1700 || bytes == 1701)))
+        fail($sformatf("flow 0x%03h: %s, expected 1000 or 2000 with count 0, or 1700 or 1701 with count 1", FLOW,
+                       model.show_word(found[i].word)));
+    end
+    if (!granted_seen || found.size() == 0 || found[found.size() - 1].word[35:14] != 1701)
+      fail($sformatf("flow 0x%03h: expected 1700 count 1, then 1701 count 1 after the piggyback", FLOW));
+    finish_run();
+  endtask
+
+  // Grants to bank b of the other macro hold a record at the head of slice s, and queue depths for P and F of
+  // bank b and macro m wait behind it. An APB write to macro m meets P's grant issuing with P's record, so it
+  // waits, and F's grant in the next cycle finds the macro held. The APB crossing drifts against clk, so
+  // every slice is tried with P's grant taken 11, 12 and 13 cycles after the setup phase.
+  task automatic run_config_wait_grant();
+    for (int trial = 0; trial < 24; trial++) begin
+      int offset;
+      int slice;
+      int bank;
+      int macro;
+      int head;
+      int p_flow;
+      int f_flow;
+      int setup_at;
+      int start;
+      bit busy;
+      request_t found[$];
+      offset = 11 + trial % 3;
+      slice = trial / 3;
+      bank = trial % 4;
+      macro = (trial / 4) % 2;
+      head = local_flow(slice, 256 * (1 - macro) + 4 * 30 + bank);
+      p_flow = local_flow(slice, 256 * macro + 4 * 5 + bank);
+      f_flow = local_flow(slice, 256 * macro + 4 * 6 + bank);
+      start = cycle;
+      for (int k = 0; k < 400; k++)
+        grant_queue.push_back('{local_flow(slice, 256 * (1 - macro) + 4 * (40 + k % 6) + bank), 1});
+      cycles(4);
+      burst_queue.push_back(single_burst(head, 0, head, 5));
+      burst_queue.push_back(single_burst(p_flow, 0, p_flow, 2000));
+      burst_queue.push_back(single_burst(f_flow, 0, f_flow, 1000));
+      while (burst_queue.size() > 0 || current != null)
+        @(posedge clk);
+      cycles(30);
+      busy = 1'b1;
+      fork
+        begin
+          config_write(local_flow(slice, 256 * macro + 4 * 50 + 1), 0, 0);
+          busy = 1'b0;
+        end
+        begin
+          @(negedge clk);
+          while (!(apb_psel && !apb_penable))
+            @(negedge clk);
+          setup_at = cycle;
+          while (cycle < setup_at + offset - 1)
+            @(negedge clk);
+          while (grant_queue.size() > 40)
+            void'(grant_queue.pop_back());
+          grant_queue[0] = '{p_flow, 300};
+          grant_queue[1] = '{f_flow, 300};
+        end
+      join
+      while (grant_queue.size() > 0)
+        @(posedge clk);
+      settle();
+
+      void'(requests_of(f_flow, start, found));
+      foreach (found[i])
+        $display("offset %0d: flow %0d %s at cycle %0d", offset, f_flow, model.show_word(found[i].word), found[i].t);
+      if (found.size() == 0 || found[found.size() - 1].word[35:14] != 700 || found[found.size() - 1].word[7:0] != 1)
+        fail($sformatf("offset %0d: flow %0d should end at 700 bytes with count 1", offset, f_flow));
+    end
+    finish_run();
+  endtask
+
+  // LONE SLICE TESTS
+  typedef struct {
+    int t;
+    int flow;
+    int bytes;
+    int kind;
+    int count;
+  } candidate_t;
+
+  candidate_t slice_candidates[$];
+
+  always @(posedge clk)
+    if (slice_rst_n && slice_cand_valid)
+      slice_candidates.push_back('{cycle, int'(slice_cand_data[54:46]), int'(slice_cand_data[45:24]),
+                                   int'(slice_cand_data[19]), int'(slice_cand_data[17:10])});
+
+  task automatic lone_inputs(int flow0 = -1, int bytes0 = 0, int kind0 = 0, int flow1 = -1, int bytes1 = 0,
+                             int kind1 = 0, int grant_flow = -1, int grant_bytes = 0);
+    @(negedge clk);
+    slice_req0_valid = flow0 >= 0;
+    slice_req0_flow = 9'(flow0);
+    slice_req0_bytes = 22'(bytes0);
+    slice_req0_type = 1'(kind0);
+    slice_req1_valid = flow1 >= 0;
+    slice_req1_flow = 9'(flow1);
+    slice_req1_bytes = 22'(bytes1);
+    slice_req1_type = 1'(kind1);
+    slice_grant_valid = grant_flow >= 0;
+    slice_grant_flow = 9'(grant_flow);
+    slice_grant_bytes = 22'(grant_bytes);
+    slice_cfg_valid = 1'b0;
+  endtask
+
+  task automatic lone_idle(int count);
+    lone_inputs();
+    cycles(count);
+  endtask
+
+  function automatic void lone_check(int flow, int since, int bytes, int kind, int count, string name);
+    candidate_t last;
+    bit seen;
+    string text;
+    seen = 1'b0;
+    text = "";
+    foreach (slice_candidates[i])
+      if (slice_candidates[i].t >= since && slice_candidates[i].flow == flow) begin
+        last = slice_candidates[i];
+        seen = 1'b1;
+        text = {text, $sformatf(" %0d/%0d/%0d", last.bytes, last.kind, last.count)};
+      end
+    $display("%s: flow %0d candidates (bytes/type/count)%s", name, flow, text);
+    if (!seen || last.bytes != bytes || last.kind != kind || last.count != count)
+      fail($sformatf("%s: flow %0d should end at %0d/%0d/%0d", name, flow, bytes, kind, count));
+  endfunction
+
+  // Grants of one byte to flows of a bank and macro that have no demand, with records, grants and a
+  // configuration write placed by cycle among them
+  task automatic lone_run(int bank, int macro, int length, int placed_at[$], int flows0[$], int bytes0[$],
+                          int kinds0[$], int grant_flows[$], int grant_bytes[$], int write_at = -1);
+    for (int k = 0; k < length; k++) begin
+      int place;
+      int filler;
+      place = -1;
+      foreach (placed_at[i])
+        if (placed_at[i] == k)
+          place = i;
+      filler = 256 * macro + 4 * (40 + k % 6) + bank;
+      if (place >= 0)
+        lone_inputs(flows0[place], bytes0[place], kinds0[place], -1, 0, 0,
+                    grant_flows[place] >= 0 ? grant_flows[place] : filler, grant_flows[place] >= 0 ? grant_bytes[place] : 1);
+      else
+        lone_inputs(-1, 0, 0, -1, 0, 0, filler, 1);
+      slice_cfg_valid = k == write_at;
+      slice_cfg_flow = 9'(256 * (1 - macro) + 4 * 50 + 1);
+    end
+    lone_idle(40);
+  endtask
+
+  task automatic run_slice_ports();
+    int since;
+    int run_at[$];
+    int run_flows[$];
+    int run_bytes[$];
+    int run_kinds[$];
+    int run_grants[$];
+    int run_grant_bytes[$];
+    @(negedge clk);
+    slice_rst_n = 1'b0;
+    cycles(8);
+    @(negedge clk);
+    slice_rst_n = 1'b1;
+    while (!slice_init_done)
+      @(posedge clk);
+    cycles(8);
+
+    // record and grant of one flow in one cycle
+    since = cycle;
+    lone_inputs(5, 1000, 1, -1, 0, 0, 5, 300);
+    lone_inputs(9, 4194303, 1, -1, 0, 0, 9, 4194303);
+    lone_inputs(13, 100, 0);
+    lone_idle(30);
+    lone_check(5, since, 700, 1, 1, "queue depth with its grant");
+    lone_check(9, since, 0, 1, 1, "full queue depth with a full grant");
+    lone_check(13, since, 100, 0, 0, "piggyback ahead");
+    since = cycle;
+    lone_inputs(13, 50, 1, -1, 0, 0, 13, 300);
+    lone_idle(30);
+    lone_check(13, since, 0, 1, 1, "queue depth below its grant");
+    since = cycle;
+    lone_inputs(13, 300, 0);
+    lone_idle(30);
+    lone_check(13, since, 50, 0, 1, "credit left by a queue depth below its grant");
+
+    // two records of one flow in one cycle, a piggyback in lane 1
+    since = cycle;
+    lone_inputs(17, 500, 1, 17, 20, 0);
+    lone_inputs(21, 4194293, 1, 21, 50, 0);
+    lone_inputs(25, 4000000, 1, 25, 4000000, 0);
+    lone_idle(30);
+    lone_check(17, since, 520, 0, 0, "queue depth then piggyback");
+    lone_check(21, since, 4194303, 0, 0, "queue depth then piggyback, saturated");
+    lone_check(25, since, 4194303, 0, 0, "queue depth then piggyback, both large");
+
+    // grant beside lane 1, and beside a pair
+    since = cycle;
+    lone_inputs(29, 10, 0, 33, 1000, 1, 33, 300);
+    lone_inputs(37, 1000, 1, 37, 20, 0, 37, 300);
+    lone_idle(30);
+    lone_check(29, since, 10, 0, 0, "lane 0 beside a grant for lane 1");
+    lone_check(33, since, 700, 1, 1, "lane 1 with its grant");
+    lone_check(37, since, 720, 0, 1, "pair with its grant");
+
+    // Two records of flow 41 wait behind a grant run on bank 1, and a third comes with a grant
+    since = cycle;
+    run_at = '{2, 5, 8};
+    run_flows = '{41, 41, 41};
+    run_bytes = '{1000, 2000, 7};
+    run_kinds = '{1, 1, 0};
+    run_grants = '{-1, -1, 41};
+    run_grant_bytes = '{0, 0, 300};
+    lone_run(1, 0, 30, run_at, run_flows, run_bytes, run_kinds, run_grants, run_grant_bytes);
+    lone_check(41, since, 1707, 0, 1, "two waiting records, then a record with a grant");
+
+    // A record of macro 0 heads the buffer behind a grant run on bank 2. P and F of macro 1 wait behind it.
+    // An APB write to macro 1 comes with P's grant, so it waits while P issues with its grant, and F's grant
+    // in the next cycle folds into F's record. A piggyback for F merges, and a later grant issues with it.
+    since = cycle;
+    run_at = '{1, 3, 5, 20, 21, 26, 30};
+    run_flows = '{122, 278, 282, -1, -1, 282, -1};
+    run_bytes = '{5, 2000, 1000, 0, 0, 40, 0};
+    run_kinds = '{1, 1, 1, 0, 0, 0, 0};
+    run_grants = '{-1, -1, -1, 278, 282, -1, 282};
+    run_grant_bytes = '{0, 0, 0, 300, 300, 0, 200};
+    lone_run(2, 0, 40, run_at, run_flows, run_bytes, run_kinds, run_grants, run_grant_bytes, 20);
+    lone_check(122, since, 5, 1, 0, "head behind the grant run");
+    lone_check(278, since, 1700, 1, 1, "grant issued with its record");
+    lone_check(282, since, 540, 0, 2, "grant folded while APB waited, then a piggyback and a grant");
+
+    // a record for the head's flow in the cycle the head issues
+    since = cycle;
+    for (int i = 0; i < 4; i++) begin
+      lone_inputs(45 + 4 * i, 1000, 1);
+      lone_inputs(45 + 4 * i, 5 + i, 0);
+      lone_idle(2 + i);
+    end
+    lone_idle(30);
+    for (int i = 0; i < 4; i++)
+      lone_check(45 + 4 * i, since, 1005 + i, 0, 0, "piggyback after a queue depth");
+
+    @(negedge clk);
+    slice_rst_n = 1'b0;
+    finish_run();
+  endtask
+
   // WATCHDOG
   initial begin
     #(WATCHDOG_NS);
@@ -3025,6 +3400,9 @@ module rqa_tb;
       "raised_tie": run_raised_tie();
       "hint_new_head": run_hint_new_head();
       "stalled_load": run_stalled_load();
+      "waiting_records": run_waiting_records();
+      "config_wait_grant": run_config_wait_grant();
+      "slice_ports": run_slice_ports();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
