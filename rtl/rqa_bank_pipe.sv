@@ -7,7 +7,7 @@ module rqa_bank_pipe (
   input  logic        op_clock_enable,
   input  logic        op_valid,
   input  logic        op_write,
-  input  logic        op_grant,
+  input  logic [7:0]  op_count,
   input  logic        op_request,
   input  logic        op_replace,
   input  logic        op_type,
@@ -24,7 +24,7 @@ module rqa_bank_pipe (
   // ISSUE STAGE
   logic        valid_q;
   logic        write_q;
-  logic        grant_q;
+  logic [7:0]  count_q;
   logic        request_q;
   logic        replace_q;
   logic        type_q;
@@ -57,7 +57,7 @@ module rqa_bank_pipe (
 
   always_ff @(posedge clk) begin
     write_q         <= op_write;
-    grant_q         <= op_grant;
+    count_q         <= op_count;
     request_q       <= op_request;
     replace_q       <= op_replace || clear_valid;
     type_q          <= op_type;
@@ -89,7 +89,7 @@ module rqa_bank_pipe (
 
   assign word_next[22:0]  = demand_next;
   assign word_next[23]    = request_q ? type_q : word[23];
-  assign word_next[31:24] = word[31:24] + {7'd0, grant_q};
+  assign word_next[31:24] = word[31:24] + count_q;
 
   assign bank_write         = clear_q || (valid_q && write_q);
   assign bank_write_address = clear_q ? clear_address_q : address_q;

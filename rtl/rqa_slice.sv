@@ -78,45 +78,57 @@ module rqa_slice #(
   // INPUT STAGE
   logic        head_valid;
   logic [8:0]  head_flow;
-  logic [21:0] head_bytes;
+  logic [22:0] head_bytes;
+  logic        head_replace;
   logic        head_type;
+  logic [7:0]  head_count;
   logic        match_valid;
-  logic [21:0] match_bytes;
+  logic [22:0] match_bytes;
+  logic        match_replace;
   logic        match_type;
+  logic [7:0]  match_count;
   logic        take;
   logic        take_match;
+  logic        grant_fold;
   logic        grant_valid;
+  logic        grant_with_record;
   logic [8:0]  grant_flow;
   logic [21:0] grant_bytes;
 
   rqa_slice_input u_input (
-    .clk             (clk),
-    .rst_n           (rst_n_q),
-    .init_done       (init_done),
-    .upd_req0_valid  (upd_req0_valid),
-    .upd_req0_flow   (upd_req0_flow),
-    .upd_req0_bytes  (upd_req0_bytes),
-    .upd_req0_type   (upd_req0_type),
-    .upd_req1_valid  (upd_req1_valid),
-    .upd_req1_flow   (upd_req1_flow),
-    .upd_req1_bytes  (upd_req1_bytes),
-    .upd_req1_type   (upd_req1_type),
-    .upd_grant_valid (upd_grant_valid),
-    .upd_grant_flow  (upd_grant_flow),
-    .upd_grant_bytes (upd_grant_bytes),
-    .upd_credit      (upd_credit),
-    .head_valid      (head_valid),
-    .head_flow       (head_flow),
-    .head_bytes      (head_bytes),
-    .head_type       (head_type),
-    .match_valid     (match_valid),
-    .match_bytes     (match_bytes),
-    .match_type      (match_type),
-    .take            (take),
-    .take_match      (take_match),
-    .grant_valid     (grant_valid),
-    .grant_flow      (grant_flow),
-    .grant_bytes     (grant_bytes)
+    .clk               (clk),
+    .rst_n             (rst_n_q),
+    .init_done         (init_done),
+    .upd_req0_valid    (upd_req0_valid),
+    .upd_req0_flow     (upd_req0_flow),
+    .upd_req0_bytes    (upd_req0_bytes),
+    .upd_req0_type     (upd_req0_type),
+    .upd_req1_valid    (upd_req1_valid),
+    .upd_req1_flow     (upd_req1_flow),
+    .upd_req1_bytes    (upd_req1_bytes),
+    .upd_req1_type     (upd_req1_type),
+    .upd_grant_valid   (upd_grant_valid),
+    .upd_grant_flow    (upd_grant_flow),
+    .upd_grant_bytes   (upd_grant_bytes),
+    .upd_credit        (upd_credit),
+    .head_valid        (head_valid),
+    .head_flow         (head_flow),
+    .head_bytes        (head_bytes),
+    .head_replace      (head_replace),
+    .head_type         (head_type),
+    .head_count        (head_count),
+    .match_valid       (match_valid),
+    .match_bytes       (match_bytes),
+    .match_replace     (match_replace),
+    .match_type        (match_type),
+    .match_count       (match_count),
+    .take              (take),
+    .take_match        (take_match),
+    .grant_fold        (grant_fold),
+    .grant_valid       (grant_valid),
+    .grant_with_record (grant_with_record),
+    .grant_flow        (grant_flow),
+    .grant_bytes       (grant_bytes)
   );
 
   // SWEEP
@@ -150,7 +162,7 @@ module rqa_slice #(
   logic [1:0]       cfg_clock_enable;
   logic [3:0]       bank_valid;
   logic [3:0]       bank_write;
-  logic [3:0]       bank_grant;
+  logic [3:0][7:0]  bank_count;
   logic [3:0]       bank_request;
   logic [3:0]       bank_replace;
   logic [3:0]       bank_type;
@@ -169,13 +181,19 @@ module rqa_slice #(
     .head_valid            (head_valid),
     .head_flow             (head_flow),
     .head_bytes            (head_bytes),
+    .head_replace          (head_replace),
     .head_type             (head_type),
+    .head_count            (head_count),
     .match_valid           (match_valid),
     .match_bytes           (match_bytes),
+    .match_replace         (match_replace),
     .match_type            (match_type),
+    .match_count           (match_count),
     .take                  (take),
     .take_match            (take_match),
+    .grant_fold            (grant_fold),
     .grant_valid           (grant_valid),
+    .grant_with_record     (grant_with_record),
     .grant_flow            (grant_flow),
     .grant_bytes           (grant_bytes),
     .sweep_valid           (sweep_valid),
@@ -192,7 +210,7 @@ module rqa_slice #(
     .cfg_clock_enable      (cfg_clock_enable),
     .bank_valid            (bank_valid),
     .bank_write            (bank_write),
-    .bank_grant            (bank_grant),
+    .bank_count            (bank_count),
     .bank_request          (bank_request),
     .bank_replace          (bank_replace),
     .bank_type             (bank_type),
@@ -217,7 +235,7 @@ module rqa_slice #(
       .op_clock_enable (bank_clock_enable[b]),
       .op_valid        (bank_valid[b]),
       .op_write        (bank_write[b]),
-      .op_grant        (bank_grant[b]),
+      .op_count        (bank_count[b]),
       .op_request      (bank_request[b]),
       .op_replace      (bank_replace[b]),
       .op_type         (bank_type[b]),

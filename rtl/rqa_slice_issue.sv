@@ -6,15 +6,21 @@ module rqa_slice_issue (
 
   input  logic             head_valid,
   input  logic [8:0]       head_flow,
-  input  logic [21:0]      head_bytes,
+  input  logic [22:0]      head_bytes,
+  input  logic             head_replace,
   input  logic             head_type,
+  input  logic [7:0]       head_count,
   input  logic             match_valid,
-  input  logic [21:0]      match_bytes,
+  input  logic [22:0]      match_bytes,
+  input  logic             match_replace,
   input  logic             match_type,
+  input  logic [7:0]       match_count,
   output logic             take,
   output logic             take_match,
+  output logic             grant_fold,
 
   input  logic             grant_valid,
+  input  logic             grant_with_record,
   input  logic [8:0]       grant_flow,
   input  logic [21:0]      grant_bytes,
 
@@ -34,7 +40,7 @@ module rqa_slice_issue (
   output logic [1:0]       cfg_clock_enable,
   output logic [3:0]       bank_valid,
   output logic [3:0]       bank_write,
-  output logic [3:0]       bank_grant,
+  output logic [3:0][7:0]  bank_count,
   output logic [3:0]       bank_request,
   output logic [3:0]       bank_replace,
   output logic [3:0]       bank_type,
@@ -66,20 +72,27 @@ module rqa_slice_issue (
   assign pointer_turn = (phase_q == 3'd7);
 
   // ARBITRATION
+  logic grant_blocked;
   logic combined;
+  logic grant_alone;
+  logic grant_issue;
   logic request_ready;
   logic sweep_ready;
   logic request_go;
   logic sweep_go;
 
-  // A grant takes the oldest waiting record of its flow as one operation, request first, so
-  // that a record held up by a grant run is never overtaken by a later grant of its flow.
-  // It goes ahead of the sweep and yields only to an APB access that has waited.
-  assign combined = grant_valid
-                 && match_valid
-                 && !(apb_waiting_valid && (apb_waiting_macro == grant_flow[8]));
+  // A grant issues with its flow's waiting entry as one operation, entry first, ahead of the
+  // sweep. When an APB access that has waited holds the entry's macro, the grant folds into
+  // the entry instead and issues nothing. A grant for a record still in the input registers
+  // folds into that record.
+  assign grant_blocked = apb_waiting_valid && (apb_waiting_macro == grant_flow[8]);
+  assign combined      = grant_valid && match_valid && !grant_blocked;
+  assign grant_fold    = grant_valid && match_valid && grant_blocked;
+  assign grant_alone   = grant_valid && !match_valid && !grant_with_record;
+  assign grant_issue   = combined || grant_alone;
 
-  // The head request needs a bank free of the grant
+  // The head request needs a bank free of the grant, also of one that folds, so a record that
+  // meets the leaving head never has to take a grant along
   assign request_ready = init_done
                       && head_valid
                       && (!grant_valid || (head_flow[1:0] != grant_flow[1:0]))
@@ -99,14 +112,10 @@ module rqa_slice_issue (
   assign sweep_take = sweep_go;
 
   // OPERANDS
-  logic [22:0] head_operand;
-  logic [22:0] combined_operand;
+  // The entry already holds its grants less, so the bank adds once
   logic [22:0] grant_operand;
 
-  // The grant is taken off before the bank cycle so that the bank adds once
-  assign head_operand     = {1'b0, head_bytes};
-  assign combined_operand = {1'b0, match_bytes} - {1'b0, grant_bytes};
-  assign grant_operand    = 23'd0 - {1'b0, grant_bytes};
+  assign grant_operand = 23'd0 - {1'b0, grant_bytes};
 
   // BANK OPERATIONS
   logic       other_valid;
@@ -119,23 +128,24 @@ module rqa_slice_issue (
     for (int b = 0; b < 4; b++) begin
       logic grant_here;
       logic other_here;
-      grant_here    = grant_valid && (grant_flow[1:0] == 2'(b));
+      grant_here    = grant_issue && (grant_flow[1:0] == 2'(b));
       other_here    = other_valid && (other_flow[1:0] == 2'(b));
       bank_valid[b] = grant_here || other_here;
       bank_write[b] = grant_here || (other_here && request_go);
-      bank_grant[b] = grant_here;
       if (grant_here) begin
         bank_request[b] = combined;
-        bank_replace[b] = combined && match_type;
+        bank_replace[b] = combined && match_replace;
         bank_type[b]    = match_type;
+        bank_count[b]   = combined ? match_count + 8'd1 : 8'd1;
         bank_address[b] = grant_flow[8:2];
-        bank_operand[b] = combined ? combined_operand : grant_operand;
+        bank_operand[b] = combined ? match_bytes : grant_operand;
       end else begin
         bank_request[b] = other_here && request_go;
-        bank_replace[b] = other_here && request_go && head_type;
+        bank_replace[b] = other_here && request_go && head_replace;
         bank_type[b]    = head_type;
+        bank_count[b]   = request_go ? head_count : 8'd0;
         bank_address[b] = other_flow[8:2];
-        bank_operand[b] = request_go ? head_operand : 23'd0;
+        bank_operand[b] = request_go ? head_bytes : 23'd0;
       end
     end
   end
@@ -186,7 +196,7 @@ module rqa_slice_issue (
       modify_grant_valid_q  <= 1'b0;
     end else begin
       modify_insert_valid_q <= cfg_read_valid;
-      modify_grant_valid_q  <= grant_valid && !combined;
+      modify_grant_valid_q  <= grant_alone;
     end
   end
 
