@@ -83,6 +83,7 @@ module rqa_slice #(
   logic        head_type;
   logic [7:0]  head_count;
   logic        match_valid;
+  logic        match_single;
   logic [22:0] match_bytes;
   logic        match_replace;
   logic        match_type;
@@ -118,6 +119,7 @@ module rqa_slice #(
     .head_type         (head_type),
     .head_count        (head_count),
     .match_valid       (match_valid),
+    .match_single      (match_single),
     .match_bytes       (match_bytes),
     .match_replace     (match_replace),
     .match_type        (match_type),
@@ -185,6 +187,7 @@ module rqa_slice #(
     .head_type             (head_type),
     .head_count            (head_count),
     .match_valid           (match_valid),
+    .match_single          (match_single),
     .match_bytes           (match_bytes),
     .match_replace         (match_replace),
     .match_type            (match_type),

@@ -1,4 +1,4 @@
-// Slice input registers, record merge and grant fold, and the record buffer.
+// Slice input registers, same-flow record combine, grant fold and the record buffer.
 module rqa_slice_input (
   input  logic        clk,
   input  logic        rst_n,
@@ -24,6 +24,7 @@ module rqa_slice_input (
   output logic        head_type,
   output logic [7:0]  head_count,
   output logic        match_valid,
+  output logic        match_single,
   output logic [22:0] match_bytes,
   output logic        match_replace,
   output logic        match_type,
@@ -43,16 +44,18 @@ module rqa_slice_input (
   localparam logic [22:0] NET_MIN   = 23'h40_0001;
   localparam int          DEPTH     = 8;
 
-  // Sum of a signed entry, a record and a grant, clamped once to the demand range
-  function automatic logic [22:0] clamp_sum(input logic [22:0] base, input logic [21:0] add, input logic [21:0] sub);
-    logic [23:0] sum;
-    sum = {base[22], base} + {2'b00, add} - {2'b00, sub};
-    if (!sum[23] && sum[22]) begin
+  // Signed bytes less a grant, clamped to the demand range
+  function automatic logic [22:0] less_grant(input logic [22:0] bytes, input logic [21:0] grant);
+    logic [23:0] difference;
+    difference = {bytes[22], bytes} - {2'b00, grant};
+    if (difference[23] && !difference[22]) begin
+      return NET_MIN;
+    end else if (!difference[23] && difference[22]) begin
       return NET_MAX;
-    end else if (sum[23] && (!sum[22] || (sum[21:0] == 22'd0))) begin
+    end else if (difference[22:0] == 23'h40_0000) begin
       return NET_MIN;
     end else begin
-      return sum[22:0];
+      return difference[22:0];
     end
   endfunction
 
@@ -98,42 +101,62 @@ module rqa_slice_input (
   assign grant_bytes = grant_bytes_q;
 
   // SAME-FLOW COMBINE
-  // A pair of one flow becomes the first record. A queue depth in either lane makes it a
-  // replace, and its type is that of lane 1.
+  // A queue depth in either lane makes the pair a replace, and lane 1 gives its type
   logic        same_flow;
   logic [22:0] pair_sum;
   logic [21:0] pair_bytes;
-  logic [1:0]  record_valid;
-  logic [8:0]  record_flow [2];
-  logic [21:0] record_bytes [2];
-  logic [1:0]  record_replace;
-  logic [1:0]  record_type;
+  logic [8:0]  first_flow;
+  logic [21:0] first_bytes;
+  logic        first_replace;
+  logic        first_type;
+  logic [1:0]  write_count;
 
-  assign same_flow  = lane0_valid_q && lane1_valid_q && (lane0_flow_q == lane1_flow_q);
-  assign pair_sum   = {1'b0, lane0_bytes_q} + {1'b0, lane1_bytes_q};
+  assign same_flow = lane0_valid_q && lane1_valid_q && (lane0_flow_q == lane1_flow_q);
+  assign pair_sum  = {1'b0, lane0_bytes_q} + {1'b0, lane1_bytes_q};
   assign pair_bytes = lane1_type_q ? lane1_bytes_q : (pair_sum[22] ? BYTES_MAX : pair_sum[21:0]);
 
   always_comb begin
-    record_valid[0]   = lane0_valid_q || lane1_valid_q;
-    record_flow[0]    = lane0_valid_q ? lane0_flow_q : lane1_flow_q;
-    record_bytes[0]   = lane0_valid_q ? lane0_bytes_q : lane1_bytes_q;
-    record_replace[0] = lane0_valid_q ? lane0_type_q : lane1_type_q;
-    record_type[0]    = lane0_valid_q ? lane0_type_q : lane1_type_q;
     if (same_flow) begin
-      record_bytes[0]   = pair_bytes;
-      record_replace[0] = lane0_type_q || lane1_type_q;
-      record_type[0]    = lane1_type_q;
+      first_flow    = lane0_flow_q;
+      first_bytes   = pair_bytes;
+      first_replace = lane0_type_q || lane1_type_q;
+      first_type    = lane1_type_q;
+      write_count   = 2'd1;
+    end else if (lane0_valid_q) begin
+      first_flow    = lane0_flow_q;
+      first_bytes   = lane0_bytes_q;
+      first_replace = lane0_type_q;
+      first_type    = lane0_type_q;
+      write_count   = {1'b0, lane1_valid_q} + 2'd1;
+    end else begin
+      first_flow    = lane1_flow_q;
+      first_bytes   = lane1_bytes_q;
+      first_replace = lane1_type_q;
+      first_type    = lane1_type_q;
+      write_count   = {1'b0, lane1_valid_q};
     end
-    record_valid[1]   = lane0_valid_q && lane1_valid_q && !same_flow;
-    record_flow[1]    = lane1_flow_q;
-    record_bytes[1]   = lane1_bytes_q;
-    record_replace[1] = lane1_type_q;
-    record_type[1]    = lane1_type_q;
   end
 
+  // GRANT BESIDE ITS RECORD
+  // A grant for a record in the input registers folds into it, so they issue as one operation.
+  // A record less one grant stays within the range of the demand and needs no clamp.
+  logic        grant_first;
+  logic        grant_second;
+  logic [22:0] record_folded;
+  logic [22:0] first_bytes_in;
+  logic [22:0] second_bytes_in;
+
+  assign grant_first       = grant_valid && (write_count != 2'd0) && (first_flow == grant_flow_q);
+  assign grant_second      = grant_valid && (write_count == 2'd2) && (lane1_flow_q == grant_flow_q);
+  assign grant_with_record = grant_first || grant_second;
+  assign record_folded     = {1'b0, grant_second ? lane1_bytes_q : first_bytes} - {1'b0, grant_bytes_q};
+  assign first_bytes_in    = grant_first ? record_folded : {1'b0, first_bytes};
+  assign second_bytes_in   = grant_second ? record_folded : {1'b0, lane1_bytes_q};
+
   // RECORD BUFFER
-  // Entry 0 is the oldest. A flow has at most one entry, so a grant or a record meets at most
-  // one, and the buffer closes up behind whichever entry leaves.
+  // Entry 0 is the oldest. A grant for a waiting flow applies after every record of the flow that
+  // waits: it issues with the flow's entry when that is the only one, and otherwise folds into the
+  // youngest, which then carries the grant's bytes and count.
   logic [8:0]       entry_flow_q [DEPTH];
   logic [22:0]      entry_bytes_q [DEPTH];
   logic [DEPTH-1:0] entry_replace_q;
@@ -141,18 +164,52 @@ module rqa_slice_input (
   logic [7:0]       entry_count_q [DEPTH];
   logic [3:0]       fill_q;
   logic [DEPTH-1:0] occupied;
-  logic [DEPTH-1:0] grant_hit;
-  logic [DEPTH-1:0] record_hit [2];
+  logic [DEPTH-1:0] flow_match;
+  logic [DEPTH-1:0] youngest_match;
+  logic [DEPTH-1:0] match_behind;
+  logic             several;
 
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      occupied[i]  = (fill_q > 4'(i));
-      grant_hit[i] = occupied[i] && (entry_flow_q[i] == grant_flow_q);
-      for (int r = 0; r < 2; r++) begin
-        record_hit[r][i] = record_valid[r] && occupied[i] && (entry_flow_q[i] == record_flow[r]);
-      end
+      occupied[i]   = (fill_q > 4'(i));
+      flow_match[i] = occupied[i] && (entry_flow_q[i] == grant_flow_q);
     end
   end
+
+  always_comb begin
+    several = 1'b0;
+    for (int i = 0; i < DEPTH; i++) begin
+      match_behind[i] = 1'b0;
+      for (int j = i + 1; j < DEPTH; j++) begin
+        match_behind[i] = match_behind[i] || flow_match[j];
+      end
+      youngest_match[i] = flow_match[i] && !match_behind[i];
+      several           = several || (flow_match[i] && match_behind[i]);
+    end
+  end
+
+  assign match_valid  = |flow_match && !grant_with_record;
+  assign match_single = match_valid && !several;
+
+  // The count is the entry's with this grant
+  logic [22:0] match_base;
+  logic [7:0]  entry_count;
+
+  always_comb begin
+    match_base    = 23'd0;
+    match_replace = 1'b0;
+    match_type    = 1'b0;
+    entry_count   = 8'd0;
+    for (int i = 0; i < DEPTH; i++) begin
+      match_base    = match_base | ({23{youngest_match[i]}} & entry_bytes_q[i]);
+      match_replace = match_replace | (youngest_match[i] && entry_replace_q[i]);
+      match_type    = match_type | (youngest_match[i] && entry_type_q[i]);
+      entry_count   = entry_count | ({8{youngest_match[i]}} & entry_count_q[i]);
+    end
+  end
+
+  assign match_bytes = less_grant(match_base, grant_bytes_q);
+  assign match_count = entry_count + 8'd1;
 
   assign head_valid   = occupied[0];
   assign head_flow    = entry_flow_q[0];
@@ -161,132 +218,14 @@ module rqa_slice_input (
   assign head_type    = entry_type_q[0];
   assign head_count   = entry_count_q[0];
 
-  // GRANT MATCH
-  // A grant for a record in the input registers folds into it. Otherwise a grant that meets a
-  // waiting entry issues with it, or folds into it when APB holds its macro, and both use the
-  // entry less the grant.
-  logic [1:0]  grant_record;
-  logic [22:0] match_base;
-
-  always_comb begin
-    for (int r = 0; r < 2; r++) begin
-      grant_record[r] = grant_valid && record_valid[r] && (record_flow[r] == grant_flow_q);
-    end
-  end
-
-  assign grant_with_record = |grant_record;
-  assign match_valid       = |grant_hit && !grant_with_record;
-
-  always_comb begin
-    match_base    = 23'd0;
-    match_replace = 1'b0;
-    match_type    = 1'b0;
-    match_count   = 8'd0;
-    for (int i = 0; i < DEPTH; i++) begin
-      match_base    = match_base | ({23{grant_hit[i]}} & entry_bytes_q[i]);
-      match_replace = match_replace | (grant_hit[i] && entry_replace_q[i]);
-      match_type    = match_type | (grant_hit[i] && entry_type_q[i]);
-      match_count   = match_count | ({8{grant_hit[i]}} & entry_count_q[i]);
-    end
-  end
-
-  assign match_bytes = clamp_sum(match_base, 22'd0, grant_bytes_q);
-
-  // RECORD MERGE
-  // A record merges into its flow's entry: a queue depth replaces the bytes, a piggyback adds
-  // to them, and the type becomes the record's. With no entry the base is zero.
-  logic [22:0] merged_bytes [2];
-  logic [1:0]  merged_replace;
-  logic [7:0]  merged_count [2];
-
-  always_comb begin
-    for (int r = 0; r < 2; r++) begin
-      logic [22:0] base_bytes;
-      logic        base_replace;
-      logic [7:0]  base_count;
-      base_bytes   = 23'd0;
-      base_replace = 1'b0;
-      base_count   = 8'd0;
-      for (int i = 0; i < DEPTH; i++) begin
-        base_bytes   = base_bytes | ({23{record_hit[r][i]}} & entry_bytes_q[i]);
-        base_replace = base_replace | (record_hit[r][i] && entry_replace_q[i]);
-        base_count   = base_count | ({8{record_hit[r][i]}} & entry_count_q[i]);
-      end
-      merged_bytes[r]   = clamp_sum(record_replace[r] ? 23'd0 : base_bytes, record_bytes[r],
-                                    grant_record[r] ? grant_bytes_q : 22'd0);
-      merged_replace[r] = base_replace || record_replace[r];
-      merged_count[r]   = base_count + {7'd0, grant_record[r]};
-    end
-  end
-
-  // NEW ENTRIES
-  // A record whose entry is the head that leaves in this cycle becomes a new entry on its own.
-  // It never carries a grant then, because the head waits for any grant of its bank.
-  logic       head_go;
-  logic [1:0] new_stay;
-  logic [1:0] new_go;
-  logic [1:0] new_record;
-  logic [1:0] new_count;
-
-  assign head_go = take && !take_match;
-
-  always_comb begin
-    for (int r = 0; r < 2; r++) begin
-      new_stay[r] = record_valid[r] && !(|record_hit[r]);
-      new_go[r]   = record_valid[r] && (!(|record_hit[r]) || record_hit[r][0]);
-    end
-  end
-
-  assign new_record = head_go ? new_go : new_stay;
-  assign new_count  = {1'b0, new_record[0]} + {1'b0, new_record[1]};
-
-  logic [22:0] new_bytes [2];
-  logic [1:0]  new_replace;
-  logic [7:0]  new_entry_count [2];
-
-  always_comb begin
-    for (int r = 0; r < 2; r++) begin
-      if (record_hit[r][0]) begin
-        new_bytes[r]       = {1'b0, record_bytes[r]};
-        new_replace[r]     = record_replace[r];
-        new_entry_count[r] = 8'd0;
-      end else begin
-        new_bytes[r]       = merged_bytes[r];
-        new_replace[r]     = merged_replace[r];
-        new_entry_count[r] = merged_count[r];
-      end
-    end
-  end
-
-  // ENTRY UPDATE IN PLACE
-  logic [22:0]      update_bytes [DEPTH];
-  logic [DEPTH-1:0] update_replace;
-  logic [DEPTH-1:0] update_type;
-  logic [7:0]       update_count [DEPTH];
+  // ENTRY FOLD
+  logic [22:0] update_bytes [DEPTH];
+  logic [7:0]  update_count [DEPTH];
 
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      if (record_hit[0][i]) begin
-        update_bytes[i]   = merged_bytes[0];
-        update_replace[i] = merged_replace[0];
-        update_type[i]    = record_type[0];
-        update_count[i]   = merged_count[0];
-      end else if (record_hit[1][i]) begin
-        update_bytes[i]   = merged_bytes[1];
-        update_replace[i] = merged_replace[1];
-        update_type[i]    = record_type[1];
-        update_count[i]   = merged_count[1];
-      end else if (grant_fold && grant_hit[i]) begin
-        update_bytes[i]   = match_bytes;
-        update_replace[i] = entry_replace_q[i];
-        update_type[i]    = entry_type_q[i];
-        update_count[i]   = entry_count_q[i] + 8'd1;
-      end else begin
-        update_bytes[i]   = entry_bytes_q[i];
-        update_replace[i] = entry_replace_q[i];
-        update_type[i]    = entry_type_q[i];
-        update_count[i]   = entry_count_q[i];
-      end
+      update_bytes[i] = (grant_fold && youngest_match[i]) ? match_bytes : entry_bytes_q[i];
+      update_count[i] = (grant_fold && youngest_match[i]) ? match_count : entry_count_q[i];
     end
   end
 
@@ -302,39 +241,36 @@ module rqa_slice_input (
     for (int i = 0; i < DEPTH; i++) begin
       match_ahead[i] = 1'b0;
       for (int j = 0; j <= i; j++) begin
-        match_ahead[i] = match_ahead[i] || grant_hit[j];
+        match_ahead[i] = match_ahead[i] || flow_match[j];
       end
       close_up[i]     = take_match ? match_ahead[i] : take;
-      write_first[i]  = new_record[0] && (take ? (fill_q == 4'(i + 1)) : (fill_q == 4'(i)));
-      write_second[i] = new_record[1] && (new_record[0] ? (take ? (fill_q == 4'(i)) : (fill_q + 4'd1 == 4'(i)))
-                                                        : (take ? (fill_q == 4'(i + 1)) : (fill_q == 4'(i))));
+      write_first[i]  = (write_count != 2'd0) && (take ? (fill_q == 4'(i + 1)) : (fill_q == 4'(i)));
+      write_second[i] = (write_count == 2'd2) && (take ? (fill_q == 4'(i)) : (fill_q + 4'd1 == 4'(i)));
     end
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
       if (write_first[i]) begin
-        entry_flow_q[i]    <= record_flow[0];
-        entry_bytes_q[i]   <= new_bytes[0];
-        entry_replace_q[i] <= new_replace[0];
-        entry_type_q[i]    <= record_type[0];
-        entry_count_q[i]   <= new_entry_count[0];
+        entry_flow_q[i]    <= first_flow;
+        entry_bytes_q[i]   <= first_bytes_in;
+        entry_replace_q[i] <= first_replace;
+        entry_type_q[i]    <= first_type;
+        entry_count_q[i]   <= {7'd0, grant_first};
       end else if (write_second[i]) begin
-        entry_flow_q[i]    <= record_flow[1];
-        entry_bytes_q[i]   <= new_bytes[1];
-        entry_replace_q[i] <= new_replace[1];
-        entry_type_q[i]    <= record_type[1];
-        entry_count_q[i]   <= new_entry_count[1];
+        entry_flow_q[i]    <= lane1_flow_q;
+        entry_bytes_q[i]   <= second_bytes_in;
+        entry_replace_q[i] <= lane1_type_q;
+        entry_type_q[i]    <= lane1_type_q;
+        entry_count_q[i]   <= {7'd0, grant_second};
       end else if (close_up[i] && (i < DEPTH - 1)) begin
         entry_flow_q[i]    <= entry_flow_q[i + 1];
         entry_bytes_q[i]   <= update_bytes[i + 1];
-        entry_replace_q[i] <= update_replace[i + 1];
-        entry_type_q[i]    <= update_type[i + 1];
+        entry_replace_q[i] <= entry_replace_q[i + 1];
+        entry_type_q[i]    <= entry_type_q[i + 1];
         entry_count_q[i]   <= update_count[i + 1];
       end else begin
         entry_bytes_q[i]   <= update_bytes[i];
-        entry_replace_q[i] <= update_replace[i];
-        entry_type_q[i]    <= update_type[i];
         entry_count_q[i]   <= update_count[i];
       end
     end
@@ -344,19 +280,18 @@ module rqa_slice_input (
     if (!rst_n) begin
       fill_q <= 4'd0;
     end else begin
-      fill_q <= fill_q - {3'd0, take} + {2'd0, new_count};
+      fill_q <= fill_q - {3'd0, take} + {2'd0, write_count};
     end
   end
 
   // CREDIT RETURN
-  // A place is freed by the entry that leaves and by every record that needs no new entry
   logic [1:0] credit_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit_q <= 2'd0;
     end else begin
-      credit_q <= {1'b0, take} + {1'b0, lane0_valid_q} + {1'b0, lane1_valid_q} - new_count;
+      credit_q <= {1'b0, take} + {1'b0, same_flow};
     end
   end
 
@@ -375,24 +310,10 @@ module rqa_slice_input (
     end
   end
 
-  logic flow_twice;
-
-  always_comb begin
-    flow_twice = 1'b0;
-    for (int i = 0; i < DEPTH; i++) begin
-      for (int j = 0; j < i; j++) begin
-        flow_twice = flow_twice || (occupied[i] && (entry_flow_q[i] == entry_flow_q[j]));
-      end
-    end
-  end
-
   // The hub sends a record only against a credit
-  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen_q) ({1'b0, fill_q} + {3'b0, new_count} <= 5'd8 + {4'b0, take}));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen_q) ({1'b0, fill_q} + {3'b0, write_count} <= 5'd8 + {4'b0, take}));
 
-  // At most one entry per flow
-  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen_q) !flow_twice);
-
-  // A record that leaves the head's flow as a new entry carries no grant
-  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen_q) !(head_go && ((record_hit[0][0] && grant_record[0]) || (record_hit[1][0] && grant_record[1]))));
+  // Only the single entry of a flow leaves out of turn
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen_q) !(take_match && several));
 
 endmodule

@@ -11,6 +11,7 @@ module rqa_slice_issue (
   input  logic             head_type,
   input  logic [7:0]       head_count,
   input  logic             match_valid,
+  input  logic             match_single,
   input  logic [22:0]      match_bytes,
   input  logic             match_replace,
   input  logic             match_type,
@@ -81,13 +82,12 @@ module rqa_slice_issue (
   logic request_go;
   logic sweep_go;
 
-  // A grant issues with its flow's waiting entry as one operation, entry first, ahead of the
-  // sweep. When an APB access that has waited holds the entry's macro, the grant folds into
-  // the entry instead and issues nothing. A grant for a record still in the input registers
-  // folds into that record.
+  // A grant issues with the single waiting entry of its flow as one operation, entry first,
+  // ahead of the sweep. It folds into the youngest entry of its flow instead, and issues
+  // nothing, when the flow has several or an APB access that has waited holds the macro.
   assign grant_blocked = apb_waiting_valid && (apb_waiting_macro == grant_flow[8]);
-  assign combined      = grant_valid && match_valid && !grant_blocked;
-  assign grant_fold    = grant_valid && match_valid && grant_blocked;
+  assign combined      = grant_valid && match_single && !grant_blocked;
+  assign grant_fold    = grant_valid && match_valid && (!match_single || grant_blocked);
   assign grant_alone   = grant_valid && !match_valid && !grant_with_record;
   assign grant_issue   = combined || grant_alone;
 
@@ -112,7 +112,7 @@ module rqa_slice_issue (
   assign sweep_take = sweep_go;
 
   // OPERANDS
-  // The entry already holds its grants less, so the bank adds once
+  // The entry already holds its grants less, with this one, so the bank adds once
   logic [22:0] grant_operand;
 
   assign grant_operand = 23'd0 - {1'b0, grant_bytes};
@@ -136,7 +136,7 @@ module rqa_slice_issue (
         bank_request[b] = combined;
         bank_replace[b] = combined && match_replace;
         bank_type[b]    = match_type;
-        bank_count[b]   = combined ? match_count + 8'd1 : 8'd1;
+        bank_count[b]   = combined ? match_count : 8'd1;
         bank_address[b] = grant_flow[8:2];
         bank_operand[b] = combined ? match_bytes : grant_operand;
       end else begin

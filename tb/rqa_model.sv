@@ -32,14 +32,16 @@ package rqa_model_pkg;
     int bytes;
   } grant_event_t;
 
-  // An open operation is a record operation that later grants can still be folded into.
+  // An open operation is a record operation that later grants can still be folded into. Its entry
+  // bytes lose each folded grant in turn, clamped to the range of D, and the bank then adds them once.
   typedef struct {
     int d;                             // net demand
     bit depth;                         // last request type
     bit granted_last;                  // a grant alone was the last operation
     bit open;
-    longint pre;                       // record result before the folded grants, unclamped
-    int folded;                        // folded grant bytes, clamped
+    int prior;                         // net demand ahead of the open operation
+    int bytes;                         // the open operation's bytes, folded grants taken off
+    bit replace;                       // the open operation replaces the demand
   } demand_t;
 
   // CRC-16 0x1021
@@ -255,8 +257,9 @@ package rqa_model_pkg;
       origin.depth = 1'b0;
       origin.granted_last = 1'b0;
       origin.open = 1'b0;
-      origin.pre = 0;
-      origin.folded = 0;
+      origin.prior = 0;
+      origin.bytes = 0;
+      origin.replace = 1'b0;
       base.push_back(origin);
     endfunction
   endclass
@@ -267,7 +270,8 @@ package rqa_model_pkg;
     function void add(demand_t state);
       foreach (items[i])
         if (items[i].d == state.d && items[i].depth == state.depth && items[i].granted_last == state.granted_last &&
-            items[i].open == state.open && items[i].pre == state.pre && items[i].folded == state.folded)
+            items[i].open == state.open && items[i].prior == state.prior && items[i].bytes == state.bytes &&
+            items[i].replace == state.replace)
           return;
       if (items.size() < STATE_LIMIT)
         items.push_back(state);
@@ -408,10 +412,11 @@ package rqa_model_pkg;
     // OPERATIONS
     function demand_t record_operation(demand_t state, bit replace, int value, bit depth);
       demand_t next;
-      next.pre = replace ? longint'(value) : longint'(state.d) + value;
-      next.folded = 0;
+      next.prior = state.d;
+      next.bytes = value;
+      next.replace = replace;
       next.open = 1'b1;
-      next.d = clamp(next.pre);
+      next.d = applied(next);
       next.depth = depth;
       next.granted_last = 1'b0;
       return next;
@@ -422,20 +427,23 @@ package rqa_model_pkg;
       next = state;
       next.d = clamp(longint'(state.d) - bytes);
       next.open = 1'b0;
-      next.pre = 0;
-      next.folded = 0;
+      next.prior = 0;
+      next.bytes = 0;
+      next.replace = 1'b0;
       next.granted_last = 1'b1;
       return next;
     endfunction
 
-    // A grant folded into a waiting record applies after it, with all folded grants summed and clamped once.
+    function int applied(demand_t state);
+      return state.replace ? state.bytes : clamp(longint'(state.prior) + state.bytes);
+    endfunction
+
+    // A grant folded into a waiting record applies after it and after every earlier record of its flow.
     function demand_t fold_operation(demand_t state, int bytes);
       demand_t next;
-      longint sum;
       next = state;
-      sum = longint'(state.folded) + bytes;
-      next.folded = sum > BYTES_MAX ? BYTES_MAX : int'(sum);
-      next.d = clamp(state.pre - next.folded);
+      next.bytes = clamp(longint'(state.bytes) - bytes);
+      next.d = applied(next);
       return next;
     endfunction
 
@@ -443,8 +451,9 @@ package rqa_model_pkg;
       demand_t next;
       next = state;
       next.open = 1'b0;
-      next.pre = 0;
-      next.folded = 0;
+      next.prior = 0;
+      next.bytes = 0;
+      next.replace = 1'b0;
       return next;
     endfunction
 

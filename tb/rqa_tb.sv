@@ -3312,31 +3312,43 @@ module rqa_tb;
     lone_check(33, since, 700, 1, 1, "lane 1 with its grant");
     lone_check(37, since, 720, 0, 1, "pair with its grant");
 
-    // Two records of flow 41 wait behind a grant run on bank 1, and a third comes with a grant
+    // Two records of flow 41 wait behind a grant run on bank 1, and a third comes with a grant. Two records
+    // of flow 61 wait there too when a grant for it comes alone.
     since = cycle;
-    run_at = '{2, 5, 8};
-    run_flows = '{41, 41, 41};
-    run_bytes = '{1000, 2000, 7};
-    run_kinds = '{1, 1, 0};
-    run_grants = '{-1, -1, 41};
-    run_grant_bytes = '{0, 0, 300};
+    run_at = '{2, 3, 5, 6, 8, 9};
+    run_flows = '{41, 61, 41, 61, 41, -1};
+    run_bytes = '{1000, 1000, 2000, 2000, 7, 0};
+    run_kinds = '{1, 1, 1, 1, 0, 0};
+    run_grants = '{-1, -1, -1, -1, 41, 61};
+    run_grant_bytes = '{0, 0, 0, 0, 300, 300};
     lone_run(1, 0, 30, run_at, run_flows, run_bytes, run_kinds, run_grants, run_grant_bytes);
     lone_check(41, since, 1707, 0, 1, "two waiting records, then a record with a grant");
+    lone_check(61, since, 1700, 1, 1, "two waiting records, then a grant");
 
     // A record of macro 0 heads the buffer behind a grant run on bank 2. P and F of macro 1 wait behind it.
     // An APB write to macro 1 comes with P's grant, so it waits while P issues with its grant, and F's grant
-    // in the next cycle folds into F's record. A piggyback for F merges, and a later grant issues with it.
-    since = cycle;
-    run_at = '{1, 3, 5, 20, 21, 26, 30};
-    run_flows = '{122, 278, 282, -1, -1, 282, -1};
-    run_bytes = '{5, 2000, 1000, 0, 0, 40, 0};
-    run_kinds = '{1, 1, 1, 0, 0, 0, 0};
-    run_grants = '{-1, -1, -1, 278, 282, -1, 282};
-    run_grant_bytes = '{0, 0, 0, 300, 300, 0, 200};
-    lone_run(2, 0, 40, run_at, run_flows, run_bytes, run_kinds, run_grants, run_grant_bytes, 20);
-    lone_check(122, since, 5, 1, 0, "head behind the grant run");
-    lone_check(278, since, 1700, 1, 1, "grant issued with its record");
-    lone_check(282, since, 540, 0, 2, "grant folded while APB waited, then a piggyback and a grant");
+    // in the next cycle folds into F's record. A later grant for F issues with it. In the second round a
+    // piggyback for F comes before the later grant.
+    for (int round = 0; round < 2; round++) begin
+      int p_flow;
+      int f_flow;
+      p_flow = 278 + 8 * round;
+      f_flow = 282 + 8 * round;
+      since = cycle;
+      run_at = '{1, 3, 5, 20, 21, 26, 30};
+      run_flows = '{122 + 4 * round, p_flow, f_flow, -1, -1, round == 1 ? f_flow : -1, -1};
+      run_bytes = '{5, 2000, 1000, 0, 0, 40, 0};
+      run_kinds = '{1, 1, 1, 0, 0, 0, 0};
+      run_grants = '{-1, -1, -1, p_flow, f_flow, -1, f_flow};
+      run_grant_bytes = '{0, 0, 0, 300, 300, 0, 200};
+      lone_run(2, 0, 40, run_at, run_flows, run_bytes, run_kinds, run_grants, run_grant_bytes, 20);
+      lone_check(122 + 4 * round, since, 5, 1, 0, "head behind the grant run");
+      lone_check(p_flow, since, 1700, 1, 1, "grant issued with its record");
+      if (round == 0)
+        lone_check(f_flow, since, 500, 1, 2, "grant folded while APB waited, then a grant");
+      else
+        lone_check(f_flow, since, 540, 0, 2, "grant folded while APB waited, then a piggyback and a grant");
+    end
 
     // a record for the head's flow in the cycle the head issues
     since = cycle;
