@@ -232,23 +232,25 @@ Events of one flow that meet in the slice are combined as follows, and the
 result is the same as applying them one after the other except where an
 intermediate value would have been clamped.
 
-* Two records of one cycle: two piggybacks give one piggyback of
-  ``min(B0 + B1, 4,194,303)``. A piggyback then a queue depth gives the queue
-  depth. A queue depth then a piggyback gives a queue depth of
-  ``min(Q + B, 4,194,303)``. Two queue depths give the second. Lane 0 comes
-  first, and the type kept is that of the later record.
+* Two records of one cycle: two piggybacks add ``min(B0 + B1, 4,194,303)``
+  to ``D``. A piggyback then a queue depth sets ``D`` to the queue depth. A
+  queue depth then a piggyback sets ``D`` to ``min(Q + B, 4,194,303)``. Two
+  queue depths set it to the second. Lane 0 comes first, and the type kept
+  is that of the later record, so a queue depth then a piggyback leaves
+  type 0.
 * A request and the grants of its flow that meet it in the slice: the
-  request applies first and the grants second, computed in full width and
-  clamped once, so ``D = clamp(D + B - G)`` or ``D = clamp(Q - G)`` with
-  ``G`` the sum of the grant bytes (at most 4,194,303) and ``N`` advanced by
-  the number of grants.
+  request applies first and the grants second. With one grant this is
+  exact, ``D = clamp(D + B - G)`` or ``D = Q - G``. Several grants are taken
+  off the request's bytes one at a time, each result limited to the range
+  of ``D``, and the bank then adds the bytes to ``D`` and clamps once. ``N``
+  advances by the number of grants.
 
 Events of one flow are applied in port order within each port: records in
 burst order, grants in grant order. Between a record and a grant of one flow
-the slice applies them in the order they reach it, and a grant that reaches
-the slice while a record of its flow waits there is applied after the
-oldest such record (with the two exceptions that the specification gives
-under the slice update unit). A record takes longer to reach its slice than a grant, and waits in
+the slice applies them in the order they reach it. A grant that reaches the
+slice while records of its flow wait there is applied after all of them,
+and a record and a grant of one flow that reach the slice in one cycle are
+one operation, record first. A record takes longer to reach its slice than a grant, and waits in
 the hub while its slice has no credit. So a grant accepted at the port
 after a record's beat may be applied first when fewer than 24 cycles with
 ``burst_ready`` high lie between the beat and the grant. Otherwise the
@@ -376,10 +378,15 @@ Full list receives a better request        the worst waiting request is
                                            sweep
 Grant for a flow whose record waits        the grant's record leaves the
 behind the head of its slice's input       buffer out of turn and is the
-buffer                                     cycle's only request operation;
-                                           the head request issues in a
+buffer, and no other record of the flow    cycle's only request operation;
+waits there                                the head request issues in a
                                            later cycle, each with its own
                                            priority and limit
+Grant for a flow with several records      applied with the youngest of
+waiting in its slice's input buffer        them, after the others
+Grant for a waiting record whose           applied with the record when the
+configuration macro is held by an APB      record issues
+access that has already waited
 Newer request of a flow reaches a chain    the newer request takes the
 buffer that holds an older one of the      older one's place, and only the
 flow                                       newer one reaches ``req_data``

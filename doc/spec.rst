@@ -92,16 +92,29 @@ Slice update unit
 
 The slice registers its ports in an input stage. Two records of one cycle
 for the same flow are combined there into one entry (interface note), and
-records enter an 8-entry input buffer in lane order. A grant whose flow
-matches a record waiting in the buffer issues together with the oldest such
-record, which leaves the buffer out of turn, as one combined operation with
-the record first. That operation is the cycle's request operation, so the
-head request and sweep reads wait in that cycle, and the configuration
-macros and the list's insert port serve one operation a cycle. Grants
-therefore do not overtake an earlier record of their flow inside the slice. Two exceptions remain: a second record of the
-flow that is still waiting is applied after the grant, and when an APB
-access that has already waited holds the record's configuration macro, the
-grant issues alone.
+records enter an 8-entry input buffer in lane order. An entry holds the
+local flow, its bytes as a signed figure, whether it replaces the demand,
+the request type and a count of the grants folded into it.
+
+A grant is applied after every record of its flow that is in the slice when
+the grant arrives:
+
+* A grant whose flow has exactly one entry waiting issues with it as one
+  operation, record first, and the entry leaves the buffer out of turn.
+  That operation is the cycle's request operation, so the head request and
+  sweep reads wait in that cycle, and the configuration macros and the
+  list's insert port serve one operation a cycle.
+* A grant for a record in the input registers folds into that record as it
+  enters the buffer.
+* A grant whose flow has several entries waiting folds into the youngest.
+  So does a grant whose entry's configuration macro is held by an APB access
+  that has already waited.
+
+A fold takes the grant's bytes off the entry's, limited to the range of
+``D``, and adds one to the entry's count. The folded grants reach the bank
+with their entry's request operation, which advances ``N`` by the count, and
+a grant that folds issues nothing of its own. Only a flow's single entry
+leaves out of turn, so the entries of one flow leave in order.
 
 The bank of a local flow is ``flow[1:0]`` and its word address
 ``flow[8:2]``, so consecutive flows fall in different banks. Each cycle the
@@ -109,8 +122,8 @@ issue stage starts at most one grant operation and one other operation,
 which is the grant's own record, the request at the head of the input
 buffer or a sweep read:
 
-* A grant always issues in the cycle after it reaches the slice. When the
-  head request names the same flow, both issue as one operation.
+* A grant that does not fold issues in the cycle after it reaches the
+  slice.
 * The head request issues when its bank is free of the grant and its
   configuration macro is not taken by APB (see below).
 * In one cycle of every four, the reserved cycle, a waiting sweep read goes
@@ -124,9 +137,9 @@ buffer or a sweep read:
   grant's bank, and a grant with its record goes ahead of it.
 
 Requests and sweep reads therefore never reach the list in one cycle, and
-the insert port serves one of them a cycle. Grants never wait, so the slice
-needs no grant queue, and a run of grants to one bank only delays the
-requests behind it, which the credits hold back.
+the insert port serves one of them a cycle. A grant never waits on its own,
+so the slice needs no grant queue, and a run of grants to one bank only
+delays the requests behind it, which the credits hold back.
 
 Demand banks
 ~~~~~~~~~~~~
@@ -144,8 +157,10 @@ does not matter. A sweep read passes through the
 same stage and writes nothing.
 
 The word holds ``D`` in bits 22:0 (two's complement), the type in bit 23 and
-the count ``N`` in bits 31:24; bits 63:32 are written as zero. The adder
-computes ``D + B - G`` (or ``Q - G``) in 25 bits and clamps once.
+the count ``N`` in bits 31:24; bits 63:32 are written as zero. An operation's
+operand already has its grants taken off (``B - G`` or ``Q - G``), and the
+adder adds it to ``D`` in 25 bits and clamps once. ``N`` advances by the
+operation's grant count.
 
 Configuration macros
 ~~~~~~~~~~~~~~~~~~~~

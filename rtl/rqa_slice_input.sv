@@ -40,19 +40,15 @@ module rqa_slice_input (
 );
 
   localparam logic [21:0] BYTES_MAX = 22'h3F_FFFF;
-  localparam logic [22:0] NET_MAX   = 23'h3F_FFFF;
   localparam logic [22:0] NET_MIN   = 23'h40_0001;
   localparam int          DEPTH     = 8;
 
-  // Signed bytes less a grant, clamped to the demand range
+  // Signed bytes less a grant. Entry bytes never exceed the demand range, so only the lower
+  // limit can be passed.
   function automatic logic [22:0] less_grant(input logic [22:0] bytes, input logic [21:0] grant);
     logic [23:0] difference;
     difference = {bytes[22], bytes} - {2'b00, grant};
-    if (difference[23] && !difference[22]) begin
-      return NET_MIN;
-    end else if (!difference[23] && difference[22]) begin
-      return NET_MAX;
-    end else if (difference[22:0] == 23'h40_0000) begin
+    if (difference[23] && (!difference[22] || (difference[21:0] == 22'd0))) begin
       return NET_MIN;
     end else begin
       return difference[22:0];
@@ -111,8 +107,8 @@ module rqa_slice_input (
   logic        first_type;
   logic [1:0]  write_count;
 
-  assign same_flow = lane0_valid_q && lane1_valid_q && (lane0_flow_q == lane1_flow_q);
-  assign pair_sum  = {1'b0, lane0_bytes_q} + {1'b0, lane1_bytes_q};
+  assign same_flow  = lane0_valid_q && lane1_valid_q && (lane0_flow_q == lane1_flow_q);
+  assign pair_sum   = {1'b0, lane0_bytes_q} + {1'b0, lane1_bytes_q};
   assign pair_bytes = lane1_type_q ? lane1_bytes_q : (pair_sum[22] ? BYTES_MAX : pair_sum[21:0]);
 
   always_comb begin

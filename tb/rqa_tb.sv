@@ -3313,17 +3313,27 @@ module rqa_tb;
     lone_check(37, since, 720, 0, 1, "pair with its grant");
 
     // Two records of flow 41 wait behind a grant run on bank 1, and a third comes with a grant. Two records
-    // of flow 61 wait there too when a grant for it comes alone.
+    // of flow 61 wait there too when a grant for it comes alone, and two of flow 65 when two full grants
+    // fold into its younger record, whose bytes stop at the lower limit.
     since = cycle;
-    run_at = '{2, 3, 5, 6, 8, 9};
-    run_flows = '{41, 61, 41, 61, 41, -1};
-    run_bytes = '{1000, 1000, 2000, 2000, 7, 0};
-    run_kinds = '{1, 1, 1, 1, 0, 0};
-    run_grants = '{-1, -1, -1, -1, 41, 61};
-    run_grant_bytes = '{0, 0, 0, 0, 300, 300};
+    run_at = '{2, 3, 4, 5, 6, 7, 8, 9, 11, 12};
+    run_flows = '{41, 61, 65, 41, 61, 65, 41, -1, -1, -1};
+    run_bytes = '{1000, 1000, 1000, 2000, 2000, 100, 7, 0, 0, 0};
+    run_kinds = '{1, 1, 1, 1, 1, 1, 0, 0, 0, 0};
+    run_grants = '{-1, -1, -1, -1, -1, -1, 41, 61, 65, 65};
+    run_grant_bytes = '{0, 0, 0, 0, 0, 0, 300, 300, 4194303, 4194303};
     lone_run(1, 0, 30, run_at, run_flows, run_bytes, run_kinds, run_grants, run_grant_bytes);
     lone_check(41, since, 1707, 0, 1, "two waiting records, then a record with a grant");
     lone_check(61, since, 1700, 1, 1, "two waiting records, then a grant");
+    lone_check(65, since, 0, 1, 2, "two waiting records, then two full grants");
+    since = cycle;
+    lone_inputs(65, 4194303, 0);
+    lone_idle(30);
+    lone_check(65, since, 0, 0, 2, "full piggyback after two full grants");
+    since = cycle;
+    lone_inputs(65, 5, 0);
+    lone_idle(30);
+    lone_check(65, since, 5, 0, 2, "piggyback from zero");
 
     // A record of macro 0 heads the buffer behind a grant run on bank 2. P and F of macro 1 wait behind it.
     // An APB write to macro 1 comes with P's grant, so it waits while P issues with its grant, and F's grant
