@@ -1,13 +1,17 @@
 Verification
 ============
 
-The top-level testbench ``rqa_tb`` drives the block only at the ports of
+The top-level testbench ``rqa_tb`` drives the block at the ports of
 ``rqa_top``. It is written from the specification and the interface note,
 and checks every request on ``req_data`` against the reference model
 (``rqa_model``), which keeps every order of records and grants that the
 interface allows. A scheduler model takes the requests and returns grants.
-The hardened slice has no bench of its own: sign-off tests it where it
-stands, in all eight copies, through the top's bench.
+The hardened slice has no bench of its own. Sign-off tests it where it
+stands, in all eight copies, through the top's bench, and ``rqa_tb`` holds a
+ninth copy that the test ``slice_ports`` drives at the slice's own ports
+with what the hub never sends: a piggyback in lane 1, and records and grants
+of one flow placed to the cycle. That test checks the copy's candidates by
+hand.
 
 Runs
 ----

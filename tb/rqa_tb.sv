@@ -113,7 +113,7 @@ module rqa_tb;
 
   // LONE SLICE
   // A second slice driven at its own ports, for what the hub never sends: a piggyback in lane 1, and records
-  // and grants placed to the cycle.
+  // and grants placed to the cycle. It leaves reset with the block and idles outside its own test.
   logic slice_rst_n;
   logic slice_req0_valid;
   logic [8:0] slice_req0_flow;
@@ -800,6 +800,7 @@ module rqa_tb;
     presetn = 1'b1;
     @(negedge clk);
     rst_n = 1'b1;
+    slice_rst_n = 1'b1;
     port_hold = 1'b0;
     grant_hold = 1'b0;
     judging = 1'b1;
@@ -3196,6 +3197,9 @@ module rqa_tb;
       slice_candidates.push_back('{cycle, int'(slice_cand_data[54:46]), int'(slice_cand_data[45:24]),
                                    int'(slice_cand_data[19]), int'(slice_cand_data[17:10])});
 
+  // The grant lane's flow field while no grant is valid, which a test may set to a waiting flow
+  int lone_idle_flow = 511;
+
   task automatic lone_inputs(int flow0 = -1, int bytes0 = 0, int kind0 = 0, int flow1 = -1, int bytes1 = 0,
                              int kind1 = 0, int grant_flow = -1, int grant_bytes = 0);
     @(negedge clk);
@@ -3208,7 +3212,7 @@ module rqa_tb;
     slice_req1_bytes = 22'(bytes1);
     slice_req1_type = 1'(kind1);
     slice_grant_valid = grant_flow >= 0;
-    slice_grant_flow = 9'(grant_flow);
+    slice_grant_flow = 9'(grant_flow >= 0 ? grant_flow : lone_idle_flow);
     slice_grant_bytes = 22'(grant_bytes);
     slice_cfg_valid = 1'b0;
   endtask
@@ -3233,6 +3237,13 @@ module rqa_tb;
     $display("%s: flow %0d candidates (bytes/type/count)%s", name, flow, text);
     if (!seen || last.bytes != bytes || last.kind != kind || last.count != count)
       fail($sformatf("%s: flow %0d should end at %0d/%0d/%0d", name, flow, bytes, kind, count));
+  endfunction
+
+  function automatic int lone_first(int flow, int since);
+    foreach (slice_candidates[i])
+      if (slice_candidates[i].t >= since && slice_candidates[i].flow == flow)
+        return slice_candidates[i].t;
+    return -1;
   endfunction
 
   // Grants of one byte to flows of a bank and macro that have no demand, with records, grants and a
@@ -3354,10 +3365,55 @@ module rqa_tb;
       lone_run(2, 0, 40, run_at, run_flows, run_bytes, run_kinds, run_grants, run_grant_bytes, 20);
       lone_check(122 + 4 * round, since, 5, 1, 0, "head behind the grant run");
       lone_check(p_flow, since, 1700, 1, 1, "grant issued with its record");
+      if (lone_first(p_flow, since) < 0 || lone_first(p_flow, since) > since + 36)
+        fail($sformatf("flow %0d: candidate at cycle %0d, its grant at %0d should have issued with its record while the head waited",
+                       p_flow, lone_first(p_flow, since), since + 20));
       if (round == 0)
         lone_check(f_flow, since, 500, 1, 2, "grant folded while APB waited, then a grant");
       else
         lone_check(f_flow, since, 540, 0, 2, "grant folded while APB waited, then a piggyback and a grant");
+    end
+
+    // Eight records of bank 3 wait behind a grant run, the last of flow 95. While they drain, the idle grant
+    // lane names flow 95, which must not count as a grant.
+    since = cycle;
+    lone_idle_flow = 95;
+    run_at = '{1, 2, 3, 4};
+    run_flows = '{63, 71, 79, 87};
+    run_bytes = '{100, 200, 300, 400};
+    run_kinds = '{1, 0, 1, 0};
+    run_grants = '{-1, -1, -1, -1};
+    run_grant_bytes = '{0, 0, 0, 0};
+    fork
+      lone_run(3, 0, 12, run_at, run_flows, run_bytes, run_kinds, run_grants, run_grant_bytes);
+      for (int k = 0; k < 5; k++) begin
+        @(negedge clk);
+        #(period_ns / 4.0);
+        if (k > 0) begin
+          slice_req1_valid = 1'b1;
+          slice_req1_flow = 9'(k == 4 ? 95 : 67 + 8 * k);
+          slice_req1_bytes = 22'(1000 + k);
+          slice_req1_type = 1'b1;
+        end
+      end
+    join
+    lone_idle_flow = 511;
+    for (int k = 1; k < 5; k++)
+      lone_check(k == 4 ? 95 : 67 + 8 * k, since, 1000 + k, 1, 0, "lane 1 into a buffer that fills");
+    lone_check(87, since, 400, 0, 0, "lane 0 into a buffer that fills");
+
+    // The single entry issues in the cycle in which two records of other flows arrive
+    since = cycle;
+    for (int i = 0; i < 4; i++) begin
+      lone_inputs(97 + 12 * i, 10 + i, 1);
+      lone_inputs(101 + 12 * i, 20 + i, 0, 105 + 12 * i, 30 + i, 1);
+      lone_idle(2 + i);
+    end
+    lone_idle(30);
+    for (int i = 0; i < 4; i++) begin
+      lone_check(97 + 12 * i, since, 10 + i, 1, 0, "entry that leaves beside two records");
+      lone_check(101 + 12 * i, since, 20 + i, 0, 0, "lane 0 beside the leaving entry");
+      lone_check(105 + 12 * i, since, 30 + i, 1, 0, "lane 1 beside the leaving entry");
     end
 
     // a record for the head's flow in the cycle the head issues
