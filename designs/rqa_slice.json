@@ -41,14 +41,14 @@
     "instance": "dut.u_slice_0",
     "plusargs": [
       "+test=workload",
-      "+test=latency,beat_pause",
+      "+test=latency,beat_pause,waiting_records",
       "+test=main_reset,reserved_phase",
       "+test=apb_reset,apb_main_reset,apb_reset_sweep",
-      "+test=headers",
+      "+test=headers,slice_ports",
       "+test=west_column,same_flow_order,stalled_load",
       "+test=priority,hint_cand_out,raised_tie,hint_new_head",
       "+test=grant_run,grant_beside_request,youngest_record,credit_wait",
-      "+test=config_access",
+      "+test=config_access,config_wait_grant",
       "+test=burst_limit,sweep_share",
       "+test=grant_count",
       "+test=list_overflow,tie_order"

@@ -1,13 +1,17 @@
 Verification
 ============
 
-The top-level testbench ``rqa_tb`` drives the block only at the ports of
+The top-level testbench ``rqa_tb`` drives the block at the ports of
 ``rqa_top``. It is written from the specification and the interface note,
 and checks every request on ``req_data`` against the reference model
 (``rqa_model``), which keeps every order of records and grants that the
 interface allows. A scheduler model takes the requests and returns grants.
-The hardened slice has no bench of its own: sign-off tests it where it
-stands, in all eight copies, through the top's bench.
+The hardened slice has no bench of its own. Sign-off tests it where it
+stands, in all eight copies, through the top's bench, and ``rqa_tb`` holds a
+ninth copy that the test ``slice_ports`` drives at the slice's own ports
+with what the hub never sends: a piggyback in lane 1, and records and grants
+of one flow placed to the cycle. That test checks the copy's candidates by
+hand.
 
 Runs
 ----
@@ -24,9 +28,9 @@ when its last line is ``BENCH PASS``.
      - what it covers
    * - ``workload``
      - sustained traffic, the throughput figures and the activity for power
-   * - ``latency,beat_pause``
+   * - ``latency,beat_pause,waiting_records``
      - one isolated request per slice, the latency figure, a source pause
-       after whole headers
+       after whole headers, a grant after two waiting records of its flow
    * - ``main_reset,reserved_phase``
      - main reset alone in mid-traffic, first access after it, grants during
        the bank clear, the reserved sweep cycles
@@ -34,8 +38,10 @@ when its last line is ``BENCH PASS``.
      - APB reset alone, abandoned and first accesses, and a main reset that
        falls 0 to 80 ns into a write, a read or the second of two
        back-to-back accesses, once also during the initialization
-   * - ``headers``
-     - header chains across beats, HCS errors, truncation, stray beats
+   * - ``headers,slice_ports``
+     - header chains across beats, HCS errors, truncation, stray beats, and
+       a second slice driven at its own ports (records and grants of one
+       flow in one cycle, a piggyback in lane 1, merges and folds)
    * - ``west_column,same_flow_order``
      - one column at one request a cycle, same-flow order in a chain buffer
    * - ``priority,hint_cand_out``
@@ -45,8 +51,9 @@ when its last line is ``BENCH PASS``.
      - grant runs on one bank, full input buffers, grants that take a record
        out of turn from any place of the buffer, a grant after a record that
        waited in the hub for credit with no beat behind it
-   * - ``config_access``
-     - APB access to the configuration words under load
+   * - ``config_access,config_wait_grant``
+     - APB access to the configuration words under load, a grant that finds
+       its record's configuration macro held by a waiting APB access
    * - ``burst_limit,sweep_share``
      - clipped requests and their grants, the sweep under clipped traffic
    * - ``grant_count``
