@@ -48,7 +48,7 @@
       "+test=workload",
       "+test=latency,beat_pause",
       "+test=main_reset,reserved_phase",
-      "+test=apb_reset",
+      "+test=apb_reset,dropped_zero,dropped_credit,emptied_request",
       "+test=headers",
       "+test=west_column,same_flow_order,stalled_load",
       "+test=priority,hint_cand_out,raised_tie,hint_new_head",

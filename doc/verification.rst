@@ -30,8 +30,10 @@ when its last line is ``BENCH PASS``.
    * - ``main_reset,reserved_phase``
      - main reset alone in mid-traffic, first access after it, grants during
        the bank clear, the reserved sweep cycles
-   * - ``apb_reset``
-     - APB reset alone, abandoned and first accesses
+   * - ``apb_reset,dropped_zero,dropped_credit,emptied_request``
+     - APB reset alone, abandoned and first accesses, records of zero bytes
+       dropped at a full list (queue depth, absorbed piggyback) and a grant
+       that empties a waiting request
    * - ``headers``
      - header chains across beats, HCS errors, truncation, stray beats
    * - ``west_column,same_flow_order``

@@ -293,11 +293,6 @@ package rqa_model_pkg;
     int ready_before;                  // the same, before this cycle
     int slice_grants[8];
 
-    // Flows with a record that no request has covered yet, per slice. Once CAND_DEPTH of them wait the
-    // list may be full, and a request of zero bytes it drops is not made again.
-    bit unreported[8][int];
-    int crowded_at[8];
-
     function new();
       ready_through = 0;
       ready_before = 0;
@@ -311,10 +306,6 @@ package rqa_model_pkg;
       foreach (priority_of[i]) begin
         priority_of[i] = 0;
         limit_of[i] = 0;
-      end
-      foreach (unreported[s]) begin
-        unreported[s].delete();
-        crowded_at[s] = -1;
       end
       bursts = 0;
       piggyback_records = 0;
@@ -345,7 +336,6 @@ package rqa_model_pkg;
     function void add_record(int flow, bit depth, int value, int t);
       record_event_t event_entry;
       flow_history events;
-      int slice;
       event_entry.t = t;
       event_entry.ready = ready_through;
       event_entry.slice_grants = slice_grants[flow >> 9];
@@ -353,10 +343,6 @@ package rqa_model_pkg;
       event_entry.depth = depth;
       events = history(flow);
       events.records.push_back(event_entry);
-      slice = flow >> 9;
-      unreported[slice][flow] = 1'b1;
-      if (unreported[slice].size() >= CAND_DEPTH)
-        crowded_at[slice] = t;
     endfunction
 
     function void add_grant(int flow, int bytes, int t);
@@ -529,14 +515,19 @@ package rqa_model_pkg;
       end
     endfunction
 
-    // A request is due for a record not yet reported, or as the re-insert of a clipped flow by a grant that
-    // left bytes. A grant that leaves no bytes removes the waiting request.
-    function bit lawful(flow_history events, int k, int n, demand_t state);
-      if (state.granted_last && state.d <= 0)
-        return 0;
+    // A request is due for a record not yet reported, whatever its bytes, or as the re-insert of a clipped
+    // flow by a grant that left bytes. Later grants update the re-inserted request, also down to zero bytes.
+    function bit lawful(flow_history events, int k, int n, ref state_set lattice[]);
       if (k > (events.requested ? events.last_k_low : 0))
         return 1;
-      return events.requested && events.last_word[8] && n > events.last_n && state.d > 0;
+      if (!events.requested || !events.last_word[8])
+        return 0;
+      for (int j = events.last_n + 1; j <= n; j++)
+        if (j >= events.base_n && lattice[spot(events, n, k, j)] != null)
+          foreach (lattice[spot(events, n, k, j)].items[s])
+            if (lattice[spot(events, n, k, j)].items[s].d > 0)
+              return 1;
+      return 0;
     endfunction
 
     // last request's reading
@@ -671,7 +662,7 @@ package rqa_model_pkg;
           foreach (entry_set.items[s])
             if (agrees(entry_set.items[s], limit, word)) begin
               value_found = 1;
-              if (lawful(events, k, n, entry_set.items[s])) begin
+              if (lawful(events, k, n, lattice)) begin
                 if (k_low < 0)
                   k_low = k;
                 k_high = k;
@@ -688,7 +679,7 @@ package rqa_model_pkg;
             demand_t kept[$];
             seen = lattice[spot(events, n, k_low, n)];
             foreach (seen.items[s])
-              if (agrees(seen.items[s], limit, word) && lawful(events, k_low, n, seen.items[s]))
+              if (agrees(seen.items[s], limit, word) && lawful(events, k_low, n, lattice))
                 kept.push_back(closed(seen.items[s]));
             remember(events, n, k_low, k_high, word);
             events.base = kept;
@@ -698,15 +689,13 @@ package rqa_model_pkg;
             remember(events, n, k_low, k_high, word);
             advance(events, now);
           end
-          if (k_low == events.records.size())
-            unreported[flow >> 9].delete(flow);
         end
       end
 
       if (!found && value_found) begin
-        reason = {reason, $sformatf("%s was not due: no record since the last request (%s), or a grant that left no bytes ",
+        reason = {reason, $sformatf("%s was not due: no record since the last request (%s), ",
                                     show_word(word), events.requested ? show_word(events.last_word) : "none"),
-                  "should have removed it, and a grant re-inserts only a clipped flow with bytes left"};
+                  "and a grant re-inserts only a clipped flow with bytes left"};
       end else if (!found) begin
         state_set lattice[];
         reachable(events, k_arrived, n_arrived, lattice);
@@ -723,7 +712,7 @@ package rqa_model_pkg;
     endfunction
 
     // END OF RUN
-    // stranded demand
+    // Every flow with a record ends with a request that gives its figure, also a figure of zero.
     function bit settled(int flow, output string reason);
       flow_history events;
       state_set lattice[];
@@ -731,7 +720,6 @@ package rqa_model_pkg;
       int k_total;
       int n_total;
       bit outstanding;
-      bit covered;
       reason = "";
       events = flows[flow];
       k_total = events.records.size();
@@ -742,45 +730,42 @@ package rqa_model_pkg;
         reason = $sformatf("flow %0d: no order of its events is valid", flow);
         return 0;
       end
+      if (k_total == 0)
+        return 1;
 
       outstanding = 0;
       foreach (final_states.items[s])
         if (final_states.items[s].d > 0)
           outstanding = 1;
-      covered = 0;
       if (events.requested && events.last_word[7:0] == 8'(n_total))
         foreach (final_states.items[s])
           if (agrees(final_states.items[s], limit_of[flow], events.last_word))
-            covered = 1;
-      if (covered)
-        return 1;
+            return 1;
 
-      // An unclipped request read before later grants stands, because the scheduler discounts the grants
-      // that its count does not include.
-      if (outstanding && events.requested && events.last_k_high == k_total && !events.last_word[8]) begin
+      // A request read before later grants stands when the scheduler can discount them. A clipped one
+      // stands once a grant has left nothing, and an unclipped one when its bytes less those grants give
+      // the flow's figure, a figure of zero taking any result at or below zero.
+      if (events.requested && events.last_k_high == k_total) begin
         longint view;
         view = events.last_word[35:14];
         for (int j = events.last_n; j < n_total; j++)
           view -= events.grants[j].bytes;
-        foreach (final_states.items[s])
-          if (final_states.items[s].d == view)
-            return 1;
+        if (events.last_word[8] && !outstanding)
+          return 1;
+        if (!events.last_word[8])
+          foreach (final_states.items[s])
+            if (final_states.items[s].d == view || (final_states.items[s].d <= 0 && view <= 0))
+              return 1;
       end
 
-      if (outstanding) begin
+      if (!events.requested || events.last_k_high < k_total)
+        reason = $sformatf("flow %0d: %0d records, the last request saw %0d, expected %s", flow, k_total,
+                           events.requested ? events.last_k_high : 0,
+                           describe(final_states.items[0], limit_of[flow], n_total));
+      else
         reason = $sformatf("flow %0d stranded: expected %s, last request %s", flow,
-                           describe(final_states.items[0], limit_of[flow], n_total),
-                           events.requested ? show_word(events.last_word) : "none");
-        return 0;
-      end
-      // A request of zero bytes that a full list dropped is not made again.
-      if (k_total > 0 && !(events.requested && events.last_k_high == k_total) && n_total <= events.last_n &&
-          crowded_at[flow >> 9] < events.records[events.requested ? events.last_k_high : 0].t) begin
-        reason = $sformatf("flow %0d: %0d records, the last request saw %0d and no grant followed it", flow,
-                           k_total, events.requested ? events.last_k_high : 0);
-        return 0;
-      end
-      return 1;
+                           describe(final_states.items[0], limit_of[flow], n_total), show_word(events.last_word));
+      return 0;
     endfunction
 
     function int unsettled(bit report, ref string reasons[$]);

@@ -2804,6 +2804,110 @@ module rqa_tb;
     finish_run();
   endtask
 
+  // ZERO REQUESTS
+  // Flow F's request has reached the scheduler when req_ready falls and fillers of a higher priority fill the
+  // chain, the merge and F's list. A later record takes F to zero bytes and is dropped at the full list, so
+  // only the sweep can bring the scheduler F's figure once the output is free.
+  localparam int ZERO_IDLE = 3000;
+
+  task automatic dropped_zero(int flow, int flow_priority, int filler_priority, int filler_count, bit credit);
+    int fillers[$];
+    int seen;
+    int since;
+    request_t found[$];
+    for (int i = 0; i < filler_count; i++) begin
+      fillers.push_back(local_flow(flow >> 9, 100 + 3 * i));
+      config_write(fillers[i], filler_priority, 0);
+    end
+    if (flow_priority != 0)
+      config_write(flow, flow_priority, 0);
+
+    send(single_burst(flow, 100));
+    wait_request(flow, 0, 100, seen);
+    if (seen < 0)
+      fail($sformatf("flow %0d: first request not seen", flow));
+
+    // credit of 200 bytes
+    if (credit)
+      grant(flow, 300);
+
+    ready_low = 1'b1;
+    cycles(4);
+    foreach (fillers[i])
+      burst_queue.push_back(single_burst(fillers[i], 10));
+    while (burst_queue.size() > 0 || current != null)
+      @(posedge clk);
+    cycles(100);
+
+    // the record to zero, dropped
+    since = cycle;
+    if (credit)
+      send(single_burst(flow, 150));
+    else
+      send(single_burst(flow, 0, flow, 0));
+    ready_low = 1'b0;
+    cycles(ZERO_IDLE);
+
+    if (requests_of(flow, since, found) == 0)
+      fail($sformatf("flow %0d: no request after the dropped record of zero bytes", flow));
+    else if (found[$].word[35:14] != 0 || found[$].word[9] != !credit || found[$].word[7:0] != 8'(credit))
+      fail($sformatf("flow %0d: last request %s, expected bytes=0 type=%0d count=%0d", flow,
+                     model.show_word(found[$].word), !credit, credit));
+    else
+      $display("flow %0d: dropped record of zero bytes requested at cycle %0d, %s", flow, found[$].t,
+               model.show_word(found[$].word));
+    finish_run();
+  endtask
+
+  task automatic run_dropped_zero();
+    dropped_zero(local_flow(0, 511), 0, 3, 20, 1'b0);
+  endtask
+
+  // A piggyback that credit absorbs, at a priority other than 0 and in a slice with a longer chain ahead
+  task automatic run_dropped_credit();
+    dropped_zero(local_flow(2, 77), 5, 9, 26, 1'b1);
+  endtask
+
+  // A queue depth below the figure the scheduler holds waits at the head of a held list, and a grant
+  // against the old figure then takes the flow to zero. The waiting request must leave with zero bytes.
+  task automatic run_emptied_request();
+    int flow;
+    int seen;
+    int since;
+    request_t found[$];
+    flow = local_flow(5, 200);
+    config_write(flow, 6, 0);
+    for (int i = 0; i < 10; i++)
+      config_write(local_flow(5, 100 + 3 * i), 1, 0);
+
+    send(single_burst(flow, 100));
+    wait_request(flow, 0, 100, seen);
+    if (seen < 0)
+      fail($sformatf("flow %0d: first request not seen", flow));
+
+    ready_low = 1'b1;
+    cycles(4);
+    for (int i = 0; i < 10; i++)
+      burst_queue.push_back(single_burst(local_flow(5, 100 + 3 * i), 10));
+    while (burst_queue.size() > 0 || current != null)
+      @(posedge clk);
+    cycles(60);
+
+    since = cycle;
+    send(single_burst(flow, 0, flow, 30));
+    grant(flow, 50);
+    ready_low = 1'b0;
+    cycles(200);
+
+    if (requests_of(flow, since, found) == 0)
+      fail($sformatf("flow %0d: no request after the grant that emptied its waiting request", flow));
+    else if (found[$].word[35:14] != 0 || found[$].word[9] != 1'b1 || found[$].word[7:0] != 8'd1)
+      fail($sformatf("flow %0d: last request %s, expected bytes=0 type=1 count=1", flow, model.show_word(found[$].word)));
+    else
+      $display("flow %0d: emptied request left at cycle %0d, %s", flow, found[$].t, model.show_word(found[$].word));
+    finish_run();
+  endtask
+
   // Beat 0 of a two-beat burst holds whole headers, and the source pauses for 40 cycles before beat 1 with
   // burst_ready high. Records of headers that are whole in beat 0 must reach req_data within the latency
   // limit of that beat, and a grant accepted 30 cycles after it must apply after its record. Headers that
@@ -3025,6 +3129,9 @@ module rqa_tb;
       "raised_tie": run_raised_tie();
       "hint_new_head": run_hint_new_head();
       "stalled_load": run_stalled_load();
+      "dropped_zero": run_dropped_zero();
+      "dropped_credit": run_dropped_credit();
+      "emptied_request": run_emptied_request();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
