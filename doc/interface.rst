@@ -272,23 +272,27 @@ When a request is made
 
 * Every request record makes a request for its flow, also when the result is
   zero bytes (a queue depth of zero, or credit that absorbed a piggyback).
-* A grant makes no request, except the re-insert below. A grant that leaves a
-  flow with no outstanding bytes removes the flow's waiting request, if any.
+* A grant makes no request, except the re-insert below. A grant for a flow
+  whose request waits in its list updates that request, which leaves with
+  zero bytes if none remain.
 * A clipped request covers its flow until the next grant for the flow is
   applied. That grant makes a new request if outstanding bytes remain. No
   other event repeats a request whose figure the scheduler already has.
 * A request that could not be kept (its list was full) is made later by the
-  sweep, within the bound below, if its flow still has outstanding bytes. A
-  dropped request of zero bytes is not made again.
+  sweep, within the bound below, with the flow's figure at that time, also
+  when it is zero bytes.
+* A flow that has had no record since the last main reset makes no request,
+  whatever grants it receives.
 
-Each request record therefore yields at least one request (apart from a
-dropped request of zero bytes), requests for one flow that wait in a list
-at the same time merge into one, and so do two requests of one flow that
-meet in a chain buffer, where the newer one takes the older one's place. Once the block
-is idle, take for every flow with outstanding bytes its last request and the
-grants applied after it (those beyond its count). Either the request is
-clipped and waits for its grant, or its bytes less those grants equal the
-flow's current outstanding bytes.
+Each request record therefore yields at least one request, requests for one
+flow that wait in a list at the same time merge into one, and so do two
+requests of one flow that meet in a chain buffer, where the newer one takes
+the older one's place. Once the block is idle, take for every flow that has
+had a record its last request and the grants applied after it (those beyond
+its count). A clipped request either has no such grant and gives the flow's
+current figure, or the flow has no outstanding bytes left. For an unclipped
+request, its bytes less those grants equal the flow's outstanding bytes,
+where a result below zero counts as zero.
 
 Ordering
 ~~~~~~~~
@@ -373,7 +377,9 @@ cycle a grant for the flow is applied      the leaving request was clipped
                                            and bytes remain
 Full list receives a better request        the worst waiting request is
                                            dropped and made again by the
-                                           sweep
+                                           sweep, also with zero bytes
+Grant leaves no bytes for a flow whose     the request stays in its place
+request waits in its list                  and leaves with zero bytes
 Grant for a flow whose record waits        the grant's record leaves the
 behind the head of its slice's input       buffer out of turn and is the
 buffer                                     cycle's only request operation;

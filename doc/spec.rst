@@ -169,6 +169,10 @@ behind clock gates:
   demand, apart from grants it made itself.
 * ``clipped``: that request was clipped.
 
+A main reset sets every ``reported`` flag, because the scheduler already
+takes an initialized flow's figure as zero, so a flow without a record is
+never requested.
+
 A request result clears ``reported``. A request leaving the list sets
 ``reported`` and writes ``clipped``. A grant applied to a flow that is not
 in the list, with ``reported`` and ``clipped`` set and outstanding bytes
@@ -189,24 +193,27 @@ and stamp. Each cycle, at the list stage two cycles after issue, it takes:
   the list is updated in place (bytes, type, count, burst limit), keeping its
   place, priority and stamp. A new flow is inserted behind every entry of
   equal or higher priority with the current stamp. A sweep result inserts
-  only a flow with outstanding bytes and ``reported`` clear.
-* one update or delete from a grant operation. A grant to a listed flow
-  updates its bytes and count, or deletes it when no bytes are left.
+  a flow with ``reported`` clear, whatever its bytes.
+* one update from a grant operation. A grant to a listed flow updates its
+  bytes and count, also down to zero, and the flow keeps its place. The
+  scheduler may still hold an older, larger figure for the flow, so the
+  entry is not deleted.
 * one pop of the head into the chain stage.
 
 A full list that receives a new flow of higher priority than its last entry
 drops the last entry; otherwise the new flow is dropped. A dropped flow keeps
-``reported`` clear, so the sweep finds it. A pop that the chain stage takes
-is applied by the list one cycle later, so the taken entry stays in its
-place for that cycle, marked as left, and the next entry serves as the head.
+``reported`` clear, so the sweep finds it, also when its figure is zero. A
+pop that the chain stage takes is applied by the list one cycle later, so the
+taken entry stays in its place for that cycle, marked as left, and the next
+entry serves as the head.
 An update for the flow in the cycle its request leaves goes out with it,
 and a pop and an insert into a full list in one cycle drop nothing.
 
 Sweep
 ~~~~~
 
-The sweep reads flows through the banks and offers those with outstanding
-bytes and ``reported`` clear to the list. Flows queued for re-insert by a
+The sweep reads flows through the banks and offers those with ``reported``
+clear to the list. Flows queued for re-insert by a
 grant (a 4-entry queue) go first. A pointer runs through the 512 local flows
 in order otherwise, and moves on once the read of its flow has issued.
 Every second reserved cycle (``n mod 8 = 7``) belongs to the pointer, which

@@ -107,7 +107,6 @@ module rqa_cand_list #(
   // OPERATION RESULTS
   logic [31:0]      insert_word;
   logic [21:0]      insert_bytes;
-  logic             insert_empty;
   logic [WIDTH-1:0] insert_entry;
   logic [22:0]      grant_demand;
   logic [7:0]       grant_count;
@@ -115,10 +114,9 @@ module rqa_cand_list #(
   logic             grant_empty;
 
   // The list keeps outstanding bytes, so credit shows as zero. The banks flag an empty
-  // result in the modify stage to keep a zero detect off the list decisions.
+  // result in the modify stage to keep a zero detect off the re-insert decision.
   assign insert_word  = bank_result[list_insert_flow_q[1:0]];
   assign insert_bytes = insert_word[22] ? 22'd0 : insert_word[21:0];
-  assign insert_empty = bank_empty[list_insert_flow_q[1:0]];
   assign insert_entry = {list_insert_flow_q,
                          insert_bytes,
                          list_insert_limit_q,
@@ -150,8 +148,6 @@ module rqa_cand_list #(
   logic grant_op;
   logic insert_listed;
   logic grant_listed;
-  logic delete;
-  logic delete_head;
   logic insert_keep;
   logic insert_ahead;
   logic head_update;
@@ -161,24 +157,24 @@ module rqa_cand_list #(
   assign grant_op      = list_grant_valid_q;
   assign insert_listed = |(insert_hit_q & live);
   assign grant_listed  = |(grant_hit_q & live);
-  assign delete        = grant_op && grant_empty && grant_listed;
-  assign delete_head   = delete && head_grant_hit;
 
   // In a full list a new flow placed behind the last entry falls off the end, and so does a
-  // last entry pushed down by a better flow, so fullness needs no decision here
+  // last entry pushed down by a better flow, so fullness needs no decision here. The flow's
+  // reported flag stays clear, and the sweep inserts it again whatever its bytes.
   assign insert_keep   = (request_op && !insert_listed)
-                      || (sweep_op && !insert_listed && !insert_empty && !insert_reported);
+                      || (sweep_op && !insert_listed && !insert_reported);
   assign insert_ahead  = insert_keep && !head_at_least;
   assign head_update   = request_op && head_insert_hit;
 
   // UPDATES IN PLACE
-  // Index k of the padded vectors below stands for entry k - 1
-  logic [WIDTH-1:0] source [SLOTS + 3];
-  logic [SLOTS+2:0] source_valid;
-  logic [SLOTS+2:0] at_least_padded;
+  // Index k of the padded vectors below stands for entry k - 1. A grant that leaves no bytes
+  // keeps the entry, because the scheduler may still hold a larger figure for the flow.
+  logic [WIDTH-1:0] source [SLOTS + 2];
+  logic [SLOTS+1:0] source_valid;
+  logic [SLOTS+1:0] at_least_padded;
 
   always_comb begin
-    for (int k = 0; k < SLOTS + 3; k++) begin
+    for (int k = 0; k < SLOTS + 2; k++) begin
       source[k]          = '0;
       source_valid[k]    = 1'b0;
       at_least_padded[k] = (k == 0);
@@ -192,7 +188,7 @@ module rqa_cand_list #(
         source[j + 1][LIMIT_LSB +: 22]  = list_insert_limit_q;
         source[j + 1][TYPE_BIT]         = insert_word[23];
         source[j + 1][COUNT_LSB +: 8]   = insert_word[31:24];
-      end else if (grant_op && !grant_empty && grant_hit_q[j]) begin
+      end else if (grant_op && grant_hit_q[j]) begin
         source[j + 1][BYTES_LSB +: 22]  = grant_bytes;
         source[j + 1][COUNT_LSB +: 8]   = grant_count;
       end
@@ -200,90 +196,64 @@ module rqa_cand_list #(
   end
 
   // REMOVALS
-  // The entry popped in the last cycle and at most one grant deletion. A flow is never both
-  // popped and live, so a deletion always hits a live entry.
-  logic [SLOTS+2:0] removed;
-  logic [SLOTS+2:0] popped_ahead;
-  logic [SLOTS+2:0] delete_ahead;
+  // Only the entry popped in the last cycle leaves
+  logic [SLOTS+1:0] survive;
+  logic [SLOTS+1:0] popped_ahead;
 
   always_comb begin
-    for (int k = 0; k < SLOTS + 3; k++) begin
-      removed[k]      = 1'b0;
+    for (int k = 0; k < SLOTS + 2; k++) begin
+      survive[k]      = 1'b0;
       popped_ahead[k] = ((k >= 2) && popped_q[0]) || ((k >= 3) && popped_q[1]);
-      delete_ahead[k] = 1'b0;
-      for (int m = 0; m < SLOTS; m++) begin
-        if (m <= k - 2) begin
-          delete_ahead[k] = delete_ahead[k] || grant_hit_q[m];
-        end
-      end
     end
-    for (int j = 0; j < SLOTS; j++) begin
-      removed[j + 1] = delete && grant_hit_q[j];
+    for (int k = 1; k < SLOTS + 1; k++) begin
+      survive[k] = 1'b1;
     end
-    removed[1] = removed[1] || popped_q[0];
-    removed[2] = removed[2] || popped_q[1];
+    survive[1] = !popped_q[0];
+    survive[2] = !popped_q[1];
   end
 
   // MOVES
-  // Each entry moves up by the removals ahead of it and down by an insert ahead of it
-  logic [SLOTS+2:0] survive;
-  logic [SLOTS+2:0] ahead_zero;
-  logic [SLOTS+2:0] ahead_one;
-  logic [SLOTS+2:0] ahead_two;
-  logic [SLOTS+2:0] moves_down;
-  logic [SLOTS+2:0] boundary;
+  // Each entry moves up by the pop ahead of it and down by an insert ahead of it
+  logic [SLOTS+1:0] moves_down;
+  logic [SLOTS+1:0] boundary;
 
   always_comb begin
-    for (int k = 0; k < SLOTS + 3; k++) begin
-      logic later_removed;
-      later_removed = delete && delete_ahead[k];
-      ahead_zero[k] = !popped_ahead[k] && !later_removed;
-      ahead_one[k]  = popped_ahead[k] ^ later_removed;
-      ahead_two[k]  = popped_ahead[k] && later_removed;
+    for (int k = 0; k < SLOTS + 2; k++) begin
       moves_down[k] = insert_keep && !at_least_padded[k];
-      survive[k]    = 1'b0;
       boundary[k]   = 1'b0;
-    end
-    for (int k = 1; k < SLOTS + 1; k++) begin
-      survive[k] = !removed[k];
     end
     for (int k = 1; k < SLOTS + 2; k++) begin
       boundary[k] = at_least_padded[k - 1] && !at_least_padded[k];
     end
   end
 
-  // Entry i takes entry i - 1, i, i + 1, i + 2 or the insert
+  // Entry i takes entry i - 1, i, i + 1 or the insert
   logic [SLOTS-1:0] take_insert;
   logic [SLOTS-1:0] from_previous;
   logic [SLOTS-1:0] from_same;
   logic [SLOTS-1:0] from_next;
-  logic [SLOTS-1:0] from_after_next;
 
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
-      from_previous[i]   = survive[i] && ahead_zero[i] && moves_down[i];
-      from_same[i]       = survive[i + 1] && ((ahead_zero[i + 1] && !moves_down[i + 1])
-                                           || (ahead_one[i + 1] && moves_down[i + 1]));
-      from_next[i]       = survive[i + 2] && ((ahead_one[i + 2] && !moves_down[i + 2])
-                                           || (ahead_two[i + 2] && moves_down[i + 2]));
-      from_after_next[i] = survive[i + 3] && ahead_two[i + 3] && !moves_down[i + 3];
-      take_insert[i]     = insert_keep && ((boundary[i + 1] && ahead_zero[i + 1])
-                                        || (boundary[i + 2] && ahead_one[i + 2])
-                                        || (boundary[i + 3] && ahead_two[i + 3]));
+      from_previous[i] = survive[i] && !popped_ahead[i] && moves_down[i];
+      from_same[i]     = survive[i + 1] && (popped_ahead[i + 1] == moves_down[i + 1]);
+      from_next[i]     = survive[i + 2] && popped_ahead[i + 2] && !moves_down[i + 2];
+      take_insert[i]   = insert_keep && ((boundary[i + 1] && !popped_ahead[i + 1])
+                                      || (boundary[i + 2] && popped_ahead[i + 2]));
     end
   end
 
   // MATCHES FOR THE NEXT OPERATIONS
   // Flow and priority compares against the operations now in the modify stage move with their entries
-  logic [SLOTS+2:0] compare_insert;
-  logic [SLOTS+2:0] compare_grant;
-  logic [SLOTS+2:0] compare_at_least;
+  logic [SLOTS+1:0] compare_insert;
+  logic [SLOTS+1:0] compare_grant;
+  logic [SLOTS+1:0] compare_at_least;
   logic             new_insert_hit;
   logic             new_grant_hit;
   logic             new_at_least;
 
   always_comb begin
-    for (int k = 0; k < SLOTS + 3; k++) begin
+    for (int k = 0; k < SLOTS + 2; k++) begin
       compare_insert[k]   = 1'b0;
       compare_grant[k]    = 1'b0;
       compare_at_least[k] = 1'b0;
@@ -305,7 +275,6 @@ module rqa_cand_list #(
   logic [SLOTS-1:0] insert_hit_next;
   logic [SLOTS-1:0] grant_hit_next;
   logic [SLOTS-1:0] at_least_next;
-  logic             keep_last;
   logic [SLOTS-1:0] valid_kept;
 
   always_comb begin
@@ -313,35 +282,29 @@ module rqa_cand_list #(
       entry_next[i]      = ({WIDTH{take_insert[i]}} & insert_entry)
                          | ({WIDTH{from_previous[i]}} & source[i])
                          | ({WIDTH{from_same[i]}} & source[i + 1])
-                         | ({WIDTH{from_next[i]}} & source[i + 2])
-                         | ({WIDTH{from_after_next[i]}} & source[i + 3]);
+                         | ({WIDTH{from_next[i]}} & source[i + 2]);
       valid_next[i]      = take_insert[i]
                          | (from_previous[i] & source_valid[i])
                          | (from_same[i] & source_valid[i + 1])
-                         | (from_next[i] & source_valid[i + 2])
-                         | (from_after_next[i] & source_valid[i + 3]);
+                         | (from_next[i] & source_valid[i + 2]);
       insert_hit_next[i] = (take_insert[i] & new_insert_hit)
                          | (from_previous[i] & compare_insert[i])
                          | (from_same[i] & compare_insert[i + 1])
-                         | (from_next[i] & compare_insert[i + 2])
-                         | (from_after_next[i] & compare_insert[i + 3]);
+                         | (from_next[i] & compare_insert[i + 2]);
       grant_hit_next[i]  = (take_insert[i] & new_grant_hit)
                          | (from_previous[i] & compare_grant[i])
                          | (from_same[i] & compare_grant[i + 1])
-                         | (from_next[i] & compare_grant[i + 2])
-                         | (from_after_next[i] & compare_grant[i + 3]);
+                         | (from_next[i] & compare_grant[i + 2]);
       at_least_next[i]   = (take_insert[i] & new_at_least)
                          | (from_previous[i] & compare_at_least[i])
                          | (from_same[i] & compare_at_least[i + 1])
-                         | (from_next[i] & compare_at_least[i + 2])
-                         | (from_after_next[i] & compare_at_least[i + 3]);
+                         | (from_next[i] & compare_at_least[i + 2]);
     end
   end
 
   // The pop decision arrives late, so it reaches only the last slot's valid bit and the two
   // popped flags. The last slot keeps its entry only beside an entry that has just left.
-  assign keep_last  = pop && !delete_head;
-  assign valid_kept = {valid_next[SLOTS-1] && keep_last, valid_next[SLOTS-2:0]};
+  assign valid_kept = {valid_next[SLOTS-1] && pop, valid_next[SLOTS-2:0]};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -349,7 +312,7 @@ module rqa_cand_list #(
       popped_q <= 2'b00;
     end else begin
       valid_q  <= valid_kept;
-      popped_q <= {keep_last && insert_ahead, keep_last && !insert_ahead};
+      popped_q <= {pop && insert_ahead, pop && !insert_ahead};
     end
   end
 

@@ -82,10 +82,11 @@ module rqa_flow_flags (
                          || (clear_grant_valid_q && (clear_grant_flow_q == 9'(g * GROUP_SIZE + f)));
     end
 
-    // A clear wins over a set of the same flow in one cycle
+    // Flows start reported, since the scheduler already assumes the initialized figure of zero. A clear
+    // wins over a set of the same flow in one cycle.
     always_ff @(posedge group_clk) begin
       if (!rst_n) begin
-        reported_q <= '0;
+        reported_q <= '1;
         clipped_q  <= '0;
       end else begin
         reported_q <= ~clear_hit & (set_hit | reported_q);

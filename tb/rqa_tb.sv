@@ -2221,9 +2221,10 @@ module rqa_tb;
 
   // Ordered flows fill one list, inserted one stamp apart at the head, in the middle and at the tail of a
   // deep list, then granted in place at every position and emptied at position 9. While the list drains
-  // slowly a second one is emptied and new flows are inserted at the tail, behind the last entry left. With
-  // one slice of a column active the column keeps its list order, so they must leave exactly by priority and
-  // then insert order.
+  // slowly a second one is emptied, and once two entries have left new flows are inserted at the tail, behind
+  // the last entry left. Emptied entries keep their places and leave with zero bytes. With one slice of a
+  // column active the column keeps its list order, so they must leave exactly by priority and then insert
+  // order.
   localparam int DEEP_COUNT = CAND_DEPTH;
   localparam int DEEP_FILLERS = 18;
   localparam int DEEP_EMPTIED = 8;           // priority 3, at list position 9
@@ -2279,12 +2280,14 @@ module rqa_tb;
           grant_queue.push_back('{flows[c][i], i == DEEP_EMPTIED ? demand[c][i] : 1 + i});
     cycles(60);
 
-    // slow drain with a delete and tail inserts
+    // slow drain with an emptied entry and tail inserts
     released = cycle;
     ready_percent = 40;
     ready_low = 1'b0;
     foreach (active[c])
       grant_queue.push_back('{flows[c][DEEP_DRAINED], demand[c][DEEP_DRAINED]});
+    while (cycle - released < 400 && (first_request(flows[0][9], released) < 0 || first_request(flows[1][9], released) < 0))
+      @(posedge clk);
     for (int k = 0; k < DEEP_LATE; k++) begin
       burst_queue.push_back(single_burst(late[0][k], 50 + k, late[1][k], 60 + k));
       cycles(20);
@@ -2294,7 +2297,7 @@ module rqa_tb;
 
     for (int p = 15; p > 0; p--)
       for (int i = 0; i < DEEP_COUNT; i++)
-        if (priorities[i] == p && i != DEEP_EMPTIED && i != DEEP_DRAINED)
+        if (priorities[i] == p)
           expected.push_back(i);
     foreach (active[c]) begin
       int previous;
@@ -2317,7 +2320,10 @@ module rqa_tb;
         previous = at;
 
         // The grants were applied long before the list could pop, so the request carries them.
-        left = i > 0 ? demand[c][i] - 1 - i : (c == 0 ? demand[c][i] + 11 - 1 : 3000 - 1);
+        if (i == DEEP_EMPTIED || i == DEEP_DRAINED)
+          left = 0;
+        else
+          left = i > 0 ? demand[c][i] - 1 - i : (c == 0 ? demand[c][i] + 11 - 1 : 3000 - 1);
         limit = i % 4 == 3 ? 700 + i : 0;
         if (requests_of(flows[c][i], released, found) > 0 &&
             (found[0].word[7:0] != 1 || found[0].word[35:14] != (limit != 0 && left > limit ? limit : left)))
