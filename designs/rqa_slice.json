@@ -51,7 +51,7 @@
       "+test=config_access,config_wait_grant",
       "+test=burst_limit,sweep_share",
       "+test=grant_count",
-      "+test=list_overflow,tie_order"
+      "+test=list_overflow,tie_order,dropped_zero,dropped_credit,emptied_request"
     ]
   },
   "spec": "doc/spec.rst",

@@ -58,8 +58,10 @@ when its last line is ``BENCH PASS``.
      - clipped requests and their grants, the sweep under clipped traffic
    * - ``grant_count``
      - applied-grant counts, grants in flight, remainders
-   * - ``list_overflow,tie_order``
-     - full lists, recovery by the sweep, ties between slices and columns
+   * - ``list_overflow,tie_order,dropped_zero,dropped_credit,emptied_request``
+     - full lists, recovery by the sweep, ties between slices and columns,
+       records of zero bytes dropped at a full list (queue depth, absorbed
+       piggyback) and a grant that empties a waiting request
 
 Order of records and grants
 ---------------------------

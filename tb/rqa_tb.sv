@@ -2569,9 +2569,10 @@ module rqa_tb;
 
   // Ordered flows fill one list, inserted one stamp apart at the head, in the middle and at the tail of a
   // deep list, then granted in place at every position and emptied at position 9. While the list drains
-  // slowly a second one is emptied and new flows are inserted at the tail, behind the last entry left. With
-  // one slice of a column active the column keeps its list order, so they must leave exactly by priority and
-  // then insert order.
+  // slowly a second one is emptied, and once two entries have left new flows are inserted at the tail, behind
+  // the last entry left. Emptied entries keep their places and leave with zero bytes. With one slice of a
+  // column active the column keeps its list order, so they must leave exactly by priority and then insert
+  // order.
   localparam int DEEP_COUNT = CAND_DEPTH;
   localparam int DEEP_FILLERS = 18;
   localparam int DEEP_EMPTIED = 8;           // priority 3, at list position 9
@@ -2627,12 +2628,14 @@ module rqa_tb;
           grant_queue.push_back('{flows[c][i], i == DEEP_EMPTIED ? demand[c][i] : 1 + i});
     cycles(60);
 
-    // slow drain with a delete and tail inserts
+    // slow drain with an emptied entry and tail inserts
     released = cycle;
     ready_percent = 40;
     ready_low = 1'b0;
     foreach (active[c])
       grant_queue.push_back('{flows[c][DEEP_DRAINED], demand[c][DEEP_DRAINED]});
+    while (cycle - released < 400 && (first_request(flows[0][9], released) < 0 || first_request(flows[1][9], released) < 0))
+      @(posedge clk);
     for (int k = 0; k < DEEP_LATE; k++) begin
       burst_queue.push_back(single_burst(late[0][k], 50 + k, late[1][k], 60 + k));
       cycles(20);
@@ -2642,7 +2645,7 @@ module rqa_tb;
 
     for (int p = 15; p > 0; p--)
       for (int i = 0; i < DEEP_COUNT; i++)
-        if (priorities[i] == p && i != DEEP_EMPTIED && i != DEEP_DRAINED)
+        if (priorities[i] == p)
           expected.push_back(i);
     foreach (active[c]) begin
       int previous;
@@ -2665,7 +2668,10 @@ module rqa_tb;
         previous = at;
 
         // The grants were applied long before the list could pop, so the request carries them.
-        left = i > 0 ? demand[c][i] - 1 - i : (c == 0 ? demand[c][i] + 11 - 1 : 3000 - 1);
+        if (i == DEEP_EMPTIED || i == DEEP_DRAINED)
+          left = 0;
+        else
+          left = i > 0 ? demand[c][i] - 1 - i : (c == 0 ? demand[c][i] + 11 - 1 : 3000 - 1);
         limit = i % 4 == 3 ? 700 + i : 0;
         if (requests_of(flows[c][i], released, found) > 0 &&
             (found[0].word[7:0] != 1 || found[0].word[35:14] != (limit != 0 && left > limit ? limit : left)))
@@ -3149,6 +3155,110 @@ module rqa_tb;
                        granted_at[v], SHARE_BOUND));
     end
     grant_period = 1;
+    finish_run();
+  endtask
+
+  // ZERO REQUESTS
+  // Flow F's request has reached the scheduler when req_ready falls and fillers of a higher priority fill the
+  // chain, the merge and F's list. A later record takes F to zero bytes and is dropped at the full list, so
+  // only the sweep can bring the scheduler F's figure once the output is free.
+  localparam int ZERO_IDLE = 3000;
+
+  task automatic dropped_zero(int flow, int flow_priority, int filler_priority, int filler_count, bit credit);
+    int fillers[$];
+    int seen;
+    int since;
+    request_t found[$];
+    for (int i = 0; i < filler_count; i++) begin
+      fillers.push_back(local_flow(flow >> 9, 100 + 3 * i));
+      config_write(fillers[i], filler_priority, 0);
+    end
+    if (flow_priority != 0)
+      config_write(flow, flow_priority, 0);
+
+    send(single_burst(flow, 100));
+    wait_request(flow, 0, 100, seen);
+    if (seen < 0)
+      fail($sformatf("flow %0d: first request not seen", flow));
+
+    // credit of 200 bytes
+    if (credit)
+      grant(flow, 300);
+
+    ready_low = 1'b1;
+    cycles(4);
+    foreach (fillers[i])
+      burst_queue.push_back(single_burst(fillers[i], 10));
+    while (burst_queue.size() > 0 || current != null)
+      @(posedge clk);
+    cycles(100);
+
+    // the record to zero, dropped
+    since = cycle;
+    if (credit)
+      send(single_burst(flow, 150));
+    else
+      send(single_burst(flow, 0, flow, 0));
+    ready_low = 1'b0;
+    cycles(ZERO_IDLE);
+
+    if (requests_of(flow, since, found) == 0)
+      fail($sformatf("flow %0d: no request after the dropped record of zero bytes", flow));
+    else if (found[$].word[35:14] != 0 || found[$].word[9] != !credit || found[$].word[7:0] != 8'(credit))
+      fail($sformatf("flow %0d: last request %s, expected bytes=0 type=%0d count=%0d", flow,
+                     model.show_word(found[$].word), !credit, credit));
+    else
+      $display("flow %0d: dropped record of zero bytes requested at cycle %0d, %s", flow, found[$].t,
+               model.show_word(found[$].word));
+    finish_run();
+  endtask
+
+  task automatic run_dropped_zero();
+    dropped_zero(local_flow(0, 511), 0, 3, 20, 1'b0);
+  endtask
+
+  // A piggyback that credit absorbs, at a priority other than 0 and in a slice with a longer chain ahead
+  task automatic run_dropped_credit();
+    dropped_zero(local_flow(2, 77), 5, 9, 26, 1'b1);
+  endtask
+
+  // A queue depth below the figure the scheduler holds waits at the head of a held list, and a grant
+  // against the old figure then takes the flow to zero. The waiting request must leave with zero bytes.
+  task automatic run_emptied_request();
+    int flow;
+    int seen;
+    int since;
+    request_t found[$];
+    flow = local_flow(5, 200);
+    config_write(flow, 6, 0);
+    for (int i = 0; i < 10; i++)
+      config_write(local_flow(5, 100 + 3 * i), 1, 0);
+
+    send(single_burst(flow, 100));
+    wait_request(flow, 0, 100, seen);
+    if (seen < 0)
+      fail($sformatf("flow %0d: first request not seen", flow));
+
+    ready_low = 1'b1;
+    cycles(4);
+    for (int i = 0; i < 10; i++)
+      burst_queue.push_back(single_burst(local_flow(5, 100 + 3 * i), 10));
+    while (burst_queue.size() > 0 || current != null)
+      @(posedge clk);
+    cycles(60);
+
+    since = cycle;
+    send(single_burst(flow, 0, flow, 30));
+    grant(flow, 50);
+    ready_low = 1'b0;
+    cycles(200);
+
+    if (requests_of(flow, since, found) == 0)
+      fail($sformatf("flow %0d: no request after the grant that emptied its waiting request", flow));
+    else if (found[$].word[35:14] != 0 || found[$].word[9] != 1'b1 || found[$].word[7:0] != 8'd1)
+      fail($sformatf("flow %0d: last request %s, expected bytes=0 type=1 count=1", flow, model.show_word(found[$].word)));
+    else
+      $display("flow %0d: emptied request left at cycle %0d, %s", flow, found[$].t, model.show_word(found[$].word));
     finish_run();
   endtask
 
@@ -3747,6 +3857,9 @@ module rqa_tb;
       "waiting_records": run_waiting_records();
       "config_wait_grant": run_config_wait_grant();
       "slice_ports": run_slice_ports();
+      "dropped_zero": run_dropped_zero();
+      "dropped_credit": run_dropped_credit();
+      "emptied_request": run_emptied_request();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
