@@ -49,7 +49,7 @@
       "+test=priority,hint_cand_out,raised_tie,hint_new_head",
       "+test=grant_run,grant_beside_request,youngest_record",
       "+test=config_access",
-      "+test=burst_limit,sweep_share",
+      "+test=burst_limit,sweep_share,clipped_to_zero,grant_after_insert",
       "+test=grant_count",
       "+test=list_overflow,tie_order"
     ]

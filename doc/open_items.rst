@@ -71,6 +71,11 @@ Layout and timing
   markers that sign-off does not judge.
 - Figures on the macros' paths rest on their typical-only views and are
   estimates.
+- Every layout figure comes from the RTL before the candidate list stopped
+  deleting an entry that a grant empties and the sweep began to insert
+  flows of zero bytes. That change only removes list logic (the delete
+  compares and the two-place shift) and sets the ``reported`` flags at
+  reset, and neither level has been synthesized or placed with it yet.
 
 Power
 -----

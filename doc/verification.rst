@@ -46,8 +46,10 @@ when its last line is ``BENCH PASS``.
        out of turn from any place of the buffer
    * - ``config_access``
      - APB access to the configuration words under load
-   * - ``burst_limit,sweep_share``
-     - clipped requests and their grants, the sweep under clipped traffic
+   * - ``burst_limit,sweep_share,clipped_to_zero,grant_after_insert``
+     - clipped requests and their grants, the sweep under clipped traffic,
+       a clipped request granted to zero, a grant in the cycle after its
+       flow's insert
    * - ``grant_count``
      - applied-grant counts, grants in flight, remainders
    * - ``list_overflow,tie_order``

@@ -2914,6 +2914,85 @@ module rqa_tb;
     finish_run();
   endtask
 
+  // CLIPPED REQUESTS AND THEIR GRANTS
+  // In every bank of every slice a clipped request of one flow is granted its whole demand, which has bit 3
+  // set, and must not be made again. Another flow's grant leaves 400 bytes, which must come back as a
+  // request of 400 bytes with count 1.
+  task automatic run_clipped_to_zero();
+    int emptied[$];
+    int left[$];
+    int seen;
+    int granted_at;
+    request_t found[$];
+    for (int slice = 0; slice < 8; slice++)
+      for (int bank = 0; bank < 4; bank++) begin
+        emptied.push_back(local_flow(slice, 128 + bank));
+        left.push_back(local_flow(slice, 160 + bank));
+      end
+    foreach (emptied[i]) begin
+      config_write(emptied[i], 4, 500);
+      config_write(left[i], 4, 500);
+      burst_queue.push_back(single_burst(emptied[i], 1000));
+      burst_queue.push_back(single_burst(left[i], 1000));
+    end
+    foreach (emptied[i]) begin
+      wait_request(emptied[i], 0, 400, seen);
+      wait_request(left[i], 0, 400, seen);
+    end
+
+    granted_at = cycle;
+    foreach (emptied[i]) begin
+      grant_queue.push_back('{emptied[i], 1000});
+      grant_queue.push_back('{left[i], 600});
+    end
+    cycles(300);
+
+    foreach (emptied[i]) begin
+      if (requests_of(emptied[i], granted_at, found) != 0)
+        fail($sformatf("flow %0d: %s after a grant that left no bytes of a clipped request", emptied[i],
+                       model.show_word(found[0].word)));
+      if (requests_of(left[i], granted_at, found) != 1 || found[0].word[35:14] != 400 || found[0].word[7:0] != 8'd1)
+        fail($sformatf("flow %0d: %0d requests after the grant that left 400 bytes of a clipped request", left[i],
+                       found.size()));
+    end
+    finish_run();
+  endtask
+
+  // Grants to another flow of its bank hold a clipped flow's record in the input buffer. Two grants for the
+  // flow then follow back to back: the first takes the record out of turn, and the second reaches the
+  // modify stage in the cycle in which the record inserts the flow, so only the new entry's grant match
+  // can catch it. With req_ready low the flows of one slice fill the chain and then the list, one place
+  // further down each time, so the second grant meets an insert at every place of the list.
+  localparam int INSERT_PLACES = 24;
+  localparam int BANK_HOLD = 20;
+
+  task automatic run_grant_after_insert();
+    for (int slice = 0; slice < 8; slice++) begin
+      ready_low = 1'b1;
+      cycles(4);
+      for (int place = 0; place < INSERT_PLACES; place++) begin
+        int flow;
+        int holder;
+        burst item;
+        flow = local_flow(slice, 4 * (20 + place) + place % 4);
+        holder = local_flow(slice, 400 + place % 4);
+        config_write(flow, 3, 500);
+        item = single_burst(flow, 2000);
+        burst_queue.push_back(item);
+        while (item.accept_cycle < 0)
+          @(posedge clk);
+        repeat (BANK_HOLD)
+          grant_queue.push_back('{holder, 1});
+        grant_queue.push_back('{flow, 100});
+        grant_queue.push_back('{flow, 100});
+        cycles(BANK_HOLD + 30);
+      end
+      ready_low = 1'b0;
+      settle(64, 1000);
+    end
+    finish_run();
+  endtask
+
   // Beat 0 of a two-beat burst holds whole headers, and the source pauses for 40 cycles before beat 1 with
   // burst_ready high. Records of headers that are whole in beat 0 must reach req_data within the latency
   // limit of that beat, and a grant accepted 30 cycles after it must apply after its record. Headers that
@@ -3138,6 +3217,8 @@ module rqa_tb;
       "dropped_zero": run_dropped_zero();
       "dropped_credit": run_dropped_credit();
       "emptied_request": run_emptied_request();
+      "clipped_to_zero": run_clipped_to_zero();
+      "grant_after_insert": run_grant_after_insert();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
