@@ -49,7 +49,7 @@
       "+test=priority,hint_cand_out,raised_tie,hint_new_head",
       "+test=grant_run,grant_beside_request,youngest_record,credit_wait",
       "+test=config_access,config_wait_grant",
-      "+test=burst_limit,sweep_share",
+      "+test=burst_limit,sweep_share,clipped_to_zero,grant_after_insert",
       "+test=grant_count",
       "+test=list_overflow,tie_order,dropped_zero,dropped_credit,emptied_request"
     ]

@@ -54,8 +54,10 @@ when its last line is ``BENCH PASS``.
    * - ``config_access,config_wait_grant``
      - APB access to the configuration words under load, a grant that finds
        its record's configuration macro held by a waiting APB access
-   * - ``burst_limit,sweep_share``
-     - clipped requests and their grants, the sweep under clipped traffic
+   * - ``burst_limit,sweep_share,clipped_to_zero,grant_after_insert``
+     - clipped requests and their grants, the sweep under clipped traffic,
+       a clipped request granted to zero, a grant in the cycle after its
+       flow's insert
    * - ``grant_count``
      - applied-grant counts, grants in flight, remainders
    * - ``list_overflow,tie_order,dropped_zero,dropped_credit,emptied_request``
