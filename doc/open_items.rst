@@ -9,16 +9,15 @@ README lists them in a line each.
 Function and verification
 -------------------------
 
-- Mutant survivors that no sequence at the top's ports can show, each with
-  its reason in ``doc/verification.rst``: slice 21 and 27 (the sum of a
-  same-flow pair with a piggyback in lane 1, which the extractor never
-  sends), slice 101, slice 107 and top 27 (a valid hint of priority 0,
-  which every receiver takes as no hint, though it breaks the interface
-  note's rule for the slice's hint port), slice 102 and top 21 (idle reads
-  of a configuration macro whose data nothing uses), top 19 and top 101
-  (the bank clear in the second half of initialization). Only a bench at
-  the slice's ports could see the first two groups, and sign-off does not
-  count one at a release.
+- Mutant survivors, each with its reason in ``doc/verification.rst``:
+  slice 105 and top 27 (a valid hint of priority 0, which every receiver
+  takes as no hint, though it breaks the interface note's rule for the
+  slice's hint port), slice 109 and top 21 (idle reads of a configuration
+  macro whose data nothing uses), top 19 and top 104 (the bank clear in the
+  second half of initialization), and top 95 and top 109 (the grant count
+  written with a lane-1 record in one copy of the slice). The lone slice
+  that ``slice_ports`` drives at its own ports could check the hint, and no
+  test does yet.
 - The reference model takes a request's priority from the flow's current
   configuration, while the interface note lets a waiting request keep the
   priority it was inserted with. The model is stricter than the interface,

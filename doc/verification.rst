@@ -76,20 +76,23 @@ top, 1.0    27 of 30 (90%)      19 of 20 (95%)      99.8% and 99.3%
 top         27 of 30 (90%)      19 of 20 (95%)      99.8% and 99.3%
 slice, 1.1  28 of 30 (93.3%)    17 of 20 (85%)      100% and 99.4%
 top, 1.1    27 of 30 (90%)      19 of 20 (95%)      99.8% and 99.3%
+slice, 1.2  30 of 30 (100%)     18 of 20 (90%)      100% and 100%
+top, 1.2    27 of 30 (90%)      17 of 20 (85%)      99.8% and 99.5%
 ==========  ==================  ==================  ===================
 
 The rows 1.1 come from the same command on the RTL with the macro clock
 gates (9f10ade). Sign-off drew the same mutants, and the same ones
-survived.
+survived. The rows 1.2 come from the same command on the RTL in which a
+grant folds into the youngest waiting record of its flow (c967d6e). The
+changed input stage moved the draw at both levels.
 
 The tests ``youngest_record``, ``raised_tie``, ``hint_new_head`` and
 ``stalled_load`` were written for the slice's survivors 29, 91, 90 and 92
-of release 1.0, and each was seen to fail with its mutant on. All twelve
-runs take 11 s together.
-
-The one slice branch that no run reaches is the saturation of a same-flow
-pair's sum (``rqa_slice_input``), which is the subject of survivors 21 and
-27 below.
+of release 1.0, and each was seen to fail with its mutant on. The cases of
+``slice_ports`` with a full buffer, a leaving entry beside two records and
+a grant that issues while the head waits were written for the slice's
+survivors 27, 96 and 104 of the first 1.2 draw, and each was seen to fail
+with an equal edit of the RTL. All twelve runs take 12 s together.
 
 Survivors
 ---------
@@ -97,7 +100,9 @@ Survivors
 A survivor is a mutant that no run catches. Each one left at either level
 is listed here with what it changes and why no sequence at the top's ports
 shows it. Mutant numbers are those of sign-off's default draw at each
-level.
+level in the rows 1.2. At the top, a slice mutant lies in one copy of the
+slice under ``rqa_top``, so the lone slice of ``slice_ports`` does not see
+it.
 
 .. list-table::
    :header-rows: 1
@@ -107,21 +112,8 @@ level.
      - place
      - effect
      - why no port shows it
-   * - slice 21, slice 27
-     - ``rqa_slice_input``, the sum of a same-flow pair (``pair_bytes``
-       saturation, bit 5 of lane 0 in ``pair_sum``)
-     - two records of one flow in one cycle with a piggyback in lane 1 get
-       a wrong sum
-     - The sum is used only when lane 1 carries a piggyback. The extractor
-       takes a piggyback only from the segment header, the first header of
-       a burst, so it always leaves on lane 0, and lane 1 always carries a
-       queue depth. The hub sends a pair only as the extractor made it, so
-       a slice never sees a piggyback on ``upd_req1``. The slice's own
-       interface allows it, and only a bench at the slice's ports could
-       drive it.
-   * - slice 101, slice 107, top 27
-     - ``rqa_chain_stage``, ``local_valid`` and ``hint_valid_next`` (top 27
-       in ``u_slice_2``)
+   * - slice 105, top 27
+     - ``rqa_chain_stage``, ``local_valid`` (top 27 in ``u_slice_2``)
      - ``cand_out_hint_valid`` is high while nothing waits in or behind the
        slice
      - The hint's priority register is unchanged, and while nothing waits
@@ -129,8 +121,8 @@ level.
        an invalid hint as priority 0, so they see the same number in every
        cycle, and the order and timing of ``req_data`` do not change. The
        mutants break the interface note's rule for the slice's hint port,
-       which only a bench at the slice's ports could check.
-   * - slice 102, top 21
+       which the lone slice could check, and no test does yet.
+   * - slice 109, top 21
      - ``rqa_cfg_port``, ``read_here`` of macro 0, and ``ce_in`` of macro 1
        in ``u_slice_2``
      - a configuration macro is read in every idle cycle
@@ -140,7 +132,7 @@ level.
        output only in the cycle after that. Since release 1.1 the macro
        sees a clock edge only where its gate opens, which makes the idle
        reads rarer but changes nothing else.
-   * - top 19, top 101
+   * - top 19, top 104
      - ``rqa_slice_init``, ``bank_clear`` in ``u_slice_7`` and
        ``u_slice_5``
      - the slice clears its banks in the second half of initialization
@@ -149,3 +141,13 @@ level.
        which ``init_done`` rises. No operation, sweep read or APB access
        reaches a slice before ``init_done``, and the top opens its ports
        four cycles later, so every read still finds a cleared word.
+   * - top 95, top 109
+     - ``rqa_slice_input``, the count written with a lane-1 record
+       (``u_slice_0``), and the condition of that write at entry 2
+       (``u_slice_4``)
+     - a record that enters behind another of its cycle gets a wrong grant
+       count in one copy of the slice
+     - Not shown to be unreachable. Each changes the write in one copy and
+       one place of the buffer, which the top's bench seldom fills with two
+       records of different flows in one cycle. Setting that count to 1 in
+       every copy fails ``slice_ports`` and seven other runs.
