@@ -114,12 +114,11 @@ while the hub holds a record (d14bcea). The top's control draw moved, so
 
 The tests ``youngest_record``, ``raised_tie``, ``hint_new_head`` and
 ``stalled_load`` were written for the slice's survivors 29, 91, 90 and 92
-of release 1.0, and each was seen to fail with its mutant on. All twelve
-runs take 11 s together.
-
-The one slice branch that no run reaches is the saturation of a same-flow
-pair's sum (``rqa_slice_input``), which is the subject of survivors 21 and
-27 below.
+of release 1.0, and each was seen to fail with its mutant on. The cases of
+``slice_ports`` with a full buffer, a leaving entry beside two records and
+a grant that issues while the head waits were written for the slice's
+survivors 27, 96 and 104 of the first 1.2 draw, and each was seen to fail
+with an equal edit of the RTL. All twelve runs take 12 s together.
 
 Survivors
 ---------
@@ -127,7 +126,9 @@ Survivors
 A survivor is a mutant that no run catches. Each one left at either level
 is listed here with what it changes and why no sequence at the top's ports
 shows it. Mutant numbers are those of sign-off's default draw at each
-level.
+level in the rows 1.2. At the top, a slice mutant lies in one copy of the
+slice under ``rqa_top``, so the lone slice of ``slice_ports`` does not see
+it.
 
 .. list-table::
    :header-rows: 1
@@ -137,21 +138,8 @@ level.
      - place
      - effect
      - why no port shows it
-   * - slice 21, slice 27
-     - ``rqa_slice_input``, the sum of a same-flow pair (``pair_bytes``
-       saturation, bit 5 of lane 0 in ``pair_sum``)
-     - two records of one flow in one cycle with a piggyback in lane 1 get
-       a wrong sum
-     - The sum is used only when lane 1 carries a piggyback. The extractor
-       takes a piggyback only from the segment header, the first header of
-       a burst, so it always leaves on lane 0, and lane 1 always carries a
-       queue depth. The hub sends a pair only as the extractor made it, so
-       a slice never sees a piggyback on ``upd_req1``. The slice's own
-       interface allows it, and only a bench at the slice's ports could
-       drive it.
-   * - slice 101, slice 107, top 27
-     - ``rqa_chain_stage``, ``local_valid`` and ``hint_valid_next`` (top 27
-       in ``u_slice_2``)
+   * - slice 105, top 27
+     - ``rqa_chain_stage``, ``local_valid`` (top 27 in ``u_slice_2``)
      - ``cand_out_hint_valid`` is high while nothing waits in or behind the
        slice
      - The hint's priority register is unchanged, and while nothing waits
@@ -159,8 +147,8 @@ level.
        an invalid hint as priority 0, so they see the same number in every
        cycle, and the order and timing of ``req_data`` do not change. The
        mutants break the interface note's rule for the slice's hint port,
-       which only a bench at the slice's ports could check.
-   * - slice 102, top 21
+       which the lone slice could check, and no test does yet.
+   * - slice 109, top 21
      - ``rqa_cfg_port``, ``read_here`` of macro 0, and ``ce_in`` of macro 1
        in ``u_slice_2``
      - a configuration macro is read in every idle cycle
@@ -192,3 +180,13 @@ level.
        header chains, with and without records held for credit, did not
        reach it either. The case can arise at the ports, so this survivor
        stays open.
+   * - top 95, top 109
+     - ``rqa_slice_input``, the count written with a lane-1 record
+       (``u_slice_0``), and the condition of that write at entry 2
+       (``u_slice_4``)
+     - a record that enters behind another of its cycle gets a wrong grant
+       count in one copy of the slice
+     - Not shown to be unreachable. Each changes the write in one copy and
+       one place of the buffer, which the top's bench seldom fills with two
+       records of different flows in one cycle. Setting that count to 1 in
+       every copy fails ``slice_ports`` and seven other runs.
