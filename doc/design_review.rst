@@ -394,3 +394,69 @@ macro's own enable is never high while its gate's enable is low.
        bank column, which needs 511.
      - The derivation now gives the 511 rows and why the core takes 514.
      - The floorplan check (``make slice-check``).
+
+Review of the port mends
+------------------------
+
+The mends of the defects found at the ports change the slice update unit
+(grants fold into waiting records), the hub's flow control (``burst_ready``
+is low while the hub holds a record for credit), the APB bridge (the main
+reset is seen on ``pclk``) and the candidate list (zero-byte requests are
+made again). One reviewer who had no part in the mends read the
+requirements, the documents and the RTL after the mends were written, and
+worked cases through them in simulation: random traffic at a lone slice's
+ports against a reference that applies events in arrival order, dense
+bursts with grants against the 24-cycle order assertion, main resets at
+every phase of an APB access, and races of a pop, a sweep and a dropped
+request of one flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-34
+     - high
+     - One burst of twelve 6-byte headers and a queue-depth frame for slice
+       7 in its sixth beat, on an idle block: three beats start three
+       headers each, their second parse cycles are absorbed by the input
+       buffer, and the record's request reaches ``req_data`` 21 cycles after
+       its beat. The same happens before the mends.
+     - None in this change, which mends only the listed port defects. The
+       latency budget in the specification states the case. Open.
+     - Not covered by a bench run.
+   * - DR-35
+     - medium
+     - ``rst_n`` falls just before the ``pclk`` edge at which the master
+       samples a high ``apb_pready``. The slave withdraws it at once, so it
+       can change inside the master's setup window.
+     - None in the RTL: the withdrawal keeps every access that a main reset
+       meets from completing before the initialization. The interface note
+       states the asynchronous fall.
+     - ``apb_reset_sweep`` for the outcome. The sampling hazard is not
+       simulated.
+   * - DR-36
+     - low
+     - Grants of 4,194,303 and 3,000,000 bytes fold into a waiting
+       piggyback of 100,000. The fold clamps the entry at -4,194,303, so the
+       demand ends 3,000,000 bytes higher than with the events applied one
+       after the other, although no value in that order is clamped.
+     - The interface note's combining rule names the case.
+     - Not covered by a bench run.
+   * - DR-37
+     - low
+     - The interface note's hazard table said that every grant of a run to
+       one bank is applied in the cycle it reaches its slice, while a grant
+       now folds into a waiting record of its flow.
+     - The table names the fold.
+     - ``waiting_records`` and ``slice_ports``.
+   * - DR-38
+     - low
+     - The bench accepted APB accesses of up to nine ``pclk`` cycles, while
+       the interface note gives seven.
+     - The bench bound is seven.
+     - ``config_access``.

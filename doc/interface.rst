@@ -245,7 +245,8 @@ no demand adds to the credit.
 
 Events of one flow that meet in the slice are combined as follows, and the
 result is the same as applying them one after the other except where an
-intermediate value would have been clamped.
+intermediate value would have been clamped, or where the grants folded into
+one waiting record exceed its bytes by more than 4,194,303.
 
 * Two records of one cycle: two piggybacks add ``min(B0 + B1, 4,194,303)``
   to ``D``. A piggyback then a queue depth sets ``D`` to the queue depth. A
@@ -366,7 +367,9 @@ had started it completes there, and its response is dropped.
 An APB access completes only when the main domain is out of reset and
 initialized. ``apb_pready`` is low from the fall of ``rst_n`` until the
 initialization is done, and if it is high when ``rst_n`` falls it falls at
-once. An access made during a main reset or initialization, or in progress
+once, without waiting for a ``pclk`` edge, because the main reset asserts
+asynchronously. A master that samples ``apb_pready`` as ``rst_n`` falls may
+therefore see it change inside its setup window. An access made during a main reset or initialization, or in progress
 when the reset arrives, waits and is performed after the initialization. A
 write made before the reset is therefore made again, and a read returns the
 word as the initialization left it.
@@ -387,7 +390,9 @@ Request record and grant for different     the grant takes the bank, the
 flows of one bank in one cycle             request waits in its slice's
                                            input buffer
 Run of grants to one bank                  every grant applied in the cycle
-                                           it reaches its slice; requests to
+                                           it reaches its slice, or folded
+                                           into a waiting record of its flow
+                                           and applied with it; requests to
                                            that bank wait, and
                                            ``burst_ready`` recovers within
                                            40 cycles of the run's end

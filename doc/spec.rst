@@ -362,6 +362,13 @@ follows a beat loaded alone. Without them a request takes 17 cycles.
 Slices 0 and 1 pass one spine register and no or fewer chain hops, so they
 are faster. The testbench measures the figure on every slice.
 
+The table assumes an extractor that parses the record's beat as it
+arrives. Earlier beats of the same burst that start three headers each take
+a second parse cycle, which the input buffer absorbs, and each such cycle
+delays the later records by one. A burst of twelve 6-byte headers ahead of
+a queue-depth frame in its sixth beat took 21 cycles from slice 7, over the
+limit of 20, in a simulation made for the design review (DR-34).
+
 Sizes
 -----
 

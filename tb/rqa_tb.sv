@@ -9,7 +9,7 @@ module rqa_tb;
   localparam int REINSERT_LIMIT = 40;
   localparam int RECOVERY_BOUND = 40;
   localparam int APB_TIMEOUT = 400;          // pclk cycles, covers a main reset and initialization
-  localparam int APB_BOUND = 9;              // pclk cycles of one access, setup phase included
+  localparam int APB_BOUND = 7;              // pclk cycles of one access, setup phase included (interface note, APB)
   localparam real WATCHDOG_NS = 100000.0;
   localparam logic [31:0] ID_VALUE = 32'h5251_4101;
 
@@ -2009,9 +2009,8 @@ module rqa_tb;
           config_check(streamed[i]);
       end
 
-    // The bound is five pclk cycles of handshake and synchronizer stages and at most 24 clk cycles in the main
-    // domain (synchronizer, decode, spine both ways, four in the slice with its two-cycle macro wait, response),
-    // rounded up. Traffic may add the macro wait only, which is shorter than one pclk cycle.
+    // The interface note's bound holds for an access with an idle cycle before it, as every access here has.
+    // Traffic may add the macro wait only, which is shorter than one pclk cycle.
     $display("APB access %0d pclk cycles without traffic, %0d under traffic", idle_worst, busy_worst);
     if (busy_worst > idle_worst + 1 || busy_worst > APB_BOUND)
       fail($sformatf("APB access took %0d pclk cycles under traffic, %0d without, bound %0d", busy_worst, idle_worst,
