@@ -32,7 +32,7 @@ set macro_halo {1.08 0.54}             ;# x and y keep-out around each macro
 # No horizontal layer crosses a configuration macro. With the banks' gap of 1.1 um between the two, 17 nets found no
 # track across the column and took detour buffers around its ends, a clock net among them, whose 90 registers were
 # then clocked 125 ps late. With 4.32 um the slice routed globally with no detour until the update unit's grant folds
-# came in, when 66 nets took detours, three clock nets among them. 6.48 um gives the gap about 40 more tracks.
+# came in, when 66 nets took detours, three clock nets among them. With 6.48 um it routes with no detour again.
 set config_gap 6.48
 set tap_distance 25
 
