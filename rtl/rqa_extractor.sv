@@ -600,10 +600,14 @@ module rqa_extractor (
   // accepted at the port in t - 1, so grants accepted up to t - 2 pass it. Fewer than ORDER_WINDOW cycles
   // with burst_ready high may lie between its beat and t - 2.
   for (genvar l = 0; l < 2; l++) begin : g_order
+    int lag;
+
+    assign lag = ready_earlier_q[1] - hub_stamp_q[l];
+
     assert property (@(posedge clk) disable iff (!rst_n || !reset_seen_q)
-                     !(record_ready && hub_held_q[l]) || (ready_earlier_q[1] - hub_stamp_q[l] < ORDER_WINDOW))
+                     !(record_ready && hub_held_q[l]) || (lag < ORDER_WINDOW))
       else $error("a grant %0d cycles with burst_ready high after the beat of a lane %0d record reaches the slice ahead of it",
-                  ready_earlier_q[1] - hub_stamp_q[l], l);
+                  lag, l);
   end
 
 endmodule
