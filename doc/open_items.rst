@@ -9,6 +9,21 @@ README lists them in a line each.
 Function and verification
 -------------------------
 
+- One burst of twelve 6-byte headers and a queue-depth frame in its sixth
+  beat takes the request 21 cycles from slice 7, one over the limit of 20
+  (DR-34). Each beat that starts three headers takes a second parse
+  cycle, and the input buffer absorbs it while later records wait. This
+  holds before and after the mends, no bench run covers it, and the RTL
+  is unchanged.
+- At a main reset ``apb_pready`` falls at once, so a master that samples
+  it as ``rst_n`` falls may see it change inside its setup window (DR-35).
+- The fold of several grants into one waiting record clamps at
+  -4,194,303, so grants that exceed the record by more than that give a
+  figure different from one-after-another application (DR-36). The
+  interface note states it.
+- A grant that empties a waiting request now sends a request of zero
+  bytes, also where the scheduler's own arithmetic already gives zero.
+
 - Mutant survivors, each with its reason in ``doc/verification.rst``:
   slice 105 and top 27 (a valid hint of priority 0, which every receiver
   takes as no hint, though it breaks the interface note's rule for the
@@ -70,11 +85,12 @@ Layout and timing
   markers that sign-off does not judge.
 - Figures on the macros' paths rest on their typical-only views and are
   estimates.
-- Every layout figure comes from the RTL before the candidate list stopped
-  deleting an entry that a grant empties and the sweep began to insert
-  flows of zero bytes. That change only removes list logic (the delete
-  compares and the two-place shift) and sets the ``reported`` flags at
-  reset, and neither level has been synthesized or placed with it yet.
+- The mends of the port defects are laid out only in trials
+  (``slice_route_18`` and ``top_route_18``, at 971b587). No release has
+  been made on the mended RTL, so the README's figures are release 1.1's,
+  on the RTL before the mends.
+- The mended update unit added 95.6 um2 of cells to the slice, and the
+  slice's own cell-area goal moved from 3,520 to 3,600 um2 with it.
 
 Power
 -----

@@ -89,35 +89,31 @@ Mutants
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic at
 each level, and the bench must catch 85% and 70% of them. The figures below
-come from ``signoff run --only lock,design,bench,mutants,coverage`` on the
-bench of commit b78e9e1 (``runs/bench_mutants.rst``); release 1.0's bench
-is beside them.
+come from ``signoff run --only lock,design,bench,mutants,coverage``; the
+rows 1.0 from release 1.0's bench (``runs/bench_mutants.rst``).
 
-==========  ==================  ==================  ===================
-level       mutants, all        mutants, control    lines and branches
-==========  ==================  ==================  ===================
-slice, 1.0  27 of 30 (90%)      14 of 20 (70%)      100% and 99.4%
-slice       28 of 30 (93.3%)    17 of 20 (85%)      100% and 99.4%
-top, 1.0    27 of 30 (90%)      19 of 20 (95%)      99.8% and 99.3%
-top         27 of 30 (90%)      19 of 20 (95%)      99.8% and 99.3%
-slice, 1.1  28 of 30 (93.3%)    17 of 20 (85%)      100% and 99.4%
-top, 1.1    27 of 30 (90%)      19 of 20 (95%)      99.8% and 99.3%
-slice, 1.2  28 of 30 (93.3%)    17 of 20 (85%)      100% and 99.5%
-top, 1.2    27 of 30 (90%)      18 of 20 (90%)      99.8% and 99.3%
-==========  ==================  ==================  ===================
+==================  ==================  ==================  ===================
+level               mutants, all        mutants, control    lines and branches
+==================  ==================  ==================  ===================
+slice, 1.0          27 of 30 (90%)      14 of 20 (70%)      100% and 99.4%
+top, 1.0            27 of 30 (90%)      19 of 20 (95%)      99.8% and 99.3%
+slice, 1.1          28 of 30 (93.3%)    17 of 20 (85%)      100% and 99.4%
+top, 1.1            27 of 30 (90%)      19 of 20 (95%)      99.8% and 99.3%
+slice, port mends   30 of 30 (100%)     18 of 20 (90%)      100% and 100%
+top, port mends     26 of 30 (86.7%)    16 of 20 (80%)      99.8% and 99.5%
+==================  ==================  ==================  ===================
 
 The rows 1.1 come from the same command on the RTL with the macro clock
-gates (9f10ade). Sign-off drew the same mutants, and the same ones
-survived. The rows 1.2 come from the RTL in which ``burst_ready`` falls
-while the hub holds a record (d14bcea). The top's control draw moved, so
-``top 101`` below is number 102 in it, and survivor 106 is new.
+gates (9f10ade). The rows of the port mends come from it on 2466ad3, whose
+RTL and bench carry every mend of the defects found at the ports. The
+changed RTL moved the draw at both levels.
 
 The tests ``youngest_record``, ``raised_tie``, ``hint_new_head`` and
 ``stalled_load`` were written for the slice's survivors 29, 91, 90 and 92
 of release 1.0, and each was seen to fail with its mutant on. The cases of
 ``slice_ports`` with a full buffer, a leaving entry beside two records and
 a grant that issues while the head waits were written for the slice's
-survivors 27, 96 and 104 of the first 1.2 draw, and each was seen to fail
+survivors 27, 96 and 104 of an earlier draw on the mended RTL, and each was seen to fail
 with an equal edit of the RTL. All twelve runs take 12 s together.
 
 Survivors
@@ -126,7 +122,7 @@ Survivors
 A survivor is a mutant that no run catches. Each one left at either level
 is listed here with what it changes and why no sequence at the top's ports
 shows it. Mutant numbers are those of sign-off's default draw at each
-level in the rows 1.2. At the top, a slice mutant lies in one copy of the
+level in the rows of the port mends. At the top, a slice mutant lies in one copy of the
 slice under ``rqa_top``, so the lone slice of ``slice_ports`` does not see
 it.
 
@@ -158,7 +154,7 @@ it.
        output only in the cycle after that. Since release 1.1 the macro
        sees a clock edge only where its gate opens, which makes the idle
        reads rarer but changes nothing else.
-   * - top 19, top 101 (102 in the 1.2 draw)
+   * - top 19, top 105
      - ``rqa_slice_init``, ``bank_clear`` in ``u_slice_7`` and
        ``u_slice_5``
      - the slice clears its banks in the second half of initialization
@@ -167,7 +163,12 @@ it.
        which ``init_done`` rises. No operation, sweep read or APB access
        reaches a slice before ``init_done``, and the top opens its ports
        four cycles later, so every read still finds a cleared word.
-   * - top 106 (1.2 draw)
+   * - top 17
+     - ``rqa_apb_target``, bit 15 of a register read's value
+     - a status or identification register reads with bit 15 clear
+     - Not shown to be unreachable. No run reads such a register while its
+       bit 15 is set.
+   * - top 109
      - ``rqa_extractor``, ``burst_ready_q`` in the input buffer's load
        enable
      - a beat waiting at the port is written into the input buffer entry
@@ -180,7 +181,7 @@ it.
        header chains, with and without records held for credit, did not
        reach it either. The case can arise at the ports, so this survivor
        stays open.
-   * - top 95, top 109
+   * - top 95, top 110
      - ``rqa_slice_input``, the count written with a lane-1 record
        (``u_slice_0``), and the condition of that write at entry 2
        (``u_slice_4``)

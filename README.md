@@ -26,24 +26,32 @@ slice (`doc/spec.rst`, Macro clock gates; DR-24 to DR-33 in
 `doc/design_review.rst`) and cut the power with the function unchanged
 (`runs/power_1_1.rst`). The figures below are release 1.1's.
 
-Work toward release 1.2 is under way on `main`, with the function
-unchanged. Its trials, each with its run record:
+Since release 1.1, `main` mends five defects that testing at the ports
+found, each with a test that failed before its mend (`runs/rtl_freeze.rst`,
+Changes for the defects found at the ports):
 
-- The slice repairs hold by class of path and again on its extracted
-  layout, and its tree's branch buffers stand on the side of a
-  configuration macro where their loads are (`slice_route_16`): 505 hold
-  buffers against 2,400, cell area 3,470.5 um2 against 3,662.5 (the new
-  goal is 3,520), register clock spread inside the slice at FF 18.2 ps
-  against 41.4, SIGNOFF PASS. `runs/signoff.csv` holds its figures.
-- The top maps no SLVT in synthesis and balances its local trees at SS and
-  FF (`top_route_16`, around `slice_route_15`): SLVT share 0.19% against
-  12.59%, its own leakage at TT 14.4 uW against 37.2, flat skew at FF
-  82.3 ps against 94.5 (target 85), and 61.2 ps with `slice_route_16`
-  linked in; flat hold +5.6 ps at FF. Sign-off passed every group of the
-  design. It failed the levels check and the record's power because the
-  slice was signed off in another build folder, and the record's wire
-  length, which grew 2.2% and was renewed from this run with `--record`
-  (`runs/top_route_16.rst`).
+- a grant applied ahead of an older record of its flow, when a second
+  record of the flow waited in the slice, when a waiting APB access held
+  the record's configuration macro, or when the record waited in the hub
+  for credit while `burst_ready` stayed high;
+- an APB access completing inside a main reset, and a response word that
+  a main reset could change while its acknowledge was still seen;
+- a dropped or emptied request of zero bytes that was never made again;
+- at the slice's ports, a record and a grant of one flow in one cycle
+  applied grant first, and a queue depth then a piggyback kept type 1.
+
+The documents describe the mended design, and a review of the mends
+(DR-34 to DR-38 in `doc/design_review.rst`) is recorded. `main` also
+carries release 1.2's trials (hold repair by class of path, the slice
+tree's branch buffers, a top without SLVT; `runs/slice_route_16.rst`,
+`runs/top_route_16.rst`).
+
+Both levels were laid out again on the mended RTL at 971b587
+(`slice_route_18`, `top_route_18`). The slice needed 6.48 um between its
+configuration macros, since the grant folds raised the nets crossing the
+column (`runs/slice_route_18.rst`). No release has been made on the
+mended RTL yet, so the figures below are still release 1.1's, on the
+RTL before the mends; the trials' figures are in their run records.
 
 ## Targets
 
@@ -99,21 +107,24 @@ Closed:
 
 Open (detail and figures in `doc/open_items.rst`):
 
-- Mutant survivors that no sequence at the top's ports can show.
+- No release on the mended RTL: both levels are laid out on it as trials
+  (`slice_route_18`, `top_route_18`), and the next release is one
+  `make signoff` at `main`.
+- One burst with a long chain of short headers ahead of a record takes
+  its request 21 cycles from slice 7, against 20 allowed (DR-34), before
+  and after the mends.
+- `apb_pready` falls asynchronously when a main reset meets a completing
+  access (DR-35).
+- Mutant survivors, some of them reachable at the ports
+  (`doc/verification.rst`, Survivors).
 - The reference model is stricter than the interface note on a waiting
   request's priority.
 - Scan exit is checked on the slice alone, and a stuck-at fault on a clock
   gate's enable is not detectable in test mode (DR-31, DR-32).
 - Hold at FF is the tightest figure at both levels.
-- Release 1.1's flat skew at FF (94.5 ps of 100), the slice's 2,400 hold
-  buffers and the top's 12.59% SLVT, each addressed by the trials above
-  and not yet in a release.
 - Rebuilds repeat the final slacks but not the wiring; the slice's
   GRT-0183 restart is unexercised; the top's ECO route leans on the
   H-tree's read-back.
-- `runs/signoff.csv` holds the slice's figures of `slice_route_16`, the
-  top's area, wire and slacks of `top_route_16`, and the top's power and
-  other figures from earlier runs.
 - Figures on the macros' paths rest on typical-only views.
 
 ## Layout of the repository
