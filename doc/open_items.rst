@@ -89,7 +89,7 @@ Layout and timing
   (``slice_route_18`` and ``top_route_18``, at 971b587). No release has
   been made on the mended RTL, so the README's figures are release 1.1's,
   on the RTL before the mends.
-- The mended update unit added 95.6 um2 of cells to the slice, and the
+- The mended update unit added 112.9 um2 of cells to the slice, and the
   slice's own cell-area goal moved from 3,520 to 3,600 um2 with it.
 
 Power

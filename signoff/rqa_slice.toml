@@ -6,7 +6,7 @@ design = "designs/rqa_slice.json"
 figure = "power_mw"
 max = 25.7
 
-# Cell area with hold repaired by class of path (3,470.5 um2) and the update unit's grant folds, which added 95.6 um2
+# Cell area with hold repaired by class of path (3,470.5 um2) and the update unit's grant folds, which added 112.9 um2
 [[goal]]
 figure = "cell_area_um2"
 max = 3600.0

@@ -1,0 +1,37 @@
+Top on the mended RTL (top)
+===========================
+
+The top of the port mends (the hub's hold on ``burst_ready``, the main
+reset seen on ``pclk`` by the APB slave) was built at 971b587 around eight
+``slice_route_18``, from its synthesis to GDS in the same build folder, at
+8 threads. The flow and its settings are those of ``top_route_16``. A first
+top around ``slice_route_17`` was stopped in its ECO route when that slice
+failed sign-off.
+
+The ECO's detailed route stopped once on DRT-1231, as the flow expects,
+on a pin that the ECO had left alone, and its second session routed with
+no marker:
+
+::
+
+    ECO ROUTE no access point at u_status_counters.grant_count_q\[27\]$_SDFF_PN0_/SE (SDFHx1_ASAP7_75t_L at 82566 476010), net net8148
+    ECO ROUTE stopped on DRT-1231: 1 nets freed, routing again in a new session
+    ECO routed with 0 router markers
+    FINAL SS: setup WNS 29.7 ps TNS 0.0 ps, hold WNS 25.6 ps TNS 0.0 ps
+    FINAL FF: setup WNS 283.8 ps TNS 0.0 ps, hold WNS 4.4 ps TNS 0.0 ps
+    FINAL cells 22321, area 3201.1 um2, hold buffers 1098
+
+==============================  ===================  ===================
+figure                          ``top_route_16``     ``top_route_18``
+==============================  ===================  ===================
+setup at SS (flow, extracted)   +22.7 ps             +29.7 ps
+hold at FF (flow, extracted)    +5.6 ps              +4.4 ps
+cells                           22,313               22,321
+cell area (flow)                3,201 um2            3,201.1 um2
+hold buffers (own check)        1,131                1,098 (2.51%)
+SLVT share (own check)          0.19%                0.26%
+==============================  ===================  ===================
+
+Not run on this layout: the own checks of flat timing, flat IR, the port
+budgets, scan shift and the tap report after the ECO, and sign-off's drc,
+IR, lvs, bench, mutants and the rest.
