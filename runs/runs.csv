@@ -46,3 +46,6 @@ top_route_15,c727ba3,rqa_top,final,12,178.85x612.90,39.3,0,6.9,0,0,3216,22104,,r
 slice_route_15,40f7e77,rqa_slice,final,12,69.66x140.40,15.6,0,6.8,0,0,3473,25305,57,hold repaired at global route by class of path (15 ps from registers and 30 ps from ports) and on the extracted slice in the ECO stage; route from release 1.1's tree stage; 546 hold buffers against 2400; sign-off passes but the record's cell area (moved 4.1%)
 slice_route_16,cb3e0c0,rqa_slice,final,12,69.66x140.40,15.0,0,7.1,0,0,3471,25271,57,slice_route_15 with branch buffers moved to their loads where a macro stood between; register clock spread at FF 18.2 ps against 41.4; 505 hold buffers; SIGNOFF PASS with --record (runs/signoff.csv renewed for the slice)
 top_route_16,58c8afa,rqa_top,final,12,178.85x612.90,22.7,0,5.6,0,0,3201,22313,,top without SLVT from synthesis (0.19% SLVT; own leakage at TT 14.4 uW against 37.2) with pclk's root on the default rule (5 global-route passes) and local trees balanced at SS and FF; around slice_route_15; flat skew 56.6/82.3 ps at SS/FF (42.0/61.2 with slice_route_16 linked in); 1131 hold buffers
+slice_route_17,ac956f5,rqa_slice,final,12,69.66x140.40,15.3,0,8.4,0,0,3578,25780,58,first slice on the port mends; global route overflowed by 8 in the configuration gap and 66 nets took detours (three clock nets); sign-off failed electrical (slew 0.364 ns at SS) and clocks (port skew, clock slew)
+slice_route_18,971b587,rqa_slice,final,12,69.66x140.40,16.1,0,7.5,0,0,3583,25670,58,port mends with the configuration gap at 6.48 um; global route clean with no detour; sign-off's timing, electrical, clock and power groups pass; runs/signoff.csv renewed for the slice (--record)
+top_route_18,971b587,rqa_top,final,12,178.85x612.90,29.7,0,4.4,0,0,3201,22321,,port mends around eight slice_route_18; ECO route restarted once on DRT-1231; 1098 hold buffers; SLVT 0.26%
