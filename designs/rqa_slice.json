@@ -44,7 +44,7 @@
       "+test=latency,beat_pause,waiting_records",
       "+test=main_reset,reserved_phase",
       "+test=apb_reset,apb_main_reset,apb_reset_sweep",
-      "+test=headers,slice_ports",
+      "+test=headers,slice_ports,wide_counter",
       "+test=west_column,same_flow_order,stalled_load",
       "+test=priority,hint_cand_out,raised_tie,hint_new_head",
       "+test=grant_run,grant_beside_request,youngest_record,credit_wait",

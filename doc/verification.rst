@@ -38,10 +38,11 @@ when its last line is ``BENCH PASS``.
      - APB reset alone, abandoned and first accesses, and a main reset that
        falls 0 to 80 ns into a write, a read or the second of two
        back-to-back accesses, once also during the initialization
-   * - ``headers,slice_ports``
-     - header chains across beats, HCS errors, truncation, stray beats, and
-       a second slice driven at its own ports (records and grants of one
-       flow in one cycle, a piggyback in lane 1, merges and folds)
+   * - ``headers,slice_ports,wide_counter``
+     - header chains across beats, HCS errors, truncation, stray beats, a
+       second slice driven at its own ports (records and grants of one
+       flow in one cycle, a piggyback in lane 1, merges and folds), and
+       33,000 grants so that ``GRANT_COUNT`` reads with bit 15 set
    * - ``west_column,same_flow_order``
      - one column at one request a cycle, same-flow order in a chain buffer
    * - ``priority,hint_cand_out``
@@ -118,7 +119,10 @@ of release 1.0, and each was seen to fail with its mutant on. The cases of
 ``slice_ports`` with a full buffer, a leaving entry beside two records and
 a grant that issues while the head waits were written for the slice's
 survivors 27, 96 and 104 of the first 1.2 draw, and each was seen to fail
-with an equal edit of the RTL. All twelve runs take 12 s together.
+with an equal edit of the RTL. The test ``wide_counter`` was written for
+the top's survivor 17 of the freeze draw (bit 15 of a status read stuck at
+0), which no other run reaches, since no counter passes 32,768 elsewhere
+and the ``ID`` value has bit 15 clear. It was seen to fail with that edit.
 
 Survivors
 ---------

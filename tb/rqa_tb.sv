@@ -3883,6 +3883,25 @@ module rqa_tb;
     finish_run();
   endtask
 
+  // Grants of one byte spread over every flow, until GRANT_COUNT has passed 32,768 and reads with bit 15 set
+  task automatic run_wide_counter();
+    localparam int GRANT_TARGET = 33000;
+    int index;
+    index = 0;
+    while (model.grants < GRANT_TARGET) begin
+      @(posedge clk);
+      while (grant_queue.size() < 2) begin
+        grant_t item;
+        item.flow = interleaved_flow(index);
+        item.bytes = 1;
+        grant_queue.push_back(item);
+        index++;
+      end
+    end
+    grant_queue.delete();
+    finish_run();
+  endtask
+
   // WATCHDOG
   initial begin
     #(WATCHDOG_NS);
@@ -3940,6 +3959,7 @@ module rqa_tb;
       "emptied_request": run_emptied_request();
       "clipped_to_zero": run_clipped_to_zero();
       "grant_after_insert": run_grant_after_insert();
+      "wide_counter": run_wide_counter();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
