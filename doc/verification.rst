@@ -150,8 +150,10 @@ it.
        it holds 0. Both receivers, the next chain stage and the merge, take
        an invalid hint as priority 0, so they see the same number in every
        cycle, and the order and timing of ``req_data`` do not change. The
-       mutants break the interface note's rule for the slice's hint port,
-       which the lone slice could check, and no test does yet.
+       mutants break the interface note's rule for the slice's hint port.
+       The bench checks that rule on the lone slice whenever it is idle,
+       which catches slice 105, but top 27 lies in a copy under the top,
+       where the bench cannot look.
    * - slice 109, top 21
      - ``rqa_cfg_port``, ``read_here`` of macro 0, and ``ce_in`` of macro 1
        in ``u_slice_2``

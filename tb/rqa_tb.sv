@@ -3651,6 +3651,13 @@ module rqa_tb;
   // The grant lane's flow field while no grant is valid, which a test may set to a waiting flow
   int lone_idle_flow = 511;
 
+  // Outside its own test the lone slice holds nothing, so its hint must stay low
+  bit lone_driven = 1'b0;
+
+  always @(posedge clk)
+    if (judging && slice_rst_n && slice_init_done && !lone_driven && slice_hint_valid !== 1'b0)
+      fail("cand_out_hint_valid of the lone slice high with no candidate in or behind it");
+
   task automatic lone_inputs(int flow0 = -1, int bytes0 = 0, int kind0 = 0, int flow1 = -1, int bytes1 = 0,
                              int kind1 = 0, int grant_flow = -1, int grant_bytes = 0);
     @(negedge clk);
@@ -3736,6 +3743,7 @@ module rqa_tb;
     while (!slice_init_done)
       @(posedge clk);
     cycles(8);
+    lone_driven = 1'b1;
 
     // record and grant of one flow in one cycle
     since = cycle;
@@ -3878,6 +3886,9 @@ module rqa_tb;
     for (int i = 0; i < 4; i++)
       lone_check(45 + 4 * i, since, 1005 + i, 0, 0, "piggyback after a queue depth");
 
+    // idle hint after the last candidate
+    lone_driven = 1'b0;
+    cycles(16);
     @(negedge clk);
     slice_rst_n = 1'b0;
     finish_run();
