@@ -59,8 +59,10 @@ when its last line is ``BENCH PASS``.
      - clipped requests and their grants, the sweep under clipped traffic,
        a clipped request granted to zero, a grant in the cycle after its
        flow's insert
-   * - ``grant_count``
-     - applied-grant counts, grants in flight, remainders
+   * - ``grant_count,lane_places``
+     - applied-grant counts, grants in flight, remainders, and in every
+       slice two records of one beat that land at each place of the input
+       buffer from 1 to 7
    * - ``list_overflow,tie_order,dropped_zero,dropped_credit,emptied_request``
      - full lists, recovery by the sweep, ties between slices and columns,
        records of zero bytes dropped at a full list (queue depth, absorbed
@@ -123,6 +125,10 @@ with an equal edit of the RTL. The test ``wide_counter`` was written for
 the top's survivor 17 of the freeze draw (bit 15 of a status read stuck at
 0), which no other run reaches, since no counter passes 32,768 elsewhere
 and the ``ID`` value has bit 15 clear. It was seen to fail with that edit.
+The test ``lane_places`` was written for the top's survivors 95 and 110
+of the freeze draw. It fails with either edit made in its one copy of the
+slice (the count of a lane-1 record set to 1 in ``u_slice_0``, or no
+lane-1 write at place 2 in ``u_slice_4``).
 
 Survivors
 ---------
@@ -192,7 +198,6 @@ it.
        (``u_slice_4``)
      - a record that enters behind another of its cycle gets a wrong grant
        count in one copy of the slice
-     - Not shown to be unreachable. Each changes the write in one copy and
-       one place of the buffer, which the top's bench seldom fills with two
-       records of different flows in one cycle. Setting that count to 1 in
-       every copy fails ``slice_ports`` and seven other runs.
+     - Reachable, and caught by ``lane_places`` since the freeze draw, where
+       they are numbers 95 and 110. That test fills every slice's buffer
+       with two records of different flows in one cycle at each place.

@@ -1838,6 +1838,37 @@ module rqa_tb;
     finish_run();
   endtask
 
+  // A grant run on bank 1 holds a bank-1 record at the head of each slice's input buffer, and beats with a
+  // piggyback and a queue depth of two other flows of the slice then fill it two records a cycle. The head comes
+  // alone or with a record beside it, so the lane-1 records land on the odd places in one pass and on the even
+  // ones in the other. The model checks every request of these flows, bytes and count.
+  task automatic run_lane_places();
+    for (int slice = 0; slice < 8; slice++)
+      for (int pass = 0; pass < 2; pass++) begin
+        int head;
+        int behind[7];
+        int run[$];
+        head = local_flow(slice, 4 * (62 + pass) + 1);
+        for (int j = 0; j < 7; j++)
+          behind[j] = local_flow(slice, 4 * (90 + 8 * pass + j) + (j % 2 == 0 ? 0 : 2));
+        for (int k = 0; k < 60; k++)
+          run.push_back(local_flow(slice, 4 * (70 + 11 * (k % 6)) + 1));
+        foreach (run[k])
+          grant_queue.push_back('{run[k], 3 + k});
+        cycles(2);
+
+        if (pass == 0)
+          burst_queue.push_back(single_burst(head, 1000 + slice, behind[0], 20000 + slice));
+        else
+          burst_queue.push_back(single_burst(head, 1000 + slice));
+        for (int j = 1 - pass; j < 7 - pass; j += 2)
+          burst_queue.push_back(single_burst(behind[j], 3000 + 100 * j + slice, behind[j + 1],
+                                             40000 + 100 * j + slice));
+        settle(32);
+      end
+    finish_run();
+  endtask
+
   // Two records wait in a slice's input buffer behind a grant run on their bank while bursts for other
   // slices keep burst_ready high. Grants for the second come more than 24 such cycles after its beat, so they
   // must apply after it. On even slices they meet a queue depth near the top of the range, and two of them
@@ -3971,6 +4002,7 @@ module rqa_tb;
       "clipped_to_zero": run_clipped_to_zero();
       "grant_after_insert": run_grant_after_insert();
       "wide_counter": run_wide_counter();
+      "lane_places": run_lane_places();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
