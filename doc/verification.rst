@@ -129,6 +129,7 @@ The test ``lane_places`` was written for the top's survivors 95 and 110
 of the freeze draw. It fails with either edit made in its one copy of the
 slice (the count of a lane-1 record set to 1 in ``u_slice_0``, or no
 lane-1 write at place 2 in ``u_slice_4``).
+All twelve runs take 19 s together.
 
 Survivors
 ---------
