@@ -38,10 +38,11 @@ when its last line is ``BENCH PASS``.
      - APB reset alone, abandoned and first accesses, and a main reset that
        falls 0 to 80 ns into a write, a read or the second of two
        back-to-back accesses, once also during the initialization
-   * - ``headers,slice_ports``
-     - header chains across beats, HCS errors, truncation, stray beats, and
-       a second slice driven at its own ports (records and grants of one
-       flow in one cycle, a piggyback in lane 1, merges and folds)
+   * - ``headers,slice_ports,wide_counter``
+     - header chains across beats, HCS errors, truncation, stray beats, a
+       second slice driven at its own ports (records and grants of one
+       flow in one cycle, a piggyback in lane 1, merges and folds), and
+       33,000 grants so that ``GRANT_COUNT`` reads with bit 15 set
    * - ``west_column,same_flow_order``
      - one column at one request a cycle, same-flow order in a chain buffer
    * - ``priority,hint_cand_out``
@@ -58,8 +59,10 @@ when its last line is ``BENCH PASS``.
      - clipped requests and their grants, the sweep under clipped traffic,
        a clipped request granted to zero, a grant in the cycle after its
        flow's insert
-   * - ``grant_count``
-     - applied-grant counts, grants in flight, remainders
+   * - ``grant_count,lane_places``
+     - applied-grant counts, grants in flight, remainders, and in every
+       slice two records of one beat that land at each place of the input
+       buffer from 1 to 7
    * - ``list_overflow,tie_order,dropped_zero,dropped_credit,emptied_request``
      - full lists, recovery by the sweep, ties between slices and columns,
        records of zero bytes dropped at a full list (queue depth, absorbed
@@ -114,7 +117,16 @@ of release 1.0, and each was seen to fail with its mutant on. The cases of
 ``slice_ports`` with a full buffer, a leaving entry beside two records and
 a grant that issues while the head waits were written for the slice's
 survivors 27, 96 and 104 of an earlier draw on the mended RTL, and each was seen to fail
-with an equal edit of the RTL. All twelve runs take 12 s together.
+with an equal edit of the RTL. The test ``wide_counter`` was written for
+the top's survivor 17 of the draw of the port mends (bit 15 of a status
+read stuck at 0), which no other run reaches, since no counter passes
+32,768 elsewhere and the ``ID`` value has bit 15 clear. It was seen to fail
+with that edit. The test ``lane_places`` was written for the top's
+survivors 95 and 110 of that draw. It fails with either edit made in its
+one copy of the slice (the count of a lane-1 record set to 1 in
+``u_slice_0``, or no lane-1 write at place 2 in ``u_slice_4``). Sign-off's
+mutant check has not run since these tests came in, so the figures above
+do not count them. All twelve runs take 19 s together.
 
 Survivors
 ---------
@@ -142,8 +154,10 @@ it.
        it holds 0. Both receivers, the next chain stage and the merge, take
        an invalid hint as priority 0, so they see the same number in every
        cycle, and the order and timing of ``req_data`` do not change. The
-       mutants break the interface note's rule for the slice's hint port,
-       which the lone slice could check, and no test does yet.
+       mutants break the interface note's rule for the slice's hint port.
+       The bench checks that rule on the lone slice whenever it is idle,
+       which catches slice 105, but top 27 lies in a copy under the top,
+       where the bench cannot look.
    * - slice 109, top 21
      - ``rqa_cfg_port``, ``read_here`` of macro 0, and ``ce_in`` of macro 1
        in ``u_slice_2``
@@ -166,8 +180,8 @@ it.
    * - top 17
      - ``rqa_apb_target``, bit 15 of a register read's value
      - a status or identification register reads with bit 15 clear
-     - Not shown to be unreachable. No run reads such a register while its
-       bit 15 is set.
+     - Reachable. Caught by ``wide_counter`` with the edit made by hand,
+       which reads ``GRANT_COUNT`` above 32,768.
    * - top 109
      - ``rqa_extractor``, ``burst_ready_q`` in the input buffer's load
        enable
@@ -187,7 +201,6 @@ it.
        (``u_slice_4``)
      - a record that enters behind another of its cycle gets a wrong grant
        count in one copy of the slice
-     - Not shown to be unreachable. Each changes the write in one copy and
-       one place of the buffer, which the top's bench seldom fills with two
-       records of different flows in one cycle. Setting that count to 1 in
-       every copy fails ``slice_ports`` and seven other runs.
+     - Reachable. Caught by ``lane_places`` with either edit made by hand
+       in its one copy. That test fills every slice's buffer with two
+       records of different flows in one cycle at each place.

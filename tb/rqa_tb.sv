@@ -1838,6 +1838,37 @@ module rqa_tb;
     finish_run();
   endtask
 
+  // A grant run on bank 1 holds a bank-1 record at the head of each slice's input buffer, and beats with a
+  // piggyback and a queue depth of two other flows of the slice then fill it two records a cycle. The head comes
+  // alone or with a record beside it, so the lane-1 records land on the odd places in one pass and on the even
+  // ones in the other. The model checks every request of these flows, bytes and count.
+  task automatic run_lane_places();
+    for (int slice = 0; slice < 8; slice++)
+      for (int pass = 0; pass < 2; pass++) begin
+        int head;
+        int behind[7];
+        int run[$];
+        head = local_flow(slice, 4 * (62 + pass) + 1);
+        for (int j = 0; j < 7; j++)
+          behind[j] = local_flow(slice, 4 * (90 + 8 * pass + j) + (j % 2 == 0 ? 0 : 2));
+        for (int k = 0; k < 60; k++)
+          run.push_back(local_flow(slice, 4 * (70 + 11 * (k % 6)) + 1));
+        foreach (run[k])
+          grant_queue.push_back('{run[k], 3 + k});
+        cycles(2);
+
+        if (pass == 0)
+          burst_queue.push_back(single_burst(head, 1000 + slice, behind[0], 20000 + slice));
+        else
+          burst_queue.push_back(single_burst(head, 1000 + slice));
+        for (int j = 1 - pass; j < 7 - pass; j += 2)
+          burst_queue.push_back(single_burst(behind[j], 3000 + 100 * j + slice, behind[j + 1],
+                                             40000 + 100 * j + slice));
+        settle(32);
+      end
+    finish_run();
+  endtask
+
   // Two records wait in a slice's input buffer behind a grant run on their bank while bursts for other
   // slices keep burst_ready high. Grants for the second come more than 24 such cycles after its beat, so they
   // must apply after it. On even slices they meet a queue depth near the top of the range, and two of them
@@ -3651,6 +3682,13 @@ module rqa_tb;
   // The grant lane's flow field while no grant is valid, which a test may set to a waiting flow
   int lone_idle_flow = 511;
 
+  // Outside its own test the lone slice holds nothing, so its hint must stay low
+  bit lone_driven = 1'b0;
+
+  always @(posedge clk)
+    if (judging && slice_rst_n && slice_init_done && !lone_driven && slice_hint_valid !== 1'b0)
+      fail("cand_out_hint_valid of the lone slice high with no candidate in or behind it");
+
   task automatic lone_inputs(int flow0 = -1, int bytes0 = 0, int kind0 = 0, int flow1 = -1, int bytes1 = 0,
                              int kind1 = 0, int grant_flow = -1, int grant_bytes = 0);
     @(negedge clk);
@@ -3736,6 +3774,7 @@ module rqa_tb;
     while (!slice_init_done)
       @(posedge clk);
     cycles(8);
+    lone_driven = 1'b1;
 
     // record and grant of one flow in one cycle
     since = cycle;
@@ -3878,8 +3917,30 @@ module rqa_tb;
     for (int i = 0; i < 4; i++)
       lone_check(45 + 4 * i, since, 1005 + i, 0, 0, "piggyback after a queue depth");
 
+    // idle hint after the last candidate
+    lone_driven = 1'b0;
+    cycles(16);
     @(negedge clk);
     slice_rst_n = 1'b0;
+    finish_run();
+  endtask
+
+  // Grants of one byte spread over every flow, until GRANT_COUNT has passed 32,768 and reads with bit 15 set
+  task automatic run_wide_counter();
+    localparam int GRANT_TARGET = 33000;
+    int index;
+    index = 0;
+    while (model.grants < GRANT_TARGET) begin
+      @(posedge clk);
+      while (grant_queue.size() < 2) begin
+        grant_t item;
+        item.flow = interleaved_flow(index);
+        item.bytes = 1;
+        grant_queue.push_back(item);
+        index++;
+      end
+    end
+    grant_queue.delete();
     finish_run();
   endtask
 
@@ -3940,6 +4001,8 @@ module rqa_tb;
       "emptied_request": run_emptied_request();
       "clipped_to_zero": run_clipped_to_zero();
       "grant_after_insert": run_grant_after_insert();
+      "wide_counter": run_wide_counter();
+      "lane_places": run_lane_places();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
