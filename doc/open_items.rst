@@ -24,15 +24,16 @@ Function and verification
 - A grant that empties a waiting request now sends a request of zero
   bytes, also where the scheduler's own arithmetic already gives zero.
 
-- Mutant survivors, each with its reason in ``doc/verification.rst``:
-  slice 105 and top 27 (a valid hint of priority 0, which every receiver
-  takes as no hint, though it breaks the interface note's rule for the
-  slice's hint port), slice 109 and top 21 (idle reads of a configuration
-  macro whose data nothing uses), top 19 and top 104 (the bank clear in the
-  second half of initialization), and top 95 and top 109 (the grant count
-  written with a lane-1 record in one copy of the slice). The lone slice
-  that ``slice_ports`` drives at its own ports could check the hint, and no
-  test does yet.
+- Mutant survivors of the draw on the mended RTL (2466ad3), each with its
+  reason in ``doc/verification.rst``: top 27 (a valid hint of priority 0
+  in a copy of the slice, which every receiver takes as no hint), slice
+  109 and top 21 (idle reads of a configuration macro whose data nothing
+  uses), top 19 and top 105 (the bank clear in the second half of
+  initialization), and top 109 (the extractor's input buffer loading a
+  beat while ``burst_ready`` is low, reachable at the ports, and no test
+  reaches it). Slice 105 and top 17, 95 and 110 are caught by tests
+  written since, each seen to fail with its edit made by hand, and
+  sign-off's mutant check has not run with those tests.
 - The reference model takes a request's priority from the flow's current
   configuration, while the interface note lets a waiting request keep the
   priority it was inserted with. The model is stricter than the interface,
