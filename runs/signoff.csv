@@ -23,16 +23,16 @@ rqa_top,bench_grants_per_cycle,1
 rqa_top,bench_request_latency_cycles,18
 rqa_top,bench_requests_per_cycle,1
 rqa_top,bench_west_requests_per_cycle,1
-rqa_top,cell_area_um2,3201.04
+rqa_top,cell_area_um2,3201.1
 rqa_top,core_area_um2,107910
 rqa_top,die_area_um2,109616
-rqa_top,excepted_endpoints,333
+rqa_top,excepted_endpoints,341
 rqa_top,exceptions,13
-rqa_top,hold_slack_ns,0.00561
+rqa_top,hold_slack_ns,0.004371
 rqa_top,max_delays_ns,1.1765
 rqa_top,period_ns,1.1765
 rqa_top,power_mw,173.663
-rqa_top,setup_slack_ns,0.02273
-rqa_top,synth_cells,18175
+rqa_top,setup_slack_ns,0.029697
+rqa_top,synth_cells,18158
 rqa_top,timed_endpoints,15221
-rqa_top,wire_length_um,420422
+rqa_top,wire_length_um,420521

@@ -32,6 +32,16 @@ hold buffers (own check)        1,131                1,098 (2.51%)
 SLVT share (own check)          0.19%                0.26%
 ==============================  ===================  ===================
 
+Sign-off on ``top_route_18`` (``--only
+design,size,placement,exceptions,slack,power,routing,goals --record``, at
+df4b86c on this build folder) passed design, size, placement, exceptions,
+slack, routing and power, and wrote the top's cell area, wire length,
+slacks, synthesized cells and excepted endpoints to ``runs/signoff.csv``.
+Its goals check failed because that selection measures no bench figure,
+and its power figure (14.46 mW) left out the eight slices, because the
+slice's sign-off report was not in its default folder. The power figure
+was not kept from that run.
+
 Not run on this layout: the own checks of flat timing, flat IR, the port
 budgets, scan shift and the tap report after the ECO, and sign-off's drc,
 IR, lvs, bench, mutants and the rest.

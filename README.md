@@ -52,6 +52,9 @@ configuration macros, since the grant folds raised the nets crossing the
 column (`runs/slice_route_18.rst`). No release has been made on the
 mended RTL yet, so the figures below are still release 1.1's, on the
 RTL before the mends; the trials' figures are in their run records.
+`runs/signoff.csv` holds the figures of `slice_route_18` and
+`top_route_18`, written by sign-off with `--record`, for the release run
+to compare against.
 
 ## Targets
 
@@ -174,7 +177,9 @@ signed off.
 ## Figures in this file
 
 The figures come from the release run of 1.1 at c727ba3 (`slice_route_14`,
-`top_route_15`) unless a row names another run. The release 1.0 power
+`top_route_15`) unless a row names another run, and describe the RTL
+before the port mends. The mended RTL's trial figures come from
+`slice_route_18` and `top_route_18` at 971b587. The release 1.0 power
 figures come from `slice_route_10` and `top_route_12`, and the row channels
 from `top_route_11`, whose floorplan the top still uses. `runs/runs.csv`
 names the commit of every run.
