@@ -31,9 +31,10 @@ Function and verification
   uses), top 19 and top 105 (the bank clear in the second half of
   initialization), and top 109 (the extractor's input buffer loading a
   beat while ``burst_ready`` is low, reachable at the ports, and no test
-  reaches it). Slice 105 and top 17, 95 and 110 are caught by tests
-  written since, each seen to fail with its edit made by hand, and
-  sign-off's mutant check has not run with those tests.
+  reaches it), and top 95 and 110 (the grant count written with a lane-1
+  record in one copy of the slice, reachable, and ``lane_places`` does not
+  catch sign-off's form of them). Slice 105 and top 17 are caught by tests
+  written since (CI dry run on 092c2ec).
 - The reference model takes a request's priority from the flow's current
   configuration, while the interface note lets a waiting request keep the
   priority it was inserted with. The model is stricter than the interface,

@@ -104,12 +104,16 @@ slice, 1.1          28 of 30 (93.3%)    17 of 20 (85%)      100% and 99.4%
 top, 1.1            27 of 30 (90%)      19 of 20 (95%)      99.8% and 99.3%
 slice, port mends   30 of 30 (100%)     18 of 20 (90%)      100% and 100%
 top, port mends     26 of 30 (86.7%)    16 of 20 (80%)      99.8% and 99.5%
+slice, 092c2ec      30 of 30 (100%)     19 of 20 (95%)      100% and 100%
+top, 092c2ec        27 of 30 (90%)      16 of 20 (80%)      99.8% and 99.5%
 ==================  ==================  ==================  ===================
 
 The rows 1.1 come from the same command on the RTL with the macro clock
 gates (9f10ade). The rows of the port mends come from it on 2466ad3, whose
 RTL and bench carry every mend of the defects found at the ports. The
-changed RTL moved the draw at both levels.
+changed RTL moved the draw at both levels. The rows 092c2ec come from the
+same checks in a dry run of CI (``.ci/run``) on that commit, with the
+same draw and the tests written since for its survivors.
 
 The tests ``youngest_record``, ``raised_tie``, ``hint_new_head`` and
 ``stalled_load`` were written for the slice's survivors 29, 91, 90 and 92
@@ -124,9 +128,10 @@ read stuck at 0), which no other run reaches, since no counter passes
 with that edit. The test ``lane_places`` was written for the top's
 survivors 95 and 110 of that draw. It fails with either edit made in its
 one copy of the slice (the count of a lane-1 record set to 1 in
-``u_slice_0``, or no lane-1 write at place 2 in ``u_slice_4``). Sign-off's
-mutant check has not run since these tests came in, so the figures above
-do not count them. All twelve runs take 19 s together.
+``u_slice_0``, or no lane-1 write at place 2 in ``u_slice_4``), but
+sign-off's own mutants 95 and 110 still survive it in the rows 092c2ec, so
+the hand edits did not match them. ``wide_counter`` and the idle hint check
+catch top 17 and slice 105 there. All twelve runs take 19 s together.
 
 Survivors
 ---------
@@ -180,8 +185,8 @@ it.
    * - top 17
      - ``rqa_apb_target``, bit 15 of a register read's value
      - a status or identification register reads with bit 15 clear
-     - Reachable. Caught by ``wide_counter`` with the edit made by hand,
-       which reads ``GRANT_COUNT`` above 32,768.
+     - Caught by ``wide_counter``, which reads ``GRANT_COUNT`` above
+       32,768 (rows 092c2ec).
    * - top 109
      - ``rqa_extractor``, ``burst_ready_q`` in the input buffer's load
        enable
@@ -201,6 +206,7 @@ it.
        (``u_slice_4``)
      - a record that enters behind another of its cycle gets a wrong grant
        count in one copy of the slice
-     - Reachable. Caught by ``lane_places`` with either edit made by hand
-       in its one copy. That test fills every slice's buffer with two
-       records of different flows in one cycle at each place.
+     - Reachable, and still surviving in the rows 092c2ec. ``lane_places``
+       fills every slice's buffer with two records of different flows in
+       one cycle and fails with hand edits of this write, but not with
+       sign-off's mutants, so a better test is still needed.
