@@ -38,9 +38,14 @@ df4b86c on this build folder) passed design, size, placement, exceptions,
 slack, routing and power, and wrote the top's cell area, wire length,
 slacks, synthesized cells and excepted endpoints to ``runs/signoff.csv``.
 Its goals check failed because that selection measures no bench figure,
-and its power figure (14.46 mW) left out the eight slices, because the
-slice's sign-off report was not in its default folder. The power figure
-was not kept from that run.
+and its power figure (14.46 mW) is the top's own cells without the eight
+slices. A second run of the top's power check alone, after the slice's
+power check had written its report to its default folder, gave the same
+14.46 mW, so the way the release run adds the slices' power was not found
+in time. ``runs/signoff.csv`` keeps the top's power of 173.663 mW from an
+earlier run. Eight slices at 20.34 mW and the top's 14.46 mW would give
+about 177.2 mW, 2.0% above it, so the release run's record check may fail
+on the top's power until it is renewed from a run that counts the slices.
 
 Not run on this layout: the own checks of flat timing, flat IR, the port
 budgets, scan shift and the tap report after the ECO, and sign-off's drc,
