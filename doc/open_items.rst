@@ -113,10 +113,7 @@ clock gates alone take the slice from 36.81 to 19.90 mW and the top from
 Record
 ------
 
-``runs/signoff.csv`` holds the slice's figures of ``slice_route_16``,
-written by sign-off with ``--record`` (its cell area moved 4.1% with the
-hold repair), and the top's cell area, wire length and setup and hold
-slack of ``top_route_16``, written by sign-off's placement, slack and
-routing checks with ``--record`` (its wire grew 2.2%). The top's power
-comes from a run around eight ``slice_route_11`` (173.66 mW), and its other
-figures from release 1.0.
+``runs/signoff.csv`` holds the figures of ``slice_route_18`` and
+``top_route_18``, the layouts of the mended RTL, written by sign-off with
+``--record``. The top's power (177.16 mW) counts each slice with the
+20.34 mW of the slice's whole sign-off run on ``slice_route_18``.

@@ -15,7 +15,7 @@ rqa_slice,period_ns,1.1765
 rqa_slice,power_mw,20.337
 rqa_slice,setup_slack_ns,0.016087
 rqa_slice,synth_cells,24701
-rqa_slice,timed_endpoints,13366
+rqa_slice,timed_endpoints,13798
 rqa_slice,wire_length_um,177841
 rqa_top,bench_burst_bits_per_cycle,128
 rqa_top,bench_cycles,8162
@@ -31,8 +31,8 @@ rqa_top,exceptions,13
 rqa_top,hold_slack_ns,0.004371
 rqa_top,max_delays_ns,1.1765
 rqa_top,period_ns,1.1765
-rqa_top,power_mw,173.663
+rqa_top,power_mw,177.159
 rqa_top,setup_slack_ns,0.029697
 rqa_top,synth_cells,18158
-rqa_top,timed_endpoints,15221
+rqa_top,timed_endpoints,15225
 rqa_top,wire_length_um,420521

@@ -39,14 +39,19 @@ slack, routing and power, and wrote the top's cell area, wire length,
 slacks, synthesized cells and excepted endpoints to ``runs/signoff.csv``.
 Its goals check failed because that selection measures no bench figure,
 and its power figure (14.46 mW) is the top's own cells without the eight
-slices. A second run of the top's power check alone, after the slice's
-power check had written its report to its default folder, gave the same
-14.46 mW, so the way the release run adds the slices' power was not found
-in time. ``runs/signoff.csv`` keeps the top's power of 173.663 mW from an
-earlier run. Eight slices at 20.34 mW and the top's 14.46 mW would give
-about 177.2 mW, 2.0% above it, so the release run's record check may fail
-on the top's power until it is renewed from a run that counts the slices.
+slices. The top's power check counts each slice with the power of the
+slice's own sign-off run only when that run is whole and says PASS, and
+the slice's run then was partial.
+
+The slice's whole sign-off on ``slice_route_18`` at ff96540 on this build
+folder then failed only its record, on the timed endpoints (13,798 against
+13,366 from an older run, which the earlier selection had not renewed).
+Run again with ``--record`` it passed (27 checks, drc, IR, mutants and
+gate-level simulation among them) and renewed that figure. The top's
+power, constrained and exceptions checks with ``--record`` after it gave
+177.159 mW ("each rqa_slice counts with the 20.34 mW of its own run") and
+15,225 timed endpoints, now in ``runs/signoff.csv``.
 
 Not run on this layout: the own checks of flat timing, flat IR, the port
 budgets, scan shift and the tap report after the ECO, and sign-off's drc,
-IR, lvs, bench, mutants and the rest.
+IR, lvs, bench, mutants and the rest at the top.

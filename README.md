@@ -54,8 +54,8 @@ mended RTL yet, so the figures below are still release 1.1's, on the
 RTL before the mends; the trials' figures are in their run records.
 `runs/signoff.csv` holds the figures of `slice_route_18` and
 `top_route_18`, written by sign-off with `--record`, for the release run
-to compare against, except the top's power, which is still an earlier
-run's (`runs/top_route_18.rst`).
+to compare against; the top's power (177.16 mW) was written once the
+slice's whole sign-off on `slice_route_18` had passed (`runs/top_route_18.rst`).
 
 ## Targets
 
