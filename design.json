@@ -55,7 +55,7 @@
       "+test=grant_run,grant_beside_request,youngest_record,credit_wait",
       "+test=config_access,config_wait_grant",
       "+test=burst_limit,sweep_share,clipped_to_zero,grant_after_insert",
-      "+test=grant_count,lane_places",
+      "+test=grant_count,lane_places,reused_entry",
       "+test=list_overflow,tie_order,dropped_zero,dropped_credit,emptied_request"
     ]
   },

@@ -1869,6 +1869,68 @@ module rqa_tb;
     finish_run();
   endtask
 
+  // An input buffer place keeps the count of its last record after the record has left, and a place that no
+  // record holds takes the count from the place behind it whenever the head leaves. In every slice a grant run
+  // on bank 1 holds the head while eight records fill the buffer, and a grant then folds into the youngest of
+  // two waiting records of one flow in the last place, so once the buffer has drained every place holds a count
+  // of 1. The next fill puts the lane-1 records on the odd places, the one after on the even ones, and each of
+  // them must still start from a count of 0.
+  task automatic run_reused_entry();
+    for (int slice = 0; slice < 8; slice++)
+      for (int pass = 0; pass < 3; pass++)
+        reused_places(slice, pass);
+    finish_run();
+  endtask
+
+  task automatic reused_places(int slice, int pass);
+    bit head_alone;
+    int head;
+    int lane0[3];
+    int lane1[3];
+    int folded;
+    int run[$];
+    int since;
+    request_t found[$];
+    head_alone = pass % 2 == 0;
+    head = local_flow(slice, 4 * (64 + pass) + 1);
+    for (int j = 0; j < 3; j++) begin
+      lane0[j] = local_flow(slice, 4 * (100 + 8 * pass + j));
+      lane1[j] = local_flow(slice, 4 * (104 + 8 * pass + j) + 2);
+    end
+    folded = lane1[2];
+
+    // grant run with the fold late in it
+    for (int k = 0; k < 60; k++)
+      run.push_back(local_flow(slice, 4 * (70 + 11 * (k % 6)) + 1));
+    run[40] = folded;
+    since = cycle;
+    foreach (run[k])
+      grant_queue.push_back('{run[k], 3 + k});
+    cycles(2);
+
+    // lane-1 records on places 2, 4 and 6, or on 1, 3, 5 and 7
+    if (head_alone) begin
+      burst_queue.push_back(single_burst(head, 1000 + slice));
+      for (int j = 0; j < 3; j++)
+        burst_queue.push_back(single_burst(lane0[j], 3000 + 100 * j + slice, lane1[j], 40000 + 100 * j + slice));
+      burst_queue.push_back(single_burst(folded, 500 + slice));
+    end else begin
+      burst_queue.push_back(single_burst(head, 1000 + slice, lane1[0], 40000 + slice));
+      for (int j = 0; j < 3; j++)
+        burst_queue.push_back(single_burst(lane0[j], 3000 + 100 * j + slice, lane1[j == 0 ? 1 : 2],
+                                           40100 + 100 * j + slice));
+    end
+    settle(32);
+
+    // counts of the lane-1 records
+    foreach (lane1[j])
+      if (requests_of(lane1[j], since, found) == 0)
+        fail($sformatf("slice %0d pass %0d: no request for lane-1 flow %0d", slice, pass, lane1[j]));
+      else if (found[found.size() - 1].word[7:0] != (lane1[j] == folded ? 8'd1 : 8'd0))
+        fail($sformatf("slice %0d pass %0d: lane-1 flow %0d left with %s, expected count %0d", slice, pass, lane1[j],
+                       model.show_word(found[found.size() - 1].word), lane1[j] == folded ? 1 : 0));
+  endtask
+
   // Two records wait in a slice's input buffer behind a grant run on their bank while bursts for other
   // slices keep burst_ready high. Grants for the second come more than 24 such cycles after its beat, so they
   // must apply after it. On even slices they meet a queue depth near the top of the range, and two of them
@@ -4003,6 +4065,7 @@ module rqa_tb;
       "grant_after_insert": run_grant_after_insert();
       "wide_counter": run_wide_counter();
       "lane_places": run_lane_places();
+      "reused_entry": run_reused_entry();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
