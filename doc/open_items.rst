@@ -31,10 +31,11 @@ Function and verification
   uses), top 19 and top 105 (the bank clear in the second half of
   initialization), and top 109 (the extractor's input buffer loading a
   beat while ``burst_ready`` is low, reachable at the ports, and no test
-  reaches it), and top 95 and 110 (the grant count written with a lane-1
-  record in one copy of the slice, reachable, and ``lane_places`` does not
-  catch sign-off's form of them). Slice 105 and top 17 are caught by tests
-  written since (CI dry run on 092c2ec).
+  reaches it), and top 95 (the enable of a grant count at place 0 of the
+  input buffer in one copy of the slice, in a cycle that no input reaches,
+  which sign-off's proof did not settle in its time). Slice 105 and top 17
+  are caught by tests written since (CI dry run on 092c2ec), and top 110 by
+  ``reused_entry``.
 - The reference model takes a request's priority from the flow's current
   configuration, while the interface note lets a waiting request keep the
   priority it was inserted with. The model is stricter than the interface,

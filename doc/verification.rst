@@ -59,10 +59,11 @@ when its last line is ``BENCH PASS``.
      - clipped requests and their grants, the sweep under clipped traffic,
        a clipped request granted to zero, a grant in the cycle after its
        flow's insert
-   * - ``grant_count,lane_places``
-     - applied-grant counts, grants in flight, remainders, and in every
-       slice two records of one beat that land at each place of the input
-       buffer from 1 to 7
+   * - ``grant_count,lane_places,reused_entry``
+     - applied-grant counts, grants in flight, remainders, in every slice
+       two records of one beat that land at each place of the input buffer
+       from 1 to 7, and lane-1 records entering places that still hold a
+       folded grant's count
    * - ``list_overflow,tie_order,dropped_zero,dropped_credit,emptied_request``
      - full lists, recovery by the sweep, ties between slices and columns,
        records of zero bytes dropped at a full list (queue depth, absorbed
@@ -106,6 +107,8 @@ slice, port mends   30 of 30 (100%)     18 of 20 (90%)      100% and 100%
 top, port mends     26 of 30 (86.7%)    16 of 20 (80%)      99.8% and 99.5%
 slice, 092c2ec      30 of 30 (100%)     19 of 20 (95%)      100% and 100%
 top, 092c2ec        27 of 30 (90%)      16 of 20 (80%)      99.8% and 99.5%
+slice, a57b740      30 of 30 (100%)     19 of 20 (95%)      not run
+top, a57b740        27 of 30 (90%)      17 of 20 (85%)      not run
 ==================  ==================  ==================  ===================
 
 The rows 1.1 come from the same command on the RTL with the macro clock
@@ -113,7 +116,10 @@ gates (9f10ade). The rows of the port mends come from it on 2466ad3, whose
 RTL and bench carry every mend of the defects found at the ports. The
 changed RTL moved the draw at both levels. The rows 092c2ec come from the
 same checks in a dry run of CI (``.ci/run``) on that commit, with the
-same draw and the tests written since for its survivors.
+same draw and the tests written since for its survivors. The rows a57b740
+add ``reused_entry`` and come from ``signoff run signoff/NAME.toml -j 2
+--only design,bench,mutants``, without coverage, on the same RTL and draw.
+The slice's verdicts are those of its row 092c2ec, one by one.
 
 The tests ``youngest_record``, ``raised_tie``, ``hint_new_head`` and
 ``stalled_load`` were written for the slice's survivors 29, 91, 90 and 92
@@ -125,13 +131,46 @@ with an equal edit of the RTL. The test ``wide_counter`` was written for
 the top's survivor 17 of the draw of the port mends (bit 15 of a status
 read stuck at 0), which no other run reaches, since no counter passes
 32,768 elsewhere and the ``ID`` value has bit 15 clear. It was seen to fail
-with that edit. The test ``lane_places`` was written for the top's
-survivors 95 and 110 of that draw. It fails with either edit made in its
-one copy of the slice (the count of a lane-1 record set to 1 in
-``u_slice_0``, or no lane-1 write at place 2 in ``u_slice_4``), but
-sign-off's own mutants 95 and 110 still survive it in the rows 092c2ec, so
-the hand edits did not match them. ``wide_counter`` and the idle hint check
-catch top 17 and slice 105 there. All twelve runs take 19 s together.
+with that edit. ``wide_counter`` and the idle hint check catch top 17 and
+slice 105 in the rows 092c2ec.
+
+The test ``lane_places`` was written for the top's survivors 95 and 110 of
+that draw. It fails with hand edits made in its one copy of the slice (the
+count of a lane-1 record set to 1 in ``u_slice_0``, or no lane-1 write at
+place 2 in ``u_slice_4``), but sign-off's own mutants survive it in the rows
+092c2ec. Sign-off's mutated netlist shows why. Both mutants change only the write
+enables of the input buffer's ``entry_count_q``, and the flow, bytes and type
+of the entry are written as before:
+
+* Mutant 110 clears ``write_second[2]`` of ``u_slice_4`` only in the enable
+  of the last branch, which keeps the count of a place that nothing writes.
+  When a lane-1 record enters place 2 in a cycle without a take, both
+  writes are then enabled and the later one wins, so the record keeps the
+  count left in the place instead of its own grant count. A place keeps the
+  count of its last record, and an empty place copies the count of the
+  place behind it whenever the head leaves. In ``lane_places`` every place
+  held a count of 0 and no grant came beside a lane-1 record, so the count
+  came out right.
+* Mutant 95 holds the close-up enable of place 0 of ``u_slice_0`` high
+  whenever ``write_first[0]`` is low. Where the place keeps its count, the
+  last branch still wins, so the only change is in a cycle with
+  ``write_second[0]`` high, which needs a take with an empty buffer or a
+  fill of 15. A take needs the head or a matching entry, and the credits
+  keep the fill at 8 or less (the input buffer's assertion), so no input
+  reaches that cycle. Sign-off's proof on the whole top did not finish in
+  its time, so it lists 95 as a survivor.
+
+The test ``reused_entry`` fills each slice's buffer behind a grant run,
+folds a grant into the youngest of two waiting records of one flow in place
+7 and lets the buffer drain, which leaves a count of 1 in every place. The
+next two fills put lane-1 records on the odd and then on the even places,
+and each of them must leave with count 0. With it chained into
+``grant_count,lane_places``, ``signoff run signoff/rqa_top.toml -j 2 --only
+design,bench,mutants`` on the same draw catches 110 in that run (flow 2530
+of slice 4 leaves with count 1). Every other verdict is that of the top's row
+092c2ec, and 95 survives. A copy of the bench with a probe, which the project
+does not keep, counted no cycle with ``write_second[0]`` high in any slice
+over all twelve runs. All twelve runs take 16.5 s together on RTL.
 
 Survivors
 ---------
@@ -200,13 +239,18 @@ it.
        header chains, with and without records held for credit, did not
        reach it either. The case can arise at the ports, so this survivor
        stays open.
-   * - top 95, top 110
-     - ``rqa_slice_input``, the count written with a lane-1 record
-       (``u_slice_0``), and the condition of that write at entry 2
-       (``u_slice_4``)
-     - a record that enters behind another of its cycle gets a wrong grant
-       count in one copy of the slice
-     - Reachable, and still surviving in the rows 092c2ec. ``lane_places``
-       fills every slice's buffer with two records of different flows in
-       one cycle and fails with hand edits of this write, but not with
-       sign-off's mutants, so a better test is still needed.
+   * - top 95
+     - ``rqa_slice_input``, the close-up enable of ``entry_count_q`` at
+       place 0 (``u_slice_0``)
+     - a lane-1 record written into place 0 would take the count of place 1
+     - A lane-1 record enters place 0 only with a take from an empty
+       buffer or with a fill of 15. A take needs a waiting entry, and the
+       credits keep the fill at 8 or less, so the mutant changes no output.
+       ``reused_entry`` puts lane-1 records on places 1 to 7.
+   * - top 110
+     - ``rqa_slice_input``, ``write_second[2]`` in the enable that keeps the
+       count of place 2 (``u_slice_4``)
+     - a lane-1 record entering place 2 without a take keeps the count left
+       there by an earlier record
+     - Caught by ``reused_entry``, which leaves a count of 1 in every place
+       before the lane-1 records enter.
