@@ -1,10 +1,12 @@
 Open items
 ==========
 
-Pontedera-RQA signs off at both levels in its last release, and no sign-off
-item or own check misses on that release's databases. These notes keep what
-is still open, each with its figures and the record that holds them. The
-README lists them in a line each.
+Pontedera-RQA signs off at both levels in its last release (1.1, on the RTL
+before the port mends). The first release run on the mended RTL (c5565d9,
+``runs/release_1_2_run_1.rst``) signed off the slice, failed the top's
+crossing check and missed the cell count. These notes keep what is still
+open, each with its figures and the record that holds them. The README
+lists them in a line each.
 
 Function and verification
 -------------------------
@@ -88,10 +90,20 @@ Layout and timing
   markers that sign-off does not judge.
 - Figures on the macros' paths rest on their typical-only views and are
   estimates.
-- The mends of the port defects are laid out only in trials
-  (``slice_route_18`` and ``top_route_18``, at 971b587). No release has
-  been made on the mended RTL, so the README's figures are release 1.1's,
-  on the RTL before the mends.
+- The whole design places 217,739 cells (slice 24,659, top 20,467), 5.7%
+  above the planned 206,000, and the own check allows 5%. The port mends
+  added 793 placed cells a slice and 341 at the top. The plan sets the
+  list depth (``CAND_DEPTH``, now 12) to bring the design nearest the
+  planned count; a new depth needs both levels laid out again and the
+  bench's list tests checked against it. The row stands in
+  ``signoff/pending``.
+- The top's crossing check of the first release run of 1.2 failed on six
+  flops of the APB response word, which synthesis left unnamed, so the
+  check named them by the net ``response_rdata``. The entry now lists that
+  net, and ``--only crossings`` passed on that run's build. The whole
+  top sign-off has not run with the mended entry. The trials of the mended
+  RTL had not run the top's crossing check, so this was found only in the
+  release run.
 - The mended update unit added 112.9 um2 of cells to the slice, and the
   slice's own cell-area goal moved from 3,520 to 3,600 um2 with it.
 

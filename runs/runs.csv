@@ -49,3 +49,5 @@ top_route_16,58c8afa,rqa_top,final,12,178.85x612.90,22.7,0,5.6,0,0,3201,22313,,t
 slice_route_17,ac956f5,rqa_slice,final,12,69.66x140.40,15.3,0,8.4,0,0,3578,25780,58,first slice on the port mends; global route overflowed by 8 in the configuration gap and 66 nets took detours (three clock nets); sign-off failed electrical (slew 0.364 ns at SS) and clocks (port skew, clock slew)
 slice_route_18,971b587,rqa_slice,final,12,69.66x140.40,16.1,0,7.5,0,0,3583,25670,58,port mends with the configuration gap at 6.48 um; global route clean with no detour; sign-off's timing, electrical, clock and power groups pass; runs/signoff.csv renewed for the slice (--record)
 top_route_18,971b587,rqa_top,final,12,178.85x612.90,29.7,0,4.4,0,0,3201,22321,,port mends around eight slice_route_18; ECO route restarted once on DRT-1231; 1098 hold buffers; SLVT 0.26%
+slice_route_19,c5565d9,rqa_slice,final,12,69.66x140.40,15.4,0,8.9,0,0,3584,25681,57.9,first release run of 1.2 (make signoff from an empty build); SIGNOFF PASS under --release; detailed placement 0.2 um longer in HPWL than slice_route_18 and every later database differs
+top_route_19,c5565d9,rqa_top,final,12,178.85x612.90,29.0,0,4.3,0,0,3222,22558,,first release run of 1.2 around eight slice_route_19; SIGNOFF FAIL on crossings (six unnamed flops of the APB response word known by the net response_rdata; entry mended and --only crossings passed); own check count-cells failed at 217739 cells (+5.7%); 1172 hold buffers

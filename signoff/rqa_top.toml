@@ -69,8 +69,8 @@ reason = "APB access into clk through the two-stage u_sync_access; the address a
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_target.acknowledge_q", "u_apb_target.busy_q", "u_apb_target.error_q", "u_apb_target.rdata_q"]
-reason = "APB response into pclk through the two-stage u_sync_response; the read data and error are loaded at least one clk cycle before the acknowledge level rises, have no reset so that a main reset clearing the acknowledge leaves them still, and are taken only after the synchronized acknowledge rises. The slave takes no acknowledge while u_main_reset_pclk_sync holds the main reset, which lasts until the acknowledge from before the reset has drained"
+from = ["u_apb_target.acknowledge_q", "u_apb_target.busy_q", "u_apb_target.error_q", "u_apb_target.rdata_q", "response_rdata"]
+reason = "APB response into pclk through the two-stage u_sync_response; synthesis leaves six flops of u_apb_target.rdata_q (bits 22, 23 and 28 to 31) without their register name, so they are known by the net response_rdata that they drive; the read data and error are loaded at least one clk cycle before the acknowledge level rises, have no reset so that a main reset clearing the acknowledge leaves them still, and are taken only after the synchronized acknowledge rises. The slave takes no acknowledge while u_main_reset_pclk_sync holds the main reset, which lasts until the acknowledge from before the reset has drained"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -9,11 +9,11 @@ per cycle. It is built in ASAP7 at 850 MHz as a top level, `rqa_top`, around
 eight copies of one hardened slice, `rqa_slice`, with 32 demand banks
 (`fakeregfile_128x64`) and 16 configuration macros (`fakeram7_256x32`).
 
-<img src="runs/images/top_route_15.png" width="110" alt="routed top">
+<img src="runs/images/top_route_19.png" width="110" alt="routed top">
 
-The routed top of release 1.1 (`top_route_15`): eight slices in two
-columns, the H-tree, and the top's own logic in the spine and the north
-band.
+The routed top of the first release run of 1.2 (`top_route_19`): eight
+slices in two columns, the H-tree, and the top's own logic in the spine
+and the north band.
 
 ## Release
 
@@ -22,9 +22,7 @@ built by one `make signoff` from an empty `build/` at its own commit and
 signed off at both levels under `--release` (`runs/release_1_1.rst`,
 `runs/release_1_0.rst`), and each builds again from its own checkout.
 Release 1.1 added a clock gate in front of every macro clock pin of the
-slice (`doc/spec.rst`, Macro clock gates; DR-24 to DR-33 in
-`doc/design_review.rst`) and cut the power with the function unchanged
-(`runs/power_1_1.rst`). The figures below are release 1.1's.
+slice and cut the power with the function unchanged (`runs/power_1_1.rst`).
 
 Since release 1.1, `main` mends five defects that testing at the ports
 found, each with a test that failed before its mend (`runs/rtl_freeze.rst`,
@@ -42,55 +40,58 @@ Changes for the defects found at the ports):
 
 The documents describe the mended design, and a review of the mends
 (DR-34 to DR-38 in `doc/design_review.rst`) is recorded. `main` also
-carries release 1.2's trials (hold repair by class of path, the slice
-tree's branch buffers, a top without SLVT; `runs/slice_route_16.rst`,
-`runs/top_route_16.rst`).
+carries the hold repair by class of path, the slice tree's branch buffers
+and a top without SLVT (`runs/slice_route_16.rst`, `runs/top_route_16.rst`).
 
-Both levels were laid out again on the mended RTL at 971b587
-(`slice_route_18`, `top_route_18`). The slice needed 6.48 um between its
-configuration macros, since the grant folds raised the nets crossing the
-column (`runs/slice_route_18.rst`). No release has been made on the
-mended RTL yet, so the figures below are still release 1.1's, on the
-RTL before the mends; the trials' figures are in their run records.
-`runs/signoff.csv` holds the figures of `slice_route_18` and
-`top_route_18`, written by sign-off with `--record`, for the release run
-to compare against; the top's power (177.16 mW) was written once the
-slice's whole sign-off on `slice_route_18` had passed (`runs/top_route_18.rst`).
+The first release run of 1.2, one `make signoff` from an empty `build/` at
+c5565d9 (`runs/release_1_2_run_1.rst`), is not a release. The slice
+(`slice_route_19`) signed off under `--release`. The top (`top_route_19`)
+passed every check but `crossings`, which found six flops of the APB
+response word that synthesis left unnamed, known by the net
+`response_rdata` that they drive. Its entry now names that net, and the
+crossing check alone then passed on the same build. The own check of the
+cell count failed: the whole design places 217,739 cells, 5.7% above the
+planned 206,000 against the check's 5%, because the mends added 793
+placed cells a slice. That miss stands in `signoff/pending` until the
+list depth is set again, and the next release run follows it.
 
 ## Targets
 
-Figures come from the release run unless the last column names another run
-(`runs/runs.csv` names each run's commit). Every figure that rests on the
-typical-only macro views is an estimate.
+Figures come from the first release run of 1.2 at c5565d9
+(`slice_route_19`, `top_route_19`, on the mended RTL) unless the last
+column names another run (`runs/runs.csv` names each run's commit). That
+run is not a release: the top's sign-off failed its crossing check, which
+passed alone after the entry was mended, and the cell count is missed.
+Every figure that rests on the typical-only macro views is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sign-off, slice | SIGNOFF PASS | PASS under `--release`: 28 checks pass, none pending | `slice_route_14` |
-| sign-off, top | SIGNOFF PASS | PASS under `--release`: 29 checks pass, none pending | `top_route_15` |
-| main clock, slice | 850 MHz at SS | sign-off setup +15.9 ps in both modes at SS, extracted, 5% OCV; hold +13.2 ps at FF | `slice_route_14` |
-| main clock, top | 850 MHz at SS | sign-off setup +39.3 ps at SS, +214.9 ps at TT, +296.2 ps at FF, both modes | `top_route_15` |
-| hold, top | no violation | sign-off +26.8 ps at SS, +13.5 ps at TT, +6.9 ps at FF | `top_route_15` |
-| clock slew | 60 ps at TT | slice 47.6 ps, top 30.6 ps (sign-off) | `slice_route_14`, `top_route_15` |
+| sign-off, slice | SIGNOFF PASS | PASS under `--release`: 28 checks pass, none pending | `slice_route_19` |
+| sign-off, top | SIGNOFF PASS | FAIL under `--release`: 28 checks pass, `crossings` fails on six unlisted paths of the APB response word; with the mended entry, `--only crossings` passes on the same build; the whole sign-off is not rerun | `top_route_19` |
+| main clock, slice | 850 MHz at SS | sign-off setup +15.4 ps in both modes at SS, extracted, 5% OCV; hold +8.9 ps at FF | `slice_route_19` |
+| main clock, top | 850 MHz at SS | sign-off setup +29.0 ps at SS, +220.8 ps at TT, +299.4 ps at FF, both modes | `top_route_19` |
+| hold, top | no violation | sign-off +26.9 ps at SS, +13.1 ps at TT, +4.3 ps at FF | `top_route_19` |
+| clock slew | 60 ps at TT | slice 41.4 ps, top 50.4 ps (sign-off) | `slice_route_19`, `top_route_19` |
 | burst data | 128 bits a cycle | 128.000 | bench `workload` |
 | grants | 1 a cycle | 1.000 | bench `workload` |
 | requests | 1 a cycle | 1.000 | bench `workload` |
-| request latency | at most 20 cycles | 18 on the bench's one-beat bursts, and up to 19 for slices 3 and 7 when the header ends in a later beat | bench `latency` |
-| cells, whole design as placed | about 206,000 | 211,054 (slice 23,866, top 20,126), 2.5% above, clock gates counted; routed, the slice holds 26,763 cells and the top 21,946 | own check `count-cells`, run by hand on the release run's placed databases; shares check |
-| slice utilization | 54% placed | 58.8% routed (sign-off) | `slice_route_14` |
-| slice outline | about 2:1, die at most 9,800 um2 | 69.66 x 140.40 um, 9,780 um2 | `slice_route_14` |
+| request latency | at most 20 cycles | 18 on the bench's one-beat bursts, and up to 19 for slices 3 and 7 when the header ends in a later beat; 21 in one case of a long chain of short headers (DR-34, open) | bench `latency`; review |
+| cells, whole design as placed | about 206,000 | **missed**: 217,739 (slice 24,659, top 20,467), 5.7% above against the check's 5%; routed, the slice holds 25,681 cells and the top 22,558 | own check `count-cells`; shares check |
+| slice utilization | 54% placed | 57.9% routed (sign-off) | `slice_route_19` |
+| slice outline | about 2:1, die at most 9,800 um2 | 69.66 x 140.40 um, 9,780 um2 | `slice_route_19` |
 | row channels | at most 12 um | 6.48 um | `top_route_11` (same floorplan) |
-| power, slice, TT on the workload | release 1.1: at most 25.7 mW (70% of 1.0) | 1.0: 36.81 mW; 1.1: 19.90 mW | 1.0: `slice_route_10`; 1.1: `slice_route_14` |
-| power, top with eight slices | release 1.1: at most 216 mW | 1.0: 308.97 mW; 1.1: 173.61 mW | 1.0: `top_route_12`; 1.1: `top_route_15` |
-| SLVT share | at most 25% of cells | slice 2.42%, top 12.59%, after the ECO | own check |
-| hold buffers | under 10% of cell area | slice 6.72% (2,400 buffers), top 2.14% (942), after the ECO | own check |
-| tap spread | 20 ps | 10.3 ps at SS, 9.2 ps at FF, extracted | tap report |
-| insertion | 595 ps | 531.7 ps at SS, 368.8 ps at FF, flat on the extracted views of both levels | own check `flat-timing` |
-| skew across both levels | 100 ps | 66.3 ps at SS, 94.5 ps at FF, over 28,090 register clock pins; the 14 lockup latches are listed apart | own check `flat-timing` |
-| flat timing, both levels | no violation at SS and FF | both modes pass at SS and FF: setup +18.2 ps at SS, hold +6.9 ps at FF; all 16 neighbour links met, worst hold 59.7 ps at FF | own check `flat-timing` |
-| slice budgets in all eight placements | met | pass at SS and FF; the smallest margin 29.4 ps (`cfg_rsp_rdata` of `u_slice_6`, early, SS); `cand_in_data` at most 283.1 of 360 ps | own check `budget-report` |
-| static IR drop | 1% slice, 2% top, 3% together | sign-off: slice 0.37% VDD and 0.30% VSS, top 1.31% and 1.22% from the bumps; own check: slice 0.36% and 0.39%, top 0.76% and 0.71%, together 1.12% and 1.11% | `slice_route_14`, `top_route_15` |
-| mutants | 85% of all, 70% of control | top 90% (27 of 30) and 95% (19 of 20), slice 93.3% (28 of 30) and 85% (17 of 20) | `top_route_15`, `slice_route_14` |
-| coverage | 90% of lines and branches | top 99.8% and 99.3%, slice 100% and 99.5% | `top_route_15`, `slice_route_14` |
+| power, slice, TT on the workload | release 1.1: at most 25.7 mW (70% of 1.0) | 1.0: 36.81 mW; 1.1: 19.90 mW; mended RTL: 20.32 mW | 1.0: `slice_route_10`; 1.1: `slice_route_14`; `slice_route_19` |
+| power, top with eight slices | release 1.1: at most 216 mW | 1.0: 308.97 mW; 1.1: 173.61 mW; mended RTL: 177.06 mW | 1.0: `top_route_12`; 1.1: `top_route_15`; `top_route_19` |
+| SLVT share | at most 25% of cells | slice 3.03%, top 0.19%, after the ECO | own check |
+| hold buffers | under 10% of cell area | slice 1.56% (544 buffers), top 2.66% (1,172), after the ECO | own check |
+| tap spread | 20 ps | 12.3 ps at SS, 10.6 ps at FF, extracted | tap report |
+| insertion | 595 ps | 517.5 ps at SS, 347.2 ps at FF, flat on the extracted views of both levels | own check `flat-timing` |
+| skew across both levels | 100 ps | 50.2 ps at SS, 71.2 ps at FF, over 28,954 register clock pins; the 14 lockup latches are listed apart | own check `flat-timing` |
+| flat timing, both levels | no violation at SS and FF | both modes pass at SS and FF: setup +15.4 ps at SS, hold +4.3 ps at FF; all 16 neighbour links met, worst hold 58.2 ps at FF | own check `flat-timing` (`runs/flat_timing_top_route_19.txt`) |
+| slice budgets in all eight placements | met | pass at SS and FF; `cand_in_data` at most 297.7 of 360 ps | own check `budget-report` |
+| static IR drop | 1% slice, 2% top, 3% together | sign-off: slice 0.30% VDD and 0.29% VSS, top 1.08% and 1.17% from the bumps; own check: slice 0.36% and 0.35%, top 0.77% and 0.72%, together 1.12% and 1.07% | `slice_route_19`, `top_route_19` |
+| mutants | 85% of all, 70% of control | top 90% (27 of 30) and 80% (16 of 20), slice 100% (30 of 30) and 95% (19 of 20); `reused_entry`, written after c5565d9, catches top 110 as well (17 of 20) | `top_route_19`, `slice_route_19`; `doc/verification.rst` |
+| coverage | 90% of lines and branches | top 99.8% and 99.5%, slice 100% and 100% | `top_route_19`, `slice_route_19` |
 
 ## What is closed and what is open
 
@@ -104,23 +105,29 @@ Closed:
   the self-checking testbench, with mutants and coverage above their bars
   (`doc/verification.rst`).
 - Both levels from RTL to GDS by `make signoff` at one commit, with
-  sign-off at both levels, the own checks and the hand-off views.
+  sign-off at both levels, the own checks and the hand-off views
+  (releases 1.0 and 1.1, on the RTL before the port mends).
 - Own checks, each seen to fail on its bad input (`runs/own_checks.rst`).
 - The classes of failure met in earlier runs, each fixed at its cause and
   described in its run record under `runs/`.
 
 Open (detail and figures in `doc/open_items.rst`):
 
-- No release on the mended RTL: both levels are laid out on it as trials
-  (`slice_route_18`, `top_route_18`), and the next release is one
-  `make signoff` at `main`.
+- No release on the mended RTL. Its first release run (c5565d9) signed off
+  the slice, failed the top's crossing check on a name (entry mended since,
+  and the check alone passed), and missed the cell count by 0.7 points;
+  the list depth is to be set again for the count, then both levels are
+  laid out and released by one `make signoff`.
+- The whole design places 217,739 cells against about 206,000
+  (`signoff/pending`, `count-cells`).
 - One burst with a long chain of short headers ahead of a record takes
   its request 21 cycles from slice 7, against 20 allowed (DR-34), before
   and after the mends.
 - `apb_pready` falls asynchronously when a main reset meets a completing
   access (DR-35).
-- Mutant survivors, some of them reachable at the ports
-  (`doc/verification.rst`, Survivors).
+- Mutant survivors, one of them reachable at the ports (top 109), and top
+  95, which reasoning finds unreachable but sign-off's proof did not
+  settle (`doc/verification.rst`, Survivors).
 - The reference model is stricter than the interface note on a waiting
   request's priority.
 - Scan exit is checked on the slice alone, and a stuck-at fault on a clock
@@ -177,10 +184,9 @@ signed off.
 
 ## Figures in this file
 
-The figures come from the release run of 1.1 at c727ba3 (`slice_route_14`,
-`top_route_15`) unless a row names another run, and describe the RTL
-before the port mends. The mended RTL's trial figures come from
-`slice_route_18` and `top_route_18` at 971b587. The release 1.0 power
-figures come from `slice_route_10` and `top_route_12`, and the row channels
-from `top_route_11`, whose floorplan the top still uses. `runs/runs.csv`
-names the commit of every run.
+The figures come from the first release run of 1.2 at c5565d9
+(`slice_route_19`, `top_route_19`), on the mended RTL, unless a row names
+another run; that run is not a release. The release 1.0 and 1.1 power
+figures come from `slice_route_10`, `top_route_12`, `slice_route_14` and
+`top_route_15`, and the row channels from `top_route_11`, whose floorplan
+the top still uses. `runs/runs.csv` names the commit of every run.
