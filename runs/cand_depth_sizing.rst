@@ -51,3 +51,26 @@ Depth 12 comes nearest (0.3% under), so the RTL default is 12. Synthesis
 counts move by a few hundred cells between neighbouring depths because ABC's
 mapping is not monotonic; the placed counts are the ones we size on. The
 count is tracked again after the final route.
+
+The mends of the port defects added 793 placed cells a slice, and the first
+release run of 1.2 (c5565d9) placed 217,739 cells, 5.7% above the plan. The
+count was taken again at smaller depths on the mended RTL (40444ef, the same
+RTL), each slice placed on its own build folder as above, against the placed
+top of that run (``top_route_19``, 20,467 cells). The row of depth 12 is the
+release run's own slice.
+
+=====  ============  ===========  ============  ======  ========
+depth  synth cells   placed       whole design  util %  WNS ps
+=====  ============  ===========  ============  ======  ========
+8      22,740        23,342       207,203       53      -0.8
+9      23,331        23,744       210,419       54      -0.5
+10     23,978        24,137       213,563       55      -4.5
+11     24,474        24,564       216,979       55      -1.3
+12     24,707        24,659       217,739       56      -5.2
+=====  ============  ===========  ============  ======  ========
+
+On the mended RTL an entry costs about 330 placed cells (depth 8 to 12),
+half of the first series' figure, and depth 8 comes nearest (0.6% over).
+The depth has not been changed: a new depth needs the bench's list tests
+checked against it and both levels laid out again. The utilization and
+WNS columns are the placement stage's own figures, before the clock tree.
