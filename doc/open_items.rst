@@ -94,9 +94,10 @@ Layout and timing
   above the planned 206,000, and the own check allows 5%. The port mends
   added 793 placed cells a slice and 341 at the top. The plan sets the
   list depth (``CAND_DEPTH``, now 12) to bring the design nearest the
-  planned count; a new depth needs both levels laid out again and the
-  bench's list tests checked against it. The row stands in
-  ``signoff/pending``.
+  planned count. Placements at depths 8 to 11 on the mended RTL give
+  depth 8 as the nearest, at 207,203 cells (``runs/cand_depth_sizing.rst``).
+  A new depth needs the bench's list tests checked against it and both
+  levels laid out again. The row stands in ``signoff/pending``.
 - The top's crossing check of the first release run of 1.2 failed on six
   flops of the APB response word, which synthesis left unnamed, so the
   check named them by the net ``response_rdata``. The entry now lists that
