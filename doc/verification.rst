@@ -109,6 +109,8 @@ slice, 092c2ec      30 of 30 (100%)     19 of 20 (95%)      100% and 100%
 top, 092c2ec        27 of 30 (90%)      16 of 20 (80%)      99.8% and 99.5%
 slice, a57b740      30 of 30 (100%)     19 of 20 (95%)      not run
 top, a57b740        27 of 30 (90%)      17 of 20 (85%)      not run
+slice, c5565d9      30 of 30 (100%)     19 of 20 (95%)      100% and 100%
+top, c5565d9        27 of 30 (90%)      16 of 20 (80%)      99.8% and 99.5%
 ==================  ==================  ==================  ===================
 
 The rows 1.1 come from the same command on the RTL with the macro clock
@@ -119,7 +121,9 @@ same checks in a dry run of CI (``.ci/run``) on that commit, with the
 same draw and the tests written since for its survivors. The rows a57b740
 add ``reused_entry`` and come from ``signoff run signoff/NAME.toml -j 2
 --only design,bench,mutants``, without coverage, on the same RTL and draw.
-The slice's verdicts are those of its row 092c2ec, one by one.
+The slice's verdicts are those of its row 092c2ec, one by one. The rows c5565d9
+come from the sign-off of the first release run of 1.2
+(``runs/release_1_2_run_1.rst``), whose bench predates ``reused_entry``.
 
 The tests ``youngest_record``, ``raised_tie``, ``hint_new_head`` and
 ``stalled_load`` were written for the slice's survivors 29, 91, 90 and 92
