@@ -211,7 +211,7 @@ request's ``clipped``.
 Candidate list
 ~~~~~~~~~~~~~~
 
-The list holds ``CAND_DEPTH`` entries (12, set from the placed cell
+The list holds ``CAND_DEPTH`` entries (8, set from the placed cell
 count within the 8 to 24 allowed) in
 order of priority and then of insert time, with the head first. An entry
 holds the local flow, outstanding bytes, burst limit, priority, type, count
@@ -381,7 +381,7 @@ re-insert queue               4 flows       overflow falls back to the sweep
 chain buffer                  2             arriving and stalled candidate
 age stamp                     10 bits / 16  orders 8,192 cycles
 grant count                   8 bits        fewer than 256 unacknowledged
-candidate list                12 entries    set from the cell count (8 to 24)
+candidate list                8 entries     set from the cell count (8 to 24)
 ============================  ============  ==================================
 
 Floorplan

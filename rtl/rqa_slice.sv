@@ -1,6 +1,6 @@
 // Hardened slice that keeps the demand and the candidate list of 512 flows.
 module rqa_slice #(
-  parameter int CAND_DEPTH = 12
+  parameter int CAND_DEPTH = 8
 ) (
   input  logic        clk,
   input  logic        rst_n,

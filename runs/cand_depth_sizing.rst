@@ -71,6 +71,9 @@ depth  synth cells   placed       whole design  util %  WNS ps
 
 On the mended RTL an entry costs about 330 placed cells (depth 8 to 12),
 half of the first series' figure, and depth 8 comes nearest (0.6% over).
-The depth has not been changed: a new depth needs the bench's list tests
-checked against it and both levels laid out again. The utilization and
+The RTL default is now 8. Two bench tests were written around a list of
+12 and follow the depth now: the deep-list part of ``list_overflow`` fills
+a list of eight priorities, and ``workload``'s remainder rounds give each
+bank two bits a round over eleven rounds, so every bit of the byte count
+still meets every bank. The twelve bench runs passed on RTL at depth 8. The utilization and
 WNS columns are the placement stage's own figures, before the clock tree.

@@ -8,7 +8,7 @@ package rqa_model_pkg;
   localparam int LANE_WINDOW = 2;      // two records of one slice cycle come from adjacent beats
   localparam int DEPTH_FC = 8'hC4;
   localparam int STATE_LIMIT = 32;     // alternatives kept per prefix
-  localparam int CAND_DEPTH = 12;
+  localparam int CAND_DEPTH = 8;
 
   typedef struct {
     int flow;

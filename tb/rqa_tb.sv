@@ -2398,8 +2398,10 @@ module rqa_tb;
   // A full list of flows of equal priority waits in each slice, inserted one stamp apart, and grants leave
   // each with 2^b bytes, the grant and the demand differing in bit b alone. Every bit of the byte count meets
   // every bank of every slice. A grant that leaves bytes updates the entry in place, so each slice's flows
-  // must leave in insert order with the bytes left.
-  localparam int REMAINDER_ROUNDS = 8;
+  // must leave in insert order with the bytes left. A round gives each bank CAND_DEPTH / 4 bits, and the
+  // rounds cover all 22.
+  localparam int REMAINDER_PER_ROUND = CAND_DEPTH / 4;
+  localparam int REMAINDER_ROUNDS = (22 + REMAINDER_PER_ROUND - 1) / REMAINDER_PER_ROUND;
 
   task automatic remainders();
     for (int round = 0; round < REMAINDER_ROUNDS; round++) begin
@@ -2407,7 +2409,7 @@ module rqa_tb;
       int bit_of[CAND_DEPTH];
       int released;
       for (int j = 0; j < CAND_DEPTH; j++) begin
-        bit_of[j] = (3 * round + j / 4 + 5 * (j % 4)) % 22;
+        bit_of[j] = (REMAINDER_PER_ROUND * round + j / 4 + 5 * (j % 4)) % 22;
         for (int slice = 0; slice < 8; slice++)
           flows[slice][j] = local_flow(slice, 160 + CAND_DEPTH * round + j);
       end
@@ -2660,15 +2662,16 @@ module rqa_tb;
   endtask
 
   // Ordered flows fill one list, inserted one stamp apart at the head, in the middle and at the tail of a
-  // deep list, then granted in place at every position and emptied at position 9. While the list drains
-  // slowly a second one is emptied, and once two entries have left new flows are inserted at the tail, behind
-  // the last entry left. Emptied entries keep their places and leave with zero bytes. With one slice of a
-  // column active the column keeps its list order, so they must leave exactly by priority and then insert
-  // order.
+  // full list, then granted in place at every position and emptied at position 6, ahead of an entry of equal
+  // priority. While the list drains slowly a second one is emptied, and once two entries have left new flows
+  // are inserted at the tail, behind the last entry left. Emptied entries keep their places and leave with
+  // zero bytes. With one slice of a column active the column keeps its list order, so they must leave
+  // exactly by priority and then insert order. The priorities below fill a list of CAND_DEPTH entries.
   localparam int DEEP_COUNT = CAND_DEPTH;
   localparam int DEEP_FILLERS = 18;
-  localparam int DEEP_EMPTIED = 8;           // priority 3, at list position 9
+  localparam int DEEP_EMPTIED = 6;           // priority 2, at list position 6, ahead of the other priority 2
   localparam int DEEP_DRAINED = 1;           // priority 4, emptied while the list drains
+  localparam int DEEP_SECOND = 2;            // priority 12, at list position 1
   localparam int DEEP_LATE = 4;
 
   task automatic deep_list(int row);
@@ -2680,7 +2683,7 @@ module rqa_tb;
     int priorities[DEEP_COUNT];
     int expected[$];
     int released;
-    priorities = '{9, 4, 12, 7, 5, 15, 10, 13, 3, 14, 2, 2};
+    priorities = '{9, 4, 12, 7, 14, 10, 2, 2};
     active = '{row, row + 4};
     foreach (active[c]) begin
       for (int i = 0; i < DEEP_COUNT; i++) begin
@@ -2726,7 +2729,8 @@ module rqa_tb;
     ready_low = 1'b0;
     foreach (active[c])
       grant_queue.push_back('{flows[c][DEEP_DRAINED], demand[c][DEEP_DRAINED]});
-    while (cycle - released < 400 && (first_request(flows[0][9], released) < 0 || first_request(flows[1][9], released) < 0))
+    while (cycle - released < 400 && (first_request(flows[0][DEEP_SECOND], released) < 0 ||
+                                       first_request(flows[1][DEEP_SECOND], released) < 0))
       @(posedge clk);
     for (int k = 0; k < DEEP_LATE; k++) begin
       burst_queue.push_back(single_burst(late[0][k], 50 + k, late[1][k], 60 + k));
