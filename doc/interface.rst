@@ -128,8 +128,8 @@ port               dir    width  description
 Once the main domain is initialized, an access at the rated clocks takes at
 most seven ``pclk`` cycles, counted from its setup phase to the cycle with
 ``apb_pready`` high, both included. An access whose setup phase directly
-follows the previous access phase, with no idle cycle between, takes one
-cycle more.
+follows the previous access phase, with no idle cycle between, or lies in
+the first ``pclk`` cycle after ``presetn`` rises, takes one cycle more.
 
 Burst format
 ------------
