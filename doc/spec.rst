@@ -66,12 +66,15 @@ byte 0 for the segment header, then moves to the pointer and along the chain
 (8 bytes for a queue-depth frame, ``6 + LEN`` for a generic header). The
 position may jump past several beats, which are then only counted down.
 
-Each cycle the extractor takes up to two headers that start in the current
-beat. A 6-byte header chain can start three headers in one beat. Then the
-beat takes a second cycle. The input buffer absorbs such cycles while it has
-room, and ``burst_ready`` is low for each one that it cannot absorb. HCS is
-computed for both header slots in parallel, over the header bytes as selected
-from the window. Records leave on lanes 0 and 1 in byte order, lane 0 first.
+Each cycle the extractor takes every header that starts in the current
+beat. A header is at least 6 bytes long, so a beat starts at most three,
+and of three at most two are 8 bytes long. Only those (queue-depth frames
+and the segment header) make records, so a beat makes at most two. A beat
+loaded with its successor is parsed in one cycle, and the input buffer
+never falls behind the accepted beats. HCS is computed for the three header
+slots in parallel, over the header bytes as selected from the window.
+Records leave on lanes 0 and 1 in byte order, lane 0 first, and lane 1
+carries a record only beside one on lane 0.
 
 Hub and credits
 ~~~~~~~~~~~~~~~

@@ -12,7 +12,7 @@ module rqa_extractor (
   input  logic             burst_eop,
   input  logic [3:0]       burst_empty,
 
-  output logic [1:0]       record_valid,      // one bit per header slot, in byte order
+  output logic [1:0]       record_valid,      // lane 1 only beside lane 0, in byte order
   output logic [1:0][11:0] record_flow,
   output logic [1:0][21:0] record_bytes,
   output logic [1:0]       record_type,
@@ -167,10 +167,12 @@ module rqa_extractor (
   logic [15:0]       load_onward;
   logic [15:0]       load_third;
   logic [15:0]       load_second_crosses;
+  logic [15:0]       load_third_crosses;
   logic              load_segment_pfv;
   logic [15:0]       load_segment_sum;
   logic              load_segment_third;
   logic              load_segment_second_crosses;
+  logic              load_segment_third_crosses;
 
   // For every byte of the beat, the header that would start there and where the next one starts
   for (genvar i = 0; i < 16; i++) begin : g_position
@@ -188,22 +190,20 @@ module rqa_extractor (
     assign load_onward[i]      = !load_beyond[i] && !load_truncated[i] && load_in_beat[i];
   end
 
-  // A chain that reaches a third header in the beat is found here, a cycle early,
-  // so the stall that holds the window needs only one table lookup
-  for (genvar i = 0; i < 16; i++) begin : g_third
-    assign load_third[i] = load_onward[i] && load_onward[load_next[i]];
-  end
-
-  // In a beat loaded alone a header that runs past byte 15 reads as truncated. Where it follows a
-  // whole header of the beat, that is found here too, for the same reason as the third header.
-  for (genvar i = 0; i < 16; i++) begin : g_second_crosses
+  // In a beat loaded alone a header that runs past byte 15 reads as truncated. Where it follows whole
+  // headers of the beat, that is found here, a cycle early, so the stall that holds the window needs
+  // only one table lookup.
+  for (genvar i = 0; i < 16; i++) begin : g_crosses
+    assign load_third[i]          = load_onward[i] && load_onward[load_next[i]];
     assign load_second_crosses[i] = load_onward[i] && load_truncated[load_next[i]];
+    assign load_third_crosses[i]  = load_third[i] && load_truncated[load_next[load_next[i]]];
   end
 
   assign load_segment_pfv            = load_byte[0][7];
   assign load_segment_sum            = 16'd8 + {1'b0, load_byte[0][6:0], load_byte[1]};
   assign load_segment_third          = load_segment_pfv && (load_valid_bytes >= 6'd8) && (load_segment_sum[15:4] == 12'd0) && load_onward[load_segment_sum[3:0]];
   assign load_segment_second_crosses = load_segment_pfv && (load_valid_bytes >= 6'd8) && (load_segment_sum[15:4] == 12'd0) && load_truncated[load_segment_sum[3:0]];
+  assign load_segment_third_crosses  = load_segment_third && load_truncated[load_next[load_segment_sum[3:0]]];
 
   // WINDOW REGISTERS
   logic              window_sop_q;
@@ -215,10 +215,10 @@ module rqa_extractor (
   logic [15:0][12:0] window_skip_q;
   logic [15:0]       window_truncated_q;
   logic [15:0]       window_beyond_q;
-  logic [15:0]       window_third_q;
   logic [15:0]       window_second_crosses_q;
-  logic              segment_third_q;
+  logic [15:0]       window_third_crosses_q;
   logic              segment_second_crosses_q;
+  logic              segment_third_crosses_q;
   logic              segment_continues_q;
   logic              segment_truncated_q;
   logic              segment_in_beat_q;
@@ -249,10 +249,10 @@ module rqa_extractor (
       window_skip_q            <= load_skip;
       window_truncated_q       <= load_truncated;
       window_beyond_q          <= load_beyond;
-      window_third_q           <= load_third;
-      segment_third_q          <= load_segment_third;
       window_second_crosses_q  <= load_second_crosses;
+      window_third_crosses_q   <= load_third_crosses;
       segment_second_crosses_q <= load_segment_second_crosses;
+      segment_third_crosses_q  <= load_segment_third_crosses;
       segment_continues_q      <= load_segment_pfv && (load_valid_bytes >= 6'd8);
       segment_truncated_q      <= load_valid_bytes < 6'd8;
       segment_in_beat_q        <= load_segment_sum[15:4] == 12'd0;
@@ -280,10 +280,15 @@ module rqa_extractor (
   logic        second_present;
   logic        second_truncated;
   logic        second_continues;
-  logic        third_header;
+  logic        third_candidate;
+  logic [3:0]  third_position;
+  logic        third_present;
+  logic        third_truncated;
+  logic        third_continues;
   logic        parse_step;
   logic        first_crosses;
   logic        second_crosses;
+  logic        third_crosses;
   logic        crossing;
   logic        active_next;
   logic [12:0] skip_next;
@@ -313,20 +318,27 @@ module rqa_extractor (
     end
   end
 
+  // Every header is at least six bytes long, so a third header starts at byte 12 or later and is the
+  // last that can start in the beat
   assign second_candidate = first_continues && first_next_in_beat;
   assign second_position  = first_next;
   assign second_present   = second_candidate && !window_beyond_q[second_position];
   assign second_truncated = window_truncated_q[second_position];
   assign second_continues = second_present && !second_truncated;
+  assign third_candidate  = second_continues && window_in_beat_q[second_position];
+  assign third_position   = window_next_q[second_position];
+  assign third_present    = third_candidate && !window_beyond_q[third_position];
+  assign third_truncated  = window_truncated_q[third_position];
+  assign third_continues  = third_present && !third_truncated;
 
-  // A third header in the beat holds the window for one more cycle, and so does a header that
-  // crosses into the successor of a beat loaded alone, until the beat is loaded again
-  assign third_header   = window_valid_q && (start ? segment_third_q : (here && window_third_q[chain_position_q]));
+  // A header that crosses into the successor of a beat loaded alone holds the window until the beat is
+  // loaded again
   assign first_crosses  = window_alone_q && !start && here && window_truncated_q[chain_position_q];
   assign second_crosses = window_alone_q && (start ? segment_second_crosses_q : (here && window_second_crosses_q[chain_position_q]));
-  assign crossing       = first_crosses || second_crosses;
-  assign parse_step        = go && window_valid_q && !reload;
-  assign window_consume = parse_step && !third_header && !crossing;
+  assign third_crosses  = window_alone_q && (start ? segment_third_crosses_q : (here && window_third_crosses_q[chain_position_q]));
+  assign crossing       = first_crosses || second_crosses || third_crosses;
+  assign parse_step     = go && window_valid_q && !reload;
+  assign window_consume = parse_step && !crossing;
 
   always_comb begin
     active_next   = chain_active_q;
@@ -339,10 +351,14 @@ module rqa_extractor (
       active_next   = 1'b1;
       skip_next     = 13'd0;
       position_next = second_position;
-    end else if (third_header) begin
+    end else if (third_crosses) begin
       active_next   = 1'b1;
       skip_next     = 13'd0;
-      position_next = window_next_q[second_position];
+      position_next = third_position;
+    end else if (third_candidate) begin
+      active_next   = third_continues;
+      skip_next     = window_skip_q[third_position];
+      position_next = window_next_q[third_position];
     end else if (second_candidate) begin
       active_next   = second_continues;
       skip_next     = window_skip_q[second_position];
@@ -354,7 +370,7 @@ module rqa_extractor (
     end else if (here) begin
       active_next   = 1'b0;
     end
-    if (window_eop_q && !third_header) begin
+    if (window_eop_q && !crossing) begin
       active_next = 1'b0;
     end
   end
@@ -365,7 +381,7 @@ module rqa_extractor (
       resume_q       <= 1'b0;
     end else if (parse_step) begin
       chain_active_q <= active_next;
-      resume_q       <= third_header || crossing;
+      resume_q       <= crossing;
     end
   end
 
@@ -377,55 +393,54 @@ module rqa_extractor (
   end
 
   // SLOT REGISTERS
-  logic [63:0]      first_header;
-  logic [63:0]      second_header;
-  logic [1:0]       slot_valid_q;
-  logic [1:0]       slot_truncated_q;
+  logic [2:0][63:0] slot_header;
+  logic [2:0]       slot_valid_q;
+  logic [2:0]       slot_truncated_q;
   logic             slot_start_q;
   logic [11:0]      slot_flow_q;
-  logic [1:0][63:0] slot_header_q;
+  logic [2:0][63:0] slot_header_q;
 
   always_comb begin
     for (int b = 0; b < 8; b++) begin
-      first_header[63 - 8 * b -: 8]  = window_byte_q[5'(first_position) + 5'(b)];
-      second_header[63 - 8 * b -: 8] = window_byte_q[5'(second_position) + 5'(b)];
+      slot_header[0][63 - 8 * b -: 8] = window_byte_q[5'(first_position) + 5'(b)];
+      slot_header[1][63 - 8 * b -: 8] = window_byte_q[5'(second_position) + 5'(b)];
+      slot_header[2][63 - 8 * b -: 8] = window_byte_q[5'(third_position) + 5'(b)];
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      slot_valid_q <= 2'b00;
+      slot_valid_q <= 3'b000;
       slot_start_q <= 1'b0;
     end else if (go) begin
-      slot_valid_q <= {parse_step && second_present && !second_crosses, parse_step && first_present && !first_crosses};
+      slot_valid_q <= {parse_step && third_present && !third_crosses, parse_step && second_present && !second_crosses,
+                       parse_step && first_present && !first_crosses};
       slot_start_q <= parse_step && start;
     end
   end
 
   always_ff @(posedge clk) begin
     if (go) begin
-      slot_truncated_q <= {second_truncated, first_truncated};
+      slot_truncated_q <= {third_truncated, second_truncated, first_truncated};
       slot_flow_q      <= window_flow_q;
-      slot_header_q    <= {second_header, first_header};
+      slot_header_q    <= slot_header;
     end
   end
 
   // HEADER CHECK
-  logic [1:0][15:0] check_four;
-  logic [1:0][15:0] check_six;
-  logic [1:0]       slot_queue_depth;
-  logic [1:0]       slot_six_bytes;
-  logic [1:0]       hcs_good;
+  logic [2:0][15:0] check_four;
+  logic [2:0][15:0] check_six;
+  logic [2:0]       slot_queue_depth;
+  logic [2:0]       slot_six_bytes;
+  logic [2:0]       hcs_good;
+  logic [2:0]       slot_live;
+  logic [2:0]       slot_good;
   logic             dead_q;
   logic             dead_before;
-  logic             first_live;
-  logic             first_good;
-  logic             second_live;
-  logic             second_good;
   logic             hcs_error;
   logic             truncated;
 
-  for (genvar s = 0; s < 2; s++) begin : g_check
+  for (genvar s = 0; s < 3; s++) begin : g_check
     rqa_hcs u_hcs (
       .header     (slot_header_q[s][63:16]),
       .check_four (check_four[s]),
@@ -436,16 +451,16 @@ module rqa_extractor (
     assign hcs_good[s]         = slot_six_bytes[s] ? (check_six[s] == slot_header_q[s][15:0]) : (check_four[s] == slot_header_q[s][31:16]);
   end
 
-  assign slot_six_bytes = {slot_queue_depth[1], slot_start_q || slot_queue_depth[0]};
+  assign slot_six_bytes = {slot_queue_depth[2], slot_queue_depth[1], slot_start_q || slot_queue_depth[0]};
 
   // A failed header ends the burst, and headers already chained behind it are dropped
-  assign dead_before = dead_q && !slot_start_q;
-  assign first_live  = slot_valid_q[0] && !dead_before;
-  assign first_good  = first_live && !slot_truncated_q[0] && hcs_good[0];
-  assign second_live = slot_valid_q[1] && first_good;
-  assign second_good = second_live && !slot_truncated_q[1] && hcs_good[1];
-  assign hcs_error   = (first_live && !slot_truncated_q[0] && !hcs_good[0]) || (second_live && !slot_truncated_q[1] && !hcs_good[1]);
-  assign truncated   = (first_live && slot_truncated_q[0]) || (second_live && slot_truncated_q[1]);
+  assign dead_before  = dead_q && !slot_start_q;
+  assign slot_live[0] = slot_valid_q[0] && !dead_before;
+  assign slot_live[1] = slot_valid_q[1] && slot_good[0];
+  assign slot_live[2] = slot_valid_q[2] && slot_good[1];
+  assign slot_good    = slot_live & ~slot_truncated_q & hcs_good;
+  assign hcs_error    = |(slot_live & ~slot_truncated_q & ~hcs_good);
+  assign truncated    = |(slot_live & slot_truncated_q);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -456,10 +471,11 @@ module rqa_extractor (
   end
 
   // RECORDS
-  logic             first_record;
-  logic [11:0]      first_flow;
-  logic [21:0]      first_bytes;
-  logic             second_record;
+  logic [2:0]       slot_makes_record;
+  logic [2:0]       slot_record;
+  logic [2:0][11:0] slot_flow;
+  logic [2:0][21:0] slot_bytes;
+  logic [1:0]       lane_source;
   logic [1:0]       lane_valid;
   logic [1:0][11:0] lane_flow;
   logic [1:0][21:0] lane_bytes;
@@ -467,23 +483,34 @@ module rqa_extractor (
   logic             push;
 
   // Piggyback request in segment bytes 2 to 4, queue depth in frame bytes 1 to 3, its flow in bytes 4 and 5
-  assign first_record  = first_good && (slot_start_q ? (slot_header_q[0][45:24] != 22'd0) : slot_queue_depth[0]);
-  assign first_flow    = slot_start_q ? slot_flow_q : slot_header_q[0][27:16];
-  assign first_bytes   = slot_start_q ? slot_header_q[0][45:24] : slot_header_q[0][53:32];
-  assign second_record = second_good && slot_queue_depth[1];
+  assign slot_makes_record[0] = slot_start_q ? (slot_header_q[0][45:24] != 22'd0) : slot_queue_depth[0];
+  assign slot_makes_record[1] = slot_queue_depth[1];
+  assign slot_makes_record[2] = slot_queue_depth[2];
+  assign slot_record          = slot_good & slot_makes_record;
+  assign slot_flow[0]         = slot_start_q ? slot_flow_q : slot_header_q[0][27:16];
+  assign slot_bytes[0]        = slot_start_q ? slot_header_q[0][45:24] : slot_header_q[0][53:32];
+  for (genvar s = 1; s < 3; s++) begin : g_record
+    assign slot_flow[s]  = slot_header_q[s][27:16];
+    assign slot_bytes[s] = slot_header_q[s][53:32];
+  end
 
-  // Lanes follow the header slots, so the check result steers only valid bits and the hub packs them
-  assign lane_valid    = {second_record, first_record};
-  assign lane_flow[0]  = first_flow;
-  assign lane_bytes[0] = first_bytes;
-  assign lane_type[0]  = !slot_start_q;
-  assign lane_flow[1]  = slot_header_q[1][27:16];
-  assign lane_bytes[1] = slot_header_q[1][53:32];
-  assign lane_type[1]  = 1'b1;
-  assign push          = go && (lane_valid != 2'b00);
+  // Of three headers in a beat at most two are eight bytes long, and only those make records, so two
+  // lanes carry them in byte order. A header behind a failed one makes no record, so the lanes are chosen
+  // by kind and the check result steers only the valid bits.
+  assign lane_source[0] = !slot_makes_record[0];
+  assign lane_source[1] = !(slot_makes_record[0] && slot_makes_record[1]);
+  assign lane_valid[0]  = |slot_record;
+  assign lane_valid[1]  = (slot_record[0] && slot_record[1]) || (slot_record[2] && (slot_record[0] || slot_record[1]));
+  assign lane_flow[0]   = lane_source[0] ? (slot_makes_record[1] ? slot_flow[1] : slot_flow[2]) : slot_flow[0];
+  assign lane_bytes[0]  = lane_source[0] ? (slot_makes_record[1] ? slot_bytes[1] : slot_bytes[2]) : slot_bytes[0];
+  assign lane_type[0]   = lane_source[0] || !slot_start_q;
+  assign lane_flow[1]   = lane_source[1] ? slot_flow[2] : slot_flow[1];
+  assign lane_bytes[1]  = lane_source[1] ? slot_bytes[2] : slot_bytes[1];
+  assign lane_type[1]   = 1'b1;
+  assign push           = go && lane_valid[0];
 
-  assign piggyback_event    = go && first_record && slot_start_q;
-  assign queue_depth_events = go ? {1'b0, first_record && !slot_start_q} + {1'b0, second_record} : 2'd0;
+  assign piggyback_event    = go && slot_record[0] && slot_start_q;
+  assign queue_depth_events = go ? {1'b0, slot_record[0] && !slot_start_q} + {1'b0, slot_record[1]} + {1'b0, slot_record[2]} : 2'd0;
   assign hcs_error_event    = go && hcs_error;
   assign truncated_event    = go && truncated;
 
@@ -550,7 +577,8 @@ module rqa_extractor (
   int         ready_earlier_q [2];          // ready_total_q one and two cycles back
   int         entry_stamp_q   [3];
   int         window_stamp_q  [2];          // loaded beat and its successor
-  int         slot_stamp_q    [2];
+  int         slot_stamp_q    [3];
+  int         lane_stamp      [2];
   int         skid_stamp_q    [2];
   int         out_stamp_q     [2];
   int         hub_stamp_q     [2];
@@ -577,15 +605,19 @@ module rqa_extractor (
     if (go) begin
       slot_stamp_q[0] <= window_stamp_q[first_position >= 4'd9];
       slot_stamp_q[1] <= window_stamp_q[second_position >= 4'd9];
-      skid_stamp_q    <= slot_stamp_q;
+      slot_stamp_q[2] <= window_stamp_q[third_position >= 4'd9];
+      skid_stamp_q    <= lane_stamp;
     end
     if (out_free) begin
-      out_stamp_q <= skid_full ? skid_stamp_q : slot_stamp_q;
+      out_stamp_q <= skid_full ? skid_stamp_q : lane_stamp;
     end
     if (record_ready) begin
       hub_stamp_q <= out_stamp_q;
     end
   end
+
+  assign lane_stamp[0] = lane_source[0] ? (slot_makes_record[1] ? slot_stamp_q[1] : slot_stamp_q[2]) : slot_stamp_q[0];
+  assign lane_stamp[1] = lane_source[1] ? slot_stamp_q[2] : slot_stamp_q[1];
 
   // Records taken by the hub have all left it by the next cycle with record_ready high
   always_ff @(posedge clk) begin
