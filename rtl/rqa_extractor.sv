@@ -167,12 +167,10 @@ module rqa_extractor (
   logic [15:0]       load_onward;
   logic [15:0]       load_third;
   logic [15:0]       load_second_crosses;
-  logic [15:0]       load_third_crosses;
   logic              load_segment_pfv;
   logic [15:0]       load_segment_sum;
   logic              load_segment_third;
   logic              load_segment_second_crosses;
-  logic              load_segment_third_crosses;
 
   // For every byte of the beat, the header that would start there and where the next one starts
   for (genvar i = 0; i < 16; i++) begin : g_position
@@ -192,18 +190,17 @@ module rqa_extractor (
 
   // In a beat loaded alone a header that runs past byte 15 reads as truncated. Where it follows whole
   // headers of the beat, that is found here, a cycle early, so the stall that holds the window needs
-  // only one table lookup.
+  // only one table lookup. A third header starts at byte 12 or later, so in a beat loaded alone it
+  // always crosses.
   for (genvar i = 0; i < 16; i++) begin : g_crosses
     assign load_third[i]          = load_onward[i] && load_onward[load_next[i]];
     assign load_second_crosses[i] = load_onward[i] && load_truncated[load_next[i]];
-    assign load_third_crosses[i]  = load_third[i] && load_truncated[load_next[load_next[i]]];
   end
 
   assign load_segment_pfv            = load_byte[0][7];
   assign load_segment_sum            = 16'd8 + {1'b0, load_byte[0][6:0], load_byte[1]};
   assign load_segment_third          = load_segment_pfv && (load_valid_bytes >= 6'd8) && (load_segment_sum[15:4] == 12'd0) && load_onward[load_segment_sum[3:0]];
   assign load_segment_second_crosses = load_segment_pfv && (load_valid_bytes >= 6'd8) && (load_segment_sum[15:4] == 12'd0) && load_truncated[load_segment_sum[3:0]];
-  assign load_segment_third_crosses  = load_segment_third && load_truncated[load_next[load_segment_sum[3:0]]];
 
   // WINDOW REGISTERS
   logic              window_sop_q;
@@ -215,10 +212,10 @@ module rqa_extractor (
   logic [15:0][12:0] window_skip_q;
   logic [15:0]       window_truncated_q;
   logic [15:0]       window_beyond_q;
+  logic [15:0]       window_third_q;
   logic [15:0]       window_second_crosses_q;
-  logic [15:0]       window_third_crosses_q;
+  logic              segment_third_q;
   logic              segment_second_crosses_q;
-  logic              segment_third_crosses_q;
   logic              segment_continues_q;
   logic              segment_truncated_q;
   logic              segment_in_beat_q;
@@ -249,10 +246,10 @@ module rqa_extractor (
       window_skip_q            <= load_skip;
       window_truncated_q       <= load_truncated;
       window_beyond_q          <= load_beyond;
+      window_third_q           <= load_third;
       window_second_crosses_q  <= load_second_crosses;
-      window_third_crosses_q   <= load_third_crosses;
+      segment_third_q          <= load_segment_third;
       segment_second_crosses_q <= load_segment_second_crosses;
-      segment_third_crosses_q  <= load_segment_third_crosses;
       segment_continues_q      <= load_segment_pfv && (load_valid_bytes >= 6'd8);
       segment_truncated_q      <= load_valid_bytes < 6'd8;
       segment_in_beat_q        <= load_segment_sum[15:4] == 12'd0;
@@ -326,7 +323,7 @@ module rqa_extractor (
   assign second_truncated = window_truncated_q[second_position];
   assign second_continues = second_present && !second_truncated;
   assign third_candidate  = second_continues && window_in_beat_q[second_position];
-  assign third_position   = window_next_q[second_position];
+  assign third_position   = {2'b11, window_next_q[second_position][1:0]};
   assign third_present    = third_candidate && !window_beyond_q[third_position];
   assign third_truncated  = window_truncated_q[third_position];
   assign third_continues  = third_present && !third_truncated;
@@ -335,7 +332,7 @@ module rqa_extractor (
   // loaded again
   assign first_crosses  = window_alone_q && !start && here && window_truncated_q[chain_position_q];
   assign second_crosses = window_alone_q && (start ? segment_second_crosses_q : (here && window_second_crosses_q[chain_position_q]));
-  assign third_crosses  = window_alone_q && (start ? segment_third_crosses_q : (here && window_third_crosses_q[chain_position_q]));
+  assign third_crosses  = window_alone_q && (start ? segment_third_q : (here && window_third_q[chain_position_q]));
   assign crossing       = first_crosses || second_crosses || third_crosses;
   assign parse_step     = go && window_valid_q && !reload;
   assign window_consume = parse_step && !crossing;
