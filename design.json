@@ -46,7 +46,7 @@
     "inc": [],
     "plusargs": [
       "+test=workload",
-      "+test=latency,beat_pause,waiting_records",
+      "+test=latency,beat_pause,waiting_records,header_chain",
       "+test=main_reset,reserved_phase",
       "+test=apb_reset,apb_main_reset,apb_reset_sweep",
       "+test=headers,slice_ports,wide_counter",

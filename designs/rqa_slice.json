@@ -41,7 +41,7 @@
     "instance": "dut.u_slice_0",
     "plusargs": [
       "+test=workload",
-      "+test=latency,beat_pause,waiting_records",
+      "+test=latency,beat_pause,waiting_records,header_chain",
       "+test=main_reset,reserved_phase",
       "+test=apb_reset,apb_main_reset,apb_reset_sweep",
       "+test=headers,slice_ports,wide_counter",

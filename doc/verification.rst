@@ -28,9 +28,11 @@ when its last line is ``BENCH PASS``.
      - what it covers
    * - ``workload``
      - sustained traffic, the throughput figures and the activity for power
-   * - ``latency,beat_pause,waiting_records``
+   * - ``latency,beat_pause,waiting_records,header_chain``
      - one isolated request per slice, the latency figure, a source pause
-       after whole headers, a grant after two waiting records of its flow
+       after whole headers, a grant after two waiting records of its flow,
+       and the latency of queue depths behind chains of 6-byte headers on
+       slices 3 and 7, in each phase of the reserved cycle
    * - ``main_reset,reserved_phase``
      - main reset alone in mid-traffic, first access after it, grants during
        the bank clear, the reserved sweep cycles

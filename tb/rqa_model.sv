@@ -79,6 +79,7 @@ package rqa_model_pkg;
     bit stray;                         // beats sent outside a burst, without burst_sop
     int accept_cycle;
     int last_cycle;
+    int beat_cycle[$];                 // cycle in which each beat was accepted
 
     record_t records[$];
     int piggyback_records;

@@ -309,6 +309,7 @@ module rqa_tb;
     last_activity = t;
     if (window_on)
       window_beats++;
+    item.beat_cycle.push_back(t);
     if (index == item.beats() - 1)
       item.last_cycle = t;
     if (item.stray)
@@ -962,6 +963,118 @@ module rqa_tb;
     $display("FIGURE request_latency_cycles %0d", worst);
     if (worst > LATENCY_LIMIT)
       fail($sformatf("request latency %0d cycles, limit %0d", worst, LATENCY_LIMIT));
+    finish_run();
+  endtask
+
+  // Queue-depth frames behind chains of 6-byte generic MAC headers, one burst at a time on an idle block, for
+  // the south-most slices 3 and 7. Chains of 0 to 14 headers start at pointers 0 to 11, which puts the first
+  // header on bytes 8 to 15 of beat 0 and 0 to 3 of beat 1, and the first beat is taken in each phase of the
+  // reserved cycle. Beats that start three headers take a second parse cycle each, and the request must still
+  // reach req_data within the latency limit of the beat that completes its frame, carrying the frame's depth.
+  localparam int CHAIN_HEADERS = 14;
+  localparam int CHAIN_POINTERS = 12;
+
+  // A generic header with two bytes of payload follows the frame, so the parser meets one more whole header.
+  function automatic burst chain_burst(int carrier, int pointer, int headers, int depth_flow, int depth);
+    burst item;
+    item = new_burst(carrier);
+    item.segment_header(1'b1, pointer, 0);
+    item.payload(pointer);
+    repeat (headers) item.generic_header(0);
+    item.depth_frame(depth_flow, depth);
+    item.generic_header(2);
+    item.payload(2);
+    item.parse();
+    return item;
+  endfunction
+
+  task automatic run_header_chain();
+    int slices[2];
+    int worst;
+    string worst_case;
+    int bursts;
+    int over;
+    slices = '{3, 7};
+    worst = -1;
+    worst_case = "";
+    bursts = 0;
+    over = 0;
+    foreach (slices[k]) begin
+      for (int headers = 0; headers <= CHAIN_HEADERS; headers++) begin
+        int row_worst;
+        int row_over;
+        row_worst = -1;
+        row_over = 0;
+        for (int pointer = 0; pointer < CHAIN_POINTERS; pointer++) begin
+          bit [3:0] phases;
+          phases = '0;
+          for (int phase = 0; phase < 4; phase++) begin
+            burst item;
+            int flow;
+            int depth;
+            int frame_beat;
+            int beat_at;
+            int seen;
+            int latency;
+            string name;
+            request_t found[$];
+            logic [47:0] expected;
+            flow = local_flow(slices[k], 9'h125 + bursts);
+            depth = 500 + bursts;
+            item = chain_burst(local_flow((slices[k] + 3) % 8, 400), pointer, headers, flow, depth);
+            frame_beat = item.records[0].beat;
+            bursts++;
+
+            // first beat in the chosen phase
+            while ((cycle - grant_ready_at) % 4 != phase)
+              @(posedge clk);
+            @(negedge clk);
+            burst_queue.push_back(item);
+            wait_sent(item);
+            phases[(item.accept_cycle - grant_ready_at) % 4] = 1'b1;
+
+            // latency from the frame's beat
+            beat_at = item.beat_cycle[frame_beat];
+            name = $sformatf("slice %0d, %0d headers, pointer %0d, first beat in phase %0d, frame in beat %0d in phase %0d",
+                             slices[k], headers, pointer, (item.accept_cycle - grant_ready_at) % 4, frame_beat,
+                             (beat_at - grant_ready_at) % 4);
+            wait_request(flow, beat_at, 100, seen);
+            if (seen < 0) begin
+              fail($sformatf("%s: no request for flow 0x%03h within 100 cycles", name, flow));
+              continue;
+            end
+            latency = seen - beat_at;
+            if (latency > row_worst)
+              row_worst = latency;
+            if (latency > worst) begin
+              worst = latency;
+              worst_case = name;
+            end
+            if (latency > LATENCY_LIMIT) begin
+              over++;
+              row_over++;
+              fail($sformatf("%s: request for flow 0x%03h %0d cycles after the frame's beat, limit %0d", name, flow,
+                             latency, LATENCY_LIMIT));
+            end
+
+            // The flow takes no grant, so its request carries the depth alone with a count of 0.
+            @(posedge clk);
+            expected = {12'(flow), 22'(depth), 4'd0, 1'b1, 1'b0, 8'd0};
+            if (requests_of(flow, beat_at, found) != 1 || found[0].word != expected)
+              fail($sformatf("%s: %0d requests for flow 0x%03h, first %s, expected one of %s", name, found.size(), flow,
+                             found.size() > 0 ? model.show_word(found[0].word) : "none", model.show_word(expected)));
+          end
+          if (phases != 4'hF)
+            fail($sformatf("slice %0d, %0d headers, pointer %0d: first beats met reserved-cycle phases 0x%h only",
+                           slices[k], headers, pointer, phases));
+        end
+        $display("header chain slice %0d, %0d headers: worst %0d cycles, %0d of %0d bursts over %0d", slices[k],
+                 headers, row_worst, row_over, 4 * CHAIN_POINTERS, LATENCY_LIMIT);
+      end
+    end
+    $display("header chain: %0d bursts, %0d over %0d cycles, worst %0d cycles (%s)", bursts, over, LATENCY_LIMIT,
+             worst, worst_case);
+    $display("FIGURE header_chain_latency_cycles %0d", worst);
     finish_run();
   endtask
 
@@ -4035,6 +4148,7 @@ module rqa_tb;
     case (name)
       "workload": run_workload();
       "latency": run_latency();
+      "header_chain": run_header_chain();
       "main_reset": run_main_reset();
       "apb_reset": run_apb_reset();
       "apb_main_reset": run_apb_main_reset();
