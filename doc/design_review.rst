@@ -426,9 +426,10 @@ request of one flow.
        headers each, their second parse cycles are absorbed by the input
        buffer, and the record's request reaches ``req_data`` 21 cycles after
        its beat. The same happens before the mends.
-     - None in this change, which mends only the listed port defects. The
-       latency budget in the specification states the case. Open.
-     - Not covered by a bench run.
+     - The extractor parses every header that starts in a beat in one
+       cycle (see the review of the latency mend below).
+     - ``header_chain``: chains of 0 to 14 headers on slices 3 and 7 at
+       every pointer and reserved-cycle phase.
    * - DR-35
      - medium
      - ``rst_n`` falls just before the ``pclk`` edge at which the master
@@ -460,3 +461,58 @@ request of one flow.
        the interface note gives seven.
      - The bench bound is seven.
      - ``config_access``.
+
+Review of the latency mend
+--------------------------
+
+The extractor took at most two headers a cycle and held a beat that starts
+three for a second cycle while its input buffer kept taking beats (DR-34).
+The mend parses every header of a beat in one cycle: a third header slot
+with its own HCS check, and the two record lanes filled in byte order from
+the three slots. It rests on two facts of the burst format. A header is at
+least 6 bytes long, so a beat starts at most three, the third at byte 12
+or later. Of three, at most two are 8 bytes long, and only those make
+records. One reviewer who had no part in the mend read the requirements,
+the documents and the RTL of the first version (9d844f9), and worked cases
+through it in simulation: the DR-34 burst and chains of up to thirty
+headers, every combination of record-making slots, HCS failures and
+truncation in each slot, source pauses with the first, second or third
+header crossing into the next beat, and grants 14 to 31 cycles after a
+dense chain against the 24-cycle order rule. No functional fault was
+found. The version laid out (e7d3e05) reads the third slot from the four
+places that a third header can start at, and finds a crossing third header
+with the existing third-header table, which the reviewer showed to match
+the decode that it replaces.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-39
+     - medium
+     - The specification's latency budget, the DR-34 row, the open items,
+       the README and the survivor note of top 109 still described the
+       second parse cycle.
+     - Each states the mended design and the figure measured after it.
+     - Reading.
+   * - DR-40
+     - medium
+     - No bench run built the DR-34 burst, so nothing guarded the mend.
+     - A bench test sweeps the case.
+     - ``header_chain``, which fails on the RTL before the mend (106 of
+       1,440 bursts took 21 cycles).
+   * - DR-41
+     - low
+     - The specification said that the input buffer never falls behind the
+       accepted beats. A beat loaded alone whose header crosses into the
+       next beat still costs a reload cycle, and the beat after it is
+       parsed one cycle late (20 cycles seen on slice 7, with three records
+       of that slice in two cycles).
+     - The sentence is limited to beats loaded with their successor, and
+       the budget keeps its row for a load behind a beat loaded alone.
+     - ``beat_pause`` and ``header_chain`` (figures in the README).

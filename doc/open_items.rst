@@ -11,12 +11,6 @@ lists them in a line each.
 Function and verification
 -------------------------
 
-- One burst of twelve 6-byte headers and a queue-depth frame in its sixth
-  beat takes the request 21 cycles from slice 7, one over the limit of 20
-  (DR-34). Each beat that starts three headers takes a second parse
-  cycle, and the input buffer absorbs it while later records wait. This
-  holds before and after the mends, no bench run covers it, and the RTL
-  is unchanged.
 - At a main reset ``apb_pready`` falls at once, so a master that samples
   it as ``rst_n`` falls may see it change inside its setup window (DR-35).
 - The fold of several grants into one waiting record clamps at

@@ -70,8 +70,8 @@ Each cycle the extractor takes every header that starts in the current
 beat. A header is at least 6 bytes long, so a beat starts at most three,
 and of three at most two are 8 bytes long. Only those (queue-depth frames
 and the segment header) make records, so a beat makes at most two. A beat
-loaded with its successor is parsed in one cycle, and the input buffer
-never falls behind the accepted beats. HCS is computed for the three header
+loaded with its successor is parsed in one cycle, so while the source
+keeps up, the window keeps pace with the accepted beats. HCS is computed for the three header
 slots in parallel, over the header bytes as selected from the window.
 Records leave on lanes 0 and 1 in byte order, lane 0 first, and lane 1
 carries a record only beside one on lane 0.
@@ -365,12 +365,10 @@ follows a beat loaded alone. Without them a request takes 17 cycles.
 Slices 0 and 1 pass one spine register and no or fewer chain hops, so they
 are faster. The testbench measures the figure on every slice.
 
-The table assumes an extractor that parses the record's beat as it
-arrives. Earlier beats of the same burst that start three headers each take
-a second parse cycle, which the input buffer absorbs, and each such cycle
-delays the later records by one. A burst of twelve 6-byte headers ahead of
-a queue-depth frame in its sixth beat took 21 cycles from slice 7, over the
-limit of 20, in a simulation made for the design review (DR-34).
+Every beat is parsed in one cycle whatever headers it starts, so earlier
+beats of the burst add no cycles. Queue-depth frames behind chains of 0 to
+14 6-byte headers, on slices 3 and 7 at every pointer and reserved-cycle
+phase, take at most 19 cycles (testbench, ``header_chain``).
 
 Sizes
 -----

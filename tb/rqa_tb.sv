@@ -969,8 +969,8 @@ module rqa_tb;
   // Queue-depth frames behind chains of 6-byte generic MAC headers, one burst at a time on an idle block, for
   // the south-most slices 3 and 7. Chains of 0 to 14 headers start at pointers 0 to 11, which puts the first
   // header on bytes 8 to 15 of beat 0 and 0 to 3 of beat 1, and the first beat is taken in each phase of the
-  // reserved cycle. Beats that start three headers take a second parse cycle each, and the request must still
-  // reach req_data within the latency limit of the beat that completes its frame, carrying the frame's depth.
+  // reserved cycle. Many beats start three headers, and the request must still reach req_data within the
+  // latency limit of the beat that completes its frame, carrying the frame's depth.
   localparam int CHAIN_HEADERS = 14;
   localparam int CHAIN_POINTERS = 12;
 

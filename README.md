@@ -75,7 +75,7 @@ Every figure that rests on the typical-only macro views is an estimate.
 | burst data | 128 bits a cycle | 128.000 | bench `workload` |
 | grants | 1 a cycle | 1.000 | bench `workload` |
 | requests | 1 a cycle | 1.000 | bench `workload` |
-| request latency | at most 20 cycles | 18 on the bench's one-beat bursts, and up to 19 for slices 3 and 7 when the header ends in a later beat; 21 in one case of a long chain of short headers (DR-34, open) | bench `latency`; review |
+| request latency | at most 20 cycles | 18 on the bench's one-beat bursts; at most 19 for queue depths behind chains of 0 to 14 6-byte headers on slices 3 and 7 (1,440 bursts), 21 before the extractor took three headers a cycle | bench `latency`, `header_chain` (RTL at 5338925) |
 | cells, whole design as placed | about 206,000 | **missed**: 217,739 (slice 24,659, top 20,467), 5.7% above against the check's 5%; routed, the slice holds 25,681 cells and the top 22,558 | own check `count-cells`; shares check |
 | slice utilization | 54% placed | 57.9% routed (sign-off) | `slice_route_19` |
 | slice outline | about 2:1, die at most 9,800 um2 | 69.66 x 140.40 um, 9,780 um2 | `slice_route_19` |
@@ -120,9 +120,6 @@ Open (detail and figures in `doc/open_items.rst`):
   laid out and released by one `make signoff`.
 - The whole design places 217,739 cells against about 206,000
   (`signoff/pending`, `count-cells`).
-- One burst with a long chain of short headers ahead of a record takes
-  its request 21 cycles from slice 7, against 20 allowed (DR-34), before
-  and after the mends.
 - `apb_pready` falls asynchronously when a main reset meets a completing
   access (DR-35).
 - Mutant survivors, one of them reachable at the ports (top 109), and top
