@@ -2,21 +2,22 @@ name,figure,value
 rqa_slice,bench_burst_bits_per_cycle,128
 rqa_slice,bench_cycles,8162
 rqa_slice,bench_grants_per_cycle,1
+rqa_slice,bench_header_chain_latency_cycles,19
 rqa_slice,bench_request_latency_cycles,18
 rqa_slice,bench_requests_per_cycle,1
 rqa_slice,bench_west_requests_per_cycle,1
-rqa_slice,cell_area_um2,3583.44
+rqa_slice,cell_area_um2,3313.48
 rqa_slice,core_area_um2,9442.59
 rqa_slice,die_area_um2,9780.26
 rqa_slice,excepted_endpoints,0
 rqa_slice,exceptions,4
-rqa_slice,hold_slack_ns,0.007512
+rqa_slice,hold_slack_ns,0.007629
 rqa_slice,period_ns,1.1765
-rqa_slice,power_mw,20.337
-rqa_slice,setup_slack_ns,0.016087
-rqa_slice,synth_cells,24701
-rqa_slice,timed_endpoints,13798
-rqa_slice,wire_length_um,177841
+rqa_slice,power_mw,19.5232
+rqa_slice,setup_slack_ns,0.017405
+rqa_slice,synth_cells,22734
+rqa_slice,timed_endpoints,12518
+rqa_slice,wire_length_um,160342
 rqa_top,bench_burst_bits_per_cycle,128
 rqa_top,bench_cycles,8162
 rqa_top,bench_grants_per_cycle,1
