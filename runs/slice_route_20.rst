@@ -4,10 +4,12 @@ Slice at list depth 8 (slice_route_20)
 The first release run of 1.2 placed 217,739 cells against the planned
 206,000, and the sizing on the mended RTL gave depth 8 as the nearest
 (``runs/cand_depth_sizing.rst``). ``CAND_DEPTH`` is now 8. The slice was
-built by ``make slice-final NUM_CORES=8`` at 9fa58d6 from an empty build
-folder, and sign-off ran whole with ``--record`` on that build at 5338925,
-which adds only top-level RTL (the three-slot extractor), the
-``header_chain`` test and documents. Sign-off passed all 27 checks that
+built by ``make slice-final NUM_CORES=8`` from an empty build folder,
+started at 9fa58d6, and sign-off ran whole with ``--record`` on that build
+at 5338925. The checkout moved to 5338925 during the build. The commits
+between add only top-level RTL (the three-slot extractor), the
+``header_chain`` test and documents, so none of the slice's inputs
+differ. Sign-off passed all 27 checks that
 apply, and its figures are in ``runs/signoff.csv``.
 
 Results
