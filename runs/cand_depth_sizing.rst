@@ -77,3 +77,8 @@ a list of eight priorities, and ``workload``'s remainder rounds give each
 bank two bits a round over eleven rounds, so every bit of the byte count
 still meets every bank. The twelve bench runs passed on RTL at depth 8. The utilization and
 WNS columns are the placement stage's own figures, before the clock tree.
+
+At depth 8 the slice of ``slice_route_20`` placed 23,342 cells, as in the
+sizing row, and the top of ``top_route_20``, whose extractor now takes
+three headers a cycle, placed 21,165. The whole design comes to 207,901
+cells, 0.9% over, and the own cell-count check passes.
