@@ -113,6 +113,8 @@ slice, a57b740      30 of 30 (100%)     19 of 20 (95%)      not run
 top, a57b740        27 of 30 (90%)      17 of 20 (85%)      not run
 slice, c5565d9      30 of 30 (100%)     19 of 20 (95%)      100% and 100%
 top, c5565d9        27 of 30 (90%)      16 of 20 (80%)      99.8% and 99.5%
+slice, 5338925      30 of 30 (100%)     19 of 20 (95%)      100% and 100%
+top, 826ca76        27 of 30 (90%)      17 of 20 (85%)      99.8% and 99.6%
 ==================  ==================  ==================  ===================
 
 The rows 1.1 come from the same command on the RTL with the macro clock
@@ -126,6 +128,11 @@ add ``reused_entry`` and come from ``signoff run signoff/NAME.toml -j 2
 The slice's verdicts are those of its row 092c2ec, one by one. The rows c5565d9
 come from the sign-off of the first release run of 1.2
 (``runs/release_1_2_run_1.rst``), whose bench predates ``reused_entry``.
+The slice's row 5338925 comes from the whole sign-off of
+``slice_route_20`` (list depth 8, three-slot extractor, ``header_chain``),
+and the top's row 826ca76 from a dry run of CI on that commit, whose RTL and
+bench are those of 5338925. The draw kept its numbers at both levels, and
+the survivors are those listed below.
 
 The tests ``youngest_record``, ``raised_tie``, ``hint_new_head`` and
 ``stalled_load`` were written for the slice's survivors 29, 91, 90 and 92
@@ -240,11 +247,11 @@ it.
      - The entry is free unless the buffer is full, and a full buffer
        nearly always loads its head into the window in the same cycle. The
        head is overwritten before it is read only when the buffer stays full
-       for two cycles, which takes a one-cycle hold in the hub followed by a
-       beat with three headers in the window. No run reaches that, and dense
-       header chains, with and without records held for credit, did not
-       reach it either. The case can arise at the ports, so this survivor
-       stays open.
+       for two cycles. Since the extractor parses every beat in one cycle,
+       that needs the parse to stall behind its output while the buffer is
+       full, as when the hub holds records for credit. No run reaches that,
+       and no argument shows that the ports cannot, so this survivor stays
+       open.
    * - top 95
      - ``rqa_slice_input``, the close-up enable of ``entry_count_q`` at
        place 0 (``u_slice_0``)
