@@ -109,6 +109,45 @@ for {set pass 0} {$pass < 8} {incr pass} {
 detailed_placement
 utl::info FLW 203 "[llength [lsort -unique $moved]] clock buffers moved across a macro to their loads: [lsort -unique $moved]"
 
+# SINKS ACROSS A MACRO FROM THEIR LEAF
+# A leaf buffer beside a configuration macro can keep a register on the macro's far side, whose clock wire then runs
+# around the macro's end. On slice_route_20 g_bank[0].u_bank.replace_q was clocked from 27 um away across
+# u_cfg.g_macro[0], 25 ps after every other register at SS, and flat timing then read 112.9 ps of skew with the
+# macros. Such a register moves to the nearest leaf buffer of the same tree that it can reach in a straight line.
+set leaves [lmap inst [$block getInsts] { expr {[string match clkbuf_leaf_* [$inst getName]] ? $inst : [continue]} }]
+set rehung {}
+foreach leaf $leaves {
+  lassign [$leaf getLocation] leaf_x leaf_y
+  regsub {^clkbuf_leaf_[0-9]+_} [$leaf getName] {} tree
+  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    if {![crosses_macro $leaf_x $leaf_y $x $y]} {
+      continue
+    }
+    set nearest ""
+    set best 0
+    foreach other $leaves {
+      regsub {^clkbuf_leaf_[0-9]+_} [$other getName] {} other_tree
+      lassign [$other getLocation] other_x other_y
+      set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+      if {$other ne $leaf && $other_tree eq $tree && ($nearest eq "" || $distance < $best)
+          && ![crosses_macro $other_x $other_y $x $y]} {
+        set nearest $other
+        set best $distance
+      }
+    }
+    if {$nearest ne ""} {
+      $iterm disconnect
+      $iterm connect [[$nearest findITerm Y] getNet]
+      lappend rehung "[[$iterm getInst] getName] [$leaf getName] [$nearest getName]"
+    }
+  }
+}
+utl::info FLW 204 "[llength $rehung] registers moved to a leaf buffer on their side of a macro: $rehung"
+
 # MACROS ON THE REGISTER TREE
 # The macro gates get a branch of their own: a trunk buffer at the middle of the gates, fed
 # from the top of the register tree. Each gate stands just east of its macro clock pin, past
