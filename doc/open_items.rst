@@ -4,9 +4,12 @@ Open items
 Pontedera-RQA signs off at both levels in its last release (1.1, on the RTL
 before the port mends). The first release run on the mended RTL (c5565d9,
 ``runs/release_1_2_run_1.rst``) signed off the slice, failed the top's
-crossing check and missed the cell count. These notes keep what is still
-open, each with its figures and the record that holds them. The README
-lists them in a line each.
+crossing check and missed the cell count. The trials since
+(``slice_route_20``, ``top_route_20`` and ``slice_route_21``) carry the
+list depth of 8, the three-slot extractor and a slice clock fix, and no
+release run has been made on them. These notes keep what is still open,
+each with its figures and the record that holds them. The README lists
+them in a line each.
 
 Function and verification
 -------------------------
@@ -26,8 +29,8 @@ Function and verification
   109 and top 21 (idle reads of a configuration macro whose data nothing
   uses), top 19 and top 105 (the bank clear in the second half of
   initialization), and top 109 (the extractor's input buffer loading a
-  beat while ``burst_ready`` is low, reachable at the ports, and no test
-  reaches it), and top 95 (the enable of a grant count at place 0 of the
+  beat while ``burst_ready`` is low, not shown unreachable at the ports,
+  and no test reaches it), and top 95 (the enable of a grant count at place 0 of the
   input buffer in one copy of the slice, in a cycle that no input reaches,
   which sign-off's proof did not settle in its time). Slice 105 and top 17
   are caught by tests written since (CI dry run on 092c2ec), and top 110 by
@@ -84,21 +87,15 @@ Layout and timing
   markers that sign-off does not judge.
 - Figures on the macros' paths rest on their typical-only views and are
   estimates.
-- The whole design places 217,739 cells (slice 24,659, top 20,467), 5.7%
-  above the planned 206,000, and the own check allows 5%. The port mends
-  added 793 placed cells a slice and 341 at the top. The plan sets the
-  list depth (``CAND_DEPTH``, now 12) to bring the design nearest the
-  planned count. Placements at depths 8 to 11 on the mended RTL give
-  depth 8 as the nearest, at 207,203 cells (``runs/cand_depth_sizing.rst``).
-  A new depth needs the bench's list tests checked against it and both
-  levels laid out again. The row stands in ``signoff/pending``.
-- The top's crossing check of the first release run of 1.2 failed on six
-  flops of the APB response word, which synthesis left unnamed, so the
-  check named them by the net ``response_rdata``. The entry now lists that
-  net, and ``--only crossings`` passed on that run's build. The whole
-  top sign-off has not run with the mended entry. The trials of the mended
-  RTL had not run the top's crossing check, so this was found only in the
-  release run.
+- Flat timing on ``top_route_20`` failed one item, the skew of the
+  registers with the macro clock pins at SS (112.9 ps against 100), on one
+  register a slice clocked across a configuration macro. The slice's
+  clock step now moves such sinks (``runs/slice_route_21.rst``), and flat
+  timing with ``slice_route_21`` in ``top_route_20``'s top passes, but no
+  top has been built around that slice.
+- The trial top's ECO route needed 21 passes of the detailed router for
+  two shorts on M6, and ``top-final`` took 143 minutes against 75 in the
+  first release run of 1.2, partly beside a CI dry run.
 - The mended update unit added 112.9 um2 of cells to the slice, and the
   slice's own cell-area goal moved from 3,520 to 3,600 um2 with it.
 

@@ -21,19 +21,20 @@ rqa_slice,wire_length_um,160342
 rqa_top,bench_burst_bits_per_cycle,128
 rqa_top,bench_cycles,8162
 rqa_top,bench_grants_per_cycle,1
+rqa_top,bench_header_chain_latency_cycles,19
 rqa_top,bench_request_latency_cycles,18
 rqa_top,bench_requests_per_cycle,1
 rqa_top,bench_west_requests_per_cycle,1
-rqa_top,cell_area_um2,3201.1
+rqa_top,cell_area_um2,3400.73
 rqa_top,core_area_um2,107910
 rqa_top,die_area_um2,109616
 rqa_top,excepted_endpoints,341
 rqa_top,exceptions,13
-rqa_top,hold_slack_ns,0.004371
+rqa_top,hold_slack_ns,0.006098
 rqa_top,max_delays_ns,1.1765
 rqa_top,period_ns,1.1765
-rqa_top,power_mw,177.159
-rqa_top,setup_slack_ns,0.029697
-rqa_top,synth_cells,18158
-rqa_top,timed_endpoints,15225
-rqa_top,wire_length_um,420521
+rqa_top,power_mw,171.496
+rqa_top,setup_slack_ns,0.034673
+rqa_top,synth_cells,19228
+rqa_top,timed_endpoints,15491
+rqa_top,wire_length_um,452469
