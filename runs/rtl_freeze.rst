@@ -129,3 +129,21 @@ takes no acknowledge until two ``pclk`` edges after ``rst_n`` rises. The
 written reason of the response crossing in the top's sign-off
 configuration says the same, and sign-off's crossing check tests the
 synchronizer's structure but not that the data stays still.
+
+Change for the latency behind header chains
+-------------------------------------------
+
+The extractor took at most two headers a cycle and held a beat that starts
+three for a second cycle, while its input buffer kept taking beats, so a
+queue-depth frame behind a chain of 6-byte headers reached ``req_data`` 21
+cycles after its beat on slices 3 and 7 (DR-34). ``rqa_extractor`` now has
+a third header slot with its own HCS check and fills the two record lanes
+in byte order from the three slots (9d844f9, e7d3e05). The review of the
+mend is in the design review, DR-39 to DR-41.
+
+=========================  ===========================================  =========================================
+test                       on 9d22673                                   after the change
+=========================  ===========================================  =========================================
+``header_chain``           fails: 106 of 1,440 bursts take 21 cycles    passes: at most 19 cycles
+all twelve bench runs      pass                                         pass
+=========================  ===========================================  =========================================

@@ -9,11 +9,10 @@ per cycle. It is built in ASAP7 at 850 MHz as a top level, `rqa_top`, around
 eight copies of one hardened slice, `rqa_slice`, with 32 demand banks
 (`fakeregfile_128x64`) and 16 configuration macros (`fakeram7_256x32`).
 
-<img src="runs/images/top_route_19.png" width="110" alt="routed top">
+<img src="runs/images/top_route_20.png" width="110" alt="routed top">
 
-The routed top of the first release run of 1.2 (`top_route_19`): eight
-slices in two columns, the H-tree, and the top's own logic in the spine
-and the north band.
+The routed top of the trial `top_route_20`: eight slices in two columns,
+the H-tree, and the top's own logic in the spine and the north band.
 
 ## Release
 
@@ -38,60 +37,59 @@ Changes for the defects found at the ports):
 - at the slice's ports, a record and a grant of one flow in one cycle
   applied grant first, and a queue depth then a piggyback kept type 1.
 
-The documents describe the mended design, and a review of the mends
-(DR-34 to DR-38 in `doc/design_review.rst`) is recorded. `main` also
-carries the hold repair by class of path, the slice tree's branch buffers
-and a top without SLVT (`runs/slice_route_16.rst`, `runs/top_route_16.rst`).
+The extractor now parses every header that starts in a beat in one cycle,
+so a request behind a chain of short headers no longer takes 21 cycles
+(DR-34, `header_chain`). The list depth is 8, which brings the design
+nearest the planned cell count (`runs/cand_depth_sizing.rst`). The
+documents describe the mended design, and the reviews of the port mends
+and of the latency mend (DR-34 to DR-41 in `doc/design_review.rst`) are
+recorded.
 
-The first release run of 1.2, one `make signoff` from an empty `build/` at
-c5565d9 (`runs/release_1_2_run_1.rst`), is not a release. The slice
-(`slice_route_19`) signed off under `--release`. The top (`top_route_19`)
-passed every check but `crossings`, which found six flops of the APB
-response word that synthesis left unnamed, known by the net
-`response_rdata` that they drive. Its entry now names that net, and the
-crossing check alone then passed on the same build. The own check of the
-cell count failed: the whole design places 217,739 cells, 5.7% above the
-planned 206,000 against the check's 5%, because the mends added 793
-placed cells a slice. That miss stands in `signoff/pending` until the
-list depth is set again, and the next release run follows it.
+The first release run of 1.2 (c5565d9, `runs/release_1_2_run_1.rst`) is
+not a release: its top failed the crossing check on a name, and the cell
+count was missed. The trials `slice_route_20` and `top_route_20` carry
+every change since, and renewed the sign-off record at both levels
+(`runs/slice_route_20.rst`, `runs/top_route_20.rst`). Both signed off
+PASS, not under `--release`. Flat timing on them missed the skew of the
+registers with the macros at SS, and the slice's clock step was mended for
+it (`runs/slice_route_21.rst`), with no top built around the mended slice
+yet. The next release run of 1.2 follows them.
 
 ## Targets
 
-Figures come from the first release run of 1.2 at c5565d9
-(`slice_route_19`, `top_route_19`, on the mended RTL) unless the last
-column names another run (`runs/runs.csv` names each run's commit). That
-run is not a release: the top's sign-off failed its crossing check, which
-passed alone after the entry was mended, and the cell count is missed.
-Every figure that rests on the typical-only macro views is an estimate.
+Figures come from the trials `slice_route_20` and `top_route_20` at
+5338925 unless the last column names another run (`runs/runs.csv` names
+each run's commit). They are trials, not a release. Every figure that
+rests on the typical-only macro views is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sign-off, slice | SIGNOFF PASS | PASS under `--release`: 28 checks pass, none pending | `slice_route_19` |
-| sign-off, top | SIGNOFF PASS | FAIL under `--release`: 28 checks pass, `crossings` fails on six unlisted paths of the APB response word; with the mended entry, `--only crossings` passes on the same build; the whole sign-off is not rerun | `top_route_19` |
-| main clock, slice | 850 MHz at SS | sign-off setup +15.4 ps in both modes at SS, extracted, 5% OCV; hold +8.9 ps at FF | `slice_route_19` |
-| main clock, top | 850 MHz at SS | sign-off setup +29.0 ps at SS, +220.8 ps at TT, +299.4 ps at FF, both modes | `top_route_19` |
-| hold, top | no violation | sign-off +26.9 ps at SS, +13.1 ps at TT, +4.3 ps at FF | `top_route_19` |
-| clock slew | 60 ps at TT | slice 41.4 ps, top 50.4 ps (sign-off) | `slice_route_19`, `top_route_19` |
+| sign-off, slice | SIGNOFF PASS | PASS, 27 checks (not under `--release`; the record was written) | `slice_route_20` |
+| sign-off, top | SIGNOFF PASS | PASS, 28 checks (not under `--release`; the record was written) | `top_route_20` |
+| main clock, slice | 850 MHz at SS | sign-off setup +17.4 ps at SS, extracted, 5% OCV; hold +7.6 ps at FF | `slice_route_20` |
+| main clock, top | 850 MHz at SS | sign-off setup +34.7 ps at SS, +228.8 ps at TT, +298.8 ps at FF, both modes | `top_route_20` |
+| hold, top | no violation | sign-off +25.6 ps at SS, +13.9 ps at TT, +6.1 ps at FF | `top_route_20` |
+| clock slew | 60 ps at TT | slice 31.7 ps, top 38.3 ps (sign-off) | `slice_route_20`, `top_route_20` |
 | burst data | 128 bits a cycle | 128.000 | bench `workload` |
 | grants | 1 a cycle | 1.000 | bench `workload` |
 | requests | 1 a cycle | 1.000 | bench `workload` |
-| request latency | at most 20 cycles | 18 on the bench's one-beat bursts; at most 19 for queue depths behind chains of 0 to 14 6-byte headers on slices 3 and 7 (1,440 bursts), 21 before the extractor took three headers a cycle | bench `latency`, `header_chain` (RTL at 5338925) |
-| cells, whole design as placed | about 206,000 | **missed**: 217,739 (slice 24,659, top 20,467), 5.7% above against the check's 5%; routed, the slice holds 25,681 cells and the top 22,558 | own check `count-cells`; shares check |
-| slice utilization | 54% placed | 57.9% routed (sign-off) | `slice_route_19` |
-| slice outline | about 2:1, die at most 9,800 um2 | 69.66 x 140.40 um, 9,780 um2 | `slice_route_19` |
+| request latency | at most 20 cycles | 18 on the bench's one-beat bursts; at most 19 for queue depths behind chains of 0 to 14 6-byte headers on slices 3 and 7 (1,440 bursts), 21 before the extractor took three headers a cycle | bench `latency`, `header_chain` |
+| cells, whole design as placed | about 206,000 | 207,901 (slice 23,342, top 21,165), 0.9% above; routed, the slice holds 24,376 cells and the top 23,963 | own check `count-cells`; shares check |
+| slice utilization | 54% placed | 55.1% routed (sign-off) | `slice_route_20` |
+| slice outline | about 2:1, die at most 9,800 um2 | 69.66 x 140.40 um, 9,780 um2 | `slice_route_20` |
 | row channels | at most 12 um | 6.48 um | `top_route_11` (same floorplan) |
-| power, slice, TT on the workload | release 1.1: at most 25.7 mW (70% of 1.0) | 1.0: 36.81 mW; 1.1: 19.90 mW; mended RTL: 20.32 mW | 1.0: `slice_route_10`; 1.1: `slice_route_14`; `slice_route_19` |
-| power, top with eight slices | release 1.1: at most 216 mW | 1.0: 308.97 mW; 1.1: 173.61 mW; mended RTL: 177.06 mW | 1.0: `top_route_12`; 1.1: `top_route_15`; `top_route_19` |
-| SLVT share | at most 25% of cells | slice 3.03%, top 0.19%, after the ECO | own check |
-| hold buffers | under 10% of cell area | slice 1.56% (544 buffers), top 2.66% (1,172), after the ECO | own check |
-| tap spread | 20 ps | 12.3 ps at SS, 10.6 ps at FF, extracted | tap report |
-| insertion | 595 ps | 517.5 ps at SS, 347.2 ps at FF, flat on the extracted views of both levels | own check `flat-timing` |
-| skew across both levels | 100 ps | 50.2 ps at SS, 71.2 ps at FF, over 28,954 register clock pins; the 14 lockup latches are listed apart | own check `flat-timing` |
-| flat timing, both levels | no violation at SS and FF | both modes pass at SS and FF: setup +15.4 ps at SS, hold +4.3 ps at FF; all 16 neighbour links met, worst hold 58.2 ps at FF | own check `flat-timing` (`runs/flat_timing_top_route_19.txt`) |
-| slice budgets in all eight placements | met | pass at SS and FF; `cand_in_data` at most 297.7 of 360 ps | own check `budget-report` |
-| static IR drop | 1% slice, 2% top, 3% together | sign-off: slice 0.30% VDD and 0.29% VSS, top 1.08% and 1.17% from the bumps; own check: slice 0.36% and 0.35%, top 0.77% and 0.72%, together 1.12% and 1.07% | `slice_route_19`, `top_route_19` |
-| mutants | 85% of all, 70% of control | top 90% (27 of 30) and 80% (16 of 20), slice 100% (30 of 30) and 95% (19 of 20); `reused_entry`, written after c5565d9, catches top 110 as well (17 of 20) | `top_route_19`, `slice_route_19`; `doc/verification.rst` |
-| coverage | 90% of lines and branches | top 99.8% and 99.5%, slice 100% and 100% | `top_route_19`, `slice_route_19` |
+| power, slice, TT on the workload | release 1.1: at most 25.7 mW (70% of 1.0) | 1.0: 36.81 mW; 1.1: 19.90 mW; now 19.52 mW | 1.0: `slice_route_10`; 1.1: `slice_route_14`; `slice_route_20` |
+| power, top with eight slices | release 1.1: at most 216 mW | 1.0: 308.97 mW; 1.1: 173.61 mW; now 171.50 mW | 1.0: `top_route_12`; 1.1: `top_route_15`; `top_route_20` |
+| SLVT share | at most 25% of cells | slice 5.74%, top 0.61%, after the ECO | own check |
+| hold buffers | under 10% of cell area | slice 2.14% (691 buffers), top 3.30% (1,537), after the ECO | own check |
+| tap spread | 20 ps | 16.9 ps at SS, 14.9 ps at FF, flat on the extracted views | own check `flat-timing` |
+| insertion | 595 ps | 554.0 ps at SS, 381.0 ps at FF, flat on the extracted views of both levels | own check `flat-timing` |
+| skew across both levels | 100 ps | **missed**: registers 73.1 ps at SS and 98.5 ps at FF, but 112.9 ps at SS with the 48 macro clock pins; with the slice's clock step mended, 58.5 ps, 78.4 ps with the macros, and 84.4 ps at FF | own check `flat-timing`; `slice_route_21` in `top_route_20`'s top |
+| flat timing, both levels | no violation at SS and FF | both modes pass setup and hold at SS and FF: setup +18.9 ps at SS, hold +6.1 ps at FF; all 16 neighbour links met, worst hold 60.8 ps at FF | own check `flat-timing` |
+| slice budgets in all eight placements | met | pass at SS and FF; `cand_in_data` at most 297.7 of 360 ps; not run on the trials | own check `budget-report` on `top_route_19` |
+| static IR drop | 1% slice, 2% top, 3% together | sign-off: slice 0.23% VDD and 0.22% VSS, top 1.23% and 0.94% from the bumps; the own check was not run on the trials (`top_route_19`: together 1.12% and 1.07%) | `slice_route_20`, `top_route_20` |
+| mutants | 85% of all, 70% of control | top 90% (27 of 30) and 85% (17 of 20), slice 100% (30 of 30) and 95% (19 of 20) | `top_route_20`, `slice_route_20`; `doc/verification.rst` |
+| coverage | 90% of lines and branches | top 99.8% and 99.6%, slice 100% and 100% | `top_route_20`, `slice_route_20` |
 
 ## What is closed and what is open
 
@@ -100,8 +98,9 @@ Closed:
 - Specification with the derivation of the main sizes and margins
   (`doc/spec.rst`), interface (`doc/interface.rst`), design review
   (`doc/design_review.rst`) and integration notes (`doc/integration.rst`).
-- RTL of both levels, frozen at 798b5aa and changed once after the freeze
-  for three review cases (`runs/rtl_freeze.rst`); the reference model and
+- RTL of both levels, frozen at 798b5aa and changed after the freeze for
+  three review cases, the port mends and the latency behind header chains
+  (`runs/rtl_freeze.rst`); the reference model and
   the self-checking testbench, with mutants and coverage above their bars
   (`doc/verification.rst`).
 - Both levels from RTL to GDS by `make signoff` at one commit, with
@@ -113,18 +112,19 @@ Closed:
 
 Open (detail and figures in `doc/open_items.rst`):
 
-- No release on the mended RTL. Its first release run (c5565d9) signed off
-  the slice, failed the top's crossing check on a name (entry mended since,
-  and the check alone passed), and missed the cell count by 0.7 points;
-  the list depth is to be set again for the count, then both levels are
-  laid out and released by one `make signoff`.
-- The whole design places 217,739 cells against about 206,000
-  (`signoff/pending`, `count-cells`).
+- No release on the mended RTL. The first release run (c5565d9) failed
+  the top's crossing check on a name and missed the cell count. The
+  trials since sign off at both levels and renewed the record, and the
+  next `make signoff` from an empty `build/` is to release them.
+- Flat skew of the registers with the macro clock pins read 112.9 ps at
+  SS on the trials, against 100. The slice's clock step is mended and the
+  estimate with the mended slice passes, but no top has been built around
+  it.
 - `apb_pready` falls asynchronously when a main reset meets a completing
   access (DR-35).
-- Mutant survivors, one of them reachable at the ports (top 109), and top
-  95, which reasoning finds unreachable but sign-off's proof did not
-  settle (`doc/verification.rst`, Survivors).
+- Mutant survivors, among them top 109, which no argument shows
+  unreachable at the ports, and top 95, which reasoning finds unreachable
+  but sign-off's proof did not settle (`doc/verification.rst`, Survivors).
 - The reference model is stricter than the interface note on a waiting
   request's priority.
 - Scan exit is checked on the slice alone, and a stuck-at fault on a clock
@@ -132,7 +132,7 @@ Open (detail and figures in `doc/open_items.rst`):
 - Hold at FF is the tightest figure at both levels.
 - Rebuilds repeat the final slacks but not the wiring; the slice's
   GRT-0183 restart is unexercised; the top's ECO route leans on the
-  H-tree's read-back.
+  H-tree's read-back, and on the trial it took 21 router passes.
 - Figures on the macros' paths rest on typical-only views.
 
 ## Layout of the repository
@@ -181,9 +181,10 @@ signed off.
 
 ## Figures in this file
 
-The figures come from the first release run of 1.2 at c5565d9
-(`slice_route_19`, `top_route_19`), on the mended RTL, unless a row names
-another run; that run is not a release. The release 1.0 and 1.1 power
-figures come from `slice_route_10`, `top_route_12`, `slice_route_14` and
-`top_route_15`, and the row channels from `top_route_11`, whose floorplan
-the top still uses. `runs/runs.csv` names the commit of every run.
+The figures come from the trials `slice_route_20` and `top_route_20` at
+5338925 (list depth 8, three-slot extractor), unless a row names another
+run; they are not a release. The release 1.0 and 1.1 power figures come
+from `slice_route_10`, `top_route_12`, `slice_route_14` and
+`top_route_15`, the row channels from `top_route_11`, whose floorplan the
+top still uses, and the budgets from `top_route_19`. `runs/runs.csv` names
+the commit of every run.
