@@ -63,3 +63,8 @@ tap spread                      16.9 ps              17.0 ps
 setup, worst                    +18.9 ps             +21.2 ps
 hold at FF, worst               +6.1 ps              +6.1 ps
 ==============================  ===================  ===================
+
+Sign-off on ``slice_route_21`` (whole run at c750875's flow, own output
+folder, no ``--record``) passed all 28 checks that apply, and its record
+check found all 21 figures within 2% of ``slice_route_20``'s: setup +16.3
+ps, hold +7.4 ps, 19.52 mW, 3,314.9 um2, 160,520 um of wire.
