@@ -91,8 +91,9 @@ Layout and timing
   registers with the macro clock pins at SS (112.9 ps against 100), on one
   register a slice clocked across a configuration macro. The slice's
   clock step now moves such sinks (``runs/slice_route_21.rst``), and flat
-  timing with ``slice_route_21`` in ``top_route_20``'s top passes, but no
-  top has been built around that slice.
+  timing with ``slice_route_21`` in ``top_route_20``'s top passes.
+  ``slice_route_21`` signs off with its figures within 2% of the record,
+  but no top has been built around it.
 - The trial top's ECO route needed 21 passes of the detailed router for
   two shorts on M6, and ``top-final`` took 143 minutes against 75 in the
   first release run of 1.2, partly beside a CI dry run.
