@@ -2,12 +2,15 @@ Open items
 ==========
 
 Pontedera-RQA signs off at both levels in its last release (1.1, on the RTL
-before the port mends). The first release run on the mended RTL (c5565d9,
-``runs/release_1_2_run_1.rst``) signed off the slice, failed the top's
-crossing check and missed the cell count. The trials since
-(``slice_route_20``, ``top_route_20`` and ``slice_route_21``) carry the
-list depth of 8, the three-slot extractor and a slice clock fix, and no
-release run has been made on them. These notes keep what is still open,
+before the port mends). Two release runs have been made on the mended RTL.
+The first (c5565d9, ``runs/release_1_2_run_1.rst``) signed off the slice,
+failed the top's crossing check and missed the cell count. The second
+(cc145a2, ``runs/release_1_2_run_2.rst``), with the list depth of 8, the
+three-slot extractor and the slice's clock step for sinks across a macro,
+signed off the slice under ``--release`` and passed every own check; the
+top passed 28 checks and failed ``record`` on its wire length (434,962 um
+against the 452,469 um recorded from the trial ``top_route_20``, band 2%).
+These notes keep what is still open,
 each with its figures and the record that holds them. The README lists
 them in a line each.
 
@@ -54,23 +57,18 @@ Layout and timing
 -----------------
 
 - Hold at FF is the tightest figure at both levels (release 1.1: +13.2 ps
-  in the slice, +6.9 ps at the top and in flat timing). The trials for
-  release 1.2 read +7.1 ps in the slice (``slice_route_16``) and +5.6 ps
-  at the top and in flat timing (``top_route_16``), where the worst path
-  runs from the band into spine pair 0.
+  in the slice, +6.9 ps at the top and in flat timing). The second release
+  run of 1.2 reads +7.4 ps in the slice and +6.0 ps at the top and in flat
+  timing.
 - Flat skew at FF read 94.5 ps of the 100 ps allowed in release 1.1
-  (78.2 ps in release 1.0). The band's registers were early at FF and each
-  slice's registers behind ``clkbuf_5_5__f_clk_regs`` late. The trial top
-  balanced at both corners reads 82.3 ps around ``slice_route_15``
-  (``runs/top_route_16.rst``), and ``slice_route_16`` takes the late
-  branch in (``runs/slice_route_16.rst``). No top has been built around
-  ``slice_route_16`` yet.
+  (78.2 ps in release 1.0), and reads 81.3 ps in the second release run of
+  1.2.
 - Hold buffers. Release 1.1's slice carries 2,400, most of them from a
   single 30 ps margin at global route (``runs/slice_hold_buffers.rst``).
-  ``slice_route_16`` carries 505. The slice ECO's hold repair on the
+  The second release run of 1.2 carries 710 in the slice and 1,365 at the
+  top. The slice ECO's hold repair on the
   extracted layout has run only with its margin raised to 12 ps on a copy
-  (``runs/slice_route_15.rst``). The top's 942 (1,131 in
-  ``top_route_16``) come from the ports' reference register and the
+  (``runs/slice_route_15.rst``). The top's (942 in release 1.1) come from the ports' reference register and the
   band-to-spine skew at FF, not from a margin (``runs/top_hold_buffers.rst``).
 - A rebuild repeats exactly through global placement and by content
   through the slice's clock tree. The placer's mirroring breaks one tie
@@ -87,16 +85,14 @@ Layout and timing
   markers that sign-off does not judge.
 - Figures on the macros' paths rest on their typical-only views and are
   estimates.
-- Flat timing on ``top_route_20`` failed one item, the skew of the
-  registers with the macro clock pins at SS (112.9 ps against 100), on one
-  register a slice clocked across a configuration macro. The slice's
-  clock step now moves such sinks (``runs/slice_route_21.rst``), and flat
-  timing with ``slice_route_21`` in ``top_route_20``'s top passes.
-  ``slice_route_21`` signs off with its figures within 2% of the record,
-  but no top has been built around it.
-- The trial top's ECO route needed 21 passes of the detailed router for
-  two shorts on M6, and ``top-final`` took 143 minutes against 75 in the
-  first release run of 1.2, partly beside a CI dry run.
+- Flat skew at FF reads 81.3 ps of the 100 ps allowed in the second
+  release run of 1.2, and 74.9 ps at SS with the macro clock pins, which
+  read 112.9 ps on the trial ``top_route_20`` before the slice's clock step
+  moved sinks across a macro (``runs/slice_route_21.rst``).
+- The top's ECO route needed 21 passes of the detailed router for two
+  shorts on M6 on the trial ``top_route_20`` (``top-final`` 143 minutes,
+  partly beside a CI dry run), and 4 passes in the second release run of
+  1.2 (``top_build`` 75 minutes).
 - The mended update unit added 112.9 um2 of cells to the slice, and the
   slice's own cell-area goal moved from 3,520 to 3,600 um2 with it.
 
@@ -119,7 +115,9 @@ clock gates alone take the slice from 36.81 to 19.90 mW and the top from
 Record
 ------
 
-``runs/signoff.csv`` holds the figures of ``slice_route_18`` and
-``top_route_18``, the layouts of the mended RTL, written by sign-off with
-``--record``. The top's power (177.16 mW) counts each slice with the
-20.34 mW of the slice's whole sign-off run on ``slice_route_18``.
+``runs/signoff.csv`` holds the placement, slack and routing figures of
+``slice_route_22`` and ``top_route_21`` (the second release run of 1.2),
+written after that run by sign-off's placement, slack and routing checks
+with ``--record``. Its bench, power and area figures come from the whole
+sign-off runs of ``slice_route_20`` and ``top_route_20`` with
+``--record``, and lie within 0.2% of the second release run's.

@@ -115,6 +115,8 @@ slice, c5565d9      30 of 30 (100%)     19 of 20 (95%)      100% and 100%
 top, c5565d9        27 of 30 (90%)      16 of 20 (80%)      99.8% and 99.5%
 slice, 5338925      30 of 30 (100%)     19 of 20 (95%)      100% and 100%
 top, 826ca76        27 of 30 (90%)      17 of 20 (85%)      99.8% and 99.6%
+slice, cc145a2      30 of 30 (100%)     19 of 20 (95%)      100% and 100%
+top, cc145a2        27 of 30 (90%)      17 of 20 (85%)      99.8% and 99.6%
 ==================  ==================  ==================  ===================
 
 The rows 1.1 come from the same command on the RTL with the macro clock
@@ -131,8 +133,10 @@ come from the sign-off of the first release run of 1.2
 The slice's row 5338925 comes from the whole sign-off of
 ``slice_route_20`` (list depth 8, three-slot extractor, ``header_chain``),
 and the top's row 826ca76 from a dry run of CI on that commit, whose RTL and
-bench are those of 5338925. The draw kept its numbers at both levels, and
-the survivors are those listed below.
+bench are those of 5338925. The rows cc145a2 come from the sign-off of the
+second release run of 1.2 (``runs/release_1_2_run_2.rst``), on the same
+RTL and bench. The draw kept its numbers at both levels, and the survivors
+are those listed below.
 
 The tests ``youngest_record``, ``raised_tie``, ``hint_new_head`` and
 ``stalled_load`` were written for the slice's survivors 29, 91, 90 and 92

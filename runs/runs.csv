@@ -54,3 +54,5 @@ top_route_19,c5565d9,rqa_top,final,12,178.85x612.90,29.0,0,4.3,0,0,3222,22558,,f
 slice_route_20,5338925,rqa_slice,final,8,69.66x140.40,17.4,0,7.6,0,0,3313,24376,55.1,list depth 8 (built from 9fa58d6 with no slice input changed); SIGNOFF PASS (27 checks) and runs/signoff.csv renewed for the slice (--record); 23342 cells placed
 top_route_20,5338925,rqa_top,final,8,178.85x612.90,34.7,0,6.1,0,0,3401,23963,,three-slot extractor around eight slice_route_20; SIGNOFF PASS (28 checks) with --record; 207901 cells placed (+0.9%); flat skew with the macros 112.9 ps at SS (limit 100); 1537 hold buffers
 slice_route_21,c750875,rqa_slice,final,8,69.66x140.40,16.3,0,7.4,0,0,3315,,,slice_route_20's placement from the clock tree with sinks across a macro moved to a leaf on their side; SIGNOFF PASS (28 checks) with the record of slice_route_20 within 2%; flat timing with it in top_route_20's top passes (78.4 ps with the macros at SS)
+slice_route_22,cc145a2,rqa_slice,final,8,69.66x140.40,15.8,0,7.4,0,0,3315,24391,55.1,second release run of 1.2 (make signoff from an empty build); SIGNOFF PASS under --release (28 checks); 23342 cells placed; 710 hold buffers
+top_route_21,cc145a2,rqa_top,final,8,178.85x612.90,17.5,0,6.0,0,0,3357,23588,,second release run of 1.2 around eight slice_route_22; SIGNOFF FAIL under --release on record only (wire length 434962 um against 452469 recorded; band 2%); every own check passes; flat skew with the macros 74.9 ps at SS; 1365 hold buffers; ECO route in 4 router passes
