@@ -75,3 +75,30 @@ every rebuild so far. Clone b's route was stopped after its first pass
 diverged, and a second route at one path was not run, so the router's
 run-to-run difference rests on its byte-equal inputs and not on a repeat
 at one path.
+
+Repeat of the second release run of 1.2
+---------------------------------------
+
+After the second release run of 1.2 (cc145a2, ``slice_route_22`` and
+``top_route_21``) failed sign-off's record on the top's wire length, both
+levels were built again at 23cf712, whose flow, constraints and RTL are
+those of cc145a2, to see how far a rebuild moves the recorded figures:
+
+- ``make slice-final NUM_CORES=8`` in a fresh clone with an empty build
+  folder. Placement and the clock tree came out byte-equal to the release
+  run's (``3_place.odb``, ``4_cts.odb``); from routing on the databases
+  differ. The final wire is 160,513 um against 160,517 um in the router's
+  log, setup at SS +16.3 ps against +15.8 ps, hold at FF +7.4 ps in both.
+- ``make top-final NUM_CORES=8`` in another fresh clone, with the release
+  run's slice copied into its build folder. Synthesis and the floorplan
+  came out byte-equal; detailed placement ended 0.1 um apart in HPWL
+  (381,302.6 against 381,302.7 um), so the later databases differ in their
+  bytes. Every later figure in the logs repeated: the slacks at the tree
+  and at global route, the detailed router's markers after each of its
+  seven passes and its wire length (434,528 um), the ECO's 216 hold
+  buffers, its four router passes and final wire (434,961 um), and hold
+  at FF (+6.0 ps).
+
+Both lie far inside the record's 2% band. The top's miss in the release
+run came from the change of slice between the trial that wrote the record
+and the release run, not from a rebuild.
