@@ -82,16 +82,18 @@ $(SLICE_BUILD)/4_cts.odb: $(SLICE_BUILD)/cts.stamp
 	$(call run_stage,$(SLICE_ENV) $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/rqa_slice/clock.tcl,$(SLICE_LOGS)/4_cts.log)
 
 $(SLICE_BUILD)/route.stamp: FORCE | $(SLICE_BUILD)/4_cts.odb
-	$(call refresh_stamp,$@,$(SLICE_BUILD)/4_cts.odb $(SLICE_SDC) flow/lib/views.tcl flow/rqa_slice/route.tcl,\
+	$(call refresh_stamp,$@,$(SLICE_BUILD)/4_cts.odb $(SLICE_SDC) flow/lib/views.tcl flow/rqa_slice/route.tcl flow/rqa_slice/droute.tcl,\
 	  DESIGN|LIBRARIES|CLOCK TREE|ROUTING,$(SLICE_SETUP))
 
 # Routing takes its own thread count, so that its result does not follow NUM_CORES. A session that the router's
-# incremental update stops writes its database and exits with 3; the next session starts from that database.
+# incremental update stops writes its database and exits with 3; the next session starts from that database. The
+# detailed route then runs in a session of its own.
 $(SLICE_BUILD)/5_route.odb: $(SLICE_BUILD)/route.stamp
 	@rm -f $(SLICE_BUILD)/5_1_restart.odb
 	$(call run_stage,(restart=0; for attempt in 1 2 3; do \
 	  $(SLICE_ENV) ROUTE_RESTART=$$restart $(OPENROAD) -exit -no_init flow/rqa_slice/route.tcl; status=$$?; \
-	  test $$status -eq 3 || break; restart=1; done; exit $$status),$(SLICE_LOGS)/5_route.log)
+	  test $$status -eq 3 || break; restart=1; done; test $$status -eq 0 || exit $$status; \
+	  $(SLICE_ENV) $(OPENROAD) -exit -no_init flow/rqa_slice/droute.tcl),$(SLICE_LOGS)/5_route.log)
 
 # The ECO repairs what the extracted slice still misses, and routes the nets that it changed. A detailed route that
 # stops on DRT-1231 frees the pin's net and asks for a new session (exit code 3).

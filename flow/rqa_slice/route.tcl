@@ -179,18 +179,4 @@ if {[check_antennas -report_file $reports/5_1_antennas.txt]} {
   repair_antennas -iterations 5
 }
 
-# DETAILED ROUTE
-detailed_route -output_drc $reports/5_2_route_drc.rpt -verbose 1
-write_db $build_dir/5_2_droute.odb
-if {[check_antennas -report_file $reports/5_2_antennas.txt]} {
-  error "antenna violations after detailed routing"
-}
-
-# FILLER CELLS
-filler_placement $fill_cells
-check_placement -verbose
-global_connect
-
-# REPORTS
-report_design_area
-write_db $build_dir/5_route.odb
+write_db $build_dir/5_1_grt.odb
