@@ -17,12 +17,19 @@ foreach corner {SS TT FF} {
     }
     read_liberty -corner $corner $slice_views/${slice_master}_$corner.lib
 }
-read_db $build_dir/5_route.odb
+# SECOND ROUND
+# The first round estimates the nets that it changes from the placement until they are routed. On the third release
+# run of 1.2 the routed ECO left one inverter into the spine at 333.6 ps of slew at SS against 320, where the first
+# round's estimate had none. A second round therefore reads the routed ECO and its extraction, repairs slew and
+# capacitance only, and stops with exit code 4 when nothing is over its limit.
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set eco_name [expr {$eco_round == 1 ? "5_3_eco" : "5_3_eco2"}]
+read_db [expr {$eco_round == 1 ? "$build_dir/5_route.odb" : "$build_dir/5_3_eco.odb"}]
 source flow/rqa_top/net_names.tcl
 puts "ECO renamed [rename_instance_nets] nets that shared an instance's name"
 # The kit has one set of extraction rules, so every corner reads the same parasitics.
 foreach corner {SS TT FF} {
-    read_spef -corner $corner $build_dir/5_3_eco_routed.spef
+    read_spef -corner $corner $build_dir/${eco_name}_routed.spef
 }
 # Nets that the ECO adds or changes are estimated from the placement until they are routed.
 source $rc_script
@@ -47,8 +54,15 @@ proc report_slack {stage} {
 }
 report_slack "on the routed top"
 report_checks -path_delay min -scenes FF -group_path_count 10 -fields {slew cap fanout} -digits 1 \
-    > $build_dir/5_3_eco.hold_FF_before.rpt
-report_check_types -max_slew -max_capacitance -violators > $build_dir/5_3_eco.electrical_before.rpt
+    > $build_dir/$eco_name.hold_FF_before.rpt
+report_check_types -max_slew -max_capacitance -violators > $build_dir/$eco_name.electrical_before.rpt
+if {$eco_round > 1} {
+    set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    puts "ECO round $eco_round: $electrical slew and capacitance violations on the routed ECO"
+    if {!$electrical} {
+        exit 4
+    }
+}
 
 # STATE BEFORE THE ECO
 set block [ord::get_db_block]
@@ -179,12 +193,14 @@ report_slack "after the clock edges"
 
 # REPAIR
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-# Freeing SLVT frees the barred cells' SLVT flavour too, so the barred list is set again.
-unset_dont_use *_ASAP7_75t_SL
-set_dont_use $dont_use_cells
-repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
-set_dont_use *_ASAP7_75t_SL
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 10
+if {$eco_round == 1} {
+    # Freeing SLVT frees the barred cells' SLVT flavour too, so the barred list is set again.
+    unset_dont_use *_ASAP7_75t_SL
+    set_dont_use $dont_use_cells
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
+    set_dont_use *_ASAP7_75t_SL
+    repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 10
+}
 report_slack "after repair, changed nets estimated"
 
 # PLACEMENT OF THE NEW AND RESIZED CELLS
@@ -245,7 +261,7 @@ foreach name [dict keys $before] {
     }
 }
 puts "ECO $changed new, resized or moved cells, [dict size $touched] nets to route again"
-global_route -end_incremental -congestion_report_file $build_dir/5_3_eco.congestion.rpt
+global_route -end_incremental -congestion_report_file $build_dir/$eco_name.congestion.rpt
 
 # The detailed route runs in sessions of its own, from this database.
 file mkdir $build_dir/eco

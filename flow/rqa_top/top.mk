@@ -110,16 +110,20 @@ top-route: top-groute
 		$(TOP_OPENROAD) $(TOP_FLOW)/droute.tcl)
 	@grep -E "^ROUTED|DRT-0199" $(TOP_BUILD)/logs/droute.log | tail -3
 
-# ECO on the routed top: slew and hold repair against its extraction, and routing of the changed nets.
+# ECO on the routed top: slew and hold repair against its extraction, and routing of the changed nets. A second
+# round repairs the slew and capacitance that the routed ECO still misses, and ends at once when there is none.
 # A detailed route that stops on DRT-1231 frees the pin's net and asks for a new session (exit code 3).
+TOP_ECO_ROUTE = for attempt in 1 2 3; do \
+	$(TOP_OPENROAD) $(TOP_FLOW)/eco_route.tcl > $(TOP_BUILD)/logs/eco_route.log 2>&1; status=$$?; \
+	cat $(TOP_BUILD)/logs/eco_route.log; test $$status -eq 3 || break; \
+	done; test $$status -eq 0
 top-eco: top-route
 	$(call top_stage,eco,$(TOP_BUILD)/5_3_eco.odb,$(TOP_FLOW)/eco_extract.tcl $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_route.tcl \
 		$(TOP_FLOW)/net_names.tcl $(TOP_SDC),DESIGN|PLATFORM|CLOCK|ROUTING|ECO|FINISH,droute,\
-		$(TOP_OPENROAD) $(TOP_FLOW)/eco_extract.tcl && $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl && \
-		for attempt in 1 2 3; do \
-			$(TOP_OPENROAD) $(TOP_FLOW)/eco_route.tcl > $(TOP_BUILD)/logs/eco_route.log 2>&1; status=$$?; \
-			cat $(TOP_BUILD)/logs/eco_route.log; test $$status -eq 3 || break; \
-		done; exit $$status)
+		$(TOP_OPENROAD) $(TOP_FLOW)/eco_extract.tcl && $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl && $(TOP_ECO_ROUTE) && \
+		ECO_ROUND=2 $(TOP_OPENROAD) $(TOP_FLOW)/eco_extract.tcl && \
+		{ ECO_ROUND=2 $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl; status=$$?; test $$status -eq 4 || \
+		{ test $$status -eq 0 && $(TOP_ECO_ROUTE); }; })
 	@grep -E "^ECO" $(TOP_BUILD)/logs/eco.log
 
 top-final: top-eco
