@@ -326,9 +326,15 @@ request is the time its flow entered its slice's list. Exceptions:
 * A request waiting behind worse ones in its column raises them to its own
   priority (see the chain rules in the specification), so worse requests
   may leave first. A request of the highest waiting priority leaves within
-  32 cycles once it is at the head of its slice's list and ``req_ready``
-  stays high, whatever the other traffic, because at most 26 candidates can
-  stand between a list head and the output and they drain at one a cycle.
+  28 cycles once it is at the head of its slice's list and ``req_ready``
+  stays high, and within 25 more for each other request of that priority
+  that waits at the same time, whatever the other traffic, because the
+  older list heads of the slices north of it can enter the chain ahead of
+  it only in cycles in which the buffer below them holds at most one
+  candidate, which leaves its column at most 24 candidates up to and
+  including it once its hint has reached the merge, and each other request
+  of that priority lets at most 24 candidates and one cycle of its
+  registered hint go first (specification, Wait at the highest priority).
 * Between requests of equal priority and stamp that wait at the same time,
   the one inserted first in a slice goes first, one from a slice further
   south goes ahead of one from a slice to its north, and between the two

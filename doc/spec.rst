@@ -315,6 +315,61 @@ leave it in arrival order. A column's candidate competes with priority
 ``max(own priority, column hint)``, as in the chain. Its ready signals leave
 registers, as in the chain.
 
+Wait at the highest priority
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interface note bounds the wait of a request of the highest waiting
+priority P. We count it from the first cycle (cycle 0) in which the request
+heads its slice's list with ``req_ready`` high to the edge that samples it on
+``req_data``, and number the rows of a column 0 to 3 from the merge.
+
+We first take the request as the only one of priority P.
+
+* It wins the first load of its own stage, since nothing there is raised
+  to P.
+* The hint carries P one slice a cycle, so from cycle 4 every stage north
+  of the request and the merge see it. The stage holding the request and
+  every stage north of it always have a candidate to load, so from then on
+  the merge takes the request's column every cycle and row 0 loads every
+  cycle.
+* A full buffer north of the request competes raised to P, so the stage's
+  next load takes a buffered candidate and the link into the stage opens
+  in the cycle after. An older list head enters the chain only in a cycle
+  in which its buffer holds at most one candidate, and the candidate that
+  arrives then takes the free slot. The link into row r therefore opens
+  within r + 1 cycles of any cycle, and row r loads within r cycles.
+* Where the request enters a buffer beside an older candidate in a cycle
+  without a load, the registered hint still raises that candidate in the
+  next cycle, which can cost the request one more load. An arriving
+  request whose flow is buffered does not compete in its first cycle,
+  which costs one cycle in row 0.
+
+Adding these waits along the path, a request from row 3 is in ``cand_out``
+of row 3 by cycle 9, of row 2 by 17, of row 1 by 23 and of row 0 by 26.
+The merge's column buffer then holds at most one candidate ahead of it, so
+it is in the output register in cycle 28 and sampled at that cycle's edge.
+From rows 2, 1 and 0 the same sum gives 18, 10 and 5 cycles. From the
+cycle in which the hint reaches the merge (cycle 4 from row 3), the column
+sends at most 24 candidates up to and including the request, whichever of
+them are older list heads that entered on the way.
+
+Each other request of priority P that waits at the same time adds at most
+25 cycles, whether it leaves before or after the request:
+
+* In the other column it raises that column at the merge, which then takes
+  the older head of the two columns. That column can win only from the
+  cycle in which the hint of its request reaches the merge until one cycle
+  after the request leaves, since the hint is registered, and by the count
+  above it sends at most 24 candidates in that time.
+* South of the request in its own column it keeps the request's stage
+  raised, so older buffered candidates pass the request until the other
+  request reaches that stage, which takes at most 24 of the column's
+  candidates.
+
+A column that loses cycles at the merge only fills its buffers, and a full
+buffer admits no list head, so sharing the port does not raise either
+count. The list only supplies heads, so the bound holds at every list depth.
+
 APB bridge
 ~~~~~~~~~~
 
