@@ -2,14 +2,22 @@ Open items
 ==========
 
 Pontedera-RQA signs off at both levels in its last release (1.1, on the RTL
-before the port mends). Two release runs have been made on the mended RTL.
+before the port mends). Three release runs have been made on the mended RTL.
 The first (c5565d9, ``runs/release_1_2_run_1.rst``) signed off the slice,
 failed the top's crossing check and missed the cell count. The second
 (cc145a2, ``runs/release_1_2_run_2.rst``), with the list depth of 8, the
 three-slot extractor and the slice's clock step for sinks across a macro,
 signed off the slice under ``--release`` and passed every own check; the
-top passed 28 checks and failed ``record`` on its wire length (434,962 um
-against the 452,469 um recorded from the trial ``top_route_20``, band 2%).
+top passed 28 checks and failed ``record`` on its wire length against a
+trial's. The third (7bd7d5d, ``runs/release_1_2_run_3.rst``), on the same
+design with the record renewed from the second, again signed off the slice
+and passed every own check; the top failed ``electrical`` on one pin's
+slew (333.6 ps at SS against 320 ps) and ``record`` on its wire length
+(443,705 um against 434,962 um, band 2%), because the slice's detailed
+route did not repeat from one build to the next and the top's placement
+follows the slice's timing views. The flow now routes the slice in a
+session of its own and gives the top's ECO a second round for slew and
+capacitance.
 These notes keep what is still open,
 each with its figures and the record that holds them. The README lists
 them in a line each.
@@ -57,12 +65,13 @@ Layout and timing
 -----------------
 
 - Hold at FF is the tightest figure at both levels (release 1.1: +13.2 ps
-  in the slice, +6.9 ps at the top and in flat timing). The second release
-  run of 1.2 reads +7.4 ps in the slice and +6.0 ps at the top and in flat
-  timing.
+  in the slice, +6.9 ps at the top and in flat timing). The second and
+  third release runs of 1.2 read +7.4 ps in the slice and +6.0 ps at the
+  top and in flat timing, and the record's top on the mended flow
+  (``top_route_23``) +3.6 ps at the top.
 - Flat skew at FF read 94.5 ps of the 100 ps allowed in release 1.1
-  (78.2 ps in release 1.0), and reads 81.3 ps in the second release run of
-  1.2.
+  (78.2 ps in release 1.0), 81.3 ps in the second release run of 1.2 and
+  68.5 ps in the third.
 - Hold buffers. Release 1.1's slice carries 2,400, most of them from a
   single 30 ps margin at global route (``runs/slice_hold_buffers.rst``).
   The second release run of 1.2 carries 710 in the slice and 1,365 at the
@@ -85,14 +94,14 @@ Layout and timing
   markers that sign-off does not judge.
 - Figures on the macros' paths rest on their typical-only views and are
   estimates.
-- Flat skew at FF reads 81.3 ps of the 100 ps allowed in the second
-  release run of 1.2, and 74.9 ps at SS with the macro clock pins, which
+- Flat skew with the macro clock pins reads 83.8 ps at SS of the 100 ps
+  allowed in the third release run of 1.2 (74.9 ps in the second), and
   read 112.9 ps on the trial ``top_route_20`` before the slice's clock step
   moved sinks across a macro (``runs/slice_route_21.rst``).
 - The top's ECO route needed 21 passes of the detailed router for two
   shorts on M6 on the trial ``top_route_20`` (``top-final`` 143 minutes,
-  partly beside a CI dry run), and 4 passes in the second release run of
-  1.2 (``top_build`` 75 minutes).
+  partly beside a CI dry run), 4 passes in the second release run of 1.2
+  (``top_build`` 75 minutes) and 5 in the third (68 minutes).
 - The mended update unit added 112.9 um2 of cells to the slice, and the
   slice's own cell-area goal moved from 3,520 to 3,600 um2 with it.
 
@@ -116,8 +125,10 @@ Record
 ------
 
 ``runs/signoff.csv`` holds the placement, slack and routing figures of
-``slice_route_22`` and ``top_route_21`` (the second release run of 1.2),
-written after that run by sign-off's placement, slack and routing checks
-with ``--record``. Its bench, power and area figures come from the whole
-sign-off runs of ``slice_route_20`` and ``top_route_20`` with
-``--record``, and lie within 0.2% of the second release run's.
+``slice_route_24`` and ``top_route_23``, a build of both levels on the
+mended flow (80a43d7 and 26702d8), written by sign-off's placement, slack
+and routing checks with ``--record`` (``runs/release_1_2_run_3.rst``). Its
+bench, power and area figures come from the whole sign-off runs of
+``slice_route_20`` and ``top_route_20`` with ``--record``, and lie within
+0.2% of the third release run's. The top's hold slack recorded there is
++3.6 ps at FF, below the +6.0 ps of the second and third release runs.

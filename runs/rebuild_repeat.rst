@@ -102,3 +102,47 @@ those of cc145a2, to see how far a rebuild moves the recorded figures:
 Both lie far inside the record's 2% band. The top's miss in the release
 run came from the change of slice between the trial that wrote the record
 and the release run, not from a rebuild.
+
+The third release run of 1.2 (7bd7d5d) rebuilt the slice once more, and
+its top's wire came out 2.0% above the second run's, with the same top
+netlist, floorplan and slice abstract. The slice's timing views differed
+in the second decimal of a picosecond, and the top's timing-driven global
+placement followed them (388,115 um of HPWL after detailed placement
+against 381,303 um).
+
+Detailed route in a session of its own
+--------------------------------------
+
+The slice's global route, repairs and detailed route ran in one session.
+We wrote the database of that session just before its detailed route, on
+the third run's clock-tree database, and routed it in two new sessions at
+four threads each: both wrote byte-equal databases, with 8,021, 1,232, 754,
+22 and 0 markers after the passes and 160,519 um of wire. The flow now
+writes ``5_1_grt.odb`` after the global route and repairs and runs the
+detailed route, fillers and reports in a session of their own
+(``flow/rqa_slice/droute.tcl``, 80a43d7).
+
+We then built the slice twice with ``make slice-final NUM_CORES=8`` at
+80a43d7, in two fresh clones with empty build folders, side by side:
+
+=============================  ==============================================
+output                         two builds
+=============================  ==============================================
+``1_synth.v`` to ``4_cts.odb``  byte-equal
+routed and final databases     bytes differ; the DEF written from each
+                               ``6_final.odb`` is equal
+``6_final.v``                  byte-equal
+``6_final.spef``               equal but for its date line
+logs of route, ECO and final   equal line by line, times aside
+slice views for the top        ``rqa_slice_SS.lib``, ``rqa_slice_TT.lib``,
+                               ``rqa_slice_FF.lib`` and ``rqa_slice.lef``
+                               byte-equal
+=============================  ==============================================
+
+The first build's views are those that the top's abstract stage wrote
+for ``top_route_23``; the second's were written by hand with the same
+script (``flow/rqa_top/slice_abstract.tcl``), one corner a session. The
+detailed route gave the same markers and wire at eight threads as the
+two sessions at four. The top built around either slice therefore reads
+the same views, and the top's own rebuild has repeated every logged figure
+around one slice (above).

@@ -56,3 +56,7 @@ top_route_20,5338925,rqa_top,final,8,178.85x612.90,34.7,0,6.1,0,0,3401,23963,,th
 slice_route_21,c750875,rqa_slice,final,8,69.66x140.40,16.3,0,7.4,0,0,3315,,,slice_route_20's placement from the clock tree with sinks across a macro moved to a leaf on their side; SIGNOFF PASS (28 checks) with the record of slice_route_20 within 2%; flat timing with it in top_route_20's top passes (78.4 ps with the macros at SS)
 slice_route_22,cc145a2,rqa_slice,final,8,69.66x140.40,15.8,0,7.4,0,0,3315,24391,55.1,second release run of 1.2 (make signoff from an empty build); SIGNOFF PASS under --release (28 checks); 23342 cells placed; 710 hold buffers
 top_route_21,cc145a2,rqa_top,final,8,178.85x612.90,17.5,0,6.0,0,0,3357,23588,,second release run of 1.2 around eight slice_route_22; SIGNOFF FAIL under --release on record only (wire length 434962 um against 452469 recorded; band 2%); every own check passes; flat skew with the macros 74.9 ps at SS; 1365 hold buffers; ECO route in 4 router passes
+slice_route_23,7bd7d5d,rqa_slice,final,8,69.66x140.40,16.4,0,7.4,0,0,3315,24391,55.1,third release run of 1.2 (make signoff from an empty build); SIGNOFF PASS under --release (28 checks); 23342 cells placed; 710 hold buffers; wire 160520 um against 160518 recorded
+top_route_22,7bd7d5d,rqa_top,final,8,178.85x612.90,18.5,0,6.0,0,0,3392,23947,,third release run of 1.2 around eight slice_route_23; SIGNOFF FAIL under --release on electrical (one pin at 333.6 ps of slew at SS against 320) and record (wire length 443705 um against 434962 recorded; band 2%); every own check passes; flat skew with the macros 83.8 ps at SS; 1508 hold buffers
+slice_route_24,80a43d7,rqa_slice,final,8,69.66x140.40,15.5,0,7.3,0,0,3315,24391,55.1,make slice-final in a fresh clone with the detailed route in a session of its own; a second build gives an equal layout and byte-equal views for the top; record build (sign-off placement, slack and routing with --record); 710 hold buffers
+top_route_23,26702d8,rqa_top,final,8,178.85x612.90,20.5,0,3.6,0,0,3383,23809,,make top-final around slice_route_24 with the ECO's second round (0 slew or capacitance violations found, so it stopped); record build (sign-off placement, slack, routing and electrical pass; --record); wire 449249 um; 1510 hold buffers
