@@ -177,6 +177,9 @@ What changed after the run
   =================  ====================  ====================
 
   The bench, power and area figures of the record were not renewed.
+  ``make flat-timing`` on that build passed in both modes at SS and FF:
+  hold +3.6 ps at FF, skew 50.0 ps at SS and 68.7 ps at FF (82.5 ps at
+  SS with the macro clock pins). No other own check was run on it.
 
 What was not checked
 --------------------
