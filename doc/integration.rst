@@ -13,9 +13,10 @@ placements.
 These notes give what an integrator needs at the boundary of each level. The
 behaviour at the ports is specified in the interface note, and the plan
 behind the numbers in the specification. The figures here come from the
-release run: the slice of ``slice_route_9`` and the top of
-``top_route_11`` built on it, both from one ``make signoff`` at commit
-ad34700 from an empty build folder (``runs/release_1_0.rst``).
+release run of 1.2: the slice of ``slice_route_25`` and the top of
+``top_route_24`` built on it, both from one ``make signoff`` at commit
+c27782b from an empty build folder (``runs/release_1_2.rst``), unless a
+figure names another run.
 
 Views
 -----
@@ -82,12 +83,14 @@ The corners are ASAP7's SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
   to a wide shape. Without the cut the router finds no access point on the
   pins.
 
-The slice models of release 1.1 (``slice_route_14``) give ``clk`` to
-``cand_out_valid`` at the smallest load (1.44 fF) as 384.4 ps at SS,
-277.8 ps at TT and 216.6 ps at FF, and at 23.04 fF as 416.4, 299.5 and
-232.4 ps, with the slice's clock tree inside (``make handoff``). Release
-1.0's models (``slice_route_9``) gave 324.3, 240.0 and 192.5 ps at
-1.44 fF; the gated slice's clock insertion is about 60 ps later at SS.
+The slice models of release 1.2 (``slice_route_25``) give ``clk`` to
+``cand_out_valid`` at the smallest load (1.44 fF) as 390.6 ps at SS,
+281.7 ps at TT and 220.0 ps at FF, and at 23.04 fF as 422.6, 303.5 and
+235.8 ps, with the slice's clock tree inside (``make handoff``). Release
+1.1's models (``slice_route_14``) gave 384.4, 277.8 and 216.6 ps at
+1.44 fF, and release 1.0's (``slice_route_9``) 324.3, 240.0 and 192.5 ps;
+the slice's clock insertion has been about 60 ps later at SS since the
+macro clock gates of release 1.1.
 
 Slice pins
 ----------
@@ -322,39 +325,45 @@ so a tree balanced at SS alone comes early at FF.
 
 The targets are a tap spread of 20 ps, at most 595 ps from ``clk`` to any
 register, split as about 300 ps to the taps and at most 250 ps inside a
-slice, and 100 ps of skew across both levels. Figures so far:
+slice, and 100 ps of skew across both levels. Figures of the release run
+(``top_route_24`` around ``slice_route_25``):
 
-=================================  =============  =============  ===========================
-figure                             SS             FF             run
-=================================  =============  =============  ===========================
-tap spread, extracted layout       11.5 ps        10.2 ps        ``top_route_11`` final
-tap spread, tree estimate          9.5 ps         8.2 ps         ``top_route_11`` (tree stage)
-insertion, flat, extracted         544.9 ps       371.8 ps       ``top_route_11``
-skew over registers, flat          67.0 ps        78.2 ps        ``top_route_11``
-worst neighbour-link hold, flat    87.7 ps        48.1 ps        ``top_route_11``
-=================================  =============  =============  ===========================
+=================================  =============  =============
+figure                             SS             FF
+=================================  =============  =============
+tap spread, tap report, extracted  17.0 ps        15.2 ps
+tap spread, flat, extracted        16.2 ps        14.5 ps
+tap spread, tree estimate          9.5 ps         8.3 ps
+insertion, flat, extracted         541.8 ps       364.2 ps
+skew over registers, flat          50.0 ps        68.7 ps
+skew with the macro clock pins     82.5 ps        68.7 ps
+worst neighbour-link hold, flat    123.4 ps       66.5 ps
+=================================  =============  =============
 
-The tap report on the final database of ``top_route_11``
+The tree estimate is the tap report on the tree stage's database
+(``4_htree.odb``) with parasitics from the placement. The flat figures
+are those of ``make flat-timing`` in the ``func`` mode, over the 26,460
+register clock pins of both levels. The tap report on the final database
 (``flow/rqa_top/tap_report.tcl`` on ``6_final.odb`` with its extracted
 SPEF) read:
 
 ::
 
    tap            slice          early ps    late ps
-   htree_tap_0    u_slice_0         275.0      312.9
-   htree_tap_1    u_slice_1         276.2      314.0
-   htree_tap_2    u_slice_2         266.0      302.6
-   htree_tap_3    u_slice_3         269.2      306.4
-   htree_tap_4    u_slice_4         274.8      312.6
-   htree_tap_5    u_slice_5         276.2      314.0
-   htree_tap_6    u_slice_6         265.9      302.5
-   htree_tap_7    u_slice_7         268.9      306.0
-   spread at SS: early 10.4 ps, late 11.5 ps, limit 20.0 ps
-   spread at FF: early 8.9 ps, late 10.2 ps, limit 20.0 ps
+   htree_tap_0    u_slice_0         287.2      326.3
+   htree_tap_1    u_slice_1         290.3      329.9
+   htree_tap_2    u_slice_2         275.3      313.0
+   htree_tap_3    u_slice_3         279.0      317.3
+   htree_tap_4    u_slice_4         287.2      326.3
+   htree_tap_5    u_slice_5         290.2      329.7
+   htree_tap_6    u_slice_6         275.2      312.9
+   htree_tap_7    u_slice_7         278.1      316.3
+   spread at SS: early 15.2 ps, late 17.0 ps, limit 20.0 ps
+   spread at FF: early 13.3 ps, late 15.2 ps, limit 20.0 ps
 
-The taps of row pair 0 arrive about 10 ps after those of pair 1, as on
-every routed top so far. The whole flat excerpt and the tap report of this
-run are in ``runs/flat_timing_top_route_11.txt``.
+The taps of row pairs 0 and 1 (slices 0, 1, 4 and 5) arrive 8 to 17 ps
+after those of pairs 2 and 3 at SS. The whole flat excerpt and the tap
+report of this run are in ``runs/flat_timing_top_route_24.txt``.
 
 ``make top-tap-report TAP_STAGE=6_final`` reads the taps on the extracted
 final top, and ``make flat-timing`` gives insertion, skew and the link
@@ -438,17 +447,17 @@ forces the clock gates open. The ``shift`` mode holds both at 1, and
 falling-edge flops, ``SDFL``), which have only an inverted output, so a
 chain inverts exactly when it holds an odd number of flops.
 
-* Slice: four chains, ``scan_in[3:0]`` to ``scan_out[3:0]``, of 786, 786,
-  786 and 787 flops, stitched by placement. The slice has one clock, so its
-  chains need no lockup latch (``slice_route_9``).
+* Slice: four chains, ``scan_in[3:0]`` to ``scan_out[3:0]``, of 733, 734,
+  733 and 734 flops (2,934 in all), stitched by placement. The slice has one
+  clock, so its chains need no lockup latch (``slice_route_25``).
 * Top: nine chains. Chain ``s`` (0 to 7) runs from ``scan_in[s]`` through
   slice ``s``'s four chains and a share of the top's own ``clk`` flops to
   ``scan_out[s]``, taking the top's flops along its own path up the spine
   and along the band. Chain 8 holds the ``pclk`` flops. A lockup latch
   (``DLLx1_ASAP7_75t_L``, named ``scan_lockup_*``) stands behind each
   slice's chain, clocked from that slice's tap, and one more where the
-  chain passes into the north band. On ``top_route_11`` the eight main
-  chains hold 3,500 or 3,501 flops with two latches each, and the APB
+  chain passes into the north band. On ``top_route_24`` the eight main
+  chains hold 3,296 or 3,297 flops with two latches each, and the APB
   chain 81 flops.
 * No chain ends on a synchronizer's first stage.
 
@@ -480,9 +489,10 @@ Both levels have one supply, ``VDD`` and ``VSS``.
 
 The specification's 3% static drop is shared as 1% in the slice and 2% in
 the top, because the drops add. Each bank counts 1.2 mW and each
-configuration macro 0.6 mW. Figures so far, all estimates (the own check
-takes a stated toggle rate of 0.2 and the specification's macro power;
-sign-off takes the macros' typical-only Liberty power):
+configuration macro 0.6 mW. Figures of the release run of 1.2, all
+estimates (the own check takes a stated toggle rate of 0.2 and the
+specification's macro power; sign-off takes the macros' typical-only
+Liberty power):
 
 .. list-table::
    :header-rows: 1
@@ -494,44 +504,45 @@ sign-off takes the macros' typical-only Liberty power):
      - run
    * - slice, own check (limit 1%)
      - 0.36%
-     - 0.45%
-     - ``slice_route_9``
+     - 0.35%
+     - ``slice_route_25``
    * - top, own check from the bumps (limit 2%)
+     - 0.66%
      - 0.69%
-     - 0.65%
-     - ``top_route_11``
+     - ``top_route_24``
    * - both levels, own check (limit 3%)
-     - 1.05%
-     - 1.10%
-     - ``slice_route_9`` under ``top_route_11``
+     - 1.01%
+     - 1.04%
+     - ``slice_route_25`` under ``top_route_24``
    * - slice, sign-off
-     - 0.33%
-     - 0.30%
-     - ``slice_route_9``
+     - 0.23%
+     - 0.22%
+     - ``slice_route_25``
    * - top, sign-off from the bumps
-     - 1.26%
-     - 1.78%
-     - ``top_route_11``
+     - 0.97%
+     - 0.94%
+     - ``top_route_24``
 
 Sign-off counts each slice at its own sign-off power and draws that current
 at one node of each slice, where the drop is worst. ``make flat-ir`` runs
-the own check on both levels. The IR figures above are those of release
-1.0, whose slice drew 36.8 mW.
+the own check on both levels, which counts each slice at 17.85 mW (its
+cells at the stated toggle rate and its macros by the specification).
 
 Power at TT on the bench's workload, by sign-off, with the specification's
 1.2 mW per bank and 0.6 mW per configuration macro added to the macros'
 Liberty power:
 
-=======================  ================  ================
-level                    release 1.0       release 1.1
-=======================  ================  ================
-slice                    36.81 mW          19.90 mW
-top with eight slices    308.97 mW         173.61 mW
-=======================  ================  ================
+=======================  ================  ================  ================
+level                    release 1.0       release 1.1       release 1.2
+=======================  ================  ================  ================
+slice                    36.81 mW          19.90 mW          19.52 mW
+top with eight slices    308.97 mW         173.61 mW         171.34 mW
+=======================  ================  ================  ================
 
 The 1.0 figures are those of ``slice_route_10`` and ``top_route_12``, the
 1.1 figures those of the release run of 1.1 (``slice_route_14`` and
-``top_route_15``, ``runs/release_1_1.rst``). In release 1.1 every macro
+``top_route_15``, ``runs/release_1_1.rst``), and the 1.2 figures those of
+the release run of 1.2 (``slice_route_25`` and ``top_route_24``). Since release 1.1 every macro
 clock pin sits behind a clock gate, and the macros' clock pins take
 5.9 mW of the slice's power instead of 22.9 mW; the top's own cells take
 14.4 mW. A slice whose banks and configuration macros are busier than
@@ -557,18 +568,24 @@ that limit. Ports with no timed path (tied ``slice_id``, the test
 controls under case analysis, the tied chain inputs of slices 3 and 7) are
 listed and not judged.
 
-On the final views of both levels (``slice_route_9`` under
-``top_route_11``) every copy met every budget at SS and FF. The smallest
-margins were:
+On the final views of both levels in the release run of 1.2
+(``slice_route_25`` under ``top_route_24``) every copy met every budget
+at SS and FF. The smallest margins, one for each port group, were:
 
-====================  =========  ======  ======  ============  ==========
-port group            copy       corner  side    figure (ps)   budget (ps)
-====================  =========  ======  ======  ============  ==========
-``upd_credit``        u_slice_0  FF      early   5.5           -20
-``cand_out_data``     u_slice_0  FF      early   7.6           -20
-``cfg_rsp_rdata``     u_slice_6  FF      early   16.0          -20
-``cand_in_data``      u_slice_2  SS      late    291.3         360
-====================  =========  ======  ======  ============  ==========
+=======================  =========  ======  ======  ============  ===========
+port group               copy       corner  side    figure (ps)   budget (ps)
+=======================  =========  ======  ======  ============  ===========
+``cand_out_data``        u_slice_4  SS      late    874.4         880
+``cand_out_hint_valid``  u_slice_4  SS      late    866.2         880
+``upd_credit``           u_slice_0  FF      early   2.4           -20
+``init_done``            u_slice_0  FF      early   7.9           -20
+``cand_out_valid``       u_slice_4  SS      late    848.2         880
+=======================  =========  ======  ======  ============  ===========
+
+At the outputs the figure is the external delay that the flat required
+time leaves, and it must not exceed the budget; ``cand_out_data`` of
+``u_slice_4`` has 5.6 ps to spare. ``cand_in_data`` reached at most
+288.9 ps of its 360 ps.
 
 On ``top_route_9``, whose slice timed its chain outputs at 5 fF,
 ``cand_in_data`` reached 379.1 ps: the sender's ``BUFx2`` drove up to
@@ -583,6 +600,8 @@ Open items
 
 Both levels sign off PASS in the release run, and every own check passes.
 The figures on the macros' paths rest on their typical-only views and are
-estimates. Hold at FF is the tightest figure (+5.7 ps at the top and in
-flat timing), so a change of the slices' surroundings should be timed flat
-again with ``make flat-timing``.
+estimates. Hold at FF is the tightest figure (+3.6 ps at the top and in
+flat timing in the release run of 1.2), and the slice's ``cand_out_data``
+budget has 5.6 ps to spare in ``u_slice_4`` at SS, so a change of the
+slices' surroundings should be timed flat again with ``make flat-timing``
+and ``make budget-report``.

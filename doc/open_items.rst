@@ -1,23 +1,10 @@
 Open items
 ==========
 
-Pontedera-RQA signs off at both levels in its last release (1.1, on the RTL
-before the port mends). Three release runs have been made on the mended RTL.
-The first (c5565d9, ``runs/release_1_2_run_1.rst``) signed off the slice,
-failed the top's crossing check and missed the cell count. The second
-(cc145a2, ``runs/release_1_2_run_2.rst``), with the list depth of 8, the
-three-slot extractor and the slice's clock step for sinks across a macro,
-signed off the slice under ``--release`` and passed every own check; the
-top passed 28 checks and failed ``record`` on its wire length against a
-trial's. The third (7bd7d5d, ``runs/release_1_2_run_3.rst``), on the same
-design with the record renewed from the second, again signed off the slice
-and passed every own check; the top failed ``electrical`` on one pin's
-slew (333.6 ps at SS against 320 ps) and ``record`` on its wire length
-(443,705 um against 434,962 um, band 2%), because the slice's detailed
-route did not repeat from one build to the next and the top's placement
-follows the slice's timing views. The flow now routes the slice in a
-session of its own and gives the top's ECO a second round for slew and
-capacitance.
+Pontedera-RQA signs off at both levels in its last release, 1.2 (c27782b,
+``runs/release_1_2.rst``), on the RTL with the port mends and the
+three-slot extractor. Three release runs before it did not sign off the
+top (``runs/release_1_2_run_1.rst`` to ``runs/release_1_2_run_3.rst``).
 These notes keep what is still open,
 each with its figures and the record that holds them. The README lists
 them in a line each.
@@ -33,6 +20,12 @@ Function and verification
   interface note states it.
 - A grant that empties a waiting request now sends a request of zero
   bytes, also where the scheduler's own arithmetic already gives zero.
+- A request of the highest waiting priority that waits behind worse
+  requests raised to its priority can be overtaken by a newer request of
+  that priority in the other column. The interface note's
+  Ordering lets raised worse requests leave first but does not state this
+  consequence. It was found by reasoning and by a model of the chain and
+  merge outside the repository, not by a bench test.
 
 - Mutant survivors of the draw on the mended RTL (2466ad3), each with its
   reason in ``doc/verification.rst``: top 27 (a valid hint of priority 0
@@ -65,13 +58,19 @@ Layout and timing
 -----------------
 
 - Hold at FF is the tightest figure at both levels (release 1.1: +13.2 ps
-  in the slice, +6.9 ps at the top and in flat timing). The second and
-  third release runs of 1.2 read +7.4 ps in the slice and +6.0 ps at the
-  top and in flat timing, and the record's top on the mended flow
-  (``top_route_23``) +3.6 ps at the top.
+  in the slice, +6.9 ps at the top and in flat timing; release 1.2:
+  +7.3 ps in the slice and +3.6 ps at the top and in flat timing).
+- The slice's ``cand_out_data`` budget has 5.6 ps to spare in
+  ``u_slice_4`` at SS in release 1.2 (``make budget-report``), the
+  smallest margin of any port group.
+- ``header_chain`` sweeps slices 3 and 7, whose requests wait longest.
+  A copy of the bench widened to all eight slices ran beside the release
+  run, outside the repository: 5,760 bursts, worst 19 cycles on slices 3
+  and 7 and 18 on slices 2 and 6 (``runs/release_1_2.rst``). The widened
+  sweep is not part of the bench.
 - Flat skew at FF read 94.5 ps of the 100 ps allowed in release 1.1
   (78.2 ps in release 1.0), 81.3 ps in the second release run of 1.2 and
-  68.5 ps in the third.
+  68.5 ps in the third and 68.7 ps in release 1.2.
 - Hold buffers. Release 1.1's slice carries 2,400, most of them from a
   single 30 ps margin at global route (``runs/slice_hold_buffers.rst``).
   The second release run of 1.2 carries 710 in the slice and 1,365 at the
@@ -94,14 +93,17 @@ Layout and timing
   markers that sign-off does not judge.
 - Figures on the macros' paths rest on their typical-only views and are
   estimates.
-- Flat skew with the macro clock pins reads 83.8 ps at SS of the 100 ps
-  allowed in the third release run of 1.2 (74.9 ps in the second), and
+- Flat skew with the macro clock pins reads 82.5 ps at SS of the 100 ps
+  allowed in release 1.2 (83.8 ps in the third release run of 1.2, 74.9 ps
+  in the second), and
   read 112.9 ps on the trial ``top_route_20`` before the slice's clock step
   moved sinks across a macro (``runs/slice_route_21.rst``).
 - The top's ECO route needed 21 passes of the detailed router for two
   shorts on M6 on the trial ``top_route_20`` (``top-final`` 143 minutes,
   partly beside a CI dry run), 4 passes in the second release run of 1.2
-  (``top_build`` 75 minutes) and 5 in the third (68 minutes).
+  (``top_build`` 75 minutes), 5 in the third (68 minutes), and in release
+  1.2 the ECO route stopped once on DRT-1231, freed one net and routed in
+  a new session (``top_build`` 74 minutes).
 - The mended update unit added 112.9 um2 of cells to the slice, and the
   slice's own cell-area goal moved from 3,520 to 3,600 um2 with it.
 
@@ -127,8 +129,7 @@ Record
 ``runs/signoff.csv`` holds the placement, slack and routing figures of
 ``slice_route_24`` and ``top_route_23``, a build of both levels on the
 mended flow (80a43d7 and 26702d8), written by sign-off's placement, slack
-and routing checks with ``--record`` (``runs/release_1_2_run_3.rst``). Its
-bench, power and area figures come from the whole sign-off runs of
-``slice_route_20`` and ``top_route_20`` with ``--record``, and lie within
-0.2% of the third release run's. The top's hold slack recorded there is
-+3.6 ps at FF, below the +6.0 ps of the second and third release runs.
+and routing checks with ``--record`` (``runs/release_1_2_run_3.rst``).
+Its bench, power and area figures come from the whole sign-off runs of
+``slice_route_20`` and ``top_route_20`` with ``--record``. Release 1.2
+passed its record check at both levels against these figures.

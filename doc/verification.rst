@@ -119,6 +119,8 @@ slice, cc145a2      30 of 30 (100%)     19 of 20 (95%)      100% and 100%
 top, cc145a2        27 of 30 (90%)      17 of 20 (85%)      99.8% and 99.6%
 slice, 7bd7d5d      30 of 30 (100%)     19 of 20 (95%)      100% and 100%
 top, 7bd7d5d        27 of 30 (90%)      17 of 20 (85%)      99.8% and 99.6%
+slice, c27782b      30 of 30 (100%)     19 of 20 (95%)      100% and 100%
+top, c27782b        27 of 30 (90%)      17 of 20 (85%)      99.8% and 99.6%
 ==================  ==================  ==================  ===================
 
 The rows 1.1 come from the same command on the RTL with the macro clock
@@ -139,7 +141,8 @@ bench are those of 5338925. The rows cc145a2 come from the sign-off of the
 second release run of 1.2 (``runs/release_1_2_run_2.rst``), on the same
 RTL and bench, and the rows 7bd7d5d from the sign-off of the third
 release run of 1.2 (``runs/release_1_2_run_3.rst``), again on the same RTL
-and bench. The draw kept its numbers at both levels, and the survivors
+and bench, and the rows c27782b from the sign-off of release 1.2
+(``runs/release_1_2.rst``), on the same RTL and bench. The draw kept its numbers at both levels, and the survivors
 are those listed below.
 
 The tests ``youngest_record``, ``raised_tie``, ``hint_new_head`` and
