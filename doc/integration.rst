@@ -361,8 +361,8 @@ SPEF) read:
    spread at SS: early 15.2 ps, late 17.0 ps, limit 20.0 ps
    spread at FF: early 13.3 ps, late 15.2 ps, limit 20.0 ps
 
-The taps of row pairs 0 and 1 (slices 0, 1, 4 and 5) arrive 8 to 17 ps
-after those of pairs 2 and 3 at SS. The whole flat excerpt and the tap
+The taps of rows 0 and 1 (slices 0, 1, 4 and 5) arrive 8 to 17 ps after
+those of rows 2 and 3 (slices 2, 3, 6 and 7) at SS. The whole flat excerpt and the tap
 report of this run are in ``runs/flat_timing_top_route_24.txt``.
 
 ``make top-tap-report TAP_STAGE=6_final`` reads the taps on the extracted
